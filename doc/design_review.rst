@@ -1,0 +1,71 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan and their cover
+.. ---------------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below gives the failing case, its severity, the fix that the block
+specification now carries, and the test or run that shows the fix. R1 to R13 come
+from the review of the plan. S1 to S6 come from a second review of the plan and
+the requirements.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+No.    Failing case                                Severity  Fix, or reason for none                     Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+R1     With the delay defined as k + mu on the     serious   tau is the envelope's delay minus the       Testbench run live (tau -2, -0.5, 0,
+       envelope, stepping 0.99 to 1.00 jumped                phase's, -2 to +2; f on the Farrow, phase   +1.999, latency 13); model checks of
+       the offset by two samples, and the range              delay 13 - i; latency 13 at every N        latency at N = 5, 7, 9 and of a
+       shrank with N                                         (padding for N < 9)                         monotonic offset
+R2     Memories gated off when firmware needs      serious   Unit clock enable and MEN follow a run, a   Testbench runs ahb (twiddle load and
+       them: twiddles lost at boot, log read                 bridge access or draining; each unit        readback with no run) and search (log
+       after a run hangs, abort freezes                      clears at start                             read after a run, abort mid-FFT and
+       pipelines                                                                                         restart)
+R3     Frames not tied to the stimulus: the loop   serious   Chirp steps once per spectrum; capture      Testbench run search (loopback with
+       delay leaks the previous step into the                starts a settle count after the step; no    delay, convergence at AVG_LOG2 = 0)
+       frame, and m = 0 scored the previous                  frame from before a trial's settle point
+       trial
+R4     Clock insertion over budget with two gate   serious   Gate, OR and one test mux on the core       Project clock script after the tree, in
+       levels and a side test mux                            path; one gate level in the tree; budget    all three modes
+                                                             0.6 / 0.8 / 1.1 ns and 0.2 spare
+R5     A bridge half reset alone replays or        serious   Each half reset by its own reset or the     Testbench runs reset_core and reset_host
+       loses transfers                                       other's; ERROR while either is in reset;    (reset in each cycle of a transfer, an
+                                                             minimum length 100 ns                       access right after)
+R6     A rate change during calibration corrupts   serious   Rate latched at start; a change aborts;     Testbench run rate (change during a run,
+       the other rate's set                                  only the latched rate's set is written      both sets unchanged, abort status)
+R7     South macro row overflowed the core at      serious   u_twiddle moved to the FFT street; widest   Floorplan script and the CI floorplan
+       small N                                               row plus halos at least 2% under the core   check
+R8     Decimation in frequency loses upper bins    minor     Decimation in time, natural-order output    Testbench run fft (every bin, two
+       to the next stage 0                                                                               spectra back to back)
+R9     Accumulator wraps at m = 4 for a -6 dBFS    minor     Power scaled by 2^-m, saturating sum        Testbench run fft (full-scale tone at
+       bin                                                                                               AVG_LOG2 = 6)
+R10    SRAM hold and read figures understated      minor     Figures corrected; hold cells beside the    Placed and routed timing at both corners
+                                                             macro pins
+R11    Insertion and skew not in the locked        serious   No change to the limits; the project's      Project clock script in make signoff
+       limits                                                clock script measures both in every mode
+R12    Cell ceiling of 64,000 lets 96,000 pass     serious   No change; the planned size is reached by   Cell count of the first synthesis in
+                                                             the tap count, and the outline fixed at     runs/
+                                                             freeze exposes growth
+R13    Throughput goal looser than the             serious   Goal tightened to 2,450 cycles              Testbench run workload, FIGURE
+       requirement                                                                                       spectrum_cycles
+S1     An abort leaves a trial value in the        serious   Trial values live only in the working set,  Testbench run rate (abort by rate change
+       stored correction set                                 copied to the stored set only on            while a trial value is applied; stored
+                                                             completion and dropped on abort             sets and live data checked)
+S2     tx_valid held high through a rate change,   serious   A one-cycle flush clears every valid bit    Testbench run rate (tx_valid falls, no
+       old-rate samples sent at the new rate                 before the old clock stops; resumption      old sample valid after, resume counted
+                                                             counted from the first new-rate sample      from the first new sample)
+S3     Settle minimum omits the chirp latency and  serious   SETTLE_INT = 40 cycles added in hardware    Model check of the settle count; testbench
+       the filter tails                                      to the firmware's SETTLE                    run search
+S4     Sweep tones off the FFT bins leak into the  serious   Start and step are whole bins (theta        Testbench run chirp; model check of tone
+       adjacent channel                                      increment bin << 7)                         placement
+S5     Register bank and core shadows disagree     serious   Resend after core_rst_n before tx_valid;    Testbench runs reset_core and reset_host
+       after one reset                                       no snapshot after hresetn until COMMIT
+S6     Scan capture hold races between hclk and    serious   Open: the shift mode is timed with scan_en  Listed open in signoff/pending until the
+       the core tree                                         at 1; capture with scan_mode 1 is not yet   capture mode is timed
+                                                             timed
+=====  ==========================================  ========  ==========================================  ==========================================

@@ -1,0 +1,64 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : notes for the radio's top-level integration
+.. ---------------------------------------------------------------------------
+
+========================
+Integration notes
+========================
+
+1. Hand-off views
+=================
+
+``make views`` builds every view that the top level needs from the routed block,
+into build/txcal/views. They are listed below.
+
+==========================  =================================================
+View                        Use
+==========================  =================================================
+txcal.gds                   layout, with the kit's cells and SRAMs merged
+txcal.lef                   abstract: outline, pins, obstructions
+txcal_wideband_slow.lib     timing model, wideband mode, slow corner
+txcal_wideband_fast.lib     timing model, wideband mode, fast corner
+txcal_narrowband_slow.lib   timing model, narrowband mode, slow corner
+txcal_narrowband_fast.lib   timing model, narrowband mode, fast corner
+txcal.v                     routed netlist
+txcal_slow.spef             parasitics, maximum RC
+txcal_fast.spef             parasitics, minimum RC
+constraints/                the block's constraints, one file per mode
+pins.csv                    pin order: name, side, layer, offset along the side
+==========================  =================================================
+
+Each timing model is written in a session with one corner loaded, from
+constraints without the port driving cells, so that the model does not count the
+block's own view of its drivers twice.
+
+2. Clocks and resets
+====================
+
+clk_wb and clk_nb must come from the synthesizer dividers at the southwest
+corner and must both run whenever rate_nb changes. Their edges need no fixed
+relation. hclk is asynchronous to both. rate_nb, core_rst_n and hresetn are
+asynchronous inputs, each synchronized inside the block. Each reset must be held
+for at least 100 ns.
+
+The block's clock insertion from either sample-clock pin is at most 2.7 ns at the
+slow corner. The top level balances its own registers on the sample clocks
+against the insertion that the block's timing model gives.
+
+3. Power
+========
+
+The block's supply pins are its TopMetal1 straps, which run north-south. The
+chip's TopMetal2 straps are expected to run east-west across the block and to
+connect at every crossing. The IR analysis of the block feeds it at those
+crossings. The static-drop limit of 2% covers the block's own grid from the
+TopMetal2 crossings down. The chip grid above TopMetal2 has its own share of the
+chip's budget, because the two drops add.
+
+4. Scan
+=======
+
+Eight chains run from scan_in[k] to scan_out[k]. scan_mode must be 1 for the
+whole test, so that the resets are held released and every register runs on
+scan_clk. scan_en selects shift. The chain lengths and orders are written by the
+layout flow to build/txcal/reports/scan_chains.txt.

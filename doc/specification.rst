@@ -1,0 +1,497 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : Dahlia-TXCAL block specification
+.. ---------------------------------------------------------------------------
+
+==================================
+Dahlia-TXCAL block specification
+==================================
+
+1. Design
+=========
+
+Dahlia-TXCAL is the amplitude-phase delay calibration engine of the polar
+transmitter. It sits inline between the modem's polar converter and the analog
+front end (AFE). The live path filters and delays the 12-bit amplitude and
+delays the 16-bit phase by a matched number of cycles. For calibration, a chirp
+generator injects a swept two-tone, the feedback receiver's I/Q is captured and
+transformed, and a golden-section search walks the correction delay and the FIR
+bandwidth to minimum adjacent-channel regrowth.
+
+The block is one flat level, ``txcal``, on IHP SG13G2, routed on Metal1 to
+TopMetal1. It runs at 115.2 MHz (wideband) or 76.8 MHz (narrowband), and firmware
+reaches it through an AHB-Lite slave on the 50 MHz fabric clock. Ports,
+registers and the address map are in the interface specification. The FIR tap
+count N is a parameter of the RTL (``TAPS``, odd, 5 to 9). The synthesized
+value is 7.
+
+The units are listed in the table below, with the clock each one runs on.
+
+================  ===================================================  =========  ===========================================
+Unit              Modules                                              Clock      Function
+================  ===================================================  =========  ===========================================
+Clocks, resets    clock_mux, clock_gate, test_clock_mux,               all        glitch-free rate mux, test muxes,
+                  reset_sync, sync_2ff                                            reset and bit synchronizers
+AHB slave         ahb_slave, reg_bank                                  hclk       decode, local registers, interrupt
+Bridge            cdc_bridge                                           both       configuration snapshot, core access
+Live input        live_input                                           core       input registers, modem or chirp select
+FIR               bw_fir                                               core       symmetric N-tap FIR
+Farrow            farrow                                               core       cubic Lagrange fractional delay
+Phase delay       phase_delay                                          core       matched integer delay of the phase
+Chirp generator   chirp_gen, cordic                                    core       stepped tone, 16-stage CORDIC
+Capture           capture                                              core       ping-pong frames of 512 samples
+FFT               fft_ctrl, fft_butterfly                              core       512-point radix-2, one butterfly a cycle
+Accumulator       spectrum_acc                                         core       power, averaging, metrics
+Search            gss_search                                           core       run control, golden-section search, log
+SRAM wrappers     sram_2p_512x32, sram_2p_256x32,                      core       macro, clock gate, tie-offs
+                  sram_1p_256x32, sram_1p_256x64
+================  ===================================================  =========  ===========================================
+
+The core clock is the output of ``clock_mux``: clk_wb in wideband, clk_nb in
+narrowband, scan_clk in scan mode.
+
+2. Live path
+============
+
+2.1 Pipeline
+------------
+
+The live path carries one sample per core cycle. Every stage below is one
+register. The input and output registers sit at the pins. The count is the same
+for every accepted N, because the FIR's centre tap delay M = (N-1)/2 and the
+padding P = (9-N)/2 always add up to 4.
+
+=====  ======================  ==============================================================
+Stage  Register                Content
+=====  ======================  ==============================================================
+1      input                   x0 = selected amplitude, y0 = selected phase, valid
+2..    FIR delay line          x1 .. x(N-1), the first M of them counted as latency
+5-P    products                q_k = (x_k + x_(N-1-k)) * c_k for k < M, q_M = x_M * c_M
+6-P    sum                     s = sat16((sum of q_k + 128) >>> 8), signed with 2 fraction bits
+7-P..6 padding                 P registers, the last of them is the Farrow's newest tap u0
+8      reference tap           u1 = u0 delayed one cycle, then u2 and u3
+9      sub-filters             c0, c1, c2, c3
+10..12 Horner                  r1, r2, r3
+13     output                  tx_env = clamp((r3 + 2) >>> 2, 0, 4095)
+=====  ======================  ==============================================================
+
+An amplitude sampled by rising edge n appears on tx_env after rising edge n+12
+when the fractional delay is zero and only the centre tap is set. This is a
+latency of 13 cycles, counting both edges, against the limit of 15.
+
+An input sample whose valid is 0 enters as amplitude 0 and phase 0 with valid 0.
+The filter state therefore follows from the valid samples alone, and tx_env and
+tx_phase are 0 while their own valid bits are 0. tx_valid is the AND of the
+envelope and phase valid bits and of core_ready (section 6.4).
+
+2.2 FIR
+-------
+
+The FIR is symmetric. Tap j and tap N-1-j share coefficient c_j, and c_M is the
+centre. Each coefficient is formed from two programmable 12-bit signed values in
+Q1.10 (1024 = 1.0) and the bandwidth parameter beta (8-bit unsigned):
+
+  c_k = sat12(a_k + ((beta * b_k) >>> 8))
+
+c_k is registered and follows a change of a, b or beta one cycle later. Products
+are 13-bit unsigned by 12-bit signed. With the reset values (a_M = 1024, all
+other a_k and b_k zero) the FIR passes the amplitude unchanged, scaled to the
+Farrow's format (s = 4 x).
+
+2.3 Farrow
+----------
+
+The Farrow interpolates a cubic Lagrange polynomial through its four taps and
+evaluates it at a delay of 1 + mu samples after u0, so mu = 0 gives u1 exactly
+and mu near 1 approaches u2. All values are signed, >>> is an arithmetic shift,
+and the intermediate width is 20 bits. The division by 6 is a constant multiply
+(10923 / 65536).
+
+  sixth(v) = (v * 10923) >>> 16
+
+  c0 = u1
+
+  c1 = u2 - (u1 >>> 1) - sixth(2 u0 + u3)
+
+  c2 = ((u0 + u2) >>> 1) - u1
+
+  c3 = sixth(u3 - u0) + ((u1 - u2) >>> 1)
+
+  r1 = c2 + ((c3 * mu) >>> 10)
+
+  r2 = c1 + ((r1 * mu) >>> 10)
+
+  r3 = c0 + ((r2 * mu) >>> 10)
+
+Each Horner step is one multiply-add in one cycle. The 15-cycle limit leaves no
+room for more stages.
+
+2.4 Correction delay
+--------------------
+
+The correction delay tau is the envelope's delay minus the phase's. It is a
+12-bit signed value in units of 1/1024 sample (-2048 to 2047, so -2 to +1.999
+samples). With i = tau >>> 10 (-2 to 1) and f = tau[9:0]:
+
+- the Farrow delays the envelope by mu = f, so the envelope takes 13 + f/1024
+  cycles;
+- the phase takes D = 13 - i cycles (12 to 15): a phase sampled by edge n
+  appears on tx_phase after edge n + D - 1.
+
+At tau = 0 both paths take exactly 13 cycles. The measured offset rises
+monotonically with tau over the whole range.
+
+2.5 Correction state
+--------------------
+
+There is one correction set (tau, beta) for each rate, held in core registers
+and kept across rate changes. Outside a calibration run the live path uses the
+set of the rate in force. During a run it uses the search's working set, and the
+stored sets change only when a calibration completes or firmware loads them
+(section 4.3).
+
+2.6 Source select
+-----------------
+
+The input register takes the chirp generator's output during a run, or when
+CTRL.SRC_CHIRP is 1. Otherwise it takes the modem's mod_amp, mod_phase and
+mod_valid.
+
+3. Chirp generator
+==================
+
+The chirp generator forms a real tone A cos(theta) in polar form. Around the
+centre phase this is a two-tone at plus and minus the sweep frequency. The
+envelope is |A cos(theta)| and the phase is the centre phase plus pi where
+cos(theta) is negative.
+
+The sweep frequency is a whole FFT bin. Every enabled cycle
+
+  theta = theta + (bin << 7)     (16 bits, 65536 = 2 pi)
+
+so the tone completes a whole number of cycles in 512 samples and falls exactly
+on a bin (section 9, case S4). A restart sets theta to 0 and bin to START_BIN. A
+step adds STEP_BIN to bin (modulo 512).
+
+The CORDIC rotates (A, 0) by theta in 16 pipelined stages:
+
+- quadrant stage: with ts = theta as a signed 16-bit value, if ts > 16384 or
+  ts < -16384 then x0 = -A and z0 = ts - 32768 (wrapped to 16 bits), else
+  x0 = A and z0 = ts; z = z0 << 4 (20 bits, 2^20 = 2 pi); y0 = 0;
+- stage i = 0 to 15: if z >= 0 then x' = x - (y >>> i), y' = y + (x >>> i),
+  z' = z - A_i, else the opposite signs, with A_i = round(atan(2^-i) 2^20 / 2 pi);
+- polar former: envelope = min(|x16|, 4095), phase = CENTRE_PHASE + 0x8000 when
+  x16 is negative.
+
+x and y are 18-bit signed. The CORDIC gain K = 1.6468 is not removed, so firmware
+must keep AMP at 2486 or less. A theta value reaches the chirp outputs 18 cycles
+after the theta register holds it.
+
+4. Measurement and search
+=========================
+
+4.1 Trials
+----------
+
+A trial measures the averaged spectrum for one working set. It starts with a
+one-cycle trial_start after the working set has been applied. The chirp restarts
+at START_BIN, and capture then takes 2^m frames (m = CTRL.AVG_LOG2, 0 to 6, with 7
+taken as 6). For each frame f:
+
+1. capture waits for a free buffer (u_cap0 for even f, u_cap1 for odd f);
+2. it counts S = SETTLE_INT + SETTLE core cycles from the trial start (frame 0)
+   or from the step that ended the previous frame;
+3. it writes the next 512 samples with fb_valid = 1 to words 0 to 511;
+4. it steps the chirp and marks the buffer full.
+
+SETTLE_INT = 40 covers the chirp generator's 18-cycle latency plus the 19 cycles
+over which the oldest FIR and Farrow taps at N = 9 still see the previous step.
+It is enforced in hardware. SETTLE covers the loop outside the block (AFE, PA and
+feedback receiver) and is set by firmware. No frame captured before the trial's
+settle point is used.
+
+A capture word is {sext16(fb_q), sext16(fb_i)}.
+
+4.2 FFT
+-------
+
+The FFT is a 512-point radix-2 decimation in time, done in place with one
+butterfly a cycle. Stage 0 reads a full capture buffer in bit-reversed order
+through both its ports. Later stages work in two 256-word banks, with
+bank = XOR of the nine address bits and word = address[8:1], so the two operands
+of every butterfly lie in different banks. A bank word is {im, re}.
+
+A butterfly of stage s (half = 2^s) pairs top and bot = top + half with twiddle
+index j (256 >> s), where j = top mod half:
+
+  tr = (br wr - bi wi) >>> 15,  ti = (br wi + bi wr) >>> 15
+
+  top' = a + t,  bot' = a - t
+
+For s >= 4 both results are then shifted right by one. They saturate to 16 bits.
+Over the nine stages this scales the transform by 1/32, which keeps a full-scale
+12-bit tone inside 16 bits. Twiddles are Q1.15: wr = round(32767 cos(2 pi k/512)),
+wi = round(-32767 sin(2 pi k/512)), k = 0 to 255, loaded by firmware at boot.
+
+Stage s+1 starts after the last write of stage s. In stage 8, X[j] goes straight
+to the accumulator and X[j+256] to the banks. The accumulator then takes the
+upper half from the banks while the next spectrum's stage 0 writes addresses
+that have already been read. A spectrum takes 9 x (256 + 10) = 2,394 cycles with
+a butterfly pipeline of at most 10 cycles. The goal is at most 2,450.
+
+4.3 Accumulator and metrics
+---------------------------
+
+The accumulator adds one bin a cycle: read, register, add, write three cycles
+later. The power of a bin is p = re^2 + im^2 (32 bits). It is scaled by 2^-m
+before it is added, so 2^m spectra cannot wrap:
+
+- first spectrum of a trial: acc[j] = p >> m;
+- later spectra: acc[j] = min(acc[j] + (p >> m), 2^32 - 1).
+
+After the last spectrum of a trial the metrics scan reads all 512 bins. A range
+(lo, hi) of bins is circular: it holds j when lo <= j <= hi, or, for lo > hi, when
+j >= lo or j <= hi.
+
+- In-band power is the sum over BAND_INB.
+- Adjacent-channel power is the sum over BAND_ADJL and BAND_ADJU (a bin in both
+  counts once).
+- The spur is the largest bin outside all three ranges (the lowest index wins a
+  tie, and the start is power 0 at bin 0).
+
+Sums are 41 bits wide. The result registers hold bits [40:9].
+
+4.4 Search
+----------
+
+START_CAL latches the rate in force and copies that rate's stored set into the
+working set. The search then minimizes the adjacent-channel power f, first over
+tau with beta fixed, then over beta with tau at the first result. With a and b the
+range ends and g(x) = (x * 633) >> 10:
+
+1. c = b - g(b - a), d = a + g(b - a); evaluate c, then d.
+2. While b - a >= 4: if f(c) <= f(d) then b = d, d = c, f(d) = f(c),
+   c = b - g(b - a) and evaluate c; else a = c, c = d, f(c) = f(d),
+   d = a + g(b - a) and evaluate d.
+3. The result is c if f(c) <= f(d), else d.
+
+Each evaluation is one trial and one log entry. At the default ranges the delay
+search takes about 17 trials and the bandwidth search about 11. When both have
+finished, the results are written to the latched rate's stored set, BUSY falls
+and IRQ_STATUS.DONE is set.
+
+START_MEASURE runs one trial with the live set of the rate in force, writes no
+log entry and leaves the result in the RES registers.
+
+4.5 Abort
+---------
+
+A run is aborted by CMD.ABORT or by a rate change. The working set is discarded,
+both stored sets keep their values, the live path returns to the stored set of
+the rate in force, and IRQ_STATUS.ABORTED is set (with RATE_ABORT for a rate
+change). Each unit clears its sequencing state, so the next start begins with a
+clean first spectrum.
+
+5. Memories
+===========
+
+The seven SRAMs are the kit's macros at full size, each behind a wrapper that
+gates its clock with one clock gate and ties A_DLY and B_DLY to 1, the bit masks
+to all ones and every BIST pin to 0.
+
+=========================  ================================  ===========================================
+Instance                   Macro                             Use
+=========================  ================================  ===========================================
+u_cap0, u_cap1             RM_IHPSG13_2P_512x32_c2_bm_bist   capture frames; A writes, A and B read for FFT stage 0
+u_bank0, u_bank1           RM_IHPSG13_2P_256x32_c2_bm_bist   FFT working data; A reads, B writes
+u_twiddle                  RM_IHPSG13_1P_256x32_c2_bm_bist   twiddles, written over AHB at boot
+u_acc                      RM_IHPSG13_2P_512x32_c2_bm_bist   averaged power; A reads, B writes
+u_log                      RM_IHPSG13_1P_256x64_c2_bm_bist   one entry per search trial
+=========================  ================================  ===========================================
+
+The macro area is 787,156 um2 (3 x 150,650 + 2 x 96,268 + 49,488 + 93,181, from
+the kit's LEF).
+
+At the slow corner the clock-to-output is 6.56 to 6.61 ns for the 512x32
+two-port, 5.25 ns for the 256x32 two-port and 5.13 ns for the single-ports. With
+5% OCV, 0.261 ns of uncertainty and a scan flop's 0.35 ns setup, a 512x32 read
+leaves about 1.1 ns of the 8.680 ns cycle, so every read lands in a register at
+the macro pins and all steering follows that register. Hold at the slow corner
+is 0.85 ns on the address and about 1.0 ns on write data, so each SRAM input
+needs about 0.7 ns of delay beside the macro pins.
+
+A unit's clock enable, and its SRAMs' clock gate, follow a calibration run, a
+bridge access to one of its memories, or the unit still draining. Firmware can
+therefore load the twiddles at boot and read the log and spectrum after a run.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The four clocks are listed below. Every clock that a constraint file derives
+from one of them carries its name as a prefix.
+
+==========  ===================  =========  =====================================
+Clock       Pin                  Period     Note
+==========  ===================  =========  =====================================
+clk_wb      south edge, west     8.680 ns   115.2 MHz synthesizer divider output
+clk_nb      south edge, west     13.020 ns  76.8 MHz synthesizer divider output
+hclk        north edge           20.0 ns    AHB fabric, asynchronous to both
+scan_clk    south edge           40.0 ns    scan shift only
+==========  ===================  =========  =====================================
+
+6.2 Rate mux
+------------
+
+The core clock path is the clk_wb or clk_nb pin, an integrated clock gate
+(sg13g2_lgcp_1) for each, an OR gate, and one test mux that hands the core to
+scan_clk when scan_mode is 1. These cells form clock_mux at the southwest
+corner. The mux's own synchronizer flops are clocked through test muxes of their
+own, off the core path.
+
+The radio changes rate between bursts without resetting the block. A change of
+rate_nb runs as follows:
+
+1. rate_nb is synchronized on the falling edge of the running clock;
+2. the core receives a one-cycle flush, which clears every valid bit of the live
+   path and aborts a calibration run;
+3. the running clock is gated off;
+4. the other clock's enable is synchronized on its falling edges and the new
+   clock is gated on.
+
+Both clocks must run during a change. The core sees no edge for at most three
+periods of each clock and keeps every register. Samples in flight and samples
+during the gap are dropped, so no old-rate sample is sent at the new rate with
+tx_valid set. Output resumes with the first sample taken on the new clock:
+tx_valid rises 13 cycles of the new clock later (15 for tau < -1), against the
+limit of 16.
+
+6.3 Resets
+----------
+
+core_rst_n resets the core side and hresetn the fabric side. Each asserts
+asynchronously and is released through a two-flop synchronizer in every clock it
+reaches. In scan mode the synchronized resets are held released.
+
+==============  ==========================================  ========================================
+Reset           Released in                                 Alone, it
+==============  ==========================================  ========================================
+core_rst_n      core, clk_wb, clk_nb, hclk (bridge half)    clears the live path, run state and
+                                                            correction sets, selects clk_wb, holds
+                                                            tx_valid at 0 until the configuration
+                                                            has been resent
+hresetn         hclk, core (bridge half)                    clears the register bank and the AHB
+                                                            slave; the live path runs on with its
+                                                            shadow registers
+==============  ==========================================  ========================================
+
+Each half of the bridge is reset by its own reset or by the other side's,
+through a synchronizer, so no half-finished handshake survives either reset
+alone. While either side is in reset, every AHB access to a core register or
+memory ends with an ERROR response.
+
+After core_rst_n alone, the bridge resends the register bank's configuration
+(without the correction sets) as soon as the core is out of reset, and tx_valid
+stays 0 until it has landed. After hresetn alone, the core keeps its shadow
+registers and no snapshot is sent until firmware writes CMD.COMMIT. CFG_STATUS
+shows whether the bank has been sent since hresetn.
+
+The minimum length of each reset is 100 ns. It covers the slowest synchronizer
+that the reset must pass (two periods of clk_nb, 26 ns) and the longest
+handshake that it must clear.
+
+6.4 Configuration snapshot
+--------------------------
+
+The register bank lives on hclk. The core uses shadow copies, which change only
+by a snapshot: a COMMIT command, or the automatic resend after core_rst_n. The
+snapshot's data is held stable while its toggle crosses, and the core takes it
+in one cycle. core_ready rises when the first snapshot after a core reset has
+landed.
+
+6.5 Modes
+---------
+
+The constraints have one file per mode and a common part. Crossings between
+clk_wb, clk_nb and hclk are bounded with set_max_delay -ignore_clock_latency and
+set_false_path -hold. Only the two clocks behind the mux are physically
+exclusive. Every mode sets 5% early and late derates on cells and nets.
+
+===========  =====================  =====================================  ===============================
+Mode         Clock on the core      Case analysis                          Port budgets (ns)
+===========  =====================  =====================================  ===============================
+wideband     clk_wb                 scan_mode 0, scan_en 0, NB gate 0      mod 3.5, fb 4.7, tx 4.3,
+                                                                           ahb 9.0 in, 8.0 out
+narrowband   clk_nb                 scan_mode 0, scan_en 0, WB gate 0      mod 5.2, fb 7.1, tx 6.5,
+                                                                           ahb 9.0 in, 8.0 out
+shift        scan_clk everywhere    scan_mode 1, scan_en 1                 scan ports against scan_clk
+===========  =====================  =====================================  ===============================
+
+7. Floorplan
+============
+
+The die is a rectangle of 1.5:1, east-west. Utilization is the scan netlist's
+cell area plus the macro area over the core area, 52%, fixed at RTL freeze.
+
+The macros use orientation N or FS only and face their pins (all on one long
+edge) toward the logic that uses them. Halos are 20 um and channels at least
+40 um.
+
+=============  ==========================================  ===========  =============================
+Row            Macros, west to east                        Orientation  Pins face
+=============  ==========================================  ===========  =============================
+north edge     u_log, u_acc (AHB pins and slave take the   N            south
+               northeast 430 um)
+middle         u_bank0, u_bank1, east of a macro-free      N            south, onto the FFT street
+               west channel of about 500 um
+FFT street     u_twiddle at the west end                   FS           north, into the street
+south edge     u_cap0, u_cap1, flush with the east edge    FS           north, onto the FFT street
+=============  ==========================================  ===========  =============================
+
+The FFT street between the middle and south rows holds the stage-0 read
+registers, twiddle registers, steering, butterfly and capture control. The band
+between the middle and north rows holds the live path from the west pins to the
+east pins, the chirp generator in its west part, and the accumulator and search
+logic under their macros. The clock mux, test muxes and reset synchronizers sit
+at the southwest corner. The widest row with its halos stays at least 2%
+narrower than the core.
+
+8. Clock tree and power
+=======================
+
+8.1 Clock tree
+--------------
+
+The insertion delay is at most 2.7 ns from clk_wb or clk_nb to any core register
+or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain. The
+budget, from the kit's Liberty, is 0.6 ns for the gate, OR gate and test mux,
+0.8 ns for a trunk and 1.1 ns for the tree with its one gate level, with 0.2 ns
+spare. No register has more than one clock gate between a trunk tap and its
+clock pin. The trunk runs from the southwest corner up the macro-free west
+channel into the live-path band, on Metal5 and TopMetal1 with double width and
+spacing. The tree builder works below its taps with at most 8 sinks a buffer.
+SRAM clock pins hang on the register tree. hclk has its own small tree from the
+north edge. The project's clock script measures insertion and skew in every mode.
+
+8.2 Power
+---------
+
+Metal1 rails follow the rows. Metal5 straps run east-west and cross the SRAMs'
+Metal4 supply pins. TopMetal1 straps run north-south and are the block's supply
+pins. The chip's TopMetal2 straps cross them, and those crossings are the feed
+points for IR analysis. The static drop is at most 2% per rail with the
+workload's power.
+
+9. Verification
+===============
+
+The reference model (model/txcal_model.py) is bit-true to sections 2 to 4. Its
+generator writes the testbench's cases into tests/cases. The self-checking
+testbench is written from this specification and the model's cases. Its runs are
+listed in the testbench's own README. They include a sustained calibration
+workload (FIGURE spectrum_cycles), the live path against the model
+(FIGURE latency_cycles), rate changes mid-stream in both directions
+(FIGURE resume_cycles), each reset alone and together, and AHB traffic against
+every register and memory. A loopback PA model in the testbench delays the
+envelope against the phase by 0.30 sample, so the search has a minimum to find.
