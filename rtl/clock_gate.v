@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// clock_gate.v : integrated clock gate with scan enable
+// ---------------------------------------------------------------------------
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_icg (
+        .GCLK (gated_clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .CLK  (clk)
+    );
+
+endmodule
