@@ -168,8 +168,10 @@ LOAD_CORR it also copies CORR_WB_SET and CORR_NB_SET into the stored sets.
 7. Trial log entry
 ==================
 
-Each search trial writes one 64-bit entry at its trial number (0 to 255; later
-trials are not logged). The entry's fields are listed below.
+Each search trial writes one 64-bit entry at its trial number, which counts from
+0 at each START_CAL. The span of each search falls to at most 0.618 of itself at
+every trial, so a run at the widest ranges takes at most 16 delay trials and 11
+bandwidth trials and the log never wraps. The entry's fields are listed below.
 
 ========  ==================================================
 Bits      Field

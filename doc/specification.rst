@@ -235,18 +235,23 @@ wi = round(-32767 sin(2 pi k/512)), k = 0 to 255, loaded by firmware at boot.
 Stage s+1 starts after the last write of stage s. In stage 8, X[j] goes straight
 to the accumulator and X[j+256] to the banks. The accumulator then takes the
 upper half from the banks while the next spectrum's stage 0 writes addresses
-that have already been read. A spectrum takes 9 x (256 + 10) = 2,394 cycles with
-a butterfly pipeline of at most 10 cycles. The goal is at most 2,450.
+that have already been read. A butterfly issued at edge t reaches the bank write
+at edge t+7, so a stage takes 256 + 6 cycles and a spectrum 9 x 262 = 2,358
+cycles. The plan allowed a 10-cycle pipeline (2,394 cycles). The goal is at most
+2,450.
 
 4.3 Accumulator and metrics
 ---------------------------
 
 The accumulator adds one bin a cycle: read, register, add, write three cycles
-later. The power of a bin is p = re^2 + im^2 (32 bits). It is scaled by 2^-m
-before it is added, so 2^m spectra cannot wrap:
+later. The power of a bin is p = re^2 + im^2, at most 2^31. It is scaled by 2^-m
+before it is added:
 
 - first spectrum of a trial: acc[j] = p >> m;
-- later spectra: acc[j] = min(acc[j] + (p >> m), 2^32 - 1).
+- later spectra: acc[j] = acc[j] + (p >> m).
+
+The sum of 2^m spectra is at most 2^31, so it can never wrap 32 bits and no
+saturation logic is built.
 
 After the last spectrum of a trial the metrics scan reads all 512 bins. A range
 (lo, hi) of bins is circular: it holds j when lo <= j <= hi, or, for lo > hi, when
@@ -350,22 +355,31 @@ scan_clk when scan_mode is 1. These cells form clock_mux at the southwest
 corner. The mux's own synchronizer flops are clocked through test muxes of their
 own, off the core path.
 
-The radio changes rate between bursts without resetting the block. A change of
+The radio changes rate between bursts without resetting the block. Exactly one
+side of the mux owns the core clock at a time, and reset gives it to clk_wb. Each
+side's control flops run on the falling edge of its own clock. A change of
 rate_nb runs as follows:
 
-1. rate_nb is synchronized on the falling edge of the running clock;
-2. the core receives a one-cycle flush, which clears every valid bit of the live
-   path and aborts a calibration run;
-3. the running clock is gated off;
-4. the other clock's enable is synchronized on its falling edges and the new
-   clock is gated on.
+1. the owning side synchronizes rate_nb (two flops) and drops its keep flag;
+2. the core receives a one-cycle flush on the last edge of the old clock, which
+   clears every valid bit of the live path and aborts a calibration run;
+3. at the next falling edge the owner drops its gate enable and passes the
+   ownership token;
+4. the other side synchronizes the token on its own falling edges (two flops and
+   the enable flop) and opens its gate.
 
-Both clocks must run during a change. The core sees no edge for at most three
-periods of each clock and keeps every register. Samples in flight and samples
-during the gap are dropped, so no old-rate sample is sent at the new rate with
-tx_valid set. Output resumes with the first sample taken on the new clock:
-tx_valid rises 13 cycles of the new clock later (15 for tau < -1), against the
-limit of 16.
+The other gate opens only on the token, so both gates are never open together,
+whatever rate_nb does. If rate_nb flips back during a change, the new owner opens
+and then hands back with a flush of its own. Both clocks must run during a
+change. The core sees no edge for at most half an old period plus three and a half
+new periods (49.9 ns from wideband to narrowband, 36.9 ns back), within three
+periods of each clock (65.1 ns), and keeps every register. sel_nb, the rate in
+force, changes only while the core clock is stopped.
+
+Samples in flight and samples during the gap are dropped, so no old-rate sample
+is sent at the new rate with tx_valid set. Output resumes with the first sample
+taken on the new clock: tx_valid rises 13 cycles of the new clock later (15 for
+tau < -1), against the limit of 16.
 
 6.3 Resets
 ----------
@@ -397,9 +411,18 @@ stays 0 until it has landed. After hresetn alone, the core keeps its shadow
 registers and no snapshot is sent until firmware writes CMD.COMMIT. CFG_STATUS
 shows whether the bank has been sent since hresetn.
 
-The minimum length of each reset is 100 ns. It covers the slowest synchronizer
-that the reset must pass (two periods of clk_nb, 26 ns) and the longest
-handshake that it must clear.
+Every reset synchronizer asserts asynchronously, so assertion clears each flop
+and each handshake at once, and release takes two edges of each domain's clock.
+The minimum length of each reset is 100 ns. For core_rst_n the longest need is
+the mux settling onto clk_wb before the core synchronizer releases: the
+narrowband gate closes by the end of the current clk_nb high phase (6.5 ns) and
+one clk_wb period (8.7 ns) then gives clean edges, 15.2 ns in all. hresetn clears
+the slave, the register bank and both bridge halves asynchronously and needs no
+clock. The 100 ns floor covers both with margin, and is 7.7 clk_nb periods and 5
+hclk periods. The slowest release takes two hclk edges, 40 ns after the pin
+rises. While its own reset is asserted, and for one cycle after, the slave holds
+ahb_hreadyout low, so a transfer started in the first cycle after hresetn waits
+rather than being lost.
 
 6.4 Configuration snapshot
 --------------------------
