@@ -1,0 +1,323 @@
+# -----------------------------------------------------------------------------
+# stitch.tcl : scan chains by clock domain and location
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master    [$db findMaster sg13g2_tiehi]
+set band          [expr {20 * $dbu}]
+
+# =============================================================================
+# Clock domains
+# =============================================================================
+
+# A register's domain is the first cell on its clock path that is neither a
+# buffer, an inverter nor a clock gate (the rate mux, a test mux), or a port.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return none
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            return [$cell getName]
+        }
+    }
+    return none
+}
+
+# =============================================================================
+# Chain ends
+# =============================================================================
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+# Driver of a net seen through buffers: port, an output pin or NULL
+proc driver_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Input pins that a net reaches through buffers; a port counts as "port"
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_buffer [$iterm getInst]]} {
+            set loads [concat $loads [loads_of [[[$iterm getInst] findITerm X] getNet]]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend loads port
+    }
+    return $loads
+}
+
+# A synchronizer's first stage takes D straight from a port, a tie cell or a
+# register and feeds exactly one register; no chain may end on one, because
+# its scan output would then be checked as a second crossing.
+proc first_stage {inst} {
+    if {[string match {*sync*q1*} [$inst getName]]} {
+        return 1
+    }
+    set source [driver_of [[$inst findITerm D] getNet]]
+    if {$source eq "NULL"} {
+        return 0
+    }
+    if {$source ne "port"
+        && ![regexp {^sg13g2_(s?df|tie)} [[[$source getInst] getMaster] getName]]} {
+        return 0
+    }
+    set loads {}
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set loads [concat $loads [loads_of [$iterm getNet]]]
+        }
+    }
+    if {[llength $loads] != 1 || $loads eq "port"} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    return [expr {[[$load getMTerm] getName] eq "D"
+                  && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]}]
+}
+
+# =============================================================================
+# Order by location
+# =============================================================================
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine through bands of one half strip, upward or downward
+proc serpentine {cells upward} {
+    set keyed {}
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        set row [expr {$y / $::band}]
+        if {!$upward} {
+            set row [expr {-$row}]
+        }
+        set x [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $x $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Each chain runs up the west half of its strip and back down the east half,
+# so it starts and ends near the south edge where the scan pins are
+proc order_strip {cells} {
+    set by_x [lsort -integer -index 0 [lmap inst $cells {list [lindex [centre $inst] 0] $inst}]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}]
+    set east [lmap item [lrange $by_x $half end] {lindex $item 1}]
+    return [concat [serpentine $west 1] [serpentine $east 0]]
+}
+
+# =============================================================================
+# Chains
+# =============================================================================
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        dict lappend registers [clock_domain $inst] $inst
+    }
+}
+set total 0
+dict for {domain cells} $registers {
+    incr total [llength $cells]
+    puts "scan stitch: domain $domain, [llength $cells] registers"
+}
+
+# Chains go to domains by size; domains too small for a chain of their own
+# go at the front of chain 0, behind lockup latches, since they sit at the
+# clock corner.
+set chains {}
+set front {}
+set large [dict create]
+dict for {domain cells} $registers {
+    set share [expr {round(double([llength $cells]) * $scan_chains / $total)}]
+    if {$share == 0} {
+        set front [concat $front [serpentine $cells 1]]
+    } else {
+        dict set large $domain $share
+    }
+}
+set assigned [tcl::mathop::+ {*}[dict values $large]]
+set biggest [lindex [lsort -integer -stride 2 -index 1 -decreasing $large] 0]
+dict incr large $biggest [expr {$scan_chains - $assigned}]
+
+dict for {domain count} $large {
+    set by_x [lsort -integer -index 0 [lmap inst [dict get $registers $domain] {list [lindex [centre $inst] 0] $inst}]]
+    set size [llength $by_x]
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * $size / $count}]
+        set last  [expr {($k + 1) * $size / $count - 1}]
+        lappend chains [list [lindex [centre [lindex $by_x $first 1]] 0] \
+            [order_strip [lmap item [lrange $by_x $first $last] {lindex $item 1}]]]
+    }
+}
+set chains [lmap chain [lsort -integer -index 0 $chains] {lindex $chain 1}]
+lset chains 0 [concat $front [lindex $chains 0]]
+
+# Move the nearest register that is no first stage to the end of each chain
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set chain [lindex $chains $k]
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        if {![first_stage [lindex $chain $i]]} {
+            break
+        }
+    }
+    if {$i < 0} {
+        error "scan stitch: chain $k has only synchronizer first stages"
+    }
+    lset chains $k [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+}
+
+# =============================================================================
+# Connections
+# =============================================================================
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "scan_q_[$inst getId]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Transparent while the launching clock is low, so the next domain's edge
+# takes the bit that the launching edge shifted out
+proc add_lockup {source_inst net k index} {
+    set latch [odb::dbInst_create $::block $::lockup_master "scan_lockup_${k}_$index"]
+    set tie   [odb::dbInst_create $::block $::tie_master "scan_lockup_tie_${k}_$index"]
+    set high  [odb::dbNet_create $::block "scan_lockup_high_${k}_$index"]
+    set out   [odb::dbNet_create $::block "scan_lockup_q_${k}_$index"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $net
+    [$latch findITerm GATE_N] connect [[$source_inst findITerm CLK] getNet]
+    [$latch findITerm Q] connect $out
+    foreach cell [list $latch $tie] {
+        lassign [centre $source_inst] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    return $out
+}
+
+# The buffers and tie cell that held a scan output low, once nothing reads them
+proc drop_tie_off {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf_|tie)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set upstream [expr {[$driver findITerm A] eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+set lockups 0
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set chain [lindex $chains $k]
+    set net [port_net "scan_in\[$k\]"]
+    set previous NULL
+    set previous_domain ""
+    foreach inst $chain {
+        set domain [clock_domain $inst]
+        if {$previous ne "NULL" && $domain ne $previous_domain} {
+            set net [add_lockup $previous $net $k $lockups]
+            incr lockups
+        }
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+        set previous $inst
+        set previous_domain $domain
+    }
+
+    # The port leaves its tie-off for the last register
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $net
+    drop_tie_off $old
+    puts "scan stitch: chain $k, [llength $chain] registers, ends on [[lindex $chain end] getName]"
+}
+puts "scan stitch: $scan_chains chains, $lockups lockup latches"

@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# 3_cts.tcl : clock trees and timing repair
+# -----------------------------------------------------------------------------
+
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/txcal/setup.tcl
+
+read_stage 2_place
+load_constraints
+
+source $flow/txcal/clock.tcl
+
+write_stage 3_cts
+report_stage 3_cts
+report_modes 3_cts

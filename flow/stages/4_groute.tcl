@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# 4_groute.tcl : global routing, antenna and timing repair
+# -----------------------------------------------------------------------------
+
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/txcal/setup.tcl
+
+read_stage 3_cts
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers
+foreach layer [array names route_adjustment] {
+    set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+set_macro_extension 2
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/4_groute.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_groute.incremental.rpt
+
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_guides $build/4_groute.guide
+write_stage 4_groute
+report_stage 4_groute
+report_modes 4_groute

@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# clock.tcl : txcal clock trees, repair behind them
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+# The tree builder spends skew on timing unless it is bounded, so it aims at
+# two thirds of the 0.6 ns limit and keeps the rest for routing.
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size \
+    -max_skew [expr {2.0 * $cts_max_skew / 3}]
+
+set_propagated_clock [all_clocks]
+
+# The tree builder can leave a clock of a few registers without a tree, with
+# the port driving register pins; such a port gets one buffer of its own.
+set block [ord::get_db_block]
+foreach port {clk_wb clk_nb hclk scan_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+            -buffer_name ${port}_root -net_name ${port}_root
+        puts "clock: $port drove $registers registers directly, buffered"
+    }
+}
+
+# =============================================================================
+# Repair behind the tree
+# =============================================================================
+
+# Port budgets follow the tree, so the constraints are read again with the
+# tree in place before timing repair
+set ::clock_tree_built 1
+read_sdc $sdc_flow
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Insertion and skew
+# =============================================================================
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_clock_skew -corner $corner > $reports/3_cts.skew.$corner.rpt
+    report_clock_latency -corner $corner > $reports/3_cts.latency.$corner.rpt
+}

@@ -1,0 +1,123 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : txcal views, corners and settings by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Run environment
+# =============================================================================
+
+set build     $::env(BUILD)
+set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc_flow  $::env(SDC_FLOW)
+set reports   $build/reports
+file mkdir $reports
+set_thread_count $threads
+
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set flow_lib  [file dirname [file dirname [file normalize [info script]]]]/lib
+source $flow_lib/stage.tcl
+
+# =============================================================================
+# Views
+# =============================================================================
+
+set sram_macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $sram_macros {
+    read_lef $sram_ref/lef/$macro.lef
+}
+
+# Slow for setup, fast for hold, with the macros in both
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $sram_macros {
+    read_liberty -corner slow $sram_ref/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_ref/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# =============================================================================
+# Floorplan settings
+# =============================================================================
+
+set site             CoreSite
+set utilization      0.52
+set aspect_ratio     1.5
+set core_margin      10.0
+set macro_halo       20.0
+set macro_channel    40.0
+set clock_corner     120.0
+set street_height    380.0
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+set signal_layers    Metal2-TopMetal1
+set pin_layer_hor    Metal3
+set pin_layer_ver    Metal2
+
+# Tracks on the cells' own grid; the platform's offsets miss it
+set track_pitch_x    0.48
+set track_pitch_y    0.42
+
+# Crowding Metal2 slows detailed routing most
+array set route_adjustment {
+    Metal2     0.65
+    Metal3     0.50
+    Metal4     0.15
+    Metal5     0.15
+    TopMetal1  0.15
+}
+
+# =============================================================================
+# Placement settings
+# =============================================================================
+
+set place_density    0.60
+set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set scan_chains      8
+
+# Scan twin of every register cell that synthesis may use
+array set scan_twin {
+    sg13g2_dfrbp_1     sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2     sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1    sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2    sg13g2_sdfrbpq_2
+}
+
+# =============================================================================
+# Clock tree settings
+# =============================================================================
+
+# The kit's fanout limit of 8 binds the tree's leaves too
+set cts_cluster_size 8
+set cts_max_skew     0.6
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer  sg13g2_buf_16
+
+# =============================================================================
+# Repair settings
+# =============================================================================
+
+# The SRAMs' write-data hold is about 1.0 ns at the slow corner, so a margin
+# is kept on every hold end to avoid misses at the macro pins after extraction.
+set hold_margin      0.1
+set setup_margin     0.05
+set antenna_diode    sg13g2_antennanp
+
+# =============================================================================
+# Finish settings
+# =============================================================================
+
+# Decap cells break rule M1.b, so the rows are filled with plain fill only
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

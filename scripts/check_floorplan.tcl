@@ -1,0 +1,380 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed txcal against floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+# Run from the repository root:
+#   CHECK_DEF=build/txcal/2_place.def openroad -exit scripts/check_floorplan.tcl
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+set target_utilization   52.0
+set target_aspect        1.5
+set target_halo          20.0
+set target_channel       40.0
+set growth_allowance     8.0
+set scan_chains          8
+set macro_orients        {R0 MX}
+set top_signal_layer     TopMetal1
+set forbidden_layer      TopMetal2
+
+set failures 0
+
+proc verdict {rule ok detail} {
+    puts [format "%-6s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $rule $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+# =============================================================================
+# Views
+# =============================================================================
+
+if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
+    puts "FAIL   input                  no DEF in CHECK_DEF"
+    exit 1
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob $sram_ref/lef/RM_IHPSG13_*_c2_bm_bist.lef] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# =============================================================================
+# Flow settings
+# =============================================================================
+
+set settings [dict create]
+set file [open flow/txcal/setup.tcl]
+foreach line [split [read $file] \n] {
+    if {[regexp {^set\s+(\w+)\s+(\S+)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $file
+
+proc setting {name} {
+    if {![dict exists $::settings $name]} {
+        verdict setting 0 "flow/txcal/setup.tcl sets no $name"
+        return 0
+    }
+    return [dict get $::settings $name]
+}
+
+verdict setting_utilization [expr {abs([setting utilization] * 100 - $target_utilization) < 1e-6}] \
+    "utilization [setting utilization]"
+verdict setting_aspect [expr {abs([setting aspect_ratio] - $target_aspect) < 1e-6}] \
+    "aspect_ratio [setting aspect_ratio]"
+verdict setting_halo [expr {[setting macro_halo] >= $target_halo}] "macro_halo [setting macro_halo]"
+verdict setting_channel [expr {[setting macro_channel] >= $target_channel}] \
+    "macro_channel [setting macro_channel]"
+verdict setting_layers [expr {[lindex [split [setting signal_layers] -] 1] eq $top_signal_layer}] \
+    "signal_layers [setting signal_layers]"
+
+# =============================================================================
+# Outline and utilization
+# =============================================================================
+
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+verdict aspect [expr {abs($aspect - $target_aspect) < 0.01}] \
+    [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {$utilization >= $target_utilization - 0.5
+                           && $utilization <= $target_utilization + $growth_allowance}] \
+    [format "%.1f%% (cells %.0f, macros %.0f um2)" $utilization $cell_area $macro_area]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+verdict macro_count [expr {[llength $macros] == 7}] "[llength $macros] SRAMs"
+
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    verdict orientation [expr {$orient in $macro_orients}] "$name $orient"
+    verdict macro_fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] \
+        "$name [$inst getPlacementStatus]"
+
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+                      && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    verdict macro_in_core $inside $name
+}
+
+# Channels between macros: two outlines that face each other across a gap
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [[lindex $macros $i] getBBox]
+        set b [[lindex $macros $j] getBBox]
+        set gap_x [um [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
+        set gap_y [um [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
+        set gap [expr {max($gap_x, $gap_y)}]
+        if {$gap < $target_channel} {
+            verdict channel 0 [format "%.1f um between %s and %s" $gap \
+                [[lindex $macros $i] getName] [[lindex $macros $j] getName]]
+        }
+    }
+}
+
+# Widest macro row with halos against 98% of the core width
+set boxes [lsort -integer -index 0 [lmap inst $macros {
+    set box [$inst getBBox]
+    list [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}]]
+set widest 0.0
+set row {}
+foreach box [concat $boxes [list {inf inf 0 0}]] {
+    if {[llength $row] > 0 && ([lindex $box 0] eq "inf" || [lindex $box 0] >= [lindex $row 1])} {
+        set width [expr {[um [expr {[lindex $row 3] - [lindex $row 2]}]] + 2 * $target_halo}]
+        set widest [expr {max($widest, $width)}]
+        set row {}
+    }
+    if {[lindex $box 0] eq "inf"} {
+        break
+    }
+    if {[llength $row] == 0} {
+        set row $box
+    } else {
+        set row [list [lindex $row 0] [expr {max([lindex $row 1], [lindex $box 1])}] \
+            [expr {min([lindex $row 2], [lindex $box 2])}] [expr {max([lindex $row 3], [lindex $box 3])}]]
+    }
+}
+verdict row_width [expr {$widest <= 0.98 * $core_width}] \
+    [format "widest row %.1f um, limit %.1f um" $widest [expr {0.98 * $core_width}]]
+
+# Halos: no standard cell within the halo of any macro
+set halo [expr {round($target_halo * $dbu) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo
+            && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+            if {$intruders < 5} {
+                puts "       [$inst getName] lies within the halo of [$macro getName]"
+            }
+            incr intruders
+        }
+    }
+}
+verdict halo [expr {$intruders == 0}] "$intruders cells within [format %.0f $target_halo] um of a macro"
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Side and span of each interface as fractions of the die, west to east and
+# south to north
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set pin_rules {
+    mod_*        west   0.30 0.70
+    fb_*         east   0.00 0.50
+    tx_*         east   0.50 1.00
+    ahb_*        north  0.50 1.00
+    hclk         north  0.00 1.00
+    hresetn      north  0.00 1.00
+    clk_wb       south  0.00 0.15
+    clk_nb       south  0.00 0.15
+    rate_nb      south  0.00 0.15
+    core_rst_n   south  0.00 0.15
+    scan_*       south  0.00 1.00
+}
+
+proc pin_side {bterm} {
+    set box [$bterm getBBox]
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set misplaced 0
+set unmatched 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set rule_found 0
+    foreach {pattern side low high} $pin_rules {
+        if {![string match $pattern $name]} {
+            continue
+        }
+        set rule_found 1
+        set box [$bterm getBBox]
+        set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] / $die_width}]
+        set y [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] / $die_height}]
+        set along [expr {$side in {west east} ? $y : $x}]
+        if {[pin_side $bterm] ne $side || $along < $low || $along > $high} {
+            if {$misplaced < 5} {
+                puts [format "       %s on the %s side at %.2f, expected %s %.2f to %.2f" \
+                    $name [pin_side $bterm] $along $side $low $high]
+            }
+            incr misplaced
+        }
+        break
+    }
+    if {!$rule_found} {
+        puts "       $name has no side in the floorplan"
+        incr unmatched
+    }
+}
+verdict pin_sides [expr {$misplaced == 0 && $unmatched == 0}] \
+    "$misplaced pins off their side, $unmatched without a side"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Repair may put buffers, delay cells or inverter pairs on a scan path
+proc passes_through {inst} {
+    return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Chain links that a net reaches through buffers, inverters and delay cells:
+# scan data pins, lockup latch inputs and scan output ports
+proc next_links {net} {
+    set links {}
+    if {$net eq "NULL"} {
+        return $links
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend links [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[passes_through $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set links [concat $links [next_links [$output getNet]]]
+                }
+            }
+        } elseif {$pin eq "SCD"} {
+            lappend links [list register $inst]
+        } elseif {$pin eq "D" && [string match sg13g2_dll* [[$inst getMaster] getName]]} {
+            lappend links [list latch $inst]
+        }
+    }
+    return $links
+}
+
+set scan_registers 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_registers
+    }
+}
+
+set chained 0
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set port [$block findBTerm "scan_in\[$k\]"]
+    if {$port eq "NULL"} {
+        verdict chain_$k 0 "no port scan_in\[$k\]"
+        continue
+    }
+    set links [next_links [$port getNet]]
+    set length 0
+    set ending ""
+    while {1} {
+        if {[llength $links] != 1} {
+            set ending "a branch of [llength $links] links after $length registers"
+            break
+        }
+        lassign [lindex $links 0] kind item
+        if {$kind eq "port"} {
+            set ending $item
+            break
+        }
+        if {$kind eq "register"} {
+            incr length
+        }
+        if {$length > $scan_registers} {
+            set ending "a loop"
+            break
+        }
+        set output [$item findITerm Q]
+        set links [next_links [$output getNet]]
+    }
+    incr chained $length
+    verdict chain_$k [expr {$ending eq "scan_out\[$k\]" && $length > 0}] \
+        "scan_in\[$k\] to $ending through $length registers"
+}
+verdict chain_cover [expr {$chained == $scan_registers}] \
+    "$chained of $scan_registers scan registers on the chains"
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+# Pins, supply wires and signal wires as the DEF writes them; a cut to the
+# forbidden layer counts as well
+set forbidden_cut [regsub {Metal} $forbidden_layer Via]
+set on_top 0
+set section ""
+set file [open $::env(CHECK_DEF)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(PINS|SPECIALNETS|NETS)\s} $line -> name]} {
+        set section $name
+    } elseif {[regexp {^END\s+(PINS|SPECIALNETS|NETS)} $line]} {
+        set section ""
+    } elseif {$section ne "" && [regexp "\\m($forbidden_layer|$forbidden_cut)" $line]} {
+        incr on_top
+    }
+}
+close $file
+verdict top_layer [expr {$on_top == 0}] "$on_top shapes or pins on $forbidden_layer"
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures failures in [file tail $::env(CHECK_DEF)]"
+    exit 1
+}
+puts "check_floorplan: all rules pass in [file tail $::env(CHECK_DEF)]"
+exit 0
