@@ -115,6 +115,23 @@ module txcal #(
     );
 
     // -----------------------------------------------------------------------
+    // Rate in force
+    // -----------------------------------------------------------------------
+
+    // The mux's select flops run on the falling edge of their clock, so the
+    // select is retimed into the core before it steers the correction set.
+    // It only changes while the core clock is stopped, so the one-edge lag
+    // falls on flushed samples.
+    reg rate_nb_core;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            rate_nb_core <= 1'b0;
+        else
+            rate_nb_core <= sel_nb;
+    end
+
+    // -----------------------------------------------------------------------
     // AHB slave and local registers
     // -----------------------------------------------------------------------
 
@@ -341,7 +358,7 @@ module txcal #(
         .rst_n               (core_reset_n),
         .ahb_rst_n           (ahb_reset_core_n),
         .run_active          (run_active),
-        .sel_nb              (sel_nb),
+        .sel_nb              (rate_nb_core),
         .latched_nb          (latched_nb),
         .corr_wb_tau         (corr_wb_tau),
         .corr_wb_beta        (corr_wb_beta),
@@ -632,7 +649,7 @@ module txcal #(
         .enable            (run_active | log_access | search_busy),
         .test_en           (scan_en),
         .flush             (flush),
-        .sel_nb            (sel_nb),
+        .sel_nb            (rate_nb_core),
         .cmd_valid         (cmd_valid),
         .cmd_start_cal     (cmd_start_cal),
         .cmd_start_measure (cmd_start_measure),
