@@ -28,21 +28,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_wb", "period_ns": 8.680, "target_ns": 8.680},
-    {"port": "clk_nb", "period_ns": 13.020, "target_ns": 13.020},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_wb",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "clk_nb",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_txcal",
-    "files": ["tb/tb_txcal.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tb_ahb_master.sv",
+      "tb/tb_txcal.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=live"]
+    "plusargs": [
+      "+test=workload",
+      "+test=live",
+      "+test=rate",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_both",
+      "+test=ahb",
+      "+test=fft",
+      "+test=search",
+      "+test=chirp"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txcal_model.py",
@@ -53,7 +97,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/wideband.sdc"]},
-  "goal": {"figure": "bench_spectrum_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wideband.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spectrum_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -443,10 +443,15 @@ module txcal #(
     wire        env_valid;
     wire        phase_valid;
 
+    // The live path also stays flushed until the configuration has landed
+    // after a core reset, so no sample filtered with reset coefficients is
+    // ever marked valid.
+    wire live_flush = flush | ~core_ready;
+
     live_input u_live_input (
         .clk         (core_clk),
         .rst_n       (core_reset_n),
-        .flush       (flush),
+        .flush       (live_flush),
         .src_chirp   (run_active | src_chirp),
         .mod_amp     (mod_amp),
         .mod_phase   (mod_phase),
@@ -464,7 +469,7 @@ module txcal #(
     ) u_bw_fir (
         .clk       (core_clk),
         .rst_n     (core_reset_n),
-        .flush     (flush),
+        .flush     (live_flush),
         .amp_in    (live_amp),
         .valid_in  (live_valid),
         .coef_a    (coef_a),
@@ -477,7 +482,7 @@ module txcal #(
     farrow u_farrow (
         .clk       (core_clk),
         .rst_n     (core_reset_n),
-        .flush     (flush),
+        .flush     (live_flush),
         .fir_in    (fir_out),
         .valid_in  (fir_valid),
         .mu        (live_tau[9:0]),
@@ -488,7 +493,7 @@ module txcal #(
     phase_delay u_phase_delay (
         .clk         (core_clk),
         .rst_n       (core_reset_n),
-        .flush       (flush),
+        .flush       (live_flush),
         .phase_in    (live_phase),
         .valid_in    (live_valid),
         .int_delay   (live_tau[11:10]),
@@ -496,7 +501,7 @@ module txcal #(
         .phase_valid (phase_valid)
     );
 
-    assign tx_valid = env_valid & phase_valid & core_ready;
+    assign tx_valid = env_valid & phase_valid;
 
     // -----------------------------------------------------------------------
     // Stimulus and capture
@@ -517,11 +522,23 @@ module txcal #(
     wire [31:0] fft_rd_data_a;
     wire [31:0] fft_rd_data_b;
 
+    // A chirp selected outside a run starts from theta 0 at START_BIN.
+    reg src_chirp_q;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            src_chirp_q <= 1'b0;
+        else
+            src_chirp_q <= src_chirp;
+    end
+
+    wire chirp_start = chirp_restart | (src_chirp & ~src_chirp_q);
+
     chirp_gen u_chirp_gen (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
         .enable       (run_active | src_chirp | chirp_busy),
-        .restart      (chirp_restart),
+        .restart      (chirp_start),
         .step         (chirp_step),
         .start_bin    (start_bin),
         .step_bin     (step_bin),
