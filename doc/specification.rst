@@ -81,7 +81,9 @@ latency of 13 cycles, counting both edges, against the limit of 15.
 An input sample whose valid is 0 enters as amplitude 0 and phase 0 with valid 0.
 The filter state therefore follows from the valid samples alone, and tx_env and
 tx_phase are 0 while their own valid bits are 0. tx_valid is the AND of the
-envelope and phase valid bits and of core_ready (section 6.4).
+envelope and phase valid bits. The live path is held flushed while core_ready
+is 0 (section 6.4), so no sample filtered with reset coefficients is ever
+marked valid.
 
 2.2 FIR
 -------
@@ -154,7 +156,8 @@ stored sets change only when a calibration completes or firmware loads them
 
 The input register takes the chirp generator's output during a run, or when
 CTRL.SRC_CHIRP is 1. Otherwise it takes the modem's mod_amp, mod_phase and
-mod_valid.
+mod_valid. When SRC_CHIRP rises in the core's shadow registers, the chirp
+generator restarts at START_BIN with theta = 0.
 
 3. Chirp generator
 ==================
