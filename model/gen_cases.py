@@ -66,6 +66,15 @@ FFT_BANDS = ((15, 40), (500, 14), (41, 60))
 TONE_BANDS = ((95, 105), (80, 94), (106, 120))
 TONE_BIN = 100
 
+# Channel at DC with a wrapping in-band range, then a channel at the top whose
+# upper adjacent range wraps through bin 0. Tones are (amplitude, bin, phase).
+BAND_CASES = [
+    ("band_dc", ((500, 12), (440, 499), (13, 72)),
+     [(700, 4, 0.3), (650, 506, 1.1), (300, 470, 2.0), (330, 40, 0.7), (180, 200, 0.4)]),
+    ("band_top", ((440, 470), (400, 439), (471, 30)),
+     [(700, 455, 0.5), (250, 420, 1.3), (300, 500, 2.2), (250, 12, 0.9), (180, 200, 0.4)]),
+]
+
 CHIRP_START_BIN = 37
 CHIRP_AMP = 2486
 CHIRP_CENTRE = 0x2A00
@@ -285,6 +294,26 @@ def write_tone_case():
     return lines
 
 
+def write_band_case(tag, bands, components):
+    frame = tone_frame(components)
+    acc, result = model.measure([frame], 0, bands)
+    stimulus = [feedback_word(i, q) for i, q in zip(*frame)]
+
+    # Keep the adjacent sum above 2^25 with bit 25 set, so RES_ADJ[16] is 1.
+    if not (result["adj"] >> 25) & 1:
+        raise ValueError("%s: bit 25 of the adjacent sum is 0" % tag)
+
+    ranges = ", ".join("%d..%d" % band for band in bands)
+    lines = write_hex("%s_cfg.hex" % tag, "band case %s, AVG_LOG2 0, bands %s, AHB writes"
+                      % (tag, ranges), writes_to_words(spectrum_writes(0, bands)))
+    lines += write_hex("%s_in.hex" % tag, "band case %s, tones at bins %s, {q, i}"
+                       % (tag, ", ".join(str(b) for _, b, _ in components)), stimulus)
+    lines += write_hex("%s_exp.hex" % tag, "band case %s, acc[0..511] then RES_INBAND, "
+                       "RES_ADJ, RES_SPUR, RES_SPUR_BIN" % tag,
+                       acc + model.result_registers(result))
+    return lines
+
+
 def write_chirp_case():
     coef_a = [0, 0, 0, 1024]
     coef_b = [0, 0, 0, 0]
@@ -360,6 +389,8 @@ def main():
         lines += write_live_case(tag, taps, tau, seed)
     lines += write_fft_case()
     lines += write_tone_case()
+    for tag, bands, components in BAND_CASES:
+        lines += write_band_case(tag, bands, components)
     lines += write_chirp_case()
     lines += write_search_case()
     print("tests/cases: %d lines" % lines)

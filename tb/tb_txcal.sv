@@ -122,10 +122,14 @@ module tb_txcal;
         end
     end
 
+    // scan_clk is idle in a functional system. The rate run holds it low, so a
+    // rate change must complete on clk_wb and clk_nb alone.
+    bit scan_clk_idle = 0;
+
     initial begin
         forever begin
             #20.0;
-            scan_clk = ~scan_clk;
+            scan_clk = scan_clk_idle ? 1'b0 : ~scan_clk;
         end
     end
 
@@ -1761,6 +1765,22 @@ module tb_txcal;
         expect_error(1, 'h03FC, 0, 2, "unmapped address");
         expect_error(0, 'h3000, 0, 2, "unmapped address");
         expect_error(0, 'h3FFC, 0, 2, "unmapped address");
+
+        // words of the local and core ranges that name no register
+        for (int address = 'h054; address <= 'h05C; address += 4) begin
+            expect_error(0, address, 0, 2, "address naming no register");
+            expect_error(1, address, 32'hFFFF_FFFF, 2, "address naming no register");
+        end
+        for (int address = 'h074; address <= 'h0FC; address += 4) begin
+            expect_error(0, address, 0, 2, "address naming no register");
+            expect_error(1, address, 32'hFFFF_FFFF, 2, "address naming no register");
+        end
+        for (int address = 'h124; address <= 'h1FC; address += 4) begin
+            expect_error(0, address, 0, 2, "address naming no register");
+            expect_error(1, address, 32'hFFFF_FFFF, 2, "address naming no register");
+        end
+        check_local_reset_values("after writes to unmapped words");
+        reg_check(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after writes to unmapped words");
         reg_check(A_SETTLE, 64, 32'hFFFF_FFFF, "no write by an ERROR transfer");
         bus.hburst_next = 3'b011;
         bus.hprot_next  = 4'b1110;
@@ -1913,7 +1933,7 @@ module tb_txcal;
     // Run: fft
     // =======================================================================
 
-    task automatic spectrum_case(string name, int frames, int gap);
+    task automatic spectrum_case(string name, int file_frames, int frames, int gap);
         logic [31:0] status;
         logic [31:0] data;
         int results [4] = '{A_RES_INBAND, A_RES_ADJ, A_RES_SPUR, A_RES_SPUR_BIN};
@@ -1923,11 +1943,11 @@ module tb_txcal;
         load_case(name, 0, 1);
         if (exp_length != 516)
             fail("case file", $sformatf("%s_exp: %0d words, expected 516", name, exp_length));
-        load_frames({"tests/cases/", name, "_in.hex"}, (name == "fft") ? 1024 : 512);
+        load_frames({"tests/cases/", name, "_in.hex"}, 512 * file_frames);
         clear_irq();
         apply_cfg();
         wait_edges(3000);
-        start_frames((name == "fft") ? 2 : 1, frames, gap);
+        start_frames(file_frames, frames, gap);
         wait_irq(IRQ_DONE | IRQ_ABORTED, frames * (512 + gap + 2600) * 9 + 100000, status);
         if (status[2:0] != IRQ_DONE)
             fail({name, " case end"}, $sformatf("IRQ_STATUS %h, expected DONE", status));
@@ -1951,8 +1971,12 @@ module tb_txcal;
 
     task automatic run_fft();
         load_twiddles(0);
-        spectrum_case("fft", 2, 400);
-        spectrum_case("tone", 64, 2600);
+        spectrum_case("fft", 2, 2, 400);
+        spectrum_case("tone", 1, 64, 2600);
+
+        // wrapping in-band and upper adjacent ranges
+        spectrum_case("band_dc", 1, 1, 300);
+        spectrum_case("band_top", 1, 1, 300);
     endtask
 
     // =======================================================================
@@ -2303,7 +2327,8 @@ module tb_txcal;
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "none";
-        debug_on = $test$plusargs("debug");
+        debug_on      = $test$plusargs("debug");
+        scan_clk_idle = (test_name == "rate");
         case (test_name)
             "workload":   watchdog_ns = 3.0e6;
             "search":     watchdog_ns = 8.0e6;
