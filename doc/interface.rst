@@ -71,6 +71,12 @@ transfer is accepted when ahb_hsel, ahb_htrans[1] and ahb_hready are all 1.
 IDLE and BUSY transfers get an OKAY response with no action. Each beat of a
 burst stands alone, and hburst and hprot are ignored.
 
+The slave's own reset is released on the second rising hclk edge after hresetn
+rises, and ahb_hreadyout stays low until the edge after that. A transfer must
+not start before the slave is out of reset. On a bus that routes ahb_hreadyout as
+HREADY, the low ahb_hreadyout holds the first transfer. On a shared bus, a
+transfer accepted in the cycle after the release is served normally.
+
 Local registers answer with no wait state. Core registers and memories answer
 through the bridge, with wait states until the core has answered (typically 8 to
 12 hclk cycles). The responses are listed below.

@@ -70,9 +70,9 @@ module ahb_slave (
     assign hreadyout = (phase == PH_IDLE) | (phase == PH_DONE) | (phase == PH_ERR2) | ((phase == PH_LOCAL) & ~local_wait);
     assign hresp     = (phase == PH_ERR1) | (phase == PH_ERR2);
 
-    // The slave holds hreadyout low in reset and for one cycle after, so a
-    // transfer started while its reset is still being released waits
-    // instead of being lost.
+    // The slave holds hreadyout low in reset and for one cycle after, so on a
+    // bus that routes it as HREADY a transfer waits until the slave is out
+    // of reset. A transfer that a shared bus accepts in that cycle is served.
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             phase   <= PH_RESET;
@@ -83,8 +83,6 @@ module ahb_slave (
                 phase <= PH_ERR1;
             else if (core_done)
                 phase <= PH_DONE;
-        end else if (phase == PH_RESET) begin
-            phase <= PH_IDLE;
         end else if (phase == PH_ERR1) begin
             phase <= PH_ERR2;
         end else if (!local_wait) begin
