@@ -1,0 +1,6 @@
+# -----------------------------------------------------------------------------
+# export_netlist.tcl : gate netlist of one layout stage
+# -----------------------------------------------------------------------------
+
+read_db $::env(BUILD)/$::env(STAGE).odb
+write_verilog $::env(OUT)

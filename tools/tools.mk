@@ -1,0 +1,113 @@
+# -----------------------------------------------------------------------------
+# tools.mk : tool commands behind the Makefile targets
+# -----------------------------------------------------------------------------
+
+SRAM_LIB_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+
+SLOW_LIBS := $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(SRAM_LIB_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+CELL_MODELS := $(STDCELL_LIB_DIR)/verilog/sg13g2_stdcell.v \
+               $(STDCELL_LIB_DIR)/verilog/sg13g2_udp.v \
+               $(SRAM_LIB_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_LIB_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach macro,$(MACROS),$(SRAM_LIB_DIR)/verilog/$(macro).v)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+UNIT_NETLISTS := $(foreach unit,$(GATED_UNITS),$(SYNTH_DIR)/units/$(unit)/$(unit).v)
+TOP_SOURCES   := $(filter-out $(foreach unit,$(GATED_UNITS),rtl/$(unit).v),$(RTL_FILES)) $(UNIT_NETLISTS)
+
+# Each gated unit is built alone with its clock on a port, then the top reads
+# the unit netlists in place of their RTL.
+define synthesize
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/units
+	for unit in $(GATED_UNITS); do \
+	    mkdir -p $(SYNTH_DIR)/units/$$unit; \
+	    UNIT=$$unit SYNTH_DIR=$(SYNTH_DIR) TAPS=$(TAPS) THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" \
+	        gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/units/$$unit/synth.log 2>&1 \
+	        || { tail -40 $(SYNTH_DIR)/units/$$unit/synth.log; exit 1; }; \
+	    grep -h -E 'SEQ-011' $(SYNTH_DIR)/units/$$unit/synth.log; \
+	done
+	UNIT= SYNTH_DIR=$(SYNTH_DIR) TAPS=$(TAPS) THREADS=$(SYNTH_THREADS) RTL_FILES="$(TOP_SOURCES)" \
+	    gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h -E 'FLOW-040|FLOW-042' $(SYNTH_DIR)/synth.log || true
+endef
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+# $(call run_stage,1_floorplan)
+define run_stage
+	BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_FLOW=$(SDC_FLOW) THREADS=$(THREADS) \
+	    laypnr -exit flow/stages/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# $(call export_netlist,2_place,FILE)
+define export_netlist
+	STAGE=$(1) BUILD=$(BUILD) OUT=$(2) laypnr -exit tools/export_netlist.tcl \
+	    > $(BUILD)/logs/export_$(1).log 2>&1 || { tail -20 $(BUILD)/logs/export_$(1).log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# $(call simulate,FILE_LIST,TOP,PLUSARGS)
+define simulate
+	cd $(BENCH_DIR) && poppy sim -f $(1) --top $(2) --seed $(SEED) --threads $(THREADS) --timescale $(BENCH_SCALE) $(3) \
+	    > sim.log 2>&1; status=$$?; tail -20 sim.log; exit $$status
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The check refuses inputs behind a symbolic link or in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+EQ_REAL := $(abspath $(shell readlink -f build))/txcal/eqcheck
+
+define equivalence
+	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    --ignore-assertions --remove-port scan_out \
+	    --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v \
+	    -G TAPS=$(TAPS) $(RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_REAL)/ref.log; exit 1; }
+	python3 tools/drop_ports.py scan_out < $(1) > $(EQ_REAL)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQ_REAL)/in/hints
+	for unit in $(GATED_UNITS); do cp -r $(SYNTH_DIR)/units/$$unit/hints $(EQ_REAL)/in/$$unit.hints; done
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_wb', 'clk_nb', 'hclk', 'scan_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: [$(subst $(space),$(comma)$(space),'in/hints' $(foreach unit,$(GATED_UNITS),'in/$(unit).hints'))]"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQ_REAL)/job.yaml
+	cd $(EQ_REAL) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -15 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+endef
+
+comma := ,
+space := $(empty) $(empty)
