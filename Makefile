@@ -1,0 +1,198 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, checks and hand-off views of txcal
+# -----------------------------------------------------------------------------
+
+DESIGN        := txcal
+BUILD         := build/$(DESIGN)
+TAPS          ?= 9
+THREADS       ?= 4
+SYNTH_THREADS ?= 4
+EQ_THREADS    ?= 4
+EQ_WALL_S     ?= 1800
+SEED          ?= 1
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+design_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
+
+RTL_FILES   := $(call design_field,["files"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_TOP   := $(call design_field,["bench"]["top"])
+BENCH_ARGS  := $(call design_field,["bench"]["plusargs"])
+BENCH_SCALE := $(call design_field,["bench"]["timescale"])
+MACROS      := $(call design_field,["macros"])
+
+# Units whose clock enables become clock gates in synthesis
+GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+SDC_FLOW  := constraints/flow.sdc
+SDC_MODES := constraints/wideband.sdc constraints/narrowband.sdc constraints/shift.sdc
+BENCH_DIR := $(BUILD)/bench
+VIEWS_DIR := $(BUILD)/views
+
+FLOW_SCRIPTS = $(wildcard flow/lib/*.tcl flow/txcal/*.tcl flow/scan/*.tcl)
+
+include tools/tools.mk
+include tools/checks.mk
+
+.PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
+        signoff-function cases-check \
+        cases model-test bench signoff views ci clean FORCE
+
+all: finish
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs or settings changes, not their
+# dates. Each stamp holds one sum over the inputs and is rewritten only when
+# that sum differs, so make sees it as new only then.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D) $(BUILD)/logs
+	@set -o pipefail; { echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FLOW) constraints/common.sdc constraints/unit.sdc $(SYNTH_SCRIPT) design.json,TAPS=$(TAPS) $(GATED_UNITS))
+
+$(NETLIST): $(BUILD)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	$(synthesize)
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/1_floorplan.odb
+place:     $(BUILD)/2_place.odb
+cts:       $(BUILD)/3_cts.odb
+route:     $(BUILD)/5_route.odb
+finish:    $(BUILD)/6_finish.gds
+eco:       $(BUILD)/7_eco.odb
+
+$(BUILD)/1_floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/stages/1_floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FLOW) constraints/common.sdc,)
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sum
+	$(call run_stage,1_floorplan)
+
+$(BUILD)/2_place.sum: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/1_floorplan.odb flow/stages/2_place.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/2_place.odb: $(BUILD)/2_place.sum
+	$(call run_stage,2_place)
+
+$(BUILD)/3_cts.sum: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$(BUILD)/2_place.odb flow/stages/3_cts.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/3_cts.odb: $(BUILD)/3_cts.sum
+	$(call run_stage,3_cts)
+
+$(BUILD)/4_groute.sum: $(BUILD)/3_cts.odb FORCE
+	$(call stamp,$(BUILD)/3_cts.odb flow/stages/4_groute.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/4_groute.odb: $(BUILD)/4_groute.sum
+	$(call run_stage,4_groute)
+
+$(BUILD)/5_route.sum: $(BUILD)/4_groute.odb FORCE
+	$(call stamp,$(BUILD)/4_groute.odb flow/stages/5_route.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sum
+	$(call run_stage,5_route)
+
+$(BUILD)/6_finish.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb flow/stages/6_finish.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/6_finish.gds: $(BUILD)/6_finish.sum
+	$(call run_stage,6_finish)
+
+$(BUILD)/7_eco.sum: $(BUILD)/6_finish.gds FORCE
+	$(call stamp,$(BUILD)/6_finish.gds flow/stages/7_eco.tcl $(FLOW_SCRIPTS) $(wildcard eco/*),)
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sum
+	$(call run_stage,7_eco)
+
+# The DEF of each stage is written beside its database.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+equiv: $(BUILD)/2_place.odb
+	$(call export_netlist,2_place,$(BUILD)/2_place.v)
+	$(call equivalence,$(BUILD)/2_place.v)
+
+early: $(BUILD)/2_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
+
+check-floorplan: $(BUILD)/2_place.odb
+	CHECK_DEF=$(BUILD)/2_place.def openroad -exit scripts/check_floorplan.tcl
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES)) +incdir+$(abspath tb) \
+	    > $(BENCH_DIR)/files.f
+	ln -s $(abspath tests) $(BENCH_DIR)/tests
+	$(call simulate,files.f,$(BENCH_TOP),$(BENCH_ARGS))
+
+signoff: finish eco
+	signoff run signoff/$(DESIGN).toml; \
+	status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+ci: synth place equiv early check-floorplan
+
+# The sign-off command's function checks, which need only the sources
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
+
+# The committed cases must be what the model writes today
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# The continuous-integration test. Every step runs, and the last line counts
+# the steps that passed and failed.
+CHECK_STEPS := signoff-function model-test cases-check ci
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+views: $(BUILD)/6_finish.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/6_finish.gds  $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD)/6_finish.v    $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD)/6_finish.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(SDC_MODES) constraints/common.sdc $(VIEWS_DIR)/
+	$(call run_stage,8_views)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
