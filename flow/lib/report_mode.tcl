@@ -13,7 +13,7 @@ read_stage $stage
 if {[string match {[3-7]_*} $stage]} {
     set ::clock_tree_built 1
 }
-read_sdc $sdc
+tee -variable sdc_messages -quiet "read_sdc $sdc"
 source $platform/setRC.tcl
 if {[string match {[3-7]_*} $stage]} {
     set_propagated_clock [all_clocks]
@@ -29,3 +29,27 @@ puts $file [format "%-12s %-12s setup %7.3f  tns %9.3f  hold %7.3f" $stage $mode
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 close $file
 report_checks -path_delay max -group_path_count 3 -digits 3 > $reports/$stage.$mode.setup.rpt
+
+# Constraint checks: a name that matches nothing, or an endpoint that no
+# constraint reaches, stops the stage.
+tee -variable setup_messages -quiet {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+set problems {}
+foreach line [split $sdc_messages \n] {
+    if {[regexp -nocase {not found|matches nothing|no .* objects? match} $line]} {
+        lappend problems $line
+    }
+}
+foreach line [split $setup_messages \n] {
+    if {[regexp {^Warning} $line]} {
+        lappend problems $line
+    }
+}
+set file [open $reports/$stage.$mode.constraints.rpt w]
+puts $file [join [concat [split $sdc_messages \n] [split $setup_messages \n]] \n]
+close $file
+if {[llength $problems] > 0} {
+    puts [join $problems \n]
+    error "constraints of $mode at $stage: [llength $problems] problems, see $reports/$stage.$mode.constraints.rpt"
+}

@@ -65,7 +65,7 @@ proc report_stage {name} {
 # Worst slack of each functional mode, each in a session of its own because
 # the mode files create their clocks afresh
 proc report_modes {name} {
-    foreach mode {wideband narrowband} {
+    foreach mode {wideband narrowband shift} {
         set sdc [file join [file dirname $::sdc_flow] $mode.sdc]
         if {![file exists $sdc]} {
             error "report: no constraints $sdc"

@@ -41,6 +41,37 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Inferred clock gates arrive with their test enable tied low. Shift needs
+# every gate open, so each one takes scan_en, and a tie cell left driving
+# nothing is removed.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable_net} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    incr gates
+
+    if {$old_net eq "NULL"} {
+        continue
+    }
+    set left_on_net [$old_net getITerms]
+    if {[llength $left_on_net] == 1} {
+        set tie [[lindex $left_on_net 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+puts "scan swap: $gates clock gates take scan_en"
+
 # Registers left without a twin would break a chain
 set left 0
 foreach inst [$block getInsts] {
