@@ -118,7 +118,7 @@ other              ERROR                                                   -
 ==================
 
 The local registers are reset by hresetn. Reserved bits read 0 and ignore
-writes. M = (N-1)/2 is 3 at N = 7.
+writes. M = (N-1)/2 is 4 at N = 9.
 
 =======  =============  =====  ===========================================  ===========
 Offset   Name           Type   Fields                                       Reset
@@ -138,7 +138,7 @@ Offset   Name           Type   Fields                                       Rese
 0x30     CORR_WB_SET    RW     [11:0] TAU, [23:16] BETA (staged)            0
 0x34     CORR_NB_SET    RW     [11:0] TAU, [23:16] BETA (staged)            0
 0x38     CFG_STATUS     RO     [0] SYNCED                                   0
-0x3C     TAPS           RO     [3:0] N                                      7
+0x3C     TAPS           RO     [3:0] N                                      9
 0x40+4k  COEF_A[k]      RW     [11:0] a_k, k = 0 to M                       a_M = 1024
 0x60+4k  COEF_B[k]      RW     [11:0] b_k, k = 0 to M                       0
 =======  =============  =====  ===========================================  ===========
@@ -146,7 +146,8 @@ Offset   Name           Type   Fields                                       Rese
 ahb_irq is the registered OR of IRQ_STATUS AND IRQ_ENABLE. An event that arrives
 in the same cycle as a W1C write of its bit sets the bit. SYNCED falls with
 hresetn and rises when a COMMIT or the automatic resend after core_rst_n has
-landed. COEF_A and COEF_B words above k = M read 0 and ignore writes.
+landed. At a smaller N, the COEF_A and COEF_B words above k = M read 0 and
+ignore writes.
 
 6. Core registers
 =================

@@ -21,8 +21,10 @@ The block is one flat level, ``txcal``, on IHP SG13G2, routed on Metal1 to
 TopMetal1. It runs at 115.2 MHz (wideband) or 76.8 MHz (narrowband), and firmware
 reaches it through an AHB-Lite slave on the 50 MHz fabric clock. Ports,
 registers and the address map are in the interface specification. The FIR tap
-count N is a parameter of the RTL (``TAPS``, odd, 5 to 9). The synthesized
-value is 7.
+count N is a parameter of the RTL (``TAPS``, odd, 5 to 9). Trial synthesis at
+the slow corner gave 27,050 cells at N = 5, 28,688 at N = 7 and 30,385 at N = 9,
+so N = 9, the nearest to the planned 32,000 cells, is the synthesized value.
+The tap count has no effect on throughput or latency.
 
 The units are listed in the table below, with the clock each one runs on.
 

@@ -44,6 +44,9 @@ NB_SET_LIVE = (0x155, 7)
 # Case settings
 # ---------------------------------------------------------------------------
 
+TAPS = 9
+CENTRE = (TAPS - 1) // 2
+
 COEF_SETS = {
     5: ([280, -560, 1600], [40, -80, 48]),
     7: ([-60, 100, -400, 1800], [-56, 100, -200, 200]),
@@ -51,12 +54,12 @@ COEF_SETS = {
 }
 
 LIVE_CASES = [
-    ("m2048", 7, -2048),
-    ("m512", 7, -512),
-    ("zero", 7, 0),
-    ("p2047", 7, 2047),
+    ("m2048", TAPS, -2048),
+    ("m512", TAPS, -512),
+    ("zero", TAPS, 0),
+    ("p2047", TAPS, 2047),
     ("taps5", 5, 1536),
-    ("taps9", 9, -724),
+    ("taps7", 7, -724),
 ]
 
 LIVE_BETA = 128
@@ -80,9 +83,9 @@ CHIRP_AMP = 2486
 CHIRP_CENTRE = 0x2A00
 
 SEARCH = model.RunConfig(
-    taps=7,
-    coef_a=[0, 0, 100, 824],
-    coef_b=[0, 0, -400, 800],
+    taps=TAPS,
+    coef_a=[0, 0, 0, 100, 824],
+    coef_b=[0, 0, 0, -400, 800],
     avg_log2=1,
     settle=64,
     start_bin=24,
@@ -315,8 +318,8 @@ def write_band_case(tag, bands, components):
 
 
 def write_chirp_case():
-    coef_a = [0, 0, 0, 1024]
-    coef_b = [0, 0, 0, 0]
+    coef_a = [0] * CENTRE + [1024]
+    coef_b = [0] * (CENTRE + 1)
     writes = coefficient_writes(coef_a, coef_b)
     writes += [(CORR_WB_SET, 0), (CORR_NB_SET, 0), (CMD, CMD_COMMIT | CMD_LOAD_CORR),
                (SWEEP, range_word(CHIRP_START_BIN, 1, 9)),

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module cdc_bridge #(
-    parameter TAPS = 7
+    parameter TAPS = 9
 ) (
     // hclk half
     input  wire                     hclk,

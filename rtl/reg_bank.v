@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module reg_bank #(
-    parameter TAPS = 7
+    parameter TAPS = 9
 ) (
     input  wire                    hclk,
     input  wire                    hresetn,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module txcal #(
-    parameter TAPS = 7
+    parameter TAPS = 9
 ) (
     input  wire        clk_wb,
     input  wire        clk_nb,

@@ -10,7 +10,7 @@ module tb_txcal;
     // Constants
     // =======================================================================
 
-    localparam int TAPS = 7;
+    localparam int TAPS = 9;
     localparam int M    = (TAPS - 1) / 2;
 
     // local registers
@@ -1289,8 +1289,8 @@ module tb_txcal;
 
     // Positive taps with a DC gain of 0.5, so that any window gives at most half the input.
     task automatic half_gain_coefficients();
-        int a [0:M] = '{32, 64, 96, 128};
-        int b [0:M] = '{0, 0, 0, 0};
+        int a [0:M] = '{16, 32, 48, 96, 128};
+        int b [0:M] = '{0, 0, 0, 0, 0};
         write_coefficients(a, b);
     endtask
 
@@ -1488,7 +1488,7 @@ module tb_txcal;
         reg_check(A_CORR_WB_SET, 32'h0,        32'hFFFF_FFFF, {"CORR_WB_SET reset ", where});
         reg_check(A_CORR_NB_SET, 32'h0,        32'hFFFF_FFFF, {"CORR_NB_SET reset ", where});
         reg_check(A_TAPS,       TAPS,          32'hFFFF_FFFF, {"TAPS ", where});
-        for (int k = 0; k <= 4; k++) begin
+        for (int k = 0; k <= M; k++) begin
             reg_check(A_COEF_A + 4 * k, (k == M) ? 1024 : 0, 32'hFFFF_FFFF, {"COEF_A reset ", where});
             reg_check(A_COEF_B + 4 * k, 0, 32'hFFFF_FFFF, {"COEF_B reset ", where});
         end
@@ -1501,8 +1501,8 @@ module tb_txcal;
     endtask
 
     task automatic run_reset_host();
-        int a [0:M] = '{-40, 90, -200, 1400};
-        int b [0:M] = '{20, -60, 100, -300};
+        int a [0:M] = '{24, -40, 90, -200, 1400};
+        int b [0:M] = '{-10, 20, -60, 100, -300};
         logic [31:0] rdata;
         logic [31:0] data;
         logic [31:0] previous;
@@ -1745,8 +1745,6 @@ module tb_txcal;
             check_rw(A_COEF_A + 4 * k, 32'h0000_0FFF, (k == M) ? 1024 : 0, "COEF_A");
             check_rw(A_COEF_B + 4 * k, 32'h0000_0FFF, 0, "COEF_B");
         end
-        check_rw(A_COEF_A + 4 * 4, 0, 0, "COEF_A beyond the centre");
-        check_rw(A_COEF_B + 4 * 4, 0, 0, "COEF_B beyond the centre");
         check_read_only(A_ID, 32'h5458_4341, "ID");
         check_read_only(A_TAPS, TAPS, "TAPS");
         check_read_only(A_CFG_STATUS, 1, "CFG_STATUS");
