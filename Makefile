@@ -40,7 +40,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench signoff views ci clean FORCE
+        cases model-test bench signoff views ci clean picture power-sources FORCE
 
 all: finish
 
@@ -150,7 +150,7 @@ bench:
 signoff: finish eco
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef || status=1; \
 	exit $$status
 
 ci: synth place equiv early check-floorplan
@@ -196,3 +196,16 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Pictures and feed points
+# -----------------------------------------------------------------------------
+
+# Small layout picture for the README (committed)
+picture: $(BUILD)/6_finish.gds
+	DEF_IN=$(BUILD)/6_finish.def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# IR feed points at the chip strap crossings (committed)
+power-sources: $(BUILD)/6_finish.gds
+	python3 scripts/power_sources.py $(BUILD)/6_finish.def signoff/power_sources.toml

@@ -265,8 +265,17 @@ verdict pin_sides [expr {$misplaced == 0 && $unmatched == 0}] \
 # =============================================================================
 
 # Repair may put buffers, delay cells or inverter pairs on a scan path
-proc passes_through {inst} {
-    return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
+proc passes_through {inst pin} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+        return 1
+    }
+    # the scan_mode gate in front of each scan output
+    if {[string match sg13g2_and2* $master] && $pin eq "A"} {
+        set other [[$inst findITerm B] getNet]
+        return [expr {$other ne "NULL" && [$other getName] eq "scan_mode"}]
+    }
+    return 0
 }
 
 # Chain links that a net reaches through buffers, inverters and delay cells:
@@ -287,7 +296,7 @@ proc next_links {net} {
         }
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {[passes_through $inst]} {
+        if {[passes_through $inst $pin]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     set links [concat $links [next_links [$output getNet]]]

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # txcal.toml : sign-off configuration of the txcal block
 # -----------------------------------------------------------------------------
-include = "signoff/txcal.limits.toml"
+include = ["signoff/txcal.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -59,6 +59,13 @@ driver = "sg13g2_buf_8"
 name   = "scan_clk"
 driver = "sg13g2_buf_8"
 
+# The chains carry nothing outside shift (the specification, section 6.5).
+[[timing.port]]
+name      = "scan_*"
+modes     = ["wideband", "narrowband"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -75,3 +82,39 @@ load_ff = 10
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where chain 0 passes from the falling-edge rate-mux flops to the core registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes each beat alone and ignores burst and protection, as the interface specification states; htrans[0] only tells SEQ from NONSEQ"
+
+# ----------------------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_nb"]
+reason = "asynchronous rate select, taken by two falling-edge flops on each side of the rate mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_bridge.req_toggle", "u_cdc_bridge.ack_toggle", "u_cdc_bridge.ev_toggle", "u_clock_mux.wb_token", "u_clock_mux.nb_token"]
+reason = "toggle handshakes of the bridge and the rate mux's ownership token, each taken by two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in every clock that each reaches"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bank.*", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata", "u_cdc_bridge.send_write"]
+reason = "configuration and request words held stable while the request toggle crosses; the core loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_bridge.ans_rdata", "u_cdc_bridge.ans_err"]
+reason = "answer words held stable while the answer toggle crosses; the slave loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_clock_mux.wb_enable", "u_clock_mux.wb_keep", "u_clock_mux.nb_enable", "u_clock_mux.nb_keep"]
+reason = "the idle side's enable and keep flags hold 0 while the other clock is in force, and change only during a rate change while the core clock is stopped"

@@ -41,9 +41,23 @@ foreach line [split $sdc_messages \n] {
         lappend problems $line
     }
 }
+set section ""
 foreach line [split $setup_messages \n] {
-    if {[regexp {^Warning} $line]} {
+    if {[regexp {^Warning.*unconstrained endpoints} $line]} {
+        set section unconstrained
+    } elseif {[regexp {^Warning} $line]} {
+        set section other
         lappend problems $line
+    } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)} $line -> endpoint]} {
+        set unread 0
+        foreach pattern $unread_inputs {
+            if {[string match $pattern $endpoint]} {
+                set unread 1
+            }
+        }
+        if {!$unread} {
+            lappend problems "unconstrained endpoint $endpoint"
+        }
     }
 }
 set file [open $reports/$stage.$mode.constraints.rpt w]

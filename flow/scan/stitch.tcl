@@ -8,6 +8,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master    [$db findMaster sg13g2_tiehi]
+set gate_master   [$db findMaster sg13g2_and2_1]
 set band          [expr {20 * $dbu}]
 
 # =============================================================================
@@ -312,11 +313,21 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set previous_domain $domain
     }
 
-    # The port leaves its tie-off for the last register
+    # The port leaves its tie-off for the last register, through an AND with
+    # scan_mode, so that it stays 0 in the functional modes as in the RTL and
+    # no functional register reaches it
     set port [$block findBTerm "scan_out\[$k\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$k"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm X] connect $gated
+    lassign [centre [lindex $chain end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $port connect $gated
     drop_tie_off $old
     puts "scan stitch: chain $k, [llength $chain] registers, ends on [[lindex $chain end] getName]"
 }

@@ -13,6 +13,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Chains by location, once every register has its place
 source $flow/scan/stitch.tcl
 
+# Every switching port gets its own buffer beside the pin
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 

@@ -63,6 +63,10 @@ set street_height    380.0
 # =============================================================================
 
 set signal_layers    Metal2-TopMetal1
+
+# AHB inputs that the slave ignores by the interface specification (burst,
+# protection and the SEQ/NONSEQ bit), and the scan inputs before the stitch
+set unread_inputs    {ahb_hburst* ahb_hprot* {ahb_htrans\[0\]} scan_in*}
 set pin_layer_hor    Metal3
 set pin_layer_ver    Metal2
 

@@ -57,8 +57,9 @@ if {$instances == 0} {
 # =============================================================================
 
 # Each chain is followed back from its scan output. A scan flop counts one
-# shift and leads on to its scan data input; a lockup latch, a buffer or a
-# delay cell only passes the bit on, and an inverter flips it.
+# shift and leads on to its scan data input; a lockup latch, a buffer, a delay
+# cell or the scan_mode gate at the output only passes the bit on, and an
+# inverter flips it.
 set out [open $out_file w]
 puts $out "// chains.tcl: {inverted, length} of each scan chain of $netlist"
 set failed 0
@@ -84,7 +85,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             set net [dict get $connections SCD]
         } elseif {[regexp {^sg13g2_dl} $cell] && [dict exists $connections D]} {
             set net [dict get $connections D]
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell] && [dict exists $connections A]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate|and2)} $cell] && [dict exists $connections A]} {
             set net [dict get $connections A]
         } elseif {[regexp {^sg13g2_inv} $cell] && [dict exists $connections A]} {
             set inverted [expr {!$inverted}]

@@ -1,0 +1,26 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : table of layout runs
+.. ---------------------------------------------------------------------------
+
+======
+Runs
+======
+
+Each run below went through the layout flow with 4 or 8 threads. Slack is the
+worst over the named modes at the slow corner, hold the worst at both corners,
+both after extraction unless the stage says otherwise. Overflow is the global
+router's final figure in tracks. DRC is the router's count after detailed
+routing. Area is the standard-cell area without fill. Each run that decided
+something has its own record, named in the last column.
+
+====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
+Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area      Record
+                                                   (ns)                         (um2)
+====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
+1     N=7, 32.3k  6_finish    -1.593 nb  -1.593    +0.061    111       0      ~537,000  01_first_layout.rst
+2     run 1       4_groute    -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       02_clock_trunk.rst
+3     N=7, 28.7k  6_finish    -1.854 nb  -1.854    +0.058    n/a       0      537,316   03_gated_netlist.rst
+4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   04_nine_taps.rst
+====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
+
+The trial synthesis that set the tap count is recorded in synthesis.rst.
