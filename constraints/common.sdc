@@ -242,10 +242,11 @@ if {$shifting} {
     set scan_output 10.0
 } else {
     # Outside shift the chains carry nothing, and scan_in reaches only scan
-    # inputs that scan_en holds deselected, so the ports keep a zero budget.
+    # inputs that scan_en holds deselected, so the ports keep a token budget
+    # that no shift path needs to meet in these modes.
     set outside [at_mean_arrival $core_clock]
-    set scan_input  0.0
-    set scan_output 0.0
+    set scan_input  1.0
+    set scan_output 1.0
 }
 set_input_delay  {*}$outside -max $scan_input  [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0          [get_ports scan_in*]

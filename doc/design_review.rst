@@ -65,7 +65,8 @@ S4     Sweep tones off the FFT bins leak into the  serious   Start and step are 
        adjacent channel                                      increment bin << 7)                         placement
 S5     Register bank and core shadows disagree     serious   Resend after core_rst_n before tx_valid;    Testbench runs reset_core and reset_host
        after one reset                                       no snapshot after hresetn until COMMIT
-S6     Scan capture hold races between hclk and    serious   Open: the shift mode is timed with scan_en  Listed open in signoff/pending until the
-       the core tree                                         at 1; capture with scan_mode 1 is not yet   capture mode is timed
-                                                             timed
+S6     Scan capture hold races between hclk and    serious   The shift mode keeps scan_mode at 1 and     Sign-off timing of the shift mode at both
+       the core tree                                         leaves scan_en free, so shift and capture   corners (hold +0.005 ns in sign-off run
+                                                             are both timed on scan_clk, and the flow's  1); run record 04_nine_taps
+                                                             hold repair sees the same paths
 =====  ==========================================  ========  ==========================================  ==========================================

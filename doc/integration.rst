@@ -48,9 +48,11 @@ against the insertion that the block's timing model gives.
 3. Power
 ========
 
-The block's supply pins are its TopMetal1 straps, which run north-south. The
-chip's TopMetal2 straps are expected to run east-west across the block and to
-connect at every crossing. The IR analysis of the block feeds it at those
+The block's supply pins are its TopMetal1 straps, 3.2 um wide at a 60 um pitch
+for each net, which run north-south. The chip's TopMetal2 straps are expected to
+run east-west across the block, one every 60 um alternating VDD and VSS (the
+first VDD strap 30 um above the die's south edge), and to connect at every
+crossing with a block strap of the same net. The IR analysis of the block feeds it at those
 crossings. The static-drop limit of 2% covers the block's own grid from the
 TopMetal2 crossings down. The chip grid above TopMetal2 has its own share of the
 chip's budget, because the two drops add.

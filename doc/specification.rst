@@ -462,6 +462,14 @@ shift        scan_clk everywhere    scan_mode 1, scan_en 1                 scan 
 The die is a rectangle of 1.5:1, east-west. Utilization is the scan netlist's
 cell area plus the macro area over the core area, 52%, fixed at RTL freeze.
 
+The outline is derived from the synthesized netlist. At N = 9 the cells take
+443,597 um2, the scan flops add 55,274 um2 over the plain registers, and the
+macros take 787,153 um2, so the core needs 1,286,024 / 0.52 = 2,473,123 um2.
+The height is the square root of that area over 1.5, rounded up to whole rows
+(1,285.20 um), and the width is 1.5 times the height to the nearest site
+(1,927.68 um). The core area is then 2,477,454 um2 and the utilization 51.9%. A
+margin of 10 um on each side gives a die of 1,947.84 x 1,307.88 um.
+
 The macros use orientation N or FS only and face their pins (all on one long
 edge) toward the logic that uses them. Halos are 20 um and channels at least
 40 um.
@@ -496,9 +504,10 @@ or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain. Th
 budget, from the kit's Liberty, is 0.6 ns for the gate, OR gate and test mux,
 0.8 ns for a trunk and 1.1 ns for the tree with its one gate level, with 0.2 ns
 spare. No register has more than one clock gate between a trunk tap and its
-clock pin. The trunk runs from the southwest corner up the macro-free west
-channel into the live-path band, on Metal5 and TopMetal1 with double width and
-spacing. The tree builder works below its taps with at most 8 sinks a buffer.
+clock pin. The plan's placed trunk from the southwest corner up the west channel was
+tried and missed the insertion limit (run record 02_clock_trunk), so the tree
+builder builds the whole tree from the rate mux output, with at most 8 sinks a
+buffer and a skew target of 0.6 ns.
 SRAM clock pins hang on the register tree. hclk has its own small tree from the
 north edge. The project's clock script measures insertion and skew in every mode.
 

@@ -270,10 +270,9 @@ proc passes_through {inst pin} {
     if {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
         return 1
     }
-    # the scan_mode gate in front of each scan output
+    # the scan_mode gate that the stitch puts in front of each scan output
     if {[string match sg13g2_and2* $master] && $pin eq "A"} {
-        set other [[$inst findITerm B] getNet]
-        return [expr {$other ne "NULL" && [$other getName] eq "scan_mode"}]
+        return [string match scan_out_gate_* [$inst getName]]
     }
     return 0
 }

@@ -63,8 +63,8 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name      = "scan_*"
 modes     = ["wideband", "narrowband"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = "*"
@@ -116,5 +116,5 @@ reason = "answer words held stable while the answer toggle crosses; the slave lo
 
 [[crossing]]
 scheme = "static"
-from   = ["u_clock_mux.wb_enable", "u_clock_mux.wb_keep", "u_clock_mux.nb_enable", "u_clock_mux.nb_keep"]
-reason = "the idle side's enable and keep flags hold 0 while the other clock is in force, and change only during a rate change while the core clock is stopped"
+from   = ["u_clock_mux.wb_enable", "u_clock_mux.wb_keep"]
+reason = "in narrowband the wideband side's enable and keep flags hold 0, and change only during a rate change while the core clock is stopped (in wideband the narrowband gate's case analysis already removes the other side)"
