@@ -185,12 +185,16 @@ check:
 # -----------------------------------------------------------------------------
 
 views: $(BUILD)/6_finish.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(BUILD)/6_finish.gds  $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD)/6_finish.v    $(VIEWS_DIR)/$(DESIGN).v
-	cp $(BUILD)/6_finish.spef $(VIEWS_DIR)/$(DESIGN).spef
-	cp $(SDC_MODES) constraints/common.sdc $(VIEWS_DIR)/
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/constraints $(BUILD)/logs
+	cp $(BUILD)/6_finish.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD)/6_finish.v   $(VIEWS_DIR)/$(DESIGN).v
+	cp $(SDC_MODES) constraints/common.sdc $(VIEWS_DIR)/constraints/
+	DEF_IN=$(BUILD)/6_finish.def CSV_OUT=$(VIEWS_DIR)/pins.csv \
+	    openroad -exit scripts/pin_order.tcl > $(BUILD)/logs/pin_order.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/pin_order.log; exit 1; }
 	$(call run_stage,8_views)
+	grep -E '^(pass|FAIL) ' $(BUILD)/logs/8_views.log
 
 clean:
 	rm -rf $(BUILD)

@@ -22,15 +22,19 @@ txcal_wideband_fast.lib     timing model, wideband mode, fast corner
 txcal_narrowband_slow.lib   timing model, narrowband mode, slow corner
 txcal_narrowband_fast.lib   timing model, narrowband mode, fast corner
 txcal.v                     routed netlist
-txcal_slow.spef             parasitics, maximum RC
-txcal_fast.spef             parasitics, minimum RC
+txcal_slow.spef             parasitics, slow-corner session
+txcal_fast.spef             parasitics, fast-corner session
 constraints/                the block's constraints, one file per mode
 pins.csv                    pin order: name, side, layer, offset along the side
 ==========================  =================================================
 
 Each timing model is written in a session with one corner loaded, from
 constraints without the port driving cells, so that the model does not count the
-block's own view of its drivers twice.
+block's own view of its drivers twice. The model leaves out exceptions with
+-through or -to, so it can be tighter than the block's own timing. The kit's
+extraction rules hold one nominal model, so the two SPEF files carry the same
+extraction. The block's sign-off scales its capacitance by 1.12 for maximum and
+0.88 for minimum RC, and the top level should do the same.
 
 2. Clocks and resets
 ====================
@@ -41,9 +45,13 @@ relation. hclk is asynchronous to both. rate_nb, core_rst_n and hresetn are
 asynchronous inputs, each synchronized inside the block. Each reset must be held
 for at least 100 ns.
 
-The block's clock insertion from either sample-clock pin is at most 2.7 ns at the
-slow corner. The top level balances its own registers on the sample clocks
-against the insertion that the block's timing model gives.
+The block's clock insertion from either sample-clock pin to every register and
+SRAM clock pin is at most 2.7 ns at the slow corner, with the port driven by an
+sg13g2_buf_8 (2.56 ns measured by the project's clock script on the routed
+layout). The timing models give the insertion as a function of the input slew
+(2.18 ns at zero slew and 2.73 ns at the table's largest slew of 2.49 ns for the
+rising-edge registers), so the top level must drive the sample clocks with a
+sharp edge, and balances its own registers against the models' figure.
 
 3. Power
 ========
