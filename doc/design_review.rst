@@ -59,8 +59,8 @@ S1     An abort leaves a trial value in the        serious   Trial values live o
 S2     tx_valid held high through a rate change,   serious   A one-cycle flush clears every valid bit    Testbench run rate (tx_valid falls, no
        old-rate samples sent at the new rate                 before the old clock stops; resumption      old sample valid after, resume counted
                                                              counted from the first new-rate sample      from the first new sample)
-S3     Settle minimum omits the chirp latency and  serious   SETTLE_INT = 40 cycles added in hardware    Model check of the settle count; testbench
-       the filter tails                                      to the firmware's SETTLE                    run search
+S3     Settle minimum omits the chirp latency and  serious   SETTLE_INT = 40 cycles added in hardware    Testbench run chirp (capture start and
+       the filter tails                                      to the firmware's SETTLE                    frame gap against the restarted chirp)
 S4     Sweep tones off the FFT bins leak into the  serious   Start and step are whole bins (theta        Testbench run chirp; model check of tone
        adjacent channel                                      increment bin << 7)                         placement
 S5     Register bank and core shadows disagree     serious   Resend after core_rst_n before tx_valid;    Testbench runs reset_core and reset_host

@@ -336,7 +336,7 @@ module tb_txcal;
     int  impulse_amp     = 0;
 
     // feedback stimulus
-    typedef enum int {FB_IDLE, FB_LOOP, FB_FRAMES} fb_mode_t;
+    typedef enum int {FB_IDLE, FB_LOOP, FB_FRAMES, FB_COUNT} fb_mode_t;
     fb_mode_t fb_mode = FB_IDLE;
     logic [31:0] frame_words [0:1023];
     int  frame_file_count = 1;
@@ -380,6 +380,11 @@ module tb_txcal;
     // envelope bound after a core reset
     bit  bound_on  = 0;
     int  bound_env = 4095;
+
+    // transmit outputs by edge, for the settle check
+    bit          tx_record_on    = 0;
+    int          tx_record_edge0 = 0;
+    logic [28:0] tx_record [0:2047];
 
     function automatic int amp_of_tag(int value);
         return (value * 1237 + 99) & 'hFFF;
@@ -474,6 +479,7 @@ module tb_txcal;
         real  angle;
         int   value_i;
         int   value_q;
+        int   edge_number;
         logic [31:0] word;
 
         case (fb_mode)
@@ -511,6 +517,13 @@ module tb_txcal;
                         gap_left = frame_gap;
                     end
                 end
+            end
+            FB_COUNT: begin
+                // every sample carries the number of the edge that takes it
+                edge_number = edge_count + 1;
+                fb_i     = edge_number[11:0];
+                fb_q     = edge_number[23:12];
+                fb_valid = 1'b1;
             end
             default: begin
                 fb_valid = 1'b0;
@@ -671,6 +684,8 @@ module tb_txcal;
                  tx_env, bound_env, edge_count - release_edge));
 
         got = {3'd0, tx_valid, tx_phase, tx_env};
+        if (tx_record_on && edge_count - tx_record_edge0 < 2048)
+            tx_record[edge_count - tx_record_edge0] = got[28:0];
 
         if (stream_on && edge_count >= stream_edge0 && edge_count - stream_edge0 < exp_length) begin
             word = exp_words[edge_count - stream_edge0];
@@ -2239,6 +2254,80 @@ module tb_txcal;
     // Run: chirp
     // =======================================================================
 
+    localparam int SETTLE_INT = 40;
+
+    function automatic logic [31:0] count_word(int edge_number);
+        logic [11:0] value_i = edge_number[11:0];
+        logic [11:0] value_q = edge_number[23:12];
+        return {{4{value_q[11]}}, value_q, {4{value_i[11]}}, value_i};
+    endfunction
+
+    // One START_MEASURE at AVG_LOG2 1 with a counting feedback. At tau 0 and
+    // the reset taps, the theta that the generator holds after edge R leaves
+    // tx after edge R + 31 (18 in the generator, one input register, 12 in the
+    // live path). The trial start may come one edge before R, so frame 0 may
+    // begin S - 32 edges after the first restarted output, no earlier.
+    task automatic settle_trial(int settle);
+        logic [31:0] status;
+        logic [31:0] frames [0:1][0:511];
+        int first [0:1];
+        int restart = -1;
+        int needed  = SETTLE_INT + settle;
+        int misses  = 0;
+        bit fresh;
+
+        reg_write(A_SETTLE, settle);
+        reg_write(A_CTRL, 1 << 1);
+        commit(0);
+        clear_irq();
+        foreach (tx_record[i])
+            tx_record[i] = 29'd0;
+        tx_record_edge0 = edge_count + 1;
+        tx_record_on    = 1;
+        fb_mode         = FB_COUNT;
+        reg_write(A_CMD, CMD_START_MEASURE);
+        wait_irq(IRQ_DONE | IRQ_ABORTED, 200000, status);
+        tx_record_on = 0;
+        fb_mode      = FB_IDLE;
+        if (status[2:0] != IRQ_DONE)
+            fail("settle trial end", $sformatf("SETTLE %0d: IRQ_STATUS %h, expected DONE", settle, status));
+        clear_irq();
+
+        // frames, one sample an edge
+        for (int f = 0; f < 2; f++) begin
+            for (int k = 0; k < 512; k++)
+                reg_read((f == 0 ? A_CAP0 : A_CAP1) + 4 * k, frames[f][k]);
+            first[f] = {frames[f][0][27:16], frames[f][0][11:0]};
+            for (int k = 0; k < 512; k++) begin
+                if (frames[f][k] !== count_word(first[f] + k)) begin
+                    misses++;
+                    fail("settle frame words", $sformatf("SETTLE %0d, frame %0d word %0d: expected %h, got %h",
+                         settle, f, k, count_word(first[f] + k), frames[f][k]));
+                end
+            end
+        end
+
+        // restarted sweep on the tx outputs
+        for (int j = 1; j + 256 <= 2048; j++) begin
+            fresh = !(tx_record[j - 1][28] && tx_record[j - 1][27:0] == exp_words[511][27:0]);
+            for (int k = 0; k < 256 && fresh; k++)
+                fresh = (tx_record[j + k] === {1'b1, exp_words[k][27:0]});
+            if (fresh)
+                restart = tx_record_edge0 + j;
+        end
+
+        if (restart < 0)
+            fail("chirp restart at trial start", $sformatf("SETTLE %0d: no sweep from theta 0 on the tx outputs", settle));
+        else if (first[0] - restart < needed - 32)
+            fail("settle before frame 0", $sformatf("SETTLE %0d: frame 0 begins at edge %0d, %0d edges after the first restarted output at edge %0d, expected at least %0d",
+                 settle, first[0], first[0] - restart, restart, needed - 32));
+        if (first[1] - (first[0] + 511) < needed)
+            fail("settle between frames", $sformatf("SETTLE %0d: frame 1 begins %0d edges after the last sample of frame 0, expected at least %0d",
+                 settle, first[1] - (first[0] + 511), needed));
+        note($sformatf("SETTLE %0d: frame 0 begins %0d edges after the first restarted output, frame 1 %0d edges after frame 0, %0d words differ",
+             settle, first[0] - restart, first[1] - (first[0] + 511), misses));
+    endtask
+
     task automatic run_chirp();
         int first = -1;
         int offset = -1;
@@ -2290,6 +2379,11 @@ module tb_txcal;
         model_hold = 40;
         wait_edges(200);
         model_on = 0;
+
+        // settle count of a measurement
+        modem_restart(MODEM_IDLE, 0);
+        settle_trial(0);
+        settle_trial(23);
     endtask
 
     // =======================================================================
