@@ -68,9 +68,10 @@ check-util:
 # Simulations
 # -----------------------------------------------------------------------------
 
+# The placed netlist by default; make signoff gives the routed one.
 SCAN_NETLIST ?= $(BUILD)/2_place.v
 
-$(SCAN_NETLIST): $(BUILD)/2_place.odb
+$(BUILD)/2_place.v: $(BUILD)/2_place.odb
 	@mkdir -p $(CHECKS_DIR)
 	STAGE=2_place BUILD=$(BUILD) OUT=$@ laypnr -exit tools/export_netlist.tcl \
 	    > $(CHECKS_DIR)/export_2_place.log 2>&1 || { tail -20 $(CHECKS_DIR)/export_2_place.log; exit 1; }
