@@ -150,7 +150,7 @@ bench:
 signoff: finish eco
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
 	exit $$status
 
 ci: synth place equiv early check-floorplan
