@@ -20,7 +20,7 @@ No.    Failing case                                Severity  Fix, or reason for 
 =====  ==========================================  ========  ==========================================  ==========================================
 R1     With the delay defined as k + mu on the     serious   tau is the envelope's delay minus the       Testbench run live (tau -2, -0.5, 0,
        envelope, stepping 0.99 to 1.00 jumped                phase's, -2 to +2; f on the Farrow, phase   +1.999, latency 13); model checks of
-       the offset by two samples, and the range              delay 13 - i; latency 13 at every N        latency at N = 5, 7, 9 and of a
+       the offset by two samples, and the range              delay 13 - i; latency 13 at every N         latency at N = 5, 7, 9 and of a
        shrank with N                                         (padding for N < 9)                         monotonic offset
 R2     Memories gated off when firmware needs      serious   Unit clock enable and MEN follow a run, a   Testbench runs ahb (twiddle load and
        them: twiddles lost at boot, log read                 bridge access or draining; each unit        readback with no run) and search (log

@@ -62,19 +62,19 @@ register. The input and output registers sit at the pins. The count is the same
 for every accepted N, because the FIR's centre tap delay M = (N-1)/2 and the
 padding P = (9-N)/2 always add up to 4.
 
-=====  ======================  ==============================================================
-Stage  Register                Content
-=====  ======================  ==============================================================
-1      input                   x0 = selected amplitude, y0 = selected phase, valid
-2..    FIR delay line          x1 .. x(N-1), the first M of them counted as latency
-5-P    products                q_k = (x_k + x_(N-1-k)) * c_k for k < M, q_M = x_M * c_M
-6-P    sum                     s = sat16((sum of q_k + 128) >>> 8), signed with 2 fraction bits
-7-P..6 padding                 P registers, the last of them is the Farrow's newest tap u0
-8      reference tap           u1 = u0 delayed one cycle, then u2 and u3
-9      sub-filters             c0, c1, c2, c3
-10..12 Horner                  r1, r2, r3
-13     output                  tx_env = clamp((r3 + 2) >>> 2, 0, 4095)
-=====  ======================  ==============================================================
+========  ======================  ==============================================================
+Stage     Register                Content
+========  ======================  ==============================================================
+1         input                   x0 = selected amplitude, y0 = selected phase, valid
+2..M+1    FIR delay line          x1 .. x(N-1), the first M of them counted as latency
+6-P       products                q_k = (x_k + x_(N-1-k)) * c_k for k < M, q_M = x_M * c_M
+7-P       sum                     s = sat16((sum of q_k + 128) >>> 8), signed with 2 fraction bits
+8-P..7    padding                 P registers, the last of them (or the sum for P = 0) is u0
+8         reference tap           u1 = u0 delayed one cycle, then u2 and u3
+9         sub-filters             c0, c1, c2, c3
+10..12    Horner                  r1, r2, r3
+13        output                  tx_env = clamp((r3 + 2) >>> 2, 0, 4095)
+========  ======================  ==============================================================
 
 An amplitude sampled by rising edge n appears on tx_env after rising edge n+12
 when the fractional delay is zero and only the centre tap is set. This is a
@@ -166,7 +166,7 @@ generator restarts at START_BIN with theta = 0.
 
 The chirp generator forms a real tone A cos(theta) in polar form. Around the
 centre phase this is a two-tone at plus and minus the sweep frequency. The
-envelope is |A cos(theta)| and the phase is the centre phase plus pi where
+envelope is abs(A cos(theta)) and the phase is the centre phase plus pi where
 cos(theta) is negative.
 
 The sweep frequency is a whole FFT bin. Every enabled cycle
@@ -184,7 +184,7 @@ The CORDIC rotates (A, 0) by theta in 16 pipelined stages:
   x0 = A and z0 = ts; z = z0 << 4 (20 bits, 2^20 = 2 pi); y0 = 0;
 - stage i = 0 to 15: if z >= 0 then x' = x - (y >>> i), y' = y + (x >>> i),
   z' = z - A_i, else the opposite signs, with A_i = round(atan(2^-i) 2^20 / 2 pi);
-- polar former: envelope = min(|x16|, 4095), phase = CENTRE_PHASE + 0x8000 when
+- polar former: envelope = min(abs(x16), 4095), phase = CENTRE_PHASE + 0x8000 when
   x16 is negative.
 
 x and y are 18-bit signed. The CORDIC gain K = 1.6468 is not removed, so firmware

@@ -2,9 +2,9 @@
 .. 02_clock_trunk.rst : placed clock trunk against the tree builder
 .. ---------------------------------------------------------------------------
 
-===================================
+====================================
 Run 2: placed clock trunk (rejected)
-===================================
+====================================
 
 The plan's clock structure was tried on run 1's placement: seven sg13g2_buf_16
 cells placed from the macro positions, from the rate mux up the west channel

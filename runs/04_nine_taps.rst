@@ -2,9 +2,9 @@
 .. 04_nine_taps.rst : nine-tap netlist to GDS
 .. ---------------------------------------------------------------------------
 
-==========================
+===========================
 Run 4: nine taps, all modes
-==========================
+===========================
 
 With N = 9 (30,385 cells), the scan budget fix, the shift mode timed with
 scan_en free and each stage checking every mode's constraints, the flow reached

@@ -6,7 +6,9 @@
 Runs
 ======
 
-Each run below went through the layout flow with 4 or 8 threads. Slack is the
+Each run below went through the layout flow with 4 or 8 threads. Runs 5 and 6
+are whole runs of the sign-off command on the routed layout, which extracts
+afresh and times every mode at the slow, typical and fast corners. Slack is the
 worst over the named modes at the slow corner, hold the worst at both corners,
 both after extraction unless the stage says otherwise. Overflow is the global
 router's final figure in tracks. DRC is the router's count after detailed
@@ -21,6 +23,8 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 2     run 1       4_groute    -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       02_clock_trunk.rst
 3     N=7, 28.7k  6_finish    -1.854 nb  -1.854    +0.058    n/a       0      537,316   03_gated_netlist.rst
 4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   04_nine_taps.rst
+5     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    n/a       0      561,455   05_first_signoff.rst
+6     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   06_signoff_pass.rst
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 The trial synthesis that set the tap count is recorded in synthesis.rst.

@@ -60,6 +60,11 @@ set site_width  [expr {[$site_master getWidth] / double($dbu)}]
 set row_height  [expr {[$site_master getHeight] / double($dbu)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+puts [format "outline: the netlist alone would give core %.2f x %.2f um" $core_width $core_height]
+
+# The outline was fixed at RTL freeze from the nine-tap netlist, so later
+# growth shows as utilization instead of a larger die.
+lassign $frozen_core core_width core_height
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 
@@ -73,8 +78,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-puts [format "outline: cells %.0f + scan %.0f + macros %.0f um2 at %.0f%% gives core %.2f x %.2f um" \
-    $cell_area $scan_area $macro_area [expr {100 * $utilization}] $core_width $core_height]
+puts [format "outline: cells %.0f + scan %.0f + macros %.0f um2 in the frozen core %.2f x %.2f um (%.1f%%)" \
+    $cell_area $scan_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 # =============================================================================
 # Macro rows

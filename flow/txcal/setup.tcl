@@ -51,6 +51,7 @@ foreach macro $sram_macros {
 
 set site             CoreSite
 set utilization      0.52
+set frozen_core      {1927.68 1285.20}
 set aspect_ratio     1.5
 set core_margin      10.0
 set macro_halo       20.0
