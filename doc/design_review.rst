@@ -67,6 +67,6 @@ S5     Register bank and core shadows disagree     serious   Resend after core_r
        after one reset                                       no snapshot after hresetn until COMMIT
 S6     Scan capture hold races between hclk and    serious   The shift mode keeps scan_mode at 1 and     Sign-off timing of the shift mode at both
        the core tree                                         leaves scan_en free, so shift and capture   corners (hold +0.005 ns in sign-off run
-                                                             are both timed on scan_clk, and the flow's  1); run record 04_nine_taps
+                                                             are both timed on scan_clk, and the flow's  1); layout run 4
                                                              hold repair sees the same paths
 =====  ==========================================  ========  ==========================================  ==========================================

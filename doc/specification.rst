@@ -505,7 +505,7 @@ budget, from the kit's Liberty, is 0.6 ns for the gate, OR gate and test mux,
 0.8 ns for a trunk and 1.1 ns for the tree with its one gate level, with 0.2 ns
 spare. No register has more than one clock gate between a trunk tap and its
 clock pin. The plan's placed trunk from the southwest corner up the west channel was
-tried and missed the insertion limit (run record 02_clock_trunk), so the tree
+tried and missed the insertion limit (layout run 2), so the tree
 builder builds the whole tree from the rate mux output, with at most 8 sinks a
 buffer and a skew target of 0.6 ns.
 SRAM clock pins hang on the register tree. hclk has its own small tree from the

@@ -13,18 +13,18 @@ worst over the named modes at the slow corner, hold the worst at both corners,
 both after extraction unless the stage says otherwise. Overflow is the global
 router's final figure in tracks. DRC is the router's count after detailed
 routing. Area is the standard-cell area without fill. Each run that decided
-something has its own record, named in the last column.
+something has its own record, whose title the last column gives.
 
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area      Record
                                                    (ns)                         (um2)
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
-1     N=7, 32.3k  6_finish    -1.593 nb  -1.593    +0.061    111       0      ~537,000  01_first_layout.rst
-2     run 1       4_groute    -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       02_clock_trunk.rst
-3     N=7, 28.7k  6_finish    -1.854 nb  -1.854    +0.058    n/a       0      537,316   03_gated_netlist.rst
-4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   04_nine_taps.rst
-5     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    n/a       0      561,455   05_first_signoff.rst
-6     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   06_signoff_pass.rst
+1     N=7, 32.3k  6_finish    -1.593 nb  -1.593    +0.061    111       0      ~537,000  first full layout  
+2     run 1       4_groute    -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       placed clock trunk
+3     N=7, 28.7k  6_finish    -1.854 nb  -1.854    +0.058    n/a       0      537,316   clock-gated netlist 
+4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   nine taps, all modes
+5     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    n/a       0      561,455   first whole sign-off
+6     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   sign-off passes    
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
-The trial synthesis that set the tap count is recorded in synthesis.rst.
+The trial synthesis that set the tap count has a record of its own.
