@@ -147,7 +147,9 @@ bench:
 	ln -s $(abspath tests) $(BENCH_DIR)/tests
 	$(call simulate,files.f,$(BENCH_TOP),$(BENCH_ARGS))
 
-signoff: finish eco
+# The signed-off layout is 6_finish. The ECO stage is a repair round on the
+# routed database for misses that sign-off finds, and is run by hand (make eco).
+signoff: finish
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
