@@ -6,7 +6,7 @@
 Runs
 ======
 
-Each run below went through the layout flow with 4 or 8 threads. Runs 5 and 6
+Each run below went through the layout flow with 4 or 8 threads. Runs 5 to 7
 are whole runs of the sign-off command on the routed layout, which extracts
 afresh and times every mode at the slow, typical and fast corners. Slack is the
 worst over the named modes at the slow corner, hold the worst at both corners,
@@ -25,6 +25,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   nine taps, all modes
 5     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    n/a       0      561,455   first whole sign-off
 6     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   sign-off passes    
+7     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   release run        
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 The trial synthesis that set the tap count has a record of its own.
