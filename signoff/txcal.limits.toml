@@ -94,3 +94,8 @@ max = 15
 [[goal]]
 figure = "bench_max_resume_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: a core of 1,927.68 x 1,285.20 um at 52% utilization, with a die of 1.5:1 east-west around it
+[[goal]]
+figure = "die_area_um2"
+max = 2567000
