@@ -95,6 +95,15 @@ set aspect      [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - $target_aspect) < 0.01}] \
     [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
 
+# The die is what the abstract hands to the top level, so its ratio must be
+# exact to within one site width.
+set site_width  0.48
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+verdict die_aspect [expr {abs($die_width - $target_aspect * $die_height) <= $site_width}] \
+    [format "die %.2f x %.2f um, %.4f:1, %.2f um from %.1f:1" $die_width $die_height \
+        [expr {$die_width / $die_height}] [expr {$die_width - $target_aspect * $die_height}] $target_aspect]
+
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -200,8 +209,6 @@ verdict halo [expr {$intruders == 0}] "$intruders cells within [format %.0f $tar
 
 # Side and span of each interface as fractions of the die, west to east and
 # south to north
-set die_width  [um [$die dx]]
-set die_height [um [$die dy]]
 set pin_rules {
     mod_*        west   0.30 0.70
     fb_*         east   0.00 0.50
