@@ -14,9 +14,14 @@ set_routing_layers -signal $signal_layers
 foreach layer [array names route_adjustment] {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
-set_macro_extension 2
+set_macro_extension $macro_extension
 
-global_route -congestion_iterations 50 -congestion_report_file $reports/4_groute.congestion.rpt -verbose
+# The router writes a congestion report only where overflow is left, and
+# detailed routing must start from none.
+set congestion_reports [list $reports/4_groute.congestion.rpt $reports/4_groute.incremental.rpt]
+file delete {*}$congestion_reports
+
+global_route -congestion_iterations 50 -congestion_report_file [lindex $congestion_reports 0] -verbose
 
 estimate_parasitics -global_routing
 repair_design
@@ -25,10 +30,16 @@ repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/4_groute.incremental.rpt
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+foreach report $congestion_reports {
+    if {[file exists $report]} {
+        error "global routing left overflow, see $report"
+    }
+}
 
 estimate_parasitics -global_routing
 write_guides $build/4_groute.guide

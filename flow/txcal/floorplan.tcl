@@ -65,11 +65,22 @@ puts [format "outline: the netlist alone would give core %.2f x %.2f um" $core_w
 # The outline was fixed at RTL freeze from the nine-tap netlist, so later
 # growth shows as utilization instead of a larger die.
 lassign $frozen_core core_width core_height
-set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+
+# The die keeps the core's ratio. The margin north and south is whole rows,
+# and the margin east and west the whole sites that bring the die nearest to
+# 1.5:1.
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set margin_x    [expr {round(($aspect_ratio * $die_height - $core_width) / 2 / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+if {abs($die_width - $aspect_ratio * $die_height) > $site_width} {
+    error "floorplan: die $die_width x $die_height um is more than one site from $aspect_ratio:1"
+}
+puts [format "outline: die %.2f x %.2f um (%.4f:1), margins %.2f and %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_y]
 
 initialize_floorplan -site $site \
-    -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -143,7 +154,7 @@ set bank_width [sram_width *u_bank1*]
 set bank_y     [expr {$core_south + $cap_height + $street_height}]
 set bank1 [place_sram *u_bank1* [expr {$core_east - $bank_width}] $bank_y R0]
 set bank1_west [expr {[[$bank1 getBBox] xMin] / double($dbu)}]
-place_sram *u_bank0* [expr {$bank1_west - $macro_channel - $bank_width}] $bank_y R0
+place_sram *u_bank0* [expr {$bank1_west - $bank_channel - $bank_width}] $bank_y R0
 
 # North row from the west edge, pins south onto the live-path band
 set log [place_sram *u_log* $core_west [expr {$core_north - [sram_height *u_log*]}] R0]
@@ -250,7 +261,6 @@ proc sram_box {pattern} {
                  [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
 }
 
-set die_height [expr {$core_height + 2 * $margin_y}]
 set cap_top    [lindex [sram_box *u_cap1*] 3]
 set bank_south [lindex [sram_box *u_bank1*] 1]
 set bank_north [lindex [sram_box *u_bank1*] 3]

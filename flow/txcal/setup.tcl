@@ -59,6 +59,15 @@ set macro_channel    40.0
 set clock_corner     120.0
 set street_height    380.0
 
+# The channel between the FFT banks carries all the street-to-band wiring
+# east of the west channel, so it is twice the usual width.
+set bank_channel     80.0
+
+# Each rail meets each TopMetal1 strap through a stack of vias from Metal1.
+# Two columns of cuts keep the stack about 1 um wide, so it blocks two or
+# three Metal2 and Metal4 tracks where a full-width stack blocked seven.
+set rail_via_columns 2
+
 # =============================================================================
 # Layers
 # =============================================================================
@@ -74,6 +83,11 @@ set pin_layer_ver    Metal2
 # Tracks on the cells' own grid; the platform's offsets miss it
 set track_pitch_x    0.48
 set track_pitch_y    0.42
+
+# The halos already keep cells 20 um from every SRAM. A blockage extended
+# beyond the outline as well left 11 um of the 40 um channel between the FFT
+# banks to the street-to-band traffic and blocked the gcells at the SRAM pins.
+set macro_extension  0
 
 # Crowding Metal2 slows detailed routing most
 array set route_adjustment {
