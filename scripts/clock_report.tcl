@@ -64,8 +64,29 @@ set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : 
 read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# ESTIMATE=global_route routes the database again with the flow's layer
+# settings, to judge a tree at global routing before detailed routing.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_route"} {
+    source $platform/setRC.tcl
+    set file [open $root_dir/flow/txcal/setup.tcl]
+    set settings [read $file]
+    close $file
+    if {![regexp -line {^set\s+signal_layers\s+(\S+)$} $settings -> signal_layers]
+        || ![regexp -line {^set\s+macro_extension\s+(\S+)$} $settings -> macro_extension]
+        || ![regexp {array set route_adjustment \{([^\}]*)\}} $settings -> adjustments]} {
+        puts "clock report: no routing settings in flow/txcal/setup.tcl"
+        exit 1
+    }
+    array set route_adjustment $adjustments
+    set_routing_layers -signal $signal_layers
+    foreach layer [array names route_adjustment] {
+        set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+    }
+    set_macro_extension $macro_extension
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
