@@ -8,19 +8,12 @@
 
 # The tree builder spends skew on timing unless it is bounded, so it aims at
 # two thirds of the 0.6 ns limit and keeps the rest for routing.
-set tree_options [list \
+clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -max_skew [expr {2.0 * $cts_max_skew / 3}] \
-    -apply_ndr none]
-
-if {$clock_structure eq "trunk"} {
-    source [file join [file dirname [info script]] clock_trunk.tcl]
-    clock_tree_synthesis {*}$tree_options -clk_nets $tree_nets
-} else {
-    clock_tree_synthesis {*}$tree_options
-}
+    -apply_ndr none
 
 set_propagated_clock [all_clocks]
 
@@ -31,11 +24,11 @@ set_propagated_clock [all_clocks]
 # Nets of the tree that drive only other tree buffers are the long ones, many
 # of them across the SRAMs, which block Metal1 to Metal4. They get twice the
 # width and spacing and the two layers above the macros.
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+create_ndr -name clock_upper -width $clock_upper_width -spacing $clock_upper_spacing
 set block [ord::get_db_block]
-set trunk_nets {}
+set upper_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clock_trunk_|clock_tap_|clk_\w+_root$)} [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -45,20 +38,20 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         set leaf 0
         foreach load [$net getITerms] {
-            if {[$load isInputSignal] && ![regexp {^(clkbuf_|clock_trunk_|clock_tap_)} [[$load getInst] getName]]} {
+            if {[$load isInputSignal] && ![string match clkbuf_* [[$load getInst] getName]]} {
                 set leaf 1
             }
         }
         if {!$leaf} {
-            lappend trunk_nets [$net getName]
+            lappend upper_nets [$net getName]
         }
     }
 }
-foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+foreach name $upper_nets {
+    assign_ndr -ndr clock_upper -net $name
 }
-set_net_routing -layers $clock_trunk_layers $trunk_nets
-puts "clock: [llength $trunk_nets] nets above the leaves on $clock_trunk_layers"
+set_net_routing -layers $clock_upper_layers $upper_nets
+puts "clock: [llength $upper_nets] nets above the leaves on $clock_upper_layers"
 
 # The tree builder can leave a clock of a few registers without a tree, with
 # the port driving register pins; such a port gets one buffer of its own.

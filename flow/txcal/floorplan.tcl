@@ -216,7 +216,7 @@ puts [format "west channel %.1f um, AHB room at the northeast %.1f um" $bank0_we
 # =============================================================================
 
 # The rate mux, its test muxes and synchronizers stay in the southwest corner,
-# so both sample clocks enter the trunk from one place.
+# so both sample clocks enter the tree from one place.
 set corner_cells {}
 foreach inst [$block getInsts] {
     if {[string match *u_clock_mux* [$inst getName]]} {

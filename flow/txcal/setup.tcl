@@ -124,18 +124,12 @@ set cts_max_skew     0.6
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 
-# Clock structure of the core: tree (the tree builder alone) or trunk (placed
-# trunk cells with the tree builder below each tap)
-set clock_structure     tree
-set clock_trunk_buffer  sg13g2_buf_16
-set clock_tap_sinks     400
-
 # Rule and layers of the nets above the leaves. The wider rule holds on the
 # two layers above the SRAMs only, so the drops to the buffer pins take no
 # more of the crowded Metal2 to Metal4 than a signal.
-set clock_trunk_layers  Metal5-TopMetal1
-set clock_trunk_width   {Metal5:TopMetal1 *2}
-set clock_trunk_spacing {Metal5:TopMetal1 *2}
+set clock_upper_layers  Metal5-TopMetal1
+set clock_upper_width   {Metal5:TopMetal1 *2}
+set clock_upper_spacing {Metal5:TopMetal1 *2}
 
 # =============================================================================
 # Repair settings
