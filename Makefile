@@ -40,7 +40,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench signoff views ci clean picture power-sources FORCE
+        cases model-test bench signoff views ci clean picture power-sources path-excerpts FORCE
 
 all: finish
 
@@ -154,6 +154,17 @@ signoff: finish
 	status=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
 	exit $$status
+
+# Worst setup path at the slow corner and worst hold path at the fast corner
+# of each mode, from the last whole sign-off run's reports
+SIGNOFF_TIMING := build/signoff/$(DESIGN)/timing
+path-excerpts:
+	@for mode in wideband narrowband shift; do \
+	    for check in "slow_1p08V_125C setup" "fast_1p32V_m40C hold"; do \
+	        set -- $$check; echo "== $$mode, $$2, $$1"; \
+	        python3 scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/$$1/$$2.rpt 4 || exit 1; \
+	    done; \
+	done
 
 ci: synth place equiv early check-floorplan
 
