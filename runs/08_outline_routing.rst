@@ -2,9 +2,9 @@
 .. 08_outline_routing.rst : die at 1.5:1 and routing without overflow
 .. ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 Run 8: die at 1.5:1 and global routing at 0 tracks
-=================================================
+==================================================
 
 Runs 1, 4, 6 and 7 left 111 to 138 tracks of global-route overflow, and
 detailed routing was started anyway. This run found the cause and changed the

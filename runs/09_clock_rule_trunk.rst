@@ -2,9 +2,9 @@
 .. 09_clock_rule_trunk.rst : clock routing rule and a second placed trunk
 .. ---------------------------------------------------------------------------
 
-=================================================
+=====================================================
 Run 9: clock routing rule and placed trunk (rejected)
-=================================================
+=====================================================
 
 The tree of runs 4 to 7 was the tree builder's own, with a cluster size, a
 skew target and a buffer list, and 2.522 ns of insertion against the 2.7 ns
