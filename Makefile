@@ -226,3 +226,46 @@ picture: $(BUILD)/6_finish.gds
 # IR feed points at the chip strap crossings (committed)
 power-sources: $(BUILD)/6_finish.gds
 	python3 scripts/power_sources.py $(BUILD)/6_finish.def signoff/power_sources.toml
+
+.PHONY: pictures ir-sweep
+
+# Placement by unit and the clock tree, drawn from the routed DEF (committed)
+PICTURE_DEF ?= $(BUILD)/6_finish.def
+PYTHON_EXE  ?= python3
+
+pictures:
+	@test -f $(PICTURE_DEF) || { echo "pictures: no layout $(PICTURE_DEF)"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/floorplan_pictures.py $(PICTURE_DEF) \
+	    --placement doc/placement.png --clock doc/clock_tree.png > $(BUILD)/logs/pictures.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
+	cat $(BUILD)/logs/pictures.log
+
+# Static drop at sparser chip grids. Each pitch gets its own feed points and a
+# copy of the sign-off configuration that includes them, so the committed
+# 60 um points stay the sign-off ones. The IR runs go one at a time.
+IR_DEF     ?= $(BUILD)/6_finish.def
+IR_PITCHES ?= 60 120 240
+IR_DIR     := $(BUILD)/ir_sweep
+
+ir-sweep:
+	@test -f $(IR_DEF) || { echo "ir-sweep: no layout $(IR_DEF)"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@{ git log -1 --format='commit %h' 2>/dev/null || echo "not a git checkout"; sha256sum $(IR_DEF); \
+	   git --no-optional-locks status --short 2>/dev/null; true; } > $(IR_DIR)/source.txt
+	@for pitch in $(IR_PITCHES); do \
+	    run=$(abspath $(IR_DIR))/pitch_$$pitch; \
+	    rm -rf $$run && mkdir -p $$run || exit 1; \
+	    python3 scripts/power_sources.py --pitch $$pitch $(IR_DEF) $$run/power_sources.toml || exit 1; \
+	    sed -e "s|signoff/power_sources.toml|$$run/power_sources.toml|" \
+	        -e "s|\"build/$(DESIGN)/6_finish.def\"|\"$(abspath $(IR_DEF))\"|" \
+	        -e "s|\"build/$(DESIGN)/|\"$(abspath $(BUILD))/|" \
+	        signoff/$(DESIGN).toml > $$run/$(DESIGN).toml; \
+	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN).toml \
+	        || { echo "ir-sweep: the configuration copy still names the committed feed points"; exit 1; }; \
+	    echo "ir-sweep: $$pitch um"; \
+	    signoff run $$run/$(DESIGN).toml --only ir -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$run/signoff.log || tail -5 $$run/signoff.log; \
+	done
+	python3 scripts/ir_sweep.py $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch)) | tee $(IR_DIR)/summary.txt; \
+	    exit $${PIPESTATUS[0]}
