@@ -58,12 +58,32 @@ sharp edge, and balances its own registers against the models' figure.
 
 The block's supply pins are its TopMetal1 straps, 3.2 um wide at a 60 um pitch
 for each net, which run north-south. The chip's TopMetal2 straps are expected to
-run east-west across the block, one every 60 um alternating VDD and VSS (the
-first VDD strap 30 um above the die's south edge), and to connect at every
-crossing with a block strap of the same net. The IR analysis of the block feeds it at those
-crossings. The static-drop limit of 2% covers the block's own grid from the
-TopMetal2 crossings down. The chip grid above TopMetal2 has its own share of the
-chip's budget, because the two drops add.
+run east-west across the block, alternating VDD and VSS with the first VDD strap
+30 um above the die's south edge, and to connect at every crossing with a block
+strap of the same net. The IR analysis of the block feeds it at those crossings.
+The static-drop limit of 2% covers the block's own grid from the TopMetal2
+crossings down. The chip grid above TopMetal2 has its own share of the chip's
+budget, because the two drops add.
+
+The block is signed off with a chip strap every 60 um, which gives 704 feed
+points. The drop was also analysed with sparser chip grids, at the sign-off
+workload's power of 52.1 mW (typical corner, 1.2 V). The worst static drop of
+each rail at each chip strap pitch is listed below.
+
+==================  ===========  ========  ========  ========  ========
+Chip strap pitch    Feed points  VDD (%)   VDD (mV)  VSS (%)   VSS (mV)
+==================  ===========  ========  ========  ========  ========
+60 um (sign-off)    352 + 352    0.058     0.69      0.052     0.63
+120 um              192 + 160    0.058     0.70      0.059     0.71
+240 um              96 + 96      0.086     1.03      0.072     0.87
+==================  ===========  ========  ========  ========  ========
+
+A pitch of 120 um leaves the drop almost unchanged, and 240 um raises it by about
+half. At every pitch analysed the drop stays below 0.09%, under a twentieth of
+the 2% limit. A pitch above 240 um was not analysed. The figures were measured
+with ``make ir-sweep`` on the signed-off routed layout (DEF SHA-256
+8af29f2f5674), as the run record "IR drop at sparser chip grids" gives, and must
+be measured again on the final layout.
 
 4. Scan
 =======

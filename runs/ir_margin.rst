@@ -1,0 +1,81 @@
+.. ---------------------------------------------------------------------------
+.. ir_margin.rst : static drop at sparser chip grids
+.. ---------------------------------------------------------------------------
+
+=============================
+IR drop at sparser chip grids
+=============================
+
+The signed-off static drop of 0.057% assumes a chip TopMetal2 strap every
+60 um, which feeds the block at 704 points. To give the top level its margin,
+the feed points were generated again at 60, 120 and 240 um pitch, with the first
+VDD strap still 30 um above the die's south edge, and the sign-off command's IR
+check was run alone at each pitch, one run at a time::
+
+    make ir-sweep BUILD=<build> THREADS=3
+
+Each run reads a copy of the sign-off configuration in the build folder that
+includes the feed points of its pitch, so the committed configuration and its
+60 um feed points stay the sign-off ones. The 60 um feed points equal the
+committed ones byte for byte, and their drop equals the sign-off run's.
+
+The layout is the main build's 6_finish (DEF SHA-256 8af29f2f5674), the
+database that the passing whole sign-off report lists, copied into a scratch
+build folder (``<build>``). The power of the workload was 52.1 mW at every
+pitch, as in sign-off.
+
+1. First sweep
+==============
+
+The first sweep ran in the working tree at commit 63bacec. It measured 60 and
+120 um, but the 240 um run could not start its IR analysis:
+
+.. code-block:: text
+
+   ERROR ir           0 of 1 items passed, 110 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: FAIL ahb protocol: hreadyout 0 during reset (at 17.300 ns); see ...
+
+The testbench in the working tree had been changed for the AHB reset between the
+runs, and the changed bench does not pass on the signed-off netlist. The sweep
+found no figure at 240 um and failed. It was repeated in a clean export of
+63bacec (``git archive``), with only the sweep's own scripts and Makefile
+targets laid over it, and every pitch passed. The 60 and 120 um figures of the
+two sweeps are equal.
+
+2. Result
+=========
+
+The summary, ``<build>/ir_sweep/summary.txt``, reads:
+
+.. code-block:: text
+
+   pitch (um)  net   feed points  power (mW)   drop (%)  drop (mV)  limit (%)  check  worst at
+   60          VDD           352        52.1     0.0575      0.690          2  pass   clkbuf_0_u_capture__1451_
+   60          VSS           352        52.1     0.0521      0.625          2  pass   clkbuf_leaf_128__0864_
+   120         VDD           192        52.1     0.0579      0.695          2  pass   input5473
+   120         VSS           160        52.1     0.0587      0.705          2  pass   clkbuf_leaf_128__0864_
+   240         VDD            96        52.1     0.0858      1.030          2  pass   input5473
+   240         VSS            96        52.1     0.0722      0.866          2  pass   clkbuf_0_u_fft_ctrl__12187_
+
+The worst drop of either rail at each pitch is compared below with the
+sign-off grid.
+
+================  ===========  ===================  ==============
+Chip strap pitch  Feed points  Worst drop (%)       Against 60 um
+================  ===========  ===================  ==============
+60 um             704          0.0575 (VDD)         1.00
+120 um            352          0.0587 (VSS)         1.02
+240 um            192          0.0858 (VDD)         1.49
+================  ===========  ===================  ==============
+
+Halving the chip grid's density hardly moves the drop, and a quarter of it
+raises the drop by half. At 240 um the drop is still under a twentieth of the
+2% limit. The integration notes, section 3, give these figures to the top level.
+
+3. Not checked
+==============
+
+No pitch above 240 um and no other strap offset was analysed. The feed points
+are ideal sources, so the chip grid's own resistance above TopMetal2 is not in
+these figures. The analysis is static, and current density is not judged. A
+later netlist or outline needs the sweep again on its own layout.
