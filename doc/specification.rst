@@ -467,12 +467,19 @@ The outline is derived from the synthesized netlist. At N = 9 the cells take
 macros take 787,153 um2, so the core needs 1,286,024 / 0.52 = 2,473,123 um2.
 The height is the square root of that area over 1.5, rounded up to whole rows
 (1,285.20 um), and the width is 1.5 times the height to the nearest site
-(1,927.68 um). The core area is then 2,477,454 um2 and the utilization 51.9%. A
-margin of 10 um on each side gives a die of 1,947.84 x 1,307.88 um.
+(1,927.68 um). The core area is then 2,477,454 um2 and the utilization 51.9%.
+
+The die keeps the ratio of the core. Three rows (11.34 um) north and south give
+a die height of 1,307.88 um, so the die width should be 1,961.82 um. The
+margin east and west is the whole number of sites nearest to half the
+difference, 36 sites (17.28 um), which gives a die of 1,962.24 x 1,307.88 um,
+1.5003:1, 0.42 um from exact and within one site. Its area is 2,566,355 um2.
 
 The macros use orientation N or FS only and face their pins (all on one long
 edge) toward the logic that uses them. Halos are 20 um and channels at least
-40 um.
+40 um. The channel between u_bank0 and u_bank1 is 80 um, because east of the
+west channel it carries all the wiring between the FFT street and the live-path
+band. The global router adds no blockage beyond the halos.
 
 =============  ==========================================  ===========  =============================
 Row            Macros, west to east                        Orientation  Pins face
@@ -480,7 +487,7 @@ Row            Macros, west to east                        Orientation  Pins fac
 north edge     u_log, u_acc (AHB pins and slave take the   N            south
                northeast 430 um)
 middle         u_bank0, u_bank1, east of a macro-free      N            south, onto the FFT street
-               west channel of about 500 um
+               west channel of 442 um
 FFT street     u_twiddle at the west end                   FS           north, into the street
 south edge     u_cap0, u_cap1, flush with the east edge    FS           north, onto the FFT street
 =============  ==========================================  ===========  =============================
@@ -493,6 +500,13 @@ logic under their macros. The clock mux, test muxes and reset synchronizers sit
 at the southwest corner. The widest row with its halos stays at least 2%
 narrower than the core.
 
+.. figure:: placement.png
+   :width: 640
+
+   Figure 7.1. The standard cells of the routed layout are coloured by unit and
+   the SRAMs outlined, as ``make pictures`` draws them from the DEF named under
+   the legend.
+
 8. Clock tree and power
 =======================
 
@@ -500,23 +514,54 @@ narrower than the core.
 --------------
 
 The insertion delay is at most 2.7 ns from clk_wb or clk_nb to any core register
-or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain. The
-budget, from the kit's Liberty, is 0.6 ns for the gate, OR gate and test mux,
-0.8 ns for a trunk and 1.1 ns for the tree with its one gate level, with 0.2 ns
-spare. No register has more than one clock gate between a trunk tap and its
-clock pin. The plan's placed trunk from the southwest corner up the west channel was
-tried and missed the insertion limit (layout run 2), so the tree
-builder builds the whole tree from the rate mux output, with at most 8 sinks a
-buffer and a skew target of 0.6 ns.
-SRAM clock pins hang on the register tree. hclk has its own small tree from the
-north edge. The project's clock script measures insertion and skew in every mode.
+or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain.
+
+The core tree is built by the tree builder from the rate mux output at the
+southwest corner. It uses sg13g2_buf_4, _8 and _16 with at most 8 sinks a buffer
+(the kit's fanout limit), aims at a skew of 0.4 ns and keeps the rest of the
+0.6 ns for routing. Every clock gate is a sink of the core tree and has a tree
+of its own behind it, so no register has more than one gate between the mux and
+its clock pin. SRAM clock pins hang on the gated trees. hclk has its own small
+tree from the north edge, and the mux's own flops on clk_wb and clk_nb are
+balanced with the core tree by the tree builder.
+
+The nets above the leaves, which drive only tree buffers, are routed on Metal5
+and TopMetal1, the layers that cross the SRAMs, with twice the width and
+spacing there. The drops to the buffer pins and the leaf nets take the default
+rule.
+
+The budget below is taken from the routed layout of run 10 at the slow corner
+(the clock script's figures), and the table introduces it by stage.
+
+=======================================================  ===========
+Stage                                                    Delay (ns)
+=======================================================  ===========
+clk_wb pin to the rate mux output (gate, OR, test mux)   0.61
+mux output to the latest sink (ten tree levels, gate)    1.88
+insertion, latest sink                                   2.49
+limit                                                    2.70
+=======================================================  ===========
+
+A placed trunk was built twice, up the west channel (run 2) and with every tap
+three cells behind the mux (run 9). Both came later than the tree builder's
+own tree and missed the limit, so the trunk is not used. The project's clock
+script measures insertion and skew in every mode.
+
+.. figure:: clock_tree.png
+   :width: 640
+
+   Figure 8.1. The clock buffers, clock gates and routed clock nets lie over a
+   faint placement, with each sink coloured by its clock domain, as ``make
+   pictures`` draws them from the routed DEF.
 
 8.2 Power
 ---------
 
 Metal1 rails follow the rows. Metal5 straps run east-west and cross the SRAMs'
 Metal4 supply pins. TopMetal1 straps run north-south and are the block's supply
-pins. The chip's TopMetal2 straps cross them, and those crossings are the feed
+pins. Each rail meets each TopMetal1 strap through a stack of vias two cuts
+wide, so the stack blocks two or three Metal2 and Metal4 tracks rather than
+the seven under the full 3.2 um strap. The chip's TopMetal2 straps cross them, and those crossings are the feed
 points for IR analysis. The static drop is at most 2% per rail with the
 workload's power.
 
