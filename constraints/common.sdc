@@ -146,20 +146,28 @@ set_max_delay 4.000 -ignore_clock_latency -from [get_ports rate_nb]
 # rate_nb has no timed relation to any clock, so it has no hold check.
 set_false_path -hold -from [get_ports rate_nb]
 
-# The resets assert asynchronously and are released through synchronizers in
-# every clock they reach. One clk_wb period keeps assertion and release at all
+# core_rst_n asserts asynchronously and is released through synchronizers in
+# every clock it reaches. One clk_wb period keeps assertion and release at all
 # synchronizers within one cycle of the fastest clock, far inside the 100 ns
 # minimum reset length.
-set_max_delay 8.680 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-# Reset release is synchronized, so the raw reset pins have no hold check.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+set_max_delay 8.680 -ignore_clock_latency -from [get_ports core_rst_n]
+# Reset release is synchronized, so the raw reset pin has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# In shift hresetn reaches only the core's reset synchronizer, since scan_mode
+# holds the fabric side released, so it is bounded like core_rst_n. In the
+# functional modes it is an AHB input (below).
+if {!$functional} {
+    set_max_delay 8.680 -ignore_clock_latency -from [get_ports hresetn]
+    # release synchronized in the core, so no hold check in shift
+    set_false_path -hold -from [get_ports hresetn]
+}
 
 # The router counts an endpoint that only an unclocked input reaches as
 # unconstrained, so these inputs are clocked at zero delay in every mode. The
 # bounds above still apply.
 if {$functional} {
     set_input_delay 0.0 -clock clk_wb [get_ports {rate_nb core_rst_n}]
-    set_input_delay 0.0 -clock hclk   [get_ports hresetn]
 } else {
     set_input_delay 0.0 -clock scan_clk [get_ports {rate_nb core_rst_n hresetn}]
 }
@@ -221,6 +229,15 @@ if {$functional} {
     set_input_delay  {*}$outside -min 0.0         $ahb_inputs
     set_output_delay {*}$outside -max 8.0         $ahb_outputs
     set_output_delay {*}$outside -min 0.0         $ahb_outputs
+
+    # The fabric releases hresetn synchronously to hclk and the slave side
+    # takes it without a synchronizer, so its release is timed by recovery
+    # and removal on the budget of the other AHB inputs.
+    set_input_delay  {*}$outside -max 9.0         [get_ports hresetn]
+    set_input_delay  {*}$outside -min 0.0         [get_ports hresetn]
+    # The core's reset synchronizer counts from the same 9.0 ns, so one clk_wb
+    # period after the pin (17.680 ns) bounds its crossing as for core_rst_n.
+    set_max_delay 17.680 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks {clk_wb* clk_nb*}]
 }
 
 if {$mode eq "shift"} {

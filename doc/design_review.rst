@@ -34,8 +34,9 @@ R4     Clock insertion over budget with two gate   serious   Gate, OR and one te
        levels and a side test mux                            path; one gate level in the tree; budget    all three modes
                                                              0.6 / 0.8 / 1.1 ns and 0.2 spare
 R5     A bridge half reset alone replays or        serious   Each half reset by its own reset or the     Testbench runs reset_core and reset_host
-       loses transfers                                       other's; ERROR while either is in reset;    (reset in each cycle of a transfer, an
-                                                             minimum length 100 ns                       access right after)
+       loses transfers                                       other's; ERROR while core_rst_n is in       (reset in each cycle of a transfer, an
+                                                             reset, a wait for the core half after       access right after)
+                                                             hresetn; minimum length 100 ns
 R6     A rate change during calibration corrupts   serious   Rate latched at start; a change aborts;     Testbench run rate (change during a run,
        the other rate's set                                  only the latched rate's set is written      both sets unchanged, abort status)
 R7     South macro row overflowed the core at      serious   u_twiddle moved to the FFT street; widest   Floorplan script and the CI floorplan

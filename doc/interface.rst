@@ -71,27 +71,36 @@ transfer is accepted when ahb_hsel, ahb_htrans[1] and ahb_hready are all 1.
 IDLE and BUSY transfers get an OKAY response with no action. Each beat of a
 burst stands alone, and hburst and hprot are ignored.
 
-The slave's own reset is released on the second rising hclk edge after hresetn
-rises, and ahb_hreadyout stays low until the edge after that. A transfer must
-not start before the slave is out of reset. On a bus that routes ahb_hreadyout as
-HREADY, the low ahb_hreadyout holds the first transfer. On a shared bus, a
-transfer accepted in the cycle after the release is served normally.
+hresetn must be released synchronously to hclk, as AHB-Lite's HRESETn is, and
+within the 9.0 ns budget of the other AHB inputs. The slave and the register
+bank take it without a synchronizer, and ahb_hreadyout is 1 during reset. A
+transfer may therefore start in the first cycle after hresetn rises, whether
+ahb_hready follows ahb_hreadyout or a shared bus holds it high, and it is served
+like any later transfer.
 
-Local registers answer with no wait state. Core registers and memories answer
-through the bridge, with wait states until the core has answered (typically 8 to
-12 hclk cycles). The responses are listed below.
+Local registers answer with no wait state, except that a write waits while the
+configuration is being resent after core_rst_n and then lands. Core registers
+and memories answer through the bridge, with wait states until the core has
+answered (typically 8 to 12 hclk cycles). After hresetn alone, a core access in
+the first cycle also waits for the core's half of the bridge to leave reset, and
+then completes. The responses are listed below.
 
 ===================================================  ==========================================
 Case                                                 Response
 ===================================================  ==========================================
 hsize other than 2, address not word-aligned         ERROR (two cycles), no action
 address outside the map                              ERROR, no action
-core register or memory while either reset is on     ERROR, no action
+word of the local or core range that names no        ERROR, no action
+register (sections 5 and 6)
+core register or memory while core_rst_n is on or    ERROR, no action
+is being released into hclk
 memory held by a running calibration (not u_log)     ERROR, no action
 CMD with more than one of START_CAL, START_MEASURE,  ERROR, no action
 ABORT set
 CMD START_CAL, START_MEASURE or COMMIT during a run  ERROR, the run goes on unchanged
 write to a read-only register                        OKAY, ignored
+write to u_log, also during a run                    OKAY, the addressed word of the entry is
+                                                     replaced and the other word kept
 ===================================================  ==========================================
 
 4. Address map
@@ -147,7 +156,9 @@ ahb_irq is the registered OR of IRQ_STATUS AND IRQ_ENABLE. An event that arrives
 in the same cycle as a W1C write of its bit sets the bit. SYNCED falls with
 hresetn and rises when a COMMIT or the automatic resend after core_rst_n has
 landed. At a smaller N, the COEF_A and COEF_B words above k = M read 0 and
-ignore writes.
+ignore writes. The words 0x54 to 0x5C and 0x74 to 0xFC name no register at any
+N. A COMMIT that raises SRC_CHIRP restarts the chirp generator, and one that
+keeps it at 1 does not (the block specification, section 3).
 
 6. Core registers
 =================
@@ -171,6 +182,10 @@ Offset   Name           Type   Fields
 
 COMMIT copies the local configuration registers into the core's shadows. With
 LOAD_CORR it also copies CORR_WB_SET and CORR_NB_SET into the stored sets.
+
+The words 0x124 to 0x1FC name no register. After core_rst_n, CORR_WB, CORR_NB,
+RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN and RUN_COUNT read 0. hresetn alone
+leaves every core register as it is.
 
 7. Trial log entry
 ==================

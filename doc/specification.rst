@@ -191,6 +191,15 @@ x and y are 18-bit signed. The CORDIC gain K = 1.6468 is not removed, so firmwar
 must keep AMP at 2486 or less. A theta value reaches the chirp outputs 18 cycles
 after the theta register holds it.
 
+The generator runs while a run is active or SRC_CHIRP is 1 in the core's shadow
+registers, and otherwise holds its state. It restarts at every trial start
+(section 4.1) and, outside a run, on the edge after a snapshot raises SRC_CHIRP.
+Nothing else restarts it. A snapshot that keeps SRC_CHIRP at 1, the end or abort
+of a run, a rate change and hresetn leave it where it is, and core_rst_n clears
+it to bin 0 and theta 0. The live input register takes no valid chirp sample on
+the edge of a restart, so the first valid sample after a restart is the one for
+theta = 0.
+
 4. Measurement and search
 =========================
 
@@ -198,15 +207,24 @@ after the theta register holds it.
 ----------
 
 A trial measures the averaged spectrum for one working set. It starts with a
-one-cycle trial_start after the working set has been applied. The chirp restarts
-at START_BIN, and capture then takes 2^m frames (m = CTRL.AVG_LOG2, 0 to 6, with 7
-taken as 6). For each frame f:
+one-cycle trial_start after the working set has been applied. Capture takes
+trial_start on the next edge and passes it to the chirp generator, which restarts
+at START_BIN on the edge after that, edge R. Capture then takes 2^m frames
+(m = CTRL.AVG_LOG2, 0 to 6, with 7 taken as 6). For each frame f:
 
-1. capture waits for a free buffer (u_cap0 for even f, u_cap1 for odd f);
-2. it counts S = SETTLE_INT + SETTLE core cycles from the trial start (frame 0)
-   or from the step that ended the previous frame;
+1. capture counts S = SETTLE_INT + SETTLE core cycles from edge R (frame 0) or
+   from the edge at which the chirp stepped after the previous frame;
+2. it waits for its buffer (u_cap0 for even f, u_cap1 for odd f) to be free;
 3. it writes the next 512 samples with fb_valid = 1 to words 0 to 511;
-4. it steps the chirp and marks the buffer full.
+4. it marks the buffer full, and the chirp steps on the next edge.
+
+The first sample of frame 0 can therefore be taken by edge R + S at the earliest.
+When the last sample of a frame is taken by edge E, the chirp steps at edge
+E + 1, and the first sample of the next frame can be taken by edge E + 1 + S, or
+later if its buffer is still full. At tau 0 with the reset taps, theta = 0 reaches
+tx_env and tx_phase after edge R + 31 (18 edges in the generator, one in the input
+register and 12 in the live path), so frame 0 begins S - 31 edges after the first
+restarted output when fb_valid is 1 throughout.
 
 SETTLE_INT = 40 covers the chirp generator's 18-cycle latency plus the 19 cycles
 over which the oldest FIR and Farrow taps at N = 9 still see the previous step.
@@ -389,9 +407,12 @@ tau < -1), against the limit of 16.
 6.3 Resets
 ----------
 
-core_rst_n resets the core side and hresetn the fabric side. Each asserts
-asynchronously and is released through a two-flop synchronizer in every clock it
-reaches. In scan mode the synchronized resets are held released.
+core_rst_n resets the core side and hresetn the fabric side. Both assert
+asynchronously. core_rst_n is released through a two-flop synchronizer in every
+clock it reaches. hresetn is released synchronously to hclk by the fabric, so the
+hclk side takes it directly and only the core's half of the bridge releases it
+through a synchronizer. In scan mode every reset inside the block is held
+released.
 
 ==============  ==========================================  ========================================
 Reset           Released in                                 Alone, it
@@ -400,15 +421,17 @@ core_rst_n      core, clk_wb, clk_nb, hclk (bridge half)    clears the live path
                                                             correction sets, selects clk_wb, holds
                                                             tx_valid at 0 until the configuration
                                                             has been resent
-hresetn         hclk, core (bridge half)                    clears the register bank and the AHB
+hresetn         hclk (directly), core (bridge half)         clears the register bank and the AHB
                                                             slave; the live path runs on with its
                                                             shadow registers
 ==============  ==========================================  ========================================
 
 Each half of the bridge is reset by its own reset or by the other side's,
 through a synchronizer, so no half-finished handshake survives either reset
-alone. While either side is in reset, every AHB access to a core register or
-memory ends with an ERROR response.
+alone. While core_rst_n is asserted or being released into hclk, every AHB
+access to a core register or memory ends with an ERROR response. hresetn holds
+the slave itself in reset, and a core access made just after it waits until the
+core's half of the bridge leaves reset, two core edges after the pin rises.
 
 After core_rst_n alone, the bridge resends the register bank's configuration
 (without the correction sets) as soon as the core is out of reset, and tx_valid
@@ -417,17 +440,21 @@ registers and no snapshot is sent until firmware writes CMD.COMMIT. CFG_STATUS
 shows whether the bank has been sent since hresetn.
 
 Every reset synchronizer asserts asynchronously, so assertion clears each flop
-and each handshake at once, and release takes two edges of each domain's clock.
-The minimum length of each reset is 100 ns. For core_rst_n the longest need is
-the mux settling onto clk_wb before the core synchronizer releases: the
-narrowband gate closes by the end of the current clk_nb high phase (6.5 ns) and
-one clk_wb period (8.7 ns) then gives clean edges, 15.2 ns in all. hresetn clears
-the slave, the register bank and both bridge halves asynchronously and needs no
+and each handshake at once, and release takes two edges of its clock. The
+minimum length of each reset is 100 ns. For core_rst_n the longest need is the
+mux settling onto clk_wb before the core synchronizer releases: the narrowband
+gate closes by the end of the current clk_nb high phase (6.5 ns) and one clk_wb
+period (8.7 ns) then gives clean edges, 15.2 ns in all. hresetn clears the
+slave, the register bank and both bridge halves asynchronously and needs no
 clock. The 100 ns floor covers both with margin, and is 7.7 clk_nb periods and 5
-hclk periods. The slowest release takes two hclk edges, 40 ns after the pin
-rises. While its own reset is asserted, and for one cycle after, the slave holds
-ahb_hreadyout low, so a transfer started in the first cycle after hresetn waits
-rather than being lost.
+hclk periods. The slowest release is that of core_rst_n into hclk, two hclk
+edges or 40 ns after the pin rises.
+
+hresetn must rise at most 9.0 ns after a rising hclk edge, the input budget of
+the other AHB ports, and its recovery and removal at the hclk registers are
+timed on that budget. The slave and the register bank leave reset at the next
+edge, and ahb_hreadyout is 1 throughout, as AHB-Lite requires. A transfer that
+starts in the first cycle after hresetn rises is therefore served.
 
 6.4 Configuration snapshot
 --------------------------

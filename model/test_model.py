@@ -147,6 +147,20 @@ def chirp_through_live_path():
     return True, "first valid output 31 edges after restart, CORDIC error at most %.2f" % worst
 
 
+@check
+def trial_settle_timing():
+    found = {}
+    for settle in (0, 23):
+        config = model.RunConfig(taps=9, coef_a=[0, 0, 0, 0, 1024], coef_b=[0] * 5, avg_log2=1, settle=settle)
+        edges = []
+        model.run_trial(config, 0, 0, frame_edges=edges)
+        needed = 40 + settle
+        if edges != [needed, needed + 511 + 1 + needed]:
+            return False, "SETTLE %d: frames begin at edges %s after the restart" % (settle, edges)
+        found[settle] = edges
+    return True, "frame 0 S edges after the restart, frame 1 S + 1 edges after frame 0 ends: %s" % found
+
+
 # ---------------------------------------------------------------------------
 # FFT and accumulator
 # ---------------------------------------------------------------------------

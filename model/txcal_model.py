@@ -286,7 +286,12 @@ class ChirpGen:
         return env, phase, 1
 
     def step(self, restart=0, step=0):
-        """One enabled edge. Returns (env, phase, valid) after it."""
+        """One enabled edge. Returns (env, phase, valid) after it.
+
+        restart stands for a trial start, or for SRC_CHIRP rising in the core's
+        shadows outside a run. A step comes on the edge after a frame's last
+        sample.
+        """
         if restart:
             self.restart()
             return self.outputs()
@@ -515,8 +520,14 @@ class RunConfig:
         return self.band_inb, self.band_adjl, self.band_adju
 
 
-def run_trial(config, tau, beta, twiddles=None):
-    """One trial on the loopback: chirp restart, 2^m frames, metrics."""
+def run_trial(config, tau, beta, twiddles=None, frame_edges=None):
+    """One trial on the loopback: chirp restart, 2^m frames, metrics.
+
+    Edge 0 is the edge at which the chirp generator restarts. A frame's first
+    sample is taken S edges after the restart, or after the step that ended the
+    previous frame. Where frame_edges is a list, the edge of each frame's first
+    sample is appended to it.
+    """
     chirp = ChirpGen(config.start_bin, config.step_bin, config.amp, config.centre_phase)
     live = LivePath(config.taps, config.coef_a, config.coef_b, beta, tau)
     loop = Loopback(pa_delay=config.pa_delay)
@@ -525,28 +536,28 @@ def run_trial(config, tau, beta, twiddles=None):
 
     frames = []
     current_i, current_q = [], []
-    settle = settle_cycles
     step = 0
     limit = frame_count * (settle_cycles + FFT_POINTS + 64) + 200
 
-    # edge 0 carries trial_start and restarts the chirp
     source = chirp.step(restart=1)
     live.step(0, 0, 0)
     fb = loop.step(*live.outputs())
-    for _ in range(limit):
+    anchor = 0
+    for edge in range(1, limit + 1):
         tx = live.step(*source)
         source = chirp.step(step=step)
+        if step:
+            anchor = edge
         step = 0
         fb_i, fb_q, fb_valid = fb
-        if settle > 0:
-            settle -= 1
-        elif fb_valid:
+        if edge - anchor >= settle_cycles and fb_valid:
+            if not current_i and frame_edges is not None:
+                frame_edges.append(edge)
             current_i.append(fb_i)
             current_q.append(fb_q)
             if len(current_i) == FFT_POINTS:
                 frames.append((current_i, current_q))
                 current_i, current_q = [], []
-                settle = settle_cycles
                 step = 1
                 if len(frames) == frame_count:
                     break

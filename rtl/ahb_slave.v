@@ -43,7 +43,6 @@ module ahb_slave (
     localparam [2:0] PH_DONE  = 3'd3;
     localparam [2:0] PH_ERR1  = 3'd4;
     localparam [2:0] PH_ERR2  = 3'd5;
-    localparam [2:0] PH_RESET = 3'd6;
 
     wire [11:0] word = haddr[13:2];
 
@@ -70,12 +69,9 @@ module ahb_slave (
     assign hreadyout = (phase == PH_IDLE) | (phase == PH_DONE) | (phase == PH_ERR2) | ((phase == PH_LOCAL) & ~local_wait);
     assign hresp     = (phase == PH_ERR1) | (phase == PH_ERR2);
 
-    // The slave holds hreadyout low in reset and for one cycle after, so on a
-    // bus that routes it as HREADY a transfer waits until the slave is out
-    // of reset. A transfer that a shared bus accepts in that cycle is served.
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            phase   <= PH_RESET;
+            phase   <= PH_IDLE;
             addr_q  <= 12'd0;
             write_q <= 1'b0;
         end else if (phase == PH_CORE) begin

@@ -100,12 +100,11 @@ module txcal #(
         .rst_out_n (core_reset_hclk_n)
     );
 
-    reset_sync u_ahb_rst_sync (
-        .clk       (hclk_root),
-        .rst_in_n  (hresetn),
-        .scan_mode (scan_mode),
-        .rst_out_n (ahb_reset_n)
-    );
+    // The fabric releases hresetn synchronously to hclk, so the slave side
+    // takes it without a synchronizer and can serve a transfer in the first
+    // cycle after it. Its release is timed by recovery and removal on hclk.
+    // Scan mode holds it released, as the synchronizers do.
+    assign ahb_reset_n = hresetn | scan_mode;
 
     reset_sync u_ahb_rst_core_sync (
         .clk       (core_clk),
@@ -431,6 +430,7 @@ module txcal #(
     wire [11:0] chirp_env;
     wire [15:0] chirp_phase;
     wire        chirp_valid;
+    wire        chirp_taken_valid;
     wire        chirp_restart;
     wire        chirp_step;
     wire [11:0] live_tau;
@@ -458,7 +458,7 @@ module txcal #(
         .mod_valid   (mod_valid),
         .chirp_env   (chirp_env),
         .chirp_phase (chirp_phase),
-        .chirp_valid (chirp_valid),
+        .chirp_valid (chirp_taken_valid),
         .amp_out     (live_amp),
         .phase_out   (live_phase),
         .valid_out   (live_valid)
@@ -533,6 +533,11 @@ module txcal #(
     end
 
     wire chirp_start = chirp_restart | (src_chirp & ~src_chirp_q);
+
+    // A generator that ran before holds its last output while it is not
+    // selected. The input register would take that sample as valid on the
+    // edge of the restart, so it is masked there.
+    assign chirp_taken_valid = chirp_valid & ~chirp_start;
 
     chirp_gen u_chirp_gen (
         .clk          (core_clk),

@@ -66,6 +66,13 @@ modes     = ["wideband", "narrowband"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The fabric releases hresetn synchronously to hclk, so it has the AHB input
+# budget (the specification, section 6.3).
+[[timing.port]]
+name      = "hresetn"
+modes     = ["wideband", "narrowband"]
+input_ns  = [0.0, 9.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
@@ -101,8 +108,14 @@ reason = "toggle handshakes of the bridge and the rate mux's ownership token, ea
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "hresetn"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in every clock that each reaches"
+from   = ["core_rst_n"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in every clock that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb_rst_core_sync.*"]
+reason = "released synchronously to hclk by the fabric and taken directly on the hclk side; the core takes it through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -16,6 +16,7 @@ module tb_ahb_master (
     output reg  [3:0]  hprot,
     output reg  [31:0] hwdata,
     input  wire [31:0] hrdata,
+    input  wire        hready,
     input  wire        hreadyout,
     input  wire        hresp
 );
@@ -31,6 +32,12 @@ module tb_ahb_master (
     logic [3:0] hprot_next  = 4'b0011;
     int protocol_errors = 0;
     int last_waits      = 0;
+    int address_waits   = 0;
+
+    // High from the edge that takes this master's address phase until the
+    // data phase ends, so that a shared bus can route hreadyout as hready
+    // only then.
+    bit data_phase = 0;
 
     initial begin
         hsel   = 1'b0;
@@ -47,10 +54,15 @@ module tb_ahb_master (
     // Protocol monitor
     // ------------------------------------------------------------------------
 
-    // The first cycle of an ERROR response must hold hreadyout low.
+    // The first cycle of an ERROR response must hold hreadyout low, and
+    // AHB-Lite wants hreadyout high during reset.
     bit previous_error_first = 0;
 
     always @(negedge hclk) begin
+        if (hresetn === 1'b0 && hreadyout !== 1'b1) begin
+            protocol_errors++;
+            $display("FAIL ahb protocol: hreadyout %b during reset (at %0.3f ns)", hreadyout, $realtime);
+        end
         if (hresetn === 1'b1) begin
             if (hreadyout === 1'b1 && hresp === 1'b1 && !previous_error_first) begin
                 protocol_errors++;
@@ -82,7 +94,7 @@ module tb_ahb_master (
         #1;
     endtask
 
-    // One transfer: address phase, then data phase until hreadyout.
+    // One transfer: address phase until hready, then data phase until hready.
     // Must be called 1 ns after a rising edge of hclk and returns at the same point.
     task automatic transfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output int resp);
@@ -101,10 +113,11 @@ module tb_ahb_master (
         hburst = hburst_next;
         hprot  = hprot_next;
         @(negedge hclk);
-        while (hreadyout !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
+        while (hready !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
             waits++;
             @(negedge hclk);
         end
+        address_waits = waits;
         @(posedge hclk);
         #1;
         if (hresetn !== 1'b1) begin
@@ -114,11 +127,12 @@ module tb_ahb_master (
         end
 
         // data phase
+        data_phase = 1;
         idle_bus();
         hwdata = write ? wdata : 32'hA5A5_0F0F;
         waits  = 0;
         @(negedge hclk);
-        while (hreadyout !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
+        while (hready !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
             waits++;
             @(negedge hclk);
         end
@@ -133,6 +147,7 @@ module tb_ahb_master (
         end
         @(posedge hclk);
         #1;
+        data_phase = 0;
     endtask
 
     // IDLE or BUSY with hsel high: the slave must answer OKAY with no wait state.

@@ -168,6 +168,12 @@ module tb_txcal;
     wire         ahb_hresp;
     wire         ahb_irq;
 
+    // ahb_hready follows ahb_hreadyout, as on a bus with this slave alone. On
+    // a shared bus another slave answers outside this slave's data phases and
+    // holds ahb_hready high there.
+    bit          shared_bus = 0;
+    wire         ahb_hready = (shared_bus && !bus.data_phase) ? 1'b1 : ahb_hreadyout;
+
     txcal dut (
         .clk_wb        (clk_wb),
         .clk_nb        (clk_nb),
@@ -197,7 +203,7 @@ module tb_txcal;
         .ahb_hburst    (ahb_hburst),
         .ahb_hprot     (ahb_hprot),
         .ahb_hwdata    (ahb_hwdata),
-        .ahb_hready    (ahb_hreadyout),
+        .ahb_hready    (ahb_hready),
         .ahb_hrdata    (ahb_hrdata),
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
@@ -216,6 +222,7 @@ module tb_txcal;
         .hprot     (ahb_hprot),
         .hwdata    (ahb_hwdata),
         .hrdata    (ahb_hrdata),
+        .hready    (ahb_hready),
         .hreadyout (ahb_hreadyout),
         .hresp     (ahb_hresp)
     );
@@ -1488,6 +1495,13 @@ module tb_txcal;
     // Run: reset_host
     // =======================================================================
 
+    // RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN and RUN_COUNT read 0 after core_rst_n.
+    task automatic check_results_zero(string where);
+        int results [5] = '{A_RES_INBAND, A_RES_ADJ, A_RES_SPUR, A_RES_SPUR_BIN, A_RUN_COUNT};
+        foreach (results[i])
+            reg_check(results[i], 0, 32'hFFFF_FFFF, {"result register ", where});
+    endtask
+
     task automatic check_local_reset_values(string where);
         reg_check(A_ID,         32'h5458_4341, 32'hFFFF_FFFF, {"ID ", where});
         reg_check(A_CTRL,       32'h0,         32'hFFFF_FFFF, {"CTRL reset ", where});
@@ -1513,6 +1527,33 @@ module tb_txcal;
         hresetn = 1'b0;
         #100.0;
         hresetn = 1'b1;
+    endtask
+
+    // A transfer that starts as hresetn rises, 1 ns after an hclk edge, is
+    // served at once: its address phase is taken by the next edge, it ends
+    // OKAY, and a local register answers with no wait state.
+    task automatic first_cycle_access(bit write, int address, logic [31:0] wdata, logic [31:0] expected, string what);
+        logic [31:0] rdata;
+        int  resp;
+        bit  local_register = address < A_CMD;
+        string bus_kind = shared_bus ? "ahb_hready held high" : "ahb_hready following ahb_hreadyout";
+        bus.align();
+        host_reset_pulse();
+        ahb_transfer(write, address, wdata, 2, rdata, resp);
+        if (resp != RESP_OKAY || bus.address_waits != 0 || (local_register && bus.last_waits != 0))
+            fail("first cycle after host reset", $sformatf("%s, %s %h: response %0d after %0d address and %0d data wait states, expected OKAY%s",
+                 bus_kind, what, address, resp, bus.address_waits, bus.last_waits, local_register ? " at once" : ""));
+        else if (!write && rdata !== expected)
+            fail("first cycle after host reset", $sformatf("%s, %s %h: read %h, expected %h", bus_kind, what, address, rdata, expected));
+    endtask
+
+    task automatic first_cycle_accesses(bit shared, logic [31:0] stored_wb);
+        shared_bus = shared;
+        first_cycle_access(1, A_SETTLE, 32'h1234, 0, "local write");
+        reg_check(A_SETTLE, 32'h1234, 32'hFFFF_FFFF, "local write in the first cycle after host reset");
+        first_cycle_access(0, A_SETTLE, 0, 64, "local read");
+        first_cycle_access(0, A_CORR_WB, 0, stored_wb, "core read");
+        shared_bus = 0;
     endtask
 
     task automatic run_reset_host();
@@ -1542,13 +1583,8 @@ module tb_txcal;
         bus.align();
         #7.0;
         host_reset_pulse();
-        begin
-            logic [31:0] id;
-            ahb_transfer(0, A_ID, 0, 2, id, resp);
-            if (!(resp == RESP_ERROR || (resp == RESP_OKAY && id == 32'h5458_4341)))
-                fail("access after host reset", $sformatf("ID read in the first cycle: response %0d, data %h", resp, id));
-        end
-        first_access_core(A_CORR_WB, corr_word(-300, 90), "host reset mid-traffic");
+        reg_check(A_ID, 32'h5458_4341, 32'hFFFF_FFFF, "ID read in the first cycle after host reset");
+        reg_check(A_CORR_WB, corr_word(-300, 90), 32'hFFFF_FFFF, "core read right after host reset");
         check_local_reset_values("after host reset");
         reg_check(A_CFG_STATUS, 0, 1, "SYNCED after host reset");
         reg_check(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after host reset");
@@ -1559,18 +1595,9 @@ module tb_txcal;
         reg_check(A_STATUS, ST_CORE_READY, 32'hF, "status kept over host reset");
         wait_edges(500);
 
-        // a write in the first cycle after the reset lands fully or not at all
-        bus.align();
-        #5.0;
-        host_reset_pulse();
-        ahb_transfer(1, A_SETTLE, 32'h1234, 2, rdata, resp);
-        if (resp == RESP_OKAY)
-            reg_check(A_SETTLE, 32'h1234, 32'hFFFF_FFFF, "write after host reset");
-        else if (resp == RESP_ERROR)
-            reg_check(A_SETTLE, 64, 32'hFFFF_FFFF, "write after host reset");
-        else
-            fail("write after host reset", $sformatf("response %0d", resp));
-        reg_write(A_SETTLE, 64);
+        // transfers in the first cycle after hresetn, on both kinds of bus
+        first_cycle_accesses(0, corr_word(-300, 90));
+        first_cycle_accesses(1, corr_word(-300, 90));
 
         // host reset swept over a core register read and a memory write
         transfer_length(0, length);
@@ -1619,6 +1646,8 @@ module tb_txcal;
     task automatic run_reset_both();
         int a [0:M];
         int b [0:M];
+        int results [5] = '{A_RES_INBAND, A_RES_ADJ, A_RES_SPUR, A_RES_SPUR_BIN, A_RUN_COUNT};
+        logic [31:0] kept [5];
         logic [31:0] status;
         int seed_value;
         int wait_ns;
@@ -1652,14 +1681,23 @@ module tb_txcal;
         #($urandom % 20);
         note($sformatf("both resets after %0d ns of random traffic", wait_ns));
 
-        // both resets at the minimum length
+        // both resets at the minimum length, hresetn released just after an
+        // hclk edge as the fabric releases it
         model_on   = 0;
         fb_mode    = FB_IDLE;
         core_rst_n = 1'b0;
         hresetn    = 1'b0;
         #100.0;
         core_rst_n = 1'b1;
+        bus.align();
         hresetn    = 1'b1;
+        reg_check(A_SETTLE, 64, 32'hFFFF_FFFF, "local read in the first cycle after both resets");
+
+        // a local write waits while the configuration is resent, then lands
+        reg_write(A_SETTLE, 32'h1234);
+        note($sformatf("local write after both resets: %0d wait states", bus.last_waits));
+        reg_check(A_SETTLE, 32'h1234, 32'hFFFF_FFFF, "local write during the resend after both resets");
+        reg_write(A_SETTLE, 64);
         first_access_core(A_CORR_WB, 0, "both resets");
 
         check_local_reset_values("after both resets");
@@ -1684,6 +1722,10 @@ module tb_txcal;
         wait_edges(400);
         model_on = 0;
         fb_mode  = FB_LOOP;
+        load_twiddles(0);
+        reg_write(A_BAND_INB, 32'h0010_0000);
+        reg_write(A_BAND_ADJL, 32'h01FF_01F0);
+        commit(0);
         reg_write(A_IRQ_ENABLE, 7);
         reg_write(A_CMD, CMD_START_MEASURE);
         wait_irq(IRQ_DONE | IRQ_ABORTED, 100000, status);
@@ -1692,6 +1734,20 @@ module tb_txcal;
         reg_check(A_RUN_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "measure after both resets");
         clear_irq();
         fb_mode = FB_IDLE;
+
+        // result registers kept over hresetn alone, cleared by core_rst_n
+        foreach (results[i])
+            reg_read(results[i], kept[i]);
+        note($sformatf("results before the single resets: %h %h %h %h %h", kept[0], kept[1], kept[2], kept[3], kept[4]));
+        bus.align();
+        host_reset_pulse();
+        foreach (results[i])
+            reg_check(results[i], kept[i], 32'hFFFF_FFFF, "result register kept over host reset");
+        core_rst_n = 1'b0;
+        #100.0;
+        core_rst_n = 1'b1;
+        wait_core_ready(5000);
+        check_results_zero("after core reset");
     endtask
 
     // =======================================================================
@@ -1707,12 +1763,9 @@ module tb_txcal;
         reg_write(address, reset_value);
     endtask
 
+    // A write to a read-only local register is OKAY and ignored.
     task automatic check_read_only(int address, logic [31:0] value, string name);
-        logic [31:0] rdata;
-        int resp;
-        ahb_transfer(1, address, ~value, 2, rdata, resp);
-        if (resp != RESP_OKAY && resp != RESP_ERROR)
-            fail("read-only write", $sformatf("%s: response %0d", name, resp));
+        post(1, address, ~value, 2, EXPECT_OKAY, 0, 0, {name, " read-only write"});
         reg_check(address, value, 32'hFFFF_FFFF, {name, " read-only"});
     endtask
 
@@ -1815,13 +1868,7 @@ module tb_txcal;
         reg_check(A_STATUS, ST_CORE_READY, 32'hF, "STATUS at power-up");
         reg_check(A_CORR_WB, 0, 32'hFFFF_FFFF, "CORR_WB at power-up");
         reg_check(A_CORR_NB, 0, 32'hFFFF_FFFF, "CORR_NB at power-up");
-        reg_read(A_RES_INBAND, rdata);
-        reg_read(A_RES_ADJ, rdata);
-        reg_read(A_RES_SPUR, rdata);
-        reg_read(A_RES_SPUR_BIN, rdata);
-        if (rdata[31:9] != 0)
-            fail("RES_SPUR_BIN reserved bits", $sformatf("read %h", rdata));
-        reg_read(A_RUN_COUNT, rdata);
+        check_results_zero("at power-up");
         reg_write(A_CORR_WB_SET, 32'hFFFF_FFFF);
         reg_write(A_CORR_NB_SET, corr_word(-1000, 33));
         commit(1);
@@ -1851,6 +1898,11 @@ module tb_txcal;
         check_memory(A_BANK1, 256, "u_bank1");
         check_memory(A_TWIDDLE, 256, "u_twiddle");
         load_twiddles(1);
+
+        // u_log takes writes too, one word of an entry at a time
+        check_memory(A_LOG, 512, "u_log");
+        reg_write(A_LOG + 8 * 200, 32'h0BAD_F00D);
+        reg_write(A_LOG + 8 * 200 + 4, 32'h2468_ACE0);
 
         // a calibration holds the memories
         reg_write(A_CORR_WB_SET, corr_word(100, 60));
@@ -1884,6 +1936,9 @@ module tb_txcal;
             if (entry_low[7:0] != t || entry_low[31] != 0 || entry_low[15:8] != 60 || entry_low[30:28] != 0)
                 fail("trial log during a run", $sformatf("entry %0d: low word %h", t, entry_low));
         end
+        reg_write(A_LOG + 8 * 200, 32'h1357_9BDF);
+        reg_check(A_LOG + 8 * 200, 32'h1357_9BDF, 32'hFFFF_FFFF, "u_log write during a run");
+        reg_check(A_LOG + 8 * 200 + 4, 32'h2468_ACE0, 32'hFFFF_FFFF, "u_log write keeps the other word");
         reg_read(A_IRQ_STATUS, status);
         if (status != 0 || ahb_irq !== 1'b0)
             fail("IRQ during a calibration", $sformatf("IRQ_STATUS %h, ahb_irq %b", status, ahb_irq));
@@ -2265,8 +2320,10 @@ module tb_txcal;
     // One START_MEASURE at AVG_LOG2 1 with a counting feedback. At tau 0 and
     // the reset taps, the theta that the generator holds after edge R leaves
     // tx after edge R + 31 (18 in the generator, one input register, 12 in the
-    // live path). The trial start may come one edge before R, so frame 0 may
-    // begin S - 32 edges after the first restarted output, no earlier.
+    // live path). Frame 0 begins at edge R + S, so exactly S - 31 edges after
+    // the first restarted output. The chirp steps on the edge after the last
+    // sample of frame 0, and frame 1, whose buffer is free, begins S edges
+    // after that step.
     task automatic settle_trial(int settle);
         logic [31:0] status;
         logic [31:0] frames [0:1][0:511];
@@ -2318,20 +2375,41 @@ module tb_txcal;
 
         if (restart < 0)
             fail("chirp restart at trial start", $sformatf("SETTLE %0d: no sweep from theta 0 on the tx outputs", settle));
-        else if (first[0] - restart < needed - 32)
-            fail("settle before frame 0", $sformatf("SETTLE %0d: frame 0 begins at edge %0d, %0d edges after the first restarted output at edge %0d, expected at least %0d",
-                 settle, first[0], first[0] - restart, restart, needed - 32));
-        if (first[1] - (first[0] + 511) < needed)
-            fail("settle between frames", $sformatf("SETTLE %0d: frame 1 begins %0d edges after the last sample of frame 0, expected at least %0d",
-                 settle, first[1] - (first[0] + 511), needed));
+        else if (first[0] - restart != needed - 31)
+            fail("settle before frame 0", $sformatf("SETTLE %0d: frame 0 begins at edge %0d, %0d edges after the first restarted output at edge %0d, expected %0d",
+                 settle, first[0], first[0] - restart, restart, needed - 31));
+        if (first[1] - (first[0] + 511) != needed + 1)
+            fail("settle between frames", $sformatf("SETTLE %0d: frame 1 begins %0d edges after the last sample of frame 0, expected %0d",
+                 settle, first[1] - (first[0] + 511), needed + 1));
         note($sformatf("SETTLE %0d: frame 0 begins %0d edges after the first restarted output, frame 1 %0d edges after frame 0, %0d words differ",
              settle, first[0] - restart, first[1] - (first[0] + 511), misses));
     endtask
 
-    task automatic run_chirp();
+    // Waits for the first valid output after SRC_CHIRP rises in the shadows,
+    // which must be the sweep from theta 0 at START_BIN, word 0 of the case.
+    task automatic chirp_first_output(string where, output bit found);
         int first = -1;
-        int offset = -1;
+        logic [27:0] got;
+        found = 0;
+        for (int i = 0; i < 2000 && first < 0; i++) begin
+            wait_edges(1);
+            if (tx_valid === 1'b1)
+                first = edge_count;
+        end
+        if (first < 0) begin
+            fail("chirp", {where, ": tx_valid never set with SRC_CHIRP"});
+            return;
+        end
+        got = {tx_phase, tx_env};
+        if (got !== exp_words[0][27:0])
+            fail("chirp restart when SRC_CHIRP rises", $sformatf("%s: first output %h, expected %h, the sweep from theta 0",
+                 where, got, exp_words[0][27:0]));
+        found = 1;
+    endtask
+
+    task automatic run_chirp();
         int compared = 0;
+        bit found;
         logic [27:0] got;
 
         load_case("chirp", 0, 1);
@@ -2339,37 +2417,25 @@ module tb_txcal;
             fail("case file", $sformatf("chirp_exp: %0d words, expected 512", exp_length));
         modem_restart(MODEM_IDLE, 0);
         apply_cfg();
+        chirp_first_output("SRC_CHIRP set", found);
+        if (!found)
+            return;
 
-        // align on the first valid output
-        for (int i = 0; i < 2000 && first < 0; i++) begin
-            wait_edges(1);
-            if (tx_valid === 1'b1)
-                first = edge_count;
-        end
-        if (first < 0) begin
-            fail("chirp", "tx_valid never set with SRC_CHIRP");
-            return;
-        end
-        got = {tx_phase, tx_env};
-        for (int k = 0; k < 512 && offset < 0; k++)
-            if (exp_words[k][27:0] === got)
-                offset = k;
-        if (offset < 0) begin
-            fail("chirp", $sformatf("first output %h is not in the case", got));
-            return;
-        end
-        if (offset != 0)
-            note($sformatf("first chirp output matches word %0d", offset));
+        // A COMMIT that leaves SRC_CHIRP at 1 must not restart the sweep.
         modem_restart(MODEM_RANDOM, 0);
         for (int k = 1; k < 1100; k++) begin
+            if (k == 200)
+                fork
+                    commit(0);
+                join_none
             wait_edges(1);
             got = {tx_phase, tx_env};
             compared++;
-            if (tx_valid !== 1'b1 || got !== exp_words[(offset + k) % 512][27:0])
-                fail("chirp", $sformatf("word %0d: expected %h valid, got %h valid %b", (offset + k) % 512,
-                     exp_words[(offset + k) % 512][27:0], got, tx_valid));
+            if (tx_valid !== 1'b1 || got !== exp_words[k % 512][27:0])
+                fail("chirp", $sformatf("word %0d: expected %h valid, got %h valid %b", k % 512,
+                     exp_words[k % 512][27:0], got, tx_valid));
         end
-        note($sformatf("%0d chirp outputs compared", compared));
+        note($sformatf("%0d chirp outputs compared, a COMMIT with SRC_CHIRP kept at 1 among them", compared));
 
         // back to the modem
         reg_write(A_CTRL, 0);
@@ -2380,8 +2446,16 @@ module tb_txcal;
         wait_edges(200);
         model_on = 0;
 
-        // settle count of a measurement
+        // SRC_CHIRP rising again restarts the held generator
         modem_restart(MODEM_IDLE, 0);
+        wait_edges(40);
+        reg_write(A_CTRL, 1);
+        commit(0);
+        chirp_first_output("SRC_CHIRP set again", found);
+        reg_write(A_CTRL, 0);
+        commit(0);
+
+        // settle count of a measurement
         settle_trial(0);
         settle_trial(23);
     endtask
