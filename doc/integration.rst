@@ -10,23 +10,28 @@ Integration notes
 =================
 
 ``make views`` builds every view that the top level needs from the routed block,
-into build/txcal/views. They are listed below.
+into build/txcal/views, and checks each one before the stage ends. The views
+and what each was checked against are listed below.
 
-==========================  =================================================
-View                        Use
-==========================  =================================================
-txcal.gds                   layout, with the kit's cells and SRAMs merged
-txcal.lef                   abstract: outline, pins, obstructions
-txcal_wideband_slow.lib     timing model, wideband mode, slow corner
-txcal_wideband_fast.lib     timing model, wideband mode, fast corner
-txcal_narrowband_slow.lib   timing model, narrowband mode, slow corner
-txcal_narrowband_fast.lib   timing model, narrowband mode, fast corner
-txcal.v                     routed netlist
-txcal_slow.spef             parasitics, slow-corner session
-txcal_fast.spef             parasitics, fast-corner session
-constraints/                the block's constraints, one file per mode
-pins.csv                    pin order: name, side, layer, offset along the side
-==========================  =================================================
+===========================  ===========================================  ============================================
+View                         Content                                      Checked against
+===========================  ===========================================  ============================================
+txcal.gds                    layout, with the kit's cells and SRAMs       none, a copy of the finished layout
+                             merged
+txcal.lef                    abstract: outline, pins, obstructions        pins.csv, read by OpenROAD
+txcal_<mode>_<corner>.lib    timing model, wideband or narrowband, slow   pins.csv, read by OpenROAD, and the block's
+                             or fast corner                               own timing at the ports (section 5)
+txcal.v                      routed netlist                               none, a copy of the routed netlist
+txcal_slow.spef              parasitics, slow-corner session              none, read by every timing check
+txcal_fast.spef              parasitics, fast-corner session              none, read by every timing check
+constraints/                 the block's own constraints, one file per    reference for the flat constraints
+                             mode, with the common file
+txcal_<mode>.sdc             flat constraints of the wideband,            the block's own files, at the slow and fast
+                             narrowband and shift modes                   corners (below)
+pins.csv                     pin order: name, side, layer, offset         the routed DEF
+                             along the side
+scan_chains.csv              scan chain definition (section 6)            traced from each scan_in to its scan_out
+===========================  ===========================================  ============================================
 
 Each timing model is written in a session with one corner loaded, from
 constraints without the port driving cells, so that the model does not count the
@@ -35,6 +40,30 @@ block's own view of its drivers twice. The model leaves out exceptions with
 extraction rules hold one nominal model, so the two SPEF files carry the same
 extraction. The block's sign-off scales its capacitance by 1.12 for maximum and
 0.88 for minimum RC, and the top level should do the same.
+
+The block's own constraint files take their port budgets from a procedure of the
+sign-off installation and choose the mode with Tcl, so a top-level timer cannot
+read them alone. The flat files hold the same constraints as OpenROAD reads them
+on the routed database with propagated clocks, written by its write_sdc. Each
+port budget counts from the clock pin of one register (-reference_pin), the
+register nearest the mean clock arrival at the slow corner on the views'
+parasitics. The pin names are relative to txcal and the reference pins lie
+inside the block, so the flat files serve a top level that times the block flat
+(txcal.v with its SPEF).
+
+Each flat file is read in a fresh OpenROAD session whose environment has no
+sign-off paths and which reads nothing but the kit's views, the routed DEF, a
+SPEF and the file itself. It must read without a warning and must not define the
+sign-off procedures. Its worst setup and hold slack, and the setup and hold slack
+of every port, must equal those of the block's own files on the same database and
+parasitics, within 0.5 ps. At the fast corner the block's own files choose their
+reference registers afresh, while the flat file keeps those of the slow corner.
+There the slacks may differ by the gap between the arrivals of the two sets of
+reference registers, which the check measures, and by nothing more. On the
+layout checked for these notes the gap was about 1 ps in the functional modes and
+8.4 ps (early) and 9.3 ps (late) in shift, where the worst hold slack at the fast
+corner is on a port path (+0.0579 ns with the block's files, +0.0495 ns with the
+flat file).
 
 2. Clocks and resets
 ====================
@@ -90,5 +119,153 @@ be measured again on the final layout.
 
 Eight chains run from scan_in[k] to scan_out[k]. scan_mode must be 1 for the
 whole test, so that the resets are held released and every register runs on
-scan_clk. scan_en selects shift. The chain lengths and orders are written by the
-layout flow to build/txcal/reports/scan_chains.txt.
+scan_clk. scan_en selects shift. The chain definition and the test protocol are
+given in section 6.
+
+5. Timing models against the block
+==================================
+
+Each timing model is compared at the ports with the block's own timing in the
+same mode and at the same corner. The block is timed in OpenROAD on the routed
+database (its DEF) with its SPEF and its own constraint file. The model is read
+by OpenSTA in a wrapper with the block's ports, the same drivers (sg13g2_buf_4,
+and sg13g2_buf_8 on the clocks), 10 fF on every output, propagated clocks and the
+5% derates that the top level sets. Every figure counts from the clock's edge at
+the input of its driver. The figures compared are listed below.
+
+========================  =============================  ==========================================  ==============================
+Figure                    Ports                          Block                                       Model
+========================  =============================  ==========================================  ==============================
+setup                     mod_*, fb_*, the AHB inputs    data delay + setup time - capture latency   setup arc at the wrapper's
+                          that the slave reads           (early), worst over the registers           slews
+hold                      as for setup                   capture latency (late) + hold time - data   hold arc at the wrapper's
+                                                         delay, worst over the registers             slews
+clock to output           tx_*, every AHB output         latest and earliest arrival at the port     arrival through the model
+                                                         from a register
+insertion                 clk_wb, clk_nb, hclk           latest and earliest arrival at the          clock-tree tables at the
+                                                         registers, lockup latches and SRAM clock    pin's slew, after the driver
+                                                         pins, by the edge that reaches the sink
+========================  =============================  ==========================================  ==============================
+
+A figure passes within the larger of 20 ps and 2% of the block's figure. A
+figure that the block has and the model lacks, or the reverse, and a figure or
+table that cannot be read fail the stage. The inputs that the slave ignores
+(ahb_hburst, ahb_hprot and ahb_htrans[0]) have no arc in the models and no path
+in the block. The check writes every figure to
+build/txcal/reports/8_views.models.csv and the table below to 8_views.models.rst.
+
+The models' clock-tree tables and delay arcs are nominal, while their setup and
+hold arcs already carry the block's derates. The clock-to-output therefore
+matches once the top level's cell derates apply, as in the wrapper. The
+insertion that the tables give is about 5% below the block's maximum and above
+its minimum, so it is judged after a factor of 1.05 on the maximum and 0.95 on
+the minimum. The top level must apply the same factors when it balances its tree
+against the models.
+
+Each clock to output of a fast model must also lie nearer the block's figure at
+the fast corner than at the slow one, so that a fast model that carries the slow
+corner's delays fails (for example tx_valid in wideband: 1.243 ns in the model,
+1.242 ns at the fast corner and 2.899 ns at the slow corner).
+
+The largest difference in each group, model minus block in ps, on the layout
+checked for these notes, is given below. Where a cell holds two figures they are
+the latest and the earliest clock to output, or the largest and the smallest
+insertion. A falling sink is one that a rising edge at the port reaches inverted
+(the rate-mux flops and the lockup latches).
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           wideband, slow  wideband, fast  narrowband,     narrowband,
+                                                                 slow            fast
+===============================  ==============  ==============  ==============  ==============
+setup mod_*                      -3              -2              -2              -2
+setup fb_*                       -3              -1              -2              -1
+setup AHB inputs                 -9              -7              -9              -7
+hold mod_*                       +3              +1              +2              0
+hold fb_*                        +14             +5              +13             +5
+hold AHB inputs                  +17             +9              +17             +9
+clock to output tx_*             +3 / +2         +1 / +1         +2 / +2         +1 / +1
+clock to output AHB outputs      +17 / -26       +8 / -9         +17 / -26       +8 / -9
+insertion clk_wb, rising sinks   -108 / +92      -47 / +41       n/a             n/a
+insertion clk_wb, falling sinks  -122 / +128     -52 / +54       -122 / +128     -52 / +54
+insertion clk_nb, rising sinks   n/a             n/a             -108 / +91      -47 / +40
+insertion clk_nb, falling sinks  -34 / +40       -14 / +16       -34 / +40       -14 / +16
+insertion hclk, rising sinks     -52 / +68       -20 / +33       -52 / +68       -20 / +33
+===============================  ==============  ==============  ==============  ==============
+
+Only the insertion rows are above the tolerance, all because of the nominal
+tables, and after the factors the largest residual is 11.4 ps. Of the other
+figures, the models' setup is up to 9 ps smaller than the block's, which is
+optimistic by that much. Their hold and latest clock to output are up to 17 ps
+larger and the earliest clock to output of ahb_hreadyout is 26 ps (1.1%)
+earlier, which are pessimistic for the top level.
+
+6. Scan hand-off
+================
+
+``make views`` traces the scan chains through the routed database, from each
+scan_in[k] port through the scan data inputs (SCD) of the registers and the
+lockup latches to its scan_out[k] port. On the way it passes only buffers, delay
+cells, inverters and the AND gate with scan_mode in front of the port. The stage
+fails if a chain does not reach its own scan_out or branches, or if a scan
+register or a clock gate takes its test enable from anything but scan_en.
+
+The chain definition, scan_chains.csv, holds one row for each element of a chain
+in shift order, with the columns below.
+
+==========  ========================================================================
+Column      Content
+==========  ========================================================================
+chain       chain number k
+scan_in     input port of the chain, scan_in[k]
+scan_out    output port of the chain, scan_out[k]
+length      registers in the chain, which is its number of shift cycles
+position    place of the element counted from scan_in, from 1
+instance    register or latch, named as the timer names it
+cell        its cell
+kind        register or lockup
+inverted    1 where an odd number of inverters lies between scan_in and the element
+==========  ========================================================================
+
+The test pins are held as listed below.
+
+===================  ========================  ========================
+Pin                  Shift                     Capture
+===================  ========================  ========================
+scan_mode            1                         1
+scan_en              1                         0
+scan_clk             40 ns period              one rising edge
+clk_wb, clk_nb       0                         0
+core_rst_n, hresetn  1                         1
+scan_in[7:0]         shift data                any
+===================  ========================  ========================
+
+scan_mode must be 1 for the whole test. It hands every clock tree to scan_clk
+through the test muxes, holds the synchronized resets released and opens the AND
+gate in front of each scan_out, which reads 0 otherwise. With clk_wb and clk_nb
+held low the rate mux's own gates (sg13g2_lgcp_1, which have no test enable) pass
+nothing.
+
+A load or unload takes as many scan_clk cycles as the longest chain has
+registers. The shift mode's constraints count from the mean arrival of scan_clk
+at the registers. Every input, scan_in and scan_en included, may change from a
+rising edge until 10 ns after it, and every output, scan_out included, is valid
+from 10 ns before the next rising edge until that edge. scan_en is timed on
+scan_clk like the other inputs, so one capture cycle at the shift period follows
+with scan_en at 0, and the shift resumes with scan_en at 1. The shift simulation
+applies new bits after each falling edge and reads scan_out before the next
+one, which checks the order but not this timing.
+
+Chain 0 begins with the rate-mux flops of clk_nb and then those of clk_wb, each
+group on a clock tree of its own behind its test mux. A lockup latch
+(sg13g2_dllrq_1, RESET_B tied high) follows each group. It is transparent while
+the clock of the register in front of it is low, so its output changes half a
+cycle after that register's edge and the next tree takes the bit whatever the
+skew between the trees. The latches add no shift cycle and appear in the view
+with kind lockup.
+
+Every sg13g2_slgcp_1 clock gate takes its test enable (SCE) from scan_en through
+the buffers and inverter pairs of scan_en's tree, so every gated clock runs
+during shift. In the capture cycle the gates follow their functional enables.
+The shift through all eight chains is simulated on the routed netlist by the
+project's checks in ``make signoff``, and ``make views`` checks the order and
+the test enables. No capture cycle has been simulated.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# 8_views.tcl : abstract, timing models and parasitics for hand-off
+# 8_views.tcl : hand-off views of the routed block and their checks
 # -----------------------------------------------------------------------------
 
 set flow [file dirname [file dirname [file normalize [info script]]]]
@@ -14,6 +14,19 @@ file mkdir $views
 
 read_stage 6_finish
 write_abstract_lef -bloat_occupied_layers $views/txcal.lef
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+set failures {}
+set ::env(SCAN_CSV) $views/scan_chains.csv
+if {[catch {source $flow_lib/scan_view.tcl} result]} {
+    puts "FAIL scan chains: $result"
+    lappend failures "scan chains"
+} else {
+    puts "pass scan chains: $result"
+}
 
 # =============================================================================
 # Timing models and parasitics
@@ -39,6 +52,54 @@ foreach corner {slow fast} {
         puts "wrote $views/txcal_${mode}_$corner.lib"
     }
 }
+
+# =============================================================================
+# Check sessions
+# =============================================================================
+
+# Sessions run side by side, at most $threads at a time, each in an
+# environment that holds only the tools' paths and its own settings.
+set running {}
+file delete {*}[glob -nocomplain $reports/8_views.*.fig]
+
+proc start_session {tool script log settings} {
+    wait_sessions [expr {$::threads - 1}]
+    set command [list env -i PATH=$::env(PATH) HOME=$::env(HOME) \
+                     FLOW_HOME=$::env(FLOW_HOME) PDK_ROOT=$::env(PDK_ROOT)]
+    dict for {name value} $settings {
+        lappend command $name=$value
+    }
+    lappend command $tool -no_splash -exit $script > $log 2>@1
+    lappend ::running [list $log [open |$command w]]
+}
+
+proc wait_sessions {limit} {
+    while {[llength $::running] > $limit} {
+        set ::running [lassign $::running session]
+        lassign $session log pipe
+        if {[catch {close $pipe}]} {
+            puts "FAIL session: [lindex [split [string trim [exec cat $log]] \n] end], see $log"
+            lappend ::failures "session [file tail $log]"
+        }
+    }
+}
+
+# =============================================================================
+# Flat constraints
+# =============================================================================
+
+# The block's files take their port budgets from a helper of the sign-off
+# install, so one flat file per mode is written with the figures in place,
+# at the slow corner. Both the writing and the checks below run in OpenROAD,
+# the timer of sign-off, because the router's copy of the helper counts the
+# registers differently and picks other reference registers.
+set all_modes {wideband narrowband shift}
+foreach mode $all_modes {
+    start_session openroad $flow_lib/write_constraints.tcl $reports/8_views.$mode.write.log [dict create \
+        CORNER slow DEF $build/6_finish.def SPEF $views/txcal_slow.spef \
+        MODE_SDC $views/constraints/$mode.sdc SDC_OUT $views/txcal_$mode.sdc]
+}
+wait_sessions 0
 
 # =============================================================================
 # Checks in OpenROAD
@@ -124,5 +185,69 @@ foreach view $checked {
     puts [lindex [split [string trim [exec cat $log]] \n] end]
 }
 if {$failed} {
-    error "views: $failed of [llength $checked] views failed the OpenROAD check"
+    lappend failures "$failed of [llength $checked] views in the OpenROAD check"
+}
+
+# =============================================================================
+# Flat constraints against the block's own
+# =============================================================================
+
+# Each flat file is timed alone, and the block's own files on the same
+# database and parasitics. At the fast corner the block's files choose their
+# reference registers afresh, while the flat file keeps those of the slow
+# corner, so there the slacks may differ by the gap between the two sets'
+# arrivals and no more. The block's sessions also measure the ports for the
+# model check.
+foreach mode $all_modes {
+    foreach corner {slow fast} {
+        set figures $reports/8_views.${mode}_$corner
+        set common [dict create ROLE block CORNER $corner DEF $build/6_finish.def \
+                        SPEF $views/txcal_$corner.spef]
+        start_session openroad $flow_lib/port_figures.tcl $figures.block.log [dict merge $common [dict create \
+            SDC $views/constraints/$mode.sdc SDC_KIND block FIGURES $figures.block.fig \
+            FLAT_SDC $views/txcal_$mode.sdc ARCS [expr {$mode in $modes}]]]
+        start_session openroad $flow_lib/port_figures.tcl $figures.flat.log [dict merge $common [dict create \
+            SDC $views/txcal_$mode.sdc SDC_KIND flat FIGURES $figures.flat.fig]]
+    }
+}
+
+# =============================================================================
+# Timing models against the block
+# =============================================================================
+
+# Each model is read in a wrapper with the block's ports, drivers and loads.
+foreach mode $modes {
+    foreach corner {slow fast} {
+        set figures $reports/8_views.${mode}_$corner
+        start_session sta $flow_lib/port_figures.tcl $figures.model.log [dict create \
+            ROLE model CORNER $corner ARCS 1 MODEL $views/txcal_${mode}_$corner.lib \
+            NETLIST $views/txcal.v WRAPPER $figures.wrapper.v FIGURES $figures.model.fig]
+    }
+}
+wait_sessions 0
+
+# =============================================================================
+# Comparisons
+# =============================================================================
+
+set compare [file dirname $flow]/scripts/compare_views.py
+set comparisons {}
+foreach mode $all_modes {
+    foreach corner {slow fast} {
+        set figures $reports/8_views.${mode}_$corner
+        lappend comparisons "constraints $mode $corner" [list constraints $figures.block.fig \
+            $figures.flat.fig --label "$mode $corner"]
+    }
+}
+lappend comparisons models [list models $reports]
+foreach {name arguments} $comparisons {
+    if {[catch {exec python3 $compare {*}$arguments 2>@1} output]} {
+        lappend failures $name
+        regsub {\n?child process exited abnormally$} $output {} output
+    }
+    puts $output
+}
+
+if {[llength $failures]} {
+    error "views: [llength $failures] checks failed: [join $failures {; }]"
 }
