@@ -33,7 +33,9 @@ SDC_MODES := constraints/wideband.sdc constraints/narrowband.sdc constraints/shi
 BENCH_DIR := $(BUILD)/bench
 VIEWS_DIR := $(BUILD)/views
 
-FLOW_SCRIPTS = $(wildcard flow/lib/*.tcl flow/txcal/*.tcl flow/scan/*.tcl)
+# Scripts that every layout stage reads; the views stage's own scripts are
+# left out, so that a change to them does not redo the layout.
+FLOW_SCRIPTS = flow/lib/stage.tcl flow/lib/report_mode.tcl $(wildcard flow/txcal/*.tcl flow/scan/*.tcl)
 
 include tools/tools.mk
 include tools/checks.mk
