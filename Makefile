@@ -154,7 +154,7 @@ bench:
 signoff: finish
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
+	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
 	exit $$status
 
 # Worst setup path at the slow corner and worst hold path at the fast corner

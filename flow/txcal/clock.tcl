@@ -18,6 +18,45 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # =============================================================================
+# Rate mux flops
+# =============================================================================
+
+# The flow's constraints time the core on clk_wb alone, so the tree builder
+# delays the mux's own clk_wb flops to the core's latest register through a
+# chain of single buffers, and after routing they were the latest sinks of
+# all. The clk_nb side has no such chain. The chain is removed so that both
+# sides clock their flops straight from the port's root buffer.
+set block [ord::get_db_block]
+foreach port {clk_wb clk_nb} {
+    set root_net [[$block findBTerm $port] getNet]
+    set root [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set chain {}
+    set net [[$root findITerm X] getNet]
+    while {1} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+                lappend next $inst
+            }
+        }
+        if {[llength $next] != 1 || [llength [$net getITerms]] > 3} {
+            break
+        }
+        set inst [lindex $next 0]
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] != 2} {
+            break
+        }
+        lappend chain [$inst getName]
+    }
+    if {[llength $chain] > 0} {
+        remove_buffers {*}$chain
+    }
+    puts "clock: $port side, [llength $chain] chain buffers removed"
+}
+
+# =============================================================================
 # Routing rule above the leaves
 # =============================================================================
 

@@ -137,7 +137,8 @@ set clock_upper_spacing {Metal5:TopMetal1 *2}
 
 # The SRAMs' write-data hold is about 1.0 ns at the slow corner, so a margin
 # is kept on every hold end to avoid misses at the macro pins after extraction.
-set hold_margin      0.1
+# At 0.1 ns sign-off found +0.012 ns at the write data of u_cap0 (run 10).
+set hold_margin      0.15
 set setup_margin     0.05
 set antenna_diode    sg13g2_antennanp
 
