@@ -60,10 +60,8 @@ parasitics, within 0.5 ps. At the fast corner the block's own files choose their
 reference registers afresh, while the flat file keeps those of the slow corner.
 There the slacks may differ by the gap between the arrivals of the two sets of
 reference registers, which the check measures, and by nothing more. On the
-layout checked for these notes the gap was about 1 ps in the functional modes and
-8.4 ps (early) and 9.3 ps (late) in shift, where the worst hold slack at the fast
-corner is on a port path (+0.0579 ns with the block's files, +0.0495 ns with the
-flat file).
+layout of run 11 the gap was 7.4 ps (late) and 6.7 ps (early) in the functional
+modes and 1.8 and 1.6 ps in shift.
 
 2. Clocks and resets
 ====================
@@ -167,37 +165,38 @@ the fast corner than at the slow one, so that a fast model that carries the slow
 corner's delays fails (for example tx_valid in wideband: 1.243 ns in the model,
 1.242 ns at the fast corner and 2.899 ns at the slow corner).
 
-The largest difference in each group, model minus block in ps, on the layout
-checked for these notes, is given below. Where a cell holds two figures they are
-the latest and the earliest clock to output, or the largest and the smallest
-insertion. A falling sink is one that a rising edge at the port reaches inverted
-(the rate-mux flops and the lockup latches).
+The largest difference in each group, model minus block in ps, on the layout of
+run 11, is given below. Where a cell holds two figures they are the latest and
+the earliest clock to output, or the largest and the smallest insertion. A
+falling sink is one that a rising edge at the port reaches inverted (the
+rate-mux flops and the lockup latches).
 
 ===============================  ==============  ==============  ==============  ==============
 Figure                           wideband, slow  wideband, fast  narrowband,     narrowband,
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============
 setup mod_*                      -3              -2              -2              -2
-setup fb_*                       -3              -1              -2              -1
-setup AHB inputs                 -9              -7              -9              -7
-hold mod_*                       +3              +1              +2              0
-hold fb_*                        +14             +5              +13             +5
+setup fb_*                       -3              -2              -2              -2
+setup AHB inputs                 -10             -7              -10             -7
+hold mod_*                       +9              +4              +8              +4
+hold fb_*                        +11             +4              +11             +4
 hold AHB inputs                  +17             +9              +17             +9
-clock to output tx_*             +3 / +2         +1 / +1         +2 / +2         +1 / +1
-clock to output AHB outputs      +17 / -26       +8 / -9         +17 / -26       +8 / -9
-insertion clk_wb, rising sinks   -108 / +92      -47 / +41       n/a             n/a
-insertion clk_wb, falling sinks  -122 / +128     -52 / +54       -122 / +128     -52 / +54
-insertion clk_nb, rising sinks   n/a             n/a             -108 / +91      -47 / +40
-insertion clk_nb, falling sinks  -34 / +40       -14 / +16       -34 / +40       -14 / +16
-insertion hclk, rising sinks     -52 / +68       -20 / +33       -52 / +68       -20 / +33
+clock to output tx_*             +5 / +3         +3 / +2         +4 / +2         +2 / +2
+clock to output AHB outputs      +17 / -25       +8 / -8         +17 / -25       +8 / -8
+insertion clk_wb, rising sinks   -122 / +107     -52 / +47       n/a             n/a
+insertion clk_wb, falling sinks  -25 / +32       -10 / +13       -25 / +32       -10 / +13
+insertion clk_nb, rising sinks   n/a             n/a             -121 / +105     -52 / +46
+insertion clk_nb, falling sinks  -32 / +39       -13 / +16       -32 / +39       -13 / +16
+insertion hclk, rising sinks     -46 / +63       -17 / +31       -46 / +63       -17 / +31
 ===============================  ==============  ==============  ==============  ==============
 
 Only the insertion rows are above the tolerance, all because of the nominal
-tables, and after the factors the largest residual is 11.4 ps. Of the other
-figures, the models' setup is up to 9 ps smaller than the block's, which is
+tables, and after the factors the largest residual is 11.9 ps. Of the other
+figures, the models' setup is up to 10 ps smaller than the block's, which is
 optimistic by that much. Their hold and latest clock to output are up to 17 ps
-larger and the earliest clock to output of ahb_hreadyout is 26 ps (1.1%)
-earlier, which are pessimistic for the top level.
+larger and the earliest clock to output of the AHB outputs is 25 ps earlier,
+which are pessimistic for the top level. ``make views`` writes this table to
+build/txcal/reports/8_views.models.rst for the layout it runs on.
 
 6. Scan hand-off
 ================
