@@ -549,23 +549,25 @@ southwest corner. It uses sg13g2_buf_4, _8 and _16 with at most 8 sinks a buffer
 0.6 ns for routing. Every clock gate is a sink of the core tree and has a tree
 of its own behind it, so no register has more than one gate between the mux and
 its clock pin. SRAM clock pins hang on the gated trees. hclk has its own small
-tree from the north edge, and the mux's own flops on clk_wb and clk_nb are
-balanced with the core tree by the tree builder.
+tree from the north edge. The mux's own flops on clk_wb and clk_nb are clocked
+from their port's root buffer (about 0.6 ns) and are not balanced with the
+core, so the enables that they launch on the falling edge reach the core early.
 
 The nets above the leaves, which drive only tree buffers, are routed on Metal5
 and TopMetal1, the layers that cross the SRAMs, with twice the width and
 spacing there. The drops to the buffer pins and the leaf nets take the default
 rule.
 
-The budget below is taken from the routed layout of run 10 at the slow corner
-(the clock script's figures), and the table introduces it by stage.
+The budget by stage is listed below, measured on the routed layout of run 11 at
+the slow corner along the path to the latest core register.
 
 =======================================================  ===========
 Stage                                                    Delay (ns)
 =======================================================  ===========
-clk_wb pin to the rate mux output (gate, OR, test mux)   0.61
-mux output to the latest sink (ten tree levels, gate)    1.88
-insertion, latest sink                                   2.49
+clk_wb pin to the mux output (buffer, gate, OR, mux)     0.60
+core tree, ten buffer levels                             1.62
+clock gate and the tree behind it                        0.40
+insertion, latest register                               2.62
 limit                                                    2.70
 =======================================================  ===========
 
