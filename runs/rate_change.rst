@@ -7,15 +7,16 @@ Rate change and rate-mux checks
 ===============================
 
 The block must change rate mid-stream without a reset, and its rate mux must
-stay clean in timing in every mode. Both were shown again at commit 63bacec, on
-the RTL and on a copy of the signed-off routed layout. The working tree then
-held uncommitted changes to the AHB reset (rtl/ahb_slave.v, rtl/txcal.v,
-constraints/common.sdc, signoff/txcal.toml), so each run was repeated in a clean
-export of 63bacec (``git archive``), where it printed the same lines.
+stay clean in timing in every mode. Both were first shown again at commit
+63bacec on the layout of run 6, and then at commit 26d87c5 on the layout of
+run 11, the signed-off layout of the new die.
 
-The layout is the main build's 6_finish, the database that the passing whole
-sign-off report lists, copied into a scratch build folder (``<build>`` below).
-Its files are identified by their SHA-256 prefixes in the table.
+At 63bacec the working tree held uncommitted changes to the AHB reset
+(rtl/ahb_slave.v, rtl/txcal.v, constraints/common.sdc, signoff/txcal.toml), so
+each run was repeated in a clean export of 63bacec (``git archive``), where it
+printed the same lines. That layout was the main build's 6_finish of run 6,
+copied into a scratch build folder (``<build>`` below), identified by these
+SHA-256 prefixes.
 
 =============  ==============
 File           SHA-256
@@ -24,6 +25,10 @@ File           SHA-256
 6_finish.odb   886b8629eebb
 6_finish.spef  0c6548faf553
 =============  ==============
+
+At 26d87c5 the working tree differed from the commit only in the pictures and
+the integration notes. The bench ran in a scratch build folder, and the mux
+checks are those of run 11's own ``make -k checks`` on build/txcal.
 
 1. Rate change in the testbench
 ===============================
@@ -42,6 +47,8 @@ log, ``<build>/bench/sim.log``, ends:
    NOTE rate: nb->wb: resume 15 cycles (first sample on new edge 8, tx_valid after new edge 22) (at 7487.500 ns)
    FIGURE resume_cycles 15
    BENCH PASS
+
+At 26d87c5 it printed the same four lines.
 
 The bench prints a FAIL line for every miss, and none was printed. tx_valid
 fell at each change, no old-rate sample was valid after the fall, and the first
@@ -77,26 +84,39 @@ ends:
    FIGURE mux_pulse_width_slack_wideband_ns 3.929
    mux checks: wideband clean
 
+At 26d87c5 on run 11's layout the wideband log, ``build/txcal/checks/mux_wideband.log``,
+ends:
+
+.. code-block:: text
+
+   mux checks: mode wideband, 289 clock gates behind the mux, report in build/txcal/checks/mux_wideband.rpt
+   FIGURE mux_gating_checks_wideband 587
+   FIGURE mux_pulse_width_checks_wideband 7330
+   FIGURE mux_gating_slack_wideband_ns 0.925
+   FIGURE mux_pulse_width_slack_wideband_ns 3.931
+   mux checks: wideband clean
+
 The figures of all three modes are given below, beside those of run 6, whose
 record kept the wideband mode only.
 
-==========================================  =======  =======
-Figure                                      Run 6    63bacec
-==========================================  =======  =======
-resume_cycles (limit 16)                    15       15
-wideband gating checks                      -        587
-wideband worst gating slack (ns)            0.808    0.808
-wideband pulse-width checks                 -        7,330
-wideband worst pulse-width slack (ns)       3.929    3.929
-narrowband gating checks                    -        587
-narrowband worst gating slack (ns)          -        0.810
-narrowband pulse-width checks               -        7,330
-narrowband worst pulse-width slack (ns)     -        3.973
-shift gating checks                         -        1,156
-shift worst gating slack (ns)               -        0.833
-shift pulse-width checks                    -        7,326
-shift worst pulse-width slack (ns)          -        19.608
-==========================================  =======  =======
+==========================================  =======  =======  ========
+Figure                                      Run 6    63bacec  Run 11,
+                                                              26d87c5
+==========================================  =======  =======  ========
+resume_cycles (limit 16)                    15       15       15
+wideband gating checks                      -        587      587
+wideband worst gating slack (ns)            0.808    0.808    0.925
+wideband pulse-width checks                 -        7,330    7,330
+wideband worst pulse-width slack (ns)       3.929    3.929    3.931
+narrowband gating checks                    -        587      587
+narrowband worst gating slack (ns)          -        0.810    0.927
+narrowband pulse-width checks               -        7,330    7,330
+narrowband worst pulse-width slack (ns)     -        3.973    3.968
+shift gating checks                         -        1,156    1,156
+shift worst gating slack (ns)               -        0.833    0.936
+shift pulse-width checks                    -        7,326    7,326
+shift worst pulse-width slack (ns)          -        19.608   19.572
+==========================================  =======  =======  ========
 
 3. Not checked
 ==============
