@@ -151,10 +151,12 @@ bench:
 
 # The signed-off layout is 6_finish. The ECO stage is a repair round on the
 # routed database for misses that sign-off finds, and is run by hand (make eco).
+# The hand-off views are built and checked last.
 signoff: finish
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
 	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Worst setup path at the slow corner and worst hold path at the fast corner
