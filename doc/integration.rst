@@ -68,17 +68,22 @@ modes and 1.8 and 1.6 ps in shift.
 
 clk_wb and clk_nb must come from the synthesizer dividers at the southwest
 corner and must both run whenever rate_nb changes. Their edges need no fixed
-relation. hclk is asynchronous to both. rate_nb, core_rst_n and hresetn are
-asynchronous inputs, each synchronized inside the block. Each reset must be held
-for at least 100 ns.
+relation. hclk is asynchronous to both. rate_nb and core_rst_n are asynchronous
+inputs, each synchronized inside the block. hresetn must be released
+synchronously to hclk, at most 9.0 ns after a rising edge (the budget of the
+other AHB inputs), because the slave and the register bank take it without a
+synchronizer. Its assertion may come at any time. Each reset must be held for
+at least 100 ns.
 
 The block's clock insertion from either sample-clock pin to every register and
 SRAM clock pin is at most 2.7 ns at the slow corner, with the port driven by an
-sg13g2_buf_8 (2.56 ns measured by the project's clock script on the routed
-layout). The timing models give the insertion as a function of the input slew
-(2.18 ns at zero slew and 2.73 ns at the table's largest slew of 2.49 ns for the
-rising-edge registers), so the top level must drive the sample clocks with a
-sharp edge, and balances its own registers against the models' figure.
+sg13g2_buf_8. The project's clock script measured 2.619 ns in wideband and
+2.597 ns in narrowband on the layout of run 11, with 0.414 ns of skew, and
+sign-off's own clock figures (registers only) give 2.417 ns of latency. The
+timing models give the insertion as a function of the input slew and from
+nominal tables (section 5), so the top level must drive the sample clocks with
+a sharp edge and balance its own registers against the models' figure scaled as
+section 5 gives.
 
 3. Power
 ========

@@ -124,7 +124,8 @@ shift worst pulse-width slack (ns)          -        19.608   19.572
 The rate run ran once, with seed 1, on the RTL in the simulator. It was not run
 on the routed netlist, which the sign-off command's gate-level check does. The
 mux checks time the slow corner only. Gating and pulse-width slack at the fast
-corner are judged by the sign-off command's slack check, which was not run here.
+corner are judged by the sign-off command's slack check, which was not run for
+the record at 63bacec and passed in every mode and corner in run 11.
 
 4. Repeating the record
 =======================
