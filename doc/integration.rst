@@ -273,3 +273,30 @@ during shift. In the capture cycle the gates follow their functional enables.
 The shift through all eight chains is simulated on the routed netlist by the
 project's checks in ``make signoff``, and ``make views`` checks the order and
 the test enables. No capture cycle has been simulated.
+
+7. Port budgets, drive and load
+===============================
+
+The block is timed with the port budgets, drivers and loads below, and the top
+level must meet them. Each budget counts from the mean clock arrival at the
+block's registers of the clock named (the port budget follows the tree), so it
+is the share of the period that belongs to the logic outside the block. Every
+input is driven by an sg13g2_buf_4 and every clock port by an sg13g2_buf_8, and
+every output carries 10 fF.
+
+==================  ==========  ===========================  ==========================
+Ports               Clock       Wideband (8.680 ns)          Narrowband (13.020 ns)
+==================  ==========  ===========================  ==========================
+mod_* in            core        3.5 ns max, 0 min            5.2 ns max, 0 min
+fb_* in             core        4.7 ns max, 0 min            7.1 ns max, 0 min
+tx_* out            core        4.3 ns max, 0 min            6.5 ns max, 0 min
+ahb_* in, hresetn   hclk        9.0 ns max, 0 min            9.0 ns max, 0 min
+ahb_* out           hclk        8.0 ns max, 0 min            8.0 ns max, 0 min
+scan_* in and out   core        1.0 ns (no function)         1.0 ns (no function)
+rate_nb             none        asynchronous, 4.0 ns bound   asynchronous, 4.0 ns bound
+core_rst_n          none        asynchronous, 8.68 ns bound  asynchronous, 8.68 ns bound
+==================  ==========  ===========================  ==========================
+
+In shift every input and output has 10 ns of the 40 ns scan_clk period
+(section 6). The flat constraints of section 1 hold these budgets with the
+reference registers written out.
