@@ -97,25 +97,25 @@ The static-drop limit of 2% covers the block's own grid from the TopMetal2
 crossings down. The chip grid above TopMetal2 has its own share of the chip's
 budget, because the two drops add.
 
-The block is signed off with a chip strap every 60 um, which gives 704 feed
-points. The drop was also analysed with sparser chip grids, at the sign-off
-workload's power of 52.1 mW (typical corner, 1.2 V). The worst static drop of
-each rail at each chip strap pitch is listed below.
+The block is signed off with a chip strap every 60 um, which gives 705 feed
+points on the layout of run 11. The drop was also analysed with sparser chip
+grids, at the sign-off workload's power of 52.0 mW (typical corner, 1.2 V). The
+worst static drop of each rail at each chip strap pitch is listed below.
 
 ==================  ===========  ========  ========  ========  ========
 Chip strap pitch    Feed points  VDD (%)   VDD (mV)  VSS (%)   VSS (mV)
 ==================  ===========  ========  ========  ========  ========
-60 um (sign-off)    352 + 352    0.058     0.69      0.052     0.63
-120 um              192 + 160    0.058     0.70      0.059     0.71
-240 um              96 + 96      0.086     1.03      0.072     0.87
+60 um (sign-off)    352 + 353    0.147     1.76      0.155     1.86
+120 um              192 + 161    0.148     1.77      0.159     1.91
+240 um              96 + 97      0.168     2.01      0.188     2.25
 ==================  ===========  ========  ========  ========  ========
 
-A pitch of 120 um leaves the drop almost unchanged, and 240 um raises it by about
-half. At every pitch analysed the drop stays below 0.09%, under a twentieth of
-the 2% limit. A pitch above 240 um was not analysed. The figures were measured
-with ``make ir-sweep`` on the signed-off routed layout (DEF SHA-256
-8af29f2f5674), as the run record "IR drop at sparser chip grids" gives, and must
-be measured again on the final layout.
+Most of the drop lies in the block's own rail-to-strap via stacks, so a pitch of
+120 um leaves it almost unchanged and 240 um raises it by a fifth. At every pitch
+analysed it stays below 0.19%, under a tenth of the 2% limit, and the chip grid
+may take the rest of the chip's budget. A pitch above 240 um was not analysed.
+The figures were measured with ``make ir-sweep`` on the layout of sign-off run
+11, as the run record "IR drop at sparser chip grids" gives.
 
 4. Scan
 =======

@@ -42,8 +42,8 @@ found no figure at 240 um and failed. It was repeated in a clean export of
 targets laid over it, and every pitch passed. The 60 and 120 um figures of the
 two sweeps are equal.
 
-2. Result
-=========
+2. Result on the layout of run 6
+================================
 
 The summary, ``<build>/ir_sweep/summary.txt``, reads:
 
@@ -72,7 +72,38 @@ Halving the chip grid's density hardly moves the drop, and a quarter of it
 raises the drop by half. At 240 um the drop is still under a twentieth of the
 2% limit. The integration notes, section 3, give these figures to the top level.
 
-3. Not checked
+3. Sweep on the layout of run 11
+================================
+
+The sweep was made again with ``make ir-sweep THREADS=4`` on build/txcal after
+sign-off run 11 (layout of commit 26d87c5, DEF SHA-256 7d610074e5b8), at
+commit 2ef966a. Its summary, ``build/txcal/ir_sweep/summary.txt``, reads:
+
+.. code-block:: text
+
+   pitch (um)  net   feed points  power (mW)   drop (%)  drop (mV)  limit (%)  check  worst at
+   60          VDD           352        52.0     0.1467      1.760          2  pass   clkbuf_0_u_spectrum_acc__04776_
+   60          VSS           353        52.0     0.1550      1.860          2  pass   clkbuf_0_u_chirp_gen__05602_
+   120         VDD           192        52.0     0.1479      1.770          2  pass   clkbuf_0_u_spectrum_acc__04776_
+   120         VSS           161        52.0     0.1590      1.910          2  pass   clkbuf_leaf_24__0863_
+   240         VDD            96        52.0     0.1678      2.010          2  pass   clkbuf_0_u_spectrum_acc__04776_
+   240         VSS            97        52.0     0.1878      2.250          2  pass   clkbuf_0_u_chirp_gen__05602_
+
+The drop at 60 um equals sign-off run 11's 0.155%. It is about 2.7 times that
+of run 6, because run 8 narrowed the via stacks between the Metal1 rails and
+the TopMetal1 straps to two cut columns, and most of the drop now lies in
+those stacks. For the same reason the chip grid's pitch matters less: the
+worst drop rises by a fifth from 60 to 240 um, against a half on run 6's layout.
+
+================  ===========  ===================  ==============
+Chip strap pitch  Feed points  Worst drop (%)       Against 60 um
+================  ===========  ===================  ==============
+60 um             705          0.1550 (VSS)         1.00
+120 um            353          0.1590 (VSS)         1.03
+240 um            193          0.1878 (VSS)         1.21
+================  ===========  ===================  ==============
+
+4. Not checked
 ==============
 
 No pitch above 240 um and no other strap offset was analysed. The feed points
