@@ -47,16 +47,24 @@ on the core net directly, since each SRAM is behind a clock gate.
 3. Result
 =========
 
-The table gives insertion and skew from the project's clock script, wideband
-mode, slow corner, with the placement estimate after the tree and with a fresh
-global route (ESTIMATE=global_route).
+The table gives insertion and skew from the project's clock script at the slow
+corner in every mode, with the placement estimate after the tree and with a
+fresh global route (ESTIMATE=global_route). In shift the script reports the
+skew only.
 
-======================  ====================  ====================  ====================
-Structure               At the tree           At global routing     Hold at global route
-======================  ====================  ====================  ====================
-tree builder, rule      2.604 / 0.451 ns      2.473 / 0.433 ns      +0.107 ns
-placed trunk, rule      3.809 / 1.092 ns      2.840 / 0.955 ns      -1.150 ns
-======================  ====================  ====================  ====================
+======================  ==========  ====================  ====================
+Structure               Mode        At the tree (ns)      At global route (ns)
+======================  ==========  ====================  ====================
+tree builder, rule      wideband    2.604 / 0.451         2.473 / 0.433
+tree builder, rule      narrowband  2.592 / 0.451         2.473 / 0.432
+tree builder, rule      shift       skew 0.451            skew 0.447
+placed trunk, rule      wideband    3.809 / 1.092         2.840 / 0.955
+placed trunk, rule      narrowband  3.802 / 1.092         2.840 / 0.958
+placed trunk, rule      shift       skew 1.980            skew 0.966
+======================  ==========  ====================  ====================
+
+At global routing the tree builder's layout had a hold slack of +0.107 ns and
+the trunk's -1.150 ns (flow constraints, both corners).
 
 The mux output is reached 0.61 ns after the clock pin, and the tap outputs
 1.52 to 1.82 ns after it (placement estimate): the three trunk cells and their
