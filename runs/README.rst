@@ -30,13 +30,14 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 9     run 8       4_groute    +0.337 wb  0.000     +0.107    0         n/a    n/a       clock rule, placed trunk
 10    N=9, 30.3k  sign-off    +0.690 wb  0.000     +0.012    0         0      n/a       new outline (missed)
 11    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   sign-off on the new die
+12    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   release 1.0
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
 frozen netlist of commit 980c148. Run 9's row is the tree builder with the
 clock rule; the placed trunk of that run, on the same placement, ended at
 +0.596 ns and a hold of -1.150 ns at global routing and was rejected. Runs 10
-and 11 use the netlist of commit ba56c12 (30,265 cells from synthesis). Run 10
+to 12 use the netlist of commit ba56c12 (30,265 cells from synthesis). Run 10
 missed the clock insertion limit and the record check, and its cell area was not
 kept.
 
