@@ -99,3 +99,8 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 2567000
+
+# Power recovery after release 1.0: the sign-off workload at the typical corner (51.98 mW at release 1.0), at least 9.6% lower
+[[goal]]
+figure = "power_mw"
+max = 47.0
