@@ -42,7 +42,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench signoff views ci clean picture power-sources path-excerpts FORCE
+        cases model-test bench signoff views ci clean picture power-sources path-excerpts power-breakdown FORCE
 
 all: finish
 
@@ -169,6 +169,13 @@ path-excerpts:
 	        python3 scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/$$1/$$2.rpt 4 || exit 1; \
 	    done; \
 	done
+
+# Power of the last sign-off run by class, unit and clock gate
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+power-breakdown:
+	python3 scripts/power_breakdown.py --power $(SIGNOFF_DIR)/power/instances.tsv \
+	    --def $(BUILD)/6_finish.def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	    --label "$(or $(LABEL),the last sign-off run)"
 
 ci: synth place equiv early check-floorplan
 
