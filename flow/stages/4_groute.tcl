@@ -28,9 +28,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-global_route -start_incremental
+# The repaired netlist is routed afresh. The incremental route left one
+# overflowing edge in the FFT area after hold repair, where a full route with
+# its congestion iterations clears it.
 detailed_placement
-global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+global_route -congestion_iterations 50 -congestion_report_file [lindex $congestion_reports 1]
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose

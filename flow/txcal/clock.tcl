@@ -57,6 +57,86 @@ foreach port {clk_wb clk_nb} {
 }
 
 # =============================================================================
+# Buffer sizes
+# =============================================================================
+
+# The tree builder roots every gated net on its root buffer, though a unit
+# clock gate drives eight registers at most, and sizes the rest of the tree
+# for the worst branch. Each buffer is resized to the smallest cell whose
+# output slew stays within the target at the slow corner and whose output
+# switches no later than before, so that insertion and skew keep what the tree
+# builder gave. A smaller cell also loads its driver less, which pays for part
+# of its own delay. Leaves go first, so that a buffer above is sized for the
+# loads below it.
+proc size_clock_buffers {names} {
+    set block [ord::get_db_block]
+    set resized 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set original [[$inst getMaster] getName]
+        set output [get_pins $name/X]
+        set arrival [get_property $output arrival_max_rise]
+        set chosen $original
+        foreach cell $::clock_buffer_cells {
+            if {$cell eq $original} {
+                break
+            }
+            replace_cell $name $cell
+            if {[get_property $output slew_max] <= $::clock_buffer_slew
+                && [get_property $output arrival_max_rise] <= $arrival} {
+                set chosen $cell
+                break
+            }
+        }
+        replace_cell $name $chosen
+        if {$chosen ne $original} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
+# Buffers by how many tree buffers lie below them
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend tree_buffers $inst
+    }
+}
+array unset height
+foreach inst $tree_buffers {
+    set height([$inst getName]) 0
+}
+for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst $tree_buffers {
+        set name [$inst getName]
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            set below [[$load getInst] getName]
+            if {[$load isInputSignal] && [info exists height($below)]
+                && $height($name) < $height($below) + 1} {
+                set height($name) [expr {$height($below) + 1}]
+                set changed 1
+            }
+        }
+    }
+}
+set order [lsort -command {apply {{a b} {expr {$::height($a) - $::height($b)}}}} [array names height]]
+puts "clock: [size_clock_buffers $order] of [llength $order] tree buffers resized"
+
+# Slews are read again on fresh estimates, as a check of the incremental ones
+estimate_parasitics -placement
+set over 0
+foreach name $order {
+    if {[get_property [get_pins $name/X] slew_max] > $clock_buffer_slew} {
+        incr over
+    }
+}
+puts "clock: $over tree buffers over the slew target"
+
+# =============================================================================
 # Routing rule above the leaves
 # =============================================================================
 

@@ -124,6 +124,12 @@ set cts_max_skew     0.6
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 
+# Tree buffers are sized for their loads. A slew of 0.15 ns at the slow
+# corner is about 0.10 ns at the typical one, against the clock-pin limit of
+# 0.15 ns there.
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffer_slew  0.15
+
 # Rule and layers of the nets above the leaves. The wider rule holds on the
 # two layers above the SRAMs only, so the drops to the buffer pins take no
 # more of the crowded Metal2 to Metal4 than a signal.
