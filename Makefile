@@ -4,6 +4,7 @@
 
 DESIGN        := txcal
 BUILD         := build/$(DESIGN)
+FINAL         := $(BUILD)/7_eco
 TAPS          ?= 9
 THREADS       ?= 4
 SYNTH_THREADS ?= 4
@@ -81,8 +82,8 @@ floorplan: $(BUILD)/1_floorplan.odb
 place:     $(BUILD)/2_place.odb
 cts:       $(BUILD)/3_cts.odb
 route:     $(BUILD)/5_route.odb
-finish:    $(BUILD)/6_finish.gds
-eco:       $(BUILD)/7_eco.odb
+finish:    $(FINAL).gds
+eco:       $(FINAL).gds
 
 $(BUILD)/1_floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/stages/1_floorplan.tcl $(FLOW_SCRIPTS) $(SDC_FLOW) constraints/common.sdc,)
@@ -111,13 +112,14 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 
 $(BUILD)/6_finish.sum: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb flow/stages/6_finish.tcl $(FLOW_SCRIPTS),)
-$(BUILD)/6_finish.gds: $(BUILD)/6_finish.sum
+$(BUILD)/6_finish.odb: $(BUILD)/6_finish.sum
 	$(call run_stage,6_finish)
 
-$(BUILD)/7_eco.sum: $(BUILD)/6_finish.gds FORCE
-	$(call stamp,$(BUILD)/6_finish.gds flow/stages/7_eco.tcl $(FLOW_SCRIPTS) $(wildcard eco/*),)
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sum
+$(BUILD)/7_eco.sum: $(BUILD)/6_finish.odb FORCE
+	$(call stamp,$(BUILD)/6_finish.odb flow/stages/7_eco.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco.sum
 	$(call run_stage,7_eco)
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds ;
 
 # The DEF of each stage is written beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb ;
@@ -149,13 +151,12 @@ bench:
 	ln -s $(abspath tests) $(BENCH_DIR)/tests
 	$(call simulate,files.f,$(BENCH_TOP),$(BENCH_ARGS))
 
-# The signed-off layout is 6_finish. The ECO stage is a repair round on the
-# routed database for misses that sign-off finds, and is run by hand (make eco).
-# The hand-off views are built and checked last.
+# The signed-off layout is the ECO round's. The hand-off views are built and
+# checked last.
 signoff: finish
 	signoff run signoff/$(DESIGN).toml; \
 	status=$$?; \
-	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(BUILD)/6_finish.odb CHECK_SPEF=$(BUILD)/6_finish.spef SCAN_NETLIST=$(BUILD)/6_finish.v || status=1; \
+	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(FINAL).odb CHECK_SPEF=$(FINAL).spef SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -174,7 +175,7 @@ path-excerpts:
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 power-breakdown:
 	python3 scripts/power_breakdown.py --power $(SIGNOFF_DIR)/power/instances.tsv \
-	    --def $(BUILD)/6_finish.def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	    --def $(FINAL).def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
 	    --label "$(or $(LABEL),the last sign-off run)"
 
 ci: synth place equiv early check-floorplan
@@ -208,13 +209,13 @@ check:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-views: $(BUILD)/6_finish.gds
+views: $(FINAL).gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints $(BUILD)/logs
-	cp $(BUILD)/6_finish.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD)/6_finish.v   $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FINAL).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FINAL).v   $(VIEWS_DIR)/$(DESIGN).v
 	cp $(SDC_MODES) constraints/common.sdc $(VIEWS_DIR)/constraints/
-	DEF_IN=$(BUILD)/6_finish.def CSV_OUT=$(VIEWS_DIR)/pins.csv \
+	DEF_IN=$(FINAL).def CSV_OUT=$(VIEWS_DIR)/pins.csv \
 	    openroad -exit scripts/pin_order.tcl > $(BUILD)/logs/pin_order.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/pin_order.log; exit 1; }
 	$(call run_stage,8_views)
@@ -230,18 +231,18 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 # Small layout picture for the README (committed)
-picture: $(BUILD)/6_finish.gds
-	DEF_IN=$(BUILD)/6_finish.def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL).gds
+	DEF_IN=$(FINAL).def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # IR feed points at the chip strap crossings (committed)
-power-sources: $(BUILD)/6_finish.gds
-	python3 scripts/power_sources.py $(BUILD)/6_finish.def signoff/power_sources.toml
+power-sources: $(FINAL).gds
+	python3 scripts/power_sources.py $(FINAL).def signoff/power_sources.toml
 
 .PHONY: pictures ir-sweep
 
 # Placement by unit and the clock tree, drawn from the routed DEF (committed)
-PICTURE_DEF ?= $(BUILD)/6_finish.def
+PICTURE_DEF ?= $(FINAL).def
 PYTHON_EXE  ?= python3
 
 pictures:
@@ -255,7 +256,7 @@ pictures:
 # Static drop at sparser chip grids. Each pitch gets its own feed points and a
 # copy of the sign-off configuration that includes them, so the committed
 # 60 um points stay the sign-off ones. The IR runs go one at a time.
-IR_DEF     ?= $(BUILD)/6_finish.def
+IR_DEF     ?= $(FINAL).def
 IR_PITCHES ?= 60 120 240
 IR_DIR     := $(BUILD)/ir_sweep
 
@@ -269,7 +270,7 @@ ir-sweep:
 	    rm -rf $$run && mkdir -p $$run || exit 1; \
 	    python3 scripts/power_sources.py --pitch $$pitch $(IR_DEF) $$run/power_sources.toml || exit 1; \
 	    sed -e "s|signoff/power_sources.toml|$$run/power_sources.toml|" \
-	        -e "s|\"build/$(DESIGN)/6_finish.def\"|\"$(abspath $(IR_DEF))\"|" \
+	        -e "s|\"build/$(DESIGN)/7_eco.def\"|\"$(abspath $(IR_DEF))\"|" \
 	        -e "s|\"build/$(DESIGN)/|\"$(abspath $(BUILD))/|" \
 	        signoff/$(DESIGN).toml > $$run/$(DESIGN).toml; \
 	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN).toml \

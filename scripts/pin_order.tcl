@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Run from the repository root:
-#   DEF_IN=build/txcal/6_finish.def CSV_OUT=build/txcal/views/pins.csv \
+#   DEF_IN=build/txcal/7_eco.def CSV_OUT=build/txcal/views/pins.csv \
 #       openroad -exit scripts/pin_order.tcl
 
 foreach name {DEF_IN CSV_OUT} {

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/txcal/synth/txcal.v"
-def   = "build/txcal/6_finish.def"
-gds   = "build/txcal/6_finish.gds"
+def   = "build/txcal/7_eco.def"
+gds   = "build/txcal/7_eco.gds"
 
 # ----------------------------------------------------------------------------- modes
 [[mode]]

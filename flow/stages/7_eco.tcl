@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# 7_eco.tcl : ECO round on the finished database
+# 7_eco.tcl : hold repair on the extracted block, and GDS
 # -----------------------------------------------------------------------------
 
 set flow [file dirname [file dirname [file normalize [info script]]]]
@@ -14,6 +14,12 @@ read_spef $build/6_finish.spef
 source $flow/txcal/eco.tcl
 
 write_stage 7_eco
+write_verilog $build/7_eco.v
+write_sdc $build/7_eco.sdc
+
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
 report_stage 7_eco
 report_modes 7_eco
+
+write_gds 7_eco

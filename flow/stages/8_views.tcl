@@ -12,7 +12,7 @@ file mkdir $views
 # Abstract
 # =============================================================================
 
-read_stage 6_finish
+read_stage 7_eco
 write_abstract_lef -bloat_occupied_layers $views/txcal.lef
 
 # =============================================================================
@@ -96,7 +96,7 @@ proc wait_sessions {limit} {
 set all_modes {wideband narrowband shift}
 foreach mode $all_modes {
     start_session openroad $flow_lib/write_constraints.tcl $reports/8_views.$mode.write.log [dict create \
-        CORNER slow DEF $build/6_finish.def SPEF $views/txcal_slow.spef \
+        CORNER slow DEF $build/7_eco.def SPEF $views/txcal_slow.spef \
         MODE_SDC $views/constraints/$mode.sdc SDC_OUT $views/txcal_$mode.sdc]
 }
 wait_sessions 0
@@ -201,7 +201,7 @@ if {$failed} {
 foreach mode $all_modes {
     foreach corner {slow fast} {
         set figures $reports/8_views.${mode}_$corner
-        set common [dict create ROLE block CORNER $corner DEF $build/6_finish.def \
+        set common [dict create ROLE block CORNER $corner DEF $build/7_eco.def \
                         SPEF $views/txcal_$corner.spef]
         start_session openroad $flow_lib/port_figures.tcl $figures.block.log [dict merge $common [dict create \
             SDC $views/constraints/$mode.sdc SDC_KIND block FIGURES $figures.block.fig \

@@ -1,9 +1,29 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing repair round on the routed txcal
+# eco.tcl : hold repair round on the routed txcal
 # -----------------------------------------------------------------------------
 
-# Unchanged cells stay where they are; only new and resized cells move
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Placement-based estimates read hold at the SRAM write data better than the
+# extraction does, so hold is repaired here again on the routed block's own
+# parasitics. Each net's pins are noted first, to find the nets that change.
 set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+    }
+    return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -13,12 +33,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Repair removes some cells, so the unchanged ones are found again by name
+# Unchanged cells stay where they are; only new and resized cells move
 set kept {}
 foreach name $placed {
     set inst [$block findInst $name]
@@ -32,6 +49,28 @@ foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
 
+# =============================================================================
+# Routing
+# =============================================================================
+
+# A net whose pins changed or moved loses its wires and is routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+
 global_route -end_incremental
 detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
@@ -39,3 +78,4 @@ detailed_route \
     -output_drc $reports/7_eco.drc.rpt
 filler_placement $fill_cells
 global_connect
+check_placement -verbose

@@ -146,6 +146,10 @@ set clock_upper_spacing {Metal5:TopMetal1 *2}
 # At 0.1 ns sign-off found +0.012 ns at the write data of u_cap0 (run 10).
 set hold_margin      0.15
 set setup_margin     0.05
+
+# The ECO round repairs hold again on extracted parasitics, which left the
+# sign-off extraction about 0.02 ns below the flow's at the fast corner.
+set eco_hold_margin  0.10
 set antenna_diode    sg13g2_antennanp
 
 # =============================================================================
