@@ -67,6 +67,19 @@ define simulate
 	    > sim.log 2>&1; status=$$?; tail -20 sim.log; exit $$status
 endef
 
+# Activity of one power case on the routed netlist, from the kit's cell models
+# without their specify blocks. The SAIF covers FROM_NS to the end of the run;
+# the start is given in ticks of the 1 ps precision.
+# $(call power_simulate,DIR,TOP,PLUSARGS,FROM_NS,SCOPE)
+define power_simulate
+	cd $(1) && start=$$(date +%s); \
+	    poppy sim -f files.f -nospecify --top $(2) --seed $(SEED) --threads $(THREADS) \
+	    --timescale $(BENCH_SCALE) --activity activity.saif --activity-scope $(5) \
+	    --activity-from $$(( $(4) * 1000 )) $(3) > sim.log 2>&1; \
+	    status=$$?; echo $$(( $$(date +%s) - start )) > seconds; \
+	    grep -E '^(FAIL|FIGURE|POWER|BENCH) ' sim.log || tail -20 sim.log; exit $$status
+endef
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
