@@ -281,3 +281,53 @@ ir-sweep:
 	done
 	python3 scripts/ir_sweep.py $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch)) | tee $(IR_DIR)/summary.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# -----------------------------------------------------------------------------
+# Power by use case
+# -----------------------------------------------------------------------------
+
+# Power of the routed layout at the typical corner with its own extraction.
+# Each case takes the activity of one simulation of the routed netlist. The
+# calibration case is the sign-off workload over its whole run at clk_wb's
+# period, as sign-off runs it, and the live and idle cases run the bench in
+# tests/power over a steady window.
+POWER_DEF     ?= $(FINAL).def
+POWER_NETLIST ?= $(FINAL).v
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_FROM_NS ?= 10000
+POWER_TO_NS   ?= 210000
+POWER_DIR     := $(BUILD)/power
+POWER_BENCH   := tb/tb_ahb_master.sv tests/power/tb_power.sv
+POWER_WINDOW  := +from_ns=$(POWER_FROM_NS) +to_ns=$(POWER_TO_NS)
+
+# $(call power_case,NAME,MODE,SOURCES,TOP,PLUSARGS,FROM_NS)
+define power_case
+	@echo "== power case $(1)"
+	mkdir -p $(POWER_DIR)/$(1)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(POWER_NETLIST) $(3)) +incdir+$(abspath tb) > $(POWER_DIR)/$(1)/files.f
+	ln -s $(abspath tests) $(POWER_DIR)/$(1)/tests
+	$(call power_simulate,$(POWER_DIR)/$(1),$(4),$(5),$(6),$(4).dut)
+	start=$$(date +%s); \
+	CASE=$(1) MODE=$(2) CASE_DIR=$(POWER_DIR)/$(1) LIB_DIR=$(POWER_DIR)/lib DEF_IN=$(POWER_DEF) \
+	    SPEF_IN=$(POWER_DIR)/typ.spef THREADS=$(THREADS) \
+	    openroad -exit scripts/power_cases.tcl > $(POWER_DIR)/$(1)/power.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$(1)/power.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(POWER_DIR)/$(1)/power_seconds
+	grep '^power:' $(POWER_DIR)/$(1)/power.log
+endef
+
+.PHONY: power-cases
+
+power-cases:
+	@test -f $(POWER_DEF) && test -f $(POWER_NETLIST) \
+	    || { echo "power-cases: no layout $(POWER_DEF) with its netlist $(POWER_NETLIST)"; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	DEF_IN=$(POWER_DEF) SPEF_OUT=$(POWER_DIR)/typ.spef THREADS=$(THREADS) \
+	    openroad -exit scripts/power_extract.tcl > $(POWER_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/extract.log; exit 1; }
+	$(call power_case,live_wb,wideband,$(POWER_BENCH),tb_power,+case=live_wb $(POWER_WINDOW),$(POWER_FROM_NS))
+	$(call power_case,live_nb,narrowband,$(POWER_BENCH),tb_power,+case=live_nb $(POWER_WINDOW),$(POWER_FROM_NS))
+	$(call power_case,idle,wideband,$(POWER_BENCH),tb_power,+case=idle $(POWER_WINDOW),$(POWER_FROM_NS))
+	$(call power_case,calibration,wideband,$(BENCH_FILES),$(BENCH_TOP),+test=workload +period_ns=8.68,0)
+	python3 scripts/power_cases.py $(POWER_DIR) --def $(POWER_DEF) --signoff $(POWER_SIGNOFF) \
+	    --window-ns $(POWER_FROM_NS) $(POWER_TO_NS)

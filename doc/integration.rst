@@ -300,3 +300,41 @@ core_rst_n          none        asynchronous, 8.68 ns bound  asynchronous, 8.68 
 In shift every input and output has 10 ns of the 40 ns scan_clk period
 (section 6). The flat constraints of section 1 hold these budgets with the
 reference registers written out.
+
+8. Power by use case
+====================
+
+The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
+is listed below. Each figure is measured by ``make power-cases`` on the routed
+layout of sign-off run 11 (release 1.0), with its extracted parasitics, the
+mode's port drivers and loads, and the activity of a simulation of the routed
+netlist in that case. The run record "Power by use case" gives the method.
+
+===========  ==============================================  ==========  ===============  ============  ====================
+Case         Activity                                        Total (mW)  Clock network    Leakage (uW)  Run
+                                                                         (mW, share)
+===========  ==============================================  ==========  ===============  ============  ====================
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          51.98       23.80 (45.8%)    8.8           power-cases, run 11
+             loopback feedback, random modem samples and
+             AHB polling, wideband (the sign-off workload)
+live, wb     a random sample at every clk_wb edge, no        18.75       11.83 (63.1%)    8.8           power-cases, run 11
+             calibration
+live, nb     a random sample at every clk_nb edge, no        13.47       8.44 (62.7%)     8.8           power-cases, run 11
+             calibration
+idle         all clocks running, wideband, no samples, no    12.62       12.61 (99.9%)    8.7           power-cases, run 11
+             calibration
+leakage      static power in the idle state                  0.0087      none             8.7           power-cases, run 11
+===========  ==============================================  ==========  ===============  ============  ====================
+
+The clock network counts the cells whose outputs are all clocks (tree buffers
+and inverters, clock gates, the rate mux and the test muxes) with the wires that
+they drive, and the internal power that the kit's Liberty gives the clock pins
+of the registers and lockup latches. The SRAMs' clock pins count as memory
+access. The live cases drive full-scale random samples, so a modulated signal
+will draw less. scan_clk is held low outside the calibration case, whose
+scan_clk tree takes 0.06 mW. The SRAMs draw only leakage outside calibration,
+because their clocks sit behind the calibration units' clock gates.
+
+At the calibration workload's power the static drop is 0.155% of the supply
+(1.86 mV, on VSS) with the 60 um chip grid of section 3, from sign-off run 11.
+The power and the drop will be measured again on the final layout.

@@ -43,4 +43,5 @@ kept.
 
 The trial synthesis that set the tap count has a record of its own, and so do
 the IR drop at sparser chip grids and the rate change with the rate-mux checks,
-which were measured again on run 11's layout.
+which were measured again on run 11's layout. The power by use case was
+measured on run 11's layout and has a record too.
