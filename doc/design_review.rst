@@ -13,7 +13,8 @@ The plan was reviewed before design work by working concrete cases through it.
 Each finding below gives the failing case, its severity, the fix that the block
 specification now carries, and the test or run that shows the fix. R1 to R13 come
 from the review of the plan. S1 to S6 come from a second review of the plan and
-the requirements.
+the requirements. P1 is the case worked through the power changes of release 1.1
+before they landed.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by
@@ -70,4 +71,11 @@ S6     Scan capture hold races between hclk and    serious   The shift mode keep
        the core tree                                         leaves scan_en free, so shift and capture   corners (hold +0.005 ns in sign-off run
                                                              are both timed on scan_clk, and the flow's  1); layout run 4
                                                              hold repair sees the same paths
+P1     Bridge and register bank words behind       serious   Each gate opens on every load condition     Testbench runs ahb, reset_core,
+       their new clock gates miss a load or a                of its words (a new request or the end      reset_host, reset_both and search; probes
+       reset: COMMIT or LOAD_CORR just after a               of an access, a sent request, a local       without the end of an access or the reset
+       unit access, either reset alone or both,              write), in the reset of its words and       term on a gate fail ahb, fft, search and
+       a reset held from power-up, scan shift                with scan_en                                chirp, and ahb (run 14); sign-off
+                                                                                                         crossings, gatesim and equiv; the
+                                                                                                         project's scan shift and reset checks
 =====  ==========================================  ========  ==========================================  ==========================================

@@ -549,7 +549,8 @@ southwest corner. It uses sg13g2_buf_4, _8 and _16 with at most 8 sinks a buffer
 0.6 ns for routing. Every clock gate is a sink of the core tree and has a tree
 of its own behind it, so no register has more than one gate between the mux and
 its clock pin. SRAM clock pins hang on the gated trees. hclk has its own small
-tree from the north edge. The mux's own flops on clk_wb and clk_nb are clocked
+tree from the north edge, with two gates, for the register bank's writes and
+the bridge's requests. The mux's own flops on clk_wb and clk_nb are clocked
 from their port's root buffer (about 0.6 ns) and are not balanced with the
 core, so the enables that they launch on the falling edge reach the core early.
 

@@ -5,6 +5,8 @@
 module cdc_bridge #(
     parameter TAPS = 9
 ) (
+    input  wire                     test_en,
+
     // hclk half
     input  wire                     hclk,
     input  wire                     hclk_rst_n,
@@ -175,9 +177,21 @@ module cdc_bridge #(
         end
     end
 
+    // Words that load only when a request is sent. Like every gate here it
+    // also opens in the reset of its words, which a simulator applies only on
+    // an event.
+    wire send_clk;
+
+    clock_gate u_send_gate (
+        .clk         (hclk),
+        .enable      (send | ~hclk_core_rst_n),
+        .test_enable (test_en),
+        .gated_clk   (send_clk)
+    );
+
     // The request words are reset only by core_rst_n, so hresetn alone
     // never changes them under a core half that may be reading them.
-    always @(posedge hclk or negedge hclk_core_rst_n) begin
+    always @(posedge send_clk or negedge hclk_core_rst_n) begin
         if (!hclk_core_rst_n) begin
             send_addr  <= 12'd0;
             send_write <= 1'b0;
@@ -338,11 +352,37 @@ module cdc_bridge #(
             mem_rdata = log_mem_rdata;
     end
 
+    // Words that load only on a new request or at the end of an access
+    wire load_clk;
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (req_new | mem_done | ~core_half_rst_n),
+        .test_enable (test_en),
+        .gated_clk   (load_clk)
+    );
+
     always @(posedge clk or negedge core_half_rst_n) begin
         if (!core_half_rst_n) begin
             req_seen   <= 1'b0;
             ack_toggle <= 1'b0;
             req_pulse  <= 1'b0;
+        end else begin
+            req_pulse <= 1'b0;
+            if (req_new) begin
+                req_seen <= ~req_seen;
+                if (mem_start)
+                    req_pulse <= 1'b1;
+                else
+                    ack_toggle <= ~ack_toggle;
+            end else if (mem_done) begin
+                ack_toggle <= ~ack_toggle;
+            end
+        end
+    end
+
+    always @(posedge load_clk or negedge core_half_rst_n) begin
+        if (!core_half_rst_n) begin
             cap_access <= 1'b0;
             fft_access <= 1'b0;
             acc_access <= 1'b0;
@@ -350,29 +390,21 @@ module cdc_bridge #(
             mem_write  <= 1'b0;
             mem_addr   <= 10'd0;
             mem_wdata  <= 32'd0;
-        end else begin
-            req_pulse <= 1'b0;
-            if (req_new) begin
-                req_seen <= ~req_seen;
-                if (mem_start) begin
-                    req_pulse  <= 1'b1;
-                    cap_access <= is_cap;
-                    fft_access <= is_fft;
-                    acc_access <= is_acc;
-                    log_access <= is_log;
-                    mem_write  <= send_write;
-                    mem_addr   <= unit_addr;
-                    mem_wdata  <= send_wdata;
-                end else begin
-                    ack_toggle <= ~ack_toggle;
-                end
-            end else if (mem_done) begin
-                ack_toggle <= ~ack_toggle;
-                cap_access <= 1'b0;
-                fft_access <= 1'b0;
-                acc_access <= 1'b0;
-                log_access <= 1'b0;
+        end else if (req_new) begin
+            if (mem_start) begin
+                cap_access <= is_cap;
+                fft_access <= is_fft;
+                acc_access <= is_acc;
+                log_access <= is_log;
+                mem_write  <= send_write;
+                mem_addr   <= unit_addr;
+                mem_wdata  <= send_wdata;
             end
+        end else if (mem_done) begin
+            cap_access <= 1'b0;
+            fft_access <= 1'b0;
+            acc_access <= 1'b0;
+            log_access <= 1'b0;
         end
     end
 
@@ -383,7 +415,7 @@ module cdc_bridge #(
 
     // The answer words are reset only by hresetn, so core_rst_n alone
     // never changes them under an hclk half that may be reading them.
-    always @(posedge clk or negedge ahb_rst_n) begin
+    always @(posedge load_clk or negedge ahb_rst_n) begin
         if (!ahb_rst_n) begin
             ans_err   <= 1'b0;
             ans_rdata <= 32'd0;
@@ -402,21 +434,25 @@ module cdc_bridge #(
 
     always @(posedge clk or negedge core_half_rst_n) begin
         if (!core_half_rst_n) begin
-            cmd_valid         <= 1'b0;
+            cmd_valid <= 1'b0;
+            ev_toggle <= 3'd0;
+        end else begin
+            cmd_valid <= req_new & cmd_search;
+            ev_toggle <= ev_toggle ^ {ev_rate_abort, ev_aborted, ev_done};
+        end
+    end
+
+    always @(posedge load_clk or negedge core_half_rst_n) begin
+        if (!core_half_rst_n) begin
             cmd_start_cal     <= 1'b0;
             cmd_start_measure <= 1'b0;
             cmd_abort         <= 1'b0;
             cmd_load_corr     <= 1'b0;
-            ev_toggle         <= 3'd0;
-        end else begin
-            cmd_valid <= req_new & cmd_search;
-            if (req_new && cmd_search) begin
-                cmd_start_cal     <= cmd_bits[0];
-                cmd_start_measure <= cmd_bits[1];
-                cmd_abort         <= cmd_bits[2];
-                cmd_load_corr     <= load_corr;
-            end
-            ev_toggle <= ev_toggle ^ {ev_rate_abort, ev_aborted, ev_done};
+        end else if (req_new && cmd_search) begin
+            cmd_start_cal     <= cmd_bits[0];
+            cmd_start_measure <= cmd_bits[1];
+            cmd_abort         <= cmd_bits[2];
+            cmd_load_corr     <= load_corr;
         end
     end
 
@@ -426,7 +462,7 @@ module cdc_bridge #(
 
     // Shadows keep their values under hresetn alone. They load in the same
     // cycle as cmd_valid, so the search sees the new values with the command.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
             core_ready          <= 1'b0;
             shadow_src_chirp    <= 1'b0;
@@ -472,7 +508,7 @@ module cdc_bridge #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_wb_tau  <= 12'd0;
             stage_wb_beta <= 8'd0;

@@ -7,6 +7,7 @@ module reg_bank #(
 ) (
     input  wire                    hclk,
     input  wire                    hresetn,
+    input  wire                    test_en,
 
     input  wire                    write,
     input  wire [5:0]              index,
@@ -72,10 +73,26 @@ module reg_bank #(
     localparam [31:0] ID_VALUE = 32'h5458_4341;
 
     // -----------------------------------------------------------------------
+    // Write clock
+    // -----------------------------------------------------------------------
+
+    // Every register but the interrupt status loads only on a write. The gate
+    // also opens in reset, because a simulator applies the asynchronous reset
+    // of a register only on an event, and hresetn may be low from the start.
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (hclk),
+        .enable      (write | ~hresetn),
+        .test_enable (test_en),
+        .gated_clk   (write_clk)
+    );
+
+    // -----------------------------------------------------------------------
     // Configuration registers
     // -----------------------------------------------------------------------
 
-    always @(posedge hclk or negedge hresetn) begin
+    always @(posedge write_clk or negedge hresetn) begin
         if (!hresetn) begin
             src_chirp    <= 1'b0;
             avg_log2     <= 3'd0;
@@ -162,7 +179,7 @@ module reg_bank #(
             reg [11:0] a_q;
             reg [11:0] b_q;
 
-            always @(posedge hclk or negedge hresetn) begin
+            always @(posedge write_clk or negedge hresetn) begin
                 if (!hresetn) begin
                     a_q <= A_RESET;
                     b_q <= 12'd0;
@@ -193,17 +210,21 @@ module reg_bank #(
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             irq_status <= 3'd0;
-            irq_enable <= 3'd0;
             irq        <= 1'b0;
             synced     <= 1'b0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_set;
             irq        <= |(irq_status & irq_enable);
-            if (write && (index == R_IRQ_ENABLE))
-                irq_enable <= wdata[2:0];
             if (synced_set)
                 synced <= 1'b1;
         end
+    end
+
+    always @(posedge write_clk or negedge hresetn) begin
+        if (!hresetn)
+            irq_enable <= 3'd0;
+        else if (write && (index == R_IRQ_ENABLE))
+            irq_enable <= wdata[2:0];
     end
 
     // -----------------------------------------------------------------------

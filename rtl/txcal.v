@@ -209,6 +209,7 @@ module txcal #(
     ) u_reg_bank (
         .hclk          (hclk_root),
         .hresetn       (ahb_reset_n),
+        .test_en       (scan_en),
         .write         (reg_write),
         .index         (reg_index),
         .wdata         (reg_wdata),
@@ -314,6 +315,7 @@ module txcal #(
     cdc_bridge #(
         .TAPS (TAPS)
     ) u_cdc_bridge (
+        .test_en             (scan_en),
         .hclk                (hclk_root),
         .hclk_rst_n          (ahb_reset_n),
         .hclk_core_rst_n     (core_reset_hclk_n),
