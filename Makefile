@@ -25,7 +25,7 @@ BENCH_SCALE := $(call design_field,["bench"]["timescale"])
 MACROS      := $(call design_field,["macros"])
 
 # Units whose clock enables become clock gates in synthesis
-GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search
+GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search phase_delay
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
