@@ -220,11 +220,17 @@ module capture (
     // -----------------------------------------------------------------------
 
     // One register per macro output, placed at the pins. The 512-word
-    // read leaves no time for a buffer select ahead of the register.
+    // read leaves no time for a buffer select ahead of the register. A macro
+    // output changes only after a read, so each register loads only in the
+    // cycle after a read of its port.
     reg [31:0] cap0_a_q;
     reg [31:0] cap0_b_q;
     reg [31:0] cap1_a_q;
     reg [31:0] cap1_b_q;
+    reg        cap0_a_read;
+    reg        cap0_b_read;
+    reg        cap1_a_read;
+    reg        cap1_b_read;
     reg [1:0]  fft_buf_line;
     reg        bridge_buf;
     reg [1:0]  bridge_wait;
@@ -235,15 +241,27 @@ module capture (
             cap0_b_q     <= 32'd0;
             cap1_a_q     <= 32'd0;
             cap1_b_q     <= 32'd0;
+            cap0_a_read  <= 1'b0;
+            cap0_b_read  <= 1'b0;
+            cap1_a_read  <= 1'b0;
+            cap1_b_read  <= 1'b0;
             fft_buf_line <= 2'b00;
             bridge_buf   <= 1'b0;
             bridge_wait  <= 2'b00;
             mem_ack      <= 1'b0;
         end else if (enable) begin
-            cap0_a_q     <= cap0_a_dout;
-            cap0_b_q     <= cap0_b_dout;
-            cap1_a_q     <= cap1_a_dout;
-            cap1_b_q     <= cap1_b_dout;
+            cap0_a_read  <= fft_sel0 || (req_sel0 && !req_write);
+            cap0_b_read  <= fft_sel0;
+            cap1_a_read  <= fft_sel1 || (req_sel1 && !req_write);
+            cap1_b_read  <= fft_sel1;
+            if (cap0_a_read)
+                cap0_a_q <= cap0_a_dout;
+            if (cap0_b_read)
+                cap0_b_q <= cap0_b_dout;
+            if (cap1_a_read)
+                cap1_a_q <= cap1_a_dout;
+            if (cap1_b_read)
+                cap1_b_q <= cap1_b_dout;
             fft_buf_line <= {fft_buf_line[0], fft_rd_buf};
             if (mem_req)
                 bridge_buf <= mem_addr[9];

@@ -387,6 +387,7 @@ module fft_ctrl (
     wire [31:0] bot_word     = {bot_im, bot_re};
     wire        bridge_wr0   = bridge_bank && mem_write && !mem_addr[8];
     wire        bridge_wr1   = bridge_bank && mem_write && mem_addr[8];
+    wire        bin_next     = !clear && ((write_take && final_stage) || readout_line[1]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -422,17 +423,21 @@ module fft_ctrl (
                 wr_data1 <= write_parity ? top_word : bot_word;
             end
 
-            bin_valid <= !clear && ((write_take && final_stage) || readout_line[1]);
+            bin_valid <= bin_next;
             if (clear)
                 bin_index <= 9'd0;
             else if (bin_valid)
                 bin_index <= bin_index + 9'd1;
-            if (readout_line[1]) begin
-                bin_re <= read_top[15:0];
-                bin_im <= read_top[31:16];
-            end else begin
-                bin_re <= top_re;
-                bin_im <= top_im;
+
+            // The accumulator takes a bin only with bin_valid
+            if (bin_next) begin
+                if (readout_line[1]) begin
+                    bin_re <= read_top[15:0];
+                    bin_im <= read_top[31:16];
+                end else begin
+                    bin_re <= top_re;
+                    bin_im <= top_im;
+                end
             end
         end
     end

@@ -73,6 +73,10 @@ module spectrum_acc (
     wire signed [15:0] im = bin_im;
     wire        [31:0] power = square_re + square_im;
 
+    // The power words load only behind a valid bin, and the bin index only
+    // behind a port A read, because nothing takes them in other cycles.
+    reg         acc_read;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             square_re <= 32'd0;
@@ -83,11 +87,16 @@ module spectrum_acc (
             bin_line  <= 2'b00;
             scan_line <= 2'b00;
         end else if (enable) begin
-            square_re <= re * re;
-            square_im <= im * im;
-            scaled    <= power >> avg_used;
-            index_d1  <= port_a_addr;
-            index_d2  <= index_d1;
+            if (bin_valid) begin
+                square_re <= re * re;
+                square_im <= im * im;
+            end
+            if (bin_line[0])
+                scaled <= power >> avg_used;
+            if (port_a_men)
+                index_d1 <= port_a_addr;
+            if (acc_read)
+                index_d2 <= index_d1;
             bin_line  <= restart ? 2'b00 : {bin_line[0], bin_valid};
             scan_line <= restart ? 2'b00 : {scan_line[0], read_en && read_scan};
         end
@@ -133,9 +142,13 @@ module spectrum_acc (
     wire [31:0] acc_next       = first_spectrum ? scaled : acc_q + scaled;
     wire        bin_last       = bin_line[1] && (index_d2 == 9'd511);
     wire        scan_start     = bin_last && (spectrum_count == last_spectrum);
+    wire        write_next     = (mem_req && mem_write) || (bin_line[1] && !restart);
 
+    // The macro output changes only after a read, and the write words count
+    // only with write_en, so these load only in the cycles that use them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            acc_read       <= 1'b0;
             acc_q          <= 32'd0;
             write_en       <= 1'b0;
             write_addr     <= 9'd0;
@@ -143,10 +156,14 @@ module spectrum_acc (
             spectrum_count <= 6'd0;
             spectrum_done  <= 1'b0;
         end else if (enable) begin
-            acc_q         <= acc_dout;
-            write_en      <= (mem_req && mem_write) || (bin_line[1] && !restart);
-            write_addr    <= mem_req ? mem_addr[8:0] : index_d2;
-            write_data    <= mem_req ? mem_wdata : acc_next;
+            acc_read      <= port_a_men;
+            if (acc_read)
+                acc_q <= acc_dout;
+            write_en      <= write_next;
+            if (write_next) begin
+                write_addr <= mem_req ? mem_addr[8:0] : index_d2;
+                write_data <= mem_req ? mem_wdata : acc_next;
+            end
             spectrum_done <= bin_last && !restart;
             if (restart || scan_start)
                 spectrum_count <= 6'd0;
