@@ -13,8 +13,8 @@ The plan was reviewed before design work by working concrete cases through it.
 Each finding below gives the failing case, its severity, the fix that the block
 specification now carries, and the test or run that shows the fix. R1 to R13 come
 from the review of the plan. S1 to S6 come from a second review of the plan and
-the requirements. P1 is the case worked through the power changes of release 1.1
-before they landed.
+the requirements. P1 and P2 are the cases worked through the power changes of
+release 1.1 before they landed.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by
@@ -78,4 +78,9 @@ P1     Bridge and register bank words behind       serious   Each gate opens on 
        a reset held from power-up, scan shift                with scan_en                                chirp, and ahb (run 14); sign-off
                                                                                                          crossings, gatesim and equiv; the
                                                                                                          project's scan shift and reset checks
+P2     A skipped twiddle read hands the            serious   A read is skipped only at the address of    Testbench runs ahb and reset_core, which
+       butterfly an old word: a twiddle written              the last read with no twiddle write         fail when a write leaves the word held
+       over AHB after the last read of its                   since; reset drops the held word, and the   (two probes, run 15); reset_host, rate,
+       word, a bridge read of the held word, an              macro output keeps its last read word       search and fft pass
+       abort or a core reset between reads                   (the kit's model)
 =====  ==========================================  ========  ==========================================  ==========================================

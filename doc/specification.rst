@@ -351,6 +351,12 @@ A unit's clock enable, and its SRAMs' clock gate, follow a calibration run, a
 bridge access to one of its memories, or the unit still draining. Firmware can
 therefore load the twiddles at boot and read the log and spectrum after a run.
 
+A twiddle read of the word that the macro output still holds is skipped, since
+the output keeps the last word read until the next read. Stage 0 reads word 0
+for every butterfly (the index is the butterfly number shifted left by 8 - s),
+so 255 of its 256 reads are skipped, and the first read of stage 1 as well.
+Any twiddle write drops the held word.
+
 6. Clocks, resets and modes
 ===========================
 

@@ -186,8 +186,17 @@ module fft_ctrl (
     reg        tw_men;
     reg        tw_wen;
     reg [7:0]  tw_addr;
+    reg [7:0]  tw_last;
+    reg        tw_held;
 
     wire bank_issue = issue && (stage != 4'd0);
+
+    // A twiddle read of the word that the macro output still holds is
+    // skipped. Stage 0 reads word 0 for every butterfly.
+    wire       tw_access    = !clear && (issue_valid || bridge_tw);
+    wire       tw_write     = bridge_tw && mem_write;
+    wire [7:0] tw_next_addr = mem_req ? mem_addr[7:0] : tw_index;
+    wire       tw_repeat    = tw_held && !tw_write && (tw_next_addr == tw_last);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -204,6 +213,8 @@ module fft_ctrl (
             tw_men        <= 1'b0;
             tw_wen        <= 1'b0;
             tw_addr       <= 8'd0;
+            tw_last       <= 8'd0;
+            tw_held       <= 1'b0;
         end else if (enable) begin
             issue_valid   <= issue && !clear;
             readout_issue <= readout_active && !clear;
@@ -228,9 +239,17 @@ module fft_ctrl (
 
             // The twiddle read trails the operand reads by one cycle, so the
             // twiddle read register lines up with the operand registers.
-            tw_men  <= !clear && (issue_valid || bridge_tw);
-            tw_wen  <= bridge_tw && mem_write;
-            tw_addr <= mem_req ? mem_addr[7:0] : tw_index;
+            tw_men  <= tw_access && !tw_repeat;
+            tw_wen  <= tw_write;
+            tw_addr <= tw_next_addr;
+
+            // Word at the twiddle output, until the next write
+            if (tw_access && tw_write)
+                tw_held <= 1'b0;
+            else if (tw_access) begin
+                tw_held <= 1'b1;
+                tw_last <= tw_next_addr;
+            end
         end
     end
 
