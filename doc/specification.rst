@@ -550,9 +550,13 @@ The insertion delay is at most 2.7 ns from clk_wb or clk_nb to any core register
 or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain.
 
 The core tree is built by the tree builder from the rate mux output at the
-southwest corner. It uses sg13g2_buf_4, _8 and _16 with at most 8 sinks a buffer
-(the kit's fanout limit), aims at a skew of 0.4 ns and keeps the rest of the
-0.6 ns for routing. Every clock gate is a sink of the core tree and has a tree
+southwest corner with at most 8 sinks a buffer (the kit's fanout limit), aims at
+a skew of 0.4 ns and keeps the rest of the 0.6 ns for routing. The builder
+places sg13g2_buf_16 almost everywhere; the flow's clock script then sizes each
+tree buffer for its load, leaves first, to the smallest of sg13g2_buf_2, _4, _8
+and _16 whose output slew at the slow corner stays within 0.15 ns (the clock-pin
+limit is 0.15 ns at the typical corner) and whose sinks are reached no later
+than before. Every clock gate is a sink of the core tree and has a tree
 of its own behind it, so no register has more than one gate between the mux and
 its clock pin. SRAM clock pins hang on the gated trees. hclk has its own small
 tree from the north edge, with two gates, for the register bank's writes and
@@ -565,18 +569,46 @@ and TopMetal1, the layers that cross the SRAMs, with twice the width and
 spacing there. The drops to the buffer pins and the leaf nets take the default
 rule.
 
-The budget by stage is listed below, measured on the routed layout of run 11 at
-the slow corner along the path to the latest core register.
+The budget by stage is listed below, measured on the routed layout of run 16
+(release 1.1) at the slow corner, with the late derate, along the path to the
+latest core register, a shadow word behind the bridge's load gate, which has a
+tree of four levels for its 405 registers.
 
 =======================================================  ===========
 Stage                                                    Delay (ns)
 =======================================================  ===========
-clk_wb pin to the mux output (buffer, gate, OR, mux)     0.60
-core tree, ten buffer levels                             1.62
-clock gate and the tree behind it                        0.40
-insertion, latest register                               2.62
+clk_wb pin to the mux output (buffer, gate, OR, mux)     0.57
+core tree, five buffer levels                            0.77
+clock gate and the tree behind it (four levels)          1.04
+insertion, latest register                               2.37
 limit                                                    2.70
 =======================================================  ===========
+
+The sizing and the register gating of release 1.1 changed the tree as below.
+Release 1.0 is run 11; release 1.1 is run 16 (the power breakdowns in
+runs/power, the project's clock script in every mode). Clock network power is
+that of the tree's buffers and muxes, without the clock gates, on the workload
+at the typical corner.
+
+==========================================  ===============  ===============
+Tree                                        Release 1.0      Release 1.1
+==========================================  ===============  ===============
+sg13g2_buf_16                               299              37
+sg13g2_buf_8                                218              180
+sg13g2_buf_4                                233              197
+sg13g2_buf_2                                0                282
+clock gates (sg13g2_slgcp_1)                289              323
+clock network power                         9.67 mW          5.00 mW
+clock gate power                            1.42 mW          1.00 mW
+insertion, wideband / narrowband / shift    2.619 / 2.597    2.372 / 2.366
+                                            / 2.522 ns       / 2.498 ns
+skew, each mode                             0.414 ns         0.503 ns
+==========================================  ===============  ===============
+
+Skew rose by 89 ps: the bridge's load gate and the hclk gates put a gated
+branch with a tree of its own where free branches were before, and the builder
+balances gated against free branches coarsely. It stays within the 0.6 ns
+limit.
 
 A placed trunk was built twice, up the west channel (run 2) and with every tap
 three cells behind the mux (run 9). Both came later than the tree builder's

@@ -31,6 +31,10 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 10    N=9, 30.3k  sign-off    +0.690 wb  0.000     +0.012    0         0      n/a       new outline (missed)
 11    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   sign-off on the new die
 12    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   release 1.0
+13    N=9, 30.3k  7_eco       +1.196 wb  0.000     +0.054    0         0      n/a       power 1: clock sizes
+14    N=9, 30.5k  7_eco       +1.234 wb  0.000     +0.079    0         0      n/a       power 2: register gating
+15    N=9, 30.5k  sign-off    +0.860 wb  0.000     +0.031    0         0      n/a       power 3: twiddle reads
+16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of release 1.1
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -40,6 +44,14 @@ clock rule; the placed trunk of that run, on the same placement, ended at
 to 12 use the netlist of commit ba56c12 (30,265 cells from synthesis). Run 10
 missed the clock insertion limit and the record check, and its cell area was not
 kept.
+
+Runs 13 to 16 are the three power attempts of release 1.1 and its sign-off.
+Run 13 is the sized clock tree with the ECO stage, on the netlist of release
+1.0; its figures are the sign-off command's slack check run alone. Run 14's
+slack and hold are the flow's own figures after the ECO stage, since only the
+power check was run on it. Run 15 ran the sign-off command in parts (slack,
+clocks, power and the function and logic checks) and run 16 whole, on the same
+layout. Each attempt's power breakdown is in runs/power.
 
 The trial synthesis that set the tap count has a record of its own, and so do
 the IR drop at sparser chip grids and the rate change with the rate-mux checks,
