@@ -69,3 +69,33 @@ least hold is in shift.
 
 The power by class and unit is runs/power, attempt 3 (the same layout and the
 same power check).
+
+3. Path excerpts
+================
+
+The worst setup path in wideband and the worst hold path in shift, from the
+run's reports as ``make path-excerpts`` prints them (the largest stage delays
+first):
+
+.. code-block:: text
+
+   == wideband, setup, slow_1p08V_125C
+   paths     30 in the report, worst below
+   start     fb_valid
+   end       u_capture.clockgate$_28 (max, group clk_wb_core)
+   clock     launch pin 0.567 ns, capture pin 10.374 ns
+   data      8 stages, arrival 9.0174, required 9.8769, slack 0.8595 ns
+       0.736  input5499/X (sg13g2_dlygate4sd1_1)
+       0.447  u_capture._0964_/Y (sg13g2_nor2_2)
+       0.350  u_capture._0934_/Y (sg13g2_nand2_2)
+       0.188  u_capture._0960_/Y (sg13g2_nor2_2)
+   == shift, hold, fast_1p32V_m40C
+   paths     5 in the report, worst below
+   start     ahb_hwdata[1]
+   end       u_cdc_bridge.send_wdata[1]$_DFFE_PP0P_ (min, group scan_clk)
+   clock     launch pin 0.829 ns, capture pin 1.004 ns
+   data      5 stages, arrival 0.9903, required 0.9596, slack 0.0307 ns
+       0.071  u_cdc_bridge._2451_/Y (sg13g2_a22oi_1)
+       0.065  input5452/X (sg13g2_buf_4)
+       0.022  u_cdc_bridge._2452_/Y (sg13g2_inv_1)
+       0.003  ahb_hwdata[1] (in)
