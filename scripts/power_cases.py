@@ -143,7 +143,7 @@ def compare_signoff(signoff_dir, identity, calibration, case_dir, problems):
         print(f"\nno sign-off report at {report_path}, so no comparison")
         return None
     report = json.loads(report_path.read_text())
-    signed_def = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_finish.def")]
+    signed_def = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
     if signed_def != [identity["def_sha256"]]:
         print(f"\nthe sign-off report at {report_path} is of another layout, so no comparison")
         return None
