@@ -252,6 +252,21 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0.0  $functional_outputs
 }
 
+# With scan_mode free, the flow times the functional ports against scan_clk
+# as well, on the shift mode's budgets, so that its hold repair sees the
+# capture paths from the AHB and sample inputs into registers that scan_clk
+# clocks in test. Without these, the flow left such paths to sign-off's shift
+# mode with 31 ps of hold (layout run 15).
+if {$mode eq "flow"} {
+    set outside [at_mean_arrival scan_clk]
+    set functional_inputs  [get_ports {mod_* fb_* ahb_*} -filter "direction == input"]
+    set functional_outputs [get_ports {tx_* ahb_*} -filter "direction == output"]
+    set_input_delay  {*}$outside -max 10.0 -add_delay $functional_inputs
+    set_input_delay  {*}$outside -min 0.0  -add_delay $functional_inputs
+    set_output_delay {*}$outside -max 10.0 -add_delay $functional_outputs
+    set_output_delay {*}$outside -min 0.0  -add_delay $functional_outputs
+}
+
 # scan, south edge
 if {$shifting} {
     set outside [at_mean_arrival scan_clk]
