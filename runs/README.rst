@@ -34,7 +34,8 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 13    N=9, 30.3k  7_eco       +1.196 wb  0.000     +0.054    0         0      n/a       power 1: clock sizes
 14    N=9, 30.5k  7_eco       +1.234 wb  0.000     +0.079    0         0      n/a       power 2: register gating
 15    N=9, 30.5k  sign-off    +0.860 wb  0.000     +0.031    0         0      n/a       power 3: twiddle reads
-16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of release 1.1
+16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of attempt 3
+17    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.1
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -45,7 +46,9 @@ to 12 use the netlist of commit ba56c12 (30,265 cells from synthesis). Run 10
 missed the clock insertion limit and the record check, and its cell area was not
 kept.
 
-Runs 13 to 16 are the three power attempts of release 1.1 and its sign-off.
+Runs 13 to 16 are the three power attempts of release 1.1 and the sign-off of
+the third. Run 17 is release 1.1's layout, with the shift capture paths timed
+in the flow's constraints, signed off whole.
 Run 13 is the sized clock tree with the ECO stage, on the netlist of release
 1.0; its figures are the sign-off command's slack check run alone. Run 14's
 slack and hold are the flow's own figures after the ECO stage, since only the

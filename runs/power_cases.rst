@@ -197,5 +197,55 @@ such a case.
   from the duties of its pins taken as independent.
 - Only the typical corner was measured. Leakage at the slow corner (125 C),
   which the budget may need, was not.
-- The figures are of release 1.0's layout and must be measured again on the
-  final layout, with the IR drop that sign-off gives at the calibration power.
+- The extraction was not compared with sign-off's again on release 1.1's
+  layout (275.57 pF here); the power comparison below stands for it.
+
+6. Release 1.1
+==============
+
+The target was run again on release 1.1's layout, the DEF of sign-off run 17
+(SHA-256 4281b08991c7), at commit f47c053 in the main build folder, right
+after run 17 and before any other sign-off run, with the comparison step fixed
+to read the sign-off report's DEF whatever its stage (on the ECO layout it had
+looked for 6_finish.def and compared nothing)::
+
+    make power-cases THREADS=8
+
+Every case passed in its bench, and 127,454 cell pins took the simulated
+activity in each. It ran from 16:31 to 16:37; the simulations took 154 s
+(calibration) and 17, 13 and 18 s (live_wb, live_nb, idle), and each power
+session 27 to 33 s. The summary read:
+
+.. code-block:: text
+
+   case             total  internal switching  leakage clock net  share    tree reg clk  window (ns) sim (s) power (s)
+   calibration     40.880    32.005     8.867  0.00853    14.110  34.5%   6.164   7.946    1365609.3     154        27
+   live_wb         13.599     8.815     4.776  0.00851     6.961  51.2%   4.160   2.801     200000.0      17        29
+   live_nb          9.653     6.182     3.462  0.00852     4.801  49.7%   2.855   1.946     200000.0      13        33
+   idle             7.569     5.766     1.794  0.00846     7.513  99.3%   4.160   3.354     200000.0      18        29
+   leakage        0.00846                      0.00846   (idle state)
+
+   figure                     sign-off        own  own - sign-off    ratio
+   power_mw                    40.8838    40.8805         -0.0034  -0.008%
+   internal_power_mw           32.0070    32.0049         -0.0021  -0.006%
+   switching_power_mw           8.8683     8.8670         -0.0013  -0.015%
+   leakage_power_mw             0.0085     0.0085         -0.0000  -0.075%
+   clock_power_mw               6.1626     6.1638          0.0012   0.020%
+   sequential_power_mw         13.9035    13.9027         -0.0008  -0.006%
+   combinational_power_mw       7.0369     7.0351         -0.0018  -0.026%
+   macro_power_mw              13.7808    13.7793         -0.0015  -0.011%
+
+   instances: 120910 in both, 0 only in sign-off, 0 only here; sum of |own - sign-off| 0.0067 mW
+
+Against release 1.0 the calibration case fell by 11.1 mW, and its clock
+network from 23.80 to 14.11 mW: the tree's buffers from 11.03 to 6.16 mW, and
+the registers' clock pins from 12.77 to 7.95 mW, since the new gates stop the
+edges to registers that would not change. The live cases fell by 27 and 28%
+and idle by 40%, most of it in the clock network: the smaller tree buffers,
+and the bridge, register bank and phase delay words, which no longer take
+every edge. Run 17 gave a static drop of 0.106% on VDD (1.27 mV) and 0.103% on
+VSS (1.23 mV) at the calibration power.
+
+The same target had been run on run 16's layout (commit 3f4a013) with 40.932
+mW in calibration, 13.428 live in wideband, 9.537 in narrowband and 7.327 idle;
+run 17's layout replaced it.

@@ -2,16 +2,16 @@ name,figure,value
 txcal,bench_latency_cycles,13
 txcal,bench_resume_cycles,15
 txcal,bench_spectrum_cycles,2358
-txcal,cell_area_um2,561098
+txcal,cell_area_um2,557520
 txcal,core_area_um2,2.47745e+06
 txcal,die_area_um2,2.56637e+06
 txcal,excepted_endpoints,2318
 txcal,exceptions,26
-txcal,hold_slack_ns,0.030679
+txcal,hold_slack_ns,0.065434
 txcal,max_delays_ns,43.38
 txcal,period_ns,8.68
-txcal,power_mw,40.935
-txcal,setup_slack_ns,0.859537
-txcal,synth_cells,30504
+txcal,power_mw,40.8838
+txcal,setup_slack_ns,0.71216
+txcal,synth_cells,30569
 txcal,timed_endpoints,37017
-txcal,wire_length_um,1.95027e+06
+txcal,wire_length_um,1.96166e+06

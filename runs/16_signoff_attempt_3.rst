@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 16_signoff_1_1.rst : whole sign-off of attempt 3's layout, with --record
+.. 16_signoff_attempt_3.rst : whole sign-off of attempt 3's layout, with --record
 .. ---------------------------------------------------------------------------
 
 ===========================================
-Run 16: sign-off of release 1.1's layout
+Run 16: sign-off of attempt 3's layout
 ===========================================
 
 The layout of run 15 (commit d6cc435, built with ``make finish THREADS=8``)
@@ -99,3 +99,6 @@ first):
        0.065  input5452/X (sg13g2_buf_4)
        0.022  u_cdc_bridge._2452_/Y (sg13g2_inv_1)
        0.003  ahb_hwdata[1] (in)
+
+Run 17 takes the shift hold path into the flow's constraints and is release
+1.1's layout; its sign-off replaced this run's figures in runs/signoff.csv.
