@@ -569,7 +569,7 @@ and TopMetal1, the layers that cross the SRAMs, with twice the width and
 spacing there. The drops to the buffer pins and the leaf nets take the default
 rule.
 
-The budget by stage is listed below, measured on the routed layout of run 16
+The budget by stage is listed below, measured on the routed layout of run 17
 (release 1.1) at the slow corner, with the late derate, along the path to the
 latest core register, a shadow word behind the bridge's load gate, which has a
 tree of four levels for its 405 registers.
@@ -577,15 +577,15 @@ tree of four levels for its 405 registers.
 =======================================================  ===========
 Stage                                                    Delay (ns)
 =======================================================  ===========
-clk_wb pin to the mux output (buffer, gate, OR, mux)     0.57
-core tree, five buffer levels                            0.77
-clock gate and the tree behind it (four levels)          1.04
-insertion, latest register                               2.37
+clk_wb pin to the mux output (buffer, gate, OR, mux)     0.58
+core tree, six buffer levels                             0.94
+clock gate and the tree behind it (four levels)          1.01
+insertion, latest register                               2.52
 limit                                                    2.70
 =======================================================  ===========
 
 The sizing and the register gating of release 1.1 changed the tree as below.
-Release 1.0 is run 11; release 1.1 is run 16 (the power breakdowns in
+Release 1.0 is run 11; release 1.1 is run 17 (the power breakdowns in
 runs/power, the project's clock script in every mode). Clock network power is
 that of the tree's buffers and muxes, without the clock gates, on the workload
 at the typical corner.
@@ -593,22 +593,22 @@ at the typical corner.
 ==========================================  ===============  ===============
 Tree                                        Release 1.0      Release 1.1
 ==========================================  ===============  ===============
-sg13g2_buf_16                               299              37
-sg13g2_buf_8                                218              180
-sg13g2_buf_4                                233              197
-sg13g2_buf_2                                0                282
+sg13g2_buf_16                               299              48
+sg13g2_buf_8                                218              205
+sg13g2_buf_4                                233              191
+sg13g2_buf_2                                0                286
 clock gates (sg13g2_slgcp_1)                289              323
-clock network power                         9.67 mW          5.00 mW
+clock network power                         9.67 mW          5.20 mW
 clock gate power                            1.42 mW          1.00 mW
-insertion, wideband / narrowband / shift    2.619 / 2.597    2.372 / 2.366
-                                            / 2.522 ns       / 2.498 ns
-skew, each mode                             0.414 ns         0.503 ns
+insertion, wideband / narrowband / shift    2.619 / 2.597    2.519 / 2.501
+                                            / 2.522 ns       / 2.437 ns
+skew, each mode                             0.414 ns         0.481 ns
 ==========================================  ===============  ===============
 
-Skew rose by 89 ps: the bridge's load gate and the hclk gates put a gated
+Skew rose by 67 ps: the bridge's load gate and the hclk gates put a gated
 branch with a tree of its own where free branches were before, and the builder
 balances gated against free branches coarsely. It stays within the 0.6 ns
-limit.
+limit, and the insertion stays 100 ps below release 1.0's.
 
 A placed trunk was built twice, up the west channel (run 2) and with every tap
 three cells behind the mux (run 9). Both came later than the tree builder's
@@ -632,6 +632,15 @@ wide, so the stack blocks two or three Metal2 and Metal4 tracks rather than
 the seven under the full 3.2 um strap. The chip's TopMetal2 straps cross them, and those crossings are the feed
 points for IR analysis. The static drop is at most 2% per rail with the
 workload's power.
+
+The block's power on the sign-off workload at the typical corner is at most
+47.0 mW (a goal of the locked limits). Release 1.1 draws 40.88 mW there (run
+17), against 51.98 mW at release 1.0, with a static drop of 0.106% on VDD and
+0.103% on VSS. The clock tree is sized for its loads (section 8.1), the bridge,
+register bank and phase delay load their words behind clock gates, the
+capture, accumulator and bin registers load only when their data is used, and
+a twiddle read of the word the macro output holds is skipped (section 5). The
+integration notes give the power of each use case.
 
 9. Verification
 ===============
