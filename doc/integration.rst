@@ -60,8 +60,8 @@ parasitics, within 0.5 ps. At the fast corner the block's own files choose their
 reference registers afresh, while the flat file keeps those of the slow corner.
 There the slacks may differ by the gap between the arrivals of the two sets of
 reference registers, which the check measures, and by nothing more. On the
-layout of run 11 the gap was 7.4 ps (late) and 6.7 ps (early) in the functional
-modes and 1.8 and 1.6 ps in shift.
+layout of run 17 (release 1.1) the gap was 1.0 ps (late) and 1.0 ps (early) in
+the functional modes and 1.5 and 1.3 ps in shift.
 
 2. Clocks and resets
 ====================
@@ -77,9 +77,10 @@ at least 100 ns.
 
 The block's clock insertion from either sample-clock pin to every register and
 SRAM clock pin is at most 2.7 ns at the slow corner, with the port driven by an
-sg13g2_buf_8. The project's clock script measured 2.619 ns in wideband and
-2.597 ns in narrowband on the layout of run 11, with 0.414 ns of skew, and
-sign-off's own clock figures (registers only) give 2.417 ns of latency. The
+sg13g2_buf_8. The project's clock script measured 2.519 ns in wideband and
+2.501 ns in narrowband on the layout of run 17 (release 1.1), with 0.481 ns of
+skew, and sign-off's own clock figures (registers only) give 2.283 ns of
+latency. The
 timing models give the insertion as a function of the input slew and from
 nominal tables (section 5), so the top level must drive the sample clocks with
 a sharp edge and balance its own registers against the models' figure scaled as
@@ -98,24 +99,26 @@ crossings down. The chip grid above TopMetal2 has its own share of the chip's
 budget, because the two drops add.
 
 The block is signed off with a chip strap every 60 um, which gives 705 feed
-points on the layout of run 11. The drop was also analysed with sparser chip
-grids, at the sign-off workload's power of 52.0 mW (typical corner, 1.2 V). The
-worst static drop of each rail at each chip strap pitch is listed below.
+points on the layout of run 17 (release 1.1). The drop was also analysed with
+sparser chip grids, at the sign-off workload's power of 40.9 mW (typical corner,
+1.2 V). The worst static drop of each rail at each chip strap pitch is listed
+below.
 
 ==================  ===========  ========  ========  ========  ========
 Chip strap pitch    Feed points  VDD (%)   VDD (mV)  VSS (%)   VSS (mV)
 ==================  ===========  ========  ========  ========  ========
-60 um (sign-off)    352 + 353    0.147     1.76      0.155     1.86
-120 um              192 + 161    0.148     1.77      0.159     1.91
-240 um              96 + 97      0.168     2.01      0.188     2.25
+60 um (sign-off)    352 + 353    0.106     1.27      0.103     1.23
+120 um              192 + 161    0.112     1.34      0.110     1.32
+240 um              96 + 97      0.123     1.48      0.131     1.57
 ==================  ===========  ========  ========  ========  ========
 
 Most of the drop lies in the block's own rail-to-strap via stacks, so a pitch of
-120 um leaves it almost unchanged and 240 um raises it by a fifth. At every pitch
-analysed it stays below 0.19%, under a tenth of the 2% limit, and the chip grid
-may take the rest of the chip's budget. A pitch above 240 um was not analysed.
-The figures were measured with ``make ir-sweep`` on the layout of sign-off run
-11, as the run record "IR drop at sparser chip grids" gives.
+120 um raises it by 6% and 240 um by about a quarter. At every pitch analysed it
+stays below 0.14%, under a tenth of the 2% limit, and the chip grid may take
+the rest of the chip's budget. A pitch above 240 um was not analysed. The
+figures were measured with ``make ir-sweep`` on the layout of sign-off run 17,
+as the run record "IR drop at sparser chip grids" gives; release 1.0's layout
+gave 0.155%, 0.159% and 0.188% at 52.0 mW.
 
 4. Scan
 =======
@@ -167,11 +170,12 @@ against the models.
 
 Each clock to output of a fast model must also lie nearer the block's figure at
 the fast corner than at the slow one, so that a fast model that carries the slow
-corner's delays fails (for example tx_valid in wideband: 1.243 ns in the model,
-1.242 ns at the fast corner and 2.899 ns at the slow corner).
+corner's delays fails (for example tx_valid's latest clock to output in
+wideband on the layout of run 17: 1.381 ns in the model, 1.379 ns at the fast
+corner and 3.286 ns at the slow corner).
 
 The largest difference in each group, model minus block in ps, on the layout of
-run 11, is given below. Where a cell holds two figures they are the latest and
+run 17, is given below. Where a cell holds two figures they are the latest and
 the earliest clock to output, or the largest and the smallest insertion. A
 falling sink is one that a rising edge at the port reaches inverted (the
 rate-mux flops and the lockup latches).
@@ -180,27 +184,26 @@ rate-mux flops and the lockup latches).
 Figure                           wideband, slow  wideband, fast  narrowband,     narrowband,
                                                                  slow            fast
 ===============================  ==============  ==============  ==============  ==============
-setup mod_*                      -3              -2              -2              -2
-setup fb_*                       -3              -2              -2              -2
-setup AHB inputs                 -10             -7              -10             -7
-hold mod_*                       +9              +4              +8              +4
-hold fb_*                        +11             +4              +11             +4
+setup mod_*                      -2              -2              -1              -1
+setup fb_*                       -2              -1              -1              -1
+setup AHB inputs                 -10             -8              -10             -8
+hold mod_*                       +2              +1              +1              0
+hold fb_*                        +10             +4              +9              +3
 hold AHB inputs                  +17             +9              +17             +9
-clock to output tx_*             +5 / +3         +3 / +2         +4 / +2         +2 / +2
-clock to output AHB outputs      +17 / -25       +8 / -8         +17 / -25       +8 / -8
-insertion clk_wb, rising sinks   -122 / +107     -52 / +47       n/a             n/a
-insertion clk_wb, falling sinks  -25 / +32       -10 / +13       -25 / +32       -10 / +13
-insertion clk_nb, rising sinks   n/a             n/a             -121 / +105     -52 / +46
-insertion clk_nb, falling sinks  -32 / +39       -13 / +16       -32 / +39       -13 / +16
-insertion hclk, rising sinks     -46 / +63       -17 / +31       -46 / +63       -17 / +31
+clock to output tx_*             +3 / +2         +2 / +1         +2 / +1         +1 / +1
+clock to output AHB outputs      +17 / +9        +9 / +7         +17 / +9        +9 / +7
+insertion clk_wb, rising sinks   -118 / +98      -50 / +42       n/a             n/a
+insertion clk_wb, falling sinks  -26 / +30       -11 / +12       -26 / +30       -11 / +12
+insertion clk_nb, rising sinks   n/a             n/a             -118 / +97      -50 / +42
+insertion clk_nb, falling sinks  -32 / +38       -14 / +15       -32 / +38       -14 / +15
+insertion hclk, rising sinks     -72 / +85       -27 / +39       -72 / +85       -27 / +39
 ===============================  ==============  ==============  ==============  ==============
 
 Only the insertion rows are above the tolerance, all because of the nominal
-tables, and after the factors the largest residual is 11.9 ps. Of the other
+tables, and after the factors the largest residual is 12.0 ps. Of the other
 figures, the models' setup is up to 10 ps smaller than the block's, which is
-optimistic by that much. Their hold and latest clock to output are up to 17 ps
-larger and the earliest clock to output of the AHB outputs is 25 ps earlier,
-which are pessimistic for the top level. ``make views`` writes this table to
+optimistic by that much. Their hold and clock to output are up to 17 ps larger,
+which is pessimistic for the top level. ``make views`` writes this table to
 build/txcal/reports/8_views.models.rst for the layout it runs on.
 
 6. Scan hand-off
@@ -306,7 +309,7 @@ reference registers written out.
 
 The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
 is listed below. Each figure is measured by ``make power-cases`` on the routed
-layout of sign-off run 11 (release 1.0), with its extracted parasitics, the
+layout of sign-off run 17 (release 1.1), with its extracted parasitics, the
 mode's port drivers and loads, and the activity of a simulation of the routed
 netlist in that case. The run record "Power by use case" gives the method.
 
@@ -314,16 +317,16 @@ netlist in that case. The run record "Power by use case" gives the method.
 Case         Activity                                        Total (mW)  Clock network    Leakage (uW)  Run
                                                                          (mW, share)
 ===========  ==============================================  ==========  ===============  ============  ====================
-calibration  START_MEASURE at AVG_LOG2 = 6 with the          51.98       23.80 (45.8%)    8.8           power-cases, run 11
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          40.88       14.11 (34.5%)    8.5           power-cases, run 17
              loopback feedback, random modem samples and
              AHB polling, wideband (the sign-off workload)
-live, wb     a random sample at every clk_wb edge, no        18.75       11.83 (63.1%)    8.8           power-cases, run 11
+live, wb     a random sample at every clk_wb edge, no        13.60       6.96 (51.2%)     8.5           power-cases, run 17
              calibration
-live, nb     a random sample at every clk_nb edge, no        13.47       8.44 (62.7%)     8.8           power-cases, run 11
+live, nb     a random sample at every clk_nb edge, no        9.65        4.80 (49.7%)     8.5           power-cases, run 17
              calibration
-idle         all clocks running, wideband, no samples, no    12.62       12.61 (99.9%)    8.7           power-cases, run 11
+idle         all clocks running, wideband, no samples, no    7.57        7.51 (99.3%)     8.5           power-cases, run 17
              calibration
-leakage      static power in the idle state                  0.0087      none             8.7           power-cases, run 11
+leakage      static power in the idle state                  0.0085      none             8.5           power-cases, run 17
 ===========  ==============================================  ==========  ===============  ============  ====================
 
 The clock network counts the cells whose outputs are all clocks (tree buffers
@@ -332,9 +335,13 @@ they drive, and the internal power that the kit's Liberty gives the clock pins
 of the registers and lockup latches. The SRAMs' clock pins count as memory
 access. The live cases drive full-scale random samples, so a modulated signal
 will draw less. scan_clk is held low outside the calibration case, whose
-scan_clk tree takes 0.06 mW. The SRAMs draw only leakage outside calibration,
-because their clocks sit behind the calibration units' clock gates.
+scan_clk tree took 0.06 mW on release 1.0's layout. The SRAMs draw only leakage
+outside calibration, because their clocks sit behind the calibration units'
+clock gates.
 
-At the calibration workload's power the static drop is 0.155% of the supply
-(1.86 mV, on VSS) with the 60 um chip grid of section 3, from sign-off run 11.
-The power and the drop will be measured again on the final layout.
+The calibration case equals the sign-off command's 40.884 mW on the same
+layout within 0.01% (the run record "Power by use case", section 6). At the
+calibration workload's power the static drop is 0.106% of the supply (1.27 mV,
+on VDD; 0.103% on VSS) with the 60 um chip grid of section 3, from sign-off run
+17. Release 1.0 drew 51.98 mW in calibration, 18.75 and 13.47 mW live and
+12.62 mW idle (run 11).

@@ -110,3 +110,31 @@ No pitch above 240 um and no other strap offset was analysed. The feed points
 are ideal sources, so the chip grid's own resistance above TopMetal2 is not in
 these figures. The analysis is static, and current density is not judged. A
 later netlist or outline needs the sweep again on its own layout.
+
+5. Release 1.1
+==============
+
+The sweep was run again on release 1.1's layout, the 7_eco DEF of sign-off
+run 17 (SHA-256 4281b08991c7), in the main build folder at commit f47c053,
+beside the release run of run 18::
+
+    make ir-sweep THREADS=8
+
+Each pitch's IR check passed (194 s at 60 um, 208 s at 120 um). The summary
+read:
+
+.. code-block:: text
+
+   pitch (um)  net   feed points  power (mW)   drop (%)  drop (mV)  limit (%)  check  worst at
+   60          VDD           352        40.9     0.1059      1.270          2  pass   rebuffer5387
+   60          VSS           353        40.9     0.1027      1.230          2  pass   clkbuf_8_1__f__1074_
+   120         VDD           192        40.9     0.1118      1.340          2  pass   clkbuf_leaf_12__1074_
+   120         VSS           161        40.9     0.1100      1.320          2  pass   clkbuf_8_1__f__1074_
+   240         VDD            96        40.9     0.1233      1.480          2  pass   clkbuf_leaf_12__1074_
+   240         VSS            97        40.9     0.1309      1.570          2  pass   clkbuf_8_1__f__1074_
+
+The drop at 60 um equals sign-off run 17's (0.106% on VDD, 0.103% on VSS). It
+fell by a third from release 1.0 with the power (40.9 against 52.0 mW), and
+rises by about a quarter from 60 to 240 um. A sweep that was started on run
+16's layout was stopped at 240 um when that layout was replaced, and its
+figures are not used.
