@@ -36,6 +36,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 15    N=9, 30.5k  sign-off    +0.860 wb  0.000     +0.031    0         0      n/a       power 3: twiddle reads
 16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of attempt 3
 17    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.1
+18    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -48,7 +49,8 @@ kept.
 
 Runs 13 to 16 are the three power attempts of release 1.1 and the sign-off of
 the third. Run 17 is release 1.1's layout, with the shift capture paths timed
-in the flow's constraints, signed off whole.
+in the flow's constraints, signed off whole; run 18 is its release run and
+the rebuild from a clean clone.
 Run 13 is the sized clock tree with the ECO stage, on the netlist of release
 1.0; its figures are the sign-off command's slack check run alone. Run 14's
 slack and hold are the flow's own figures after the ECO stage, since only the
