@@ -50,8 +50,26 @@ CHECK_SPEF     ?=
 check-clock:
 	$(call each_mode,scripts/clock_report.tcl,$(CHECK_DATABASE),clock)
 
+# Each corner is timed in a session of its own, because with several corners
+# loaded the generated clocks' latencies mix. The slow corner keeps the log
+# names of the earlier slow-only check.
+MUX_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
 check-mux:
-	$(call each_mode,scripts/mux_checks.tcl,$(CHECK_DATABASE),mux)
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CHECK_DATABASE) || { echo "checks: no database $(CHECK_DATABASE)"; exit 1; }
+	@failed=""; for corner in $(MUX_CORNERS); do for mode in $(CHECK_MODES); do \
+	    name=mux_$$mode; [ $$corner = slow_1p08V_125C ] || name=$${name}_$$corner; \
+	    MODE=$$mode CORNER=$$corner DATABASE=$(CHECK_DATABASE) THREADS=$(CHECK_THREADS) \
+	        REPORT=$(CHECKS_DIR)/$$name.rpt SPEF=$(CHECK_SPEF) \
+	        timeout 1800 laypnr -exit scripts/mux_checks.tcl > $(CHECKS_DIR)/$$name.log 2>&1 \
+	        && grep -q "^mux checks: $$mode clean" $(CHECKS_DIR)/$$name.log \
+	        || failed="$$failed $$mode/$$corner"; \
+	    grep -h -E '^(CHECK|FIGURE|mux checks)' $(CHECKS_DIR)/$$name.log \
+	        || tail -5 $(CHECKS_DIR)/$$name.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "mux: failed in$$failed"; exit 1; fi; \
+	echo "mux: clean in $(words $(CHECK_MODES)) modes at $(words $(MUX_CORNERS)) corners"
 
 check-util:
 	@mkdir -p $(CHECKS_DIR)
