@@ -85,7 +85,8 @@
       "+test=ahb",
       "+test=fft",
       "+test=search",
-      "+test=chirp"
+      "+test=chirp",
+      "+test=rate_random +seed=1 +seeds=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,7 @@ module tb_ahb_master (
     localparam int RESP_HANG  = 3;
 
     int max_waits       = 4000;
+    real hclk_period    = 20.0;
     logic [2:0] hburst_next = 3'b000;
     logic [3:0] hprot_next  = 4'b0011;
     int protocol_errors = 0;
@@ -38,6 +39,67 @@ module tb_ahb_master (
     // data phase ends, so that a shared bus can route hreadyout as hready
     // only then.
     bit data_phase = 0;
+
+    // ------------------------------------------------------------------------
+    // Drive and sample points
+    // ------------------------------------------------------------------------
+
+    // By default signals change 1 ns after a rising edge of hclk and
+    // responses are read on the falling edge. With +port_timing they change
+    // at the input budget after the mean clock arrival and are read at the
+    // output budget before the next one, as the constraints count them.
+    bit  port_timing   = 0;
+    real drive_offset  = 1.0;
+    real sample_offset = 10.0;
+    real last_rise     = 0.0;
+
+    initial begin
+        real latency;
+        real input_delay;
+        real output_delay;
+        port_timing = $test$plusargs("port_timing");
+        if (port_timing) begin
+            if (!$value$plusargs("hclk_latency_ns=%f", latency)
+                    || !$value$plusargs("ahb_in_ns=%f", input_delay)
+                    || !$value$plusargs("ahb_out_ns=%f", output_delay)) begin
+                $display("FAIL ahb timing: +port_timing needs +hclk_latency_ns, +ahb_in_ns and +ahb_out_ns");
+                protocol_errors++;
+                latency      = 0.0;
+                input_delay  = 1.0;
+                output_delay = 10.0;
+            end
+            drive_offset  = latency + input_delay;
+            sample_offset = latency + hclk_period - output_delay;
+            $display("NOTE port timing: AHB drive %0.3f ns and sample %0.3f ns after hclk", drive_offset, sample_offset);
+            if (drive_offset <= 0.0 || sample_offset <= drive_offset || sample_offset >= hclk_period) begin
+                $display("FAIL ahb timing: drive at %0.3f ns and sample at %0.3f ns after hclk do not fit one cycle",
+                         drive_offset, sample_offset);
+                protocol_errors++;
+            end
+        end
+    end
+
+    always @(posedge hclk)
+        last_rise = $realtime;
+
+    // Waits for the next point at which the master reads a response.
+    task automatic sample_wait();
+        if (!port_timing) begin
+            @(negedge hclk);
+        end else if ($realtime < last_rise + sample_offset - 0.0005) begin
+            #(last_rise + sample_offset - $realtime);
+        end else begin
+            @(posedge hclk);
+            #(sample_offset);
+        end
+    endtask
+
+    // Moves to the drive point of the current cycle, or of the next one.
+    task automatic drive_point();
+        if (port_timing && ($realtime < last_rise + drive_offset - 0.0005
+                            || $realtime > last_rise + drive_offset + 0.0005))
+            align();
+    endtask
 
     initial begin
         hsel   = 1'b0;
@@ -58,7 +120,15 @@ module tb_ahb_master (
     // AHB-Lite wants hreadyout high during reset.
     bit previous_error_first = 0;
 
-    always @(negedge hclk) begin
+    initial begin
+        @(posedge hclk);
+        forever begin
+            sample_wait();
+            check_response_signals();
+        end
+    end
+
+    function automatic void check_response_signals();
         if (hresetn === 1'b0 && hreadyout !== 1'b1) begin
             protocol_errors++;
             $display("FAIL ahb protocol: hreadyout %b during reset (at %0.3f ns)", hreadyout, $realtime);
@@ -76,7 +146,7 @@ module tb_ahb_master (
         end else begin
             previous_error_first = 0;
         end
-    end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Transfers
@@ -88,18 +158,22 @@ module tb_ahb_master (
         hwrite = 1'b0;
     endtask
 
-    // Waits for the point 1 ns after a rising edge of hclk.
+    // Waits for the drive point after the next rising edge of hclk.
     task automatic align();
         @(posedge hclk);
-        #1;
+        if (port_timing)
+            #(drive_offset);
+        else
+            #1;
     endtask
 
     // One transfer: address phase until hready, then data phase until hready.
-    // Must be called 1 ns after a rising edge of hclk and returns at the same point.
+    // Starts at a drive point and returns at one.
     task automatic transfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output int resp);
         int waits;
 
+        drive_point();
         rdata  = 32'd0;
         resp   = RESP_OKAY;
         waits  = 0;
@@ -112,14 +186,13 @@ module tb_ahb_master (
         hsize  = size;
         hburst = hburst_next;
         hprot  = hprot_next;
-        @(negedge hclk);
+        sample_wait();
         while (hready !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
             waits++;
-            @(negedge hclk);
+            sample_wait();
         end
         address_waits = waits;
-        @(posedge hclk);
-        #1;
+        align();
         if (hresetn !== 1'b1) begin
             idle_bus();
             resp = RESP_RESET;
@@ -131,10 +204,10 @@ module tb_ahb_master (
         idle_bus();
         hwdata = write ? wdata : 32'hA5A5_0F0F;
         waits  = 0;
-        @(negedge hclk);
+        sample_wait();
         while (hready !== 1'b1 && hresetn === 1'b1 && waits < max_waits) begin
             waits++;
-            @(negedge hclk);
+            sample_wait();
         end
         last_waits = waits;
         if (hresetn !== 1'b1) begin
@@ -145,27 +218,25 @@ module tb_ahb_master (
             rdata = hrdata;
             resp  = (hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
         end
-        @(posedge hclk);
-        #1;
+        align();
         data_phase = 0;
     endtask
 
     // IDLE or BUSY with hsel high: the slave must answer OKAY with no wait state.
     task automatic idle_transfer(input bit write, input logic [13:0] address, input logic [31:0] wdata,
                                  input logic [1:0] trans, output int resp);
+        drive_point();
         hsel   = 1'b1;
         haddr  = address;
         htrans = trans;
         hwrite = write;
         hsize  = 3'd2;
-        @(posedge hclk);
-        #1;
+        align();
         idle_bus();
         hwdata = wdata;
-        @(negedge hclk);
+        sample_wait();
         resp = (hreadyout === 1'b1 && hresp === 1'b0) ? RESP_OKAY : RESP_ERROR;
-        @(posedge hclk);
-        #1;
+        align();
     endtask
 
 endmodule

@@ -90,14 +90,32 @@ module tb_txcal;
     real wb_period = 8.680;
     real nb_period = 13.020;
 
-    // The narrowband edges sit a quarter of a wideband period off the
-    // wideband ones, so bench drive and sample points never meet an edge.
+    // Last and next rising edges
+    real wb_last_rise = -1.0;
+    real nb_last_rise = -1.0;
+    real wb_next_rise = 4.340;
+    real nb_next_rise = 13.020;
+
+    // clk_nb rises nb_phase_ps after a clk_wb rising edge, modulo its own
+    // period. With the default of 8,680 ps every clk_nb rising edge falls on
+    // a clk_wb edge, alternately a rising and a falling one, and every clk_nb
+    // falling edge lies 2.17 ns from the nearest clk_wb edge. The bench's
+    // drive and sample points, 1 ns after an edge, never meet an edge. A
+    // phase shift asked for in nb_shift_ps stretches one low phase of clk_nb.
+    int nb_phase_ps = 8680;
+    int nb_shift_ps = 0;
+
     initial begin
         real period;
         if ($value$plusargs("period_ns=%f", period))
             wb_period = period;
+        wb_next_rise = wb_period / 2.0;
         forever begin
             #(wb_period / 2.0);
+            if (clk_wb == 1'b0) begin
+                wb_last_rise = $realtime;
+                wb_next_rise = $realtime + wb_period;
+            end
             clk_wb = ~clk_wb;
         end
     end
@@ -105,10 +123,16 @@ module tb_txcal;
     initial begin
         #(wb_period * 0.75 - nb_period / 2.0 + nb_period);
         forever begin
+            nb_last_rise = $realtime;
+            nb_next_rise = $realtime + nb_period + nb_shift_ps / 1000.0;
             clk_nb = 1'b1;
             #(nb_period / 2.0);
             clk_nb = 1'b0;
             #(nb_period / 2.0);
+            if (nb_shift_ps != 0) begin
+                #(nb_shift_ps / 1000.0);
+                nb_shift_ps = 0;
+            end
         end
     end
 
@@ -322,12 +346,67 @@ module tb_txcal;
     endtask
 
     // =======================================================================
+    // Port timing
+    // =======================================================================
+
+    // Offsets after the edge, 0 wideband and 1 narrowband. The constraints
+    // count from the mean clock arrival, so an input changes at edge +
+    // latency + input delay and an output is read at edge + latency +
+    // period - output delay.
+    bit  port_timing = 0;
+    real mod_offset [0:1] = '{1.0, 1.0};
+    real fb_offset  [0:1] = '{1.0, 1.0};
+    real out_offset [0:1] = '{1.0, 1.0};
+    real step_span  [0:1] = '{1.0, 1.0};
+
+    function automatic real port_value(string name, int rate);
+        real value;
+        string suffix = (rate == 1) ? "_nb" : "_wb";
+        if ($value$plusargs({name, suffix, "_ns=%f"}, value))
+            return value;
+        if ($value$plusargs({name, "_ns=%f"}, value))
+            return value;
+        fail("port timing", {"+port_timing needs +", name, suffix, "_ns or +", name, "_ns"});
+        return 0.0;
+    endfunction
+
+    task automatic read_port_timing();
+        real latency;
+        real period;
+        port_timing = $test$plusargs("port_timing");
+        if (!port_timing)
+            return;
+        for (int rate = 0; rate < 2; rate++) begin
+            period  = (rate == 1) ? nb_period : wb_period;
+            if (!$value$plusargs((rate == 1) ? "nb_latency_ns=%f" : "wb_latency_ns=%f", latency)) begin
+                fail("port timing", "+port_timing needs +wb_latency_ns and +nb_latency_ns");
+                latency = 0.0;
+            end
+            mod_offset[rate] = latency + port_value("mod_in", rate);
+            fb_offset[rate]  = latency + port_value("fb_in", rate);
+            out_offset[rate] = latency + period - port_value("tx_out", rate);
+            step_span[rate]  = mod_offset[rate];
+            if (fb_offset[rate] > step_span[rate])
+                step_span[rate] = fb_offset[rate];
+            if (out_offset[rate] > step_span[rate])
+                step_span[rate] = out_offset[rate];
+            if (mod_offset[rate] <= 0.0 || fb_offset[rate] <= 0.0 || out_offset[rate] <= 0.0
+                    || step_span[rate] >= period)
+                fail("port timing", $sformatf("rate %0d: drive at %0.3f and %0.3f ns, sample at %0.3f ns do not fit the %0.3f ns period",
+                     rate, mod_offset[rate], fb_offset[rate], out_offset[rate], period));
+        end
+        $display("NOTE port timing: wideband mod %0.3f fb %0.3f tx %0.3f ns, narrowband mod %0.3f fb %0.3f tx %0.3f ns after the edge",
+                 mod_offset[0], fb_offset[0], out_offset[0], mod_offset[1], fb_offset[1], out_offset[1]);
+    endtask
+
+    // =======================================================================
     // Sample-clock process
     // =======================================================================
 
     // The bench follows the rate it drives on rate_nb. Every step below runs
     // 1 ns after a rising edge of the followed clock: outputs are sampled,
-    // checked, and the inputs for the next edge are driven.
+    // checked, and the inputs for the next edge are driven. With
+    // +port_timing the three happen at their own points after the edge.
 
     bit follow_nb  = 0;
     int edge_count = 0;
@@ -379,6 +458,12 @@ module tb_txcal;
     int  model_hold    = 0;
     int  model_checked = 0;
 
+    // Model start at a tag
+    bit  model_wake     = 0;
+    int  model_wake_tag = 0;
+    bit  model_rebuild  = 0;
+    bit  step_valid     = 0;
+
     // expected-stream compare (live cases)
     bit  stream_on      = 0;
     int  stream_edge0   = 0;
@@ -392,6 +477,16 @@ module tb_txcal;
     bit          tx_record_on    = 0;
     int          tx_record_edge0 = 0;
     logic [28:0] tx_record [0:2047];
+
+    // Tagged samples in this range of edges carry amplitude 0
+    int  quiet_from = 1;
+    int  quiet_to   = 0;
+
+    // Times and amplitudes of the last modem drives
+    bit  drive_log_on = 0;
+    int  drive_count  = 0;
+    real drive_times [0:63];
+    int  drive_amps  [0:63];
 
     function automatic int amp_of_tag(int value);
         return (value * 1237 + 99) & 'hFFF;
@@ -435,7 +530,7 @@ module tb_txcal;
             MODEM_TAG: begin
                 valid = 1;
                 phase = tag & 'hFFFF;
-                amp   = amp_of_tag(tag);
+                amp   = (edge_count + 1 >= quiet_from && edge_count + 1 <= quiet_to) ? 0 : amp_of_tag(tag);
                 tag++;
             end
             MODEM_CONST: begin
@@ -462,6 +557,11 @@ module tb_txcal;
         mod_phase = phase[15:0];
         mod_valid = valid;
         record_input(edge_count + 1, amp, phase, valid);
+        if (drive_log_on) begin
+            drive_times[drive_count & 63] = $realtime;
+            drive_amps[drive_count & 63]  = amp;
+            drive_count++;
+        end
     endtask
 
     function automatic int round_away(real value);
@@ -702,7 +802,16 @@ module tb_txcal;
                      edge_count - stream_edge0, word, got));
         end
 
-        if (model_on) begin
+        if (model_on && model_wake) begin
+            if (tx_valid === 1'b1 && int'(tx_phase) >= model_wake_tag && int'(tx_phase) < model_wake_tag + 4096) begin
+                model_wake = 0;
+                if (model_rebuild)
+                    rebuild_history(tx_phase);
+                model_rebuild = 0;
+            end
+        end
+
+        if (model_on && !model_wake) begin
             if (model_hold > 0) begin
                 model_hold--;
             end else begin
@@ -717,6 +826,106 @@ module tb_txcal;
         out_valid[index] = (tx_valid === 1'b1);
         out_phase[index] = tx_phase;
         out_env[index]   = tx_env;
+        step_valid       = (tx_valid === 1'b1);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Rate-change requests
+    // -----------------------------------------------------------------------
+
+    // A run posts the first request time and the gaps to the later ones. The
+    // sample process makes each change after its own step and before the
+    // next edge of the followed clock, then follows the new clock, so no
+    // followed edge is missed or counted twice.
+    int  request_count  = 0;
+    int  request_next   = 0;
+    real request_time   [0:7];
+    real request_gap    [0:7];
+    bit  request_to_nb  [0:7];
+    real request_actual [0:7];
+    int  request_edge   [0:7];
+    int  request_tag    [0:7];
+    bit  request_valid  [0:7];
+
+    // A rate_nb change is kept 5 ps clear of every rising edge, so that the
+    // switch of the followed clock never races one.
+    function automatic bit near_rise(real time_ns);
+        return (time_ns - wb_last_rise < 0.002 && time_ns - wb_last_rise > -0.002)
+            || (wb_next_rise - time_ns < 0.002 && wb_next_rise - time_ns > -0.002)
+            || (time_ns - nb_last_rise < 0.002 && time_ns - nb_last_rise > -0.002)
+            || (nb_next_rise - time_ns < 0.002 && nb_next_rise - time_ns > -0.002);
+    endfunction
+
+    task automatic apply_requests();
+        real next_edge;
+        while (request_next < request_count) begin
+            next_edge = follow_nb ? nb_next_rise : wb_next_rise;
+            if (request_time[request_next] > next_edge - 0.010)
+                break;
+            if (request_time[request_next] > $realtime)
+                #(request_time[request_next] - $realtime);
+            if (near_rise($realtime))
+                #0.005;
+            take_request(request_next);
+            request_next++;
+            if (request_next < request_count)
+                request_time[request_next] = $realtime + request_gap[request_next];
+        end
+    endtask
+
+    // Followed edge times
+    real edge_time [0:4095] = '{default: 0.0};
+
+    real step_edge = 0.0;
+    bit  restart_pending = 0;
+    int  restart_edge    = 0;
+
+    task automatic begin_step();
+        edge_count++;
+        edge_time[edge_count & 4095] = step_edge;
+        if (core_rst_n !== 1'b1)
+            clear_history();
+        if (core_rst_n === 1'b1 && !core_was_released)
+            release_edge = edge_count;
+        core_was_released = (core_rst_n === 1'b1);
+    endtask
+
+    // Outputs are read first where two points meet.
+    task automatic port_step(int rate);
+        real times [3];
+        int  order [3] = '{2, 0, 1};
+        int  swap;
+        real now;
+
+        times[0] = mod_offset[rate];
+        times[1] = fb_offset[rate];
+        times[2] = out_offset[rate];
+        for (int i = 0; i < 2; i++)
+            for (int k = 0; k < 2 - i; k++)
+                if (times[order[k]] > times[order[k + 1]]) begin
+                    swap         = order[k];
+                    order[k]     = order[k + 1];
+                    order[k + 1] = swap;
+                end
+
+        now = 0.0;
+        for (int i = 0; i < 3; i++) begin
+            if (times[order[i]] > now)
+                #(times[order[i]] - now);
+            now = times[order[i]];
+            if (i == 0)
+                begin_step();
+            case (order[i])
+                0: begin
+                    drive_modem();
+                    if (restart_pending)
+                        restart_edge = edge_count + 1;
+                    restart_pending = 0;
+                end
+                1: drive_feedback();
+                default: check_outputs();
+            endcase
+        end
     endtask
 
     initial begin
@@ -725,17 +934,19 @@ module tb_txcal;
                 @(posedge clk_nb);
             else
                 @(posedge clk_wb);
-            #1;
-            edge_count++;
-            if (core_rst_n !== 1'b1)
-                clear_history();
-            if (core_rst_n === 1'b1 && !core_was_released)
-                release_edge = edge_count;
-            core_was_released = (core_rst_n === 1'b1);
-            check_outputs();
-            drive_modem();
-            drive_feedback();
+            step_edge = $realtime;
+            if (port_timing) begin
+                port_step(follow_nb);
+            end else begin
+                #1;
+                begin_step();
+                check_outputs();
+                drive_modem();
+                drive_feedback();
+            end
             ->edge_event;
+            if (request_next < request_count)
+                apply_requests();
         end
     end
 
@@ -752,14 +963,22 @@ module tb_txcal;
         forever begin
             @(restart_event);
             drive_modem();
+            restart_edge = edge_count + 1;
         end
     end
 
+    // With +port_timing the new stream starts at the next drive point, so
+    // that the inputs keep their budget, and restart_edge gives its first
+    // edge once restart_pending has fallen.
     task automatic modem_restart(modem_mode_t mode, int first_tag);
         modem_mode = mode;
         tag        = first_tag;
-        ->restart_event;
-        #0.1;
+        if (port_timing) begin
+            restart_pending = 1;
+        end else begin
+            ->restart_event;
+            #0.1;
+        end
     endtask
 
     // =======================================================================
@@ -1069,7 +1288,8 @@ module tb_txcal;
             model_checked  = 0;
             file_position  = 0;
             modem_restart(MODEM_FILE, 0);
-            stream_edge0 = edge_count + 1;
+            wait (!restart_pending);
+            stream_edge0 = restart_edge;
             stream_on    = 1;
             model_on     = 1;
             model_hold   = 0;
@@ -1128,7 +1348,12 @@ module tb_txcal;
     initial begin
         forever begin
             @(posedge clk_wb or posedge clk_nb);
-            #1;
+            if (!port_timing)
+                #1;
+            else if (nb_last_rise == $realtime)
+                #(out_offset[1]);
+            else
+                #(out_offset[0]);
             if (rate_log_on && rate_log_count < 1024) begin
                 rate_log_valid[rate_log_count] = (tx_valid === 1'b1);
                 rate_log_phase[rate_log_count] = tx_phase;
@@ -1145,6 +1370,7 @@ module tb_txcal;
         int delay;
         int dropped      = -1;
         int old_after    = 0;
+        int change_edge;
         string direction = to_nb ? "wb->nb" : "nb->wb";
 
         resume = 99;
@@ -1161,13 +1387,15 @@ module tb_txcal;
         model_on       = 0;
         rate_nb        = to_nb;
         follow_nb      = to_nb;
+        change_edge    = edge_count;
         modem_restart(MODEM_TAG, new_base + 1);
         delay = 13 - (live_tau() >>> 10);
 
         for (int i = 1; i <= 60; i++) begin
             wait_edges(1);
+            // a deferred restart puts each tag one edge later
             if (first_seen < 0 && tx_phase > new_base && tx_phase <= new_base + 100)
-                first_seen = tx_phase - new_base;
+                first_seen = tx_phase - new_base + (restart_edge - change_edge - 1);
             if (tx_valid === 1'b1 && tx_phase > new_base && tx_phase <= new_base + 100) begin
                 if (first_valid < 0) begin
                     first_valid = i;
@@ -1306,6 +1534,653 @@ module tb_txcal;
     endtask
 
     // =======================================================================
+    // Run: rate_random
+    // =======================================================================
+
+    // Own generator, so that the simulator's reseeding of $urandom leaves
+    // the draw of a seed unchanged
+    bit [63:0] draw_state = 64'd0;
+
+    function automatic bit [63:0] draw_next();
+        bit [63:0] value;
+        draw_state = draw_state + 64'h9E37_79B9_7F4A_7C15;
+        value = draw_state;
+        value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+        return value ^ (value >> 31);
+    endfunction
+
+    function automatic int draw(int count);
+        return int'(draw_next() % 64'(count));
+    endfunction
+
+    function automatic int draw_between(int low, int high);
+        return low + draw(high - low + 1);
+    endfunction
+
+    // Burst kinds
+    localparam int BURST_OUTSIDE = 0;
+    localparam int BURST_BELOW   = 1;
+    localparam int BURST_MEASURE = 2;
+
+    // Minimum spacing, first tag
+    localparam int SPACING_MIN_PS = 70000;
+    localparam int FIRST_TAG      = 'h100;
+
+    // Output log
+    bit  change_log_on    = 0;
+    int  change_log_count = 0;
+    real change_log_time  [0:4095];
+    bit  change_log_nb    [0:4095];
+    bit  change_log_valid [0:4095];
+    int  change_log_phase [0:4095];
+
+    bit  random_run    = 0;
+    bit  burst_below   = 0;
+    bit  burst_rebuild = 0;
+    int  run_worst     = 0;
+
+    task automatic log_change_outputs(bit nb_clock);
+        real edge_at = $realtime;
+        #(port_timing ? out_offset[nb_clock] : 1.0);
+        if (x_checks_on && core_rst_n === 1'b1 && ($isunknown(tx_valid) || $isunknown(tx_env) || $isunknown(tx_phase)))
+            fail("tx outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h after a %s edge",
+                 tx_valid, tx_phase, tx_env, nb_clock ? "clk_nb" : "clk_wb"));
+        if (change_log_on && change_log_count < 4096) begin
+            change_log_time[change_log_count]  = edge_at;
+            change_log_nb[change_log_count]    = nb_clock;
+            change_log_valid[change_log_count] = (tx_valid === 1'b1);
+            change_log_phase[change_log_count] = tx_phase;
+            change_log_count++;
+        end
+    endtask
+
+    function automatic real period_of(bit nb_clock);
+        return nb_clock ? nb_period : wb_period;
+    endfunction
+
+    // Limits on the first new edge
+    function automatic real settled_limit(bit to_nb);
+        return 4.0 * period_of(!to_nb) + 3.5 * period_of(to_nb);
+    endfunction
+
+    function automatic real burst_limit(bit to_nb);
+        return 5.0 * period_of(!to_nb) + 6.5 * period_of(to_nb);
+    endfunction
+
+    function automatic int resume_specified(bit nb_clock);
+        int tau   = nb_clock ? set_nb_tau : set_wb_tau;
+        int delay = 13 - (tau >>> 10);
+        return delay > 13 ? delay : 13;
+    endfunction
+
+    // New edge that took the first sample of a resumed stream, from the tag
+    // on tx_phase at the first valid output. For tau >= 1024 the phase runs
+    // one edge ahead of the envelope, so that tag is the second sample.
+    function automatic int first_new_edge(int first_tag, int index);
+        int tau = request_to_nb[index] ? set_nb_tau : set_wb_tau;
+        return first_tag - request_tag[index] + 1 - ((tau >>> 10) > 0 ? (tau >>> 10) : 0);
+    endfunction
+
+    task automatic take_request(int index);
+        request_actual[index] = $realtime;
+        request_edge[index]   = edge_count;
+        request_tag[index]    = tag - 1;
+        request_valid[index]  = step_valid;
+        rate_nb   = request_to_nb[index];
+        follow_nb = request_to_nb[index];
+        if (burst_below) begin
+            model_on = 0;
+        end else begin
+            model_on       = 1;
+            model_hold     = 0;
+            model_wake     = 1;
+            model_wake_tag = request_tag[index] + 1;
+            model_rebuild  = burst_rebuild;
+        end
+    endtask
+
+    // mod_amp at a given time
+    function automatic int amp_driven_at(real time_ns);
+        int newest = -1;
+        for (int i = (drive_count > 64 ? drive_count - 64 : 0); i < drive_count; i++) begin
+            if (drive_times[i & 63] > time_ns - 0.0005 && drive_times[i & 63] < time_ns + 0.0005)
+                fail("bench drive timing", $sformatf("mod_amp changed on an old-clock edge at %0.3f ns", time_ns));
+            if (drive_times[i & 63] < time_ns)
+                newest = i;
+        end
+        if (newest < 0) begin
+            fail("bench drive timing", $sformatf("no modem drive recorded before %0.3f ns", time_ns));
+            return 0;
+        end
+        return drive_amps[newest & 63];
+    endfunction
+
+    // The flush clears valid bits only, so the filter still holds what the
+    // old clock took. Before the first new sample the model is given, newest
+    // first: the flushed sample as zero, the samples the old clock took after
+    // the request, then the old stream.
+    task automatic rebuild_history(int first_tag);
+        int  base      = request_edge[0];
+        int  first     = first_new_edge(first_tag, 0);
+        bit  old_nb    = !request_to_nb[0];
+        real old_edges [0:15];
+        int  old_count = 0;
+        bit  flushed   = 0;
+        int  values [0:5];
+        int  filled    = 0;
+
+        for (int e = 0; e < change_log_count && !flushed; e++) begin
+            if (change_log_nb[e] != old_nb || change_log_time[e] <= request_actual[0])
+                continue;
+            if (old_count < 16)
+                old_edges[old_count++] = change_log_time[e];
+            if (!change_log_valid[e])
+                flushed = 1;
+        end
+        if (!flushed) begin
+            fail("tx_valid drops on a rate change", "no edge of the old clock after the request read tx_valid 0");
+            return;
+        end
+
+        values[filled++] = 0;
+        for (int q = old_count - 2; q >= 0 && filled < 6; q--)
+            values[filled++] = amp_driven_at(old_edges[q]);
+        for (int q = 0; filled < 6; q++)
+            values[filled++] = hist_amp[(base - q) & 255];
+        for (int q = 0; q < 6; q++) begin
+            hist_amp[(base + first - 1 - q) & 255]   = values[q];
+            hist_phase[(base + first - 1 - q) & 255] = 0;
+            hist_valid[(base + first - 1 - q) & 255] = 0;
+        end
+        note($sformatf("filter history at the first new sample: %0d edges of the old clock after the request, the last the flush",
+             old_count));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Checks of one burst from the output log
+    // -----------------------------------------------------------------------
+
+    // The tags driven while the bench followed one clock form an interval.
+    // Interval 0 is the stream before the burst (the chirp of a measurement),
+    // interval k the stream after change k. On the edges of its own clock an
+    // interval's valid samples must follow each other, none may appear once
+    // tx_valid has fallen after it, nor after a later interval has appeared.
+    task automatic check_burst(int kind, int count, bit before_nb, string where, output int worst);
+        int  low [0:8];
+        int  high [0:8];
+        bit  on_nb [0:8];
+        bit  started [0:8];
+        bit  ended [0:8];
+        bit  counted [0:8];
+        int  last_tag [0:8];
+        int  first_entry [0:8];
+        int  newest = -1;
+        int  interval;
+        int  sample;
+        int  first;
+        int  resume;
+        int  expected;
+        bit  fell;
+        real sample_edge;
+        real delay;
+        real limit;
+        real gap;
+        real gap_low;
+        real gap_high;
+        string direction;
+
+        worst = 0;
+        low[0]   = FIRST_TAG;
+        high[0]  = request_tag[0];
+        on_nb[0] = before_nb;
+        for (int i = 0; i < count; i++) begin
+            low[i + 1]   = request_tag[i] + 1;
+            high[i + 1]  = (i + 1 < count) ? request_tag[i + 1] : 'h7FFF;
+            on_nb[i + 1] = request_to_nb[i];
+        end
+        for (int k = 0; k <= count; k++) begin
+            started[k]     = 0;
+            ended[k]       = 0;
+            counted[k]     = 0;
+            last_tag[k]    = 0;
+            first_entry[k] = -1;
+        end
+
+        for (int e = 0; e < change_log_count; e++) begin
+            if (kind == BURST_BELOW && change_log_time[e] > request_actual[0])
+                break;
+            if (!change_log_valid[e]) begin
+                for (int k = 0; k <= count; k++)
+                    if (started[k])
+                        ended[k] = 1;
+                continue;
+            end
+            sample   = change_log_phase[e];
+            interval = -1;
+            for (int k = 0; k <= count; k++)
+                if (sample >= low[k] && sample <= high[k])
+                    interval = k;
+            if (interval < 0 && kind == BURST_MEASURE)
+                interval = 0;
+            if (interval < 0) begin
+                fail("sample on tx", $sformatf("%s: valid tx_phase %h is no sample of this burst", where, sample));
+                continue;
+            end
+            if (interval < newest)
+                fail("no old sample after a newer one", $sformatf("%s: sample %h of interval %0d after one of interval %0d at %0.3f ns",
+                     where, sample, interval, newest, change_log_time[e]));
+            if (ended[interval])
+                fail("no old sample after a rate change", $sformatf("%s: sample %h valid again after tx_valid fell, at %0.3f ns",
+                     where, sample, change_log_time[e]));
+            if (change_log_nb[e] == on_nb[interval] && !(kind == BURST_MEASURE && interval == 0)) begin
+                if (counted[interval] && sample != last_tag[interval] + 1)
+                    fail("no sample taken twice or lost", $sformatf("%s: %s edge at %0.3f ns shows sample %h after %h",
+                         where, on_nb[interval] ? "clk_nb" : "clk_wb", change_log_time[e], sample, last_tag[interval]));
+                counted[interval]  = 1;
+                last_tag[interval] = sample;
+                if (first_entry[interval] < 0)
+                    first_entry[interval] = e;
+            end
+            started[interval] = 1;
+            if (interval > newest)
+                newest = interval;
+        end
+
+        if (kind == BURST_BELOW)
+            return;
+
+        for (int i = 0; i < count; i++) begin
+            direction = request_to_nb[i] ? "wb->nb" : "nb->wb";
+            first = first_entry[i + 1];
+            if (first < 0 && started[i + 1])
+                fail("sample on tx", $sformatf("%s change %0d %s: samples of this change valid only on edges of the other clock",
+                     where, i + 1, direction));
+            if (first < 0) begin
+                if (i == count - 1)
+                    fail("rate resume", $sformatf("%s change %0d %s: tx_valid did not return", where, i + 1, direction));
+                else if (request_gap[i + 1] >= 400.0)
+                    fail("rate resume", $sformatf("%s change %0d %s: tx_valid did not return within %0.3f ns",
+                         where, i + 1, direction, request_gap[i + 1]));
+                continue;
+            end
+
+            if (request_valid[i]) begin
+                fell = 0;
+                for (int e = 0; e < first; e++)
+                    if (change_log_time[e] > request_actual[i] && !change_log_valid[e])
+                        fell = 1;
+                if (!fell)
+                    fail("tx_valid drops on a rate change", $sformatf("%s change %0d %s: tx_valid never fell", where, i + 1, direction));
+            end
+
+            sample = first_new_edge(change_log_phase[first], i);
+            if (sample < 1 || (i + 1 < count && request_edge[i] + sample > request_edge[i + 1])) begin
+                fail("first new sample", $sformatf("%s change %0d %s: first valid sample %h is not one driven on the new clock",
+                     where, i + 1, direction, change_log_phase[first]));
+                continue;
+            end
+            sample_edge = edge_time[(request_edge[i] + sample) & 4095];
+            delay    = sample_edge - request_actual[i];
+
+            // From a valid stream the flush is the first edge of the old
+            // clock to read tx_valid 0, and the new gate must open between
+            // 2.5 and 3.5 new periods after the old one closes.
+            gap = -1.0;
+            if (request_valid[i]) begin
+                for (int e = 0; e < first && gap < 0.0; e++)
+                    if (change_log_time[e] > request_actual[i] && change_log_nb[e] != request_to_nb[i] && !change_log_valid[e])
+                        gap = sample_edge - change_log_time[e];
+                gap_low  = 0.5 * period_of(!request_to_nb[i]) + 2.5 * period_of(request_to_nb[i]) - 0.001;
+                gap_high = 0.5 * period_of(!request_to_nb[i]) + 3.5 * period_of(request_to_nb[i]) + 0.001;
+                if (gap < gap_low || gap > gap_high)
+                    fail("gap of the core clock", $sformatf("%s change %0d %s: first new edge %0.3f ns after the flush edge, specified %0.3f to %0.3f ns",
+                         where, i + 1, direction, gap, gap_low, gap_high));
+            end
+            limit    = request_valid[i] ? settled_limit(request_to_nb[i]) : burst_limit(request_to_nb[i]);
+            resume   = int'($floor((change_log_time[first] - sample_edge) / period_of(request_to_nb[i]) + 0.5)) + 1;
+            expected = resume_specified(request_to_nb[i]);
+            if (gap >= 0.0)
+                note($sformatf("%s change %0d %s: first new sample on new edge %0d, %0.3f ns after the request (limit %0.3f) and %0.3f ns after the flush edge, resume %0d cycles (%0d specified)",
+                     where, i + 1, direction, sample, delay, limit, gap, resume, expected));
+            else
+                note($sformatf("%s change %0d %s: first new sample on new edge %0d, %0.3f ns after the request (limit %0.3f), resume %0d cycles (%0d specified)",
+                     where, i + 1, direction, sample, delay, limit, resume, expected));
+            if (delay > limit)
+                fail("first new sample in time", $sformatf("%s change %0d %s: %0.3f ns after the request, limit %0.3f ns",
+                     where, i + 1, direction, delay, limit));
+            if (resume > 16)
+                fail("resume cycles", $sformatf("%s change %0d %s: %0d cycles, above 16", where, i + 1, direction, resume));
+            else if (resume != expected)
+                fail("resume cycles", $sformatf("%s change %0d %s: %0d cycles, %0d specified", where, i + 1, direction, resume, expected));
+            if (resume > worst)
+                worst = resume;
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // One burst of rate changes
+    // -----------------------------------------------------------------------
+
+    task automatic change_burst(string where, int kind, int count, int steady, int spacing [0:3], int offset,
+                                output int worst);
+        bit  before_nb = follow_nb;
+        bit  quiet     = (kind != BURST_OUTSIDE || count > 1);
+        int  checked_before = model_checked;
+        bit  final_nb;
+        int  last_edge;
+        int  previous;
+        int  settle;
+        real window_start;
+        real window;
+        real limit;
+        logic [31:0] status;
+        logic [31:0] wb_stored;
+        logic [31:0] nb_stored;
+
+        if (kind == BURST_MEASURE) begin
+            fb_mode  = FB_IDLE;
+            model_on = 0;
+            reg_read(A_CORR_WB, wb_stored);
+            reg_read(A_CORR_NB, nb_stored);
+            reg_write(A_CMD, CMD_START_MEASURE);
+            reg_check(A_STATUS, ST_BUSY, ST_BUSY, {where, ": measurement running"});
+        end
+
+        wait_edges(steady - 8);
+        if (quiet) begin
+            quiet_from = edge_count + 1;
+            quiet_to   = 1 << 30;
+        end
+        change_log_count = 0;
+        change_log_on    = 1;
+        drive_count      = 0;
+        drive_log_on     = 1;
+        wait_edges(8);
+
+        // request times
+        burst_below   = (kind == BURST_BELOW);
+        burst_rebuild = !quiet;
+        window_start  = (follow_nb ? nb_next_rise : wb_next_rise) + step_span[follow_nb];
+        window        = period_of(follow_nb) - step_span[follow_nb] - 0.020;
+        for (int i = 0; i < count; i++) begin
+            request_to_nb[i] = (i % 2 == 0) ? !before_nb : before_nb;
+            request_gap[i]   = spacing[i] / 1000.0;
+        end
+        request_time[0] = window_start + window * offset / 1000000.0;
+        request_next    = 0;
+        request_count   = count;
+        wait (request_next == request_count);
+        request_count = 0;
+        request_next  = 0;
+
+        final_nb  = request_to_nb[count - 1];
+        last_edge = request_edge[count - 1];
+        limit     = burst_limit(final_nb);
+        if (quiet)
+            quiet_to = last_edge + int'($ceil(limit / period_of(final_nb))) + 2;
+
+        if (kind == BURST_BELOW) begin
+            // final side
+            settle = last_edge + int'($ceil(limit / period_of(final_nb))) + 20;
+            while (edge_count < settle)
+                wait_edges(1);
+            model_on   = 1;
+            model_wake = 0;
+            model_hold = 0;
+            previous   = -1;
+            for (int i = 0; i < 40; i++) begin
+                wait_edges(1);
+                if (tx_valid !== 1'b1)
+                    fail("rate_nb stable", $sformatf("%s: tx_valid %b %0d edges after the last change", where, tx_valid,
+                         edge_count - last_edge));
+                else if (previous >= 0 && tx_phase != previous + 1)
+                    fail("rate_nb stable", $sformatf("%s: sample %h after %h %0d edges after the last change", where,
+                         tx_phase, previous, edge_count - last_edge));
+                previous = tx_phase;
+            end
+        end else if (kind == BURST_MEASURE) begin
+            fork
+                wait_edges(int'($ceil(limit / period_of(final_nb))) + 56);
+                begin
+                    wait_irq(IRQ_DONE | IRQ_ABORTED, 20000, status);
+                    if (status[2:0] != (IRQ_ABORTED | IRQ_RATE_ABORT))
+                        fail("rate change during a measurement", $sformatf("%s: IRQ_STATUS %h, expected ABORTED and RATE_ABORT", where, status));
+                    if (ahb_irq !== 1'b1)
+                        fail("rate change during a measurement", $sformatf("%s: ahb_irq %b with IRQ_ENABLE 7", where, ahb_irq));
+                    reg_check(A_STATUS, final_nb ? ST_RATE_NB : 0, ST_BUSY | ST_RATE_NB, {where, ": status after the abort"});
+                    reg_check(A_CORR_WB, wb_stored, 32'hFFFF_FFFF, {where, ": stored set after the abort"});
+                    reg_check(A_CORR_NB, nb_stored, 32'hFFFF_FFFF, {where, ": stored set after the abort"});
+                    check_results_zero({where, ", an aborted measurement"});
+                    clear_irq();
+                end
+            join
+        end else begin
+            wait_edges(int'($ceil(limit / period_of(final_nb))) + 56);
+        end
+        change_log_on = 0;
+        drive_log_on  = 0;
+
+        check_burst(kind, count, before_nb, where, worst);
+        note($sformatf("%s: %0d words compared with the bench model, %0d output samples logged", where,
+             model_checked - checked_before, change_log_count));
+        reg_check(A_IRQ_STATUS, 0, 32'h7, {where, ": IRQ_STATUS after the burst"});
+        reg_check(A_STATUS, final_nb ? ST_RATE_NB : 0, ST_BUSY | ST_RATE_NB, {where, ": rate in force"});
+    endtask
+
+    // -----------------------------------------------------------------------
+    // One seed
+    // -----------------------------------------------------------------------
+
+    // A phase at which a drive or step end of one clock meets a rising edge
+    // of the other is moved by 5 ps. Phases repeat every 4.34 ns against
+    // clk_wb's edges.
+    function automatic int clear_phase(int phase);
+        int offsets [4];
+        bit moved = 1;
+        offsets[0] = int'(mod_offset[0] * 1000.0 + 0.5);
+        offsets[1] = int'(step_span[0] * 1000.0 + 0.5);
+        offsets[2] = 4340 * 4 - int'(mod_offset[1] * 1000.0 + 0.5);
+        offsets[3] = 4340 * 4 - int'(step_span[1] * 1000.0 + 0.5);
+        while (moved) begin
+            moved = 0;
+            foreach (offsets[i])
+                if ((phase - offsets[i] + 4340 * 8 + 2) % 4340 <= 4) begin
+                    phase = (phase + 5) % 13020;
+                    moved = 1;
+                end
+        end
+        return phase;
+    endfunction
+
+    // Signed distance to a clk_wb edge
+    function automatic int edge_distance(int phase);
+        int remainder = phase % 4340;
+        return remainder > 2170 ? remainder - 4340 : remainder;
+    endfunction
+
+    task automatic reset_and_phase(int phase);
+        model_on = 0;
+        fb_mode  = FB_IDLE;
+        modem_restart(MODEM_IDLE, 0);
+        quiet_from = 1;
+        quiet_to   = 0;
+
+        core_rst_n  = 1'b0;
+        hresetn     = 1'b0;
+        rate_nb     = 1'b0;
+        follow_nb   = 1'b0;
+        nb_shift_ps = (phase - nb_phase_ps + 13020) % 13020;
+        #200.0;
+        nb_phase_ps = phase;
+        core_rst_n  = 1'b1;
+        bus.align();
+        hresetn = 1'b1;
+        wait_core_ready(5000);
+
+        bank_defaults();
+        model_defaults();
+        set_wb_tau  = 0;
+        set_wb_beta = 0;
+        set_nb_tau  = 0;
+        set_nb_beta = 0;
+    endtask
+
+    task automatic rate_seed(int seed);
+        int  misses = fail_count;
+        bit  near   = (seed % 2) == 0;
+        int  phase;
+        int  wb_tau;
+        int  wb_beta;
+        int  nb_tau;
+        int  nb_beta;
+        int  a [0:M];
+        int  b [0:M];
+        int  bursts;
+        int  measure_at;
+        int  below_at;
+        int  kinds   [0:3];
+        int  counts  [0:3];
+        int  steadies [0:3];
+        int  offsets [0:3];
+        int  spacings [0:3][0:3];
+        int  worst = 0;
+        int  burst_worst;
+        int  changes = 0;
+        int  closest = 0;
+        int  closest_below = 0;
+        bit  side_nb = 0;
+        string text;
+        string phase_kind;
+
+        draw_state = 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+
+        // clocks and sets
+        // one draw a statement, since the order of calls within an
+        // expression differs between simulators
+        if (near) begin
+            phase = 2170 * draw(6);
+            phase = (phase + draw_between(-50, 50) + 13020) % 13020;
+        end else
+            phase = clear_phase(draw(13020));
+        wb_tau  = draw_between(-2048, 2047);
+        wb_beta = draw(256);
+        nb_tau  = draw_between(-2048, 2047);
+        nb_beta = draw(256);
+        for (int k = 0; k <= M; k++) begin
+            a[k] = (k == M) ? draw_between(640, 1200) : draw_between(-160, 160);
+            b[k] = draw_between(-512, 511);
+        end
+
+        // bursts
+        bursts     = 3;
+        measure_at = -1;
+        below_at   = -1;
+        if (seed % 3 == 0) begin
+            bursts     = 4;
+            measure_at = draw(4);
+        end
+        if (seed % 4 == 1)
+            do
+                below_at = draw(bursts);
+            while (below_at == measure_at);
+        for (int i = 0; i < bursts; i++) begin
+            kinds[i] = (i == measure_at) ? BURST_MEASURE : (i == below_at) ? BURST_BELOW : BURST_OUTSIDE;
+            counts[i]   = (kinds[i] == BURST_MEASURE) ? 1 : (kinds[i] == BURST_BELOW) ? draw_between(2, 4) : draw_between(1, 4);
+            steadies[i] = (kinds[i] == BURST_MEASURE) ? draw_between(30, 300) : draw_between(40, 140);
+            offsets[i]  = draw(1000000);
+            spacings[i][0] = 0;
+            for (int k = 1; k < 4; k++) begin
+                case (kinds[i] == BURST_BELOW ? 4 : draw(4))
+                    0, 1:    spacings[i][k] = draw_between(SPACING_MIN_PS, 139999);
+                    2:       spacings[i][k] = draw_between(140000, 399999);
+                    3:       spacings[i][k] = draw_between(400000, 800000);
+                    default: spacings[i][k] = draw_between(4000, SPACING_MIN_PS - 1);
+                endcase
+            end
+        end
+
+        phase_kind = near ? "near a coincidence" : "uniform";
+        note($sformatf("seed %0d: clk_nb phase %0d ps (%s), rising edges %0d ps and falling edges %0d ps from the nearest clk_wb edge",
+             seed, phase, phase_kind, edge_distance(phase), edge_distance(phase + 6510)));
+        note($sformatf("seed %0d: wideband set tau %0d beta %0d, narrowband set tau %0d beta %0d, a %0d %0d %0d %0d %0d, b %0d %0d %0d %0d %0d",
+             seed, wb_tau, wb_beta, nb_tau, nb_beta, a[0], a[1], a[2], a[3], a[4], b[0], b[1], b[2], b[3], b[4]));
+
+        reset_and_phase(phase);
+        write_coefficients(a, b);
+        reg_write(A_CORR_WB_SET, corr_word(wb_tau, wb_beta));
+        reg_write(A_CORR_NB_SET, corr_word(nb_tau, nb_beta));
+        reg_write(A_CHIRP, 0);
+        reg_write(A_IRQ_ENABLE, 7);
+        commit(1);
+        reg_check(A_CORR_WB, corr_word(wb_tau, wb_beta), 32'hFFFF_FFFF, "stored set");
+        reg_check(A_CORR_NB, corr_word(nb_tau, nb_beta), 32'hFFFF_FFFF, "stored set");
+        modem_restart(MODEM_TAG, FIRST_TAG);
+        model_on   = 1;
+        model_wake = 0;
+        model_hold = 40;
+
+        for (int i = 0; i < bursts; i++) begin
+            text = side_nb ? "nb" : "wb";
+            for (int k = 0; k < counts[i]; k++)
+                text = {text, ((k % 2 == 0) != side_nb) ? "->nb" : "->wb"};
+            text = {text, $sformatf(", first after %0d edges", steadies[i])};
+            for (int k = 1; k < counts[i]; k++) begin
+                if (k == 1)
+                    text = {text, ", spacing"};
+                text = {text, $sformatf(" %0.3f", spacings[i][k] / 1000.0)};
+                if (kinds[i] == BURST_BELOW && (closest_below == 0 || spacings[i][k] < closest_below))
+                    closest_below = spacings[i][k];
+                if (kinds[i] != BURST_BELOW && (closest == 0 || spacings[i][k] < closest))
+                    closest = spacings[i][k];
+            end
+            if (counts[i] > 1)
+                text = {text, " ns"};
+            if (kinds[i] == BURST_MEASURE)
+                text = {"during START_MEASURE, ", text};
+            else if (kinds[i] == BURST_BELOW)
+                text = {"below the minimum spacing, ", text};
+            note($sformatf("seed %0d burst %0d: %s", seed, i + 1, text));
+            change_burst($sformatf("seed %0d burst %0d", seed, i + 1), kinds[i], counts[i], steadies[i], spacings[i], offsets[i],
+                         burst_worst);
+            if (burst_worst > worst)
+                worst = burst_worst;
+            changes += counts[i];
+            if (counts[i] % 2 == 1)
+                side_nb = !side_nb;
+        end
+
+        model_on = 0;
+        reg_check(A_CORR_WB, corr_word(wb_tau, wb_beta), 32'hFFFF_FFFF, "stored set after the rate changes");
+        reg_check(A_CORR_NB, corr_word(nb_tau, nb_beta), 32'hFFFF_FFFF, "stored set after the rate changes");
+        reg_check(A_STATUS, side_nb ? ST_RATE_NB : 0, ST_BUSY | ST_RATE_NB, "rate in force after the rate changes");
+        #1;
+        if (worst > run_worst)
+            run_worst = worst;
+        $display("SEED %0d resume_cycles %0d changes %0d phase_ps %0d closest_spacing_ps %0d below_spacing_ps %0d",
+                 seed, worst, changes, phase, closest, closest_below);
+        if (fail_count == misses)
+            $display("SEED %0d PASS", seed);
+        else
+            $display("SEED %0d FAIL %0d misses", seed, fail_count - misses);
+    endtask
+
+    task automatic run_rate_random();
+        int first_seed = 1;
+        int seeds      = 1;
+        if (!$value$plusargs("seed=%d", first_seed))
+            fail("plusargs", "rate_random needs +seed=S");
+        void'($value$plusargs("seeds=%d", seeds));
+        if (wb_period < 8.6795 || wb_period > 8.6805) begin
+            fail("plusargs", $sformatf("rate_random draws its phases for clk_wb at 8.680 ns, not %0.3f ns", wb_period));
+            return;
+        end
+        for (int seed = first_seed; seed < first_seed + seeds; seed++)
+            rate_seed(seed);
+        $display("FIGURE resume_cycles %0d", run_worst);
+    endtask
+
+    // =======================================================================
     // Resets
     // =======================================================================
 
@@ -1367,7 +2242,8 @@ module tb_txcal;
         fork
             ahb_transfer(kind != 0, address, wdata, 2, rdata, resp);
             begin
-                #(offset * 20.0 + 4.0);
+                // hresetn rises at the AHB drive point with +port_timing
+                #(offset * 20.0 + (port_timing ? 0.0 : 4.0));
                 if (core)
                     core_rst_n = 1'b0;
                 else
@@ -1581,7 +2457,7 @@ module tb_txcal;
 
         // mid-traffic host reset: the live path keeps its shadows
         bus.align();
-        #7.0;
+        #(port_timing ? 0.0 : 7.0);
         host_reset_pulse();
         reg_check(A_ID, 32'h5458_4341, 32'hFFFF_FFFF, "ID read in the first cycle after host reset");
         reg_check(A_CORR_WB, corr_word(-300, 90), 32'hFFFF_FFFF, "core read right after host reset");
@@ -2479,6 +3355,7 @@ module tb_txcal;
     initial begin wait (run_id == 8);  run_fft();        run_finished = 1; end
     initial begin wait (run_id == 9);  run_search();     run_finished = 1; end
     initial begin wait (run_id == 10); run_chirp();      run_finished = 1; end
+    initial begin wait (run_id == 11); run_rate_random(); run_finished = 1; end
 
     initial begin
         #0.5;
@@ -2491,16 +3368,24 @@ module tb_txcal;
     end
 
     initial begin
+        int seeds;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "none";
         debug_on      = $test$plusargs("debug");
-        scan_clk_idle = (test_name == "rate");
+        scan_clk_idle = (test_name == "rate" || test_name == "rate_random");
+        random_run    = (test_name == "rate_random");
         case (test_name)
-            "workload":   watchdog_ns = 3.0e6;
-            "search":     watchdog_ns = 8.0e6;
-            "fft":        watchdog_ns = 4.0e6;
-            default:      watchdog_ns = 2.0e6;
+            "workload":    watchdog_ns = 3.0e6;
+            "search":      watchdog_ns = 8.0e6;
+            "fft":         watchdog_ns = 4.0e6;
+            "rate_random": begin
+                seeds = 1;
+                void'($value$plusargs("seeds=%d", seeds));
+                watchdog_ns = 1.0e6 + seeds * 2.0e5;
+            end
+            default:       watchdog_ns = 2.0e6;
         endcase
+        read_port_timing();
 
         // power-up reset
         #300.0;
@@ -2522,6 +3407,7 @@ module tb_txcal;
             "fft":        run_id = 8;
             "search":     run_id = 9;
             "chirp":      run_id = 10;
+            "rate_random": run_id = 11;
             default:      fail("plusargs", {"unknown run '", test_name, "'"});
         endcase
         if (run_id != 0)
@@ -2538,6 +3424,25 @@ module tb_txcal;
             $error("run %s missed %0d checks", test_name, fail_count);
         end
         $finish;
+    end
+
+    // Output log of rate_random, at every edge of either clock. These
+    // processes stand last, so that the earlier ones keep their $urandom
+    // streams.
+    initial begin
+        wait (random_run);
+        forever begin
+            @(posedge clk_wb);
+            log_change_outputs(0);
+        end
+    end
+
+    initial begin
+        wait (random_run);
+        forever begin
+            @(posedge clk_nb);
+            log_change_outputs(1);
+        end
     end
 
 endmodule
