@@ -67,6 +67,17 @@ define simulate
 	    > sim.log 2>&1; status=$$?; tail -20 sim.log; exit $$status
 endef
 
+# Seeds of one run, each in a folder of its own under DIR, THREADS at a time.
+# Each folder gets the log and the exit code, so a seed that did not run
+# shows as one without them.
+# $(call simulate_seeds,DIR,TOP,PLUSARGS,SEEDS)
+define simulate_seeds
+	cd $(1) && printf '%s\n' $(4) | xargs -P $(THREADS) -I{} sh -c \
+	    'mkdir -p seed_{} && cd seed_{} && ln -s ../tests tests && \
+	     timeout 600 poppy sim -f ../files.f --top $(2) --seed {} --threads 1 --timescale $(BENCH_SCALE) \
+	         $(3) +seed={} > sim.log 2>&1; echo $$? > status'
+endef
+
 # Activity of one power case on the routed netlist, from the kit's cell models
 # without their specify blocks. The SAIF covers FROM_NS to the end of the run;
 # the start is given in ticks of the 1 ps precision.
