@@ -43,7 +43,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench signoff views ci clean picture power-sources path-excerpts power-breakdown FORCE
+        cases model-test bench rate-seeds signoff views ci clean picture power-sources path-excerpts power-breakdown FORCE
 
 all: finish
 
@@ -151,6 +151,21 @@ bench:
 	ln -s $(abspath tests) $(BENCH_DIR)/tests
 	$(call simulate,files.f,$(BENCH_TOP),$(BENCH_ARGS))
 
+# Seeded rate changes on the RTL, one simulation a seed
+SEEDS      ?= 32
+FIRST_SEED ?= 1
+SEEDS_DIR  := $(BUILD)/rate_seeds
+SEED_LIST   = $(shell seq $(FIRST_SEED) $$(( $(FIRST_SEED) + $(SEEDS) - 1 )))
+WB_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+rate-seeds:
+	rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES)) +incdir+$(abspath tb) \
+	    > $(SEEDS_DIR)/files.f
+	ln -s $(abspath tests) $(SEEDS_DIR)/tests
+	$(call simulate_seeds,$(SEEDS_DIR),$(BENCH_TOP),+test=rate_random +period_ns=$(WB_PERIOD),$(SEED_LIST))
+	python3 scripts/rate_seeds.py $(SEEDS_DIR) $(SEED_LIST)
+
 # The signed-off layout is the ECO round's. The hand-off views are built and
 # checked last.
 signoff: finish
@@ -190,7 +205,7 @@ cases-check: cases
 
 # The continuous-integration test. Every step runs, and the last line counts
 # the steps that passed and failed.
-CHECK_STEPS := signoff-function model-test cases-check ci
+CHECK_STEPS := signoff-function model-test cases-check rate-seeds ci
 
 check:
 	@passed=0; failed=0; \
