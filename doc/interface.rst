@@ -222,10 +222,15 @@ bridge access against the search, on u_log     the access waits for the next cyc
 START_CAL or START_MEASURE during a run        ERROR; the run goes on
 COMMIT during a run                            ERROR; the shadows stay as they are
 ABORT with no run                              OKAY; nothing happens
-rate change during a run                       the run aborts; IRQ_STATUS ABORTED and RATE_ABORT; both
-                                               stored sets keep their values
+rate change during a run (START_CAL or          the run aborts; IRQ_STATUS ABORTED and RATE_ABORT; both
+START_MEASURE)                                 stored sets keep their values; the RES registers keep
+                                               the last completed trial and RUN_COUNT the spectra and
+                                               trials completed before the abort
 rate change outside a run                      the live path is flushed; the stored sets are unchanged;
-                                               the new rate's set takes effect
+                                               the new rate's set takes effect; no IRQ_STATUS bit is set
+rate changes less than 70 ns apart             each level may be taken or ignored; the mux ends on the
+                                               rate that rate_nb selects once it is stable (block
+                                               specification, section 6.2)
 W1C write and a new event on one IRQ bit       the bit stays set
 core_rst_n during a bridge transfer            the transfer ends with ERROR; the next one after the
                                                resend completes normally

@@ -391,7 +391,8 @@ rate_nb runs as follows:
 
 1. the owning side synchronizes rate_nb (two flops) and drops its keep flag;
 2. the core receives a one-cycle flush on the last edge of the old clock, which
-   clears every valid bit of the live path and aborts a calibration run;
+   clears every valid bit of the live path and aborts a run, calibration or
+   measurement (section 4.5);
 3. at the next falling edge the owner drops its gate enable and passes the
    ownership token;
 4. the other side synchronizes the token on its own falling edges (two flops and
@@ -400,15 +401,48 @@ rate_nb runs as follows:
 The other gate opens only on the token, so both gates are never open together,
 whatever rate_nb does. If rate_nb flips back during a change, the new owner opens
 and then hands back with a flush of its own. Both clocks must run during a
-change. The core sees no edge for at most half an old period plus three and a half
-new periods (49.9 ns from wideband to narrowband, 36.9 ns back), within three
-periods of each clock (65.1 ns), and keeps every register. sel_nb, the rate in
-force, changes only while the core clock is stopped.
+change. The core keeps every register, and sel_nb, the rate in force, changes
+only while the core clock is stopped.
+
+The timing of a change that finds the mux settled is given below. Old and new
+are the clocks before and after the change, and a change of rate_nb is counted
+from the pin.
+
+========================================  ==========================  ===============  ===============
+Interval                                  Periods                     wb to nb (ns)    nb to wb (ns)
+========================================  ==========================  ===============  ===============
+rate_nb to the flush edge                 at most 3.5 old             30.4             45.6
+flush edge to the first new edge          0.5 old + 2.5 new to        36.9 to 49.9     28.2 to 36.9
+(the core sees no edge)                   0.5 old + 3.5 new
+rate_nb to the first new edge             at most 4 old + 3.5 new     80.3             82.5
+========================================  ==========================  ===============  ===============
 
 Samples in flight and samples during the gap are dropped, so no old-rate sample
 is sent at the new rate with tx_valid set. Output resumes with the first sample
-taken on the new clock: tx_valid rises 13 cycles of the new clock later (15 for
-tau < -1), against the limit of 16.
+taken on the new clock. tx_valid rises 13 cycles of the new clock later, counting
+both edges, for tau >= 0, 14 for -1024 <= tau < 0 and 15 for tau < -1024, the
+larger of 13 and the phase delay D of section 2.4, against the limit of 16. The
+flush clears valid bits only, so the FIR and the Farrow still hold the
+amplitudes that the old clock took before the flush, and the sample of the flush
+edge enters as zero. The first five envelope words after the resume are
+filtered with them.
+
+Each side reads rate_nb only while it owns the core with its keep flag set.
+From the old owner's last sample of rate_nb to the new owner's first, at most
+three old and two new periods pass, and one new period more when the token
+synchronizer resolves late, so at most three periods of each clock (65.1 ns). A
+level of rate_nb that starts and ends inside that window is not seen. The block
+is therefore specified for changes of rate_nb at least 70 ns apart, which leaves
+4.9 ns for the setup and resolution of the synchronizers. Each such change is
+taken, so the mux hands the core to the side that the new level selects, with a
+flush, also when the change before it is still under way.
+
+A level held for less than 70 ns may be taken or ignored. Whatever the spacing,
+the mux ends on the side that rate_nb selects once rate_nb is stable, and the
+first edge of that clock reaches the core at most five periods of the other clock
+and six and a half of its own after the last change (121.5 ns for wideband,
+128.0 ns for narrowband). This covers a change that meets a handover still going
+the other way, which runs to its end and then hands back.
 
 6.3 Resets
 ----------
