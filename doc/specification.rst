@@ -424,8 +424,9 @@ both edges, for tau >= 0, 14 for -1024 <= tau < 0 and 15 for tau < -1024, the
 larger of 13 and the phase delay D of section 2.4, against the limit of 16. The
 flush clears valid bits only, so the FIR and the Farrow still hold the
 amplitudes that the old clock took before the flush, and the sample of the flush
-edge enters as zero. The first five envelope words after the resume are
-filtered with them.
+edge enters as zero. An envelope word depends on the samples from six before its
+centre to five after it, so the words of the first six new samples are filtered
+with these.
 
 Each side reads rate_nb only while it owns the core with its keep flag set.
 From the old owner's last sample of rate_nb to the new owner's first, at most
