@@ -20,9 +20,9 @@ CHECK_MODELS := $(STDCELL_MODELS)/sg13g2_stdcell.v $(STDCELL_MODELS)/sg13g2_udp.
 
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-clock check-util check-mux check-scan check-reset checks
+.PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks
 
-checks: check-util check-clock check-mux check-scan check-reset
+checks: check-util check-clock check-mux check-scan check-reset check-capture
 
 # -----------------------------------------------------------------------------
 # Layout checks in the router's timer
@@ -97,3 +97,143 @@ endef
 check-reset: $(BUILD)/synth/$(DESIGN).v
 	$(call reset_run,rtl,$(CHECK_RTL))
 	$(call reset_run,netlist,$(BUILD)/synth/$(DESIGN).v)
+
+# -----------------------------------------------------------------------------
+# Scan capture
+# -----------------------------------------------------------------------------
+
+CAPTURE_CORNERS  ?= none slow fast
+CAPTURE_PATTERNS ?= 64
+CAPTURE_SEED     ?= 1
+CAPTURE_THREADS  ?= 4
+CAPTURE_NETLIST  ?= $(BUILD)/7_eco.v
+CAPTURE_DATABASE ?= $(BUILD)/7_eco.odb
+CAPTURE_DEF      ?= $(BUILD)/7_eco.def
+CAPTURE_SPEF     ?= $(BUILD)/7_eco.spef
+CAPTURE_SDF_DIR  ?= $(BUILD)/sdf
+CAPTURE_DIR      ?= $(CHECKS_DIR)/capture
+CAPTURE_REFERENCE := $(BUILD)/synth/$(DESIGN).v
+CAPTURE_SDF      := $(foreach corner,$(filter-out none,$(CAPTURE_CORNERS)),$(CAPTURE_SDF_DIR)/$(corner).sdf)
+CAPTURE_MODEL_FILES := $(STDCELL_MODELS)/sg13g2_stdcell.v \
+                       $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(SRAM_MODELS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
+
+# Chain definition from the database, chain ends traced in the netlist, then
+# the register map, the reference copy and the register lists.
+# $(call capture_prepare,DIR,NETLIST)
+define capture_prepare
+	@mkdir -p $(1)
+	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(1)/scan_chains.csv timeout 600 \
+	    laypnr -exit tests/scan/chain_view.tcl > $(1)/view.log 2>&1 || { tail -20 $(1)/view.log; exit 1; }
+	tclsh tests/scan/chains.tcl $(2) $(1)/chains.hex > $(1)/chains.log 2>&1 || { cat $(1)/chains.log; exit 1; }
+	python3 tests/scan/capture_setup.py --view $(1)/scan_chains.csv --chain-ends $(1)/chains.hex \
+	    --netlist $(2) --reference $(CAPTURE_REFERENCE) --models $(CAPTURE_MODEL_FILES) \
+	    --out $(1)/gen --lists $(1)/registers.rst
+	printf '%s\n' $(abspath $(CHECK_MODELS) $(2) $(1)/gen/reference.v tests/scan/tb_capture.sv) \
+	    +incdir+$(abspath $(1)/gen) > $(1)/files.f
+endef
+
+# One simulation of the capture bench. Zero delay runs without the cells'
+# specify blocks, at the bench's default 10 ns budgets. A corner takes its
+# SDF into the netlist under test (the slow corner's late figures, the fast
+# corner's early ones) and drives and samples the ports at the shift mode's
+# budgets after the mean scan_clk arrival. The SRAM models keep their own
+# 1.0 ns limits where the SDF's checks do not apply to them, and their state
+# is never compared, so violations at the SRAMs are counted and do not fail
+# the run. Any other violation in the netlist does.
+# $(call capture_simulate,DIR,RUN,CORNER,PLUSARGS)
+define capture_simulate
+	run=$(abspath $(1))/$(2); rm -rf $$run && mkdir -p $$run && cd $$run || exit 1; \
+	case $(3) in \
+	    none) timing=""; options="-nospecify" ;; \
+	    slow|fast) \
+	        delays=$$( [ $(3) = slow ] && echo max || echo min ); \
+	        CORNER=$(3) DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SPEF)) OUT=$$run/timing.args \
+	            timeout 900 openroad -exit -no_init $(abspath tests/scan/shift_timing.tcl) > timing.log 2>&1 \
+	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $(3)"; exit 1; }; \
+	        timing=$$(cat timing.args); \
+	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$(3).sdf -tchk_report tchk.tsv" ;; \
+	    *) echo "capture $(2): FAIL, no corner $(3)"; exit 1 ;; \
+	esac; \
+	start=$$(date +%s); \
+	timeout 3600 poppy sim -f ../files.f $$options --top tb_capture --seed $(CAPTURE_SEED) --threads $(CAPTURE_THREADS) \
+	    +map=../gen/capture_map.hex +chains=../gen/capture_chains.hex +patterns=$(CAPTURE_PATTERNS) \
+	    +seed=$(CAPTURE_SEED) +results=registers.txt $$timing $(4) > sim.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	figure() { sed -n "s/^FIGURE capture_$$1 //p" sim.log; }; \
+	problems=""; \
+	[ $$status -eq 0 ] || problems="$$problems, simulator exit $$status"; \
+	grep -q '^[0-9]* passed, 0 failed$$' sim.log || problems="$$problems, patterns failed"; \
+	[ "$$(figure mismatches)" = 0 ] || problems="$$problems, $$(figure mismatches) mismatches"; \
+	[ "$$(figure unknown_expected)" = 0 ] || problems="$$problems, $$(figure unknown_expected) unknown expected bits"; \
+	sram=0; other=0; \
+	if [ $(3) != none ]; then \
+	    grep -q '^\[sdf\] .*(0 not found, .* parse errors 0;' sim.log \
+	        || problems="$$problems, SDF not annotated whole"; \
+	    if [ -f tchk.tsv ]; then \
+	        awk -F'\t' 'NR > 1 && $$2 ~ /^tb_capture[.]dut[.]/ { print $$3, $$4 }' tchk.tsv | sort | uniq -c > tchk_summary.txt; \
+	        sram=$$(awk '$$2 ~ /^RM_IHPSG13_/ { n += $$1 } END { print n + 0 }' tchk_summary.txt); \
+	        other=$$(awk '$$2 !~ /^RM_IHPSG13_/ { n += $$1 } END { print n + 0 }' tchk_summary.txt); \
+	        awk -F'\t' 'NR > 1 && $$3 !~ /^RM_IHPSG13_/' tchk.tsv | head -1000 > tchk_cells.tsv; \
+	        rm -f tchk.tsv; \
+	        [ $$other -eq 0 ] || problems="$$problems, $$other timing-check violations outside the SRAMs"; \
+	    else \
+	        problems="$$problems, no timing-check report"; \
+	    fi; \
+	fi; \
+	grep -E '^(capture|\[sdf\]|FATAL)' sim.log | head -12; \
+	verdict=$$( [ -z "$$problems" ] && echo PASS || echo FAIL ); \
+	echo "capture $(2): $$verdict$$problems; $$(figure patterns) patterns, seed $(CAPTURE_SEED), $$(figure registers_compared) registers compared, $$(figure registers_left_out) left out, $$(figure mismatches) mismatches, both values $$(figure both_values_percent)%, changed $$(figure changed_percent)%, $$sram SRAM check violations not judged, $$seconds s" \
+	    | tee verdict.txt; \
+	[ -z "$$problems" ]
+endef
+
+# Every corner runs before the result is taken. No fault coverage comes from
+# this check: the machine has no pattern generator or fault simulator.
+check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_SDF)
+	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SPEF); do \
+	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
+	done
+	$(call capture_prepare,$(CAPTURE_DIR),$(CAPTURE_NETLIST))
+	@failed=""; for corner in $(CAPTURE_CORNERS); do \
+	    ( $(call capture_simulate,$(CAPTURE_DIR),$$corner,$$corner,) ) || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-capture: failed in$$failed"; exit 1; fi
+
+# The comparison must fail on a flipped expected bit and on a netlist whose
+# chains hold two registers in each other's place, and the reference must
+# leave exactly the left-out registers unknown when they are compared too.
+# All run at zero delay, and this target passes only when each run fails so.
+CAPTURE_FAULTS := $(CAPTURE_DIR)/faults
+
+capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
+	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
+	$(call capture_prepare,$(CAPTURE_FAULTS)/flip,$(CAPTURE_NETLIST))
+	@flip=$$(awk -F, 'NR > 1 && $$6 == 1 { print $$1; exit }' $(CAPTURE_FAULTS)/flip/gen/registers.csv); \
+	( $(call capture_simulate,$(CAPTURE_FAULTS)/flip,none,none,+flip_expected=$$flip) ); \
+	if [ $$? -ne 0 ] && grep -q '^capture: pattern 0, .*captured' $(CAPTURE_FAULTS)/flip/none/sim.log; then \
+	    echo "capture-faults: flipped expected bit of register $$flip seen to fail"; \
+	else \
+	    echo "capture-faults: flipped expected bit of register $$flip not seen"; exit 1; \
+	fi
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/flip,all,none,+compare_all) ); \
+	left=$$(awk -F, 'NR > 1 && $$6 == 0' $(CAPTURE_FAULTS)/flip/gen/registers.csv | wc -l); \
+	unknown=$$(sed -n 's/^FIGURE capture_unknown_registers //p' $(CAPTURE_FAULTS)/flip/all/sim.log); \
+	mismatches=$$(sed -n 's/^FIGURE capture_mismatches //p' $(CAPTURE_FAULTS)/flip/all/sim.log); \
+	if [ "$$left" -gt 0 ] && [ "$$unknown" = "$$left" ] && [ "$$mismatches" = 0 ]; then \
+	    echo "capture-faults: every register compared, the $$left left out seen unknown in the reference"; \
+	else \
+	    echo "capture-faults: every register compared, $$unknown unknown in the reference for $$left left out"; exit 1; \
+	fi
+	mkdir -p $(CAPTURE_FAULTS)/swap
+	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(CAPTURE_FAULTS)/swap/view.csv timeout 600 \
+	    laypnr -exit tests/scan/chain_view.tcl > $(CAPTURE_FAULTS)/swap/view.log 2>&1 \
+	    || { tail -20 $(CAPTURE_FAULTS)/swap/view.log; exit 1; }
+	python3 tests/scan/swap_registers.py $(CAPTURE_NETLIST) $(CAPTURE_FAULTS)/swap/view.csv \
+	    $(CAPTURE_FAULTS)/swap/swapped.v
+	$(call capture_prepare,$(CAPTURE_FAULTS)/swap,$(CAPTURE_FAULTS)/swap/swapped.v)
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/swap,none,none,) ); \
+	if [ $$? -ne 0 ] && grep -q '^capture: pattern .*captured' $(CAPTURE_FAULTS)/swap/none/sim.log; then \
+	    echo "capture-faults: netlist with two chain registers exchanged seen to fail"; \
+	else \
+	    echo "capture-faults: netlist with two chain registers exchanged not seen"; exit 1; \
+	fi
