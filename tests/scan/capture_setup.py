@@ -9,6 +9,7 @@ import hashlib
 import os
 import re
 import sys
+import textwrap
 
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -563,6 +564,10 @@ def table(handle, headings, rows):
     handle.write(rule + "\n\n")
 
 
+def paragraph(handle, text):
+    handle.write(textwrap.fill(text, width=79) + "\n\n")
+
+
 def write_lists(args, registers, left_out, stages, fed, crossing):
     pairs = {}
     for name in crossing:
@@ -574,35 +579,35 @@ def write_lists(args, registers, left_out, stages, fed, crossing):
         handle.write(f"{rule}\n.. {os.path.basename(args.lists)} : scan capture registers by source\n{rule}\n\n")
         title = "Scan capture: registers by source"
         handle.write("=" * len(title) + "\n" + title + "\n" + "=" * len(title) + "\n\n")
-        handle.write("tests/scan/capture_setup.py wrote these lists from the routed netlist (SHA-256 prefix "
+        paragraph(handle, "tests/scan/capture_setup.py wrote these lists from the routed netlist (SHA-256 prefix "
                      f"{sha_prefix(args.netlist)}), read with the chain definition written from its database. "
                      "Each register's data, reset and clock cones were walked back through combinational "
-                     "cells and clock gates to registers, ports, tie cells, latches and SRAM outputs.\n\n")
+                     "cells and clock gates to registers, ports, tie cells, latches and SRAM outputs.")
 
         handle.write("1. Left out\n===========\n\n")
-        handle.write(f"{len(left_out)} registers are left out of the comparison, because the value that they "
+        paragraph(handle, f"{len(left_out)} registers are left out of the comparison, because the value that they "
                      "capture depends on a source whose state the chains do not set. They are listed "
-                     "below with that source.\n\n")
+                     "below with that source.")
         table(handle, ["Register", "Reason"], [[name, "; ".join(registers[name]["reasons"])] for name in left_out])
 
         handle.write("2. Synchronizers\n================\n\n")
-        handle.write(f"{len(stages)} registers are synchronizer stages. A first stage takes an asynchronous "
+        paragraph(handle, f"{len(stages)} registers are synchronizer stages. A first stage takes an asynchronous "
                      "port, a tie cell or a register of another clock domain, and feeds only the data input "
                      "of the second stage. Every stage is on a chain and is compared, because in scan mode "
-                     "every register runs on scan_clk and the shift mode times these paths.\n\n")
+                     "every register runs on scan_clk and the shift mode times these paths.")
         table(handle, ["Register", "Stage", "Takes"],
               [[name, *registers[name]["stage"]] for name in stages])
 
-        handle.write(f"{len(fed)} registers take data from a synchronizer stage, as listed below. Each "
-                     "stage is loaded by the chains, so these are compared.\n\n")
+        paragraph(handle, f"{len(fed)} registers take data from a synchronizer stage, as listed below. Each "
+                     "stage is loaded by the chains, so these are compared.")
         table(handle, ["Register", "Synchronizer stages"],
               [[name, " ".join(registers[name]["synchronizers"])] for name in fed])
 
         handle.write("3. Data from another clock domain\n=================================\n\n")
-        handle.write(f"{len(crossing)} registers take data from a register of another clock domain or from "
+        paragraph(handle, f"{len(crossing)} registers take data from a register of another clock domain or from "
                      "an asynchronous port. All of them are compared. The table below counts them by "
                      "source and by the clock root of the register, and the build's registers.csv names "
-                     "each one.\n\n")
+                     "each one.")
         table(handle, ["Source", "Register clock root", "Registers"],
               [[origin, domain, count] for (origin, domain), count in sorted(pairs.items())])
 
