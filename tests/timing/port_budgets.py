@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# port_budgets.py : bench plusargs from the constraints as the timer read them
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+# port group, direction, match, clock in each mode, plusarg stem
+GROUPS = [
+    ("mod", "input",  r"mod_",  {"wideband": "clk_wb_core", "narrowband": "clk_nb_core"}, "mod_in"),
+    ("fb",  "input",  r"fb_",   {"wideband": "clk_wb_core", "narrowband": "clk_nb_core"}, "fb_in"),
+    ("tx",  "output", r"tx_",   {"wideband": "clk_wb_core", "narrowband": "clk_nb_core"}, "tx_out"),
+    ("ahb", "input",  r"ahb_",  {"wideband": "hclk", "narrowband": "hclk"}, "ahb_in"),
+    ("ahb", "output", r"ahb_",  {"wideband": "hclk", "narrowband": "hclk"}, "ahb_out"),
+]
+
+DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\] (-max|-min)"
+                   r".*\[get_ports \{?([^}\]]+)\}?\]\s*$")
+
+
+def delays(path):
+    """{(direction, port): {side: (value, clock)}} of every port delay."""
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = DELAY.match(line)
+            if match:
+                direction, value, clock, side, port = match.groups()
+                found.setdefault((direction, port.strip()), {})[side[1:]] = (float(value), clock)
+    if not found:
+        raise SystemExit(f"port_budgets: no port delay in {path}")
+    return found
+
+
+def figures(path):
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "latency_ns":
+                found[words[1]] = float(words[2])
+    return found
+
+
+def group_value(found, direction, stem, clock, side, path):
+    values = {value for (kind, port), sides in found.items()
+              if kind == direction and port.startswith(stem) and side in sides
+              for value, named in [sides[side]] if named == clock}
+    others = [port for (kind, port), sides in found.items()
+              if kind == direction and port.startswith(stem) and (side not in sides or sides[side][1] != clock)]
+    if others:
+        raise SystemExit(f"port_budgets: {path}: {others[0]} has no {side} {direction} delay on {clock}")
+    if len(values) != 1:
+        raise SystemExit(f"port_budgets: {path}: {stem}* {direction}s hold {len(values)} {side} delays on {clock}")
+    return values.pop()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--corner", choices=["slow", "fast"], required=True)
+    options = parser.parse_args()
+    base = f"{options.dir}/{options.corner}"
+
+    wideband = figures(f"{base}.wideband.figures")
+    narrowband = figures(f"{base}.narrowband.figures")
+    try:
+        latency = {"wb": wideband["clk_wb_core"], "nb": narrowband["clk_nb_core"], "hclk": wideband["hclk"]}
+    except KeyError as missing:
+        raise SystemExit(f"port_budgets: no latency of {missing} for the {options.corner} corner")
+    if abs(narrowband.get("hclk", -1.0) - latency["hclk"]) > 0.001:
+        raise SystemExit("port_budgets: hclk arrives differently in the two modes")
+
+    # Inputs change at the slow corner's latest and the fast corner's earliest
+    # time; outputs are sampled at the latest time the budget allows.
+    input_side = "max" if options.corner == "slow" else "min"
+    plusargs = ["+port_timing"]
+    print(f"port budgets, {options.corner} corner (inputs at their {input_side} delay, outputs at their max)")
+    for mode, suffix in (("wideband", "_wb"), ("narrowband", "_nb")):
+        path = f"{base}.{mode}.sdc"
+        found = delays(path)
+        for group, direction, stem, clocks, plusarg in GROUPS:
+            if group == "ahb" and mode != "wideband":
+                continue
+            side = input_side if direction == "input" else "max"
+            value = group_value(found, direction, stem, clocks[mode], side, path)
+            name = plusarg + (suffix if group != "ahb" else "")
+            plusargs.append(f"+{name}_ns={value:.4f}")
+            print(f"  {name:<12} {value:7.4f} ns  ({side} {direction} delay on {clocks[mode]}, {mode})")
+
+    with open(f"{base}.latency", "w") as handle:
+        handle.write(" ".join(f"+{name}_latency_ns={value:.4f}" for name, value in latency.items()) + "\n")
+    with open(f"{base}.ports", "w") as handle:
+        handle.write(" ".join(plusargs) + "\n")
+    for name, value in latency.items():
+        print(f"  {name + '_latency':<12} {value:7.4f} ns  (mean clock arrival at the registers)")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
