@@ -22,7 +22,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: check-clock check-util check-mux check-scan check-reset checks
 
-checks: check-util check-clock check-mux check-scan check-reset
+checks: check-util check-clock check-mux check-scan check-reset check-timing-sim check-sdf-extraction
 
 # -----------------------------------------------------------------------------
 # Layout checks in the router's timer
@@ -97,3 +97,131 @@ endef
 check-reset: $(BUILD)/synth/$(DESIGN).v
 	$(call reset_run,rtl,$(CHECK_RTL))
 	$(call reset_run,netlist,$(BUILD)/synth/$(DESIGN).v)
+
+# -----------------------------------------------------------------------------
+# SDF and timing simulation of the routed netlist
+# -----------------------------------------------------------------------------
+
+SDF_DIR     := $(BUILD)/sdf
+SDF_DEF     ?= $(BUILD)/7_eco.def
+SDF_THREADS ?= 4
+
+# Sign-off's last extraction, for check-sdf-extraction
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+.PHONY: sdf check-sdf-extraction check-timing-sim
+
+# Parasitics once, then a session for each corner and mode: the wideband one
+# writes the SDF, both give the mean clock arrivals and port budgets.
+sdf:
+	@test -f $(SDF_DEF) || { echo "sdf: no layout $(SDF_DEF)"; exit 1; }
+	@rm -rf $(SDF_DIR) && mkdir -p $(SDF_DIR)
+	@start=$$(date +%s); \
+	OUT_DIR=$(SDF_DIR) DEF_IN=$(SDF_DEF) THREADS=$(SDF_THREADS) \
+	    openroad -no_splash -exit scripts/sdf_parasitics.tcl > $(SDF_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(SDF_DIR)/parasitics.log; exit 1; }; \
+	grep -h '^parasitics:' $(SDF_DIR)/parasitics.log; \
+	for corner in slow fast; do \
+	    for mode in wideband narrowband; do \
+	        CORNER=$$corner MODE=$$mode SDF=$$([ $$mode = wideband ] && echo 1 || echo 0) OUT_DIR=$(SDF_DIR) \
+	        DEF_IN=$(SDF_DEF) SPEF_IN=$(SDF_DIR)/$$corner.spef THREADS=$(SDF_THREADS) \
+	            openroad -no_splash -exit scripts/write_sdf.tcl > $(SDF_DIR)/$$corner.$$mode.log 2>&1 \
+	            || { tail -20 $(SDF_DIR)/$$corner.$$mode.log; exit 1; }; \
+	    done; \
+	    grep -h '^sdf:' $(SDF_DIR)/$$corner.wideband.log; \
+	    python3 tests/timing/port_budgets.py --dir $(SDF_DIR) --corner $$corner || exit 1; \
+	done; \
+	sha256sum $(SDF_DEF) > $(SDF_DIR)/source.txt; \
+	echo "sdf: $(SDF_DIR)/slow.sdf and fast.sdf in $$(( $$(date +%s) - start )) s"
+
+# The corner copies must be sign-off's own, byte for byte but for the date.
+check-sdf-extraction:
+	@for corner in slow fast; do \
+	    ours=$(SDF_DIR)/$$corner.spef; \
+	    theirs=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); \
+	    test -f $$ours || { echo "check-sdf-extraction: no $$ours, run make sdf"; exit 1; }; \
+	    test -n "$$theirs" || { echo "check-sdf-extraction: no $$corner parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }; \
+	    if cmp -s <(grep -v '^\*DATE' $$ours) <(grep -v '^\*DATE' $$theirs); then \
+	        echo "check-sdf-extraction: $$corner.spef equals $$theirs but for its date"; \
+	    else \
+	        echo "check-sdf-extraction: $$corner.spef differs from $$theirs"; exit 1; \
+	    fi; \
+	done
+
+TSIM_DIR       := $(BUILD)/timing_sim
+TSIM_NETLIST   ?= $(BUILD)/7_eco.v
+TSIM_CORNERS   ?= slow fast
+TSIM_RUNS      ?= tests/timing/runs.txt
+TSIM_JOBS      ?= 4
+TSIM_TIMEOUT   ?= 1800
+TSIM_ALLOWANCE ?= 0.2
+TSIM_EXTRA     ?=
+
+TSIM_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(TSIM_RUNS))
+TSIM_CASES := $(foreach corner,$(TSIM_CORNERS),$(foreach run,$(TSIM_NAMES),$(TSIM_DIR)/$(corner)/$(run)/verdict.txt))
+
+# The SRAMs' fast views are characterized at -55 C.
+# $(call tsim_libs,CELL_CORNER,SRAM_CORNER)
+tsim_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+            $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_c2_bm_bist_$(2).lib)
+TSIM_LIBS_slow := $(call tsim_libs,slow_1p08V_125C,slow_1p08V_125C)
+TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Both fields of each SDF triplet hold the corner's delay; the slow corner
+# reads the maximum and the fast one the minimum. Notifiers do not toggle,
+# so a violation is reported and leaves the register's value as the model
+# takes it; verdict.py fails every line that explained.txt does not explain.
+# $(call timing_sim,CORNER,RUN)
+define timing_sim
+	@rm -rf $(TSIM_DIR)/$(1)/$(2) && mkdir -p $(TSIM_DIR)/$(1)/$(2)
+	@ln -s $(abspath tests) $(TSIM_DIR)/$(1)/$(2)/tests
+	@cd $(TSIM_DIR)/$(1)/$(2) && start=$$(date +%s); \
+	timeout $(TSIM_TIMEOUT) poppy sim -f ../../files.f --top tb_txcal --top clock_monitor \
+	    --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
+	    -sdf $(if $(filter fast,$(1)),min,max):tb_txcal.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
+	    -neg_tchk -tchk_report checks.tsv $(TSIM_EXTRA) \
+	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $(abspath $(SDF_DIR))/$(1).ports ../monitor) \
+	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
+	status=$$?; \
+	echo $$(( $$(date +%s) - start )) > seconds; \
+	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
+	    --checks checks.tsv --explained $(abspath tests/timing/explained.txt) --facts ../facts \
+	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))) \
+	    > verdict.txt; \
+	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
+	head -1 verdict.txt
+endef
+
+$(TSIM_DIR)/%/verdict.txt:
+	$(call timing_sim,$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)))
+
+# The SDF is made again when the routed DEF is not the one it was made from.
+# Each simulation prints its verdict line, and every one runs before the
+# result is taken.
+check-timing-sim:
+	@test -f $(TSIM_NETLIST) || { echo "check-timing-sim: no netlist $(TSIM_NETLIST)"; exit 1; }
+	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
+	@sha256sum --status -c $(SDF_DIR)/source.txt 2>/dev/null || $(MAKE) --no-print-directory sdf
+	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
+	@printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(BENCH_FILES) tests/timing/clock_monitor.sv) \
+	    +incdir+$(abspath tb) > $(TSIM_DIR)/files.f
+	@$(foreach corner,$(TSIM_CORNERS),mkdir -p $(TSIM_DIR)/$(corner) && \
+	    python3 tests/timing/clock_limits.py --netlist $(TSIM_NETLIST) $(addprefix --liberty ,$(TSIM_LIBS_$(corner))) \
+	        --figures $(SDF_DIR)/$(corner).wideband.figures --sdc $(SDF_DIR)/$(corner).wideband.sdc \
+	        --allowance-ns $(TSIM_ALLOWANCE) --plusargs $(TSIM_DIR)/$(corner)/monitor \
+	        --facts $(TSIM_DIR)/$(corner)/facts > $(TSIM_DIR)/$(corner)/clock_limits.txt \
+	        || { cat $(TSIM_DIR)/$(corner)/clock_limits.txt; exit 1; };)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(TSIM_JOBS) $(TSIM_CASES); \
+	echo "check-timing-sim: $$(( $$(date +%s) - start )) s for $(words $(TSIM_CASES)) simulations"
+	@passed=0; failed=0; \
+	for verdict in $(TSIM_CASES); do \
+	    if grep -q '^timing-sim .*: PASS' $$verdict 2>/dev/null; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        cat $$verdict 2>/dev/null || echo "timing-sim $$verdict: FAIL (no verdict)"; \
+	    fi; \
+	done; \
+	echo "timing-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
