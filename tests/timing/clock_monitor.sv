@@ -66,6 +66,7 @@ module pulse_watch #(
         if (SELECTS && $realtime >= from_ns) begin
             changes++;
             last_change = $realtime;
+            $display("TSIM SELECT %0.3f", $realtime);
         end
     end
 
@@ -120,6 +121,10 @@ module pulse_watch #(
 endmodule
 
 module clock_monitor;
+
+    // rate requests at the port, for the windows of explained.txt
+    always @(tb_txcal.rate_nb)
+        $display("TSIM REQUEST %0.3f", $realtime);
 
     // sample clock of the core, behind the rate mux
     pulse_watch #(.NAME("rate_mux"), .SELECTS(1)) rate_mux (

@@ -4,7 +4,6 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -23,6 +22,12 @@ ANNOTATION = re.compile(
 CHECK_SUMMARY = re.compile(r"^\[tchk\] timing checks \(([^,]+), unit 1ps\): (\d+) violation")
 
 
+def matches(name, pattern):
+    """Glob with * and ? only, so that the brackets of bus bits stay literal."""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
+
+
 class Explanations:
     def __init__(self, path, corner):
         self.violations = []
@@ -33,9 +38,11 @@ class Explanations:
                 if not words or words[0].startswith("#"):
                     continue
                 if words[0] == "violation" and len(words) >= 7:
+                    after_request = words[4] == "request"
+                    from_ns = 0.0 if after_request else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
                     self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
-                                            "from": float(words[4]), "to": to_ns,
+                                            "request": after_request, "from": from_ns, "to": to_ns,
                                             "reason": " ".join(words[6:]), "line": number, "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
                     counts = dict(item.split("=") for item in words[2].split(",")) if "=" in words[2] else None
@@ -46,10 +53,14 @@ class Explanations:
                 else:
                     raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
 
-    def explain(self, check, instance, cell, time_ns):
+    def explain(self, check, instance, cell, time_ns, requests):
         for entry in self.violations:
-            if (check in entry["checks"] and fnmatch.fnmatchcase(instance, entry["instance"])
-                    and fnmatch.fnmatchcase(cell, entry["cell"]) and entry["from"] <= time_ns < entry["to"]):
+            if entry["request"]:
+                inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
+            else:
+                inside = entry["from"] <= time_ns < entry["to"]
+            if (inside and check in entry["checks"] and matches(instance, entry["instance"])
+                    and matches(cell, entry["cell"])):
                 entry["seen"] += 1
                 return entry
         return None
@@ -147,6 +158,7 @@ def main():
     else:
         reported = int(summary[0].group(2))
         notes.append(f"checks {summary[0].group(1)}")
+    requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
     rows = 0
     unexplained = []
     try:
@@ -164,7 +176,7 @@ def main():
                 prefix = options.scope + "."
                 if instance.startswith(prefix):
                     instance = instance[len(prefix):]
-                if explanations.explain(fields[3], instance, fields[2], int(fields[0]) / 1000.0) is None:
+                if explanations.explain(fields[3], instance, fields[2], int(fields[0]) / 1000.0, requests) is None:
                     unexplained.append(f"{fields[3]} {instance} ({fields[2]}) at {int(fields[0]) / 1000.0:.3f} ns, "
                                        f"short by {fields[7]} ps")
     except OSError as error:
