@@ -174,6 +174,7 @@ TSIM_JOBS      ?= 4
 TSIM_TIMEOUT   ?= 1800
 TSIM_ALLOWANCE ?= 0.2
 TSIM_EXTRA     ?=
+TSIM_EXPLAINED ?= tests/timing/explained.txt
 
 TSIM_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(TSIM_RUNS))
 TSIM_CASES := $(foreach corner,$(TSIM_CORNERS),$(foreach run,$(TSIM_NAMES),$(TSIM_DIR)/$(corner)/$(run)/verdict.txt))
@@ -203,7 +204,7 @@ define timing_sim
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
-	    --checks checks.tsv --explained $(abspath tests/timing/explained.txt) --facts ../facts \
+	    --checks checks.tsv --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts \
 	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))) \
 	    > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
