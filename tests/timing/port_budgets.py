@@ -16,8 +16,8 @@ GROUPS = [
     ("ahb", "output", r"ahb_",  {"wideband": "hclk", "narrowband": "hclk"}, "ahb_out"),
 ]
 
-DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\] (-max|-min)"
-                   r".*\[get_ports \{?([^}\]]+)\}?\]\s*$")
+DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\](.*)"
+                   r"\[get_ports (?:\{([^}]+)\}|(\S+))\]\s*$")
 
 
 def delays(path):
@@ -25,10 +25,15 @@ def delays(path):
     found = {}
     with open(path) as handle:
         for line in handle:
+            if not re.match(r"^set_(input|output)_delay ", line):
+                continue
             match = DELAY.match(line)
-            if match:
-                direction, value, clock, side, port = match.groups()
-                found.setdefault((direction, port.strip()), {})[side[1:]] = (float(value), clock)
+            if not match:
+                raise SystemExit(f"port_budgets: {path}: cannot read '{line.strip()}'")
+            direction, value, clock, options, braced, bare = match.groups()
+            sides = [side for side in ("max", "min") if f"-{side}" in options.split()] or ["max", "min"]
+            for side in sides:
+                found.setdefault((direction, braced or bare), {})[side] = (float(value), clock)
     if not found:
         raise SystemExit(f"port_budgets: no port delay in {path}")
     return found
@@ -54,7 +59,8 @@ def group_value(found, direction, stem, clock, side, path):
         raise SystemExit(f"port_budgets: {path}: {others[0]} has no {side} {direction} delay on {clock}")
     if len(values) != 1:
         raise SystemExit(f"port_budgets: {path}: {stem}* {direction}s hold {len(values)} {side} delays on {clock}")
-    return values.pop()
+    count = sum(1 for kind, port in found if kind == direction and port.startswith(stem))
+    return values.pop(), count
 
 
 def main():
@@ -85,10 +91,10 @@ def main():
             if group == "ahb" and mode != "wideband":
                 continue
             side = input_side if direction == "input" else "max"
-            value = group_value(found, direction, stem, clocks[mode], side, path)
+            value, count = group_value(found, direction, stem, clocks[mode], side, path)
             name = plusarg + (suffix if group != "ahb" else "")
             plusargs.append(f"+{name}_ns={value:.4f}")
-            print(f"  {name:<12} {value:7.4f} ns  ({side} {direction} delay on {clocks[mode]}, {mode})")
+            print(f"  {name:<12} {value:7.4f} ns  ({side} {direction} delay on {clocks[mode]}, {mode}, {count} ports)")
 
     with open(f"{base}.latency", "w") as handle:
         handle.write(" ".join(f"+{name}_latency_ns={value:.4f}" for name, value in latency.items()) + "\n")
