@@ -203,8 +203,9 @@ define timing_sim
 	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
+	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
-	    --checks checks.tsv --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts \
+	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts \
 	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))) \
 	    > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
