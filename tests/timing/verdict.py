@@ -4,23 +4,9 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import re
 import sys
-
-ANNOTATION = re.compile(
-    r"^\[sdf\] (?P<file>\S+) \((?P<field>\w+), scope (?P<scope>\S+)\): "
-    r"cells (?P<matched>\d+)/(?P<cells>\d+) matched \((?P<not_found>\d+) not found, (?P<mismatch>\d+) CELLTYPE mismatch\); "
-    r"IOPATH (?P<iopath>\d+) \((?P<iopath_applied>\d+) applied\); "
-    r"INTERCONNECT/PORT (?P<interconnect>\d+) \((?P<interconnect_applied>\d+) applied, (?P<unresolved>\d+) unresolved\); "
-    r"TIMINGCHECK (?P<checks>\d+) \((?P<checks_applied>\d+) applied\); "
-    r"empty selected delval components (?P<empty_delval>\d+); "
-    r"negative delays clamped (?P<clamped>\d+); skipped constructs (?P<skipped>\d+); parse errors (?P<parse_errors>\d+); "
-    r"NTC .*?, (?P<infeasible_checks>\d+) infeasible; "
-    r"coverage: (?P<full>\d+) of (?P<annotatable>\d+) annotatable instances fully annotated "
-    r"\((?P<partial_instances>\d+) partial, (?P<unannotated>\d+) not, (?P<path_rows_at_default>\d+) path rows at default\)")
-
-CHECK_SUMMARY = re.compile(r"^\[tchk\] timing checks \(([^,]+), unit 1ps\): (\d+) violation")
-
 
 def matches(name, pattern):
     """Glob with * and ? only, so that the brackets of bus bits stay literal."""
@@ -72,7 +58,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--status", type=int, required=True, help="exit code of the simulation")
-    parser.add_argument("--checks", required=True, help="the simulator's timing-check report")
+    parser.add_argument("--report", required=True, help="the simulator's annotation and timing checks as JSON")
     parser.add_argument("--explained", required=True)
     parser.add_argument("--facts", required=True)
     parser.add_argument("--monitor", required=True, help="the monitor's plusargs")
@@ -81,7 +67,6 @@ def main():
     options = parser.parse_args()
 
     misses = []
-    notes = []
     explanations = Explanations(options.explained, options.corner)
 
     with open(options.log, errors="replace") as handle:
@@ -98,7 +83,10 @@ def main():
     bench_fails = [line for line in log if line.startswith("FAIL ")]
     if bench_fails:
         misses.append(f"{len(bench_fails)} bench FAIL lines, first: {bench_fails[0]}")
-    errors = [line for line in log if re.match(r"^(ERROR|FATAL|poppy: error)", line)]
+    with open(options.report) as handle:
+        report = json.load(handle)
+    misses += [f"simulator output: {problem}" for problem in report["problems"]]
+    errors = report["error_lines"]
     if errors:
         misses.append(f"{len(errors)} error lines, first: {errors[0]}")
 
@@ -110,77 +98,50 @@ def main():
         for line in handle:
             key, value = line.split()
             facts[key] = int(value)
-    summaries = [ANNOTATION.match(line) for line in log if line.startswith("[sdf]")]
-    if len(summaries) != 1 or summaries[0] is None:
-        misses.append(f"annotation summary: {len(summaries)} [sdf] lines, none readable" if not any(summaries)
-                      else "annotation summary unreadable")
-        annotated = None
-    else:
-        annotated = {key: (int(value) if value.isdigit() else value) for key, value in summaries[0].groupdict().items()}
+    annotated = report["annotation"]
+    if annotated is not None:
         if annotated["scope"] != options.scope:
             misses.append(f"SDF annotated at {annotated['scope']}, not {options.scope}")
         expected = {name: count for name, (count, _) in explanations.counts.items()}
         wanted = [
-            ("cells matched", annotated["matched"], annotated["cells"]),
-            ("cells not found", annotated["not_found"], 0),
-            ("CELLTYPE mismatches", annotated["mismatch"], 0),
+            ("cells matched", annotated["matched_cells"], annotated["sdf_cells"]),
+            ("cells not found", annotated["cells_not_found"], 0),
+            ("cell type mismatches", annotated["celltype_mismatches"], 0),
             ("annotatable instances", annotated["annotatable"], facts["timed_instances"]),
-            ("SDF cells", annotated["cells"], facts["timed_instances"] + 1),
-            ("IOPATH applied", annotated["iopath_applied"], annotated["iopath"]),
-            ("INTERCONNECT applied", annotated["interconnect_applied"],
-             annotated["interconnect"] - expected.get("interconnect_not_applied", 0)),
-            ("INTERCONNECT unresolved", annotated["unresolved"], 0),
-            ("TIMINGCHECK applied", annotated["checks_applied"], annotated["checks"]),
+            ("SDF cells", annotated["sdf_cells"], facts["timed_instances"] + 1),
+            ("paths applied", annotated["paths_applied"], annotated["paths"]),
+            ("wires applied", annotated["wires_applied"], annotated["wires"] - expected.get("wires_not_applied", 0)),
+            ("wires unresolved", annotated["wires_unresolved"], 0),
+            ("timing checks applied", annotated["checks_applied"], annotated["checks"]),
             ("negative delays clamped", annotated["clamped"], 0),
             ("skipped constructs", annotated["skipped"], 0),
             ("parse errors", annotated["parse_errors"], 0),
             ("instances not annotated", annotated["unannotated"], 0),
-            ("instances fully or partly annotated", annotated["full"] + annotated["partial_instances"],
+            ("instances fully or partly annotated", annotated["fully_annotated"] + annotated["partial_instances"],
              annotated["annotatable"]),
         ]
-        for name in ("empty_delval", "infeasible_checks", "partial_instances", "path_rows_at_default"):
+        for name in ("empty_delval", "infeasible_checks", "partial_instances", "paths_at_model_default"):
             wanted.append((name.replace("_", " "), annotated[name], expected.get(name, 0)))
         for label, seen, needed in wanted:
             if seen != needed:
                 misses.append(f"annotation: {label} {seen}, expected {needed}")
         # The simulator's own warning counts path and check entries, not wires
-        not_applied = [int(found) for line in log for found in re.findall(r"(\d+) entries were not applied", line)]
-        if sum(not_applied):
-            misses.append(f"annotation: the simulator warns of {sum(not_applied)} SDF entries not applied")
+        if report["entries_not_applied"]:
+            misses.append(f"annotation: the simulator warns of {report['entries_not_applied']} SDF entries not applied")
 
     # -------------------------------------------------------------------------
     # Timing checks
     # -------------------------------------------------------------------------
-    summary = [CHECK_SUMMARY.match(line) for line in log if line.startswith("[tchk]")]
-    reported = None
-    if len(summary) != 1 or summary[0] is None:
-        misses.append("timing-check summary missing or unreadable")
-    else:
-        reported = int(summary[0].group(2))
-        notes.append(f"checks {summary[0].group(1)}")
     requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
-    rows = 0
+    reported = report["check_count"]
+    rows = len(report["violations"])
     unexplained = []
-    try:
-        with open(options.checks) as handle:
-            header = handle.readline().rstrip("\n").split("\t")
-            if header != ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]:
-                misses.append(f"timing-check report {options.checks} has an unknown header")
-            for line in handle:
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 8 or not fields[0].isdigit():
-                    misses.append(f"timing-check report: unreadable line '{line.strip()}'")
-                    continue
-                rows += 1
-                instance = fields[1]
-                prefix = options.scope + "."
-                if instance.startswith(prefix):
-                    instance = instance[len(prefix):]
-                if explanations.explain(fields[3], instance, fields[2], int(fields[0]) / 1000.0, requests) is None:
-                    unexplained.append(f"{fields[3]} {instance} ({fields[2]}) at {int(fields[0]) / 1000.0:.3f} ns, "
-                                       f"short by {fields[7]} ps")
-    except OSError as error:
-        misses.append(f"no timing-check report: {error}")
+    prefix = options.scope + "."
+    for row in report["violations"]:
+        instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests) is None:
+            unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
+                               f"short by {row['short_by_ps']} ps")
     if reported is not None and reported != rows:
         misses.append(f"timing-check summary gives {reported} lines, the report holds {rows}")
     if unexplained:
@@ -215,7 +176,7 @@ def main():
     shortest = ", ".join(f"{root} {root_lines[root][0].group(3)}/{root_lines[root][0].group(4)}"
                          for root in roots if len(root_lines.get(root, [])) == 1)
     facts_line = (f"{rows} timing-check lines, {rows - len(unexplained)} explained; "
-                  f"{annotated['full'] + annotated['partial_instances'] if annotated else 0} instances annotated; "
+                  f"{annotated['fully_annotated'] + annotated['partial_instances'] if annotated else 0} instances annotated; "
                   f"rate mux changes {changes[0] if len(changes) == 1 else '?'}; "
                   f"shortest high/low ns {shortest}")
     print(f"timing-sim {options.name}: {'FAIL' if misses else 'PASS'} ({facts_line})")
