@@ -1,0 +1,368 @@
+.. ---------------------------------------------------------------------------
+.. timing_simulation.rst : timing simulation of the routed netlist
+.. ---------------------------------------------------------------------------
+
+=====================================
+Timing simulation of the routed block
+=====================================
+
+The routed netlist of release 1.1 (``7_eco.v``, with scan) was simulated with
+the kit's cell and SRAM models, their specify blocks and timing checks on, and
+SDF written from the routed layout at the slow and the fast corner. The bench
+is ``tb/tb_txcal.sv`` with its port-budget timing, and a second top
+(``tests/timing/clock_monitor.sv``) watches the clock roots. The layout is the
+signed-off one, ``7_eco.def`` with SHA-256 prefix 4281b08991c7, copied into a
+scratch build folder (``<build>`` below). The SDF was made at commit 6d7d739
+and the simulations ran at 342cc0d in a clean tree, with no change to the
+SDF's scripts between them.
+
+1. Extraction and SDF
+=====================
+
+The SDF, clock arrivals and port budgets come from one make target::
+
+    make sdf BUILD=<build>/txcal
+
+It extracts the routed DEF once in OpenROAD with OpenRCX and the kit's rules
+(``IHP_rcx_patterns.rules`` of the kit's LibreLane set). The cuts carry the
+technology LEF's resistance (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm,
+TopVia2 2.2 ohm), as sign-off sets them. The rules are nominal only, so, as in
+sign-off, the slow copy scales all capacitance by 1.12 and the fast copy by
+0.88. The router's own extraction was not used, because it differed from
+sign-off's (tools/README.rst, section 5).
+
+The corner copies were compared with sign-off's last parasitics by
+``make check-sdf-extraction``. Both are sign-off's files byte for byte but for
+the date line:
+
+.. code-block:: text
+
+   check-sdf-extraction: slow.spef equals .../parasitics/slow_1p08V_125C.spef but for its date
+   check-sdf-extraction: fast.spef equals .../parasitics/fast_1p32V_m40C.spef but for its date
+
+Each corner then gets sessions of its own (``scripts/write_sdf.tcl``), because
+views with several corners loaded mix the corners' delays. The corners are
+listed below.
+
+======  =========================  ===========================  ===========
+Corner  Cell Liberty               SRAM Liberty                 Capacitance
+======  =========================  ===========================  ===========
+slow    ``slow_1p08V_125C``        ``slow_1p08V_125C``          x 1.12
+fast    ``fast_1p32V_m40C``        ``fast_1p32V_m55C``          x 0.88
+======  =========================  ===========================  ===========
+
+The wideband session writes the SDF after the mode's constraints are read, so
+that the drivers, loads and propagated clocks set the slews. The SDF carries
+the corner's own delays and not the constraints' 5 % derates: derates act on
+paths in the timer, and an SDF written with them, without them and without
+the mode's case analysis was the same file, with the same 140,740 paths. The
+case analysis is still taken off before the SDF is written.
+
+The timer writes each SRAM check with the Liberty condition on both ends, while
+the kit's SRAM models hold their condition on the clock event alone, and for the
+byte mask on writes only. The simulator matched none of these 7,664 checks
+(10 % of all), which then keep the models' default limit of 1.0 ns. The script
+takes the conditions off the SRAM checks, so the models' own conditions stay
+in force and every check is annotated. The timer's file is kept beside the
+final one as ``<corner>.timer.sdf``.
+
+``make sdf`` took 115 s with 4 threads: 12 s for the extraction and 18 to
+26 s for each of the four sessions.
+
+2. Clock arrivals and port budgets
+==================================
+
+The port budgets of the constraints count from the mean clock arrival at the
+registers (the sign-off helper's ``mean_clock_arrival``). The sessions measure
+it with the mode's constraints and derates in force, and read the budgets back
+from the constraints as the timer holds them (``tests/timing/port_budgets.py``).
+The results are given below; the narrowband clock is measured in the
+narrowband session, and hclk alike in both.
+
+===================  ===========  ===========  ==============================
+Figure               Slow (ns)    Fast (ns)    Source
+===================  ===========  ===========  ==============================
+wb latency           2.2828       0.9691       clk_wb_core, wideband
+nb latency           2.2658       0.9618       clk_nb_core, narrowband
+hclk latency         1.6362       0.6850       hclk, wideband
+modem in, wb / nb    3.5 / 5.2    0.0 / 0.0    max at slow, min at fast
+feedback in, wb/nb   4.7 / 7.1    0.0 / 0.0    max at slow, min at fast
+transmit out, wb/nb  4.3 / 6.5    4.3 / 6.5    max at both corners
+AHB in / out         9.0 / 8.0    0.0 / 8.0    max at slow, min in at fast
+===================  ===========  ===========  ==============================
+
+The SDF and these arrivals agree. At ``u_live_input.phase_out[0]`` the timer
+gives a clock arrival of 2.25 ns at the slow corner, and the simulation with
+the slow SDF measured 2.2500 ns from the clk_wb pin over 100 edges.
+
+3. Simulation
+=============
+
+Every run of ``tests/timing/runs.txt`` ran at both corners::
+
+    make check-timing-sim BUILD=<build>/txcal
+
+The target makes the SDF again when the routed DEF is not the one that it was
+made from, runs four simulations side by side with one thread each, and
+prints a verdict line for each simulation and the count of passes and
+failures. A simulation fails on any of the following:
+
+- a bench miss, a non-zero exit or an error line;
+- an annotation count other than the expected one (section 4);
+- a timing-check line that ``tests/timing/explained.txt`` does not explain;
+- a monitor miss, or a rate run with fewer selection changes than listed.
+
+The cell models' timing checks stay on and report every violation. Their
+notifiers do not toggle, so no register goes to X on a violation and takes the
+value that its model computes instead. On a synchronizer's first stage that is
+one of the two values that a resolved metastable state can take, which is the
+behaviour modelled here. The run does not fail by X there, and every line that
+the list does not explain fails it anyway. The simulator's options are given in
+tools/README.rst, section 5.
+
+The monitor checks the four clock roots, listed in the next table, between
+known edges from 20 ns on. A pulse fails below the largest Liberty minimum
+pulse width of the flops, clock gates, latches and SRAMs that the root drives
+through the tree, read at the worst clock-pin slew of the corner (0.146 ns
+slow, 0.061 ns fast), plus an allowance of 0.2 ns for the tree's duty-cycle
+distortion. A glitch is defined as any high or low pulse shorter than the
+shorter half period of the clocks that the root may carry, less the same
+allowance. An unknown level fails too.
+
+==========  =========================================  ======  =============  =============  ========
+Root        Pin                                        Sinks   Min high (ns)  Min low (ns)   Floor
+                                                               slow / fast    slow / fast    (ns)
+==========  =========================================  ======  =============  =============  ========
+rate_mux    ``u_clock_mux.u_core_test_mux.u_mux/X``    3698    0.487 / 0.211  0.373 / 0.152  4.140
+wb_control  ``u_clock_mux.u_wb_test_mux.u_mux/X``      11      0.309 / 0.123  0.373 / 0.152  4.140
+nb_control  ``u_clock_mux.u_nb_test_mux.u_mux/X``      11      0.328 / 0.131  0.373 / 0.152  6.310
+fabric      ``u_hclk_test_mux.u_mux/X``                441     0.487 / 0.211  0.373 / 0.152  9.800
+==========  =========================================  ======  =============  =============  ========
+
+The minimum widths do not include the allowance. The selection changes of the
+rate mux are the changes of its two gate enables.
+
+4. Annotation
+=============
+
+The simulator's annotation summary was the same for every simulation of a
+corner. The counts are given below.
+
+====================================  ============  ============
+Count                                 Slow          Fast
+====================================  ============  ============
+SDF cells matched                     35,106        35,106
+instances with timing in the netlist  35,105        35,105
+paths applied                         140,740 of    140,740 of
+                                      140,740       140,740
+wires applied                         90,433 of     90,433 of
+                                      90,434        90,434
+timing checks applied                 76,049 of     76,050 of
+                                      76,049        76,050
+instances fully annotated             35,098        35,098
+instances partly annotated            7             7
+SRAM paths left at the model's delay  12            12
+infeasible negative-limit sets        7             0
+====================================  ============  ============
+
+The SDF holds one cell for the top and one for every instance with a timing
+arc or check; the netlist's other 85,805 instances are fill and tie cells. The
+remaining counts are explained in ``tests/timing/explained.txt``. The wire not
+applied is the 0.3 ps wire from ``output5618/X`` to the port ``ahb_hresp``;
+the other 71 wires to output ports are applied, and the cause was not found.
+The partly annotated instances are the seven SRAMs, whose BIST clock-to-output
+paths have no Liberty arc, with every BIST input tied off. At the slow corner
+each SRAM's address checks have negative setup limits (down to -0.71 ns) that
+no single delay of the clock and address bus can realize beside the hold
+limits, and the simulator holds those setups at zero. That is stricter than
+the Liberty view: in a test with one SRAM an address change 0.30 ns after the
+clock was reported. No such line occurred here.
+
+5. Runs and seeds
+=================
+
+The live run and rate_random seeds 1 to 16 ran, one seed a simulation. Even
+seeds draw the clk_nb phase within 50 ps of a clk_wb edge. The seeds are
+listed below with their draws; every seed changes in both directions.
+
+====  ===============  ===========================  =====================
+Seed  clk_nb phase     Nearest clk_wb edge          Also
+====  ===============  ===========================  =====================
+1     4,718 ps         rising +378 ps               burst below 70 ns
+2     12,979 ps        rising -41 ps
+3     12,144 ps        rising -876 ps               change in a measure
+4     10,838 ps        falling -12 ps
+5     1,165 ps         falling -1,005 ps            burst below 70 ns
+6     19 ps            rising +19 ps                change in a measure
+7     10,774 ps        falling -76 ps
+8     8,696 ps         rising +16 ps
+9     4,494 ps         rising +154 ps               both
+10    4,296 ps         rising -44 ps
+11    9,399 ps         rising +719 ps
+12    12,988 ps        rising -32 ps                change in a measure
+13    12,724 ps        rising -296 ps               burst below 70 ns
+14    10,885 ps        falling +35 ps
+15    5,148 ps         rising +808 ps               change in a measure
+16    2,166 ps         falling -4 ps
+====  ===============  ===========================  =====================
+
+The 34 simulations took 39 to 53 s together in three runs, with four side by
+side and 3 to 9 s each,
+and ``make check-timing-sim`` with a fresh SDF takes under three minutes, so
+it runs in ``make checks`` after the sign-off run.
+
+6. Results
+==========
+
+21 simulations passed and 13 failed:
+
+.. code-block:: text
+
+   timing-sim slow live: PASS (101 timing-check lines, 101 explained; 35105 instances annotated; rate mux changes 0; ...; 7 s)
+   timing-sim fast live: PASS (1 timing-check lines, 1 explained; 35105 instances annotated; rate mux changes 0; ...; 6 s)
+   timing-sim slow seed_02: PASS (100 timing-check lines, 100 explained; 35105 instances annotated; rate mux changes 8; ...)
+   timing-sim fast seed_04: FAIL (0 timing-check lines, 0 explained; 35105 instances annotated; rate mux changes 16; ...)
+   timing-sim: 21 passed, 13 failed
+
+The verdict of each simulation is given below.
+
+=========  ==========  ==========  ============================================
+Run        Slow        Fast        Misses
+=========  ==========  ==========  ============================================
+live       PASS        PASS
+seed 1     FAIL        FAIL        bench model (both); 5 inputs (fast)
+seed 2     PASS        PASS
+seed 3     PASS        FAIL        bench model (fast)
+seed 4     FAIL        FAIL        gap (both); 2 inputs (slow)
+seed 5     FAIL        PASS        bench model
+seed 6     PASS        PASS
+seed 7     FAIL        FAIL        gap (both); 1 input (slow)
+seed 8     PASS        PASS
+seed 9     FAIL        PASS        1 input
+seed 10    PASS        PASS
+seed 11    PASS        PASS
+seed 12    PASS        PASS
+seed 13    PASS        PASS
+seed 14    PASS        PASS
+seed 15    FAIL        FAIL        bench model
+seed 16    FAIL        FAIL        gap (both); bench model and 1 input (slow)
+=========  ==========  ==========  ============================================
+
+The clock roots were clean in every simulation. The shortest pulses are listed
+below, over all runs; those within 40 ns of one of the 246 enable changes of
+each corner were no shorter.
+
+==========  ===============  ===============
+Root        Slow high / low  Fast high / low
+==========  ===============  ===============
+rate_mux    4.414 / 4.266    4.371 / 4.309
+wb_control  4.377 / 4.303    4.355 / 4.325
+nb_control  6.525 / 6.495    6.518 / 6.502
+fabric      10.035 / 9.965   10.021 / 9.979
+==========  ===============  ===============
+
+Every annotation count was the expected one. The explained timing-check lines
+over the 17 simulations of each corner are listed below, with their entry of
+``tests/timing/explained.txt``.
+
+==================================================  =====  =====  ==============================
+Entry                                               Slow   Fast   Reason
+==================================================  =====  =====  ==============================
+setup of any flop before 20 ns                      1224   0      power-up: reset from time 0,
+                                                                  logic settling from X
+setup of any clock gate before 20 ns                476    0      the same, at gate enables
+``u_clock_mux.u_*_rate_sync.sync_q1``               1      0      rate_nb is asynchronous
+``u_cdc_bridge.u_*_sync.sync_q1``                   4      2      bridge toggles
+``u_clock_mux.u_wb_rst_sync.rst_sync_q2``           0      2      scan data from the nb lockup
+                                                                  latch, not selected
+==================================================  =====  =====  ==============================
+
+The entries for the token synchronizers, the reset synchronizers' release and
+the scan data of ``u_chirp_gen.u_cordic.gen_stage[9].x_next[2]`` (from the wb
+lockup latch) matched no line in these runs.
+
+7. Misses
+=========
+
+All 13 failing simulations fail on rate changes, and the same seeds pass on the
+RTL with the same port-budget plusargs of either corner. The misses fall into
+three groups.
+
+Gap of the core clock (seeds 4, 7 and 16 at both corners). The bench measured
+36.902, 36.966 and 36.894 ns from the flush edge to the first new edge, nb to
+wb, against the specified 28.209 to 36.891 ns. In all three clk_nb's falling
+edges lie 76 ps or less before clk_wb's, and the excess is that offset. The
+specification's upper bound of 0.5 old and 3.5 new periods (section 6.2)
+holds at the pins only where the token reaches its first synchronizer stage
+before the new clock's sampling edge. In the netlist the token leaves its flop
+a clock-to-output and a wire later than the edge, so a token change up to that
+delay ahead of the sampling edge at the pins is taken one new period later.
+The bound needs that delay added, or the bench the allowance.
+
+Inputs around a change (slow seeds 4, 7, 9 and 16, fast seed 1). Setup
+violations at ``u_live_input.phase_out`` and ``amp_out``, 2 to 74 ps short,
+all within 58 ns after a change of rate_nb. The bench follows the new rate's
+drive points from the change of rate_nb, while the core still runs on the old
+clock until the flush (up to 3.5 old periods later), so the input registers
+take samples that change at the new clock's pace. The specification keeps the
+old clock's last samples in the filter for the first six new words.
+
+Bench model (seeds 1, 3, 5, 15 and 16). The first words after a single change
+differ from the bench model in the envelope, with the phase right. The bench
+rebuilds the filter history from the old clock's edges after the request,
+which the inputs above reach at other times in the netlist than at the
+registers of the RTL, so the old clock takes other samples than the model.
+
+These misses are left as they are: they concern the specification's interval
+table and the input timing that the bench and the system give during a change,
+which are not changed here. The list explains none of the input violations,
+although its entries can hold a window after each change of rate_nb (``request
+TO_NS``) once that input timing is specified.
+
+8. Checks shown to fail
+=======================
+
+Each check was run once on a bad input, on the slow corner's live run, which
+passes as it stands. The results are given below.
+
+================================================  ==============================================
+Bad input                                         Result
+================================================  ==============================================
+SDF as the timer wrote it, with the SRAM          FAIL: timing checks applied 68385, expected
+conditions on both ends                           76049; 7664 entries not applied
+``u_live_input.phase_out[0]`` clock-to-output     FAIL: bench, 18 FAIL lines
+set to 20 ns in the SDF
+minimum high pulse of rate_mux set to 5.0 ns      FAIL: high pulse of 4.4140 ns below the Liberty
+(``TSIM_EXTRA=+tsim_rate_mux_mpw_high_ns=5.0``)   minimum 5.0000 ns and allowance 0.2000 ns
+glitch floor of rate_mux set to 4.3 ns            FAIL: low pulse of 4.2660 ns, a glitch below
+                                                  the floor 4.3000 ns
+list without the two power-up entries             FAIL: 100 unexplained timing-check lines
+(``TSIM_EXPLAINED``)
+live run listed with one selection change         FAIL: 0 selection changes of the rate mux
+the router's own extraction in place of           FAIL: slow.spef differs
+sign-off's parasitics
+no sign-off parasitics                            FAIL: no slow parasitics
+one modem bit at 3.6 ns in a copy of the          FAIL: mod_* inputs hold 2 max delays
+timer's constraints
+a netlist without the rate mux                    FAIL: no pin
+                                                  u_clock_mux.u_core_test_mux.u_mux/X
+no routed DEF                                     FAIL: sdf: no layout
+================================================  ==============================================
+
+The budget check first passed the bad copy, because its pattern skipped ports
+with a bit index; it now reads every port delay or fails, and prints the port
+count of each group (29 modem, 25 feedback, 29 transmit, 61 and 35 AHB).
+
+9. Not run
+==========
+
+The points below were not run or not shown:
+
+- the typical corner, and scan shift; every run starts in wideband after
+  reset;
+- the other bench runs (workload, rate, resets, ahb, fft, search, chirp);
+- an unknown level at a clock root, which no bad input was found to produce;
+- metastability: a violation at a synchronizer leaves the value of the model,
+  and the near-coincident seeds choose one outcome each;
+- runt pulses shorter than a cell's delay, which the models' inertial delays
+  remove before they reach a root.
