@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# write_sdf.tcl : one corner's SDF and clock arrivals of the routed block
+# write_sdf.tcl : SDF and clock arrivals of one corner
 # -----------------------------------------------------------------------------
 
 set corner  $::env(CORNER)

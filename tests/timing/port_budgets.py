@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# port_budgets.py : bench plusargs from the constraints as the timer read them
+# port_budgets.py : bench port plusargs from the timer's constraints
 # -----------------------------------------------------------------------------
 
 import argparse
