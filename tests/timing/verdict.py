@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# verdict.py : verdict of one timing simulation of the routed netlist
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+
+def matches(name, pattern):
+    """Glob with * and ? only, so that the brackets of bus bits stay literal."""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
+
+
+class Explanations:
+    def __init__(self, path, corner):
+        self.violations = []
+        self.counts = {}
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] == "violation" and len(words) >= 7:
+                    after_request = words[4] == "request"
+                    from_ns = 0.0 if after_request else float(words[4])
+                    to_ns = float("inf") if words[5] == "end" else float(words[5])
+                    self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
+                                            "request": after_request, "from": from_ns, "to": to_ns,
+                                            "reason": " ".join(words[6:]), "line": number, "seen": 0})
+                elif words[0] == "annotation" and len(words) >= 4:
+                    counts = dict(item.split("=") for item in words[2].split(",")) if "=" in words[2] else None
+                    if counts is not None and corner not in counts:
+                        raise SystemExit(f"verdict: {path}:{number}: no count for the {corner} corner")
+                    count = int(counts[corner]) if counts is not None else int(words[2])
+                    self.counts[words[1]] = (count, " ".join(words[3:]))
+                else:
+                    raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
+
+    def explain(self, check, instance, cell, time_ns, requests):
+        for entry in self.violations:
+            if entry["request"]:
+                inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
+            else:
+                inside = entry["from"] <= time_ns < entry["to"]
+            if (inside and check in entry["checks"] and matches(instance, entry["instance"])
+                    and matches(cell, entry["cell"])):
+                entry["seen"] += 1
+                return entry
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--status", type=int, required=True, help="exit code of the simulation")
+    parser.add_argument("--report", required=True, help="the simulator's annotation and timing checks as JSON")
+    parser.add_argument("--explained", required=True)
+    parser.add_argument("--facts", required=True)
+    parser.add_argument("--monitor", required=True, help="the monitor's plusargs")
+    parser.add_argument("--scope", default="tb_txcal.dut")
+    parser.add_argument("--changes", type=int, default=0, help="fewest selection changes of the rate mux")
+    options = parser.parse_args()
+
+    misses = []
+    explanations = Explanations(options.explained, options.corner)
+
+    with open(options.log, errors="replace") as handle:
+        log = handle.read().splitlines()
+
+    # -------------------------------------------------------------------------
+    # Bench
+    # -------------------------------------------------------------------------
+    if options.status != 0:
+        misses.append(f"simulation exit {options.status}")
+    passes = sum(1 for line in log if line.strip() == "BENCH PASS")
+    if passes != 1 or any(line.strip() == "BENCH FAIL" for line in log):
+        misses.append("bench did not pass")
+    bench_fails = [line for line in log if line.startswith("FAIL ")]
+    if bench_fails:
+        misses.append(f"{len(bench_fails)} bench FAIL lines, first: {bench_fails[0]}")
+    with open(options.report) as handle:
+        report = json.load(handle)
+    misses += [f"simulator output: {problem}" for problem in report["problems"]]
+    errors = report["error_lines"]
+    if errors:
+        misses.append(f"{len(errors)} error lines, first: {errors[0]}")
+
+    # -------------------------------------------------------------------------
+    # Annotation
+    # -------------------------------------------------------------------------
+    facts = {}
+    with open(options.facts) as handle:
+        for line in handle:
+            key, value = line.split()
+            facts[key] = int(value)
+    annotated = report["annotation"]
+    if annotated is not None:
+        if annotated["scope"] != options.scope:
+            misses.append(f"SDF annotated at {annotated['scope']}, not {options.scope}")
+        expected = {name: count for name, (count, _) in explanations.counts.items()}
+        wanted = [
+            ("cells matched", annotated["matched_cells"], annotated["sdf_cells"]),
+            ("cells not found", annotated["cells_not_found"], 0),
+            ("cell type mismatches", annotated["celltype_mismatches"], 0),
+            ("annotatable instances", annotated["annotatable"], facts["timed_instances"]),
+            ("SDF cells", annotated["sdf_cells"], facts["timed_instances"] + 1),
+            ("paths applied", annotated["paths_applied"], annotated["paths"]),
+            ("wires applied", annotated["wires_applied"], annotated["wires"] - expected.get("wires_not_applied", 0)),
+            ("wires unresolved", annotated["wires_unresolved"], 0),
+            ("timing checks applied", annotated["checks_applied"], annotated["checks"]),
+            ("negative delays clamped", annotated["clamped"], 0),
+            ("skipped constructs", annotated["skipped"], 0),
+            ("parse errors", annotated["parse_errors"], 0),
+            ("instances not annotated", annotated["unannotated"], 0),
+            ("instances fully or partly annotated", annotated["fully_annotated"] + annotated["partial_instances"],
+             annotated["annotatable"]),
+        ]
+        for name in ("empty_delval", "infeasible_checks", "partial_instances", "paths_at_model_default"):
+            wanted.append((name.replace("_", " "), annotated[name], expected.get(name, 0)))
+        for label, seen, needed in wanted:
+            if seen != needed:
+                misses.append(f"annotation: {label} {seen}, expected {needed}")
+        # The simulator's own warning counts path and check entries, not wires
+        if report["entries_not_applied"]:
+            misses.append(f"annotation: the simulator warns of {report['entries_not_applied']} SDF entries not applied")
+
+    # -------------------------------------------------------------------------
+    # Timing checks
+    # -------------------------------------------------------------------------
+    requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
+    reported = report["check_count"]
+    rows = len(report["violations"])
+    unexplained = []
+    prefix = options.scope + "."
+    for row in report["violations"]:
+        instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests) is None:
+            unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
+                               f"short by {row['short_by_ps']} ps")
+    if reported is not None and reported != rows:
+        misses.append(f"timing-check summary gives {reported} lines, the report holds {rows}")
+    if unexplained:
+        misses.append(f"{len(unexplained)} unexplained timing-check lines")
+
+    # -------------------------------------------------------------------------
+    # Clock roots
+    # -------------------------------------------------------------------------
+    with open(options.monitor) as handle:
+        roots = re.findall(r"\+tsim_(\w+)_floor_ns=", handle.read())
+    monitor_fails = [line for line in log if line.startswith("TSIM FAIL")]
+    root_lines = {}
+    for line in log:
+        match = re.match(r"^TSIM ROOT (\w+) pulses (\d+) high_ns (\S+) low_ns (\S+) .* misses (\d+)$", line)
+        if match:
+            root_lines.setdefault(match.group(1), []).append(match)
+    for root in roots:
+        if len(root_lines.get(root, [])) != 1:
+            misses.append(f"clock root {root}: {len(root_lines.get(root, []))} summary lines")
+    if monitor_fails:
+        misses.append(f"{len(monitor_fails)} monitor FAIL lines, first: {monitor_fails[0]}")
+    changes = [int(found) for line in log for found in re.findall(r"^TSIM CHANGES rate_mux changes (\d+)", line)]
+    if len(changes) != 1:
+        misses.append("no selection-change count of the rate mux")
+    elif changes[0] < options.changes:
+        misses.append(f"{changes[0]} selection changes of the rate mux, at least {options.changes} expected")
+
+    # -------------------------------------------------------------------------
+    # Verdict
+    # -------------------------------------------------------------------------
+    explained = [entry for entry in explanations.violations if entry["seen"]]
+    shortest = ", ".join(f"{root} {root_lines[root][0].group(3)}/{root_lines[root][0].group(4)}"
+                         for root in roots if len(root_lines.get(root, [])) == 1)
+    facts_line = (f"{rows} timing-check lines, {rows - len(unexplained)} explained; "
+                  f"{annotated['fully_annotated'] + annotated['partial_instances'] if annotated else 0} instances annotated; "
+                  f"rate mux changes {changes[0] if len(changes) == 1 else '?'}; "
+                  f"shortest high/low ns {shortest}")
+    print(f"timing-sim {options.name}: {'FAIL' if misses else 'PASS'} ({facts_line})")
+    for entry in explained:
+        print(f"  explained {entry['seen']:>5} x line {entry['line']}: {' '.join(entry['checks'])} "
+              f"{entry['instance']}")
+    for line in unexplained[:20]:
+        print(f"  unexplained {line}")
+    if len(unexplained) > 20:
+        print(f"  unexplained: {len(unexplained) - 20} more")
+    for miss in misses:
+        print(f"  miss: {miss}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
