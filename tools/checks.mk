@@ -127,7 +127,6 @@ CAPTURE_THREADS  ?= 4
 CAPTURE_NETLIST  ?= $(BUILD)/7_eco.v
 CAPTURE_DATABASE ?= $(BUILD)/7_eco.odb
 CAPTURE_DEF      ?= $(BUILD)/7_eco.def
-CAPTURE_SPEF     ?= $(BUILD)/7_eco.spef
 CAPTURE_SDF_DIR  ?= $(BUILD)/sdf
 CAPTURE_DIR      ?= $(CHECKS_DIR)/capture
 CAPTURE_REFERENCE := $(BUILD)/synth/$(DESIGN).v
@@ -165,11 +164,11 @@ define capture_simulate
 	    none) timing=""; options="-nospecify" ;; \
 	    slow|fast) \
 	        delays=$$( [ $(3) = slow ] && echo max || echo min ); \
-	        CORNER=$(3) DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SPEF)) OUT=$$run/timing.args \
+	        CORNER=$(3) DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SDF_DIR))/$(3).spef OUT=$$run/timing.args \
 	            timeout 900 openroad -exit -no_init $(abspath tests/scan/shift_timing.tcl) > timing.log 2>&1 \
 	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $(3)"; exit 1; }; \
 	        timing=$$(cat timing.args); \
-	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$(3).sdf -tchk_report tchk.tsv" ;; \
+	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$(3).sdf -sdf_port_wires -neg_tchk -tchk_report tchk.tsv" ;; \
 	    *) echo "capture $(2): FAIL, no corner $(3)"; exit 1 ;; \
 	esac; \
 	start=$$(date +%s); \
@@ -207,8 +206,8 @@ endef
 
 # Every corner runs before the result is taken. No fault coverage comes from
 # this check: the machine has no pattern generator or fault simulator.
-check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_SDF)
-	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SPEF); do \
+check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
+	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
 	done
 	$(call capture_prepare,$(CAPTURE_DIR),$(CAPTURE_NETLIST))
@@ -267,7 +266,12 @@ SDF_THREADS ?= 4
 # Sign-off's last extraction, for check-sdf-extraction
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 
-.PHONY: sdf check-sdf-extraction check-timing-sim
+.PHONY: sdf sdf-current check-sdf-extraction check-timing-sim
+
+# The SDF is made again when the routed DEF's content differs from the one it
+# was written from.
+sdf-current:
+	@sha256sum --status -c $(SDF_DIR)/source.txt 2>/dev/null || $(MAKE) --no-print-directory sdf
 
 # Parasitics once, then a session for each corner and mode: the wideband one
 # writes the SDF, both give the mean clock arrivals and port budgets.
@@ -361,7 +365,7 @@ $(TSIM_DIR)/%/verdict.txt:
 check-timing-sim:
 	@test -f $(TSIM_NETLIST) || { echo "check-timing-sim: no netlist $(TSIM_NETLIST)"; exit 1; }
 	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
-	@sha256sum --status -c $(SDF_DIR)/source.txt 2>/dev/null || $(MAKE) --no-print-directory sdf
+	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
 	@printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(BENCH_FILES) tests/timing/clock_monitor.sv) \
 	    +incdir+$(abspath tb) > $(TSIM_DIR)/files.f
