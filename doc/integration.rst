@@ -275,7 +275,22 @@ the buffers and inverter pairs of scan_en's tree, so every gated clock runs
 during shift. In the capture cycle the gates follow their functional enables.
 The shift through all eight chains is simulated on the routed netlist by the
 project's checks in ``make signoff``, and ``make views`` checks the order and
-the test enables. No capture cycle has been simulated.
+the test enables.
+
+The capture cycle is simulated on the routed netlist by the same checks. Each
+of 64 random patterns loads all eight chains at the 40 ns shift period in the
+order of the chain definition, holds random values on the functional inputs
+and rate_nb, gives one scan_clk edge with scan_en at 0, and unloads while the
+next pattern loads. Inputs change 10 ns and scan_out is read 30 ns after each
+scan_clk edge plus the mean clock arrival at the registers, as the shift
+mode's constraints give. Every captured bit of 3,504 registers is compared
+with the synthesized netlist before scan insertion, set to the same state by
+register name and clocked once. The run is made at zero delay and with the
+SDF of the sign-off extraction at the slow and fast corners, and no bit
+differed (run record "Scan capture simulation of the routed netlist"). The
+320 registers that take SRAM read data are not compared, because the chains
+do not set the SRAMs' contents. No fault coverage is given, because no
+pattern generator or fault simulator is available to the project.
 
 7. Port budgets, drive and load
 ===============================

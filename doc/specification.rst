@@ -521,7 +521,7 @@ wideband     clk_wb                 scan_mode 0, scan_en 0, NB gate 0      mod 3
                                                                            ahb 9.0 in, 8.0 out
 narrowband   clk_nb                 scan_mode 0, scan_en 0, WB gate 0      mod 5.2, fb 7.1, tx 6.5,
                                                                            ahb 9.0 in, 8.0 out
-shift        scan_clk everywhere    scan_mode 1, scan_en 1                 scan ports against scan_clk
+shift        scan_clk everywhere    scan_mode 1, clk_wb 0, clk_nb 0        every port 10.0 in, 10.0 out
 ===========  =====================  =====================================  ===============================
 
 7. Floorplan
@@ -689,3 +689,42 @@ workload (FIGURE spectrum_cycles), the live path against the model
 (FIGURE resume_cycles), each reset alone and together, and AHB traffic against
 every register and memory. A loopback PA model in the testbench delays the
 envelope against the phase by 0.30 sample, so the search has a minimum to find.
+
+The rate change is also run from a seed (run rate_random). Each seed draws
+the phase of clk_nb against clk_wb over a whole clk_nb period, with half the
+seeds within 50 ps of a coincident edge, the sample and the cycle point of
+each request, bursts of up to four changes down to the spacing of section 6.2
+and below it, a change during START_MEASURE, and both correction sets. Every
+change is checked for its resume, the bench model on every word after it,
+repeated or lost samples and unknown outputs. Thirty-two seeds run on the RTL
+in the continuous-integration test, and eight run in the testbench's own list,
+so they also run on the synthesized and the routed netlists without delays.
+
+The project's checks on the routed block add the following simulations and
+timing checks to the sign-off command's.
+
+===========================  ==============================================  ======================
+Check                        What it covers                                  Corners
+===========================  ==============================================  ======================
+timing simulation            the routed netlist with SDF of the sign-off     slow, fast
+                             extraction, the live run and sixteen seeds of
+                             rate_random, inputs and outputs at the port
+                             budgets of section 6.5, every cell timing
+                             check, and the pulses at the rate mux output
+                             and at each domain's clock root
+scan capture                 64 random patterns on the routed netlist: load  zero delay, slow, fast
+                             of all eight chains, one capture edge with
+                             scan_en low, unload, each captured bit
+                             compared with the synthesized netlist before
+                             scan insertion
+scan shift                   a flush of every chain on the routed netlist    zero delay
+rate-mux timing              clock-gating setup and hold on the mux's        slow, typical, fast
+                             select paths, pulse width at its output and at
+                             each domain's root, in the three modes
+reset                        every control output known after each reset,    zero delay
+                             on the RTL and the synthesized netlist from X
+===========================  ==============================================  ======================
+
+No fault-coverage figure is given for the scan chains, because no pattern
+generator or fault simulator is available to the project. Their records in
+runs/ give the figures and what each run left out.

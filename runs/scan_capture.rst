@@ -274,17 +274,44 @@ simulator, and the patterns are random, not generated for faults.
 
 The following were not checked:
 
-- The SDF runs used development SDF files from the flow's extraction, not the
-  SDF target's files from the sign-off extraction, and the mean arrival came
-  from the same extraction (7_eco.spef). Both should be rerun once that target
-  lands (``CAPTURE_SPEF`` names the parasitics for the arrival).
+- The first SDF runs, in sections 3 to 6, used development SDF files from the
+  flow's extraction. Section 8 gives the rerun on the SDF of ``make sdf``.
 - The ports were driven only at the late edge of their input budget (10 ns).
   Inputs changing right at the clock arrival (the 0 ns minimum budget), which
   would test hold from the ports at the fast corner, were not simulated.
 - Only the registers are compared. The functional outputs (tx_*, ahb_*) in the
   capture cycle are not checked.
-- The SRAMs' timing checks were not annotated (section 5), and SRAM contents,
-  the 320 read registers and any path through an SRAM are untested by this
-  check.
+- SRAM contents, the 320 read registers and any path through an SRAM are
+  untested by this check. The SRAMs' timing checks are annotated in the rerun
+  of section 8, but still not judged.
 - Registers that seldom or never changed in capture (section 3) had their
   functional data paths exercised little or not at all.
+
+8. Rerun on the sign-off extraction
+===================================
+
+After the SDF target joined the checks, ``check-capture`` takes its SDF and
+per-corner parasitics (sign-off's extraction, as the record "Timing
+simulation of the routed block" shows), with the port wires and negative
+timing checks applied. It was run at commit 4d7432f, with only the change of
+commit 9b61074 to tools/checks.mk in the working tree, in the main build
+folder on the layout of run 17 (7_eco.def, SHA-256 prefix 4281b08991c7)::
+
+    make sdf-current THREADS=4
+    make check-capture THREADS=4
+
+The SDF took 92 s and the capture check 10 minutes 12 seconds. Every timing
+check of the SDF was applied at the slow corner (76,049 of 76,049, with the 7
+infeasible negative-limit sets that the timing simulation's record explains).
+The verdict lines were:
+
+.. code-block:: text
+
+   capture none: PASS; 64 patterns, seed 1, 3504 registers compared, 320 left out, 0 mismatches, both values 99.46%, changed 75.00%, 0 SRAM check violations not judged, 12 s
+   capture slow: PASS; 64 patterns, seed 1, 3504 registers compared, 320 left out, 0 mismatches, both values 99.46%, changed 75.00%, 0 SRAM check violations not judged, 279 s
+   capture fast: PASS; 64 patterns, seed 1, 3504 registers compared, 320 left out, 0 mismatches, both values 99.46%, changed 75.00%, 0 SRAM check violations not judged, 275 s
+
+The mean scan_clk arrival was 2.152 ns at the slow corner and 0.915 ns at the
+fast corner. With the SRAM checks applied at their Liberty limits, no
+violation was reported at any cell, the SRAMs included, where the development
+SDF of section 5 gave about 1.8 million at the SRAMs at the fast corner.
