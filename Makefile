@@ -167,9 +167,12 @@ rate-seeds:
 	python3 scripts/rate_seeds.py $(SEEDS_DIR) $(SEED_LIST)
 
 # The signed-off layout is the ECO round's. The hand-off views are built and
-# checked last.
+# checked last. SIGNOFF_ARGS passes options to the sign-off command, such as
+# --record.
+SIGNOFF_ARGS ?=
+
 signoff: finish
-	signoff run signoff/$(DESIGN).toml; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(FINAL).odb CHECK_SPEF=$(FINAL).spef SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
