@@ -60,5 +60,10 @@ layout. Each attempt's power breakdown is in runs/power.
 
 The trial synthesis that set the tap count has a record of its own, and so do
 the IR drop at sparser chip grids and the rate change with the rate-mux checks,
-which were measured again on run 11's layout. The power by use case was
-measured on run 11's layout and has a record too.
+which were measured again on run 11's layout. The power by use case has a
+record too. It was measured on run 11's layout and again on run 17's, the
+layout of release 1.1, and the IR sweep was also repeated on run 17's.
+
+Release 1.2 adds tests on run 17's layout, each with a record of its own: the
+seeded rate change on the RTL, the timing simulation of the routed netlist,
+the scan capture simulation and the rate-mux checks at three corners.
