@@ -63,6 +63,12 @@ edges. While tx_valid is 0, tx_env and tx_phase may carry a half-valid sample
 and must be ignored. fb_i, fb_q and fb_valid are sampled on every rising core
 edge and used only during capture.
 
+During a rate change the core takes these inputs on the old clock up to the
+flush edge and on the new clock from its first edge. The modem must present
+them on the old clock, within the old rate's budget, until the flush edge,
+because the samples before it enter the filter history of the first six new
+words (block specification, section 6.2).
+
 3. AHB-Lite transfers
 =====================
 
@@ -227,7 +233,9 @@ START_MEASURE)                                 stored sets keep their values; th
                                                the last completed trial and RUN_COUNT the spectra and
                                                trials completed before the abort
 rate change outside a run                      the live path is flushed; the stored sets are unchanged;
-                                               the new rate's set takes effect; no IRQ_STATUS bit is set
+                                               the new rate's set takes effect; no IRQ_STATUS bit is set;
+                                               live inputs are taken on the old clock up to the flush
+                                               edge (block specification, section 6.2)
 rate changes less than 70 ns apart             each level may be taken or ignored; the mux ends on the
                                                rate that rate_nb selects once it is stable (block
                                                specification, section 6.2)

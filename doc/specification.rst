@@ -417,6 +417,53 @@ flush edge to the first new edge          0.5 old + 2.5 new to        36.9 to 49
 rate_nb to the first new edge             at most 4 old + 3.5 new     80.3             82.5
 ========================================  ==========================  ===============  ===============
 
+The table counts ideal edges at the pins. In the block the ownership token
+leaves its flop a clock-to-output delay and a wire after the clock edge, and
+the control flops of the two sides see their clocks at different times, so a
+token that changes just ahead of a sampling edge at the pins can be taken one
+new period later. Each upper bound therefore holds with an allowance of 1.0 ns
+for the mux's own delays, added once for each handover that the bound covers
+(twice for the burst bounds below). The lower bound needs no allowance, because
+at both corners the token reaches the first synchronizer stage later than the
+ideal edge.
+
+The allowance is derived from the routed block of release 1.1 at the slow
+corner, with the corner's own delays and no derates, as given below (Timing
+simulation of the routed block, section 10). Excess is the time by which a
+signal reaches the first synchronizer stage later than the ideal edge at the
+pins, that is the launching clock's arrival plus the path, less the capturing
+clock's arrival. The setup time of the first stage is added to it.
+
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+Crossing            Launch      Path        Capture     Excess      Setup       Total
+                    (ns)        (ns)        (ns)        (ns)        (ns)        (ns)
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+token wb to nb      0.492       0.381       0.648       0.226       0.366       0.592
+token nb to wb      0.648       0.369       0.492       0.525       0.359       0.884
+rate_nb to wb       0           0.238       0.497       -0.259      0.335       0.077
+rate_nb to nb       0           0.132       0.648       -0.516      0.338       -0.178
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+
+A change reaches the flush edge through one rate_nb crossing and the first new
+edge through one token crossing more. The worst of each gives 0.077 + 0.884 =
+0.961 ns, which is rounded up to 1.0 ns, and the fast corner gives 0.021 +
+0.353 = 0.374 ns. A negative total means that the signal can be taken one edge
+earlier than at the pins, which shortens no lower bound of the table.
+
+The block takes mod_amp, mod_phase, mod_valid, fb_i, fb_q and fb_valid on the
+old clock up to and including the flush edge. These samples are not sent, but
+the ones before the flush edge enter the filter history of the first six new
+words. The modem must therefore keep presenting its samples on the old clock,
+within the old rate's port budget, until the core clock stops at the flush
+edge, and present them on the new clock from then on. A modem that cannot tell
+the flush edge can switch after the latest flush edge allowed, 3.5 old periods
+and the allowance after the change of rate_nb. The flush edge comes at least 2.5
+old periods after the change, less the 0.516 ns by which rate_nb can reach a
+first stage early, and the first new edge 0.5 old and 2.5 new periods after the
+flush edge. The first new edge therefore follows the latest flush edge allowed
+by at least 13.6 ns (nb to wb) or 26.9 ns (wb to nb), more than one new period,
+so the first new sample can still be presented within the new rate's budget.
+
 Samples in flight and samples during the gap are dropped, so no old-rate sample
 is sent at the new rate with tx_valid set. Output resumes with the first sample
 taken on the new clock. tx_valid rises 13 cycles of the new clock later, counting
@@ -442,8 +489,9 @@ A level held for less than 70 ns may be taken or ignored. Whatever the spacing,
 the mux ends on the side that rate_nb selects once rate_nb is stable, and the
 first edge of that clock reaches the core at most five periods of the other clock
 and six and a half of its own after the last change (121.5 ns for wideband,
-128.0 ns for narrowband). This covers a change that meets a handover still going
-the other way, which runs to its end and then hands back.
+128.0 ns for narrowband), and twice the allowance. This covers a change that
+meets a handover still going the other way, which runs to its end and then hands
+back.
 
 6.3 Resets
 ----------
