@@ -844,6 +844,7 @@ module tb_txcal;
     bit  request_to_nb  [0:7];
     real request_actual [0:7];
     int  request_edge   [0:7];
+    int  request_step   [0:7];
     int  request_tag    [0:7];
     bit  request_valid  [0:7];
 
@@ -871,6 +872,28 @@ module tb_txcal;
             if (request_next < request_count)
                 request_time[request_next] = $realtime + request_gap[request_next];
         end
+    endtask
+
+    // The block takes its inputs on the old clock up to the flush edge, so
+    // after a change of rate_nb the bench keeps the old clock's schedule up
+    // to the latest flush edge that the specification allows, and follows
+    // the new clock from the next edge on. The step of that last old edge
+    // is left out, because a drive at it would race the edge.
+    bit  handover_pending  = 0;
+    bit  handover_to_nb    = 0;
+    int  handover_index    = 0;
+    real handover_deadline = 0.0;
+
+    task automatic hand_over();
+        real next_edge = follow_nb ? nb_next_rise : wb_next_rise;
+        if (next_edge + period_of(follow_nb) <= handover_deadline)
+            return;
+        #(next_edge - $realtime + 0.001);
+        follow_nb = handover_to_nb;
+        request_tag[handover_index]  = tag - 1;
+        request_edge[handover_index] = edge_count;
+        model_wake_tag   = tag;
+        handover_pending = 0;
     endtask
 
     // Followed edge times
@@ -947,6 +970,8 @@ module tb_txcal;
             ->edge_event;
             if (request_next < request_count)
                 apply_requests();
+            if (handover_pending)
+                hand_over();
         end
     end
 
@@ -1599,13 +1624,31 @@ module tb_txcal;
         return nb_clock ? nb_period : wb_period;
     endfunction
 
-    // Limits on the first new edge
-    function automatic real settled_limit(bit to_nb);
-        return 4.0 * period_of(!to_nb) + 3.5 * period_of(to_nb);
+    // The specification counts ideal edges at the pins and allows 1.0 ns for
+    // the mux's own delays in each hand-over. The routed netlist takes that
+    // allowance; the RTL has no such delays and is held to the pins.
+    localparam real MUX_ALLOWANCE_NS = 1.0;
+    real mux_allowance = MUX_ALLOWANCE_NS;
+
+    function automatic real allowance(int handovers);
+        return port_timing ? handovers * mux_allowance : 0.0;
     endfunction
 
+    // Limits on the first new edge
+    function automatic real settled_limit(bit to_nb);
+        return 4.0 * period_of(!to_nb) + 3.5 * period_of(to_nb) + allowance(1);
+    endfunction
+
+    // A burst limit covers a hand-over that runs to its end and one back
     function automatic real burst_limit(bit to_nb);
-        return 5.0 * period_of(!to_nb) + 6.5 * period_of(to_nb);
+        return 5.0 * period_of(!to_nb) + 6.5 * period_of(to_nb) + allowance(2);
+    endfunction
+
+    // Latest flush edge after a change of rate_nb, from the old clock. The
+    // schedule takes the allowance in every run, since an old edge after
+    // the flush reaches no register.
+    function automatic real latest_flush(bit old_nb);
+        return 3.5 * period_of(old_nb) + MUX_ALLOWANCE_NS;
     endfunction
 
     function automatic int resume_specified(bit nb_clock);
@@ -1622,13 +1665,20 @@ module tb_txcal;
         return first_tag - request_tag[index] + 1 - ((tau >>> 10) > 0 ? (tau >>> 10) : 0);
     endfunction
 
+    // The tag and edge of a change are those of the hand-over, and stay
+    // those of the request where rate_nb returns to the followed clock
+    // before it.
     task automatic take_request(int index);
         request_actual[index] = $realtime;
+        request_step[index]   = edge_count;
         request_edge[index]   = edge_count;
         request_tag[index]    = tag - 1;
         request_valid[index]  = step_valid;
-        rate_nb   = request_to_nb[index];
-        follow_nb = request_to_nb[index];
+        rate_nb = request_to_nb[index];
+        handover_pending  = (request_to_nb[index] != follow_nb);
+        handover_to_nb    = request_to_nb[index];
+        handover_index    = index;
+        handover_deadline = $realtime + latest_flush(!request_to_nb[index]);
         if (burst_below) begin
             model_on = 0;
         end else begin
@@ -1657,44 +1707,56 @@ module tb_txcal;
     endfunction
 
     // The flush clears valid bits only, so the filter still holds what the
-    // old clock took. Before the first new sample the model is given, newest
-    // first: the flushed sample as zero, the samples the old clock took after
-    // the request, then the old stream.
+    // old clock took up to the flush edge, which the bench drove on the old
+    // clock's schedule. Before the first new sample the model is given,
+    // newest first: the flushed sample as zero, then the samples of the old
+    // edges before it. Each must be the amplitude on the port at its edge.
     task automatic rebuild_history(int first_tag);
         int  base      = request_edge[0];
         int  first     = first_new_edge(first_tag, 0);
         bit  old_nb    = !request_to_nb[0];
-        real old_edges [0:15];
+        real flush_at  = -1.0;
+        int  flush_edge;
         int  old_count = 0;
-        bit  flushed   = 0;
         int  values [0:5];
-        int  filled    = 0;
 
-        for (int e = 0; e < change_log_count && !flushed; e++) begin
+        for (int e = 0; e < change_log_count && flush_at < 0.0; e++) begin
             if (change_log_nb[e] != old_nb || change_log_time[e] <= request_actual[0])
                 continue;
-            if (old_count < 16)
-                old_edges[old_count++] = change_log_time[e];
+            old_count++;
             if (!change_log_valid[e])
-                flushed = 1;
+                flush_at = change_log_time[e];
         end
-        if (!flushed) begin
+        if (flush_at < 0.0) begin
             fail("tx_valid drops on a rate change", "no edge of the old clock after the request read tx_valid 0");
             return;
         end
 
-        values[filled++] = 0;
-        for (int q = old_count - 2; q >= 0 && filled < 6; q--)
-            values[filled++] = amp_driven_at(old_edges[q]);
-        for (int q = 0; filled < 6; q++)
-            values[filled++] = hist_amp[(base - q) & 255];
+        // The latest flush edge has no step of its own and follows the last old one
+        flush_edge = base + 1;
+        for (int e = request_step[0] + 1; e <= base; e++)
+            if (edge_time[e & 4095] > flush_at - 0.0005 && edge_time[e & 4095] < flush_at + 0.0005)
+                flush_edge = e;
+        if (flush_edge == base + 1 && !(flush_at > edge_time[base & 4095] + 0.0005
+                                        && flush_at < edge_time[base & 4095] + period_of(old_nb) + 0.0005)) begin
+            fail("bench drive timing", $sformatf("flush edge at %0.3f ns is no edge of the old clock's schedule", flush_at));
+            return;
+        end
+
+        values[0] = 0;
+        for (int q = 1; q < 6; q++) begin
+            values[q] = hist_amp[(flush_edge - q) & 255];
+            if (flush_edge - q > request_step[0] && amp_driven_at(edge_time[(flush_edge - q) & 4095]) != values[q])
+                fail("bench drive timing", $sformatf("mod_amp at the old edge %0.3f ns is not the amplitude recorded for it",
+                     edge_time[(flush_edge - q) & 4095]));
+        end
         for (int q = 0; q < 6; q++) begin
             hist_amp[(base + first - 1 - q) & 255]   = values[q];
             hist_phase[(base + first - 1 - q) & 255] = 0;
             hist_valid[(base + first - 1 - q) & 255] = 0;
         end
-        note($sformatf("filter history at the first new sample: %0d edges of the old clock after the request, the last the flush",
-             old_count));
+        note($sformatf("filter history at the first new sample: %0d edges of the old clock after the request, the last the flush at %0.3f ns",
+             old_count, flush_at));
     endtask
 
     // -----------------------------------------------------------------------
@@ -1832,7 +1894,7 @@ module tb_txcal;
                     if (change_log_time[e] > request_actual[i] && change_log_nb[e] != request_to_nb[i] && !change_log_valid[e])
                         gap = sample_edge - change_log_time[e];
                 gap_low  = 0.5 * period_of(!request_to_nb[i]) + 2.5 * period_of(request_to_nb[i]) - 0.001;
-                gap_high = 0.5 * period_of(!request_to_nb[i]) + 3.5 * period_of(request_to_nb[i]) + 0.001;
+                gap_high = 0.5 * period_of(!request_to_nb[i]) + 3.5 * period_of(request_to_nb[i]) + allowance(1) + 0.001;
                 if (gap < gap_low || gap > gap_high)
                     fail("gap of the core clock", $sformatf("%s change %0d %s: first new edge %0.3f ns after the flush edge, specified %0.3f to %0.3f ns",
                          where, i + 1, direction, gap, gap_low, gap_high));
@@ -1911,6 +1973,7 @@ module tb_txcal;
         request_next    = 0;
         request_count   = count;
         wait (request_next == request_count);
+        wait (!handover_pending);
         request_count = 0;
         request_next  = 0;
 
@@ -2171,6 +2234,8 @@ module tb_txcal;
         if (!$value$plusargs("seed=%d", first_seed))
             fail("plusargs", "rate_random needs +seed=S");
         void'($value$plusargs("seeds=%d", seeds));
+        if ($value$plusargs("mux_allowance_ns=%f", mux_allowance))
+            note($sformatf("allowance for the mux's own delays %0.3f ns", mux_allowance));
         if (wb_period < 8.6795 || wb_period > 8.6805) begin
             fail("plusargs", $sformatf("rate_random draws its phases for clk_wb at 8.680 ns, not %0.3f ns", wb_period));
             return;
