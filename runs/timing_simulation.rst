@@ -366,3 +366,141 @@ The points below were not run or not shown:
   and the near-coincident seeds choose one outcome each;
 - runt pulses shorter than a cell's delay, which the models' inertial delays
   remove before they reach a root.
+
+10. Rerun after the rate-change schedule
+========================================
+
+The misses of section 7 came from the bench and the specification, not from
+the block, and both were changed. The RTL, the constraints and the layout are
+the same as in the first run, and so are the SDF, the port budgets and the
+list of runs.
+
+The gap misses came from the mux's own delays. The specification's bounds
+count ideal edges at the pins, while in the netlist the token leaves its flop a
+clock-to-output delay and a wire after the edge, and the two sides' control
+flops see their clocks at different times. The crossing delays were read from
+the routed layout with sign-off's parasitics and no derates, at commit
+60fcccf::
+
+    CORNER=slow DEF_IN=<build>/txcal/7_eco.def SPEF_IN=<build>/txcal/sdf/slow.spef \
+        openroad -no_splash -exit scripts/rate_mux_delays.tcl
+
+Each corner took 17 s. The totals of each crossing, its excess over the ideal
+edge plus the first stage's setup time, are given below.
+
+==================  ==========  ==========
+Crossing            Slow (ns)   Fast (ns)
+==================  ==========  ==========
+token wb to nb      0.592       0.234
+token nb to wb      0.884       0.353
+rate_nb to wb       0.077       0.021
+rate_nb to nb       -0.178      -0.082
+==================  ==========  ==========
+
+The worst rate_nb and token crossings together give 0.961 ns at the slow
+corner, so the specification (section 6.2) now states every upper bound of a
+change with an allowance of 1.0 ns for each handover that it covers. The slow
+corner's token excess from nb to wb, 0.525 ns, covers the 3 to 75 ps by which
+the gaps of section 7 exceeded the bound at the pins. The bench applies the
+allowance under ``+port_timing`` only, so the RTL runs stay at the pins.
+
+The input violations and the model misses had one cause. From the change of
+rate_nb the bench drove the modem inputs on the new clock's schedule, while the
+core took them on the old clock up to the flush edge, up to 3.5 old periods
+later. Those samples changed close to the old clock's edges at the input
+registers, and the old clock took other values than the bench model assumed for
+the filter history of the first six new words. The specification now requires
+the modem to keep presenting its samples on the old clock, within the old
+budget, up to the flush edge, and the interface specification says so for the
+live ports and for a rate change outside a run. The bench keeps the old
+schedule up to the latest flush edge allowed (3.5 old periods and 1.0 ns after
+the change), leaves out its step of that edge and follows the new clock from
+the next edge. The bench model takes the filter history from the amplitudes
+that the bench drove for the old edges before the flush edge, each checked
+against the port at its edge. The schedule applies to the RTL runs as well,
+because the RTL then checks the same input timing as the netlist, and every
+RTL check keeps its bound.
+
+The bench of commit 35645f3 was run in a clean tree::
+
+    make check-timing-sim BUILD=<build>/txcal
+    make rate-seeds BUILD=<build>/txcal THREADS=4
+    signoff run signoff/txcal.toml --only bench,coverage -j 4 --out <build>/so
+
+The timing simulation took 41 s for the 34 simulations, 3 to 9 s each, and
+ended:
+
+.. code-block:: text
+
+   timing-sim slow seed_04: PASS (100 timing-check lines, 100 explained; 35105 instances annotated; rate mux changes 16; ...; 4 s)
+   timing-sim fast seed_16: PASS (0 timing-check lines, 0 explained; 35105 instances annotated; rate mux changes 10; ...; 4 s)
+   check-timing-sim: 41 s for 34 simulations
+   timing-sim: 34 passed, 0 failed
+
+The 32 RTL seeds took 3.0 s and ended ``rate-seeds: 32 passed, 0 failed``. The
+sign-off command ended ``PASS bench 17 of 17 items passed`` and ``PASS coverage
+3 of 3 items passed`` in Verilator, in 41 s, with rtl_simulation_s at 13.8 s
+(12.7 s before, on a machine shared with other jobs) and line and branch
+coverage at 99.217% and 97.35%, as before. The verdicts of
+the 13 simulations that failed in section 6 are listed below.
+
+=========  ==============  ==============  =========================================
+Run        First run       Rerun           Misses of the first run
+=========  ==============  ==============  =========================================
+seed 1     FAIL / FAIL     PASS / PASS     bench model (both); 5 inputs (fast)
+seed 3     PASS / FAIL     PASS / PASS     bench model (fast)
+seed 4     FAIL / FAIL     PASS / PASS     gap (both); 2 inputs (slow)
+seed 5     FAIL / PASS     PASS / PASS     bench model
+seed 7     FAIL / FAIL     PASS / PASS     gap (both); 1 input (slow)
+seed 9     FAIL / PASS     PASS / PASS     1 input
+seed 15    FAIL / FAIL     PASS / PASS     bench model
+seed 16    FAIL / FAIL     PASS / PASS     gap (both); bench model and 1 input (slow)
+=========  ==============  ==============  =========================================
+
+Slow and fast are given in that order. No timing-check line fell on
+``u_live_input`` in the rerun. The 1,707 explained lines of the slow corner
+came from the power-up entries (1,224 and 476), the rate_nb synchronizer (1)
+and the bridge toggles (6), and the 2 of the fast corner from the bridge
+toggles and the scan data of ``u_clock_mux.u_wb_rst_sync.rst_sync_q2``. The bench model compared
+8,100 words at the slow corner and 8,098 at the fast one, and rebuilt the
+filter history for 11 single changes at each. The intervals seen are listed
+below against the limits that the bench applied, which hold the allowance.
+
+====================================  ================  ================  ==============
+Interval                              Slow (ns)         Fast (ns)         Limit (ns)
+====================================  ================  ================  ==============
+flush edge to first new edge, wb->nb  38.184 - 49.906   39.019 - 49.906   36.890 - 50.910
+flush edge to first new edge, nb->wb  29.572 - 36.902   29.215 - 36.902   28.210 - 37.891
+request to first new edge, wb->nb     at most 76.311    at most 77.130    81.290
+request to first new edge, nb->wb     at most 79.215    at most 80.083    83.460
+====================================  ================  ================  ==============
+
+The largest gap, 36.902 ns of seed 4, lies 11 ps above the bound at the pins.
+After an unfinished change the first new edge came at most 79.616 ns (slow) and
+81.500 ns (fast) after the request, against the burst limits of 123.520 and
+130.030 ns.
+
+Two checks were run once on a bad input. With the allowance set to 0
+(``TSIM_EXTRA=+mux_allowance_ns=0``, a folder of its own) the target ended
+``timing-sim: 30 passed, 4 failed``, seeds 4 and 16 failing at both corners with
+``gap of the core clock``, 36.902 and 36.894 ns against 36.891 ns. Seed 7 no
+longer fails so, because its bursts start a fraction of a period later with the
+new schedule and its handover nb to wb no longer meets the near coincidence of
+its clock edges. A copy of the bench outside the repository that took the
+filter history one edge late failed 6 of RTL seeds 1 to 8, with 18 ``bench
+drive timing`` and 21 ``live path model`` lines.
+
+The points below were not run or not shown:
+
+- the bounds' lower ends with the first stage's hold time, which the crossing
+  report does not read; the excess of both token crossings is positive at both
+  corners;
+- a change that meets an unfinished handover, whose flush can come later than
+  the bound that the bench waits for, so the bench can drive the new clock's
+  schedule while the core still runs on the old one; no input violation
+  occurred in such bursts here;
+- the rate run, which still moves to the new clock at the request and was not
+  simulated on the netlist;
+- the mutant check, which was not rerun with the changed bench;
+- the allowance at another layout, for which the crossing report must be run
+  again.
