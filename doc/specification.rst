@@ -491,7 +491,10 @@ first edge of that clock reaches the core at most five periods of the other cloc
 and six and a half of its own after the last change (121.5 ns for wideband,
 128.0 ns for narrowband), and twice the allowance. This covers a change that
 meets a handover still going the other way, which runs to its end and then hands
-back.
+back. No input timing is given for changes closer than 70 ns, because the modem
+cannot tell which clock takes its samples until the mux has settled. Samples
+taken in that time may miss the input registers' setup or hold, and the first
+six words after the resume can carry them in their filter history.
 
 6.3 Resets
 ----------

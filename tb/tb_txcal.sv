@@ -1605,13 +1605,17 @@ module tb_txcal;
     bit  burst_rebuild = 0;
     int  run_worst     = 0;
 
+    // With the port budgets the outputs hold still only around the sampling
+    // point of the clock in force. A sample of the other clock can fall in
+    // the outputs' transition after a core edge, so it is not logged then.
     task automatic log_change_outputs(bit nb_clock);
         real edge_at = $realtime;
+        bit  followed = (nb_clock == follow_nb);
         #(port_timing ? out_offset[nb_clock] : 1.0);
         if (x_checks_on && core_rst_n === 1'b1 && ($isunknown(tx_valid) || $isunknown(tx_env) || $isunknown(tx_phase)))
             fail("tx outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h after a %s edge",
                  tx_valid, tx_phase, tx_env, nb_clock ? "clk_nb" : "clk_wb"));
-        if (change_log_on && change_log_count < 4096) begin
+        if (change_log_on && (followed || !port_timing) && change_log_count < 4096) begin
             change_log_time[change_log_count]  = edge_at;
             change_log_nb[change_log_count]    = nb_clock;
             change_log_valid[change_log_count] = (tx_valid === 1'b1);

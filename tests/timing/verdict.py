@@ -14,6 +14,23 @@ def matches(name, pattern):
     return re.fullmatch(expression, name) is not None
 
 
+# Changes of rate_nb closer than this are below the specified spacing
+SPACING_MIN_NS = 70.0
+
+
+def bursts(requests):
+    """First and last request of each run of requests closer than the spacing."""
+    runs = []
+    ordered = sorted(requests)
+    start = 0
+    for index in range(1, len(ordered) + 1):
+        if index == len(ordered) or ordered[index] - ordered[index - 1] >= SPACING_MIN_NS:
+            if index - start >= 2:
+                runs.append((ordered[start], ordered[index - 1]))
+            start = index
+    return runs
+
+
 class Explanations:
     def __init__(self, path, corner):
         self.violations = []
@@ -25,10 +42,12 @@ class Explanations:
                     continue
                 if words[0] == "violation" and len(words) >= 7:
                     after_request = words[4] == "request"
-                    from_ns = 0.0 if after_request else float(words[4])
+                    in_burst = words[4] == "burst"
+                    from_ns = 0.0 if after_request or in_burst else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
                     self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
-                                            "request": after_request, "from": from_ns, "to": to_ns,
+                                            "request": after_request, "burst": in_burst,
+                                            "from": from_ns, "to": to_ns,
                                             "reason": " ".join(words[6:]), "line": number, "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
                     counts = dict(item.split("=") for item in words[2].split(",")) if "=" in words[2] else None
@@ -43,6 +62,8 @@ class Explanations:
         for entry in self.violations:
             if entry["request"]:
                 inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
+            elif entry["burst"]:
+                inside = any(first <= time_ns <= last + entry["to"] for first, last in bursts(requests))
             else:
                 inside = entry["from"] <= time_ns < entry["to"]
             if (inside and check in entry["checks"] and matches(instance, entry["instance"])
