@@ -199,3 +199,17 @@ runs seeds 1 to 8 on it. The burst limits of 121.5 and 128.0 ns were not
 approached, and the ports cannot show that each level of a burst under 140 ns
 was taken, only that no level left samples of the wrong clock. The filter
 history left by the flush was checked on the single changes alone.
+
+7. Rerun with the rate-change schedule
+======================================
+
+The bench then kept the old clock's drive schedule up to the latest flush edge
+after each change (the record "Timing simulation of the routed block", section
+10), and logs only the followed clock under ``+port_timing`` (section 11 of
+that record). The 32 seeds were run again at commit 8fb35a6 in the main build
+folder, with ``make rate-seeds THREADS=4``, and ended ``rate-seeds: 32 passed,
+0 failed`` in 3 s. The draws of section 2 are unchanged, since the phase, sets,
+requests and spacings come from the seed alone. The intervals of section 3 were
+not measured again from these logs. A run of the bench of commit 35645f3, in a
+scratch build folder, gave 59.718 to 77.542 ns from request to first new edge
+from wideband to narrowband, against 59.719 to 78.266 ns in section 3.

@@ -526,7 +526,7 @@ The 66 simulations took 79 s and ended ``timing-sim: 64 passed, 2 failed``:
 
 Seed 19's miss came from the bench. Its output log took a sample at every
 edge of both clocks. At the flush edge of 7104.809 ns the wideband-clocked
-outputs changed over about 50 ps, bit by bit, and a narrowband sample point
+outputs changed over about 30 ps, bit by bit, and a narrowband sample point
 fell at 7105.849 ns, inside that change, where tx_valid was still 1 and
 tx_phase read 0018, a value between the old word and 0. Under the port budgets
 an output holds still only around the sampling point of the clock in force, so
