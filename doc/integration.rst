@@ -75,6 +75,16 @@ other AHB inputs), because the slave and the register bank take it without a
 synchronizer. Its assertion may come at any time. Each reset must be held for
 at least 100 ns.
 
+Changes of rate_nb must be at least 70 ns apart. Closer changes are safe, and
+the mux ends on the rate that rate_nb selects, but no input timing is given
+while they last. After a change the block still takes the modem's samples on
+the old clock up to its flush edge, at most 3.5 old periods and 1.0 ns after
+the change at the pin, so the modem must keep the old clock's schedule and
+budget until then (the specification, section 6.2). The routed netlist was
+simulated so, with SDF at the slow and fast corners, over 32 seeds that draw
+the clocks' phase, among them edges within 50 ps of each other (run record
+"Timing simulation of the routed block").
+
 The block's clock insertion from either sample-clock pin to every register and
 SRAM clock pin is at most 2.7 ns at the slow corner, with the port driven by an
 sg13g2_buf_8. The project's clock script measured 2.519 ns in wideband and
