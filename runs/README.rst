@@ -37,6 +37,8 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of attempt 3
 17    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.1
 18    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
+19    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.2
+20    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.2
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -66,4 +68,6 @@ layout of release 1.1, and the IR sweep was also repeated on run 17's.
 
 Release 1.2 adds tests on run 17's layout, each with a record of its own: the
 seeded rate change on the RTL, the timing simulation of the routed netlist,
-the scan capture simulation and the rate-mux checks at three corners.
+the scan capture simulation and the rate-mux checks at three corners. Run 19
+rebuilt that layout from a clean clone and signed it off with the new tests,
+and run 20 is its release run.
