@@ -29,3 +29,8 @@ It ended:
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS txcal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The continuous-integration entry point, ``.ci/run``, ran on a fresh clone of
+commit f70e77a with an empty HOME and ended ``5 passed, 0 failed`` in 5 minutes
+55 seconds, the 32 rate seeds among its steps (``rate-seeds: 32 passed, 0
+failed``).
