@@ -100,7 +100,7 @@ max = 16
 figure = "die_area_um2"
 max = 2567000
 
-# Power recovery after release 1.0: the sign-off workload at the typical corner (51.98 mW at release 1.0), at least 9.6% lower
+# Power on the sign-off workload at the typical corner: 51.98 mW at release 1.0, 40.88 mW at release 1.1, which later releases keep within 3%
 [[goal]]
 figure = "power_mw"
-max = 47.0
+max = 42.0
