@@ -346,6 +346,7 @@ power-cases:
 	$(call power_case,live_wb,wideband,$(POWER_BENCH),tb_power,+case=live_wb $(POWER_WINDOW),$(POWER_FROM_NS))
 	$(call power_case,live_nb,narrowband,$(POWER_BENCH),tb_power,+case=live_nb $(POWER_WINDOW),$(POWER_FROM_NS))
 	$(call power_case,idle,wideband,$(POWER_BENCH),tb_power,+case=idle $(POWER_WINDOW),$(POWER_FROM_NS))
+	$(call power_case,idle_nb,narrowband,$(POWER_BENCH),tb_power,+case=idle_nb $(POWER_WINDOW),$(POWER_FROM_NS))
 	$(call power_case,calibration,wideband,$(BENCH_FILES),$(BENCH_TOP),+test=workload +period_ns=8.68,0)
 	python3 scripts/power_cases.py $(POWER_DIR) --def $(POWER_DEF) --signoff $(POWER_SIGNOFF) \
 	    --window-ns $(POWER_FROM_NS) $(POWER_TO_NS)

@@ -728,6 +728,153 @@ capture, accumulator and bin registers load only when their data is used, and
 a twiddle read of the word the macro output holds is skipped (section 5). The
 integration notes give the power of each use case.
 
+8.3 Gates near the root
+-----------------------
+
+Release 1.1 stops no clock between bursts. With both sample clocks and hclk
+running, no samples, no run and no transfer, it draws 7.57 mW in wideband and
+5.21 mW in narrowband at the typical corner, 99% of it in the clock network
+(runs/power, the idle breakdown of release 1.1). In wideband the core tree above
+the clock gates takes 3.38 mW (1.70 mW in its buffers, 1.68 mW in its wires and
+the pins on them), the 321 gates at its leaves 0.57 mW, and the 634 registers
+on the free clock 3.14 mW, of which the 541 registers of the FIR, the Farrow
+and the phase delay take 2.69 mW. The hclk tree and its registers take 0.32 mW.
+Gates at the leaves of the live path would leave the tree above them running,
+so the core is split at the root into three parts:
+
+=====================  ============================================  ====================================
+Part                   Units                                         Clock
+=====================  ============================================  ====================================
+live                   bw_fir, farrow, phase_delay                   u_live_gate, while samples flow and
+                                                                     until the path has drained
+calibration            capture, fft_ctrl, spectrum_acc, chirp_gen    u_cal_gate, while any of the four
+                                                                     units is enabled
+always running         clock_mux, the reset synchronizers,           core clock
+                       live_input, the gate enables, cdc_bridge's
+                       core half, gss_search, the rate and chirp
+                       select flops
+=====================  ============================================  ====================================
+
+Both gates are sg13g2_slgcp_1 cells in the RTL, driven by the core clock at
+the rate mux output, with scan_en on their test enable. The leaf gates that
+synthesis infers in phase_delay and in the four calibration units stay behind
+them, so a register there has two gates between the mux and its clock pin.
+Sharing the tree above the gates among its end points by count, the breakdown
+gives the live part 4.53 mW of the wideband idle power and the calibration part
+1.62 mW; with both parts stopped, 1.42 mW remains before the new gates' own
+power. With the live gate alone 3.04 mW would remain, above the target, so both
+are built.
+
+What stays running, and why:
+
+- the rate mux and its synchronizers, which must see rate_nb at any time;
+- the reset synchronizers, which release the resets into each domain;
+- live_input, the register that sees mod_valid: its valid bit opens the live
+  gate for the next edge, so the first sample of a burst costs no cycle;
+- the drain counter and the gate enables;
+- cdc_bridge's core half, which must take a request, a snapshot or a command
+  from hclk at any time; its load gates stay as they are;
+- gss_search, which decodes commands, holds the correction sets and gives the
+  live path its tau and beta; its own leaf gates stay as they are;
+- the hclk side. Its tree and registers take 0.32 mW in idle. Its AHB slave
+  must take an address phase in the first cycle that ahb_hsel is high, so a
+  gate would need an enable straight from the port within that cycle, for at
+  most 0.32 mW. It is not gated.
+
+Live gate. The enable of u_live_gate is
+
+  live_en = live_valid | (drain_left != 0) | coef_stale
+
+where live_valid is the input register's valid bit, drain_left a 5-bit counter
+on the core clock that loads D - 1 = 17 on every edge at which live_valid is 1
+and counts down to 0 otherwise, and coef_stale is 1 while any of the FIR's
+registered coefficients differs from sat12(a_k + ((beta * b_k) >>> 8)) of its
+current inputs. After the edge that loads the last valid sample of a burst, the
+path therefore receives D = 18 more edges, and it receives one edge after any
+change of a, b or beta, so c_k follows such a change one cycle later, as
+section 2.2 states, whether or not samples flow. A sample loaded by edge n opens
+the gate for edge n + 1, the first edge at which the path uses it, so the
+latency of 13 cycles holds for the first sample of a burst after any idle.
+
+Drain count. An invalid sample enters as amplitude 0 and phase 0 (section 2.1),
+so after enough edges every register of the live part holds 0, a state that
+further edges do not change. D is the number of edges that takes after the
+edge n = 0 that loads the last valid sample, taken from the longest history of
+each stage:
+
+==========================================  ============================  ==========
+Registers                                   Hold the last sample's trace  Zero after
+                                            up to edge                    edge
+==========================================  ============================  ==========
+FIR delay line x1 .. x8 (N = 9)             8                             9
+FIR products                                9                             10
+FIR sum (u0; no padding at N = 9)           10                            11
+Farrow taps u1, u2, u3                      11, 12, 13                    14
+Farrow sub-filters c0 .. c3                 14                            15
+Horner r1, r2, then r3                      15, 16, 17                    18
+envelope output and valid                   12                            13
+phase ring, 13 entries (written at edge 1)  13                            14
+phase valid line and output, tau = -2048    14 (D = 15, section 2.4)      15
+FIR and Farrow valid lines                  11                            12
+==========================================  ============================  ==========
+
+The latest is r3, zero after edge 18, so D = 18 at the block's N = 9. At N = 7
+and 5 each missing pair of delay-line registers is replaced by one padding
+register, so the same table gives 17 and 16, and the counter's 18 covers
+both. The latency alone (13) would stop the path with the Farrow's taps and the
+Horner registers still holding the last sample, and the next burst's first
+outputs would then differ from those of an ungated path. The phase ring's write
+slot keeps counting only while the path is clocked; the ring holds only zeros
+when the path stops, and every read is relative to the slot, so the slot's
+value is never seen at the ports.
+
+Calibration gate. The enable of u_cal_gate is the OR of the four units' own
+enables (run_active with each unit's access and busy terms, and src_chirp for
+the chirp generator). Every register of these units, and the clock enables of
+their SRAMs, load only while their unit's enable is 1, so a gate that opens
+whenever any of them is 1 passes every edge that any of their registers uses.
+
+The cases below were each worked through in the design review of this change
+(the design review record, release 1.3) and each has a run in the second
+testbench (section 9):
+
+a. A burst after an idle of L edges without a valid sample: for L <= 17 the path
+   is never stopped, at L = 18 it misses one edge and at L = 19 two, and after
+   10,000 it has been stopped almost throughout. In each case the first sample
+   appears 13 cycles after it is taken and equals the reference model's word,
+   with the history of the earlier burst where L < 8.
+b. A COMMIT with LOAD_CORR while the path is stopped: the new a, b or beta
+   raises coef_stale, the gate passes one edge and the coefficients follow;
+   tau feeds only the Farrow's multipliers and the phase tap select, which hold
+   no state of their own. The next burst uses the new correction from its
+   first sample.
+c. A rate change while the path is stopped: the flush finds every valid bit at
+   0, the new rate's set reaches the path through gss_search, and coef_stale
+   opens the gate for the new beta. The next burst resumes on the new clock with
+   that rate's correction, 13 cycles after its first sample.
+d. SRC_CHIRP raised while the path is stopped: the chirp generator's enable
+   opens the calibration gate, its samples enter through the live input
+   register and open the live gate. A calibration run started while the path is
+   stopped opens both through run_active. When SRC_CHIRP falls, or the run
+   ends, both parts stop again after their last use: the live part D edges
+   after its last valid sample.
+e. A core reset alone clears every register of both parts asynchronously,
+   without a clock, to the idle state; the drain counter clears too, and the
+   reset coefficients (0) differ from those of the shadows' reset values, so
+   the gate passes one edge to load them. An hclk reset alone leaves the core
+   side as it was. An access in the first cycle after either reset ends is
+   answered as section 6.3 states: a memory access raises its unit's access
+   term and opens the calibration gate in the cycle it arrives, as it opened
+   that unit's leaf gates before.
+f. Scan: scan_en opens both gates, so every chain shifts through every gate.
+   In the capture cycle (scan_en 0) each gate follows its enable from the
+   loaded state; the capture check's expected values come from the
+   synthesized netlist before scan insertion, which holds the same gates.
+g. Insertion: each new gate adds its own delay to the path from the clock pin
+   to every register behind it, on top of the tree below it. Release 1.1's
+   latest register is at 2.519 ns against the limit of 2.7 ns (section 8.1);
+   the figure of the new layout is given there.
+
 9. Verification
 ===============
 

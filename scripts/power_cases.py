@@ -17,6 +17,7 @@ CASES = [
     ("live_wb", "POWER PASS live_wb"),
     ("live_nb", "POWER PASS live_nb"),
     ("idle", "POWER PASS idle"),
+    ("idle_nb", "POWER PASS idle_nb"),
 ]
 
 MIN_PINS = 0.95

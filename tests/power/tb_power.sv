@@ -41,7 +41,7 @@ module tb_power;
             case_name = "none";
         void'($value$plusargs("from_ns=%f", from_ns));
         void'($value$plusargs("to_ns=%f", to_ns));
-        narrowband = (case_name == "live_nb");
+        narrowband = (case_name == "live_nb" || case_name == "idle_nb");
         samples_on = (case_name == "live_wb" || case_name == "live_nb");
     end
 
@@ -352,7 +352,7 @@ module tb_power;
         logic [31:0] data;
 
         #0.1;
-        if (!(case_name inside {"live_wb", "live_nb", "idle"})) begin
+        if (!(case_name inside {"live_wb", "live_nb", "idle", "idle_nb"})) begin
             fail("plusargs", {"unknown case '", case_name, "'"});
             finish_run();
         end
