@@ -334,7 +334,18 @@ define power_case
 	grep '^power:' $(POWER_DIR)/$(1)/power.log
 endef
 
-.PHONY: power-cases
+# Idle power of the last power-cases run by tree part, unit and gate, with
+# the share of the tree that a gate near the root of each group would stop
+IDLE_GROUPS := --group live=u_bw_fir,u_farrow,u_phase_delay \
+               --group calibration=u_capture,u_fft_ctrl,u_spectrum_acc,u_chirp_gen
+
+.PHONY: power-cases idle-breakdown
+
+idle-breakdown:
+	@for case in idle idle_nb; do \
+	    python3 scripts/idle_breakdown.py $(POWER_DIR)/$$case --def $(POWER_DEF) --label "$$case case" \
+	        --gates 12 $(IDLE_GROUPS) || exit 1; \
+	done
 
 power-cases:
 	@test -f $(POWER_DEF) && test -f $(POWER_NETLIST) \
