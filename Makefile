@@ -115,8 +115,24 @@ $(BUILD)/6_finish.sum: $(BUILD)/5_route.odb FORCE
 $(BUILD)/6_finish.odb: $(BUILD)/6_finish.sum
 	$(call run_stage,6_finish)
 
-$(BUILD)/7_eco.sum: $(BUILD)/6_finish.odb FORCE
-	$(call stamp,$(BUILD)/6_finish.odb flow/stages/7_eco.tcl $(FLOW_SCRIPTS),)
+# The ECO stage's hold repair reads sign-off's extraction of the finished
+# layout, made in OpenROAD from the DEF, because the router's own extraction
+# reads hold better at the SRAM write data.
+ECO_PARASITICS := $(BUILD)/eco_parasitics
+ECO_SPEF       := $(ECO_PARASITICS)/slow.spef $(ECO_PARASITICS)/fast.spef
+
+$(BUILD)/eco_parasitics.sum: $(BUILD)/6_finish.def FORCE
+	$(call stamp,$(BUILD)/6_finish.def scripts/sdf_parasitics.tcl,)
+$(ECO_PARASITICS)/slow.spef: $(BUILD)/eco_parasitics.sum
+	rm -rf $(ECO_PARASITICS) && mkdir -p $(ECO_PARASITICS)
+	OUT_DIR=$(ECO_PARASITICS) DEF_IN=$(BUILD)/6_finish.def THREADS=$(THREADS) \
+	    openroad -no_splash -exit scripts/sdf_parasitics.tcl > $(BUILD)/logs/eco_parasitics.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/eco_parasitics.log; exit 1; }
+	grep -h '^parasitics:' $(BUILD)/logs/eco_parasitics.log
+$(ECO_PARASITICS)/fast.spef: $(ECO_PARASITICS)/slow.spef ;
+
+$(BUILD)/7_eco.sum: $(BUILD)/6_finish.odb $(ECO_SPEF) FORCE
+	$(call stamp,$(BUILD)/6_finish.odb $(ECO_SPEF) flow/stages/7_eco.tcl $(FLOW_SCRIPTS),)
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco.sum
 	$(call run_stage,7_eco)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds ;
