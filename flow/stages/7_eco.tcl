@@ -9,7 +9,11 @@ read_stage 6_finish
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-read_spef $build/6_finish.spef
+
+# Sign-off's extraction of 6_finish, one copy a corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_parasitics/$corner.spef
+}
 
 source $flow/txcal/eco.tcl
 

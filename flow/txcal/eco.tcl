@@ -6,9 +6,10 @@
 # Repair
 # =============================================================================
 
-# Placement-based estimates read hold at the SRAM write data better than the
-# extraction does, so hold is repaired here again on the routed block's own
-# parasitics. Each net's pins are noted first, to find the nets that change.
+# Hold is repaired again on sign-off's extraction of the routed block. The
+# router's own extraction read the log memory's write data 0.125 ns better at
+# the fast corner. Each net's pins are noted first, to find the nets that
+# change.
 set block [ord::get_db_block]
 proc net_pins {net} {
     set pins {}
@@ -31,9 +32,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc report_eco_hold {when} {
+    foreach corner {slow fast} {
+        puts [format "eco: hold %s repair at %s %.3f ns" $when $corner [worst_slack -min -corner $corner]]
+    }
+}
+
 remove_fillers
 global_route -start_incremental
+report_eco_hold before
 repair_timing -hold -hold_margin $eco_hold_margin
+report_eco_hold after
 
 # Unchanged cells stay where they are; only new and resized cells move
 set kept {}
