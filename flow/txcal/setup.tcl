@@ -147,8 +147,10 @@ set clock_upper_spacing {Metal5:TopMetal1 *2}
 set hold_margin      0.15
 set setup_margin     0.05
 
-# The ECO round repairs hold again on extracted parasitics, which left the
-# sign-off extraction about 0.02 ns below the flow's at the fast corner.
+# The ECO round repairs hold again on sign-off's own extraction, so its margin
+# holds no allowance for another extractor and is the aim at the SRAM write
+# data. At 0.10 ns sign-off read +0.127 ns, 10 ps above the repair's own figure
+# (the run record "Hold repair on the sign-off extraction", section 3).
 set eco_hold_margin  0.10
 set antenna_diode    sg13g2_antennanp
 
