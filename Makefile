@@ -12,6 +12,11 @@ EQ_THREADS    ?= 4
 EQ_WALL_S     ?= 1800
 SEED          ?= 1
 
+# Allowance for the rate mux's own delays in each handover, as the block
+# specification, section 6.2, states it. The crossing check and the timing
+# simulation's bench both take it.
+MUX_ALLOWANCE_NS := 1.2
+
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 

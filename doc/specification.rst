@@ -417,38 +417,47 @@ flush edge to the first new edge          0.5 old + 2.5 new to        36.9 to 49
 rate_nb to the first new edge             at most 4 old + 3.5 new     80.3             82.5
 ========================================  ==========================  ===============  ===============
 
-The table counts ideal edges at the pins. In the block the ownership token
-leaves its flop a clock-to-output delay and a wire after the clock edge, and
-the control flops of the two sides see their clocks at different times, so a
-token that changes just ahead of a sampling edge at the pins can be taken one
-new period later. Each upper bound therefore holds with an allowance of 1.0 ns
-for the mux's own delays, added once for each handover that the bound covers
-(twice for the burst bounds below). The lower bound needs no allowance, because
-at both corners the token reaches the first synchronizer stage later than the
-ideal edge.
+The table counts ideal edges at the pins and does not depend on the block's
+own delays. In the block the ownership token leaves its flop a clock-to-output
+delay and a wire after the clock edge, and the control flops of the two sides
+see their clocks at different times, so a token that changes just ahead of a
+sampling edge at the pins can be taken one new period later. Each upper bound
+therefore holds with an allowance of 1.2 ns for the mux's own delays, added
+once for each handover that the bound covers (twice for the burst bounds
+below). The lower bound needs no allowance, because at both corners the token
+reaches the first synchronizer stage later than the ideal edge, also with the
+early derate on its launch and path and the late derate on the capturing clock
+(by at least 0.148 ns at the slow corner and 0.063 ns at the fast corner).
 
-The allowance is derived from the routed block of release 1.1 at the slow
-corner, with the corner's own delays and no derates, as given below (Timing
-simulation of the routed block, section 10). Excess is the time by which a
-signal reaches the first synchronizer stage later than the ideal edge at the
-pins, that is the launching clock's arrival plus the path, less the capturing
-clock's arrival. The setup time of the first stage is added to it.
+The allowance is derived from the routed block of release 1.1 with the
+corner's own delays and the 5% derates of the constraints, as given below for
+the slow corner (Rate mux allowance with derates, section 2). Excess is the
+time by which a signal reaches the first synchronizer stage later than the
+ideal edge at the pins, that is the launching clock's arrival plus the path,
+less the capturing clock's arrival. The launching clock and the path take the
+late derate (1.05) and the capturing clock the early one (0.95). The setup
+time of the first stage, which the constraints do not derate, is added to the
+excess. The last column gives the total without derates for comparison.
 
-==================  ==========  ==========  ==========  ==========  ==========  ==========
-Crossing            Launch      Path        Capture     Excess      Setup       Total
-                    (ns)        (ns)        (ns)        (ns)        (ns)        (ns)
-==================  ==========  ==========  ==========  ==========  ==========  ==========
-token wb to nb      0.492       0.381       0.648       0.226       0.366       0.592
-token nb to wb      0.648       0.369       0.492       0.525       0.359       0.884
-rate_nb to wb       0           0.238       0.497       -0.259      0.335       0.077
-rate_nb to nb       0           0.132       0.648       -0.516      0.338       -0.178
-==================  ==========  ==========  ==========  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Crossing            Launch      Path        Capture     Excess      Setup       Total       No derate
+                    (ns)        (ns)        (ns)        (ns)        (ns)        (ns)        (ns)
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+token wb to nb      0.517       0.400       0.615       0.302       0.366       0.668       0.592
+token nb to wb      0.680       0.388       0.467       0.601       0.359       0.960       0.884
+rate_nb to wb       0           0.250       0.472       -0.222      0.335       0.114       0.077
+rate_nb to nb       0           0.139       0.615       -0.476      0.338       -0.139      -0.178
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 A change reaches the flush edge through one rate_nb crossing and the first new
-edge through one token crossing more. The worst of each gives 0.077 + 0.884 =
-0.961 ns, which is rounded up to 1.0 ns, and the fast corner gives 0.021 +
-0.353 = 0.374 ns. A negative total means that the signal can be taken one edge
-earlier than at the pins, which shortens no lower bound of the table.
+edge through one token crossing more. The worst of each, rate_nb to wb and
+token nb to wb, sum to 1.073 ns at the slow corner (0.961 ns without derates)
+and to 0.422 ns at the fast corner. The allowance of 1.2 ns covers the slow
+corner's sum with 0.127 ns (12%) to spare. A negative total means that the
+signal can be taken one edge earlier than at the pins, which shortens no lower
+bound of the table. The crossings are timed again on every layout that is
+built, and the layout fails sign-off when their sum at either corner exceeds
+the allowance.
 
 The block takes mod_amp, mod_phase, mod_valid, fb_i, fb_q and fb_valid on the
 old clock up to and including the flush edge. These samples are not sent, but
@@ -458,11 +467,13 @@ within the old rate's port budget, until the core clock stops at the flush
 edge, and present them on the new clock from then on. A modem that cannot tell
 the flush edge can switch after the latest flush edge allowed, 3.5 old periods
 and the allowance after the change of rate_nb. The flush edge comes at least 2.5
-old periods after the change, less the 0.516 ns by which rate_nb can reach a
-first stage early, and the first new edge 0.5 old and 2.5 new periods after the
-flush edge. The first new edge therefore follows the latest flush edge allowed
-by at least 13.6 ns (nb to wb) or 26.9 ns (wb to nb), more than one new period,
-so the first new sample can still be presented within the new rate's budget.
+old periods after the change, less the time by which rate_nb can reach the old
+side's first stage early (0.555 ns for nb and 0.296 ns for wb, with the early
+derate on the path and the late derate on the clock), and the first new edge
+0.5 old and 2.5 new periods after the flush edge. The first new edge therefore
+follows the latest flush edge allowed by at least 13.4 ns (nb to wb) or 26.7 ns
+(wb to nb), more than one new period, so the first new sample can still be
+presented within the new rate's budget.
 
 Samples in flight and samples during the gap are dropped, so no old-rate sample
 is sent at the new rate with tx_valid set. Output resumes with the first sample
@@ -478,23 +489,28 @@ with these.
 Each side reads rate_nb only while it owns the core with its keep flag set.
 From the old owner's last sample of rate_nb to the new owner's first, at most
 three old and two new periods pass, and one new period more when the token
-synchronizer resolves late, so at most three periods of each clock (65.1 ns). A
-level of rate_nb that starts and ends inside that window is not seen. The block
-is therefore specified for changes of rate_nb at least 70 ns apart, which leaves
-4.9 ns for the setup and resolution of the synchronizers. Each such change is
-taken, so the mux hands the core to the side that the new level selects, with a
-flush, also when the change before it is still under way.
+synchronizer resolves late, so at most three periods of each clock (65.1 ns).
+A token delayed by the mux's own delays is taken on that same later edge at the
+latest, because the delay is far below one new period. The rate_nb crossings of
+the two sides lengthen the window by less than one allowance, so it is at most
+66.3 ns. A level of rate_nb that starts and ends inside that window is not
+seen. The block is therefore specified for changes of rate_nb at least 70 ns
+apart, which leaves 3.7 ns for the resolution of the synchronizers. The spacing
+depends on the allowance through this margin only. Each such change is taken,
+so the mux hands the core to the side that the new level selects, with a flush,
+also when the change before it is still under way.
 
 A level held for less than 70 ns may be taken or ignored. Whatever the spacing,
 the mux ends on the side that rate_nb selects once rate_nb is stable, and the
 first edge of that clock reaches the core at most five periods of the other clock
 and six and a half of its own after the last change (121.5 ns for wideband,
-128.0 ns for narrowband), and twice the allowance. This covers a change that
-meets a handover still going the other way, which runs to its end and then hands
-back. No input timing is given for changes closer than 70 ns, because the modem
-cannot tell which clock takes its samples until the mux has settled. Samples
-taken in that time may miss the input registers' setup or hold, and the first
-six words after the resume can carry them in their filter history.
+128.0 ns for narrowband), and twice the allowance (2.4 ns). This covers a
+change that meets a handover still going the other way, which runs to its end
+and then hands back. No input timing is given for changes closer than 70 ns,
+because the modem cannot tell which clock takes its samples until the mux has
+settled. Samples taken in that time may miss the input registers' setup or
+hold, and the first six words after the resume can carry them in their filter
+history.
 
 6.3 Resets
 ----------
