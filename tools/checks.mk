@@ -22,7 +22,8 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks
 
-checks: check-util check-clock check-mux check-scan check-reset check-capture check-timing-sim check-sdf-extraction
+checks: check-util check-clock check-mux check-scan check-reset check-capture check-timing-sim check-sdf-extraction \
+        check-allowance
 
 # -----------------------------------------------------------------------------
 # Layout checks in the router's timer
@@ -309,6 +310,48 @@ check-sdf-extraction:
 	        echo "check-sdf-extraction: $$corner.spef differs from $$theirs"; exit 1; \
 	    fi; \
 	done
+
+# -----------------------------------------------------------------------------
+# Rate mux allowance
+# -----------------------------------------------------------------------------
+
+ALLOWANCE_CORNERS := slow fast
+ALLOWANCE_DIR     ?= $(CHECKS_DIR)/allowance
+
+.PHONY: check-allowance allowance-fault
+
+# The crossings are timed on the routed DEF with the SDF's parasitics, so a
+# new layout is extracted again first. Both corners run before the result is
+# taken.
+check-allowance: sdf-current
+	@test -n "$(MUX_ALLOWANCE_NS)" || { echo "check-allowance: FAIL, no MUX_ALLOWANCE_NS"; exit 1; }
+	@test -f $(SDF_DEF) || { echo "check-allowance: FAIL, no layout $(SDF_DEF)"; exit 1; }
+	@mkdir -p $(ALLOWANCE_DIR)
+	@failed=""; for corner in $(ALLOWANCE_CORNERS); do \
+	    log=$(ALLOWANCE_DIR)/$$corner.log; \
+	    CORNER=$$corner DEF_IN=$(SDF_DEF) SPEF_IN=$(SDF_DIR)/$$corner.spef ALLOWANCE_NS=$(MUX_ALLOWANCE_NS) \
+	        THREADS=$(CHECK_THREADS) timeout 900 openroad -no_splash -exit scripts/rate_mux_delays.tcl > $$log 2>&1 \
+	        && grep -q "^rate mux allowance: $$corner PASS" $$log \
+	        || failed="$$failed $$corner"; \
+	    grep -h -E '^(FIGURE|rate mux allowance)' $$log || tail -5 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-allowance: FAIL at$$failed, allowance $(MUX_ALLOWANCE_NS) ns"; exit 1; fi; \
+	echo "check-allowance: PASS at $(words $(ALLOWANCE_CORNERS)) corners, allowance $(MUX_ALLOWANCE_NS) ns"
+
+# The check must fail on an allowance below the derated crossings, and by
+# its own verdict, not by a crash.
+ALLOWANCE_FAULT_NS ?= 0.9
+
+allowance-fault:
+	@mkdir -p $(ALLOWANCE_DIR)/fault
+	@$(MAKE) --no-print-directory check-allowance MUX_ALLOWANCE_NS=$(ALLOWANCE_FAULT_NS) \
+	    ALLOWANCE_DIR=$(ALLOWANCE_DIR)/fault > $(ALLOWANCE_DIR)/fault/make.log 2>&1; \
+	status=$$?; cat $(ALLOWANCE_DIR)/fault/make.log; \
+	if [ $$status -ne 0 ] && grep -q "^rate mux allowance: .* FAIL, derated crossings .* exceed" $(ALLOWANCE_DIR)/fault/make.log; then \
+	    echo "allowance-fault: an allowance of $(ALLOWANCE_FAULT_NS) ns seen to fail"; \
+	else \
+	    echo "allowance-fault: an allowance of $(ALLOWANCE_FAULT_NS) ns not seen to fail"; exit 1; \
+	fi
 
 TSIM_DIR       := $(BUILD)/timing_sim
 TSIM_NETLIST   ?= $(BUILD)/7_eco.v
