@@ -377,6 +377,7 @@ TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # reads the maximum and the fast one the minimum. Notifiers do not toggle,
 # so a violation is reported and leaves the register's value as the model
 # takes it; verdict.py fails every line that explained.txt does not explain.
+# The bench's limits take the allowance that check-allowance judges.
 # $(call timing_sim,CORNER,RUN)
 define timing_sim
 	@rm -rf $(TSIM_DIR)/$(1)/$(2) && mkdir -p $(TSIM_DIR)/$(1)/$(2)
@@ -385,7 +386,7 @@ define timing_sim
 	timeout $(TSIM_TIMEOUT) poppy sim -f ../../files.f --top tb_txcal --top clock_monitor \
 	    --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
 	    -sdf $(if $(filter fast,$(1)),min,max):tb_txcal.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
-	    -neg_tchk -tchk_report checks.tsv $(TSIM_EXTRA) \
+	    -neg_tchk -tchk_report checks.tsv $(TSIM_EXTRA) +mux_allowance_ns=$(MUX_ALLOWANCE_NS) \
 	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $(abspath $(SDF_DIR))/$(1).ports ../monitor) \
 	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
 	status=$$?; \
@@ -407,6 +408,7 @@ $(TSIM_DIR)/%/verdict.txt:
 # result is taken.
 check-timing-sim:
 	@test -f $(TSIM_NETLIST) || { echo "check-timing-sim: no netlist $(TSIM_NETLIST)"; exit 1; }
+	@test -n "$(MUX_ALLOWANCE_NS)" || { echo "check-timing-sim: no MUX_ALLOWANCE_NS"; exit 1; }
 	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
