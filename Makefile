@@ -140,6 +140,7 @@ check-floorplan: $(BUILD)/2_place.odb
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_gating.py
 
 model-test:
 	python3 model/test_model.py
