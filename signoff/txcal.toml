@@ -84,6 +84,15 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
+# ----------------------------------------------------------------------------- second bench
+# The runs of the root clock gates' bench count for coverage and mutants. An
+# extra bench does not count at a release, where tb_txcal alone is judged.
+[[extra_bench]]
+top       = "tb_gating"
+files     = ["tb/tb_ahb_master.sv", "tests/gating/tb_gating.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gate_idle", "+test=gate_commit", "+test=gate_rate", "+test=gate_chirp", "+test=gate_reset"]
+
 # ----------------------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
