@@ -78,6 +78,22 @@ define simulate_seeds
 	         $(3) +seed={} > sim.log 2>&1; echo $$? > status'
 endef
 
+# Runs of a second bench, one simulation a line of DIR/runs.txt with PLUSARGS
+# added last, each in a folder of its own and THREADS at a time. Each folder
+# gets the log, the exit code and the seconds. The runs take -nospecify,
+# because at zero delay the SRAM models' hold checks see the clock and the
+# data change in the same tick and report a violation at memory accesses.
+# $(call simulate_runs,DIR,TOP,PLUSARGS)
+define simulate_runs
+	cd $(1) && number=0 && while IFS= read -r args; do \
+	    number=$$((number + 1)); mkdir -p run_$$number && ln -sfn ../tests run_$$number/tests && \
+	    printf '%s\n' "$$args" > run_$$number/args; \
+	done < runs.txt && \
+	ls -d run_* | xargs -P $(THREADS) -I{} bash -c \
+	    'cd {} && TIMEFORMAT=%R && { time timeout 600 poppy sim -f ../files.f -nospecify --top $(2) --seed $(SEED) \
+	         --threads 1 --timescale $(BENCH_SCALE) $$(cat args) $(3) > sim.log 2>&1; echo $$? > status; } 2> seconds'
+endef
+
 # Activity of one power case on the routed netlist, from the kit's cell models
 # without their specify blocks. The SAIF covers FROM_NS to the end of the run;
 # the start is given in ticks of the 1 ps precision.
