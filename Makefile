@@ -43,7 +43,8 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench rate-seeds signoff views ci clean picture power-sources path-excerpts power-breakdown FORCE
+        cases model-test bench rate-seeds gating-bench gating-faults signoff views ci clean picture power-sources \
+        path-excerpts power-breakdown FORCE
 
 all: finish
 
@@ -167,6 +168,36 @@ rate-seeds:
 	$(call simulate_seeds,$(SEEDS_DIR),$(BENCH_TOP),+test=rate_random +period_ns=$(WB_PERIOD),$(SEED_LIST))
 	python3 scripts/rate_seeds.py $(SEEDS_DIR) $(SEED_LIST)
 
+# The second bench on the RTL, one simulation a run, with the runs that
+# signoff/txcal.toml lists for the sign-off command. gating-faults runs each
+# of them with a flipped expected word and with a latency one cycle too long,
+# and passes only when every run fails on that check alone.
+GATING_TOP    := tb_gating
+GATING_FILES  := tb/tb_ahb_master.sv tests/gating/tb_gating.sv
+GATING_DIR    := $(BUILD)/gating
+GATING_FAULTS := $(BUILD)/gating_faults
+GATING_RUNS    = python3 scripts/bench_runs.py list signoff/$(DESIGN).toml $(GATING_TOP)
+
+# $(call gating_prepare,DIR)
+define gating_prepare
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RTL_FILES) $(GATING_FILES)) > $(1)/files.f
+	ln -s $(abspath tests) $(1)/tests
+endef
+
+gating-bench:
+	$(call gating_prepare,$(GATING_DIR))
+	$(GATING_RUNS) > $(GATING_DIR)/runs.txt
+	$(call simulate_runs,$(GATING_DIR),$(GATING_TOP),+period_ns=$(WB_PERIOD))
+	python3 scripts/bench_runs.py pass $(GATING_DIR)
+
+gating-faults:
+	$(call gating_prepare,$(GATING_FAULTS))
+	set -o pipefail; { $(GATING_RUNS) | sed 's/$$/ +fault=word/'; \
+	    $(GATING_RUNS) | sed 's/$$/ +fault=latency/'; } > $(GATING_FAULTS)/runs.txt
+	$(call simulate_runs,$(GATING_FAULTS),$(GATING_TOP),+period_ns=$(WB_PERIOD))
+	python3 scripts/bench_runs.py faults $(GATING_FAULTS)
+
 # The signed-off layout is the ECO round's. The hand-off views are built and
 # checked last. SIGNOFF_ARGS passes options to the sign-off command, such as
 # --record.
@@ -209,7 +240,7 @@ cases-check: cases
 
 # The continuous-integration test. Every step runs, and the last line counts
 # the steps that passed and failed.
-CHECK_STEPS := signoff-function model-test cases-check rate-seeds ci
+CHECK_STEPS := signoff-function model-test cases-check rate-seeds gating-bench ci
 
 check:
 	@passed=0; failed=0; \
