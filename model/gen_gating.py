@@ -245,8 +245,9 @@ def write_case(case):
     lines += write_hex("gating_%s_lat.hex" % case.name, "%s, cycles to tx_valid of each burst, "
                        "0 where not measured" % case.title, [latency for _, latency in latencies])
     holds = len(case.lists) - 1
-    print("tests/cases: gating_%s, %d cycles, %d bursts, %d holds; a drain of %d edges or fewer shows"
-          % (case.name, len(stream_in) - holds, len(latencies), holds, shown))
+    timed = sum(1 for _, latency in latencies if latency)
+    print("tests/cases: gating_%s, %d cycles, %d holds, %d bursts timed, a drain of %d edges or fewer shows"
+          % (case.name, len(stream_in) - holds, holds, timed, shown))
     return lines
 
 
