@@ -888,6 +888,10 @@ workload (FIGURE spectrum_cycles), the live path against the model
 every register and memory. A loopback PA model in the testbench delays the
 envelope against the phase by 0.30 sample, so the search has a minimum to find.
 
+A second testbench runs cases a to e of section 8.3 against gating cases from
+the model's generator, with the exact latency of every burst, and its runs are
+listed in the same README.
+
 The rate change is also run from a seed (run rate_random). Each seed draws
 the phase of clk_nb against clk_wb over a whole clk_nb period, with half the
 seeds within 50 ps of a coincident edge, the sample and the cycle point of
