@@ -30,7 +30,6 @@ module tb_gating;
     localparam int CMD_START_CAL     = 1;
     localparam int CMD_START_MEASURE = 2;
     localparam int CMD_COMMIT        = 8;
-    localparam int CMD_LOAD_CORR     = 16;
 
     localparam int IRQ_DONE    = 1;
     localparam int IRQ_ABORTED = 2;
