@@ -772,7 +772,6 @@ module tb_gating;
     // rate_nb to the first new edge is at most 82.5 ns and twice the mux
     // allowance, so the bench moves to the new clock 150 ns after the change.
     task automatic change_rate(int number);
-        logic [31:0] status;
         bit to_nb = !rate_nb;
 
         wait_hold(number);
