@@ -14,7 +14,11 @@ Each finding below gives the failing case, its severity, the fix that the block
 specification now carries, and the test or run that shows the fix. R1 to R13 come
 from the review of the plan. S1 to S6 come from a second review of the plan and
 the requirements. P1 and P2 are the cases worked through the power changes of
-release 1.1 before they landed.
+release 1.1 before they landed. G1 to G7 come from the review of the gates near
+the root of release 1.3 (block specification, section 8.3), made on the
+specification before the RTL was written, with a comparison of the live units
+with and without a model of the gate over random bursts, changes and resets at
+N = 5, 7 and 9, and a trial synthesis of the first enable.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by
@@ -83,4 +87,45 @@ P2     A skipped twiddle read hands the            serious   A read is skipped o
        over AHB after the last read of its                   since; reset drops the held word, and the   (two probes, run 15); reset_host, rate,
        word, a bridge read of the held word, an              macro output keeps its last read word       search and fft pass
        abort or a core reset between reads                   (the kit's model)
+G1     Two gate levels on the calibration units'   serious   Stage budget for the two-gate path in       Project clock script in every mode on the
+       path and one more on the live path take               section 8.1; trial trees at the tree step   routed layout; layout runs of release 1.3
+       the insertion over 2.7 ns: each gate adds             before routing; the root gates' placement
+       about 0.28 ns against 0.181 ns of margin,             chosen from them (section 8.1)
+       and R4's one-gate rule no longer holds
+G2     The first enable compared all 60            serious   Event terms: the shadow-load flag, beta     Sign-off clock-gating setup of u_live_gate
+       registered coefficients with their next               against its registered copy, and a flag     in wideband; the second testbench's run
+       values: a path from the latest registers              for the first edge after reset, one OR      gate_commit
+       through the coefficient multipliers into a            from registers (section 8.3)
+       gate clocked at the mux output, with no
+       margin left in wideband at the slow corner
+G3     At N = 9 a drain of 15 to 17 edges, or a    moderate  The gating rule of section 8.3, held by an  The own gating-rule check in make check;
+       lost coefficient term, changes nothing at             own check that reads the live units'        sign-off mutants; the testbench README's
+       the ports, so the locked testbench cannot             registers at every blocked edge; survivors  list of misses
+       catch those mutants                                   that the locked testbench cannot reach are
+                                                             listed with their reason in the
+                                                             testbench's pending list
+G4     Cases a to g had no runs, and the two new   moderate  The second testbench with one run per case  Second testbench runs gate_idle,
+       gate outputs were not among the roots of              (section 9); both gate outputs added as     gate_commit, gate_rate, gate_chirp and
+       the rate-mux checks and the timing                    roots                                       gate_reset on the RTL and in the timing
+       simulation's clock monitor                                                                        simulation; rate-mux checks at three
+                                                                                                         corners
+G5     Random scan capture patterns never load a   minor     Capture patterns that load the idle state,  Project scan capture check, zero delay and
+       state in which a root gate is closed, so a            with both root gates closed, beside the     both corners
+       stuck-open enable passes                              random ones
+G6     Sentences of section 8.3 were wrong: the    minor     Section 8.3 rewritten before the second     Second testbench run gate_idle (idles of
+       history bound (L <= 5, not L < 8), the                testbench was written from it               5, 17, 18, 19 and 10,000 at tau 700 and
+       latency of tx_valid for tau < 0, the                                                              -1500)
+       reason for D = 18, when the live gate
+       opens for a chirp, and the drain counter's
+       load condition
+G7     The idle estimate shares the trunk by       minor     The 1.42 mW is stated as a lower bound      Idle and narrowband idle cases of the
+       count, which undercharges the always-                                                             power by use case on the release 1.3
+       running part                                                                                      layout
 =====  ==========================================  ========  ==========================================  ==========================================
+
+The same review checked and found sound: the calibration gate against every
+register and SRAM enable of its four units (G8), the drain table row by row at
+tau = -2048 and 2047 (G9), the other enable paths and glitches (G10), the
+resets and the coefficient reload (G11), AHB accesses to the gated units
+(G12), a snapshot or LOAD_CORR in the cycle that a burst starts (G13), flushes
+and rate changes (G14), and the chirp source and calibration runs (G15).

@@ -750,7 +750,7 @@ integration notes give the power of each use case.
 Release 1.1 stops no clock between bursts. With both sample clocks and hclk
 running, no samples, no run and no transfer, it draws 7.57 mW in wideband and
 5.21 mW in narrowband at the typical corner, 99% of it in the clock network
-(runs/power, the idle breakdown of release 1.1). In wideband the core tree above
+(Idle power of release 1.1, by clock tree part). In wideband the core tree above
 the clock gates takes 3.38 mW (1.70 mW in its buffers, 1.68 mW in its wires and
 the pins on them), the 321 gates at its leaves 0.57 mW, and the 634 registers
 on the free clock 3.14 mW, of which the 541 registers of the FIR, the Farrow
@@ -779,7 +779,9 @@ Sharing the tree above the gates among its end points by count, the breakdown
 gives the live part 4.53 mW of the wideband idle power and the calibration part
 1.62 mW; with both parts stopped, 1.42 mW remains before the new gates' own
 power. With the live gate alone 3.04 mW would remain, above the target, so both
-are built.
+are built. The 1.42 mW is a lower bound: the share by count charges the
+always-running part only its count's part of the trunk cells that it shares
+with the gated parts, and after the split it needs those cells for itself.
 
 What stays running, and why:
 
@@ -799,18 +801,46 @@ What stays running, and why:
 
 Live gate. The enable of u_live_gate is
 
-  live_en = live_valid | (drain_left != 0) | coef_stale
+  live_en = live_valid | (drain_left != 0) | snapshot_q | (beta != beta_q) | ~started_q
 
-where live_valid is the input register's valid bit, drain_left a 5-bit counter
-on the core clock that loads D - 1 = 17 on every edge at which live_valid is 1
-and counts down to 0 otherwise, and coef_stale is 1 while any of the FIR's
-registered coefficients differs from sat12(a_k + ((beta * b_k) >>> 8)) of its
-current inputs. After the edge that loads the last valid sample of a burst, the
-path therefore receives D = 18 more edges, and it receives one edge after any
-change of a, b or beta, so c_k follows such a change one cycle later, as
-section 2.2 states, whether or not samples flow. A sample loaded by edge n opens
-the gate for edge n + 1, the first edge at which the path uses it, so the
-latency of 13 cycles holds for the first sample of a burst after any idle.
+with these terms, each a register on the core clock or one compare away from
+one:
+
+- live_valid, the input register's valid bit;
+- drain_left, a 5-bit counter that loads D - 1 = 17 on every edge before which
+  live_valid is 1, and otherwise counts down to 0;
+- snapshot_q, 1 in the cycle after an edge at which the bridge loads the
+  shadows (a COMMIT, or the resend after core_rst_n), which are the only
+  source of a and b;
+- beta != beta_q, where beta_q is the live beta registered on every core edge,
+  so the term is 1 in the cycle after beta changes (a LOAD_CORR, a rate change,
+  or a search trial);
+- ~started_q, 1 from reset until the first edge after its release.
+
+After the edge that loads the last valid sample of a burst, the path therefore
+receives D = 18 more edges, and it receives the edge after any change of a, b
+or beta and the first edge after reset, so c_k follows each change one cycle
+later, as section 2.2 states, whether or not samples flow. A snapshot that
+leaves the coefficients as they were costs one extra edge. A sample loaded by
+edge n opens the gate for edge n + 1, the first edge at which the path uses it,
+so the path gives the first sample of a burst the same latency as any other,
+after an idle of any length: 13 cycles on tx_env, and on tx_valid the larger of
+13 and the phase delay of section 2.4 (14 or 15 for tau < 0).
+
+A first design compared every registered coefficient with its next value,
+sat12(a_k + ((beta * b_k) >>> 8)). That compare runs from the latest registers
+through the FIR's coefficient multipliers into a gate whose clock pin sits at
+the mux output, the earliest point of the tree, and a trial synthesis of it
+left no margin in wideband at the slow corner (the design review record,
+release 1.3, G2). The terms above open the gate on the same edges with one OR
+between registers and the gate.
+
+The gating rule, which the checks of section 9 hold the design to: u_live_gate
+passes exactly the D = 18 edges after the edge that loads the last valid sample,
+and while it blocks an edge every register of the FIR, the Farrow and the phase
+delay except the ring's write slot is 0, and every coefficient register equals
+sat12(a_k + ((beta * b_k) >>> 8)) of its inputs; u_cal_gate blocks an edge only
+when all four units' enables are 0.
 
 Drain count. An invalid sample enters as amplitude 0 and phase 0 (section 2.1),
 so after enough edges every register of the live part holds 0, a state that
@@ -837,12 +867,20 @@ FIR and Farrow valid lines                  11                            12
 The latest is r3, zero after edge 18, so D = 18 at the block's N = 9. At N = 7
 and 5 each missing pair of delay-line registers is replaced by one padding
 register, so the same table gives 17 and 16, and the counter's 18 covers
-both. The latency alone (13) would stop the path with the Farrow's taps and the
-Horner registers still holding the last sample, and the next burst's first
-outputs would then differ from those of an ungated path. The phase ring's write
-slot keeps counting only while the path is clocked; the ring holds only zeros
-when the path stops, and every read is relative to the slot, so the slot's
-value is never seen at the ports.
+both. The Farrow's coef1_late and coef0_last, left out of the table, are zero
+after edges 16 and 15.
+
+D = 18 is the count at which the stopped path's state equals that of a path
+that is never stopped. The ports alone need less: a value left in the Farrow's
+taps or the Horner registers leaves the output as an invalid word before the
+next burst's first valid word, so only the FIR's delay line and the valid lines
+must be clear, and the phase valid line at tau = -2048 sets that minimum at 15.
+The state rule is kept because it can be checked at every blocked edge, while
+differences that stay inside the path can't be seen at the ports (the design
+review record, release 1.3, G3). The phase ring's write slot keeps counting
+only while the path is clocked; the ring holds only zeros when the path stops,
+and every read is relative to the slot, so the slot's value is never seen at
+the ports.
 
 Calibration gate. The enable of u_cal_gate is the OR of the four units' own
 enables (run_active with each unit's access and busy terms, and src_chirp for
@@ -857,27 +895,31 @@ testbench (section 9):
 a. A burst after an idle of L edges without a valid sample: for L <= 17 the path
    is never stopped, at L = 18 it misses one edge and at L = 19 two, and after
    10,000 it has been stopped almost throughout. In each case the first sample
-   appears 13 cycles after it is taken and equals the reference model's word,
-   with the history of the earlier burst where L < 8.
-b. A COMMIT with LOAD_CORR while the path is stopped: the new a, b or beta
-   raises coef_stale, the gate passes one edge and the coefficients follow;
+   appears with the latency of every other sample (13 cycles, or on tx_valid
+   the phase delay for tau < 0) and equals the reference model's word, which
+   holds samples of the earlier burst in its history where L <= 5.
+b. A COMMIT with LOAD_CORR while the path is stopped: snapshot_q, and for a
+   new beta the beta term, pass the edges after the shadows and the stored
+   set load, and the coefficients follow;
    tau feeds only the Farrow's multipliers and the phase tap select, which hold
    no state of their own. The next burst uses the new correction from its
    first sample.
 c. A rate change while the path is stopped: the flush finds every valid bit at
-   0, the new rate's set reaches the path through gss_search, and coef_stale
-   opens the gate for the new beta. The next burst resumes on the new clock with
-   that rate's correction, 13 cycles after its first sample.
+   0, the new rate's set reaches the path through gss_search, and the beta
+   term opens the gate for the new beta. The next burst runs on the new clock
+   with that rate's correction, with the latency of case a.
 d. SRC_CHIRP raised while the path is stopped: the chirp generator's enable
-   opens the calibration gate, its samples enter through the live input
-   register and open the live gate. A calibration run started while the path is
-   stopped opens both through run_active. When SRC_CHIRP falls, or the run
+   opens the calibration gate, and its samples enter through the live input
+   register and open the live gate from the first valid one, about 19 edges
+   after the restart. A calibration run started while the path is stopped
+   opens the calibration gate through run_active, and the live gate on its
+   first chirp sample. When SRC_CHIRP falls, or the run
    ends, both parts stop again after their last use: the live part D edges
    after its last valid sample.
 e. A core reset alone clears every register of both parts asynchronously,
-   without a clock, to the idle state; the drain counter clears too, and the
-   reset coefficients (0) differ from those of the shadows' reset values, so
-   the gate passes one edge to load them. An hclk reset alone leaves the core
+   without a clock, to the idle state; the drain counter clears too, and
+   ~started_q passes the first edge after release, at which the coefficients
+   load from the shadows' reset values (c_M = 1024, not the registers' 0). An hclk reset alone leaves the core
    side as it was. An access in the first cycle after either reset ends is
    answered as section 6.3 states: a memory access raises its unit's access
    term and opens the calibration gate in the cycle it arrives, as it opened
@@ -886,6 +928,8 @@ f. Scan: scan_en opens both gates, so every chain shifts through every gate.
    In the capture cycle (scan_en 0) each gate follows its enable from the
    loaded state; the capture check's expected values come from the
    synthesized netlist before scan insertion, which holds the same gates.
+   Random patterns seldom load a state in which a root gate is closed, so the
+   capture check adds patterns that load the idle state.
 g. Insertion: each new gate adds its own delay to the path from the clock pin
    to every register behind it, on top of the tree below it. Release 1.1's
    latest register is at 2.519 ns against the limit of 2.7 ns (section 8.1);
