@@ -102,6 +102,7 @@ module cdc_bridge #(
     output reg  [7:0]               stage_nb_beta,
     output reg  [12*(TAPS/2+1)-1:0] shadow_coef_a,
     output reg  [12*(TAPS/2+1)-1:0] shadow_coef_b,
+    output wire                     shadow_load,
 
     output reg                      cap_access,
     output reg                      fft_access,
@@ -312,6 +313,7 @@ module cdc_bridge #(
     wire        cmd_ok      = cmd_write & ~cmd_multi & ~cmd_in_run;
     wire        commit      = cmd_ok & cmd_bits[3];
     wire        load_corr   = commit & cmd_bits[4];
+    assign      shadow_load = req_new & commit;
     wire        cmd_search  = cmd_ok & (cmd_bits[0] | cmd_bits[1] | cmd_bits[2] | load_corr);
     wire        mem_held    = run_active & ~is_log;
     wire        mem_start   = is_mem & ~mem_held;

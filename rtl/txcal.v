@@ -268,6 +268,7 @@ module txcal #(
     wire          cmd_start_measure;
     wire          cmd_abort;
     wire          cmd_load_corr;
+    wire          shadow_load;
     wire          core_ready;
     wire          src_chirp;
     wire [2:0]    avg_log2;
@@ -403,6 +404,7 @@ module txcal #(
         .stage_nb_beta       (stage_nb_beta),
         .shadow_coef_a       (coef_a),
         .shadow_coef_b       (coef_b),
+        .shadow_load         (shadow_load),
         .cap_access          (cap_access),
         .fft_access          (fft_access),
         .acc_access          (acc_access),
@@ -466,10 +468,49 @@ module txcal #(
         .valid_out   (live_valid)
     );
 
+    // The FIR, the Farrow and the phase delay stop once the last valid sample
+    // has left every register, and restart on the edge after the input
+    // register takes a valid sample. They also take one edge after any change
+    // of a, b or beta, so that the registered coefficients follow it, and the
+    // first edge after reset.
+    localparam LIVE_DRAIN = 18;
+
+    reg  [4:0] drain_left;
+    reg        snapshot_q;
+    reg  [7:0] beta_q;
+    reg        started_q;
+    wire       live_clk;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            drain_left <= 5'd0;
+            snapshot_q <= 1'b0;
+            beta_q     <= 8'd0;
+            started_q  <= 1'b0;
+        end else begin
+            if (live_valid)
+                drain_left <= LIVE_DRAIN - 1;
+            else if (drain_left != 5'd0)
+                drain_left <= drain_left - 5'd1;
+            snapshot_q <= shadow_load;
+            beta_q     <= live_beta;
+            started_q  <= 1'b1;
+        end
+    end
+
+    wire live_en = live_valid | (drain_left != 5'd0) | snapshot_q | (live_beta != beta_q) | ~started_q;
+
+    clock_gate u_live_gate (
+        .clk         (core_clk),
+        .enable      (live_en),
+        .test_enable (scan_en),
+        .gated_clk   (live_clk)
+    );
+
     bw_fir #(
         .TAPS (TAPS)
     ) u_bw_fir (
-        .clk       (core_clk),
+        .clk       (live_clk),
         .rst_n     (core_reset_n),
         .flush     (live_flush),
         .amp_in    (live_amp),
@@ -482,7 +523,7 @@ module txcal #(
     );
 
     farrow u_farrow (
-        .clk       (core_clk),
+        .clk       (live_clk),
         .rst_n     (core_reset_n),
         .flush     (live_flush),
         .fir_in    (fir_out),
@@ -493,7 +534,7 @@ module txcal #(
     );
 
     phase_delay u_phase_delay (
-        .clk         (core_clk),
+        .clk         (live_clk),
         .rst_n       (core_reset_n),
         .flush       (live_flush),
         .phase_in    (live_phase),
@@ -524,6 +565,21 @@ module txcal #(
     wire [31:0] fft_rd_data_a;
     wire [31:0] fft_rd_data_b;
 
+    // The capture, FFT, accumulator and chirp units load only under their own
+    // enables, so they share one gate that opens when any of these is 1.
+    wire cap_en   = run_active | cap_access | cap_busy;
+    wire fft_en   = run_active | fft_access | fft_busy;
+    wire acc_en   = run_active | acc_access | acc_busy;
+    wire chirp_en = run_active | src_chirp | chirp_busy;
+    wire cal_clk;
+
+    clock_gate u_cal_gate (
+        .clk         (core_clk),
+        .enable      (cap_en | fft_en | acc_en | chirp_en),
+        .test_enable (scan_en),
+        .gated_clk   (cal_clk)
+    );
+
     // A chirp selected outside a run starts from theta 0 at START_BIN.
     reg src_chirp_q;
 
@@ -542,9 +598,9 @@ module txcal #(
     assign chirp_taken_valid = chirp_valid & ~chirp_start;
 
     chirp_gen u_chirp_gen (
-        .clk          (core_clk),
+        .clk          (cal_clk),
         .rst_n        (core_reset_n),
-        .enable       (run_active | src_chirp | chirp_busy),
+        .enable       (chirp_en),
         .restart      (chirp_start),
         .step         (chirp_step),
         .start_bin    (start_bin),
@@ -558,9 +614,9 @@ module txcal #(
     );
 
     capture u_capture (
-        .clk           (core_clk),
+        .clk           (cal_clk),
         .rst_n         (core_reset_n),
-        .enable        (run_active | cap_access | cap_busy),
+        .enable        (cap_en),
         .test_en       (scan_en),
         .clear         (unit_clear),
         .trial_start   (trial_start),
@@ -604,9 +660,9 @@ module txcal #(
     wire        spectrum_done;
 
     fft_ctrl u_fft_ctrl (
-        .clk           (core_clk),
+        .clk           (cal_clk),
         .rst_n         (core_reset_n),
-        .enable        (run_active | fft_access | fft_busy),
+        .enable        (fft_en),
         .test_en       (scan_en),
         .clear         (unit_clear),
         .buf_full      (buf_full),
@@ -631,9 +687,9 @@ module txcal #(
     );
 
     spectrum_acc u_spectrum_acc (
-        .clk           (core_clk),
+        .clk           (cal_clk),
         .rst_n         (core_reset_n),
-        .enable        (run_active | acc_access | acc_busy),
+        .enable        (acc_en),
         .test_en       (scan_en),
         .clear         (unit_clear),
         .trial_start   (trial_start),
