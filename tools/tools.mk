@@ -94,6 +94,18 @@ define simulate_runs
 	         --threads 1 --timescale $(BENCH_SCALE) $$(cat args) $(3) > sim.log 2>&1; echo $$? > status; } 2> seconds'
 endef
 
+# One simulation of a bench in each folder of DIR, THREADS at a time, with the
+# file list (files.f) and tap count (taps) that the folder holds. The tap count
+# is set on the bench's top, which hands it to the design. Each folder gets
+# the log, the exit code and the seconds, and -nospecify is taken for the
+# reason given above.
+# $(call simulate_taps,DIR,TOP,PLUSARGS)
+define simulate_taps
+	cd $(1) && ls -d */ | xargs -P $(THREADS) -I{} bash -c \
+	    'cd {} && TIMEFORMAT=%R && { time timeout 300 poppy sim -f files.f -nospecify --top $(2) -G TAPS=$$(cat taps) \
+	         --seed $(SEED) --threads 1 --timescale $(BENCH_SCALE) $(3) > sim.log 2>&1; echo $$? > status; } 2> seconds'
+endef
+
 # Activity of one power case on the routed netlist, from the kit's cell models
 # without their specify blocks. The SAIF covers FROM_NS to the end of the run;
 # the start is given in ticks of the 1 ps precision.
