@@ -48,7 +48,8 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench rate-seeds gating-bench gating-faults signoff views ci clean picture power-sources \
+        cases model-test bench rate-seeds gating-bench gating-faults gating-rule signoff views ci \
+        clean picture power-sources \
         path-excerpts power-breakdown FORCE
 
 all: finish
@@ -219,6 +220,23 @@ gating-faults:
 	$(call simulate_runs,$(GATING_FAULTS),$(GATING_TOP),+period_ns=$(WB_PERIOD))
 	python3 scripts/bench_runs.py faults $(GATING_FAULTS)
 
+# The gating rule of the root gates, checked inside the design at every core
+# edge of a long random run, one simulation a tap count.
+GATING_RULE_TOP    := tb_gating_rule
+GATING_RULE_FILES  := tb/tb_ahb_master.sv tests/gating/tb_gating_rule.sv
+GATING_RULE_DIR    := $(BUILD)/gating_rule
+GATING_RULE_TAPS   := 5 7 9
+
+gating-rule:
+	rm -rf $(GATING_RULE_DIR)
+	for taps in $(GATING_RULE_TAPS); do \
+	    mkdir -p $(GATING_RULE_DIR)/taps_$$taps && echo $$taps > $(GATING_RULE_DIR)/taps_$$taps/taps && \
+	    printf '%s\n' $(abspath $(CELL_MODELS) $(RTL_FILES) $(GATING_RULE_FILES)) \
+	        > $(GATING_RULE_DIR)/taps_$$taps/files.f || exit 1; \
+	done
+	$(call simulate_taps,$(GATING_RULE_DIR),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
+	python3 scripts/gating_rule.py pass $(GATING_RULE_DIR)
+
 # The signed-off layout is the ECO round's. The hand-off views are built and
 # checked last. SIGNOFF_ARGS passes options to the sign-off command, such as
 # --record.
@@ -261,7 +279,7 @@ cases-check: cases
 
 # The continuous-integration test. Every step runs, and the last line counts
 # the steps that passed and failed.
-CHECK_STEPS := signoff-function model-test cases-check rate-seeds gating-bench ci
+CHECK_STEPS := signoff-function model-test cases-check rate-seeds gating-bench gating-rule ci
 
 check:
 	@passed=0; failed=0; \
