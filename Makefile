@@ -48,7 +48,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route finish eco equiv early check-floorplan check \
         signoff-function cases-check \
-        cases model-test bench rate-seeds gating-bench gating-faults gating-rule signoff views ci \
+        cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
         clean picture power-sources \
         path-excerpts power-breakdown FORCE
 
@@ -221,10 +221,13 @@ gating-faults:
 	python3 scripts/bench_runs.py faults $(GATING_FAULTS)
 
 # The gating rule of the root gates, checked inside the design at every core
-# edge of a long random run, one simulation a tap count.
+# edge of a long random run, one simulation a tap count. gating-rule-faults
+# runs the check at N = 9 on copies of the RTL with one fault each, and passes
+# only when each run ends on a violation of the check named beside its fault.
 GATING_RULE_TOP    := tb_gating_rule
 GATING_RULE_FILES  := tb/tb_ahb_master.sv tests/gating/tb_gating_rule.sv
 GATING_RULE_DIR    := $(BUILD)/gating_rule
+GATING_RULE_FAULTS := $(BUILD)/gating_rule_faults
 GATING_RULE_TAPS   := 5 7 9
 
 gating-rule:
@@ -236,6 +239,26 @@ gating-rule:
 	done
 	$(call simulate_taps,$(GATING_RULE_DIR),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
 	python3 scripts/gating_rule.py pass $(GATING_RULE_DIR)
+
+# $(call rule_fault,NAME,FILE,SED,CHECK)
+define rule_fault
+	mkdir -p $(GATING_RULE_FAULTS)/$(1)/rtl
+	cp $(RTL_FILES) $(GATING_RULE_FAULTS)/$(1)/rtl/
+	sed -i '$(3)' $(GATING_RULE_FAULTS)/$(1)/$(2)
+	! cmp -s $(2) $(GATING_RULE_FAULTS)/$(1)/$(2) || { echo "gating-rule-faults: $(1) leaves $(2) unchanged"; exit 1; }
+	printf '%s\n' $(abspath $(CELL_MODELS) $(addprefix $(GATING_RULE_FAULTS)/$(1)/,$(RTL_FILES)) $(GATING_RULE_FILES)) \
+	    > $(GATING_RULE_FAULTS)/$(1)/files.f
+	echo 9 > $(GATING_RULE_FAULTS)/$(1)/taps
+	echo '$(4)' > $(GATING_RULE_FAULTS)/$(1)/expect
+endef
+
+gating-rule-faults:
+	rm -rf $(GATING_RULE_FAULTS)
+	$(call rule_fault,drain_17,rtl/txcal.v,s/LIVE_DRAIN = 18;/LIVE_DRAIN = 17;/,drain)
+	$(call rule_fault,no_snapshot_term,rtl/txcal.v,/wire live_en/s/ | snapshot_q//,snapshot)
+	$(call rule_fault,no_acc_enable,rtl/txcal.v,s/(cap_en | fft_en | acc_en | chirp_en)/(cap_en | fft_en | chirp_en)/,calibration gate)
+	$(call simulate_taps,$(GATING_RULE_FAULTS),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
+	python3 scripts/gating_rule.py faults $(GATING_RULE_FAULTS)
 
 # The signed-off layout is the ECO round's. The hand-off views are built and
 # checked last. SIGNOFF_ARGS passes options to the sign-off command, such as
