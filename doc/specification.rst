@@ -962,8 +962,8 @@ repeated or lost samples and unknown outputs. Thirty-two seeds run on the RTL
 in the continuous-integration test, and eight run in the testbench's own list,
 so they also run on the synthesized and the routed netlists without delays.
 
-The project's checks on the routed block add the following simulations and
-timing checks to the sign-off command's.
+The project's own checks add the following simulations and timing checks to
+the sign-off command's.
 
 ===========================  ==============================================  ======================
 Check                        What it covers                                  Corners
@@ -985,6 +985,9 @@ rate-mux timing              clock-gating setup and hold on the mux's        slo
                              each domain's root, in the three modes
 reset                        every control output known after each reset,    zero delay
                              on the RTL and the synthesized netlist from X
+gating rule                  the rule of section 8.3 at every core edge of   zero delay
+                             a random run on the RTL at N = 5, 7 and 9,
+                             read from the gated clocks and live registers
 ===========================  ==============================================  ======================
 
 No fault-coverage figure is given for the scan chains, because no pattern
