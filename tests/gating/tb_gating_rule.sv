@@ -485,8 +485,8 @@ module tb_gating_rule #(
                 violation("beta", $sformatf("edge after beta changed to %0d blocked", edge_beta));
         end
         if (passed && !wanted)
-            violation("extra edge", $sformatf("edge passed %0d edges after the last valid sample, no term asks for it",
-                      since_valid == NEVER ? -1 : since_valid));
+            violation("extra edge", since_valid == NEVER ? "edge passed with no valid sample since reset, no term asks for it"
+                      : $sformatf("edge passed %0d edges after the last valid sample, no term asks for it", since_valid));
 
         if (passed && !want_drain && !edge_reset) begin
             if (want_first)
