@@ -8,6 +8,47 @@
 
 # The tree builder spends skew on timing unless it is bounded, so it aims at
 # two thirds of the 0.6 ns limit and keeps the rest for routing.
+# A unit clock gate from synthesis drives eight registers at most, and the tree
+# builder would root each such net on a buffer of its own and then drive its
+# registers through leaf buffers: two levels where one serves. Each gets one
+# buffer, which the builder leaves as it is, balancing the gate with the time
+# behind it. These buffers are kept out of the sizing below, which judges a
+# buffer by its own output and left them slower.
+set block [ord::get_db_block]
+set leaf_nets {}
+set leaf_count 0
+foreach inst [$block getInsts] {
+    if {![string match *.clockgate* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks [llength [$net getITerms]]
+    if {$sinks - 1 > $cts_cluster_size} {
+        continue
+    }
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell $leaf_gate_buffer \
+        -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
+    # The registers stay on the old net behind the new buffer, and the gate
+    # drives a new net; insert_buffer appends a number to the names given.
+    set leaf_net [$block findNet $name]
+    set buffer NULL
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$buffer eq "NULL" || ![string match clkleaf_* [$buffer getName]] || $gate_net eq "NULL"} {
+        error "clock: no buffer behind [$inst getName]"
+    }
+    lappend leaf_nets [$gate_net getName] $name
+    incr leaf_count
+}
+puts "clock: $leaf_count unit clock gates drive their registers through one buffer"
+set_cts_config -skip_nets $leaf_nets
+detailed_placement
+
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
@@ -125,6 +166,31 @@ for {set changed 1} {$changed} {} {
 }
 set order [lsort -command {apply {{a b} {expr {$::height($a) - $::height($b)}}}} [array names height]]
 puts "clock: [size_clock_buffers $order] of [llength $order] tree buffers resized"
+
+# A unit gate's buffer can meet registers spread wider than a leaf cluster of
+# the tree builder's. Where the slew at one of them is over the target, the
+# buffer takes the next larger cell.
+set upsized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkleaf_* $name]} {
+        continue
+    }
+    set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set larger [lrange $clock_buffer_cells [expr {[lsearch $clock_buffer_cells [[$inst getMaster] getName]] + 1}] end]
+    foreach cell $larger {
+        set worst 0.0
+        foreach pin $sinks {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $clock_buffer_slew} {
+            break
+        }
+        replace_cell $name $cell
+        incr upsized
+    }
+}
+puts "clock: $upsized steps up in unit gate buffers over the slew target"
 
 # Slews are read again on fresh estimates, as a check of the incremental ones
 estimate_parasitics -placement

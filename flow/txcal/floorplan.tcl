@@ -216,15 +216,26 @@ puts [format "west channel %.1f um, AHB room at the northeast %.1f um" $bank0_we
 # =============================================================================
 
 # The rate mux, its test muxes and synchronizers stay in the southwest corner,
-# so both sample clocks enter the tree from one place.
+# so both sample clocks enter the tree from one place. The gates of the live
+# and calibration parts sit beside the mux output, so that the trees behind
+# them start at the root rather than where the placer would pull them, among
+# their registers.
 set corner_cells {}
+set root_gates 0
 foreach inst [$block getInsts] {
-    if {[string match *u_clock_mux* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match *u_clock_mux* $name]} {
         lappend corner_cells $inst
+    } elseif {$name in {u_live_gate.u_icg u_cal_gate.u_icg}} {
+        lappend corner_cells $inst
+        incr root_gates
     }
 }
 if {[llength $corner_cells] == 0} {
     error "floorplan: no cells of u_clock_mux found"
+}
+if {$root_gates != 2} {
+    error "floorplan: $root_gates of the 2 root clock gates found"
 }
 set region [odb::dbRegion_create $block clock_corner]
 odb::dbBox_create $region [um $core_west] [um $core_south] \
