@@ -26,6 +26,24 @@ foreach inst [$block getInsts] {
     if {$sinks - 1 > $cts_cluster_size} {
         continue
     }
+    # The gate and its buffer sit among the registers: the placer pulls a
+    # gate towards the logic of its enable, which left some of them hundreds
+    # of microns from their registers and the slew there over the limit.
+    set xs 0
+    set ys 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr xs $x
+            incr ys $y
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        $inst setLocation [expr {$xs / $loads}] [expr {$ys / $loads}]
+        $inst setPlacementStatus PLACED
+    }
     set name [$net getName]
     insert_buffer -net $name -buffer_cell $leaf_gate_buffer \
         -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
@@ -43,11 +61,48 @@ foreach inst [$block getInsts] {
         error "clock: no buffer behind [$inst getName]"
     }
     lappend leaf_nets [$gate_net getName] $name
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
     incr leaf_count
 }
 puts "clock: $leaf_count unit clock gates drive their registers through one buffer"
 set_cts_config -skip_nets $leaf_nets
+
 detailed_placement
+
+# The gates of the live and calibration parts take the mux output itself, so
+# that no tree buffer stands between the mux and them: the trees behind them
+# are the deepest, and the tree builder would otherwise buffer this net like
+# any other. The rest of the core clock's loads hang on one buffer beside the
+# mux, from which the builder grows the always-running tree.
+set mux_out [[[$block findInst $root_mux] findITerm X] getNet]
+set free_loads {}
+foreach pin [get_pins -of_objects [get_nets [$mux_out getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    if {[get_full_name [get_cells -of_objects $pin]] ni $root_gates} {
+        lappend free_loads $pin
+    }
+}
+insert_buffer -load_pins $free_loads -buffer_cell sg13g2_buf_8 \
+    -buffer_name clkroot_core_free -net_name clknet_core_free
+set free_buffer NULL
+foreach inst [$block getInsts] {
+    if {[string match clkroot_core_free* [$inst getName]]} {
+        set free_buffer $inst
+    }
+}
+if {$free_buffer eq "NULL"} {
+    error "clock: no buffer after insert_buffer on the mux output"
+}
+set mux_location [[$block findInst $root_mux] getLocation]
+$free_buffer setLocation [lindex $mux_location 0] [lindex $mux_location 1]
+$free_buffer setPlacementStatus PLACED
+detailed_placement
+set_dont_touch [get_nets [$mux_out getName]]
+set_dont_touch [get_cells [$free_buffer getName]]
+puts "clock: [llength $free_loads] loads of the mux output behind clkroot_core_free, [llength $root_gates] root gates on it"
 
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \

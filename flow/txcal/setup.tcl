@@ -124,6 +124,8 @@ set cts_max_skew     0.6
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set leaf_gate_buffer sg13g2_buf_8
+set root_mux         u_clock_mux.u_core_test_mux.u_mux
+set root_gates       {u_live_gate.u_icg u_cal_gate.u_icg}
 
 # Tree buffers are sized for their loads. A slew of 0.15 ns at the slow
 # corner is about 0.10 ns at the typical one, against the clock-pin limit of
