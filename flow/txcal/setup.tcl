@@ -123,7 +123,7 @@ set cts_cluster_size 8
 set cts_max_skew     0.6
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
-set leaf_gate_buffer sg13g2_buf_8
+set leaf_gate_buffer sg13g2_buf_4
 set root_mux         u_clock_mux.u_core_test_mux.u_mux
 set root_gates       {u_live_gate.u_icg u_cal_gate.u_icg}
 
