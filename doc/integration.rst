@@ -334,25 +334,38 @@ reference registers written out.
 
 The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
 is listed below. Each figure is measured by ``make power-cases`` on the routed
-layout of sign-off run 17 (release 1.1), with its extracted parasitics, the
-mode's port drivers and loads, and the activity of a simulation of the routed
-netlist in that case. The run record "Power by use case" gives the method.
+layout of release 1.3 (run 21, attempt L6; routed DEF SHA-256 b5955acdddc2,
+signed off in run 22), with its extracted parasitics, the mode's port drivers
+and loads, and the activity of a simulation of the routed netlist in that case.
+The run record "Power by use case" gives the method, and the power record of
+release 1.3 the figures of this layout. Release 1.1's figures (run 17) are
+given beside them.
 
-===========  ==============================================  ==========  ===============  ============  ====================
-Case         Activity                                        Total (mW)  Clock network    Leakage (uW)  Run
-                                                                         (mW, share)
-===========  ==============================================  ==========  ===============  ============  ====================
-calibration  START_MEASURE at AVG_LOG2 = 6 with the          40.88       14.11 (34.5%)    8.5           power-cases, run 17
+===========  ==============================================  ==========  ===============  ============  ===========
+Case         Activity                                        Total (mW)  Clock network    Release 1.1   Change
+                                                                         (mW, share)      (mW)
+===========  ==============================================  ==========  ===============  ============  ===========
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.25       14.35 (34.8%)    40.88         +0.9%
              loopback feedback, random modem samples and
              AHB polling, wideband (the sign-off workload)
-live, wb     a random sample at every clk_wb edge, no        13.60       6.96 (51.2%)     8.5           power-cases, run 17
+live, wb     a random sample at every clk_wb edge, no        11.98       5.26 (43.9%)     13.60         -11.9%
              calibration
-live, nb     a random sample at every clk_nb edge, no        9.65        4.80 (49.7%)     8.5           power-cases, run 17
+live, nb     a random sample at every clk_nb edge, no        8.58        3.67 (42.8%)     9.65          -11.2%
              calibration
-idle         all clocks running, wideband, no samples, no    7.57        7.51 (99.3%)     8.5           power-cases, run 17
-             calibration
-leakage      static power in the idle state                  0.0085      none             8.5           power-cases, run 17
-===========  ==============================================  ==========  ===============  ============  ====================
+idle, wb     all clocks running, wideband, no samples, no    1.58        1.57 (99.5%)     7.57          -79.1%
+             calibration, no AHB transfer
+idle, nb     the same in narrowband                          1.22        1.21 (99.3%)     5.21          -76.6%
+leakage      static power in the idle state                  0.0085      none             0.0085
+===========  ==============================================  ==========  ===============  ============  ===========
+
+Between bursts the live path stops 18 core edges after its last sample and
+the calibration units stop while none of them is enabled (block
+specification, section 8.3), so idle is the rate mux, the reset
+synchronizers, the input register, the bridge's core half, the search unit's
+always-running registers and the tree to them, and the hclk side (0.31 mW).
+The first sample of a burst costs no cycle and no latency. An integrator who
+counts on idle power should keep mod_valid low between bursts: a valid sample
+every 18 edges or more often keeps the live path clocked throughout.
 
 The clock network counts the cells whose outputs are all clocks (tree buffers
 and inverters, clock gates, the rate mux and the test muxes) with the wires that
@@ -364,9 +377,6 @@ scan_clk tree took 0.06 mW on release 1.0's layout. The SRAMs draw only leakage
 outside calibration, because their clocks sit behind the calibration units'
 clock gates.
 
-The calibration case equals the sign-off command's 40.884 mW on the same
-layout within 0.01% (the run record "Power by use case", section 6). At the
-calibration workload's power the static drop is 0.106% of the supply (1.27 mV,
-on VDD; 0.103% on VSS) with the 60 um chip grid of section 3, from sign-off run
-17. Release 1.0 drew 51.98 mW in calibration, 18.75 and 13.47 mW live and
-12.62 mW idle (run 11).
+The calibration case equals the sign-off command's 41.257 mW on the same
+layout within 0.01%. Release 1.0 drew 51.98 mW in calibration, 18.75 and
+13.47 mW live and 12.62 mW idle (run 11).

@@ -651,38 +651,55 @@ narrower than the core.
 The insertion delay is at most 2.7 ns from clk_wb or clk_nb to any core register
 or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain.
 
-The core tree is built by the tree builder from the rate mux output at the
-southwest corner with at most 8 sinks a buffer (the kit's fanout limit), aims at
-a skew of 0.4 ns and keeps the rest of the 0.6 ns for routing. The builder
-places sg13g2_buf_16 almost everywhere; the flow's clock script then sizes each
-tree buffer for its load, leaves first, to the smallest of sg13g2_buf_2, _4, _8
-and _16 whose output slew at the slow corner stays within 0.15 ns (the clock-pin
-limit is 0.15 ns at the typical corner) and whose sinks are reached no later
-than before. Every clock gate is a sink of the core tree and has a tree
-of its own behind it, so no register has more than one gate between the mux and
-its clock pin. SRAM clock pins hang on the gated trees. hclk has its own small
-tree from the north edge, with two gates, for the register bank's writes and
-the bridge's requests. The mux's own flops on clk_wb and clk_nb are clocked
-from their port's root buffer (about 0.6 ns) and are not balanced with the
-core, so the enables that they launch on the falling edge reach the core early.
+The core tree is built by the tree builder with at most 8 sinks a buffer (the
+kit's fanout limit), aims at a skew of 0.4 ns and keeps the rest of the 0.6 ns
+for routing. The builder places sg13g2_buf_16 almost everywhere; the flow's
+clock script then sizes each tree buffer for its load, leaves first, to the
+smallest of sg13g2_buf_2, _4, _8 and _16 whose output slew at the slow corner
+stays within 0.15 ns (the clock-pin limit is 0.15 ns at the typical corner) and
+whose sinks are reached no later than before.
+
+Since release 1.3 the rate mux output drives the two root gates of section 8.3
+directly, both placed beside it in the southwest corner, and one buffer beside
+it that carries the rest of the core clock; the builder grows one tree behind
+each of the three. A unit gate from synthesis drives at most eight registers.
+Before the tree is built, each such gate and one sg13g2_buf_4 behind it are
+placed at the centre of its registers, and the builder balances the gate with
+the time behind it rather than rooting its net on two more levels of buffers.
+That buffer is kept out of the down-sizing above and takes the next larger
+cell where the slew at one of its registers is over the target. A register of
+the calibration units therefore has two gates between the mux and its clock
+pin (the calibration gate and its unit gate), a register of the live path one
+or two (the live gate, and in the phase delay a unit gate), and every other
+core register at most one. The bridge's load and send gates and the SRAM
+gates keep a tree of their own. SRAM clock pins hang on the gated trees. hclk
+has its own small tree from the north edge, with two gates, for the register
+bank's writes and the bridge's requests. The mux's own flops on clk_wb and
+clk_nb are clocked from their port's root buffer (about 0.6 ns) and are not
+balanced with the core, so the enables that they launch on the falling edge
+reach the core early. Run 21's record gives the trial trees that led here.
 
 The nets above the leaves, which drive only tree buffers, are routed on Metal5
 and TopMetal1, the layers that cross the SRAMs, with twice the width and
 spacing there. The drops to the buffer pins and the leaf nets take the default
 rule.
 
-The budget by stage is listed below, measured on the routed layout of run 17
-(release 1.1) at the slow corner, with the late derate, along the path to the
-latest core register, a shadow word behind the bridge's load gate, which has a
-tree of four levels for its 405 registers.
+The budget by stage is listed below for release 1.3, measured on the routed
+layout of run 21 (attempt L6) at the slow corner, with the late derate, along
+the path to the latest core register, one of the accumulator's behind the
+calibration gate and a unit gate. Release 1.1's latest register was a shadow
+word behind the bridge's load gate: 0.58 ns to the mux output, 0.94 ns in six
+levels of the core tree, and 1.01 ns for the load gate and the four levels
+behind it, 2.52 ns in all.
 
 =======================================================  ===========
 Stage                                                    Delay (ns)
 =======================================================  ===========
-clk_wb pin to the mux output (buffer, gate, OR, mux)     0.58
-core tree, six buffer levels                             0.94
-clock gate and the tree behind it (four levels)          1.01
-insertion, latest register                               2.52
+clk_wb pin to the mux output (buffer, gate, OR, mux)     0.63
+calibration gate and its root buffer                     0.18
+calibration tree, eight buffer levels                    1.42
+unit gate, its buffer and the register pin               0.37
+insertion, latest register                               2.60
 limit                                                    2.70
 =======================================================  ===========
 
