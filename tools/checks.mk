@@ -134,9 +134,16 @@ CAPTURE_REFERENCE := $(BUILD)/synth/$(DESIGN).v
 CAPTURE_SDF      := $(foreach corner,$(filter-out none,$(CAPTURE_CORNERS)),$(CAPTURE_SDF_DIR)/$(corner).sdf)
 CAPTURE_MODEL_FILES := $(STDCELL_MODELS)/sg13g2_stdcell.v \
                        $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(SRAM_MODELS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
+CAPTURE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Root clock gates as LABEL=INSTANCE, and the directed patterns after the
+# random ones as KIND:COUNT, where KIND is all or the one gate to close
+CAPTURE_GATES    ?= live=u_live_gate.u_icg cal=u_cal_gate.u_icg
+CAPTURE_DIRECTED ?= all:8 live:4 cal:4
 
 # Chain definition from the database, chain ends traced in the netlist, then
-# the register map, the reference copy and the register lists.
+# the register map, the reference copy, the register lists and the directed
+# states of the root gates.
 # $(call capture_prepare,DIR,NETLIST)
 define capture_prepare
 	@mkdir -p $(1)
@@ -146,6 +153,9 @@ define capture_prepare
 	python3 tests/scan/capture_setup.py --view $(1)/scan_chains.csv --chain-ends $(1)/chains.hex \
 	    --netlist $(2) --reference $(CAPTURE_REFERENCE) --models $(CAPTURE_MODEL_FILES) \
 	    --out $(1)/gen --lists $(1)/registers.rst
+	python3 tests/scan/gate_patterns.py --netlist $(2) --reference $(CAPTURE_REFERENCE) \
+	    --liberty $(CAPTURE_LIBERTY) --models $(CAPTURE_MODEL_FILES) --registers $(1)/gen/registers.csv \
+	    $(addprefix --gate ,$(CAPTURE_GATES)) --directed $(CAPTURE_DIRECTED) --seed $(CAPTURE_SEED) --out $(1)/gen
 	printf '%s\n' $(abspath $(CHECK_MODELS) $(2) $(1)/gen/reference.v tests/scan/tb_capture.sv) \
 	    +incdir+$(abspath $(1)/gen) > $(1)/files.f
 endef
@@ -208,7 +218,7 @@ endef
 # Every corner runs before the result is taken. No fault coverage comes from
 # this check: the machine has no pattern generator or fault simulator.
 check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
-	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF); do \
+	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF) $(CAPTURE_LIBERTY); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
 	done
 	$(call capture_prepare,$(CAPTURE_DIR),$(CAPTURE_NETLIST))
