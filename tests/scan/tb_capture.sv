@@ -16,6 +16,7 @@ module tb_capture;
     // -----------------------------------------------------------------------
 
     integer patterns;
+    integer all_patterns;
     integer seed;
     real    latency_ns;
     real    scan_input_ns;
@@ -23,6 +24,7 @@ module tb_capture;
     real    output_ns;
     integer flip_expected;
     reg     compare_all;
+    string  open_label;
     reg [1023:0] map_file;
     reg [1023:0] chains_file;
     reg [1023:0] results_file;
@@ -172,9 +174,11 @@ module tb_capture;
     reg        seen_one [0:REGISTERS-1];
     reg        changed [0:REGISTERS-1];
     reg        ever_unknown [0:REGISTERS-1];
+    reg        open_expected [0:REGISTERS-1];
     string     register_name [0:REGISTERS-1];
 
     `include "capture_reference.svh"
+    `include "capture_gates.svh"
 
     // -----------------------------------------------------------------------
     // Patterns
@@ -214,6 +218,20 @@ module tb_capture;
         end
     endtask
 
+    // Directed patterns follow the random ones. Each loads a random state,
+    // then sets the registers that feed the root gates' enables so that the
+    // gates of its kind close and the others open.
+    function automatic reg [GATES-1:0] closed_in(input integer pattern);
+        closed_in = pattern >= patterns && pattern < all_patterns ? directed_closed[pattern - patterns] : '0;
+    endfunction
+
+    task automatic load_pattern(input integer pattern);
+        begin
+            new_load_state();
+            if (pattern >= patterns) directed_load(pattern - patterns);
+        end
+    endtask
+
     // Bit for scan_in[k] before load shift s. The register at position
     // LONGEST - s holds it when the load ends, and a short chain drops the
     // first bits.
@@ -239,6 +257,20 @@ module tb_capture;
     integer compared_bits = 0;
     integer compared_registers = 0;
     integer patterns_failed = 0;
+    integer directed_mismatches = 0;
+
+    reg [GATES-1:0] enables_at_capture;
+    reg [GATES-1:0] forced_open;
+    integer pulses_before [0:GATES-1];
+    integer capture_pulses [0:GATES-1];
+    integer pulse_errors [0:GATES-1];
+    integer gate_registers [0:GATES-1];
+    integer closed_patterns [0:GATES-1];
+    integer held_total [0:GATES-1];
+    integer would_change_total [0:GATES-1];
+    integer left_open [0:GATES-1];
+    integer random_closed [0:GATES-1];
+    integer setup_errors = 0;
 
     task automatic judge_pattern(input integer pattern);
         integer index;
@@ -260,6 +292,7 @@ module tb_capture;
                         end
                     end else if (observed[index] !== expected[index]) begin
                         mismatches = mismatches + 1;
+                        if (pattern >= patterns) directed_mismatches = directed_mismatches + 1;
                         misses = misses + 1;
                         if (mismatches + unknown_expected <= REPORTED) begin
                             $display("capture: pattern %0d, %0s: captured %b, expected %b", pattern,
@@ -271,9 +304,87 @@ module tb_capture;
                     if (observed[index] !== at_capture[index]) changed[index] = 1'b1;
                 end
             end
+            misses = misses + judge_gates(pattern);
             if (misses != 0) patterns_failed = patterns_failed + 1;
         end
     endtask
+
+    function automatic string pulses(input integer count);
+        return $sformatf("%0d pulse%0s", count, count == 1 ? "" : "s");
+    endfunction
+
+    // In every pattern each gate must pass the capture edge exactly when the
+    // reference's enable is 1, and the registers behind a closed gate must
+    // hold. Where those registers also load under enables of their own, none
+    // would change with the gate open, so only the pulses at the gate's
+    // output show it closed.
+    function automatic integer judge_gates(input integer pattern);
+        integer gate;
+        integer index;
+        integer total;
+        integer held;
+        integer would_change;
+        reg [GATES-1:0] closed;
+        string line;
+        begin
+            judge_gates = 0;
+            closed = closed_in(pattern);
+            if (pattern >= patterns) line = $sformatf("capture: pattern %0d,", pattern);
+            for (gate = 0; gate < GATES; gate = gate + 1) begin
+                total = 0;
+                held = 0;
+                would_change = 0;
+                for (index = 0; index < REGISTERS; index = index + 1) begin
+                    if (gate_of[index] == gate) begin
+                        total = total + 1;
+                        if (observed[index] === at_capture[index]) held = held + 1;
+                        if (compared[index] && closed[gate] && (open_expected[index] === 1'b0 || open_expected[index] === 1'b1)
+                            && open_expected[index] !== at_capture[index]) begin
+                            would_change = would_change + 1;
+                        end
+                    end
+                end
+                gate_registers[gate] = total;
+                if (capture_pulses[gate] != (enables_at_capture[gate] === 1'b1 ? 1 : 0)) begin
+                    $display("capture: pattern %0d, %0s at the %0s gate's output in the capture cycle, reference enable %b",
+                             pattern, pulses(capture_pulses[gate]), gate_label[gate], enables_at_capture[gate]);
+                    pulse_errors[gate] = pulse_errors[gate] + 1;
+                    judge_gates = judge_gates + 1;
+                end
+                if (pattern < patterns) begin
+                    if (enables_at_capture[gate] === 1'b0) random_closed[gate] = random_closed[gate] + 1;
+                end else if (closed[gate]) begin
+                    closed_patterns[gate] = closed_patterns[gate] + 1;
+                    held_total[gate] = held_total[gate] + held;
+                    would_change_total[gate] = would_change_total[gate] + would_change;
+                    line = {line, $sformatf(" %0s closed, %0s, %0d of %0d held (%0d would change if open);",
+                                            gate_label[gate], pulses(capture_pulses[gate]), held, total, would_change)};
+                    if (enables_at_capture[gate] !== 1'b0) begin
+                        $display("capture: pattern %0d, the reference's %0s enable is %b where it should close the gate",
+                                 pattern, gate_label[gate], enables_at_capture[gate]);
+                        setup_errors = setup_errors + 1;
+                        judge_gates = judge_gates + 1;
+                    end
+                    if (held != total || capture_pulses[gate] != 0) begin
+                        $display("capture: pattern %0d, %0s gate left open, %0s at its output, %0d of %0d registers behind it changed",
+                                 pattern, gate_label[gate], pulses(capture_pulses[gate]), total - held, total);
+                        left_open[gate] = left_open[gate] + 1;
+                        judge_gates = judge_gates + 1;
+                    end
+                end else begin
+                    line = {line, $sformatf(" %0s open, %0s, %0d of %0d changed;", gate_label[gate],
+                                            pulses(capture_pulses[gate]), total - held, total)};
+                    if (enables_at_capture[gate] !== 1'b1) begin
+                        $display("capture: pattern %0d, the reference's %0s enable is %b where it should open the gate",
+                                 pattern, gate_label[gate], enables_at_capture[gate]);
+                        setup_errors = setup_errors + 1;
+                        judge_gates = judge_gates + 1;
+                    end
+                end
+            end
+            if (pattern >= patterns) $display("%0s", line.substr(0, line.len() - 2));
+        end
+    endfunction
 
     // -----------------------------------------------------------------------
     // Cycle
@@ -290,13 +401,13 @@ module tb_capture;
             #(latency_ns + scan_input_ns);
             next_pattern = next_edge / (LONGEST + 1);
             next_step    = next_edge % (LONGEST + 1);
-            if (next_pattern < patterns && next_step == LONGEST) begin
+            if (next_pattern < all_patterns && next_step == LONGEST) begin
                 scan_en = 1'b0;
             end else begin
                 scan_en = 1'b1;
-                if (next_pattern < patterns && next_step == 0) new_load_state();
+                if (next_pattern < all_patterns && next_step == 0) load_pattern(next_pattern);
                 for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-                    scan_in[chain] = next_pattern < patterns ? load_bit(chain, next_step) : 1'b0;
+                    scan_in[chain] = next_pattern < all_patterns ? load_bit(chain, next_step) : 1'b0;
                 end
             end
         end
@@ -306,7 +417,7 @@ module tb_capture;
     task automatic drive_functional_inputs(input integer next_edge);
         begin
             #(latency_ns + input_ns);
-            if (next_edge / (LONGEST + 1) < patterns && next_edge % (LONGEST + 1) == LONGEST) begin
+            if (next_edge / (LONGEST + 1) < all_patterns && next_edge % (LONGEST + 1) == LONGEST) begin
                 new_functional_inputs();
             end
         end
@@ -318,11 +429,16 @@ module tb_capture;
         integer unload;
         integer chain;
         integer slot;
+        integer gate;
         begin
             #(latency_ns + SCAN_PERIOD - output_ns);
             this_pattern = this_edge / (LONGEST + 1);
             this_step    = this_edge % (LONGEST + 1);
             unload       = this_step == LONGEST ? 0 : this_step + 1;
+            for (gate = 0; gate < GATES; gate = gate + 1) begin
+                if (this_step == LONGEST - 1) pulses_before[gate] = gate_pulses[gate];
+                if (this_step == LONGEST) capture_pulses[gate] = gate_pulses[gate] - pulses_before[gate];
+            end
             if (this_step != LONGEST) this_pattern = this_pattern - 1;
             if (this_pattern >= 0) begin
                 for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -362,8 +478,21 @@ module tb_capture;
         if (!$value$plusargs("output_ns=%f", output_ns))         output_ns = 10.0;
         if (!$value$plusargs("flip_expected=%d", flip_expected)) flip_expected = -1;
         if (!$value$plusargs("results=%s", results_file))        results_file = "";
+        if (!$value$plusargs("open_expected=%s", open_label))     open_label = "";
         compare_all = $test$plusargs("compare_all");
         if (patterns < 1) $fatal(1, "capture: +patterns=%0d runs nothing", patterns);
+        all_patterns = patterns + DIRECTED;
+        forced_open = '0;
+        for (k = 0; k < GATES; k = k + 1) begin
+            if (open_label != "" && gate_label[k] == open_label) forced_open[k] = 1'b1;
+            closed_patterns[k] = 0;
+            held_total[k] = 0;
+            would_change_total[k] = 0;
+            left_open[k] = 0;
+            random_closed[k] = 0;
+            pulse_errors[k] = 0;
+        end
+        if (open_label != "" && forced_open == 0) $fatal(1, "capture: +open_expected=%0s names no gate", open_label);
 
         // The reference runs in the 4 ns after the sample, before the next edge
         if (scan_input_ns >= SCAN_PERIOD - output_ns || input_ns >= SCAN_PERIOD - output_ns
@@ -411,7 +540,7 @@ module tb_capture;
         new_load_state();
         new_functional_inputs();
 
-        edges = patterns * (LONGEST + 1) + LONGEST - 1;
+        edges = all_patterns * (LONGEST + 1) + LONGEST - 1;
         scan_en = 1'b1;
         for (k = 0; k < CHAINS; k = k + 1) scan_in[k] = load_bit(k, 0);
 
@@ -423,16 +552,32 @@ module tb_capture;
                 sample(edge_index);
             join
 
-            // The reference takes the next capture, with the inputs now held
+            // The reference takes the next capture, with the inputs now held.
+            // A directed pattern first takes it with its closed gates forced
+            // open, to see which registers they hold.
             pattern = (edge_index + 1) / (LONGEST + 1);
             step    = (edge_index + 1) % (LONGEST + 1);
-            if (pattern < patterns && step == LONGEST) begin
-                #1;
+            if (pattern < all_patterns && step == LONGEST) begin
+                for (index = 0; index < REGISTERS; index = index + 1) open_expected[index] = 1'bx;
+                if (closed_in(pattern) != 0) begin
+                    #0.5;
+                    reference_load();
+                    reference_open(closed_in(pattern));
+                    #0.5 reference_clk = 1'b1;
+                    #0.5 reference_read();
+                    reference_clk = 1'b0;
+                    reference_release();
+                    for (index = 0; index < REGISTERS; index = index + 1) open_expected[index] = expected[index];
+                end
+                #0.5;
                 reference_load();
                 for (index = 0; index < REGISTERS; index = index + 1) at_capture[index] = loaded[index];
-                #1 reference_clk = 1'b1;
-                #1 reference_read();
+                #0.5 enables_at_capture = reference_enables();
+                if (pattern >= patterns) reference_open(forced_open);
+                #0.5 reference_clk = 1'b1;
+                #0.5 reference_read();
                 reference_clk = 1'b0;
+                reference_release();
                 if (pattern == 0 && flip_expected >= 0) begin
                     expected[flip_expected] = ~expected[flip_expected];
                 end
@@ -457,7 +602,9 @@ module tb_capture;
             end
             $fclose(results);
         end
-        $display("FIGURE capture_patterns %0d", patterns);
+        $display("FIGURE capture_patterns %0d", all_patterns);
+        $display("FIGURE capture_random_patterns %0d", patterns);
+        $display("FIGURE capture_directed_patterns %0d", DIRECTED);
         $display("FIGURE capture_seed %0d", seed);
         $display("FIGURE capture_registers %0d", REGISTERS);
         $display("FIGURE capture_registers_compared %0d", compared_registers);
@@ -471,13 +618,24 @@ module tb_capture;
         $display("FIGURE capture_both_values_percent %0.2f", 100.0 * both / compared_registers);
         $display("FIGURE capture_changed %0d", moved);
         $display("FIGURE capture_changed_percent %0.2f", 100.0 * moved / compared_registers);
-        $display("%0d passed, %0d failed", patterns - patterns_failed, patterns_failed);
-        if (compared_bits != patterns * compared_registers) begin
-            $fatal(1, "capture: %0d bits compared, %0d expected", compared_bits, patterns * compared_registers);
+        $display("FIGURE capture_directed_mismatches %0d", directed_mismatches);
+        $display("FIGURE capture_gate_setup_errors %0d", setup_errors);
+        for (k = 0; k < GATES; k = k + 1) begin
+            $display("FIGURE capture_gate_%0s_registers %0d", gate_label[k], gate_registers[k]);
+            $display("FIGURE capture_gate_%0s_random_closed %0d", gate_label[k], random_closed[k]);
+            $display("FIGURE capture_gate_%0s_closed_patterns %0d", gate_label[k], closed_patterns[k]);
+            $display("FIGURE capture_gate_%0s_held %0d", gate_label[k], held_total[k]);
+            $display("FIGURE capture_gate_%0s_would_change %0d", gate_label[k], would_change_total[k]);
+            $display("FIGURE capture_gate_%0s_left_open %0d", gate_label[k], left_open[k]);
+            $display("FIGURE capture_gate_%0s_pulse_errors %0d", gate_label[k], pulse_errors[k]);
+        end
+        $display("%0d passed, %0d failed", all_patterns - patterns_failed, patterns_failed);
+        if (compared_bits != all_patterns * compared_registers) begin
+            $fatal(1, "capture: %0d bits compared, %0d expected", compared_bits, all_patterns * compared_registers);
         end
         if (patterns_failed != 0) begin
             $fatal(1, "capture: %0d of %0d patterns failed, %0d mismatches, %0d unknown expected values",
-                   patterns_failed, patterns, mismatches, unknown_expected);
+                   patterns_failed, all_patterns, mismatches, unknown_expected);
         end
         $finish;
     end
