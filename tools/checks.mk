@@ -193,6 +193,22 @@ define capture_simulate
 	grep -q '^[0-9]* passed, 0 failed$$' sim.log || problems="$$problems, patterns failed"; \
 	[ "$$(figure mismatches)" = 0 ] || problems="$$problems, $$(figure mismatches) mismatches"; \
 	[ "$$(figure unknown_expected)" = 0 ] || problems="$$problems, $$(figure unknown_expected) unknown expected bits"; \
+	directed=$$(printf '%s\n' $(CAPTURE_DIRECTED) | awk -F: '{ n += $$2 } END { print n + 0 }'); \
+	[ "$$(figure directed_patterns)" = "$$directed" ] \
+	    || problems="$$problems, $$(figure directed_patterns) of $$directed directed patterns run"; \
+	[ "$$(figure gate_setup_errors)" = 0 ] || problems="$$problems, directed states not as the set-up wrote them"; \
+	gates=""; \
+	for gate in $(foreach gate,$(CAPTURE_GATES),$(firstword $(subst =, ,$(gate)))); do \
+	    closed=$$(figure gate_$${gate}_closed_patterns); held=$$(figure gate_$${gate}_held); \
+	    behind=$$(figure gate_$${gate}_registers); open=$$(figure gate_$${gate}_left_open); \
+	    pulses=$$(figure gate_$${gate}_pulse_errors); \
+	    if [ -z "$$closed" ] || [ -z "$$held" ] || [ -z "$$behind" ] || [ -z "$$open" ] || [ -z "$$pulses" ]; then \
+	        problems="$$problems, no figures for the $$gate gate"; continue; \
+	    fi; \
+	    [ "$$open" = 0 ] || problems="$$problems, $$gate gate left open in $$open patterns"; \
+	    [ "$$pulses" = 0 ] || problems="$$problems, $$gate gate against its enable in $$pulses patterns"; \
+	    gates="$$gates, $$gate closed in $$closed, $$held of $$((closed * behind)) held"; \
+	done; \
 	sram=0; other=0; \
 	if [ $(3) != none ]; then \
 	    grep -q '^\[sdf\] .*(0 not found, .* parse errors 0;' sim.log \
@@ -208,9 +224,9 @@ define capture_simulate
 	        problems="$$problems, no timing-check report"; \
 	    fi; \
 	fi; \
-	grep -E '^(capture|\[sdf\]|FATAL)' sim.log | head -12; \
+	grep -E '^(capture|\[sdf\]|FATAL)' sim.log | grep -v '^capture: pattern [0-9]*, [a-z]* \(closed\|open\),' | head -12; \
 	verdict=$$( [ -z "$$problems" ] && echo PASS || echo FAIL ); \
-	echo "capture $(2): $$verdict$$problems; $$(figure patterns) patterns, seed $(CAPTURE_SEED), $$(figure registers_compared) registers compared, $$(figure registers_left_out) left out, $$(figure mismatches) mismatches, both values $$(figure both_values_percent)%, changed $$(figure changed_percent)%, $$sram SRAM check violations not judged, $$seconds s" \
+	echo "capture $(2): $$verdict$$problems; $$(figure random_patterns) random and $$(figure directed_patterns) directed patterns, seed $(CAPTURE_SEED), $$(figure registers_compared) registers compared, $$(figure registers_left_out) left out, $$(figure mismatches) mismatches, both values $$(figure both_values_percent)%, changed $$(figure changed_percent)%$$gates, $$sram SRAM check violations not judged, $$seconds s" \
 	    | tee verdict.txt; \
 	[ -z "$$problems" ]
 endef
