@@ -243,11 +243,15 @@ check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-c
 	done; \
 	if [ -n "$$failed" ]; then echo "check-capture: failed in$$failed"; exit 1; fi
 
-# The comparison must fail on a flipped expected bit and on a netlist whose
-# chains hold two registers in each other's place, and the reference must
-# leave exactly the left-out registers unknown when they are compared too.
-# All run at zero delay, and this target passes only when each run fails so.
-CAPTURE_FAULTS := $(CAPTURE_DIR)/faults
+# The comparison must fail on a flipped expected bit, on expected values
+# taken with a root gate forced open in the directed patterns, on a netlist
+# whose chains hold two registers in each other's place and on netlists with
+# a root gate's enable tied high, and the reference must leave exactly the
+# left-out registers unknown when they are compared too. All run at zero
+# delay, and this target passes only when each run fails so.
+CAPTURE_FAULTS     := $(CAPTURE_DIR)/faults
+CAPTURE_OPEN_FAULT ?= live
+CAPTURE_TIE_FAULTS := $(foreach gate,$(CAPTURE_GATES),capture-tie-$(firstword $(subst =, ,$(gate))))
 
 capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
@@ -268,6 +272,15 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	else \
 	    echo "capture-faults: every register compared, $$unknown unknown in the reference for $$left left out"; exit 1; \
 	fi
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/flip,open,none,+open_expected=$(CAPTURE_OPEN_FAULT)) ); \
+	status=$$?; log=$(CAPTURE_FAULTS)/flip/open/sim.log; \
+	all=$$(sed -n 's/^FIGURE capture_mismatches //p' $$log); \
+	directed=$$(sed -n 's/^FIGURE capture_directed_mismatches //p' $$log); \
+	if [ $$status -ne 0 ] && [ -n "$$all" ] && [ "$$all" -gt 0 ] && [ "$$all" = "$$directed" ]; then \
+	    echo "capture-faults: expected values with the $(CAPTURE_OPEN_FAULT) gate forced open seen to fail, $$all mismatches, all in directed patterns"; \
+	else \
+	    echo "capture-faults: expected values with the $(CAPTURE_OPEN_FAULT) gate forced open not seen, $$all mismatches, $$directed in directed patterns"; exit 1; \
+	fi
 	mkdir -p $(CAPTURE_FAULTS)/swap
 	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(CAPTURE_FAULTS)/swap/view.csv timeout 600 \
 	    laypnr -exit tests/scan/chain_view.tcl > $(CAPTURE_FAULTS)/swap/view.log 2>&1 \
@@ -280,6 +293,25 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	    echo "capture-faults: netlist with two chain registers exchanged seen to fail"; \
 	else \
 	    echo "capture-faults: netlist with two chain registers exchanged not seen"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory $(CAPTURE_TIE_FAULTS)
+
+# The calibration gate's tie is seen only by the pulses at the gate's
+# output, because every register behind it also loads under its unit's own
+# enable and holds anyway.
+capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
+	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
+	@mkdir -p $(CAPTURE_FAULTS)/tie_$*
+	python3 tests/scan/tie_gate_enable.py $(CAPTURE_NETLIST) $(patsubst $*=%,%,$(filter $*=%,$(CAPTURE_GATES))) \
+	    $(CAPTURE_FAULTS)/tie_$*/tied.v
+	$(call capture_prepare,$(CAPTURE_FAULTS)/tie_$*,$(CAPTURE_FAULTS)/tie_$*/tied.v)
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/tie_$*,none,none,) ); \
+	status=$$?; log=$(CAPTURE_FAULTS)/tie_$*/none/sim.log; \
+	open=$$(grep -c '^capture: pattern [0-9]*, $* gate left open' $$log); \
+	if [ $$status -ne 0 ] && [ "$$open" -gt 0 ]; then \
+	    echo "capture-faults: $* gate's enable tied high seen to fail, left open in $$open patterns, $$(sed -n 's/^FIGURE capture_mismatches //p' $$log) mismatches"; \
+	else \
+	    echo "capture-faults: $* gate's enable tied high not seen"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
