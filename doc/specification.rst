@@ -974,11 +974,13 @@ timing simulation            the routed netlist with SDF of the sign-off     slo
                              budgets of section 6.5, every cell timing
                              check, and the pulses at the rate mux output
                              and at each domain's clock root
-scan capture                 64 random patterns on the routed netlist: load  zero delay, slow, fast
-                             of all eight chains, one capture edge with
-                             scan_en low, unload, each captured bit
+scan capture                 64 random patterns and 16 that close the root   zero delay, slow, fast
+                             gates of section 8.3, on the routed netlist:
+                             load of all eight chains, one capture edge
+                             with scan_en low, unload, each captured bit
                              compared with the synthesized netlist before
-                             scan insertion
+                             scan insertion, and no pulse at a closed
+                             gate's output
 scan shift                   a flush of every chain on the routed netlist    zero delay
 rate-mux timing              clock-gating setup and hold on the mux's        slow, typical, fast
                              select paths, pulse width at its output and at
