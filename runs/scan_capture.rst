@@ -315,3 +315,190 @@ The mean scan_clk arrival was 2.152 ns at the slow corner and 0.915 ns at the
 fast corner. With the SRAM checks applied at their Liberty limits, no
 violation was reported at any cell, the SRAMs included, where the development
 SDF of section 5 gave about 1.8 million at the SRAMs at the fast corner.
+
+9. Release 1.3: patterns that close the root gates
+==================================================
+
+Release 1.3 places two clock gates at the core clock root, u_live_gate.u_icg
+and u_cal_gate.u_icg, with scan_en on their test enables (specification,
+section 8.3). In the capture cycle each gate follows its enable from the
+loaded state. In the 64 random patterns of seed 1 the reference's enable was
+1 at both gates in every pattern, so the random patterns never stop either
+part and would pass a gate that does not close.
+
+9.1 Directed patterns
+---------------------
+
+The check now runs 16 directed patterns after the 64 random ones, which are
+drawn as before. ``tests/scan/gate_patterns.py`` walks each gate's enable back
+through the synthesized netlist before scan insertion to the registers that
+feed it, 104 in all. For the live gate these are started_q, drain_left,
+snapshot_q, beta_q, the input register's valid bit, rate_nb_core and the
+gss_search registers that hold and select the live beta. For the calibration
+gate they are the bridge's access bits and shadow_src_chirp, the state of
+gss_search and the state, valid, wait and handshake registers of the capture,
+FFT and accumulator units. The cone is written as clauses from the cells'
+Liberty functions, and a search finds the values of these registers that close
+exactly the gates of each pattern. A directed pattern loads a random state
+like the others and then sets those 104 registers. The first pattern of each
+kind starts the search from the reset state, so it loads the idle state (with
+both gates closed, every one of the 104 at 0 except started_q), and the others
+start from random values.
+
+The patterns are listed below.
+
+==========  =========  ==========  ===================  ========================
+Patterns    Kind       Live gate   Calibration gate     Set to 1 among the 104
+==========  =========  ==========  ===================  ========================
+0 to 63     random     open        open                 random
+64 to 71    both       closed      closed               1, then 19 to 27
+72 to 75    live       closed      open                 2, then 53 to 60
+76 to 79    cal        open        closed               0, then 22 to 30
+==========  =========  ==========  ===================  ========================
+
+The reference gives each expected value as before. For a directed pattern it
+also captures once with its closed gates forced open, which shows how many of
+the registers behind a gate would change if the gate were open. In every
+pattern the bench counts the rising edges at each gate's output in the
+netlist under test during the capture cycle. It requires one where the
+reference's enable is 1 and none where it is 0. In a directed pattern every
+register behind a closed gate must also hold its loaded value. The set-up
+fails when the netlist under test has no gate of that name or clocks a
+different set of registers through it than the reference.
+
+The held count shows the live gate closed, but not the calibration gate.
+With the calibration gate's enable at 0 every unit's own enable is 0 too, and
+every register of those units loads only under it, so none of the 1,772
+registers behind the gate would change with the gate open. Only the pulses
+at the gate's output show that it closed. Behind the live gate, 266 to 296
+of the 749 registers would have changed in each pattern that closed it.
+
+9.2 Inputs and commands
+-----------------------
+
+The runs used the working layout of the release 1.3 netlist in the build
+folder of branch scan. Its clock tree may still change before the release, so
+these results hold for this layout only, whose DEF has the SHA-256
+4c3e4031c942ce88f4013b192f9f3b4498430202d9bdc026d15fb2acb55d4db9. The files
+are listed below.
+
+======================  ==============  ==========================================
+File                    SHA-256 prefix  Use
+======================  ==============  ==========================================
+7_eco.def               4c3e4031c942    layout, for the SDF and port budgets
+7_eco.v                 241d53d6ec59    netlist under test
+7_eco.odb               76be79714545    chain definition
+synth/txcal.v           05360857c958    reference, enable cones, gate membership
+sdf/slow.sdf            0a3f24cfbd96    slow corner delays
+sdf/fast.sdf            51ea4844bcb3    fast corner delays
+======================  ==============  ==========================================
+
+The capture check ran at commit 69d8d91 and the failure runs with the tree of
+commit 42d6e1e, as follows::
+
+    make sdf
+    make check-capture
+    make capture-faults
+
+The SDF took 107 s. The capture check took 14 min 49 s of wall time, and
+capture-faults 2 min 21 s, on a machine that was running other simulations
+at the same time.
+
+9.3 Results
+-----------
+
+Every corner passed. The verdict lines were:
+
+.. code-block:: text
+
+   capture none: PASS; 64 random and 16 directed patterns, seed 1, 3519 registers compared, 320 left out, 0 mismatches, both values 99.52%, changed 78.66%, live closed in 12, 8988 of 8988 held, cal closed in 12, 21264 of 21264 held, 0 SRAM check violations not judged, 16 s
+   capture slow: PASS; 64 random and 16 directed patterns, seed 1, 3519 registers compared, 320 left out, 0 mismatches, both values 99.52%, changed 78.66%, live closed in 12, 8988 of 8988 held, cal closed in 12, 21264 of 21264 held, 0 SRAM check violations not judged, 375 s
+   capture fast: PASS; 64 random and 16 directed patterns, seed 1, 3519 registers compared, 320 left out, 0 mismatches, both values 99.52%, changed 78.66%, live closed in 12, 8988 of 8988 held, cal closed in 12, 21264 of 21264 held, 0 SRAM check violations not judged, 452 s
+
+The first directed pattern of each kind gave these lines:
+
+.. code-block:: text
+
+   capture: pattern 64, live closed, 0 pulses, 749 of 749 held (296 would change if open); cal closed, 0 pulses, 1772 of 1772 held (0 would change if open)
+   capture: pattern 72, live closed, 0 pulses, 749 of 749 held (273 would change if open); cal open, 1 pulse, 26 of 1772 changed
+   capture: pattern 76, live open, 1 pulse, 266 of 749 changed; cal closed, 0 pulses, 1772 of 1772 held (0 would change if open)
+
+The table below gives the results by corner. The netlist has 15 registers
+more than that of release 1.1 (the drain counter, snapshot_q, beta_q and
+started_q), so 3,519 are compared.
+
+======  ========  ==========  ========  ==========  ===========  =============  ========
+Corner  Patterns  Registers   Mis-      Mean        Timing-      Pulses         Time (s)
+                  compared    matches   arrival     check        against the
+                                        (ns)        violations   enable
+======  ========  ==========  ========  ==========  ===========  =============  ========
+none    80        3,519       0         0           n/a          0              16
+slow    80        3,519       0         2.397       0            0              375
+fast    80        3,519       0         1.010       0            0              452
+======  ========  ==========  ========  ==========  ===========  =============  ========
+
+The gate results, identical at the three corners, are given below.
+
+================  =========  ============  ============  ================  ==============  ===========
+Gate              Registers  Random        Directed      Held in closing   Would change    Left open
+                  behind it  patterns      patterns      patterns          if open
+                             closing it    closing it
+================  =========  ============  ============  ================  ==============  ===========
+u_live_gate       749        0             12            8,988 of 8,988    3,314           0
+u_cal_gate        1,772      0             12            21,264 of 21,264  0               0
+================  =========  ============  ============  ================  ==============  ===========
+
+The per-register results (``registers.txt``) and the per-pattern gate lines
+were identical at the three corners. The SDF was annotated whole at both
+corners, and no timing check was violated at any cell, the SRAMs included.
+The mean scan_clk arrival was 2.397 ns at the slow corner and 1.010 ns at the
+fast corner, against 2.152 ns and 0.915 ns on the layout of section 8.
+
+9.4 Seen to fail
+----------------
+
+``make capture-faults`` now makes six runs at zero delay, and passes only
+when each fails for its stated reason. The results are listed below.
+
+======================================  ========================================  =================
+Bad input                               Result                                    Seen by
+======================================  ========================================  =================
+flipped expected bit, pattern 0         1 mismatch                                comparison
+every register compared                 12,768 unknown expected bits, at the      reference
+                                        320 left out only
+expectation with live gate forced open  3,314 mismatches, all in the 12           comparison
+                                        patterns that close the gate
+two chain registers exchanged           77 mismatches                             comparison
+live gate's enable tied high            left open in 12 patterns, 3,314           comparison, held
+                                        mismatches, 5,674 of 8,988 held           count, pulses
+calibration gate's enable tied high     left open in 12 patterns, 0 mismatches,   pulses only
+                                        21,264 of 21,264 held
+======================================  ========================================  =================
+
+The netlist copies are written by ``tests/scan/tie_gate_enable.py``, which
+connects the gate's GATE pin to 1'b1. The calibration gate's tie shows that
+the pulse count is the check that holds this gate to its enable:
+
+.. code-block:: text
+
+   capture: pattern 64, 1 pulse at the cal gate's output in the capture cycle, reference enable 0
+   capture: pattern 64, cal gate left open, 1 pulse at its output, 0 of 1772 registers behind it changed
+   capture none: FAIL, simulator exit 1, patterns failed, cal gate left open in 12 patterns, cal gate against its enable in 12 patterns; ...
+   capture-faults: cal gate's enable tied high seen to fail, left open in 12 patterns, 0 mismatches
+
+9.5 Not covered
+---------------
+
+- The root gates' enable logic is tested only by the directed patterns. No
+  random pattern closed either gate, so a gate that fails to close is seen
+  only in the 12 directed patterns that close it.
+- Each enable is shown at 0 in 12 states and at 1 in 4 directed states and
+  the random ones. A term of an enable that fails to open its gate is seen
+  only in a pattern where that term alone is 1, and no pattern sets such a
+  state on purpose.
+- The calibration gate's closing rests on the pulses at its output, which
+  the bench finds by the gate's instance name. A layout that renames or
+  clones the gate fails the set-up.
+- The results are those of a working layout. The released layout needs
+  ``make sdf``, ``make check-capture`` and ``make capture-faults`` again,
+  which run on it unchanged.
