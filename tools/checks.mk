@@ -134,9 +134,16 @@ CAPTURE_REFERENCE := $(BUILD)/synth/$(DESIGN).v
 CAPTURE_SDF      := $(foreach corner,$(filter-out none,$(CAPTURE_CORNERS)),$(CAPTURE_SDF_DIR)/$(corner).sdf)
 CAPTURE_MODEL_FILES := $(STDCELL_MODELS)/sg13g2_stdcell.v \
                        $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(SRAM_MODELS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
+CAPTURE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Root clock gates as LABEL=INSTANCE, and the directed patterns after the
+# random ones as KIND:COUNT, where KIND is all or the one gate to close
+CAPTURE_GATES    ?= live=u_live_gate.u_icg cal=u_cal_gate.u_icg
+CAPTURE_DIRECTED ?= all:8 live:4 cal:4
 
 # Chain definition from the database, chain ends traced in the netlist, then
-# the register map, the reference copy and the register lists.
+# the register map, the reference copy, the register lists and the directed
+# states of the root gates.
 # $(call capture_prepare,DIR,NETLIST)
 define capture_prepare
 	@mkdir -p $(1)
@@ -146,6 +153,9 @@ define capture_prepare
 	python3 tests/scan/capture_setup.py --view $(1)/scan_chains.csv --chain-ends $(1)/chains.hex \
 	    --netlist $(2) --reference $(CAPTURE_REFERENCE) --models $(CAPTURE_MODEL_FILES) \
 	    --out $(1)/gen --lists $(1)/registers.rst
+	python3 tests/scan/gate_patterns.py --netlist $(2) --reference $(CAPTURE_REFERENCE) \
+	    --liberty $(CAPTURE_LIBERTY) --models $(CAPTURE_MODEL_FILES) --registers $(1)/gen/registers.csv \
+	    $(addprefix --gate ,$(CAPTURE_GATES)) --directed $(CAPTURE_DIRECTED) --seed $(CAPTURE_SEED) --out $(1)/gen
 	printf '%s\n' $(abspath $(CHECK_MODELS) $(2) $(1)/gen/reference.v tests/scan/tb_capture.sv) \
 	    +incdir+$(abspath $(1)/gen) > $(1)/files.f
 endef
@@ -183,6 +193,22 @@ define capture_simulate
 	grep -q '^[0-9]* passed, 0 failed$$' sim.log || problems="$$problems, patterns failed"; \
 	[ "$$(figure mismatches)" = 0 ] || problems="$$problems, $$(figure mismatches) mismatches"; \
 	[ "$$(figure unknown_expected)" = 0 ] || problems="$$problems, $$(figure unknown_expected) unknown expected bits"; \
+	directed=$$(printf '%s\n' $(CAPTURE_DIRECTED) | awk -F: '{ n += $$2 } END { print n + 0 }'); \
+	[ "$$(figure directed_patterns)" = "$$directed" ] \
+	    || problems="$$problems, $$(figure directed_patterns) of $$directed directed patterns run"; \
+	[ "$$(figure gate_setup_errors)" = 0 ] || problems="$$problems, directed states not as the set-up wrote them"; \
+	gates=""; \
+	for gate in $(foreach gate,$(CAPTURE_GATES),$(firstword $(subst =, ,$(gate)))); do \
+	    closed=$$(figure gate_$${gate}_closed_patterns); held=$$(figure gate_$${gate}_held); \
+	    behind=$$(figure gate_$${gate}_registers); open=$$(figure gate_$${gate}_left_open); \
+	    pulses=$$(figure gate_$${gate}_pulse_errors); \
+	    if [ -z "$$closed" ] || [ -z "$$held" ] || [ -z "$$behind" ] || [ -z "$$open" ] || [ -z "$$pulses" ]; then \
+	        problems="$$problems, no figures for the $$gate gate"; continue; \
+	    fi; \
+	    [ "$$open" = 0 ] || problems="$$problems, $$gate gate left open in $$open patterns"; \
+	    [ "$$pulses" = 0 ] || problems="$$problems, $$gate gate against its enable in $$pulses patterns"; \
+	    gates="$$gates, $$gate closed in $$closed, $$held of $$((closed * behind)) held"; \
+	done; \
 	sram=0; other=0; \
 	if [ $(3) != none ]; then \
 	    grep -q '^\[sdf\] .*(0 not found, .* parse errors 0;' sim.log \
@@ -198,9 +224,9 @@ define capture_simulate
 	        problems="$$problems, no timing-check report"; \
 	    fi; \
 	fi; \
-	grep -E '^(capture|\[sdf\]|FATAL)' sim.log | head -12; \
+	grep -E '^(capture|\[sdf\]|FATAL)' sim.log | grep -v '^capture: pattern [0-9]*, [a-z]* \(closed\|open\),' | head -12; \
 	verdict=$$( [ -z "$$problems" ] && echo PASS || echo FAIL ); \
-	echo "capture $(2): $$verdict$$problems; $$(figure patterns) patterns, seed $(CAPTURE_SEED), $$(figure registers_compared) registers compared, $$(figure registers_left_out) left out, $$(figure mismatches) mismatches, both values $$(figure both_values_percent)%, changed $$(figure changed_percent)%, $$sram SRAM check violations not judged, $$seconds s" \
+	echo "capture $(2): $$verdict$$problems; $$(figure random_patterns) random and $$(figure directed_patterns) directed patterns, seed $(CAPTURE_SEED), $$(figure registers_compared) registers compared, $$(figure registers_left_out) left out, $$(figure mismatches) mismatches, both values $$(figure both_values_percent)%, changed $$(figure changed_percent)%$$gates, $$sram SRAM check violations not judged, $$seconds s" \
 	    | tee verdict.txt; \
 	[ -z "$$problems" ]
 endef
@@ -208,7 +234,7 @@ endef
 # Every corner runs before the result is taken. No fault coverage comes from
 # this check: the machine has no pattern generator or fault simulator.
 check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
-	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF); do \
+	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF) $(CAPTURE_LIBERTY); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
 	done
 	$(call capture_prepare,$(CAPTURE_DIR),$(CAPTURE_NETLIST))
@@ -217,11 +243,15 @@ check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-c
 	done; \
 	if [ -n "$$failed" ]; then echo "check-capture: failed in$$failed"; exit 1; fi
 
-# The comparison must fail on a flipped expected bit and on a netlist whose
-# chains hold two registers in each other's place, and the reference must
-# leave exactly the left-out registers unknown when they are compared too.
-# All run at zero delay, and this target passes only when each run fails so.
-CAPTURE_FAULTS := $(CAPTURE_DIR)/faults
+# The comparison must fail on a flipped expected bit, on expected values
+# taken with a root gate forced open in the directed patterns, on a netlist
+# whose chains hold two registers in each other's place and on netlists with
+# a root gate's enable tied high, and the reference must leave exactly the
+# left-out registers unknown when they are compared too. All run at zero
+# delay, and this target passes only when each run fails so.
+CAPTURE_FAULTS     := $(CAPTURE_DIR)/faults
+CAPTURE_OPEN_FAULT ?= live
+CAPTURE_TIE_FAULTS := $(foreach gate,$(CAPTURE_GATES),capture-tie-$(firstword $(subst =, ,$(gate))))
 
 capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
@@ -242,6 +272,15 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	else \
 	    echo "capture-faults: every register compared, $$unknown unknown in the reference for $$left left out"; exit 1; \
 	fi
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/flip,open,none,+open_expected=$(CAPTURE_OPEN_FAULT)) ); \
+	status=$$?; log=$(CAPTURE_FAULTS)/flip/open/sim.log; \
+	all=$$(sed -n 's/^FIGURE capture_mismatches //p' $$log); \
+	directed=$$(sed -n 's/^FIGURE capture_directed_mismatches //p' $$log); \
+	if [ $$status -ne 0 ] && [ -n "$$all" ] && [ "$$all" -gt 0 ] && [ "$$all" = "$$directed" ]; then \
+	    echo "capture-faults: expected values with the $(CAPTURE_OPEN_FAULT) gate forced open seen to fail, $$all mismatches, all in directed patterns"; \
+	else \
+	    echo "capture-faults: expected values with the $(CAPTURE_OPEN_FAULT) gate forced open not seen, $$all mismatches, $$directed in directed patterns"; exit 1; \
+	fi
 	mkdir -p $(CAPTURE_FAULTS)/swap
 	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(CAPTURE_FAULTS)/swap/view.csv timeout 600 \
 	    laypnr -exit tests/scan/chain_view.tcl > $(CAPTURE_FAULTS)/swap/view.log 2>&1 \
@@ -254,6 +293,25 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	    echo "capture-faults: netlist with two chain registers exchanged seen to fail"; \
 	else \
 	    echo "capture-faults: netlist with two chain registers exchanged not seen"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory $(CAPTURE_TIE_FAULTS)
+
+# The calibration gate's tie is seen only by the pulses at the gate's
+# output, because every register behind it also loads under its unit's own
+# enable and holds anyway.
+capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
+	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
+	@mkdir -p $(CAPTURE_FAULTS)/tie_$*
+	python3 tests/scan/tie_gate_enable.py $(CAPTURE_NETLIST) $(patsubst $*=%,%,$(filter $*=%,$(CAPTURE_GATES))) \
+	    $(CAPTURE_FAULTS)/tie_$*/tied.v
+	$(call capture_prepare,$(CAPTURE_FAULTS)/tie_$*,$(CAPTURE_FAULTS)/tie_$*/tied.v)
+	@( $(call capture_simulate,$(CAPTURE_FAULTS)/tie_$*,none,none,) ); \
+	status=$$?; log=$(CAPTURE_FAULTS)/tie_$*/none/sim.log; \
+	open=$$(grep -c '^capture: pattern [0-9]*, $* gate left open' $$log); \
+	if [ $$status -ne 0 ] && [ "$$open" -gt 0 ]; then \
+	    echo "capture-faults: $* gate's enable tied high seen to fail, left open in $$open patterns, $$(sed -n 's/^FIGURE capture_mismatches //p' $$log) mismatches"; \
+	else \
+	    echo "capture-faults: $* gate's enable tied high not seen"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
