@@ -208,13 +208,66 @@ module tb_gating;
     endfunction
 
     // =======================================================================
+    // Port timing
+    // =======================================================================
+
+    // Offsets after the edge, 0 wideband and 1 narrowband. With +port_timing
+    // the live ports follow the budgets of the constraints, counted from the
+    // mean clock arrival at the registers: an input changes at edge +
+    // latency + input delay and an output is read at edge + latency +
+    // period - output delay. Without it all three happen 1 ns after the edge.
+    bit  port_timing = 0;
+    real mod_offset [0:1] = '{1.0, 1.0};
+    real fb_offset  [0:1] = '{1.0, 1.0};
+    real out_offset [0:1] = '{1.0, 1.0};
+
+    function automatic real port_budget(string name, int rate);
+        real value;
+        string suffix = (rate == 1) ? "_nb" : "_wb";
+        if ($value$plusargs({name, suffix, "_ns=%f"}, value))
+            return value;
+        if ($value$plusargs({name, "_ns=%f"}, value))
+            return value;
+        fail("port timing", {"+port_timing needs +", name, suffix, "_ns or +", name, "_ns"});
+        return 0.0;
+    endfunction
+
+    task automatic read_port_timing();
+        real latency;
+        real period;
+        real wideband = wb_period;
+        port_timing = $test$plusargs("port_timing");
+        if (!port_timing)
+            return;
+        void'($value$plusargs("period_ns=%f", wideband));
+        for (int rate = 0; rate < 2; rate++) begin
+            period = (rate == 1) ? nb_period : wideband;
+            if (!$value$plusargs((rate == 1) ? "nb_latency_ns=%f" : "wb_latency_ns=%f", latency)) begin
+                fail("port timing", "+port_timing needs +wb_latency_ns and +nb_latency_ns");
+                latency = 0.0;
+            end
+            mod_offset[rate] = latency + port_budget("mod_in", rate);
+            fb_offset[rate]  = latency + port_budget("fb_in", rate);
+            out_offset[rate] = latency + period - port_budget("tx_out", rate);
+            if (mod_offset[rate] <= 0.0 || fb_offset[rate] <= 0.0 || out_offset[rate] <= 0.0
+                    || mod_offset[rate] >= period || fb_offset[rate] >= period || out_offset[rate] >= period)
+                fail("port timing", $sformatf("rate %0d: drive at %0.3f and %0.3f ns, sample at %0.3f ns do not fit the %0.3f ns period",
+                     rate, mod_offset[rate], fb_offset[rate], out_offset[rate], period));
+        end
+        $display("NOTE port timing: wideband mod %0.3f fb %0.3f tx %0.3f ns, narrowband mod %0.3f fb %0.3f tx %0.3f ns after the edge",
+                 mod_offset[0], fb_offset[0], out_offset[0], mod_offset[1], fb_offset[1], out_offset[1]);
+    endtask
+
+    // =======================================================================
     // Unknown outputs
     // =======================================================================
 
     // Every output is read 1 ns after each rising edge of clk_wb, clk_nb and
     // hclk, from the moment both resets have acted. ahb_hrdata is read where
     // AHB-Lite defines it, in the last cycle of a read that ends OKAY: during
-    // a memory write it carries the macro model's unknown read port.
+    // a memory write it carries the macro model's unknown read port. With
+    // +port_timing the outputs are read at the sampling points instead, those
+    // of the followed clock and of the AHB master.
     bit x_checks_on = 0;
     bit read_phase  = 0;
 
@@ -223,13 +276,18 @@ module tb_gating;
         x_checks_on = 1;
     end
 
+    function automatic void check_known();
+        if (x_checks_on && $isunknown({tx_valid, tx_phase, tx_env, scan_out, ahb_hreadyout, ahb_hresp, ahb_irq}))
+            fail("outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h scan_out %h ahb_hreadyout %b ahb_hresp %b ahb_irq %b",
+                 tx_valid, tx_phase, tx_env, scan_out, ahb_hreadyout, ahb_hresp, ahb_irq));
+    endfunction
+
     initial begin
         forever begin
             @(posedge clk_wb or posedge clk_nb or posedge hclk);
             #1;
-            if (x_checks_on && $isunknown({tx_valid, tx_phase, tx_env, scan_out, ahb_hreadyout, ahb_hresp, ahb_irq}))
-                fail("outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h scan_out %h ahb_hreadyout %b ahb_hresp %b ahb_irq %b",
-                     tx_valid, tx_phase, tx_env, scan_out, ahb_hreadyout, ahb_hresp, ahb_irq));
+            if (!port_timing)
+                check_known();
         end
     end
 
@@ -245,7 +303,13 @@ module tb_gating;
 
     initial begin
         forever begin
-            @(negedge hclk);
+            if (port_timing) begin
+                @(posedge hclk);
+                #(bus.sample_offset);
+                check_known();
+            end else begin
+                @(negedge hclk);
+            end
             if (x_checks_on && read_phase && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata))
                 fail("outputs known", $sformatf("ahb_hrdata %h at the end of a read", ahb_hrdata));
         end
@@ -333,7 +397,8 @@ module tb_gating;
 
     // One step runs 1 ns after each rising edge of the clock of the rate in
     // force: the outputs are checked, then the modem and feedback inputs are
-    // driven for the next edge.
+    // driven for the next edge. With +port_timing each of the three happens
+    // at its own point after the edge.
     bit   follow_nb  = 0;
     int   edge_count = 0;
     event edge_event;
@@ -347,6 +412,12 @@ module tb_gating;
     typedef enum int {DROVE_NOTHING, DROVE_CYCLE, DROVE_HOLD, DROVE_HOLD_FIRST, DROVE_END_FIRST} drove_t;
     drove_t drove       = DROVE_NOTHING;
     int     drove_hold  = 0;
+
+    // The output check reads the drive of the step before, kept here because
+    // a drive point ahead of the sample point overwrites it.
+    drove_t taken         = DROVE_NOTHING;
+    int     taken_hold    = 0;
+    int     taken_holding = -1;
 
     bit playing       = 0;
     bit stream_done   = 0;
@@ -425,7 +496,7 @@ module tb_gating;
         logic [28:0] expected;
         int kind;
 
-        case (drove)
+        case (taken)
             DROVE_CYCLE: begin
                 kind = next_exp(word);
                 if (kind > 1) begin
@@ -443,18 +514,20 @@ module tb_gating;
             end
             DROVE_HOLD_FIRST, DROVE_END_FIRST: begin
                 kind = next_exp(word);
-                if (drove == DROVE_HOLD_FIRST && (kind != 2 || word[7:0] != drove_hold[7:0]))
-                    fail("case file", $sformatf("expected stream is not at hold %0d with the stimulus", drove_hold));
-                if (drove == DROVE_END_FIRST && kind != 3)
+                if (taken == DROVE_HOLD_FIRST && (kind != 2 || word[7:0] != taken_hold[7:0]))
+                    fail("case file", $sformatf("expected stream is not at hold %0d with the stimulus", taken_hold));
+                if (taken == DROVE_END_FIRST && kind != 3)
                     fail("case file", "expected stream goes on past the end of the stimulus");
-                check_zero(drove == DROVE_END_FIRST ? "after the stream" : $sformatf("hold %0d", drove_hold));
+                check_zero(taken == DROVE_END_FIRST ? "after the stream" : $sformatf("hold %0d", taken_hold));
             end
             default:
-                check_zero(playing ? $sformatf("hold %0d", holding) : "outside the stream");
+                check_zero(playing ? $sformatf("hold %0d", taken_holding) : "outside the stream");
         endcase
 
-        // exact latency of each measured burst
+        // exact latency of each measured burst, from its first edge on
         for (int i = check_take.size() - 1; i >= 0; i--) begin
+            if (check_take[i] > edge_count)
+                continue;
             if (edge_count < check_take[i] + check_cycles[i] - 1 && tx_valid === 1'b1) begin
                 fail("latency", $sformatf("burst taken at edge %0d: tx_valid after %0d cycles, %0d specified",
                      check_take[i], edge_count - check_take[i] + 1, check_cycles[i]));
@@ -560,18 +633,67 @@ module tb_gating;
         fb_q     = fb_counting ? edge_number[23:12] : 12'd0;
     endtask
 
+    task automatic begin_step();
+        edge_count++;
+        taken      = drove;
+        taken_hold = drove_hold;
+        taken_holding = holding;
+    endtask
+
+    task automatic sample_step();
+        check_known();
+        if (x_checks_on)
+            check_outputs();
+    endtask
+
+    // Points in time order; the outputs are read first where two meet.
+    task automatic port_step(int rate);
+        real times [3];
+        int  order [3] = '{2, 0, 1};
+        int  swap;
+        real now = 0.0;
+
+        times[0] = mod_offset[rate];
+        times[1] = fb_offset[rate];
+        times[2] = out_offset[rate];
+        for (int i = 0; i < 2; i++)
+            for (int k = 0; k < 2 - i; k++)
+                if (times[order[k]] > times[order[k + 1]]) begin
+                    swap         = order[k];
+                    order[k]     = order[k + 1];
+                    order[k + 1] = swap;
+                end
+
+        for (int i = 0; i < 3; i++) begin
+            if (times[order[i]] > now)
+                #(times[order[i]] - now);
+            now = times[order[i]];
+            if (i == 0)
+                begin_step();
+            case (order[i])
+                0:       drive_modem();
+                1:       drive_feedback();
+                default: sample_step();
+            endcase
+        end
+    endtask
+
     initial begin
         forever begin
             if (follow_nb)
                 @(posedge clk_nb);
             else
                 @(posedge clk_wb);
-            #1;
-            edge_count++;
-            if (x_checks_on)
-                check_outputs();
-            drive_modem();
-            drive_feedback();
+            if (port_timing) begin
+                port_step(follow_nb);
+            end else begin
+                #1;
+                begin_step();
+                if (x_checks_on)
+                    check_outputs();
+                drive_modem();
+                drive_feedback();
+            end
             ->edge_event;
         end
     end
@@ -1099,6 +1221,7 @@ module tb_gating;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "none";
         scan_clk_idle = (test_name == "gate_rate");
+        read_port_timing();
         if ($value$plusargs("fault=%s", fault_name)) begin
             fault_word    = (fault_name == "word");
             fault_latency = (fault_name == "latency");
