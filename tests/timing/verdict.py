@@ -50,13 +50,28 @@ class Explanations:
                                             "from": from_ns, "to": to_ns,
                                             "reason": " ".join(words[6:]), "line": number, "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
-                    counts = dict(item.split("=") for item in words[2].split(",")) if "=" in words[2] else None
+                    by_corner = "=" in words[2] and not words[2].startswith("<=")
+                    counts = dict(item.split("=") for item in words[2].split(",")) if by_corner else None
                     if counts is not None and corner not in counts:
                         raise SystemExit(f"verdict: {path}:{number}: no count for the {corner} corner")
-                    count = int(counts[corner]) if counts is not None else int(words[2])
-                    self.counts[words[1]] = (count, " ".join(words[3:]))
+                    count = counts[corner] if counts is not None else words[2]
+                    self.counts[words[1]] = (count, " ".join(words[3:]), f"{path}:{number}")
                 else:
                     raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
+
+    def expected(self, name, facts):
+        """(count, bound) for an annotation count: a number, or a count of the
+        corner's SDF by name, which a leading <= makes an upper bound."""
+        if name not in self.counts:
+            return 0, False
+        count, _, where = self.counts[name]
+        bound = count.startswith("<=")
+        count = count[2:] if bound else count
+        if count.isdigit():
+            return int(count), bound
+        if count not in facts:
+            raise SystemExit(f"verdict: {where}: no count {count} of the SDF")
+        return facts[count], bound
 
     def explain(self, check, instance, cell, time_ns, requests):
         for entry in self.violations:
@@ -123,7 +138,7 @@ def main():
     if annotated is not None:
         if annotated["scope"] != options.scope:
             misses.append(f"SDF annotated at {annotated['scope']}, not {options.scope}")
-        expected = {name: count for name, (count, _) in explanations.counts.items()}
+        not_applied, not_applied_bound = explanations.expected("wires_not_applied", facts)
         wanted = [
             ("cells matched", annotated["matched_cells"], annotated["sdf_cells"]),
             ("cells not found", annotated["cells_not_found"], 0),
@@ -131,7 +146,7 @@ def main():
             ("annotatable instances", annotated["annotatable"], facts["timed_instances"]),
             ("SDF cells", annotated["sdf_cells"], facts["timed_instances"] + 1),
             ("paths applied", annotated["paths_applied"], annotated["paths"]),
-            ("wires applied", annotated["wires_applied"], annotated["wires"] - expected.get("wires_not_applied", 0)),
+            ("wires not applied", annotated["wires"] - annotated["wires_applied"], not_applied, not_applied_bound),
             ("wires unresolved", annotated["wires_unresolved"], 0),
             ("timing checks applied", annotated["checks_applied"], annotated["checks"]),
             ("negative delays clamped", annotated["clamped"], 0),
@@ -142,9 +157,12 @@ def main():
              annotated["annotatable"]),
         ]
         for name in ("empty_delval", "infeasible_checks", "partial_instances", "paths_at_model_default"):
-            wanted.append((name.replace("_", " "), annotated[name], expected.get(name, 0)))
-        for label, seen, needed in wanted:
-            if seen != needed:
+            wanted.append((name.replace("_", " "), annotated[name], *explanations.expected(name, facts)))
+        for label, seen, needed, *bound in wanted:
+            if bound and bound[0]:
+                if seen > needed:
+                    misses.append(f"annotation: {label} {seen}, at most {needed} expected")
+            elif seen != needed:
                 misses.append(f"annotation: {label} {seen}, expected {needed}")
         # The simulator's own warning counts path and check entries, not wires
         if report["entries_not_applied"]:
