@@ -419,7 +419,9 @@ check-timing-sim:
 	        --figures $(SDF_DIR)/$(corner).wideband.figures --sdc $(SDF_DIR)/$(corner).wideband.sdc \
 	        --allowance-ns $(TSIM_ALLOWANCE) --plusargs $(TSIM_DIR)/$(corner)/monitor \
 	        --facts $(TSIM_DIR)/$(corner)/facts > $(TSIM_DIR)/$(corner)/clock_limits.txt \
-	        || { cat $(TSIM_DIR)/$(corner)/clock_limits.txt; exit 1; };)
+	        || { cat $(TSIM_DIR)/$(corner)/clock_limits.txt; exit 1; }; \
+	    python3 tests/timing/sdf_counts.py --sdf $(SDF_DIR)/$(corner).sdf \
+	        --precision $(lastword $(subst /, ,$(BENCH_SCALE))) >> $(TSIM_DIR)/$(corner)/facts || exit 1;)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(TSIM_JOBS) $(TSIM_CASES); \
 	echo "check-timing-sim: $$(( $$(date +%s) - start )) s for $(words $(TSIM_CASES)) simulations"
