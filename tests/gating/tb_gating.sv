@@ -27,6 +27,9 @@ module tb_gating;
     localparam int A_CORR_NB   = 'h10C;
     localparam int A_RUN_COUNT = 'h120;
 
+    // memory window
+    localparam int A_TWIDDLE = 'h400;
+
     localparam int CMD_START_CAL     = 1;
     localparam int CMD_START_MEASURE = 2;
     localparam int CMD_COMMIT        = 8;
@@ -328,6 +331,7 @@ module tb_gating;
     logic [31:0] exp_words  [0:4095];
     logic [31:0] lat_words  [0:255];
     logic [31:0] chirp_words [0:511];
+    logic [31:0] twiddle_words [0:255];
     int          in_length  = 0;
     int          exp_length = 0;
     int          lat_length = 0;
@@ -371,6 +375,19 @@ module tb_gating;
         end
         if (list_count == 0)
             fail("case file", {"no write list in ", base, "_cfg.hex"});
+    endtask
+
+    // The firmware writes the twiddles at boot (specification, section 5).
+    // Without them the FFT of a calibration run works on unknown words, which
+    // the netlist keeps unknown where the RTL's branches turn them into
+    // values.
+    task automatic load_twiddles();
+        foreach (twiddle_words[i]) twiddle_words[i] = EMPTY;
+        $readmemh("tests/cases/twiddle.hex", twiddle_words);
+        if (twiddle_words[255] === EMPTY)
+            fail("case file", "tests/cases/twiddle.hex holds fewer than 256 words");
+        for (int k = 0; k < 256; k++)
+            reg_write(A_TWIDDLE + 4 * k, twiddle_words[k]);
     endtask
 
     task automatic load_chirp();
@@ -1058,6 +1075,7 @@ module tb_gating;
     endtask
 
     task automatic run_chirp();
+        load_twiddles();
         load_chirp();
         fb_counting = 1;
         start_case("chirp");
