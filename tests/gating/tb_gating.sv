@@ -224,6 +224,9 @@ module tb_gating;
     real fb_offset  [0:1] = '{1.0, 1.0};
     real out_offset [0:1] = '{1.0, 1.0};
 
+    // allowance for the rate mux's own delays in each handover
+    real mux_allowance = 1.2;
+
     function automatic real port_budget(string name, int rate);
         real value;
         string suffix = (rate == 1) ? "_nb" : "_wb";
@@ -257,8 +260,9 @@ module tb_gating;
                 fail("port timing", $sformatf("rate %0d: drive at %0.3f and %0.3f ns, sample at %0.3f ns do not fit the %0.3f ns period",
                      rate, mod_offset[rate], fb_offset[rate], out_offset[rate], period));
         end
-        $display("NOTE port timing: wideband mod %0.3f fb %0.3f tx %0.3f ns, narrowband mod %0.3f fb %0.3f tx %0.3f ns after the edge",
-                 mod_offset[0], fb_offset[0], out_offset[0], mod_offset[1], fb_offset[1], out_offset[1]);
+        void'($value$plusargs("mux_allowance_ns=%f", mux_allowance));
+        $display("NOTE port timing: wideband mod %0.3f fb %0.3f tx %0.3f ns, narrowband mod %0.3f fb %0.3f tx %0.3f ns after the edge, mux allowance %0.3f ns",
+                 mod_offset[0], fb_offset[0], out_offset[0], mod_offset[1], fb_offset[1], out_offset[1], mux_allowance);
     endtask
 
     // =======================================================================
@@ -910,13 +914,24 @@ module tb_gating;
 
     // rate_nb to the first new edge is at most 82.5 ns and twice the mux
     // allowance, so the bench moves to the new clock 150 ns after the change.
+    // With +port_timing it follows the new clock from the latest flush edge,
+    // 3.5 old periods and one allowance after the change, because the core
+    // takes the inputs on the new clock from there and the netlist checks
+    // their timing.
     task automatic change_rate(int number);
-        bit to_nb = !rate_nb;
+        bit  to_nb    = !rate_nb;
+        real flush_ns = 3.5 * (rate_nb ? nb_period : wb_period) + mux_allowance;
 
         wait_hold(number);
         rate_nb = to_nb;
-        #150.0;
-        follow_nb = to_nb;
+        if (port_timing) begin
+            #(flush_ns);
+            follow_nb = to_nb;
+            #(150.0 - flush_ns);
+        end else begin
+            #150.0;
+            follow_nb = to_nb;
+        end
         wait_edges(20);
         reg_check(A_STATUS, to_nb ? (ST_RATE_NB | ST_CORE_READY) : ST_CORE_READY, ST_BUSY | ST_RATE_NB | ST_CORE_READY,
                   $sformatf("status after change %0d", number));
