@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// top of the bench that runs
+`ifndef TSIM_BENCH
+`define TSIM_BENCH tb_txcal
+`endif
+
 module pulse_watch #(
     parameter string NAME    = "root",
     parameter bit    SELECTS = 0
@@ -123,32 +128,32 @@ endmodule
 module clock_monitor;
 
     // rate requests at the port, for the windows of explained.txt
-    always @(tb_txcal.rate_nb)
+    always @(`TSIM_BENCH.rate_nb)
         $display("TSIM REQUEST %0.3f", $realtime);
 
     // sample clock of the core, behind the rate mux
     pulse_watch #(.NAME("rate_mux"), .SELECTS(1)) rate_mux (
-        .node      (tb_txcal.dut.\u_clock_mux.u_core_test_mux.u_mux .X),
-        .select_wb (tb_txcal.dut.\u_clock_mux.u_wb_gate .GATE),
-        .select_nb (tb_txcal.dut.\u_clock_mux.u_nb_gate .GATE)
+        .node      (`TSIM_BENCH.dut.\u_clock_mux.u_core_test_mux.u_mux .X),
+        .select_wb (`TSIM_BENCH.dut.\u_clock_mux.u_wb_gate .GATE),
+        .select_nb (`TSIM_BENCH.dut.\u_clock_mux.u_nb_gate .GATE)
     );
 
     // falling-edge control clocks of the rate mux
     pulse_watch #(.NAME("wb_control")) wb_control (
-        .node      (tb_txcal.dut.\u_clock_mux.u_wb_test_mux.u_mux .X),
+        .node      (`TSIM_BENCH.dut.\u_clock_mux.u_wb_test_mux.u_mux .X),
         .select_wb (1'b0),
         .select_nb (1'b0)
     );
 
     pulse_watch #(.NAME("nb_control")) nb_control (
-        .node      (tb_txcal.dut.\u_clock_mux.u_nb_test_mux.u_mux .X),
+        .node      (`TSIM_BENCH.dut.\u_clock_mux.u_nb_test_mux.u_mux .X),
         .select_wb (1'b0),
         .select_nb (1'b0)
     );
 
     // fabric clock
     pulse_watch #(.NAME("fabric")) fabric (
-        .node      (tb_txcal.dut.\u_hclk_test_mux.u_mux .X),
+        .node      (`TSIM_BENCH.dut.\u_hclk_test_mux.u_mux .X),
         .select_wb (1'b0),
         .select_nb (1'b0)
     );
