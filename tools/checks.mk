@@ -357,14 +357,19 @@ TSIM_DIR       := $(BUILD)/timing_sim
 TSIM_NETLIST   ?= $(BUILD)/7_eco.v
 TSIM_CORNERS   ?= slow fast
 TSIM_RUNS      ?= tests/timing/runs.txt
-TSIM_JOBS      ?= 4
+TSIM_JOBS      ?= $(THREADS)
 TSIM_TIMEOUT   ?= 1800
 TSIM_ALLOWANCE ?= 0.2
 TSIM_EXTRA     ?=
 TSIM_EXPLAINED ?= tests/timing/explained.txt
 
-TSIM_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(TSIM_RUNS))
+TSIM_NAMES   := $(shell awk '!/^\#/ && NF { print $$1 }' $(TSIM_RUNS))
+TSIM_BENCHES := $(sort $(shell awk '!/^\#/ && NF { print $$2 }' $(TSIM_RUNS)))
 TSIM_CASES := $(foreach corner,$(TSIM_CORNERS),$(foreach run,$(TSIM_NAMES),$(TSIM_DIR)/$(corner)/$(run)/verdict.txt))
+
+# Sources of each bench that the list of runs names
+TSIM_FILES_tb_txcal  = $(BENCH_FILES)
+TSIM_FILES_tb_gating = $(GATING_FILES)
 
 # The SRAMs' fast views are characterized at -55 C.
 # $(call tsim_libs,CELL_CORNER,SRAM_CORNER)
@@ -377,24 +382,26 @@ TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # reads the maximum and the fast one the minimum. Notifiers do not toggle,
 # so a violation is reported and leaves the register's value as the model
 # takes it; verdict.py fails every line that explained.txt does not explain.
-# The bench's limits take the allowance that check-allowance judges.
+# The bench's limits take the allowance that check-allowance judges. The
+# monitor reaches the design through the bench's top, given as TSIM_BENCH.
 # $(call timing_sim,CORNER,RUN)
 define timing_sim
 	@rm -rf $(TSIM_DIR)/$(1)/$(2) && mkdir -p $(TSIM_DIR)/$(1)/$(2)
 	@ln -s $(abspath tests) $(TSIM_DIR)/$(1)/$(2)/tests
 	@cd $(TSIM_DIR)/$(1)/$(2) && start=$$(date +%s); \
-	timeout $(TSIM_TIMEOUT) poppy sim -f ../../files.f --top tb_txcal --top clock_monitor \
-	    --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
-	    -sdf $(if $(filter fast,$(1)),min,max):tb_txcal.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
+	bench=$$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))); \
+	timeout $(TSIM_TIMEOUT) poppy sim -f ../../files_$$bench.f --top $$bench --top clock_monitor \
+	    +define+TSIM_BENCH=$$bench --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
+	    -sdf $(if $(filter fast,$(1)),min,max):$$bench.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
 	    -neg_tchk -tchk_report checks.tsv $(TSIM_EXTRA) +mux_allowance_ns=$(MUX_ALLOWANCE_NS) \
 	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $(abspath $(SDF_DIR))/$(1).ports ../monitor) \
-	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
+	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = $$3 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
-	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts \
-	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))) \
+	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope $$bench.dut \
+	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$3 }' $(abspath $(TSIM_RUNS))) \
 	    > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	head -1 verdict.txt
@@ -412,8 +419,10 @@ check-timing-sim:
 	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
-	@printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(BENCH_FILES) tests/timing/clock_monitor.sv) \
-	    +incdir+$(abspath tb) > $(TSIM_DIR)/files.f
+	@$(foreach bench,$(TSIM_BENCHES), \
+	    test -n "$(TSIM_FILES_$(bench))" || { echo "check-timing-sim: no sources for the bench $(bench)"; exit 1; }; \
+	    printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(TSIM_FILES_$(bench)) tests/timing/clock_monitor.sv) \
+	        +incdir+$(abspath tb) > $(TSIM_DIR)/files_$(bench).f;)
 	@$(foreach corner,$(TSIM_CORNERS),mkdir -p $(TSIM_DIR)/$(corner) && \
 	    python3 tests/timing/clock_limits.py --netlist $(TSIM_NETLIST) $(addprefix --liberty ,$(TSIM_LIBS_$(corner))) \
 	        --figures $(SDF_DIR)/$(corner).wideband.figures --sdc $(SDF_DIR)/$(corner).wideband.sdc \
