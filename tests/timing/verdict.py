@@ -43,10 +43,11 @@ class Explanations:
                 if words[0] == "violation" and len(words) >= 7:
                     after_request = words[4] == "request"
                     in_burst = words[4] == "burst"
-                    from_ns = 0.0 if after_request or in_burst else float(words[4])
+                    after_reset = words[4] == "reset"
+                    from_ns = 0.0 if after_request or in_burst or after_reset else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
                     self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
-                                            "request": after_request, "burst": in_burst,
+                                            "request": after_request, "burst": in_burst, "reset": after_reset,
                                             "from": from_ns, "to": to_ns,
                                             "reason": " ".join(words[6:]), "line": number, "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
@@ -73,10 +74,12 @@ class Explanations:
             raise SystemExit(f"verdict: {where}: no count {count} of the SDF")
         return facts[count], bound
 
-    def explain(self, check, instance, cell, time_ns, requests):
+    def explain(self, check, instance, cell, time_ns, requests, resets):
         for entry in self.violations:
             if entry["request"]:
                 inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
+            elif entry["reset"]:
+                inside = any(0.0 <= time_ns - reset <= entry["to"] for reset in resets)
             elif entry["burst"]:
                 inside = any(first <= time_ns <= last + entry["to"] for first, last in bursts(requests))
             else:
@@ -172,13 +175,14 @@ def main():
     # Timing checks
     # -------------------------------------------------------------------------
     requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
+    resets = [float(line.split()[2]) for line in log if line.startswith("TSIM RESET ")]
     reported = report["check_count"]
     rows = len(report["violations"])
     unexplained = []
     prefix = options.scope + "."
     for row in report["violations"]:
         instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
-        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests) is None:
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests, resets) is None:
             unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
                                f"short by {row['short_by_ps']} ps")
     if reported is not None and reported != rows:
