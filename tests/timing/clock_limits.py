@@ -10,10 +10,12 @@ import sys
 
 # Clock roots that the monitor watches, with the clocks each may carry
 ROOTS = [
-    ("rate_mux",   "u_clock_mux.u_core_test_mux.u_mux", "X", ["clk_wb", "clk_nb"]),
-    ("wb_control", "u_clock_mux.u_wb_test_mux.u_mux",   "X", ["clk_wb"]),
-    ("nb_control", "u_clock_mux.u_nb_test_mux.u_mux",   "X", ["clk_nb"]),
-    ("fabric",     "u_hclk_test_mux.u_mux",             "X", ["hclk"]),
+    ("rate_mux",   "u_clock_mux.u_core_test_mux.u_mux", "X",    ["clk_wb", "clk_nb"]),
+    ("wb_control", "u_clock_mux.u_wb_test_mux.u_mux",   "X",    ["clk_wb"]),
+    ("nb_control", "u_clock_mux.u_nb_test_mux.u_mux",   "X",    ["clk_nb"]),
+    ("live_clk",   "u_live_gate.u_icg",                 "GCLK", ["clk_wb", "clk_nb"]),
+    ("cal_clk",    "u_cal_gate.u_icg",                  "GCLK", ["clk_wb", "clk_nb"]),
+    ("fabric",     "u_hclk_test_mux.u_mux",             "X",    ["hclk"]),
 ]
 
 # =============================================================================

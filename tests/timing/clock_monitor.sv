@@ -11,7 +11,8 @@
 
 module pulse_watch #(
     parameter string NAME    = "root",
-    parameter bit    SELECTS = 0
+    parameter bit    SELECTS = 0,
+    parameter bit    GATED   = 0
 ) (
     input wire node,
     input wire select_wb,
@@ -113,14 +114,19 @@ module pulse_watch #(
         end
     end
 
+    function automatic string width_text(real width);
+        return (width < 1.0e8) ? $sformatf("%0.4f", width) : "none";
+    endfunction
+
+    // A root behind a clock gate may stay low through a whole run.
     final begin
-        if (pulses == 0)
+        if (pulses == 0 && !GATED)
             miss("no pulse seen");
         if (SELECTS)
-            $display("TSIM CHANGES %s changes %0d near_high_ns %0.4f near_low_ns %0.4f window_ns %0.1f",
-                     NAME, changes, near_high, near_low, window_ns);
-        $display("TSIM ROOT %s pulses %0d high_ns %0.4f low_ns %0.4f floor_ns %0.4f mpw_high_ns %0.4f mpw_low_ns %0.4f misses %0d",
-                 NAME, pulses, shortest_high, shortest_low, floor, mpw_high, mpw_low, misses);
+            $display("TSIM CHANGES %s changes %0d near_high_ns %s near_low_ns %s window_ns %0.1f",
+                     NAME, changes, width_text(near_high), width_text(near_low), window_ns);
+        $display("TSIM ROOT %s pulses %0d high_ns %s low_ns %s floor_ns %0.4f mpw_high_ns %0.4f mpw_low_ns %0.4f misses %0d",
+                 NAME, pulses, width_text(shortest_high), width_text(shortest_low), floor, mpw_high, mpw_low, misses);
     end
 
 endmodule
@@ -151,6 +157,19 @@ module clock_monitor;
 
     pulse_watch #(.NAME("nb_control")) nb_control (
         .node      (`TSIM_BENCH.dut.\u_clock_mux.u_nb_test_mux.u_mux .X),
+        .select_wb (1'b0),
+        .select_nb (1'b0)
+    );
+
+    // clocks of the live and calibration parts, behind the gates at the root
+    pulse_watch #(.NAME("live_clk"), .GATED(1)) live_clk (
+        .node      (`TSIM_BENCH.dut.\u_live_gate.u_icg .GCLK),
+        .select_wb (1'b0),
+        .select_nb (1'b0)
+    );
+
+    pulse_watch #(.NAME("cal_clk"), .GATED(1)) cal_clk (
+        .node      (`TSIM_BENCH.dut.\u_cal_gate.u_icg .GCLK),
         .select_wb (1'b0),
         .select_nb (1'b0)
     );
