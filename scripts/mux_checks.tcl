@@ -82,11 +82,21 @@ array set select_gate {
     shift      {}
 }
 
-# Clock roots at the test muxes. core_clk is the rate mux output.
+# The gates at the core clock root, which stop the live and calibration
+# parts. Each has gating checks of its own beside those behind the mux.
+set root_gates {
+    live_gate  u_live_gate.u_icg
+    cal_gate   u_cal_gate.u_icg
+}
+
+# Clock roots at the test muxes and the root gates. core_clk is the rate mux
+# output.
 set roots {
     core_clk   u_clock_mux.u_core_test_mux.u_mux/X
     wb_clk     u_clock_mux.u_wb_test_mux.u_mux/X
     nb_clk     u_clock_mux.u_nb_test_mux.u_mux/X
+    live_clk   u_live_gate.u_icg/GCLK
+    cal_clk    u_cal_gate.u_icg/GCLK
     hclk_root  u_hclk_test_mux.u_mux/X
 }
 
@@ -109,6 +119,9 @@ if {$select_gate($mode) ne ""} {
     lappend expected gating_setup.$gate_name gating_hold.$gate_name
 }
 lappend expected gating_setup.behind_mux gating_hold.behind_mux
+foreach {name inst} $root_gates {
+    lappend expected gating_setup.$name gating_hold.$name
+}
 foreach {name pin} $roots {
     lappend expected pulse_high.$name pulse_low.$name pulse_sinks.$name
 }
@@ -243,9 +256,14 @@ foreach pin $gating_pins {
     set pin_name [get_full_name $pin]
     set inst_name [get_full_name [get_cells -of_objects $pin]]
     if {[string match u_clock_mux.* $inst_name]} {
-        set short [string map {u_clock_mux.u_ "" .u_mux ""} $inst_name]
+        set names [list [string map {u_clock_mux.u_ "" .u_mux ""} $inst_name]]
     } else {
-        set short behind_mux
+        set names [list behind_mux]
+    }
+    foreach {name inst} $root_gates {
+        if {$inst_name eq $inst} {
+            lappend names $name
+        }
     }
     foreach delay {max min} kind {gating_setup gating_hold} {
         set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
@@ -259,9 +277,11 @@ foreach pin $gating_pins {
             if {$slack < 0} {
                 lappend failures "gating $delay at $pin_name, slack $slack ns"
             }
-            set name $kind.$short
-            if {![dict exists $results $name] || $slack < [lindex [dict get $results $name] 1]} {
-                record $name $pin_name $slack
+            foreach short $names {
+                set name $kind.$short
+                if {![dict exists $results $name] || $slack < [lindex [dict get $results $name] 1]} {
+                    record $name $pin_name $slack
+                }
             }
         }
     }
