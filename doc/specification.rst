@@ -969,11 +969,13 @@ the sign-off command's.
 Check                        What it covers                                  Corners
 ===========================  ==============================================  ======================
 timing simulation            the routed netlist with SDF of the sign-off     slow, fast
-                             extraction, the live run and sixteen seeds of
-                             rate_random, inputs and outputs at the port
-                             budgets of section 6.5, every cell timing
-                             check, and the pulses at the rate mux output
-                             and at each domain's clock root
+                             extraction, the live run, 32 seeds of
+                             rate_random and the second testbench's five
+                             runs, inputs and outputs at the port budgets
+                             of section 6.5, every cell timing check, and
+                             the pulses at the rate mux output, at the
+                             outputs of u_live_gate and u_cal_gate and at
+                             each domain's clock root
 scan capture                 64 random patterns on the routed netlist: load  zero delay, slow, fast
                              of all eight chains, one capture edge with
                              scan_en low, unload, each captured bit
@@ -981,8 +983,10 @@ scan capture                 64 random patterns on the routed netlist: load  zer
                              scan insertion
 scan shift                   a flush of every chain on the routed netlist    zero delay
 rate-mux timing              clock-gating setup and hold on the mux's        slow, typical, fast
-                             select paths, pulse width at its output and at
-                             each domain's root, in the three modes
+                             select paths and at u_live_gate and
+                             u_cal_gate, pulse width at the mux output, at
+                             the two gates' outputs and at each domain's
+                             root, in the three modes
 reset                        every control output known after each reset,    zero delay
                              on the RTL and the synthesized netlist from X
 gating rule                  the rule of section 8.3 at every core edge of   zero delay
