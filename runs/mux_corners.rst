@@ -33,8 +33,14 @@ gating_hold.wb_gate       hold of wb_enable into ``u_wb_gate/GATE``             
 gating_setup.nb_gate      setup of nb_enable into ``u_nb_gate/GATE``            narrowband
 gating_hold.nb_gate       hold of nb_enable into ``u_nb_gate/GATE``             narrowband
 gating_setup.behind_mux   worst setup at the enable and scan-enable pins of     all
-                          the 321 clock gates behind the mux
+                          every clock gate behind the mux (321 in release
+                          1.1, 323 in release 1.3)
 gating_hold.behind_mux    the same for hold                                     all
+gating_setup.live_gate    worst setup at the enable and scan-enable pins of     all
+                          ``u_live_gate.u_icg``, from release 1.3
+gating_hold.live_gate     the same for hold                                     all
+gating_setup.cal_gate     the same as live_gate at ``u_cal_gate.u_icg``         all
+gating_hold.cal_gate      the same for hold                                     all
 pulse_high.<root>         high pulse at the root pin against the widest high    all
                           pulse that a clock pin below it requires
 pulse_low.<root>          the same for the low pulse                            all
@@ -57,6 +63,13 @@ core_clk    ``u_clock_mux.u_core_test_mux.u_mux/X``    every core register,
                                                        gate and SRAM
 wb_clk      ``u_clock_mux.u_wb_test_mux.u_mux/X``      the wb control flops
 nb_clk      ``u_clock_mux.u_nb_test_mux.u_mux/X``      the nb control flops
+live_clk    ``u_live_gate.u_icg/GCLK``                 the FIR, Farrow and
+                                                       phase delay (release
+                                                       1.3)
+cal_clk     ``u_cal_gate.u_icg/GCLK``                  the capture, FFT,
+                                                       accumulator and chirp
+                                                       units and their SRAMs
+                                                       (release 1.3)
 hclk_root   ``u_hclk_test_mux.u_mux/X``                the fabric registers
 ==========  =========================================  ======================
 
@@ -302,3 +315,122 @@ fails the session. That path was not driven by a bad input.
   every pin, gating enables among them, at the slow, typical and fast corners
   in run 18. This check adds the named mux pins and roots, and the pulse at the
   root pins, which no sign-off figure names.
+
+6. Root gates of release 1.3
+============================
+
+Release 1.3 stops the live and calibration parts at the core clock root with
+``u_live_gate`` and ``u_cal_gate`` (block specification, section 8.3). The
+checks now time the enable and scan-enable pins of each gate by name, beside
+the worst of all gates behind the mux, and take the gates' outputs as the
+roots live_clk and cal_clk. The script finds both gates by the same walk from
+the mux cells as every other gate, so a gate missing from the netlist leaves
+its checks MISSING. Each corner gives 28 CHECK lines in wideband
+and narrowband and 24 in shift, 240 in all.
+
+6.1 Run
+-------
+
+The layout is a working layout of the release 1.3 netlist, a copy of the main
+build folder. Its clock insertion is 2.742 ns, over the 2.7 ns limit, and the
+final layout will differ in its clock tree only, so the figures below belong to
+this working layout and the check is run again on the final one. Its files are
+identified by these SHA-256 prefixes.
+
+=============  ==============
+File           SHA-256
+=============  ==============
+7_eco.def      4c3e4031c942
+7_eco.odb      76be79714545
+7_eco.spef     7f5cce94cac2
+=============  ==============
+
+The check ran at commit bb238b0 in a clean tree, as::
+
+    make check-mux CHECK_DATABASE=<build>/7_eco.odb CHECK_SPEF=<build>/7_eco.spef
+
+The nine sessions took 23.5 s together and ended ``mux: clean in 3 modes at 3
+corners``. All 240 CHECK lines ended in MET. Each session counts 323 clock gates
+behind the mux, 655 gating checks in each functional mode and 1,292 in shift,
+and 7,464 clock pins (7,460 in shift).
+
+6.2 Results
+-----------
+
+The new checks gave the slacks below, in ns. The enable of both gates is timed
+at its GATE pin in the functional modes. In shift the setup check falls on the
+SCE pin, which scan_en drives, and hold stays at GATE.
+
+===========================  =============================  ======  ======  ======
+Check                        Pin                            slow    typ     fast
+===========================  =============================  ======  ======  ======
+gating_setup.live_gate, wb   ``u_live_gate.u_icg/GATE``     2.391   4.611   5.902
+gating_setup.live_gate, nb   ``u_live_gate.u_icg/GATE``     6.601   8.821   10.112
+gating_setup.live_gate, sh   ``u_live_gate.u_icg/SCE``      24.454  26.064  27.002
+gating_hold.live_gate, all   ``u_live_gate.u_icg/GATE``     2.710   1.674   1.097
+gating_setup.cal_gate, wb    ``u_cal_gate.u_icg/GATE``      2.382   4.651   5.939
+gating_setup.cal_gate, nb    ``u_cal_gate.u_icg/GATE``      6.592   8.861   10.149
+gating_setup.cal_gate, sh    ``u_cal_gate.u_icg/SCE``       24.248  25.935  26.914
+gating_hold.cal_gate, all    ``u_cal_gate.u_icg/GATE``      3.127   1.943   1.258
+===========================  =============================  ======  ======  ======
+
+The pulse checks at the new roots gave the slacks below. The sink check of
+live_clk falls on one of the phase delay's leaf gates (``clockgate$_13``,
+``$_17`` or ``$_25``, by corner and mode), and that of cal_clk on
+``u_fft_ctrl.clockgate$_21/CLK`` everywhere, which is also the worst sink of
+core_clk.
+
+=======================  ========================  ========================  ========================
+Check                    Wideband                  Narrowband                Shift
+                         slow / typ / fast         slow / typ / fast         slow / typ / fast
+=======================  ========================  ========================  ========================
+pulse_high.live_clk      3.915 / 4.077 / 4.167     6.087 / 6.247 / 6.336     19.575 / 19.739 / 19.827
+pulse_low.live_clk       3.903 / 4.059 / 4.167     6.077 / 6.233 / 6.340     19.596 / 19.738 / 19.840
+pulse_sinks.live_clk     3.981 / 4.125 / 4.199     6.150 / 6.293 / 6.367     19.625 / 19.777 / 19.853
+pulse_high.cal_clk       3.864 / 4.037 / 4.136     6.036 / 6.207 / 6.305     19.524 / 19.699 / 19.796
+pulse_low.cal_clk        3.880 / 4.045 / 4.157     6.053 / 6.218 / 6.330     19.573 / 19.724 / 19.830
+pulse_sinks.cal_clk      3.927 / 4.081 / 4.167     6.096 / 6.249 / 6.336     19.570 / 19.733 / 19.821
+=======================  ========================  ========================  ========================
+
+The least margin of the new checks is the hold of ``u_live_gate``'s enable at
+the fast corner, 1.097 ns. The least of all checks is still the hold of a gate
+enable in ``u_spectrum_acc`` at the fast corner, now ``clockgate$_19``, 0.334
+ns. The low pulse of core_clk in wideband at the slow corner has 3.898 ns of
+slack (3.838 ns in release 1.1).
+
+6.3 Failing on bad input
+------------------------
+
+Each new check was run once on a copy of the constraints with one line added
+to wideband.sdc, at the slow corner in wideband (``CHECK_MODES=wideband
+MUX_CORNERS=slow_1p08V_125C``, a ``CHECKS_DIR`` and ``CONSTRAINTS`` of its
+own). Each ended with make's exit code 2 and the lines below.
+
+=====================================================  ==========================================
+Line added                                             Result
+=====================================================  ==========================================
+``set_clock_uncertainty -setup 9.0`` on the CLK pins   gating_setup.live_gate -6.348 MISS,
+of both gates                                          gating_setup.cal_gate -6.357 MISS
+``set_clock_uncertainty -hold 3.5`` on the same pins   gating_hold.live_gate -0.740 MISS,
+                                                       gating_hold.cal_gate -0.323 MISS
+``set_min_pulse_width -high 4.5`` on the CLK pins of   pulse_high.live_clk -0.194 MISS,
+``u_farrow``, ``-low 4.5`` on those of ``u_capture``   pulse_sinks.live_clk -0.161 MISS,
+                                                       pulse_low.cal_clk -0.324 MISS,
+                                                       pulse_sinks.cal_clk -0.214 MISS
+=====================================================  ==========================================
+
+The uncertainty at a gate's clock pin also reaches the gates behind it, so the
+SRAM gates of ``u_fft_ctrl`` and ``u_spectrum_acc`` failed with them. A netlist
+without the gates was not given to this check. It would leave the four gating
+checks MISSING and the two roots without a pin, which the script fails as for
+the roots of release 1.1.
+
+6.4 Not covered
+---------------
+
+- The gates' checks are those of the timer. The pulses that the gates pass at
+  run time, and the lack of glitches at their outputs, are shown by the timing
+  simulation (the run record "Timing simulation of the routed block", section
+  12).
+- The parasitics are the flow's extraction of this layout, as in section 2.
+- The final layout of release 1.3 was not checked.
