@@ -558,3 +558,300 @@ After both changes the target ended:
 
 The first run of this section is the check seen to fail for both changes. A
 violation at ``u_live_input`` outside such a burst is still unexplained.
+
+12. Release 1.3: second testbench and root gates
+================================================
+
+Release 1.3 stops the live and calibration parts at the core clock root with
+``u_live_gate`` and ``u_cal_gate`` (block specification, section 8.3). The
+timing simulation now also runs the five runs of the second testbench
+(``tests/gating/tb_gating.sv``, gate_idle to gate_reset) at both corners, with
+the same port budgets, explanations and annotation checks as the other runs,
+and its clock monitor watches both gate outputs.
+
+The layout is a working layout of the release 1.3 netlist, a copy of the main
+build folder. Its clock insertion is 2.742 ns, over the 2.7 ns limit, and the
+final layout will differ in its clock tree only. The results below are those
+of this working layout. Every expected count is now taken from the netlist or
+the SDF, so the target runs unchanged on the final layout. The files are
+identified by these SHA-256 prefixes.
+
+=============  ==============
+File           SHA-256
+=============  ==============
+7_eco.def      4c3e4031c942
+7_eco.v        241d53d6ec59
+sdf/slow.sdf   0a3f24cfbd96
+sdf/fast.sdf   51ea4844bcb3
+=============  ==============
+
+12.1 Changes
+------------
+
+The changes to the bench and the checks are listed below.
+
+=====================================  ===================================================
+Change                                 Reason
+=====================================  ===================================================
+``runs.txt`` names each run's bench;   the five runs of tb_gating beside live and seeds 1
+gate_* runs added, gate_rate with 8    to 32; the target annotates and judges the SDF at
+selection changes                      the named bench's dut, and the monitor reaches the
+                                       design through ``TSIM_BENCH``
+tb_gating takes ``+port_timing``       modem and feedback inputs and outputs at the
+and the budget plusargs                budgets of the rate followed, as in tb_txcal
+                                       (testbench README, section 3.1)
+gate_chirp writes the twiddles first   its measurement and calibration ran on unwritten
+                                       twiddles (section 12.3)
+gate_rate follows the new clock from   it drove the inputs on the old clock up to 150 ns
+the latest flush edge under            after each change, about 70 ns past the handover
+``+port_timing``
+roots live_clk and cal_clk             the gate outputs, with the Liberty widths of their
+                                       sinks and the floor of the core clocks; a gated
+                                       root may stay low through a run
+empty fields and unapplied wires       the fixed counts of release 1.1 failed every run on
+counted from the SDF                   this layout (section 12.3)
+explanation after a core reset         gate_reset is the first reset run in the timing
+assertion                              simulation (section 12.3)
+=====================================  ===================================================
+
+Without ``+port_timing`` the second testbench runs as before, and the twiddle
+load is its one change on the RTL. ``make gating-bench`` passed all five runs,
+``make gating-faults`` saw all ten faults fail on their own checks (gate_chirp's
+word fault now at edge 25475), and the sign-off command's coverage and mutant
+checks (``--only coverage,mutants``) gave the same result before and after the
+change: lines 99.226%, branches 97.373%, 27 of 30 mutants and 19 of 20 in
+control logic, with the same survivors.
+
+12.2 Runs
+---------
+
+The SDF was made and the simulations ran at commit bb238b0 in a clean tree::
+
+    make sdf BUILD=<build>/txcal
+    make check-timing-sim BUILD=<build>/txcal THREADS=8
+
+``make sdf`` took 112 s with 4 threads. The port budgets are those of
+section 2, and the mean clock arrivals of this layout are given below.
+
+===================  ===========  ===========
+Figure               Slow (ns)    Fast (ns)
+===================  ===========  ===========
+wb latency           2.5244       1.0611
+nb latency           2.4944       1.0502
+hclk latency         1.7231       0.7186
+===================  ===========  ===========
+
+The 76 simulations took 172 s, eight side by side on a machine shared with
+other jobs (127 s in an earlier run of the same target), and 4 to 121 s each.
+gate_chirp is the longest at 121 s (slow) and 86 s (fast). The target ended:
+
+.. code-block:: text
+
+   timing-sim slow gate_reset: PASS (58 timing-check lines, 58 explained; 35175 instances annotated; rate mux changes 0; ...; 6 s)
+   timing-sim fast gate_chirp: PASS (6 timing-check lines, 6 explained; 35175 instances annotated; rate mux changes 0; ...; 86 s)
+   check-timing-sim: 172 s for 76 simulations
+   timing-sim: 76 passed, 0 failed
+
+Every run passed at both corners. The second testbench's runs gave the
+figures below, the same at both corners but for one note of gate_chirp
+(START_MEASURE's sweep appeared 43 edges after the command at the slow corner
+and 42 at the fast one).
+
+===========  ==============  ============  =============  ===========  ===========
+Run          Words compared  Bursts timed  Selection      Lines slow   Lines fast
+                                           changes        (explained)  (explained)
+===========  ==============  ============  =============  ===========  ===========
+gate_idle    20,804          10 of 24      0              44           4
+gate_commit  2,445           6 of 12       0              44           6
+gate_rate    1,648           5 of 10       8              45           4
+gate_chirp   319, and 1,126  4 of 8        0              54           6
+             chirp words
+gate_reset   252             3 of 6        0              58           6
+===========  ==============  ============  =============  ===========  ===========
+
+The explained lines of each corner are listed below by entry of
+``tests/timing/explained.txt``, for the live run and the 32 seeds and for the
+five gate runs.
+
+==============================================  ===========  ===========  ===========  ===========
+Entry                                           Slow, live   Slow, gate   Fast, live   Fast, gate
+                                                and seeds    runs         and seeds    runs
+==============================================  ===========  ===========  ===========  ===========
+setup or hold of a flop before 20 ns            1,386        210          132          20
+setup or hold of a clock gate before 20 ns      66           10           0            0
+``u_clock_mux.u_*_rate_sync.sync_q1``           3            0            0            0
+``u_cdc_bridge.u_*_sync.sync_q1``               5            11           2            4
+within 30.4 ns of a core reset assertion        0            14           0            2
+``u_clock_mux.u_wb_rst_sync.rst_sync_q2``       1            0            1            0
+==============================================  ===========  ===========  ===========  ===========
+
+The clock roots were clean in every simulation. The shortest pulses over all
+runs, the pulses counted and the runs in which the root pulsed are listed
+below. Both gate outputs had the rate mux output's floor of 4.140 ns, and
+Liberty minimum widths of 0.447 ns high and 0.320 ns low (slow) and 0.190 and
+0.130 ns (fast), of the clock gates and flops below them (775 sinks below
+live_clk, 2,021 below cal_clk).
+
+==========  ================  ================  ==========  =====================
+Root        Slow high / low   Fast high / low   Pulses      Runs with a pulse,
+                                                slow        each corner
+==========  ================  ================  ==========  =====================
+rate_mux    4.416 / 4.264     4.370 / 4.308     184,375     38
+live_clk    4.398 / 4.282     4.360 / 4.318     107,237     38
+cal_clk     4.399 / 4.281     4.362 / 4.316     45,582      12
+wb_control  4.378 / 4.302     4.356 / 4.324     197,403     38
+nb_control  6.535 / 6.485     6.521 / 6.499     131,549     38
+fabric      10.037 / 9.963    10.022 / 9.978    85,651      38
+==========  ================  ================  ==========  =====================
+
+cal_clk pulsed in gate_chirp, gate_reset and the seeds divisible by 3, which
+run START_MEASURE. In the other runs no calibration unit is enabled after 20
+ns, and the gate stays shut. The 500 selection changes of each corner, 8 of
+them in gate_rate, left no shorter pulse at the rate mux within 40 ns.
+
+The annotation summary was the same for every simulation of a corner, as
+below.
+
+====================================  ============  ============
+Count                                 Slow          Fast
+====================================  ============  ============
+SDF cells matched                     35,176        35,176
+instances with timing in the netlist  35,175        35,175
+paths applied                         141,033 of    141,033 of
+                                      141,033       141,033
+wires applied                         90,627 of     90,627 of
+                                      90,636        90,636
+output wires below 0.5 ps in the SDF  36            36
+timing checks applied                 76,325        76,325
+instances fully annotated             35,168        35,168
+instances partly annotated            7             7
+SRAM paths left at the model's delay  12            12
+infeasible negative-limit sets        7             0
+empty fields (SDF and simulator)      3,841         3,841
+====================================  ============  ============
+
+12.3 Failures and their causes
+------------------------------
+
+No run failed on the layout's timing. The failures below were found on the way,
+each in the record of its run.
+
+Annotation counts. The existing target at commit 0ff0ced, unchanged, ended
+``timing-sim: 0 passed, 66 failed`` on this layout, every run with these two
+lines and nothing else:
+
+.. code-block:: text
+
+   miss: annotation: wires applied 90627, expected 90635
+   miss: annotation: empty delval 3841, expected 3826
+
+The 15 more empty fields are the reset-to-output arcs of the 15 registers
+that the live gate's enable adds (drain_left, snapshot_q, beta_q and
+started_q). The nine unapplied wires are the 0.3 ps wires to ahb_hreadyout
+and scan_out[7:0]. Each of the 36 output wires below 0.5 ps was left unapplied
+when it stood alone in an SDF with the routed netlist, and with the nine raised
+to 0.6 ps in the whole file all 90,636 wires were applied, so only wires that
+round to 0 ps are left out. The empty fields must now equal those of the SDF,
+and the unapplied wires may be at most its output wires below half a
+picosecond (``tests/timing/sdf_counts.py``, tools README, section 6).
+
+gate_chirp. With the bench of commit b74a93b and the list and target of
+commits 3abf02b and 3d4d86a, 8 of the 12 simulations of live and the gate runs
+passed. gate_chirp failed at both corners with 10,704 missed checks, from
+unknown outputs during START_CAL onwards:
+
+.. code-block:: text
+
+   FAIL gate_chirp: outputs known: tx_valid 1 tx_phase XX00 tx_env fff ... (at 113380.724 ns)
+   FAIL gate_chirp: calibration result: register 00000108: expected 004d0eb3, got 00XX0XXX (mask ffffffff) (at 178518.023 ns)
+
+The routed netlist without delays failed the same way, so the cause is not
+timing. The run never wrote the twiddles, so its FFT read unwritten SRAM words,
+and the search took unknown metrics. The RTL's branches turn an unknown
+compare into one outcome, and with equal range ends both outcomes give the
+expected set, while the netlist keeps the unknown. The bench now writes the
+256 twiddles first, as firmware does at boot (specification, section 5), and
+the netlist without delays then passed.
+
+gate_reset. The same first run failed gate_reset on 14 setup lines at the slow
+corner and 2 at the fast one:
+
+.. code-block:: text
+
+   unexplained $setup u_cdc_bridge.mem_wdata[0]$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) at 5422.961 ns, short by 103 ps
+   unexplained $setup u_bw_fir.coef[47]$_DFF_PP0_ (sg13g2_sdfrbpq_1) at 7990.877 ns, short by 10 ps
+
+All fell 2.9 to 5.3 ns after core_rst_n fell (at 5418.023, 6798.023, 8178.023
+and 9558.023 ns slow, 7988.019 ns fast), at the bridge's shadows, stage and
+write data and at two FIR coefficients. A trace of three of them showed their
+reset pins low before the clock edge of the check, at 5421.958 ns for
+``mem_wdata[0]``, 5422.686 ns for ``shadow_coef_b[40]`` and 7989.796 ns for
+``coef[47]``. Their D pins changed because the registers in front of them
+cleared, and a register held in reset ignores D, so these lines are the
+models' checks running through an asynchronous reset, not a path of the
+layout. The monitor now prints each fall of core_rst_n, and the list explains
+setup and hold within 30.4 ns of it: the 8.680 ns that the constraints allow
+the reset to the synchronizers, one wideband period for the reset tree, which
+the release's recovery checks bound, and one narrowband period to the next
+edge.
+
+The results of the 12 simulations before and after are given below, slow and
+fast in that order.
+
+===========  ==============  ==============  ==========================================
+Run          First run       Now             Misses of the first run
+===========  ==============  ==============  ==========================================
+live         PASS / PASS     PASS / PASS
+gate_idle    PASS / PASS     PASS / PASS
+gate_commit  PASS / PASS     PASS / PASS
+gate_rate    PASS / PASS     PASS / PASS
+gate_chirp   FAIL / FAIL     PASS / PASS     unknown outputs and stored set
+gate_reset   FAIL / FAIL     PASS / PASS     14 / 2 lines after a core reset assertion
+===========  ==============  ==============  ==========================================
+
+gate_rate passed before its handover was changed. The inputs that the bench
+drove on the old clock after the handover met no timing check on this layout,
+but they were not at the budget of the clock in force.
+
+12.4 Checks shown to fail
+-------------------------
+
+Each new check was run once on a bad input at commit 9a826fe, in a
+``TSIM_DIR`` of its own, with the runs named below. The results are given
+below.
+
+================================================  ==============================================
+Bad input                                         Result
+================================================  ==============================================
+minimum high pulse of live_clk set to 5.0 ns      FAIL on live, seed_03 and gate_reset (slow):
+(``TSIM_EXTRA=+tsim_live_clk_mpw_high_ns=5.0``)   high pulse of 4.3980 ns below the Liberty
+                                                  minimum 5.0000 ns and allowance 0.2000 ns
+glitch floor of cal_clk set to 4.3 ns             FAIL on seed_03 and gate_reset: low pulse of
+(``TSIM_EXTRA=+tsim_cal_clk_floor_ns=4.3``)       4.2810 ns, a glitch below the floor 4.3000 ns;
+                                                  live passed, as cal_clk does not pulse in it
+a netlist with ``u_cal_gate.u_icg`` renamed       FAIL before any simulation: no pin
+(``TSIM_NETLIST``)                                u_cal_gate.u_icg/GCLK
+list without the core reset entry                 FAIL on gate_reset: 14 (slow) and 2 (fast)
+(``TSIM_EXPLAINED``)                              unexplained timing-check lines
+list with ``wires_not_applied <=8``               FAIL on gate_reset (slow): wires not applied
+                                                  9, at most 8 expected
+the fixed counts of release 1.1                   FAIL on all 66 runs (section 12.3)
+================================================  ==============================================
+
+12.5 Not run
+------------
+
+The points below were not run or not shown:
+
+- the typical corner, scan shift, and the other runs of tb_txcal (workload,
+  rate, resets, ahb, fft, search, chirp);
+- the final layout of release 1.3;
+- a resume at the first edge of the new clock in gate_rate, whose changes fall
+  in the middle of holds, as on the RTL;
+- a reset window for hresetn, whose assertions in gate_reset gave no line;
+- the core reset entry holds for every flop, including those that core_rst_n
+  does not reset; all 16 lines that it explained here were at registers of
+  the core side;
+- which of the output wires below 0.5 ps the simulator applies, so the count
+  is bounded and not exact;
+- metastability, as in section 9.
