@@ -43,25 +43,43 @@ class Explanations:
                 if words[0] == "violation" and len(words) >= 7:
                     after_request = words[4] == "request"
                     in_burst = words[4] == "burst"
-                    from_ns = 0.0 if after_request or in_burst else float(words[4])
+                    after_reset = words[4] == "reset"
+                    from_ns = 0.0 if after_request or in_burst or after_reset else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
                     self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
-                                            "request": after_request, "burst": in_burst,
+                                            "request": after_request, "burst": in_burst, "reset": after_reset,
                                             "from": from_ns, "to": to_ns,
                                             "reason": " ".join(words[6:]), "line": number, "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
-                    counts = dict(item.split("=") for item in words[2].split(",")) if "=" in words[2] else None
+                    by_corner = "=" in words[2] and not words[2].startswith("<=")
+                    counts = dict(item.split("=") for item in words[2].split(",")) if by_corner else None
                     if counts is not None and corner not in counts:
                         raise SystemExit(f"verdict: {path}:{number}: no count for the {corner} corner")
-                    count = int(counts[corner]) if counts is not None else int(words[2])
-                    self.counts[words[1]] = (count, " ".join(words[3:]))
+                    count = counts[corner] if counts is not None else words[2]
+                    self.counts[words[1]] = (count, " ".join(words[3:]), f"{path}:{number}")
                 else:
                     raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
 
-    def explain(self, check, instance, cell, time_ns, requests):
+    def expected(self, name, facts):
+        """(count, bound) for an annotation count: a number, or a count of the
+        corner's SDF by name, which a leading <= makes an upper bound."""
+        if name not in self.counts:
+            return 0, False
+        count, _, where = self.counts[name]
+        bound = count.startswith("<=")
+        count = count[2:] if bound else count
+        if count.isdigit():
+            return int(count), bound
+        if count not in facts:
+            raise SystemExit(f"verdict: {where}: no count {count} of the SDF")
+        return facts[count], bound
+
+    def explain(self, check, instance, cell, time_ns, requests, resets):
         for entry in self.violations:
             if entry["request"]:
                 inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
+            elif entry["reset"]:
+                inside = any(0.0 <= time_ns - reset <= entry["to"] for reset in resets)
             elif entry["burst"]:
                 inside = any(first <= time_ns <= last + entry["to"] for first, last in bursts(requests))
             else:
@@ -123,7 +141,7 @@ def main():
     if annotated is not None:
         if annotated["scope"] != options.scope:
             misses.append(f"SDF annotated at {annotated['scope']}, not {options.scope}")
-        expected = {name: count for name, (count, _) in explanations.counts.items()}
+        not_applied, not_applied_bound = explanations.expected("wires_not_applied", facts)
         wanted = [
             ("cells matched", annotated["matched_cells"], annotated["sdf_cells"]),
             ("cells not found", annotated["cells_not_found"], 0),
@@ -131,7 +149,7 @@ def main():
             ("annotatable instances", annotated["annotatable"], facts["timed_instances"]),
             ("SDF cells", annotated["sdf_cells"], facts["timed_instances"] + 1),
             ("paths applied", annotated["paths_applied"], annotated["paths"]),
-            ("wires applied", annotated["wires_applied"], annotated["wires"] - expected.get("wires_not_applied", 0)),
+            ("wires not applied", annotated["wires"] - annotated["wires_applied"], not_applied, not_applied_bound),
             ("wires unresolved", annotated["wires_unresolved"], 0),
             ("timing checks applied", annotated["checks_applied"], annotated["checks"]),
             ("negative delays clamped", annotated["clamped"], 0),
@@ -142,9 +160,12 @@ def main():
              annotated["annotatable"]),
         ]
         for name in ("empty_delval", "infeasible_checks", "partial_instances", "paths_at_model_default"):
-            wanted.append((name.replace("_", " "), annotated[name], expected.get(name, 0)))
-        for label, seen, needed in wanted:
-            if seen != needed:
+            wanted.append((name.replace("_", " "), annotated[name], *explanations.expected(name, facts)))
+        for label, seen, needed, *bound in wanted:
+            if bound and bound[0]:
+                if seen > needed:
+                    misses.append(f"annotation: {label} {seen}, at most {needed} expected")
+            elif seen != needed:
                 misses.append(f"annotation: {label} {seen}, expected {needed}")
         # The simulator's own warning counts path and check entries, not wires
         if report["entries_not_applied"]:
@@ -154,13 +175,14 @@ def main():
     # Timing checks
     # -------------------------------------------------------------------------
     requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
+    resets = [float(line.split()[2]) for line in log if line.startswith("TSIM RESET ")]
     reported = report["check_count"]
     rows = len(report["violations"])
     unexplained = []
     prefix = options.scope + "."
     for row in report["violations"]:
         instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
-        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests) is None:
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests, resets) is None:
             unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
                                f"short by {row['short_by_ps']} ps")
     if reported is not None and reported != rows:
