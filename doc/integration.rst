@@ -109,26 +109,27 @@ crossings down. The chip grid above TopMetal2 has its own share of the chip's
 budget, because the two drops add.
 
 The block is signed off with a chip strap every 60 um, which gives 705 feed
-points on the layout of run 17 (release 1.1). The drop was also analysed with
-sparser chip grids, at the sign-off workload's power of 40.9 mW (typical corner,
-1.2 V). The worst static drop of each rail at each chip strap pitch is listed
-below.
+points on the layout of release 1.3 (run 21, attempt L6). The drop was also
+analysed with sparser chip grids, at the sign-off workload's power of 41.3 mW
+(typical corner, 1.2 V). The worst static drop of each rail at each chip strap
+pitch is listed below.
 
 ==================  ===========  ========  ========  ========  ========
 Chip strap pitch    Feed points  VDD (%)   VDD (mV)  VSS (%)   VSS (mV)
 ==================  ===========  ========  ========  ========  ========
-60 um (sign-off)    352 + 353    0.106     1.27      0.103     1.23
-120 um              192 + 161    0.112     1.34      0.110     1.32
-240 um              96 + 97      0.123     1.48      0.131     1.57
+60 um (sign-off)    352 + 353    0.120     1.44      0.112     1.34
+120 um              192 + 161    0.128     1.54      0.114     1.37
+240 um              96 + 97      0.138     1.65      0.140     1.68
 ==================  ===========  ========  ========  ========  ========
 
-Most of the drop lies in the block's own rail-to-strap via stacks, so a pitch of
-120 um raises it by 6% and 240 um by about a quarter. At every pitch analysed it
-stays below 0.14%, under a tenth of the 2% limit, and the chip grid may take
-the rest of the chip's budget. A pitch above 240 um was not analysed. The
-figures were measured with ``make ir-sweep`` on the layout of sign-off run 17,
-as the run record "IR drop at sparser chip grids" gives; release 1.0's layout
-gave 0.155%, 0.159% and 0.188% at 52.0 mW.
+Most of the drop lies in the block's own rail-to-strap via stacks, so a pitch
+of 240 um raises it by about a sixth on VDD and a quarter on VSS. At every pitch
+analysed it stays below 0.15%, under a tenth of the 2% limit, and the chip grid
+may take the rest of the chip's budget. A pitch above 240 um was not analysed.
+The figures were measured with ``make ir-sweep`` on release 1.3's layout, as the
+run record "IR drop at sparser chip grids", section 6, gives; release 1.1's
+layout gave 0.106%, 0.112% and 0.131% at 40.9 mW, and release 1.0's 0.155%,
+0.159% and 0.188% at 52.0 mW.
 
 4. Scan
 =======

@@ -703,31 +703,35 @@ insertion, latest register                               2.60
 limit                                                    2.70
 =======================================================  ===========
 
-The sizing and the register gating of release 1.1 changed the tree as below.
-Release 1.0 is run 11; release 1.1 is run 17 (the power breakdowns in
-runs/power, the project's clock script in every mode). Clock network power is
-that of the tree's buffers and muxes, without the clock gates, on the workload
-at the typical corner.
+The sizing and the register gating of release 1.1 and the root gates of
+release 1.3 changed the tree as below. Release 1.0 is run 11, release 1.1 run
+17 and release 1.3 run 21's attempt L6, signed off in run 22 (the power
+breakdowns of each release, the project's clock script in every mode). Clock
+network power is that of the tree's buffers and muxes, without the clock
+gates, on the workload at the typical corner.
 
-==========================================  ===============  ===============
-Tree                                        Release 1.0      Release 1.1
-==========================================  ===============  ===============
-sg13g2_buf_16                               299              48
-sg13g2_buf_8                                218              205
-sg13g2_buf_4                                233              191
-sg13g2_buf_2                                0                286
-clock gates (sg13g2_slgcp_1)                289              323
-clock network power                         9.67 mW          5.20 mW
-clock gate power                            1.42 mW          1.00 mW
-insertion, wideband / narrowband / shift    2.619 / 2.597    2.519 / 2.501
-                                            / 2.522 ns       / 2.437 ns
-skew, each mode                             0.414 ns         0.481 ns
-==========================================  ===============  ===============
+==========================================  ===============  ===============  ===============
+Tree                                        Release 1.0      Release 1.1      Release 1.3
+==========================================  ===============  ===============  ===============
+sg13g2_buf_16                               299              48               35
+sg13g2_buf_8                                218              205              171
+sg13g2_buf_4                                233              191              488
+sg13g2_buf_2                                0                286              39
+clock gates (sg13g2_slgcp_1)                289              323              325
+clock network power                         9.67 mW          5.20 mW          5.41 mW
+clock gate power                            1.42 mW          1.00 mW          0.99 mW
+insertion, wideband / narrowband / shift    2.619 / 2.597    2.519 / 2.501    2.603 / 2.574
+                                            / 2.522 ns       / 2.437 ns       / 2.478 ns
+skew, each mode                             0.414 ns         0.481 ns         0.462 ns
+==========================================  ===============  ===============  ===============
 
-Skew rose by 67 ps: the bridge's load gate and the hclk gates put a gated
-branch with a tree of its own where free branches were before, and the builder
-balances gated against free branches coarsely. It stays within the 0.6 ns
-limit, and the insertion stays 100 ps below release 1.0's.
+In release 1.1 skew rose by 67 ps: the bridge's load gate and the hclk gates
+put a gated branch with a tree of its own where free branches were before, and
+the builder balances gated against free branches coarsely. In release 1.3 the
+second gate level costs 84 ps of insertion against release 1.1 and leaves 97
+ps to the limit, while the single buffer behind each unit gate gives back 19
+ps of skew. The 313 sg13g2_buf_4 behind the unit gates are most of the new
+count of that cell, and the tree's power on the workload rises by 0.21 mW.
 
 A placed trunk was built twice, up the west channel (run 2) and with every tap
 three cells behind the mux (run 9). Both came later than the tree builder's
@@ -753,204 +757,19 @@ points for IR analysis. The static drop is at most 2% per rail with the
 workload's power.
 
 The block's power on the sign-off workload at the typical corner is at most
-47.0 mW (a goal of the locked limits). Release 1.1 draws 40.88 mW there (run
-17), against 51.98 mW at release 1.0, with a static drop of 0.106% on VDD and
-0.103% on VSS. The clock tree is sized for its loads (section 8.1), the bridge,
+42.0 mW (a goal of the locked limits), release 1.1's 40.88 mW with 3% of room.
+Release 1.3 draws 41.26 mW there (run 22), 0.9% above release 1.1 (run 17) and
+against 51.98 mW at release 1.0, with a static drop of 0.120% on VDD and 0.112%
+on VSS. The clock tree is sized for its loads (section 8.1), the bridge,
 register bank and phase delay load their words behind clock gates, the
-capture, accumulator and bin registers load only when their data is used, and
-a twiddle read of the word the macro output holds is skipped (section 5). The
-integration notes give the power of each use case.
-
-8.3 Gates near the root
------------------------
-
-Release 1.1 stops no clock between bursts. With both sample clocks and hclk
-running, no samples, no run and no transfer, it draws 7.57 mW in wideband and
-5.21 mW in narrowband at the typical corner, 99% of it in the clock network
-(Idle power of release 1.1, by clock tree part). In wideband the core tree above
-the clock gates takes 3.38 mW (1.70 mW in its buffers, 1.68 mW in its wires and
-the pins on them), the 321 gates at its leaves 0.57 mW, and the 634 registers
-on the free clock 3.14 mW, of which the 541 registers of the FIR, the Farrow
-and the phase delay take 2.69 mW. The hclk tree and its registers take 0.32 mW.
-Gates at the leaves of the live path would leave the tree above them running,
-so the core is split at the root into three parts:
-
-=====================  ============================================  ====================================
-Part                   Units                                         Clock
-=====================  ============================================  ====================================
-live                   bw_fir, farrow, phase_delay                   u_live_gate, while samples flow and
-                                                                     until the path has drained
-calibration            capture, fft_ctrl, spectrum_acc, chirp_gen    u_cal_gate, while any of the four
-                                                                     units is enabled
-always running         clock_mux, the reset synchronizers,           core clock
-                       live_input, the gate enables, cdc_bridge's
-                       core half, gss_search, the rate and chirp
-                       select flops
-=====================  ============================================  ====================================
-
-Both gates are sg13g2_slgcp_1 cells in the RTL, driven by the core clock at
-the rate mux output, with scan_en on their test enable. The leaf gates that
-synthesis infers in phase_delay and in the four calibration units stay behind
-them, so a register there has two gates between the mux and its clock pin.
-Sharing the tree above the gates among its end points by count, the breakdown
-gives the live part 4.53 mW of the wideband idle power and the calibration part
-1.62 mW; with both parts stopped, 1.42 mW remains before the new gates' own
-power. With the live gate alone 3.04 mW would remain, above the target, so both
-are built. The 1.42 mW is a lower bound: the share by count charges the
-always-running part only its count's part of the trunk cells that it shares
-with the gated parts, and after the split it needs those cells for itself.
-
-What stays running, and why:
-
-- the rate mux and its synchronizers, which must see rate_nb at any time;
-- the reset synchronizers, which release the resets into each domain;
-- live_input, the register that sees mod_valid: its valid bit opens the live
-  gate for the next edge, so the first sample of a burst costs no cycle;
-- the drain counter and the gate enables;
-- cdc_bridge's core half, which must take a request, a snapshot or a command
-  from hclk at any time; its load gates stay as they are;
-- gss_search, which decodes commands, holds the correction sets and gives the
-  live path its tau and beta; its own leaf gates stay as they are;
-- the hclk side. Its tree and registers take 0.32 mW in idle. Its AHB slave
-  must take an address phase in the first cycle that ahb_hsel is high, so a
-  gate would need an enable straight from the port within that cycle, for at
-  most 0.32 mW. It is not gated.
-
-Live gate. The enable of u_live_gate is
-
-  live_en = live_valid | (drain_left != 0) | snapshot_q | (beta != beta_q) | ~started_q
-
-with these terms, each a register on the core clock or one compare away from
-one:
-
-- live_valid, the input register's valid bit;
-- drain_left, a 5-bit counter that loads D - 1 = 17 on every edge before which
-  live_valid is 1, and otherwise counts down to 0;
-- snapshot_q, 1 in the cycle after an edge at which the bridge loads the
-  shadows (a COMMIT, or the resend after core_rst_n), which are the only
-  source of a and b;
-- beta != beta_q, where beta_q is the live beta registered on every core edge,
-  so the term is 1 in the cycle after beta changes (a LOAD_CORR, a rate change,
-  or a search trial);
-- ~started_q, 1 from reset until the first edge after its release.
-
-After the edge that loads the last valid sample of a burst, the path therefore
-receives D = 18 more edges, and it receives the edge after any change of a, b
-or beta and the first edge after reset, so c_k follows each change one cycle
-later, as section 2.2 states, whether or not samples flow. A snapshot that
-leaves the coefficients as they were costs one extra edge. A sample loaded by
-edge n opens the gate for edge n + 1, the first edge at which the path uses it,
-so the path gives the first sample of a burst the same latency as any other,
-after an idle of any length: 13 cycles on tx_env, and on tx_valid the larger of
-13 and the phase delay of section 2.4 (14 or 15 for tau < 0).
-
-A first design compared every registered coefficient with its next value,
-sat12(a_k + ((beta * b_k) >>> 8)). That compare runs from the latest registers
-through the FIR's coefficient multipliers into a gate whose clock pin sits at
-the mux output, the earliest point of the tree, and a trial synthesis of it
-left no margin in wideband at the slow corner (the design review record,
-release 1.3, G2). The terms above open the gate on the same edges with one OR
-between registers and the gate.
-
-The gating rule, which the checks of section 9 hold the design to: u_live_gate
-passes exactly the D = 18 edges after the edge that loads the last valid sample,
-and while it blocks an edge every register of the FIR, the Farrow and the phase
-delay except the ring's write slot is 0, and every coefficient register equals
-sat12(a_k + ((beta * b_k) >>> 8)) of its inputs; u_cal_gate blocks an edge only
-when all four units' enables are 0.
-
-Drain count. An invalid sample enters as amplitude 0 and phase 0 (section 2.1),
-so after enough edges every register of the live part holds 0, a state that
-further edges do not change. D is the number of edges that takes after the
-edge n = 0 that loads the last valid sample, taken from the longest history of
-each stage:
-
-==========================================  ============================  ==========
-Registers                                   Hold the last sample's trace  Zero after
-                                            up to edge                    edge
-==========================================  ============================  ==========
-FIR delay line x1 .. x8 (N = 9)             8                             9
-FIR products                                9                             10
-FIR sum (u0; no padding at N = 9)           10                            11
-Farrow taps u1, u2, u3                      11, 12, 13                    14
-Farrow sub-filters c0 .. c3                 14                            15
-Horner r1, r2, then r3                      15, 16, 17                    18
-envelope output and valid                   12                            13
-phase ring, 13 entries (written at edge 1)  13                            14
-phase valid line and output, tau = -2048    14 (D = 15, section 2.4)      15
-FIR and Farrow valid lines                  11                            12
-==========================================  ============================  ==========
-
-The latest is r3, zero after edge 18, so D = 18 at the block's N = 9. At N = 7
-and 5 each missing pair of delay-line registers is replaced by one padding
-register, so the same table gives 17 and 16, and the counter's 18 covers
-both. The Farrow's coef1_late and coef0_last, left out of the table, are zero
-after edges 16 and 15.
-
-D = 18 is the count at which the stopped path's state equals that of a path
-that is never stopped. The ports alone need less: a value left in the Farrow's
-taps or the Horner registers leaves the output as an invalid word before the
-next burst's first valid word, so only the FIR's delay line and the valid lines
-must be clear, and the phase valid line at tau = -2048 sets that minimum at 15.
-The state rule is kept because it can be checked at every blocked edge, while
-differences that stay inside the path can't be seen at the ports (the design
-review record, release 1.3, G3). The phase ring's write slot keeps counting
-only while the path is clocked; the ring holds only zeros when the path stops,
-and every read is relative to the slot, so the slot's value is never seen at
-the ports.
-
-Calibration gate. The enable of u_cal_gate is the OR of the four units' own
-enables (run_active with each unit's access and busy terms, and src_chirp for
-the chirp generator). Every register of these units, and the clock enables of
-their SRAMs, load only while their unit's enable is 1, so a gate that opens
-whenever any of them is 1 passes every edge that any of their registers uses.
-
-The cases below were each worked through in the design review of this change
-(the design review record, release 1.3) and each has a run in the second
-testbench (section 9):
-
-a. A burst after an idle of L edges without a valid sample: for L <= 17 the path
-   is never stopped, at L = 18 it misses one edge and at L = 19 two, and after
-   10,000 it has been stopped almost throughout. In each case the first sample
-   appears with the latency of every other sample (13 cycles, or on tx_valid
-   the phase delay for tau < 0) and equals the reference model's word, which
-   holds samples of the earlier burst in its history where L <= 5.
-b. A COMMIT with LOAD_CORR while the path is stopped: snapshot_q, and for a
-   new beta the beta term, pass the edges after the shadows and the stored
-   set load, and the coefficients follow;
-   tau feeds only the Farrow's multipliers and the phase tap select, which hold
-   no state of their own. The next burst uses the new correction from its
-   first sample.
-c. A rate change while the path is stopped: the flush finds every valid bit at
-   0, the new rate's set reaches the path through gss_search, and the beta
-   term opens the gate for the new beta. The next burst runs on the new clock
-   with that rate's correction, with the latency of case a.
-d. SRC_CHIRP raised while the path is stopped: the chirp generator's enable
-   opens the calibration gate, and its samples enter through the live input
-   register and open the live gate from the first valid one, about 19 edges
-   after the restart. A calibration run started while the path is stopped
-   opens the calibration gate through run_active, and the live gate on its
-   first chirp sample. When SRC_CHIRP falls, or the run
-   ends, both parts stop again after their last use: the live part D edges
-   after its last valid sample.
-e. A core reset alone clears every register of both parts asynchronously,
-   without a clock, to the idle state; the drain counter clears too, and
-   ~started_q passes the first edge after release, at which the coefficients
-   load from the shadows' reset values (c_M = 1024, not the registers' 0). An hclk reset alone leaves the core
-   side as it was. An access in the first cycle after either reset ends is
-   answered as section 6.3 states: a memory access raises its unit's access
-   term and opens the calibration gate in the cycle it arrives, as it opened
-   that unit's leaf gates before.
-f. Scan: scan_en opens both gates, so every chain shifts through every gate.
-   In the capture cycle (scan_en 0) each gate follows its enable from the
-   loaded state; the capture check's expected values come from the
-   synthesized netlist before scan insertion, which holds the same gates.
-   Random patterns seldom load a state in which a root gate is closed, so the
-   capture check adds patterns that load the idle state.
-g. Insertion: each new gate adds its own delay to the path from the clock pin
-   to every register behind it, on top of the tree below it. Release 1.1's
-   latest register is at 2.519 ns against the limit of 2.7 ns (section 8.1);
-   the figure of the new layout is given there.
+capture, accumulator and bin registers load only when their data is used, a
+twiddle read of the word the macro output holds is skipped (section 5), and
+the live path and the calibration units stop at the root between uses
+(section 8.3). With all clocks running and no samples, run or transfer, the
+block draws 1.58 mW in wideband and 1.22 mW in narrowband, against 7.57 and
+5.21 mW in release 1.1 and the target of 2.5 mW; live, it draws 11.98 and
+8.58 mW against 13.60 and 9.65 mW. The integration notes give the power of
+each use case.
 
 9. Verification
 ===============

@@ -138,3 +138,32 @@ fell by a third from release 1.0 with the power (40.9 against 52.0 mW), and
 rises by about a quarter from 60 to 240 um. A sweep that was started on run
 16's layout was stopped at 240 um when that layout was replaced, and its
 figures are not used.
+
+6. Release 1.3
+==============
+
+The sweep was run again on release 1.3's layout, the 7_eco DEF of run 21's
+attempt L6 (SHA-256 b5955acdddc2, built from commit 20e79cc), in the main
+build folder at commit dd6d674 with two documents edited and not yet
+committed (the specification and the integration notes; no layout input)::
+
+    make ir-sweep THREADS=4
+
+Each pitch's IR check passed. The summary read:
+
+.. code-block:: text
+
+   pitch (um)  net   feed points  power (mW)   drop (%)  drop (mV)  limit (%)  check  worst at
+   60          VDD           352        41.3     0.1199      1.440          2  pass   clkleaf_407808
+   60          VSS           353        41.3     0.1118      1.340          2  pass   u_chirp_gen.clockgate$_62
+   120         VDD           192        41.3     0.1281      1.540          2  pass   clkleaf_407808
+   120         VSS           161        41.3     0.1143      1.370          2  pass   u_chirp_gen.clockgate$_62
+   240         VDD            96        41.3     0.1378      1.650          2  pass   clkleaf_407808
+   240         VSS            97        41.3     0.1398      1.680          2  pass   u_chirp_gen.clockgate$_62
+
+The drop at 60 um rose from 0.106% to 0.120% on VDD and from 0.103% to 0.112%
+on VSS at nearly the same power (41.3 against 40.9 mW). The worst points are
+now a unit gate's buffer and a unit gate, which section 8.1 of the
+specification places at the centre of their registers, where the current of
+eight clock pins meets that of the registers' logic on the same rails. It
+stays under a tenth of the 2% limit at every pitch.
