@@ -127,6 +127,8 @@ endef
 # runs in the real build folder with its inputs one level down.
 EQ_REAL := $(abspath $(shell readlink -f build))/txcal/eqcheck
 
+# $(call equivalence,NETLIST,GATES): GATES, if given, are wired through in
+# both designs (scripts/bypass_root_gates.py says why)
 define equivalence
 	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
@@ -135,6 +137,8 @@ define equivalence
 	    -G TAPS=$(TAPS) $(RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_REAL)/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(1) > $(EQ_REAL)/in/net.v
+	$(if $(2),python3 scripts/bypass_root_gates.py $(EQ_REAL)/in/ref.v $(EQ_REAL)/in/ref.v $(2) \
+	    && python3 scripts/bypass_root_gates.py $(EQ_REAL)/in/net.v $(EQ_REAL)/in/net.v $(2))
 	cp -r $(SYNTH_DIR)/hints $(EQ_REAL)/in/hints
 	for unit in $(GATED_UNITS); do cp -r $(SYNTH_DIR)/units/$$unit/hints $(EQ_REAL)/in/$$unit.hints; done
 	{ echo "input_paths:"; \
