@@ -39,6 +39,9 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 18    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
 19    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.2
 20    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.2
+21    N=9, 30.6k  7_eco       +0.852 wb  0.000     +0.143    0         0      n/a       gates near the root
+22    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
+23    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -71,3 +74,12 @@ seeded rate change on the RTL, the timing simulation of the routed netlist,
 the scan capture simulation and the rate-mux checks at three corners. Run 19
 rebuilt that layout from a clean clone and signed it off with the new tests,
 and run 20 is its release run.
+
+Release 1.3 stops the live path and the calibration units at the core clock
+root between uses. Run 21 holds its layout attempts, the trial trees at the
+tree step and seven routed ones; its row is attempt L6 after the ECO stage,
+with the flow's own extraction. Run 22 rebuilt L6 from a clean clone and
+signed it off whole with the project's own checks, and run 23 is its release
+run. The ECO stage's hold repair on the sign-off extraction, the rate mux's
+allowance with the derates, the power by use case, the idle breakdowns of
+releases 1.1 and 1.3, and the IR sweep have records of their own.
