@@ -452,8 +452,11 @@ rate_nb to nb       0           0.139       0.615       -0.476      0.338       
 A change reaches the flush edge through one rate_nb crossing and the first new
 edge through one token crossing more. The worst of each, rate_nb to wb and
 token nb to wb, sum to 1.073 ns at the slow corner (0.961 ns without derates)
-and to 0.422 ns at the fast corner. The allowance of 1.2 ns covers the slow
-corner's sum with 0.127 ns (12%) to spare. A negative total means that the
+and to 0.422 ns at the fast corner, on the layout of release 1.1 (run 17). The
+allowance of 1.2 ns covers the slow corner's sum with 0.127 ns (12%) to spare.
+On the layout of release 1.3 (run 22) the same crossings sum to 0.942 ns at the
+slow corner (0.830 ns without derates) and 0.359 ns at the fast corner, 27%
+below the allowance. A negative total means that the
 signal can be taken one edge earlier than at the pins, which shortens no lower
 bound of the table. The crossings are timed again on every layout that is
 built, and the layout fails sign-off when their sum at either corner exceeds
