@@ -30,7 +30,8 @@ UNITS = [
     ("Search",           "#8c564b", ["u_gss_search"]),
     ("Bridge",           "#e377c2", ["u_cdc_bridge"]),
     ("AHB slave",        "#bcbd22", ["u_ahb_slave", "u_reg_bank"]),
-    ("Clocks, resets",   "#000000", ["u_clock_mux", "u_hclk_test_mux", "u_*_rst_sync", "u_*_rst_*_sync"]),
+    ("Clocks, resets",   "#000000", ["u_clock_mux", "u_hclk_test_mux", "u_live_gate", "u_cal_gate",
+                                    "u_*_rst_sync", "u_*_rst_*_sync"]),
 ]
 OTHER_LABEL = "inserted buffers, top level"
 OTHER_COLOR = "#c8c8c8"
