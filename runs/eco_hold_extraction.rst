@@ -223,7 +223,7 @@ Release 1.3
 
 The ECO stage repaired hold on the sign-off extraction with the same margin of
 0.10 ns on release 1.3's layout (run 21, attempt L6). After the stage the
-flow's own report read hold +0.143 ns in wideband and narrowband and +0.129
+flow's own report read hold +0.138 ns in wideband and narrowband and +0.100
 ns in shift. The whole sign-off run from a clean clone (run 22) read +0.115
 ns, the worst in the shift mode at the fast corner, and +0.145 ns in the
 wideband and narrowband modes at the fast corner, against +0.065 ns in release
