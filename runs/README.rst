@@ -39,7 +39,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 18    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
 19    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.2
 20    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.2
-21    N=9, 30.6k  7_eco       +0.852 wb  0.000     +0.143    0         0      n/a       gates near the root
+21    N=9, 30.6k  7_eco       +0.772 wb  0.000     +0.100    0         0      n/a       gates near the root
 22    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
 23    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
