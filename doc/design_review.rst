@@ -129,3 +129,269 @@ tau = -2048 and 2047 (G9), the other enable paths and glitches (G10), the
 resets and the coefficient reload (G11), AHB accesses to the gated units
 (G12), a snapshot or LOAD_CORR in the cycle that a burst starts (G13), flushes
 and rate changes (G14), and the chirp source and calibration runs (G15).
+
+2. Release 1.4
+==============
+
+Release 1.4 adds STATUS.CLIPPED and CMD.CLEAR_CLIP as a metal-only change on a
+base that carries spare cells and a REVISION register (block specification,
+sections 2.7, 8.4 and 8.5). The findings below come from working cases through
+the specification changes, the RTL of the base and of the change, and the ECO
+stage's scripts as they stand in the working tree, before the base layout is
+accepted. The first layout of the base in the working build, stages 1 to 6
+with no run record yet, was read for the places of the units and spares, the
+tie nets and the clock latency after the tree step. Nothing was simulated for
+this review, and none of the checks named under "Covered by" has run on these
+changes. Numbers count within this section, so a citation names the release
+(the design review record, release 1.4, R1).
+
+The table gives each case, its severity, the proposed fix and the check that
+should cover it. Rows marked sound were worked through and need no change
+beyond the check named.
+
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+No.    Failing case                                Severity  Fix, or reason for none                     Covered by                                  Status
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+R1     The ECO RTL keeps the 28 groups as they     serious   Section 8.5 states that the ECO RTL names   Sign-off rtl, equiv and gatesim on the ECO  open
+       are and adds env_clip_q and clipped as                the spares it takes. spare_group gets a     layout. The scan capture check on the ECO
+       registers of their own, while the layout              parameter that hands its flip-flop to the   netlist, with patterns that load a clamped
+       carries them on two spare flip-flops. The             logic through ports (D, reset, Q), and      Horner word and a pending CLEAR_CLIP.
+       rtl and equiv checks then find                        env_clip_q and clipped become those cells,
+       g_spare[k].u_group.u_core_ff with D tied              in the groups that a dry run of the patch
+       low in one design and the new D in the                picks on the base layout. The capture
+       other, and two RTL registers with no                  check of the change takes the change's own
+       partner. Sign-off pairs registers by name             netlist as reference.
+       (tools README), and the scan capture check
+       takes its expected values from a
+       synthesized netlist with the same
+       mismatch.
+R2     After the stitch, the Q of every spare      serious   Section 8.5 states that a change rewires    The ECO stage's own checks. The scan shift  open
+       flip-flop drives the scan input of the                only D and RESET_B of a spare flip-flop     check on the ECO netlist, with the chain
+       next register in its chain, so it is                  and adds its new loads to the existing Q    lengths of the base. Sign-off routing and
+       unread only in functional mode (block                 net. The stage fails when a base net loses  lvs.
+       specification, section 8.4). The ECO                  its driver or an input pin its net.
+       stage's patch script gives a taken
+       flip-flop's Q a new net, which leaves that
+       scan input without a driver. The stage
+       checks only the taken spares' inputs and
+       the new nets, so it does not see the cut.
+R3     RESET_B of a taken flip-flop must come      serious   The stage takes RESET_B from the            Sign-off rtl and equiv (resets) on the ECO  open
+       from core_reset_n as its synchronizer                 core_reset_n net that the RTL names, and    layout. The scan shift check on the ECO
+       gives it, released in scan mode, and not              simulates the signatures of reset and       netlist. The ECO stage's own report.
+       from core_rst_n or from the bridge's core             clock pins with scan_mode free. Its report
+       half reset, which includes hresetn. The               lists the reset net of each taken
+       patch script finds the nets that it joins             flip-flop.
+       by random simulation with scan_mode and
+       scan_en held at 0, where the
+       synchronizer's second flop and
+       core_reset_n carry the same values. A
+       reset taken ahead of the scan release
+       would reset the register during shift.
+R4     The patch cuts the new logic at base nets   serious   The base Farrow drives its clamp mux from   Dry run of the ECO stage's patch on the     open
+       that already compute a node of it. The                named clamp nets (low and high), held       base layout, with its figures in a run
+       clamp condition exists in the base only               through synthesis and dont_touch in the     record. The ECO stage's own checks.
+       inside the output mux of env_out, and the             layout like the tie nets. Before the base
+       router restructures logic (394 cones                  layout is accepted, a dry run of the patch
+       rebuilt at the tree step of the working               on it gives the spares taken by kind and
+       base layout), so rounded[16] and the                  distance, and the free ones left near the
+       compare with 4095 may have no net. The                Farrow and the bridge.
+       patch then builds an all-ones test over 15
+       bits of horner3, about 15 gates, beside
+       the Farrow's output registers at the east
+       edge, where three groups lie within 400
+       um. req_new AND cmd_ok and the STATUS
+       decode of the bridge may be missing as
+       well.
+R5     The Farrow's output registers and the       serious   The reach applies to each pin: every pin    The ECO stage's own timing report.          open
+       bridge's core half lie about 900 um apart             of a spare lies within 400 um of the pin    Sign-off slack, electrical and routing on
+       in the working base layout, and clip_set              that it connects. A spare buf_4 drives      the ECO layout.
+       must span that on Metal2 to Metal4, which             every new net longer than 300 um. The
+       do not cross the SRAMs. The reach of 400              stage fails on negative setup or hold
+       um is measured from the centroid of what a            slack, slew or capacitance in wideband,
+       gate joins, so a gate between the two ends            narrowband and shift at both corners, and
+       can drive 500 um or more from a _1 output.            reports the routed length of each new net.
+       The stage reports slack through the                   Each group gains one sg13g2_dlygate4sd3_1,
+       changed nets in one mode and fails on                 the flow's hold cell, before the base
+       none. No group holds a delay cell, so a               layout.
+       hold repair has only buf_4 and inverter
+       pairs, while the tree step of the working
+       base layout inserted 711 hold buffers.
+R6     The sign-off configuration has no frozen    serious   A frozen section with the base database as  Sign-off frozen on the ECO layout. The ECO  open
+       section, so the frozen check has nothing              start, keeping base_layers, pins,           stage's own layer check. The base's run
+       to judge, and a base rebuilt from the same            pin_order, outline and clock_tree, on the   record.
+       sources need not equal the one that was               layers Metal1 to Metal4 and Via1 to Via3.
+       signed off. The ECO stage destroys the                The base database and DEF are kept, with
+       whole wire of every net that it touches               their checksums in the base's run record.
+       and routes it again on Metal2 to Metal4. A            The stage keeps the wires of base nets and
+       base net that the router had taken onto               adds only the new segments.
+       Metal5 or TopMetal1 (the signal layers are
+       Metal2 to TopMetal1) loses those segments,
+       which section 8.5 freezes.
+R7     In the working base netlist each METAL bit  serious   The spare step legalizes the pairs and      Run revision on each tie-flipped copy,      open
+       goes from its tielo into a read mux gate              then fixes their placement, and the flow's  expecting 0x00000100 with that bit set.
+       as a plain net (bit 0 into an a221oi).                last stage checks that each pair is         The flow's pair check. The ECO stage's own
+       Nothing holds it so. Synthesis or the                 adjacent and that each bit's net still      checks.
+       router's restructuring can fold the                   reaches its read pins. A tie-flip check
+       constant, and every equivalence check                 moves the read pins of one bit to its
+       still passes because the value is the                 tiehi in a copy of the final base netlist,
+       same. The pairs are not held in place                 eight copies in all.
+       either: the legalization after the spare
+       step put the two cells of pair 6 on
+       different rows and left 2.4 um between
+       those of pair 7.
+R8     The 28 spare flip-flops on the core clock   serious   Both are measured on the base layout        The project's clock script in every mode.   open
+       lie all over the core, so the free tree,              before the change is built. If insertion    The idle and narrowband idle cases of the
+       which served the always-running units,                passes 2.7 ns or the spares cost more than  power by use case on the base layout. A
+       must now reach every corner. After the                0.2 mW in idle, the core spare flip-flops   run record.
+       tree step of the working base layout the              move behind a gate of their own whose
+       latest core register is a free-clock                  enable comes from a tie pair, off on the
+       register of gss_search at 2.71 ns, against            base and re-tied by the change that takes
+       the limit of 2.70 ns and release 1.3's                one, with scan_en on its test enable.
+       2.60 ns. The cause is not yet shown. Their
+       clock pins and the longer tree also draw
+       idle power, against release 1.3's 1.58 and
+       1.22 mW and the target of 2.5 mW. Section
+       8.4 leaves both figures open.
+R9     Section 2.7 names only the first words at   minor     Section 2.7 names both cases: for i < 0     Run clip at tau 2047 with a burst whose     open
+       tau < 0 among clamped words with tx_valid             the first -i envelope words of a burst,     only clamp is its last word, and at tau
+       = 0. From tau = 1024 on (i = 1) the phase             for i = 1 the last one.                     -2048 with one whose only clamps are its
+       leads the envelope by one cycle, so the                                                           first two words.
+       last envelope word of every burst leaves
+       with tx_valid = 0, and its clamp, often
+       the overshoot at the end of a burst, does
+       not set CLIPPED. The RTL behaves so.
+R10    The interface specification lists a clamp   minor     The run moves one clamped word over -3 to   Run clip. The model's own checks.           open
+       in the cycle of a clear, yet the clip run             +3 core cycles around the edge at which
+       as drafted clears while every word clamps             the clear lands, read from the bridge in
+       and notes that the cycle of the clear                 the RTL, and expects the flag clear for
+       cannot be seen. The draft also lacks                  words before that edge and set from it on.
+       CLEAR_CLIP alone during a run and                     It clears alone during a run (OKAY, the
+       CLEAR_CLIP with COMMIT during a run, which            run goes on) and with COMMIT during a run
+       section 9 names.                                      (ERROR, the flag stays). The model's
+                                                             checks take the same sweep.
+R11    The rule for firmware, that CLIPPED and     minor     The interface specification and the         Run revision (the value). The text.         open
+       CLEAR_CLIP exist from METAL = 1, ignores              integration notes state the rule as BASE >
+       BASE. A later base with METAL = 0 that                1, or BASE = 1 and METAL >= 1, and section
+       carries the flag would read as lacking it.            8.4 states that a new base carries the
+                                                             changes of the metal revisions before it.
+R12    Several sentences are wrong or incomplete.  minor     The sentences and the comment are           The text.                                   open
+       The integration notes say that CLEAR_CLIP             corrected.
+       clears the flag with COMMIT also during a
+       run, which is answered ERROR, and that
+       only core_rst_n clears it. Section 8.3
+       lists neither env_clip_q nor the spare
+       flip-flops among the always-running
+       registers. Section 8.4 says the spares
+       become scan registers like every other,
+       which are sg13g2_sdfrbpq_1, and its total
+       leaves out the 16 cells of the METAL
+       pairs. The comment in spare_group counts
+       six inputs on low[3], which feeds five and
+       the flip-flops' data.
+R13    clear_clip is formed from req_new, whose    minor     clear_clip also takes the core half's       Run reset_host with CLEAR_CLIP held in      open
+       flops are reset by hresetn through the                reset as an input, so that the reset        send_wdata, in the timing simulation of
+       core half's reset, while clipped is reset             blocks it before either flop changes, and   the routed netlist. The RTL shows no such
+       by core_rst_n alone. At an hresetn with               the same term gates the shadow load. The    pulse.
+       req_sync and req_seen both 1 and a                    timing from the reset net to that gate is
+       CLEAR_CLIP still held in send_wdata, which            checked against the flops' reset to
+       only core_rst_n resets, the two resets can            output.
+       open a short pulse on req_new. A core edge
+       inside it clears the flag, or leaves it
+       metastable, under hresetn alone. The
+       shadow load shares this pattern, and
+       sign-off's crossing check does not judge
+       reset domains.
+R14    Sign-off does not yet see the new runs and  minor     design.json lists both runs within the 40   Sign-off bench, gatesim, mutants, coverage  open
+       cells. design.json lists neither revision             s of all runs. The expected METAL comes     and structure on the base and on the ECO
+       nor clip among the bench's runs, so the               from a plusarg that design.json sets.       layout.
+       bench and gatesim checks skip them. The               spare_group is kept out of mutants and
+       bench holds the expected METAL as a                   toggle coverage with a written reason, and
+       constant, so the base and release 1.4 need            the structure check's listing of the
+       different bench files. Mutants drawn in               spares' constant outputs, if any, gets
+       spare_group survive because no spare                  allow rows.
+       output is read, and its nets never toggle.
+R15    Clear while the live clock is stopped, and  sound     None.                                       Run clip (a clear 40 edges after the last   open
+       a clamp and a clear in the same cycle.                                                            burst), with the same-cycle sweep of R10.
+       clipped and env_clip_q run on the free
+       core clock, and clear_clip needs no live
+       edge. clipped loads clip_set OR (clipped
+       AND NOT clear_clip), so the clamp wins in
+       the cycle of the clear, as section 2.7 and
+       the interface specification state.
+R16    The free-clock argument for env_clip_q.     sound     None. The gating rule already implies it,   The gating-rule check at N = 5, 7 and 9,    open
+       drain_left loads 17 on the edge after the             and the gating-rule check adds tx_valid =   with a fault that removes the drain term.
+       last valid sample enters and counts to 0,             0 at every blocked edge as an item of its
+       so the live gate passes edges 1 to 18. The            own.
+       longest valid line, the phase at tau =
+       -2048, is 0 after edge 15 and the
+       envelope's after 13, and snapshot_q, the
+       beta term and ~started_q only add edges.
+       tx_valid is therefore 0 at every blocked
+       edge, and at every passed edge env_clip_q
+       and env_out load from the same horner3, in
+       step with env_valid.
+R17    CLEAR_CLIP with a CMD answered ERROR, with  sound     None.                                       Runs clip and revision, and the cases of    open
+       COMMIT, and alone. clear_clip is req_new                                                          R10.
+       AND cmd_ok AND bit 5, and ERROR is
+       cmd_write AND NOT cmd_ok, so a refused CMD
+       never clears. With COMMIT both act. Bit 5
+       is outside cmd_search, so alone it raises
+       no command, and on the base the bridge
+       reads bits 0 to 4 only.
+R18    A rate change while the flag is set. The    sound     None.                                       Run clip (clamped words before a change,    open
+       core clock stops during the hand-over and                                                         the flag across a change).
+       clipped holds. The flush sets out_valid to
+       0, so a clamped word cut by it has
+       tx_valid = 0 in the cycle in which
+       env_clip_q holds its clamp.
+R19    Resets. clipped is reset by core_reset_n    sound     None, apart from R13.                       Run clip (each reset), runs reset_core and  open
+       alone, so hresetn keeps it. ans_rdata,                                                            reset_host.
+       reset by hresetn only, holds the last
+       answer until the next read, which loads it
+       from clipped anew. A core_rst_n that
+       catches a STATUS read ends it with ERROR,
+       as for core_ready and run_active.
+R20    Crossings. clipped stays in the core        sound     None.                                       Sign-off crossings on the ECO layout.       open
+       domain and reaches hclk only in ans_rdata
+       under the answer toggle, and send_wdata[5]
+       reaches clipped only under req_new. The
+       existing qualified entries for ans_rdata
+       and send_wdata cover both.
+R21    The REVISION read path. The word is a       sound     None, apart from R7.                        Runs revision and ahb.                      open
+       constant on the hclk side with no reset,
+       word 21 is added to the slave's local
+       decode, a write is ignored and answered
+       OKAY, and 0x58 and 0x5C still answer
+       ERROR. As a local register it reads also
+       while core_rst_n is held.
+R22    The clamp condition and both ends. horner3  sound     None.                                       Run clip (exact words, clamps at both ends  open
+       holds r3[16:1], and the cubic Lagrange                                                            at tau -2048 and 2047). The model's own
+       gain of at most 1.25 on a 16-bit FIR word                                                         checks.
+       keeps r3 within 40,960, so env_clamp, the
+       sign or a value above 4095, never wraps.
+       It is taken from the same rounded value as
+       the clamp mux, so words of exactly 0 and
+       4095 do not set the flag. tau shifts only
+       values and tx_valid, not the step between
+       env_clip_q and env_valid.
+R23    The spares on the base. The four tielo of   sound     None.                                       The spare step's count in the layout log.   open
+       a group take 8, 8, 8 and 6 loads (7 in the                                                        The scan shift and capture checks on the
+       north row), the groups hold 567 cells, and                                                        base. The ECO stage's own checks, with
+       the half diagonal of a grid cell is 212 um                                                        sign-off routing and lvs.
+       (about 215 in section 8.4). The spare
+       flip-flops are scan registers in the
+       chains with D tied low, so they capture 0,
+       as the netlist before scan insertion
+       gives. Every input of a taken spare is
+       joined by the patch's recipes, and the
+       stage fails on one left open.
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+
+Some fixes must land before the base layout is accepted, because the base
+layers fix them: the named clamp nets in the Farrow (R4), a delay cell in each
+spare group (R5), the kept base database and the frozen settings (R6), the
+fixed METAL pairs and their tie-flip check (R7), and the measured insertion
+and idle power of the spares, with a gate for them if either is too high (R8).
+Before the ECO stage runs, the ECO RTL and section 8.5 change for R1 to R3, and
+the stage takes the reach and timing rules of R5. R9 to R14 change text, the
+testbench and the sign-off settings before sign-off.

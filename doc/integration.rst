@@ -381,3 +381,63 @@ clock gates.
 The calibration case equals the sign-off command's 41.257 mW on the same
 layout within 0.01%. Release 1.0 drew 51.98 mW in calibration, 18.75 and
 13.47 mW live and 12.62 mW idle (run 11).
+
+9. Firmware notes
+=================
+
+Firmware can tell the layout it runs on from REVISION (local offset 0x54).
+BASE in bits [15:8] counts the base layers with spare cells and METAL in bits
+[7:0] the metal-only changes on that base. The base reads 0x00000100 and
+release 1.4 reads 0x00000101.
+
+STATUS.CLIPPED (bit 4) is 1 once a valid word on tx_env has been clamped to 0
+or 4095, which means that the filtered envelope has left its 12-bit range.
+CMD.CLEAR_CLIP (bit 5) clears it, alone or with COMMIT. Alone it is also
+accepted during a run, while with COMMIT during a run the CMD is answered
+ERROR and CLIPPED stays set. Both bits exist only where REVISION reads BASE = 1
+and METAL >= 1, so firmware must test both fields before it relies on them. On
+the base STATUS[4] reads 0 and CMD[5] is ignored. CLIPPED survives rate
+changes and hresetn. Apart from CLEAR_CLIP only core_rst_n clears it (the
+interface specification, core registers, and the block specification, section
+2.7).
+
+10. Spare cells
+===============
+
+The base layers hold 28 groups of spare cells and eight METAL tie pairs, so
+that later changes of the logic can be made in metal alone (the block
+specification, sections 8.4 and 8.5). Such a change routes on Metal2 to Metal4
+and keeps the outline, the pins, the supply grid, the clock trunks and every
+cell in place, so the top level takes the new views of section 1 and its own
+floorplan stays as it is.
+
+The 28 spare flip-flops are not in the scan chains, and a flip-flop that a
+change takes stays out of them too, so scan_chains.csv and the chain lengths
+stay those of the base. The scan test does not load or unload the registers
+that a change adds, and observes them in capture only where scan registers
+capture their outputs. In release 1.4 these are CLIPPED and the register that
+holds the clamp condition of the word on tx_env.
+
+The spares of the base, and those left after the metal-only change of release
+1.4, are listed below by kind.
+
+=====================  ==========  ====================
+Cell                   Base        Left after 1.4
+=====================  ==========  ====================
+sg13g2_nand2_1         56          TBD
+sg13g2_nor2_1          56          TBD
+sg13g2_inv_1           56          TBD
+sg13g2_nand3_1         28          TBD
+sg13g2_and2_1          28          TBD
+sg13g2_or2_1           28          TBD
+sg13g2_a21oi_1         28          TBD
+sg13g2_o21ai_1         28          TBD
+sg13g2_xor2_1          28          TBD
+sg13g2_mux2_1          28          TBD
+sg13g2_buf_4           28          TBD
+sg13g2_dlygate4sd3_1   28          TBD
+sg13g2_dfrbp_1         28          TBD
+=====================  ==========  ====================
+
+The METAL tie pairs are not used up, since every change re-ties the bits that
+its new count needs.

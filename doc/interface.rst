@@ -104,6 +104,7 @@ memory held by a running calibration (not u_log)     ERROR, no action
 CMD with more than one of START_CAL, START_MEASURE,  ERROR, no action
 ABORT set
 CMD START_CAL, START_MEASURE or COMMIT during a run  ERROR, the run goes on unchanged
+CMD CLEAR_CLIP alone during a run                    OKAY, CLIPPED cleared, the run goes on
 write to a read-only register                        OKAY, ignored
 write to u_log, also during a run                    OKAY, the addressed word of the entry is
                                                      replaced and the other word kept
@@ -155,6 +156,7 @@ Offset   Name           Type   Fields                                       Rese
 0x38     CFG_STATUS     RO     [0] SYNCED                                   0
 0x3C     TAPS           RO     [3:0] N                                      9
 0x40+4k  COEF_A[k]      RW     [11:0] a_k, k = 0 to M                       a_M = 1024
+0x54     REVISION       RO     [15:8] BASE, [7:0] METAL                     0x00000100
 0x60+4k  COEF_B[k]      RW     [11:0] b_k, k = 0 to M                       0
 =======  =============  =====  ===========================================  ===========
 
@@ -162,9 +164,16 @@ ahb_irq is the registered OR of IRQ_STATUS AND IRQ_ENABLE. An event that arrives
 in the same cycle as a W1C write of its bit sets the bit. SYNCED falls with
 hresetn and rises when a COMMIT or the automatic resend after core_rst_n has
 landed. At a smaller N, the COEF_A and COEF_B words above k = M read 0 and
-ignore writes. The words 0x54 to 0x5C and 0x74 to 0xFC name no register at any
+ignore writes. The words 0x58, 0x5C and 0x74 to 0xFC name no register at any
 N. A COMMIT that raises SRC_CHIRP restarts the chirp generator, and one that
 keeps it at 1 does not (the block specification, section 3).
+
+REVISION holds constants and has no reset of its own. BASE counts the base
+layers that carry spare cells and METAL the metal-only changes made on that
+base (the block specification, sections 8.4 and 8.5). The base reads
+0x00000100 and release 1.4 reads 0x00000101. STATUS.CLIPPED and CMD.CLEAR_CLIP
+exist where BASE = 1 and METAL >= 1, and firmware must test both fields before
+it uses them, because METAL counts afresh on every base.
 
 6. Core registers
 =================
@@ -175,8 +184,9 @@ Core registers are read and written through the bridge.
 Offset   Name           Type   Fields
 =======  =============  =====  ==============================================================
 0x100    CMD            WO     [0] START_CAL, [1] START_MEASURE, [2] ABORT, [3] COMMIT,
-                               [4] LOAD_CORR (with COMMIT); reads 0
-0x104    STATUS         RO     [0] BUSY, [1] RATE_NB, [2] LATCHED_NB, [3] CORE_READY
+                               [4] LOAD_CORR (with COMMIT), [5] CLEAR_CLIP; reads 0
+0x104    STATUS         RO     [0] BUSY, [1] RATE_NB, [2] LATCHED_NB, [3] CORE_READY,
+                               [4] CLIPPED
 0x108    CORR_WB        RO     [11:0] TAU, [23:16] BETA of the stored wideband set
 0x10C    CORR_NB        RO     [11:0] TAU, [23:16] BETA of the stored narrowband set
 0x110    RES_INBAND     RO     in-band power of the last trial, sum[40:9]
@@ -189,9 +199,17 @@ Offset   Name           Type   Fields
 COMMIT copies the local configuration registers into the core's shadows. With
 LOAD_CORR it also copies CORR_WB_SET and CORR_NB_SET into the stored sets.
 
+CLIPPED is 1 once a valid word on tx_env has been clamped to 0 or 4095, and
+CLEAR_CLIP clears it (the block specification, section 2.7). CLEAR_CLIP may be
+written alone, also during a run, and is then answered OKAY. With COMMIT both
+act. In a CMD that is answered ERROR it does nothing, so CLEAR_CLIP with COMMIT
+during a run leaves CLIPPED set. Both bits exist from release 1.4, under the
+REVISION rule of section 5. On the base, STATUS[4] reads 0 and CMD[5] is
+ignored like any unused CMD bit.
+
 The words 0x124 to 0x1FC name no register. After core_rst_n, CORR_WB, CORR_NB,
-RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN and RUN_COUNT read 0. hresetn alone
-leaves every core register as it is.
+RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN, RUN_COUNT and STATUS.CLIPPED read
+0. hresetn alone leaves every core register as it is.
 
 7. Trial log entry
 ==================
@@ -240,6 +258,9 @@ rate changes less than 70 ns apart             each level may be taken or ignore
                                                rate that rate_nb selects once it is stable (block
                                                specification, section 6.2)
 W1C write and a new event on one IRQ bit       the bit stays set
+CLEAR_CLIP and a clamped valid word that       CLIPPED stays set
+sets CLIPPED in the same core cycle
+CLEAR_CLIP during a run                        OKAY; CLIPPED is cleared and the run goes on
 core_rst_n during a bridge transfer            the transfer ends with ERROR; the next one after the
                                                resend completes normally
 hresetn during a bridge transfer               the AHB side restarts; the core half drops the request

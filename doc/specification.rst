@@ -161,6 +161,39 @@ CTRL.SRC_CHIRP is 1. Otherwise it takes the modem's mod_amp, mod_phase and
 mod_valid. When SRC_CHIRP rises in the core's shadow registers, the chirp
 generator restarts at START_BIN with theta = 0.
 
+2.7 Clip status
+---------------
+
+STATUS.CLIPPED tells firmware that the live path has sent a clamped envelope
+word since the flag was last cleared. It exists from release 1.4, where
+REVISION reads BASE = 1 and METAL >= 1 (the interface specification, local
+registers), and is absent on the base, where STATUS[4] reads 0 and CMD[5] is
+ignored.
+
+A word is clamped when its rounded value (r3 + 2) >>> 2 lies below 0 or above
+4095 and the output register takes 0 or 4095 instead (section 2.1). CLIPPED is
+set at the core edge after such a word appears on tx_env with tx_valid = 1. A
+word that equals 0 or 4095 without clamping does not set it, and neither does a
+clamped word with tx_valid = 0. Such words occur where the envelope and phase
+valid bits differ (section 2.4). For tau < 0 the first -i envelope words of a
+burst go out before their phase is valid, and for tau >= 1024 (i = 1) the last
+envelope word of a burst goes out after its phase has ended.
+
+CMD.CLEAR_CLIP clears the flag. A clamped word that sets it in the cycle of the
+clear leaves it set, and a CMD that is answered with ERROR does not clear it.
+The resets act on it as section 6.3 states. Rate changes, flushes, runs and
+the stopped live clock (section 8.3) leave it as it is.
+
+The clamp condition is registered in env_clip_q, a register of the live part
+(section 8.3) beside env_out on the live clock. On each edge it loads the
+condition of the word that env_out loads, so it belongs to the word on tx_env,
+and the flag is set by env_clip_q AND tx_valid. The flag itself sits
+in the bridge's core half on the free core clock, so a clear lands while the
+live clock is stopped. The live gate closes only after the drain of 18 edges
+has cleared every valid bit (section 8.3), so tx_valid is 0 at every core edge
+that the gate blocks, and a clamp bit held while the live clock is stopped sets
+nothing.
+
 3. Chirp generator
 ==================
 
@@ -487,7 +520,8 @@ flush clears valid bits only, so the FIR and the Farrow still hold the
 amplitudes that the old clock took before the flush, and the sample of the flush
 edge enters as zero. An envelope word depends on the samples from six before its
 centre to five after it, so the words of the first six new samples are filtered
-with these.
+with these. STATUS.CLIPPED (section 2.7) keeps its value through the change
+and its flush.
 
 Each side reads rate_nb only while it owns the core with its keep flag set.
 From the old owner's last sample of rate_nb to the new owner's first, at most
@@ -536,6 +570,9 @@ hresetn         hclk (directly), core (bridge half)         clears the register 
                                                             slave; the live path runs on with its
                                                             shadow registers
 ==============  ==========================================  ========================================
+
+Among the resets only core_rst_n clears STATUS.CLIPPED (section 2.7), and
+hresetn alone leaves it.
 
 Each half of the bridge is reset by its own reset or by the other side's,
 through a synchronizer, so no half-finished handshake survives either reset
@@ -774,6 +811,324 @@ block draws 1.58 mW in wideband and 1.22 mW in narrowband, against 7.57 and
 8.58 mW against 13.60 and 9.65 mW. The integration notes give the power of
 each use case.
 
+8.3 Gates near the root
+-----------------------
+
+Release 1.1 stops no clock between bursts. With both sample clocks and hclk
+running, no samples, no run and no transfer, it draws 7.57 mW in wideband and
+5.21 mW in narrowband at the typical corner, 99% of it in the clock network
+(Idle power of release 1.1, by clock tree part). In wideband the core tree above
+the clock gates takes 3.38 mW (1.70 mW in its buffers, 1.68 mW in its wires and
+the pins on them), the 321 gates at its leaves 0.57 mW, and the 634 registers
+on the free clock 3.14 mW, of which the 541 registers of the FIR, the Farrow
+and the phase delay take 2.69 mW. The hclk tree and its registers take 0.32 mW.
+Gates at the leaves of the live path would leave the tree above them running,
+so the core is split at the root into three parts:
+
+=====================  ============================================  ====================================
+Part                   Units                                         Clock
+=====================  ============================================  ====================================
+live                   bw_fir, farrow, phase_delay                   u_live_gate, while samples flow and
+                                                                     until the path has drained
+calibration            capture, fft_ctrl, spectrum_acc, chirp_gen    u_cal_gate, while any of the four
+                                                                     units is enabled
+always running         clock_mux, the reset synchronizers,           core clock
+                       live_input, the gate enables, cdc_bridge's
+                       core half, gss_search, the rate and chirp
+                       select flops
+=====================  ============================================  ====================================
+
+Both gates are sg13g2_slgcp_1 cells in the RTL, driven by the core clock at
+the rate mux output, with scan_en on their test enable. The leaf gates that
+synthesis infers in phase_delay and in the four calibration units stay behind
+them, so a register there has two gates between the mux and its clock pin.
+Sharing the tree above the gates among its end points by count, the breakdown
+gives the live part 4.53 mW of the wideband idle power and the calibration part
+1.62 mW; with both parts stopped, 1.42 mW remains before the new gates' own
+power. With the live gate alone 3.04 mW would remain, above the target, so both
+are built. The 1.42 mW is a lower bound: the share by count charges the
+always-running part only its count's part of the trunk cells that it shares
+with the gated parts, and after the split it needs those cells for itself.
+
+What stays running, and why:
+
+- the rate mux and its synchronizers, which must see rate_nb at any time;
+- the reset synchronizers, which release the resets into each domain;
+- live_input, the register that sees mod_valid: its valid bit opens the live
+  gate for the next edge, so the first sample of a burst costs no cycle;
+- the drain counter and the gate enables;
+- cdc_bridge's core half, which must take a request, a snapshot or a command
+  from hclk at any time; its load gates stay as they are;
+- gss_search, which decodes commands, holds the correction sets and gives the
+  live path its tau and beta; its own leaf gates stay as they are;
+- the hclk side. Its tree and registers take 0.32 mW in idle. Its AHB slave
+  must take an address phase in the first cycle that ahb_hsel is high, so a
+  gate would need an enable straight from the port within that cycle, for at
+  most 0.32 mW. It is not gated.
+
+Live gate. The enable of u_live_gate is
+
+  live_en = live_valid | (drain_left != 0) | snapshot_q | (beta != beta_q) | ~started_q
+
+with these terms, each a register on the core clock or one compare away from
+one:
+
+- live_valid, the input register's valid bit;
+- drain_left, a 5-bit counter that loads D - 1 = 17 on every edge before which
+  live_valid is 1, and otherwise counts down to 0;
+- snapshot_q, 1 in the cycle after an edge at which the bridge loads the
+  shadows (a COMMIT, or the resend after core_rst_n), which are the only
+  source of a and b;
+- beta != beta_q, where beta_q is the live beta registered on every core edge,
+  so the term is 1 in the cycle after beta changes (a LOAD_CORR, a rate change,
+  or a search trial);
+- ~started_q, 1 from reset until the first edge after its release.
+
+After the edge that loads the last valid sample of a burst, the path therefore
+receives D = 18 more edges, and it receives the edge after any change of a, b
+or beta and the first edge after reset, so c_k follows each change one cycle
+later, as section 2.2 states, whether or not samples flow. A snapshot that
+leaves the coefficients as they were costs one extra edge. A sample loaded by
+edge n opens the gate for edge n + 1, the first edge at which the path uses it,
+so the path gives the first sample of a burst the same latency as any other,
+after an idle of any length: 13 cycles on tx_env, and on tx_valid the larger of
+13 and the phase delay of section 2.4 (14 or 15 for tau < 0).
+
+A first design compared every registered coefficient with its next value,
+sat12(a_k + ((beta * b_k) >>> 8)). That compare runs from the latest registers
+through the FIR's coefficient multipliers into a gate whose clock pin sits at
+the mux output, the earliest point of the tree, and a trial synthesis of it
+left no margin in wideband at the slow corner (the design review record,
+release 1.3, G2). The terms above open the gate on the same edges with one OR
+between registers and the gate.
+
+The gating rule, which the checks of section 9 hold the design to: u_live_gate
+passes exactly the D = 18 edges after the edge that loads the last valid sample,
+and while it blocks an edge every register of the FIR, the Farrow and the phase
+delay except the ring's write slot is 0, and every coefficient register equals
+sat12(a_k + ((beta * b_k) >>> 8)) of its inputs; u_cal_gate blocks an edge only
+when all four units' enables are 0.
+
+Drain count. An invalid sample enters as amplitude 0 and phase 0 (section 2.1),
+so after enough edges every register of the live part holds 0, a state that
+further edges do not change. D is the number of edges that takes after the
+edge n = 0 that loads the last valid sample, taken from the longest history of
+each stage:
+
+==========================================  ============================  ==========
+Registers                                   Hold the last sample's trace  Zero after
+                                            up to edge                    edge
+==========================================  ============================  ==========
+FIR delay line x1 .. x8 (N = 9)             8                             9
+FIR products                                9                             10
+FIR sum (u0; no padding at N = 9)           10                            11
+Farrow taps u1, u2, u3                      11, 12, 13                    14
+Farrow sub-filters c0 .. c3                 14                            15
+Horner r1, r2, then r3                      15, 16, 17                    18
+envelope output and valid                   12                            13
+phase ring, 13 entries (written at edge 1)  13                            14
+phase valid line and output, tau = -2048    14 (D = 15, section 2.4)      15
+FIR and Farrow valid lines                  11                            12
+==========================================  ============================  ==========
+
+The latest is r3, zero after edge 18, so D = 18 at the block's N = 9. At N = 7
+and 5 each missing pair of delay-line registers is replaced by one padding
+register, so the same table gives 17 and 16, and the counter's 18 covers
+both. The Farrow's coef1_late and coef0_last, left out of the table, are zero
+after edges 16 and 15.
+
+D = 18 is the count at which the stopped path's state equals that of a path
+that is never stopped. The ports alone need less: a value left in the Farrow's
+taps or the Horner registers leaves the output as an invalid word before the
+next burst's first valid word, so only the FIR's delay line and the valid lines
+must be clear, and the phase valid line at tau = -2048 sets that minimum at 15.
+The state rule is kept because it can be checked at every blocked edge, while
+differences that stay inside the path can't be seen at the ports (the design
+review record, release 1.3, G3). The phase ring's write slot keeps counting
+only while the path is clocked; the ring holds only zeros when the path stops,
+and every read is relative to the slot, so the slot's value is never seen at
+the ports.
+
+Calibration gate. The enable of u_cal_gate is the OR of the four units' own
+enables (run_active with each unit's access and busy terms, and src_chirp for
+the chirp generator). Every register of these units, and the clock enables of
+their SRAMs, load only while their unit's enable is 1, so a gate that opens
+whenever any of them is 1 passes every edge that any of their registers uses.
+
+The cases below were each worked through in the design review of this change
+(the design review record, release 1.3) and each has a run in the second
+testbench (section 9):
+
+a. A burst after an idle of L edges without a valid sample: for L <= 17 the path
+   is never stopped, at L = 18 it misses one edge and at L = 19 two, and after
+   10,000 it has been stopped almost throughout. In each case the first sample
+   appears with the latency of every other sample (13 cycles, or on tx_valid
+   the phase delay for tau < 0) and equals the reference model's word, which
+   holds samples of the earlier burst in its history where L <= 5.
+b. A COMMIT with LOAD_CORR while the path is stopped: snapshot_q, and for a
+   new beta the beta term, pass the edges after the shadows and the stored
+   set load, and the coefficients follow;
+   tau feeds only the Farrow's multipliers and the phase tap select, which hold
+   no state of their own. The next burst uses the new correction from its
+   first sample.
+c. A rate change while the path is stopped: the flush finds every valid bit at
+   0, the new rate's set reaches the path through gss_search, and the beta
+   term opens the gate for the new beta. The next burst runs on the new clock
+   with that rate's correction, with the latency of case a.
+d. SRC_CHIRP raised while the path is stopped: the chirp generator's enable
+   opens the calibration gate, and its samples enter through the live input
+   register and open the live gate from the first valid one, about 19 edges
+   after the restart. A calibration run started while the path is stopped
+   opens the calibration gate through run_active, and the live gate on its
+   first chirp sample. When SRC_CHIRP falls, or the run
+   ends, both parts stop again after their last use: the live part D edges
+   after its last valid sample.
+e. A core reset alone clears every register of both parts asynchronously,
+   without a clock, to the idle state; the drain counter clears too, and
+   ~started_q passes the first edge after release, at which the coefficients
+   load from the shadows' reset values (c_M = 1024, not the registers' 0). An hclk reset alone leaves the core
+   side as it was. An access in the first cycle after either reset ends is
+   answered as section 6.3 states: a memory access raises its unit's access
+   term and opens the calibration gate in the cycle it arrives, as it opened
+   that unit's leaf gates before.
+f. Scan: scan_en opens both gates, so every chain shifts through every gate.
+   In the capture cycle (scan_en 0) each gate follows its enable from the
+   loaded state; the capture check's expected values come from the
+   synthesized netlist before scan insertion, which holds the same gates.
+   Random patterns seldom load a state in which a root gate is closed, so the
+   capture check adds patterns that load the idle state.
+g. Insertion: each new gate adds its own delay to the path from the clock pin
+   to every register behind it, on top of the tree below it. Release 1.1's
+   latest register is at 2.519 ns against the limit of 2.7 ns (section 8.1);
+   the figure of the new layout is given there.
+
+8.4 Spare cells
+---------------
+
+From the base of REVISION.BASE = 1 on, the layout carries spare cells, so that
+a later change of the logic can be made in metal alone (section 8.5). They
+stand in 28 groups of the same content, listed below.
+
+=====================  ==========  ==========  ==========================================
+Cell                   Each group  Block       Connection
+=====================  ==========  ==========  ==========================================
+sg13g2_nand2_1         2           56          inputs tied low, output unread
+sg13g2_nor2_1          2           56          inputs tied low, output unread
+sg13g2_inv_1           2           56          input tied low, output unread
+sg13g2_nand3_1         1           28          inputs tied low, output unread
+sg13g2_and2_1          1           28          inputs tied low, output unread
+sg13g2_or2_1           1           28          inputs tied low, output unread
+sg13g2_a21oi_1         1           28          inputs tied low, output unread
+sg13g2_o21ai_1         1           28          inputs tied low, output unread
+sg13g2_xor2_1          1           28          inputs tied low, output unread
+sg13g2_mux2_1          1           28          inputs tied low, output unread
+sg13g2_buf_4           1           28          input tied low, output unread
+sg13g2_dlygate4sd3_1   1           28          input tied low, output unread
+sg13g2_dfrbp_1         1           28          clock and data tied low, reset tied high,
+                                               outputs unread
+sg13g2_tielo           4           112         at most 8 loads each
+sg13g2_tiehi           1           28          the flip-flop's reset
+total                  21          588
+=====================  ==========  ==========  ==========================================
+
+The groups take 588 cells, about 1.6% of the 36,954 cells placed in release
+1.3 (fill not counted), and the eight METAL tie pairs described below add 16
+more. The delay cell is the one that the flow's hold repair uses, so a change
+can repair hold with spares alone.
+
+The layout places group k at column k % 7 and row k / 7 (row 0 in the south)
+of a grid of 7 columns and 4 rows over the core, at the centre of its grid
+cell. The pitch is 275.4 um east-west and 321.3 um north-south. A group whose
+grid point falls on an SRAM or its halo moves to the nearest rows with room.
+The groups are placed after global placement, legalized with the other cells
+and then fixed (FIRM), so no later step moves them. Every point of the
+standard-cell area lies within about 212 um of a group, half the diagonal of a
+grid cell, and somewhat more near a group that had to move.
+
+Four sg13g2_tielo in each group tie the spares' inputs low, each with at most
+eight loads (the kit's fanout limit), and one sg13g2_tiehi holds the
+flip-flop's reset high. The spares are kept through synthesis. Before global
+placement the layout sets every spare except the flip-flop, the cells of the
+METAL pairs and every tie net dont_touch, so that no repair buffers a tie net
+or resizes or removes a spare. The flip-flop is left free, with all of its
+inputs on held tie nets.
+
+The spare flip-flop's clock pin is tied low like its data. It loads no clock
+tree, draws no clock power and adds nothing to insertion or skew. The
+project's clock script counts no register clock pin that a tie cell drives as
+a sink, and reports how many it left out. A metal-only change that adds a
+register joins the clock pin of the spare flip-flop that it takes to the leaf
+net of the nearest register that the new netlist clocks from the same clock,
+where that leaf has fewer than eight loads. In release 1.4 the register of
+CLIPPED thus joins a leaf of the free core clock, so it is clocked when
+CLEAR_CLIP arrives, and env_clip_q joins a leaf of the live clock (section
+2.7).
+
+The spare flip-flops are not scan registers and stay out of the eight chains,
+because a tied clock would stop a chain's shift. A flip-flop that a change
+takes stays out of the chains too, so shift and the chains' lengths are those
+of the base. This is a limit of the scan test. Such a register is never loaded
+or unloaded by shift, and its logic is observed in capture only where other
+registers capture its output. In release 1.4 this applies to env_clip_q and
+CLIPPED.
+
+Each of the eight METAL bits of REVISION (the interface specification, local
+registers) comes from a pair of tie cells, one sg13g2_tiehi and one
+sg13g2_tielo. The layout places the two cells of each pair side by side on a
+row, near where global placement put the tielo, and fixes them there (FIRM)
+before legalization. The bit's value selects the cell that drives it, and the
+other cell's output is unread. A metal-only change sets or clears a bit by
+moving its loads to the other cell of its pair. On the base every bit comes
+from its tielo.
+
+The spares draw leakage only. Their leakage on the base layout is TBD.
+
+8.5 Metal-only change
+---------------------
+
+A change of the logic on fixed base layers is made on the spares (section
+8.4). Release 1.4 is the first such change. It adds STATUS.CLIPPED and
+CMD.CLEAR_CLIP (section 2.7) and sets METAL to 1. The change runs as a stage
+of its own on the routed base database, apart from the hold repair that ends
+every full layout.
+
+The stage compares the netlist that synthesis makes of the changed RTL with
+the base netlist. Registers that the base lacks, and registers whose next
+state differs, are the targets. The logic ahead of each target is traced back
+until it meets a net of the base that already computes the same function or
+its complement, and only the logic inside that cut is built from spares. Each
+of its gates takes the nearest free spare of its kind. Each new register takes
+a spare flip-flop, whose data and reset are joined to the new logic and whose
+clock pin joins a leaf as section 8.4 states. The stage then moves the loads
+of METAL[0] from the tielo to the tiehi of its pair.
+
+A spare further than 400 um from the centroid of the pins that it joins is
+never taken, and the stage fails when no free spare of a needed kind lies
+within that reach. A change that alters an output port directly is rejected,
+because only register inputs are mapped, and so is a patch of more than 80
+gates. Timing can be repaired only with spares (buffers for setup, the delay
+cells for hold), because a new or resized cell would change the base layers.
+The stage reports the setup slack at the slow corner and the hold slack at the
+fast corner through every net that it touched. The spares that release 1.4
+takes, by kind and distance, and its slack after the change are TBD.
+
+The spare flip-flop taken for a new register is renamed in the layout to that
+register's name in the new netlist, so the equivalence checks pair the two by
+name. No cell's kind, place or orientation changes, and the stage fails if it
+finds one changed.
+
+The change routes on Metal2 to Metal4 only. Metal5 and TopMetal1 carry the
+supply grid and the clock trunks (sections 8.1 and 8.2) and are frozen, and the
+Metal1 rails stay as they are. Every net that the change touches is routed
+again whole on Metal2 to Metal4, so a base net that the router had taken onto
+Metal5 or TopMetal1 cannot be joined without failing the comparison below. The
+routed length of each new net is TBD.
+
+Sign-off compares the changed layout with the base database. Every cell of the
+base, fill included, must stand in its place with its size, the pins and the
+outline must be unchanged, and wires and vias may differ on Metal1 to Metal4
+and their vias only. A layout that breaks any of these fails sign-off.
+
 9. Verification
 ===============
 
@@ -790,6 +1145,20 @@ envelope against the phase by 0.30 sample, so the search has a minimum to find.
 A second testbench runs cases a to e of section 8.3 against gating cases from
 the model's generator, with the exact latency of every burst, and its runs are
 listed in the same README.
+
+The testbench covers the registers of release 1.4 in two places. The ahb run
+opens with steps that read REVISION, compare it with the value that the bench
+expects of the RTL under test (0x00000100 on the base, 0x00000101 from release
+1.4) and check that a write leaves it unchanged. Run clip sends words clamped
+low and high, words equal to 0 and 4095 without clamping and clamped words
+with tx_valid = 0, and checks STATUS.CLIPPED by the rules of section 2.7
+against CLEAR_CLIP alone, with COMMIT, during a run, in a CMD answered with
+ERROR, with the live clock stopped, and across a rate change and each reset.
+A clamp in the very cycle of a clear cannot be told apart at the ports from a
+clamp one cycle later, so that rule is not checked by the bench (the
+testbench README lists it as open). On the base it checks that STATUS[4] stays
+0 and that CMD[5] has no effect. The model's live path keeps the same flag,
+with the clear as an input, and its own checks cover the set and clear rules.
 
 The rate change is also run from a seed (run rate_random). Each seed draws
 the phase of clk_nb against clk_wb over a whole clk_nb period, with half the
