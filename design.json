@@ -3,6 +3,8 @@
   "files": [
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
+    "rtl/metal_tie.v",
+    "rtl/spare_group.v",
     "rtl/clock_gate.v",
     "rtl/test_clock_mux.v",
     "rtl/clock_mux.v",

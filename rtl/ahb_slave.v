@@ -49,9 +49,9 @@ module ahb_slave (
     wire accept   = hsel & htrans[1] & hready;
     wire shape_ok = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
 
-    // Local words 0x00-0x50 and 0x60-0x70, core registers 0x100-0x120,
+    // Local words 0x00-0x54 and 0x60-0x70, core registers 0x100-0x120,
     // memory windows 0x0400-0x2FFF.
-    wire local_hit = (word[11:6] == 6'd0) & ((word[5:0] <= 6'd20) | ((word[5:0] >= 6'd24) & (word[5:0] <= 6'd28)));
+    wire local_hit = (word[11:6] == 6'd0) & ((word[5:0] <= 6'd21) | ((word[5:0] >= 6'd24) & (word[5:0] <= 6'd28)));
     wire reg_hit   = (word[11:6] == 6'd1) & (word[5:0] <= 6'd8);
     wire mem_hit   = (word[11:8] >= 4'd1) & (word[11:8] <= 4'd11);
 

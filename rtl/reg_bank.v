@@ -69,8 +69,29 @@ module reg_bank #(
     localparam [5:0] R_TAPS       = 6'd15;
     localparam [5:0] R_COEF_A     = 6'd16;
     localparam [5:0] R_COEF_B     = 6'd24;
+    localparam [5:0] R_REVISION   = 6'd21;
 
     localparam [31:0] ID_VALUE = 32'h5458_4341;
+
+    // REVISION: BASE counts the base layers with spare cells, METAL the
+    // metal-only changes on that base (the interface specification, local
+    // registers). Each METAL bit comes from a pair of tie cells, so that a
+    // metal-only change can set it.
+    localparam [7:0] BASE_REVISION  = 8'd1;
+    localparam [7:0] METAL_REVISION = 8'd0;
+
+    wire [7:0] metal;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_metal
+            metal_tie #(
+                .VALUE (METAL_REVISION[b])
+            ) u_metal (
+                .value (metal[b])
+            );
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Write clock
@@ -252,6 +273,7 @@ module reg_bank #(
             R_CORR_NB:    rdata = {8'd0, corr_nb_beta, 4'd0, corr_nb_tau};
             R_CFG_STATUS: rdata = {31'd0, synced};
             R_TAPS:       rdata = TAPS;
+            R_REVISION:   rdata = {16'd0, BASE_REVISION, metal};
             default:      rdata = 32'd0;
         endcase
         for (j = 0; j <= M; j = j + 1) begin
