@@ -178,12 +178,17 @@ cases:
 model-test:
 	python3 model/test_model.py
 
+# Each run of the main bench in a simulation of its own, as the sign-off
+# command runs them
 bench:
 	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(abspath $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES)) +incdir+$(abspath tb) \
 	    > $(BENCH_DIR)/files.f
 	ln -s $(abspath tests) $(BENCH_DIR)/tests
-	$(call simulate,files.f,$(BENCH_TOP),$(BENCH_ARGS))
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BENCH_DIR)/runs.txt
+	$(call simulate_runs,$(BENCH_DIR),$(BENCH_TOP),+period_ns=$(WB_PERIOD))
+	python3 scripts/bench_runs.py pass $(BENCH_DIR)
 
 # Seeded rate changes on the RTL, one simulation a seed
 SEEDS      ?= 32
