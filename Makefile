@@ -397,7 +397,7 @@ ir-sweep:
 	    rm -rf $$run && mkdir -p $$run || exit 1; \
 	    python3 scripts/power_sources.py --pitch $$pitch $(IR_DEF) $$run/power_sources.toml || exit 1; \
 	    sed -e "s|signoff/power_sources.toml|$$run/power_sources.toml|" \
-	        -e "s|\"build/$(DESIGN)/7_eco.def\"|\"$(abspath $(IR_DEF))\"|" \
+	        -e "s|\"$(FINAL).def\"|\"$(abspath $(IR_DEF))\"|" \
 	        -e "s|\"build/$(DESIGN)/|\"$(abspath $(BUILD))/|" \
 	        signoff/$(DESIGN).toml > $$run/$(DESIGN).toml; \
 	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN).toml \

@@ -19,6 +19,14 @@ set macro_orients        {R0 MX}
 set top_signal_layer     TopMetal1
 set forbidden_layer      TopMetal2
 
+# Spare cells (the block specification, section 8.4)
+set spare_columns        7
+set spare_rows           4
+set spare_group_cells    21
+set spare_grid_offset    100.0
+set spare_reach          250.0
+set metal_bits           8
+
 set failures 0
 
 proc verdict {rule ok detail} {
@@ -382,6 +390,116 @@ while {[gets $file line] >= 0} {
 }
 close $file
 verdict top_layer [expr {$on_top == 0}] "$on_top shapes or pins on $forbidden_layer"
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+proc center_of {inst} {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    return [list [expr {($x + [$master getWidth] / 2.0) / $::dbu}] [expr {($y + [$master getHeight] / 2.0) / $::dbu}]]
+}
+
+array unset group_cells
+foreach inst [$block getInsts] {
+    if {[regexp {^g_spare\\?\[(\d+)\\?\]\.u_group\.} [$inst getName] -> k]} {
+        lappend group_cells($k) $inst
+    }
+}
+set core [$block getCoreArea]
+set pitch_x [expr {[$core dx] / double($dbu) / $spare_columns}]
+set pitch_y [expr {[$core dy] / double($dbu) / $spare_rows}]
+set short_groups 0
+set worst_offset 0.0
+set centers {}
+for {set k 0} {$k < $spare_columns * $spare_rows} {incr k} {
+    if {![info exists group_cells($k)] || [llength $group_cells($k)] != $spare_group_cells} {
+        incr short_groups
+        continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach inst $group_cells($k) {
+        lassign [center_of $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / $spare_group_cells}]
+    set cy [expr {$sy / $spare_group_cells}]
+    lappend centers [list $cx $cy]
+    set gx [expr {[$core xMin] / double($dbu) + (($k % $spare_columns) + 0.5) * $pitch_x}]
+    set gy [expr {[$core yMin] / double($dbu) + (($k / $spare_columns) + 0.5) * $pitch_y}]
+    set worst_offset [expr {max($worst_offset, hypot($cx - $gx, $cy - $gy))}]
+}
+verdict spare_groups [expr {$short_groups == 0 && [array size group_cells] == $spare_columns * $spare_rows}] \
+    "[array size group_cells] groups, $short_groups without $spare_group_cells cells"
+verdict spare_grid [expr {$worst_offset <= $spare_grid_offset}] \
+    [format "largest offset of a group from its grid point %.1f um (at most %.0f)" $worst_offset $spare_grid_offset]
+
+# Every row, sampled every 20 um, lies within the reach of a group
+set farthest 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {[$box yMin] / double($dbu)}]
+    for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + 20.0}]} {
+        set nearest 1e9
+        foreach c $centers {
+            set nearest [expr {min($nearest, hypot([lindex $c 0] - $x, [lindex $c 1] - $y))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+}
+verdict spare_reach [expr {$farthest <= $spare_reach}] \
+    [format "farthest row point %.1f um from a group (at most %.0f)" $farthest $spare_reach]
+
+# Spare flip-flops: clock tied, out of the chains
+set loose 0
+set spare_flops 0
+foreach k [array names group_cells] {
+    foreach inst $group_cells($k) {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        set tied 0
+        if {$clock ne "NULL"} {
+            foreach iterm [$clock getITerms] {
+                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied || [$inst findITerm SCE] ne "NULL"} {
+            incr loose
+        }
+    }
+}
+verdict spare_flops [expr {$spare_flops == $spare_columns * $spare_rows && $loose == 0}] \
+    "$spare_flops spare flip-flops, $loose with a clock not tied or a scan input"
+
+# METAL tie pairs abut on one row
+set pairs 0
+set apart 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_reg_bank\.g_metal\\?\[\d+\\?\]\.u_metal)\.u_lo$} [$inst getName] -> base]} {
+        continue
+    }
+    incr pairs
+    set high [$block findInst $base.u_hi]
+    if {$high eq "NULL"} {
+        incr apart
+        continue
+    }
+    lassign [$inst getLocation] lx ly
+    lassign [$high getLocation] hx hy
+    set width [[$inst getMaster] getWidth]
+    if {$ly != $hy || ($hx != $lx + $width && $lx != $hx + [[$high getMaster] getWidth])} {
+        incr apart
+    }
+}
+verdict metal_pairs [expr {$pairs == $metal_bits && $apart == 0}] "$pairs METAL tie pairs, $apart not abutting"
 
 # =============================================================================
 # Verdict

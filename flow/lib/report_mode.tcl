@@ -10,15 +10,15 @@ set sdc   $::env(MODE_SDC)
 set mode  [file rootname [file tail $sdc]]
 
 read_stage $stage
-if {[string match {[3-7]_*} $stage]} {
+if {[string match {[3-79]_*} $stage]} {
     set ::clock_tree_built 1
 }
 tee -variable sdc_messages -quiet "read_sdc $sdc"
 source $platform/setRC.tcl
-if {[string match {[3-7]_*} $stage]} {
+if {[string match {[3-79]_*} $stage]} {
     set_propagated_clock [all_clocks]
 }
-if {[string match {[5-7]_*} $stage]} {
+if {[string match {[5-79]_*} $stage]} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
@@ -45,9 +45,23 @@ set section ""
 foreach line [split $setup_messages \n] {
     if {[regexp {^Warning.*unconstrained endpoints} $line]} {
         set section unconstrained
+    } elseif {[regexp {^Warning.*unclocked register/latch pins} $line]} {
+        set section unclocked
     } elseif {[regexp {^Warning} $line]} {
         set section other
         lappend problems $line
+    } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)} $line -> clock_pin]} {
+        # Only a spare flip-flop's clock pin, which a tie cell holds until a
+        # metal change joins it to a tree (the block specification, 8.4)
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $clock_pin]]] -filter "direction == output"] {
+            if {[string match sg13g2_tie* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend problems "unclocked register pin $clock_pin"
+        }
     } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)} $line -> endpoint]} {
         set unread 0
         foreach pattern $unread_inputs {

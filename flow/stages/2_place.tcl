@@ -8,7 +8,11 @@ source $flow/txcal/setup.tcl
 read_stage 1_floorplan
 load_constraints
 
+source $flow/txcal/spare_hold.tcl
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare groups onto their grid before the chains are stitched by location
+source $flow/txcal/spares.tcl
 
 # Chains by location, once every register has its place
 source $flow/scan/stitch.tcl
@@ -28,6 +32,13 @@ if {$scan_enable_loads > 8} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The spares keep their legal places from here on
+foreach inst [$block getInsts] {
+    if {[regexp {^g_spare\\?\[\d+\\?\]\.u_group\.} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/2_place.$net.grid.rpt
 }

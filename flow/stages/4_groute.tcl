@@ -32,15 +32,22 @@ repair_timing -hold -hold_margin $hold_margin
 # overflowing edge in the FFT area after hold repair, where a full route with
 # its congestion iterations clears it.
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file [lindex $congestion_reports 1]
+tee -variable final_route -quiet \
+    "global_route -congestion_iterations 50 -congestion_report_file [lindex $congestion_reports 1]"
+puts $final_route
 
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-foreach report $congestion_reports {
-    if {[file exists $report]} {
-        error "global routing left overflow, see $report"
-    }
+# Detailed routing takes the last route, after repair. Its report can also
+# hold the first route's markers (GRT-1279), so the route's own word decides
+# when the file exists; overflow left by the first route alone is reported.
+if {[file exists [lindex $congestion_reports 0]]} {
+    puts "groute: the first route left overflow, see [lindex $congestion_reports 0]"
+}
+if {[file exists [lindex $congestion_reports 1]]
+    && ![regexp {stored no congestion markers} $final_route]} {
+    error "global routing left overflow, see [lindex $congestion_reports 1]"
 }
 
 estimate_parasitics -global_routing

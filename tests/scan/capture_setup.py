@@ -460,7 +460,16 @@ def main():
 
     cones = Cones(netlist, directions)
     registers = classify(netlist, cones)
-    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)}
+    # A flop whose clock pin a tie cell drives is a spare that no metal change
+    # has taken yet (the block specification, section 8.4); it captures
+    # nothing and is on no chain
+    tie_nets = {words[0] for cell, _, pins in reference.instances if cell.startswith("sg13g2_tie")
+                for words in pins.values() if words}
+    tied_flops = {name for cell, name, pins in reference.instances
+                  if FLOP.match(cell) and pins.get("CLK") and pins["CLK"][0] in tie_nets}
+    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)} - tied_flops
+    if tied_flops:
+        print(f"capture setup: {len(tied_flops)} reference flops with a tied clock left out")
 
     ordered = [(chain, position + 1, name, inverted)
                for chain, chain_registers in view.items()
