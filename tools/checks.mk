@@ -125,9 +125,9 @@ CAPTURE_CORNERS  ?= none slow fast
 CAPTURE_PATTERNS ?= 64
 CAPTURE_SEED     ?= 1
 CAPTURE_THREADS  ?= 4
-CAPTURE_NETLIST  ?= $(BUILD)/7_eco.v
-CAPTURE_DATABASE ?= $(BUILD)/7_eco.odb
-CAPTURE_DEF      ?= $(BUILD)/7_eco.def
+CAPTURE_NETLIST  ?= $(FINAL).v
+CAPTURE_DATABASE ?= $(FINAL).odb
+CAPTURE_DEF      ?= $(FINAL).def
 CAPTURE_SDF_DIR  ?= $(BUILD)/sdf
 CAPTURE_DIR      ?= $(CHECKS_DIR)/capture
 CAPTURE_REFERENCE := $(BUILD)/synth/$(DESIGN).v
@@ -319,7 +319,7 @@ capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 # -----------------------------------------------------------------------------
 
 SDF_DIR     := $(BUILD)/sdf
-SDF_DEF     ?= $(BUILD)/7_eco.def
+SDF_DEF     ?= $(FINAL).def
 SDF_THREADS ?= 4
 
 # Sign-off's last extraction, for check-sdf-extraction
@@ -412,7 +412,7 @@ allowance-fault:
 	fi
 
 TSIM_DIR       := $(BUILD)/timing_sim
-TSIM_NETLIST   ?= $(BUILD)/7_eco.v
+TSIM_NETLIST   ?= $(FINAL).v
 TSIM_CORNERS   ?= slow fast
 TSIM_RUNS      ?= tests/timing/runs.txt
 TSIM_JOBS      ?= $(THREADS)
