@@ -46,6 +46,8 @@ FLOW_SCRIPTS = flow/lib/stage.tcl flow/lib/report_mode.tcl $(wildcard flow/txcal
 include tools/tools.mk
 include tools/checks.mk
 
+
+.PHONY: base metal metal-reach-fault
 .PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check \
         signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
@@ -143,6 +145,60 @@ $(BUILD)/7_eco.sum: $(BUILD)/6_finish.odb $(ECO_SPEF) FORCE
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco.sum
 	$(call run_stage,7_eco)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds ;
+
+# -----------------------------------------------------------------------------
+# Metal-only change on the spare-cell base
+# -----------------------------------------------------------------------------
+
+# The base is rebuilt from its own commit in a folder of its own; the change
+# is mapped onto its spares and routed on the change's layers alone (the block
+# specification, section 8.5).
+BASE_COMMIT := 010dac8
+BASE_SRC    := build/base/src
+BASE_BUILD  := $(BASE_SRC)/build/$(DESIGN)
+METAL_DIR   := $(BUILD)/metal
+REACH_UM    := 400
+
+base: $(BASE_BUILD)/7_eco.odb
+
+build/base/commit.sum: FORCE
+	@mkdir -p $(@D)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_BUILD)/7_eco.odb: build/base/commit.sum
+	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	$(MAKE) -C $(BASE_SRC) finish THREADS=$(THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
+$(BASE_BUILD)/7_eco.def $(BASE_BUILD)/7_eco.v: $(BASE_BUILD)/7_eco.odb ;
+
+$(METAL_DIR)/patch.sum: $(BASE_BUILD)/7_eco.odb $(NETLIST) FORCE
+	$(call stamp,$(BASE_BUILD)/7_eco.def $(BASE_BUILD)/7_eco.v $(NETLIST) scripts/eco_patch.py,REACH_UM=$(REACH_UM))
+$(METAL_DIR)/patch.json $(METAL_DIR)/patch.tcl: $(METAL_DIR)/patch.sum
+	mkdir -p $(METAL_DIR)
+	python3 scripts/eco_patch.py --base-v $(BASE_BUILD)/7_eco.v --base-def $(BASE_BUILD)/7_eco.def \
+	    --new-v $(NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --reach-um $(REACH_UM) --out $@ > $(METAL_DIR)/patch.log 2>&1 \
+	    || { cat $(METAL_DIR)/patch.log; exit 1; }
+	cat $(METAL_DIR)/patch.log
+
+$(BUILD)/9_metal.sum: $(METAL_DIR)/patch.json FORCE
+	$(call stamp,$(BASE_BUILD)/7_eco.odb $(METAL_DIR)/patch.tcl flow/stages/9_metal.tcl flow/metal/metal_eco.tcl $(FLOW_SCRIPTS),)
+$(BUILD)/9_metal.gds: $(BUILD)/9_metal.sum
+	BASE_ODB=$(BASE_BUILD)/7_eco.odb PATCH=$(METAL_DIR)/patch.tcl $(call run_stage,9_metal)
+$(BUILD)/9_metal.odb $(BUILD)/9_metal.def $(BUILD)/9_metal.v: $(BUILD)/9_metal.gds ;
+
+metal: $(BUILD)/9_metal.gds
+
+# The stage must stop when no spare of a needed kind lies within reach: a
+# reach of 5 um leaves every gate of the patch without one.
+metal-reach-fault: $(BASE_BUILD)/7_eco.odb $(NETLIST)
+	mkdir -p $(METAL_DIR)
+	! python3 scripts/eco_patch.py --base-v $(BASE_BUILD)/7_eco.v --base-def $(BASE_BUILD)/7_eco.def \
+	    --new-v $(NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
+	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
+	cat $(METAL_DIR)/reach_fault.log
 
 # The DEF of each stage is written beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb ;

@@ -1,0 +1,46 @@
+# -----------------------------------------------------------------------------
+# 9_metal.tcl : metal-only change on the routed base
+# -----------------------------------------------------------------------------
+
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/txcal/setup.tcl
+
+read_db $::env(BASE_ODB)
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+# The metal-only change routes on these layers alone; Metal5 and TopMetal1,
+# which carry the grid and the clock trunks, stay as the base has them
+set metal_eco_layers Metal2-Metal4
+
+source $flow/metal/metal_eco.tcl
+
+write_stage 9_metal
+write_verilog $build/9_metal.v
+write_sdc $build/9_metal.sdc
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_metal.spef
+report_stage 9_metal
+report_modes 9_metal
+
+# Slack through every net that the change touched, at both corners
+set handle [open $reports/9_metal.changed.rpt w]
+foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        continue
+    }
+    foreach {kind corner} {max slow min fast} {
+        set path [lindex [find_timing_paths -through $net -path_delay $kind -corner $corner] 0]
+        if {$path eq ""} {
+            puts $handle [format "%-48s %-4s %-5s unconstrained" $name $kind $corner]
+        } else {
+            puts $handle [format "%-48s %-4s %-5s %8.3f" $name $kind $corner [get_property $path slack]]
+        }
+    }
+}
+close $handle
+
+write_gds 9_metal
