@@ -246,9 +246,24 @@ class Expr:
 # Simulation
 # ---------------------------------------------------------------------------
 
+# Words of patterns at eight densities of ones (1/2, 1/2, 1/4, 3/4, 1/16,
+# 15/16, 1/64, 63/64), so that words of many equal bits, such as a clamp's
+# all-ones corner, occur often: uniform patterns alone took a net that
+# differs only there for an equal one
+DENSITY_STEPS = [(None, 0), (None, 0), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6)]
+
+
 def variable_words(key):
     rng = np.random.default_rng(abs(hash_key(key)) % (2 ** 63) ^ SEED)
-    return rng.integers(0, 2 ** 64, size=WORDS, dtype=np.uint64)
+    raw = rng.integers(0, 2 ** 64, size=(6, WORDS), dtype=np.uint64)
+    words = raw[0].copy()
+    for index in range(WORDS):
+        op, count = DENSITY_STEPS[index % len(DENSITY_STEPS)]
+        if op == "and":
+            words[index] = np.bitwise_and.reduce(raw[:count, index])
+        elif op == "or":
+            words[index] = np.bitwise_or.reduce(raw[:count, index])
+    return words
 
 
 def hash_key(key):
