@@ -45,8 +45,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # A clock-gated unit is built alone first, because no enable behind the rate
 # mux can become a clock gate (SEQ-011). The top then reads its netlist in
-# place of its RTL.
-if {$unit ne ""} {
+# place of its RTL. The FIR is built alone at the block's tap count as well,
+# so that a metal-only change finds its multipliers as the base has them.
+if {$unit eq "bw_fir"} {
+    read_rtl -top $unit -parameter TAPS=$taps -ignore_assertions $env(RTL_FILES)
+} elseif {$unit ne ""} {
     read_rtl -top $unit -ignore_assertions $env(RTL_FILES)
 } else {
     read_rtl -top txcal -parameter TAPS=$taps -ignore_assertions $env(RTL_FILES)

@@ -34,6 +34,9 @@ define synthesize
 	        || { tail -40 $(SYNTH_DIR)/units/$$unit/synth.log; exit 1; }; \
 	    grep -h -E 'SEQ-011' $(SYNTH_DIR)/units/$$unit/synth.log; \
 	done
+	# the FIR's netlist keeps the tap count as a parameter, which the top sets
+	test ! -f $(SYNTH_DIR)/units/bw_fir/bw_fir.v \
+	    || sed -i '0,/);/s//);\n  parameter TAPS = $(TAPS);/' $(SYNTH_DIR)/units/bw_fir/bw_fir.v
 	UNIT= SYNTH_DIR=$(SYNTH_DIR) TAPS=$(TAPS) THREADS=$(SYNTH_THREADS) RTL_FILES="$(TOP_SOURCES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
