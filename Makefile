@@ -29,8 +29,11 @@ BENCH_ARGS  := $(call design_field,["bench"]["plusargs"])
 BENCH_SCALE := $(call design_field,["bench"]["timescale"])
 MACROS      := $(call design_field,["macros"])
 
-# Units whose clock enables become clock gates in synthesis
-GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search phase_delay
+# Units built alone before the top: those whose clock enables become clock
+# gates in synthesis, and the FIR, so that a metal-only change finds its
+# multipliers as the base has them (a flat build of the changed RTL rebuilt
+# them, and the equivalence check could not decide 18 of its products)
+GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search phase_delay bw_fir
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v

@@ -152,6 +152,59 @@ foreach port {clk_wb clk_nb} {
     puts "clock: $port side, [llength $chain] chain buffers removed"
 }
 
+# An SRAM's own clock gate that hangs on the free core clock passes one gate
+# where the SRAMs behind the calibration gate pass two, and the tree builder
+# leaves its single load without a buffer: in the first base layout of
+# release 1.4 the log memory's clock came 0.62 ns before the latest register.
+# One buffer behind such a gate takes up the missing gate's delay.
+proc behind_root_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver getName] eq $::root_mux} {
+            return 0
+        }
+        if {[$driver getName] in $::root_gates} {
+            return 1
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *.u_cg.u_icg [$inst getName]] || [behind_root_gate $inst]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    insert_buffer -net [$gclk getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name clksram_$sram_buffers -net_name clksram_net_$sram_buffers
+    foreach other [$block getInsts] {
+        if {[string match clksram_${sram_buffers}* [$other getName]]} {
+            $other setLocation {*}[$inst getLocation]
+            $other setPlacementStatus PLACED
+        }
+    }
+    puts "clock: [$inst getName] hangs on the free core clock, one buffer behind it"
+    incr sram_buffers
+}
+if {$sram_buffers > 0} {
+    detailed_placement
+}
+
 # =============================================================================
 # Buffer sizes
 # =============================================================================
