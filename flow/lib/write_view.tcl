@@ -25,7 +25,7 @@ array set sram_corner {
     fast  fast_1p32V_m55C
 }
 
-read_db $build/7_eco.odb
+read_db $build/[expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "7_eco"}].odb
 
 # Only this corner is loaded. With both, every model takes the slow corner's
 # clock-to-output, which hides hold misses at the top level.

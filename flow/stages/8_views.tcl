@@ -8,11 +8,14 @@ source $flow/txcal/setup.tcl
 set views $build/views
 file mkdir $views
 
+# The final stage: the ECO round of a full layout, or a metal-only change
+set final [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "7_eco"}]
+
 # =============================================================================
 # Abstract
 # =============================================================================
 
-read_stage 7_eco
+read_stage $final
 write_abstract_lef -bloat_occupied_layers $views/txcal.lef
 
 # =============================================================================
@@ -96,7 +99,7 @@ proc wait_sessions {limit} {
 set all_modes {wideband narrowband shift}
 foreach mode $all_modes {
     start_session openroad $flow_lib/write_constraints.tcl $reports/8_views.$mode.write.log [dict create \
-        CORNER slow DEF $build/7_eco.def SPEF $views/txcal_slow.spef \
+        CORNER slow DEF $build/$final.def SPEF $views/txcal_slow.spef \
         MODE_SDC $views/constraints/$mode.sdc SDC_OUT $views/txcal_$mode.sdc]
 }
 wait_sessions 0
@@ -201,7 +204,7 @@ if {$failed} {
 foreach mode $all_modes {
     foreach corner {slow fast} {
         set figures $reports/8_views.${mode}_$corner
-        set common [dict create ROLE block CORNER $corner DEF $build/7_eco.def \
+        set common [dict create ROLE block CORNER $corner DEF $build/$final.def \
                         SPEF $views/txcal_$corner.spef]
         start_session openroad $flow_lib/port_figures.tcl $figures.block.log [dict merge $common [dict create \
             SDC $views/constraints/$mode.sdc SDC_KIND block FIGURES $figures.block.fig \
