@@ -72,12 +72,16 @@ check-mux:
 	if [ -n "$$failed" ]; then echo "mux: failed in$$failed"; exit 1; fi; \
 	echo "mux: clean in $(words $(CHECK_MODES)) modes at $(words $(MUX_CORNERS)) corners"
 
+# The stages' databases; a metal-only change takes its base's, since it moves
+# no cell
+UTIL_BUILD ?= $(BUILD)
+
 check-util:
 	@mkdir -p $(CHECKS_DIR)
-	@test -f $(BUILD)/1_floorplan.odb || { echo "checks: no database $(BUILD)/1_floorplan.odb"; exit 1; }
+	@test -f $(UTIL_BUILD)/1_floorplan.odb || { echo "checks: no database $(UTIL_BUILD)/1_floorplan.odb"; exit 1; }
 	@status=0; for stage in 1_floorplan 2_place 3_cts 5_route; do \
-	    [ -f $(BUILD)/$$stage.odb ] || continue; \
-	    DATABASE=$(BUILD)/$$stage.odb timeout 600 laypnr -exit scripts/utilization.tcl \
+	    [ -f $(UTIL_BUILD)/$$stage.odb ] || continue; \
+	    DATABASE=$(UTIL_BUILD)/$$stage.odb timeout 600 laypnr -exit scripts/utilization.tcl \
 	        > $(CHECKS_DIR)/util_$$stage.log 2>&1 || status=1; \
 	    grep -h -E '^(FIGURE|utilization)' $(CHECKS_DIR)/util_$$stage.log \
 	        || tail -5 $(CHECKS_DIR)/util_$$stage.log; \
