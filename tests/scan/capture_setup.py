@@ -240,6 +240,10 @@ class Cones:
         if source[0] == "port":
             return frozenset({"port:" + re.sub(r"\[\d+\]$", "", source[1])})
         cell, name = self.netlist.instances[source[1]][:2]
+        if FLOP.match(cell) and not SCAN_FLOP.match(cell):
+            # A plain register: a spare flip-flop that a metal-only change
+            # took, which no chain loads (the block specification, 8.4)
+            return frozenset({"offchain:" + name})
         if FLOP.match(cell):
             tokens = {"domain:" + self.domain_of(source[1])}
             if source[1] in self.stages:
@@ -301,6 +305,8 @@ def unknown_reason(tokens):
             reasons.append(f"latch {name}")
         elif kind in ("undriven", "loop"):
             reasons.append(f"{kind} net")
+        elif kind == "offchain":
+            reasons.append(f"register outside the chains {name}")
     return reasons
 
 
@@ -486,7 +492,15 @@ def main():
     absent = [name for name in named if name not in reference_flops]
     if absent:
         fail(f"{len(absent)} registers have no flop of that name in the reference, first {absent[0]}")
-    extra = sorted(reference_flops - set(named))
+    # Plain registers of the netlist that the reference names too: spare
+    # flip-flops that a metal-only change took and named after its
+    # registers. No chain reaches them, so they are left out, with every
+    # register whose data they reach (by the cones above).
+    plain = {name for cell, name, _ in netlist.instances if FLOP.match(cell) and not SCAN_FLOP.match(cell)}
+    offchain = sorted((reference_flops - set(named)) & plain)
+    if offchain:
+        print(f"capture setup: {len(offchain)} registers outside the chains left out: {', '.join(offchain)}")
+    extra = sorted(reference_flops - set(named) - plain)
     if extra:
         fail(f"{len(extra)} reference flops are on no chain, first {extra[0]}")
 
