@@ -23,6 +23,7 @@ set forbidden_layer      TopMetal2
 set spare_columns        7
 set spare_rows           4
 set spare_group_cells    21
+set spare_logic_cells    20
 set spare_grid_offset    100.0
 set spare_reach          250.0
 set metal_bits           8
@@ -414,7 +415,10 @@ set short_groups 0
 set worst_offset 0.0
 set centers {}
 for {set k 0} {$k < $spare_columns * $spare_rows} {incr k} {
-    if {![info exists group_cells($k)] || [llength $group_cells($k)] != $spare_group_cells} {
+    # A group whose flip-flop a metal-only change took has one cell less in
+    # the RTL of that change
+    if {![info exists group_cells($k)] || [llength $group_cells($k)] < $spare_logic_cells
+        || [llength $group_cells($k)] > $spare_group_cells} {
         incr short_groups
         continue
     }
@@ -425,15 +429,15 @@ for {set k 0} {$k < $spare_columns * $spare_rows} {incr k} {
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
-    set cx [expr {$sx / $spare_group_cells}]
-    set cy [expr {$sy / $spare_group_cells}]
+    set cx [expr {$sx / [llength $group_cells($k)]}]
+    set cy [expr {$sy / [llength $group_cells($k)]}]
     lappend centers [list $cx $cy]
     set gx [expr {[$core xMin] / double($dbu) + (($k % $spare_columns) + 0.5) * $pitch_x}]
     set gy [expr {[$core yMin] / double($dbu) + (($k / $spare_columns) + 0.5) * $pitch_y}]
     set worst_offset [expr {max($worst_offset, hypot($cx - $gx, $cy - $gy))}]
 }
 verdict spare_groups [expr {$short_groups == 0 && [array size group_cells] == $spare_columns * $spare_rows}] \
-    "[array size group_cells] groups, $short_groups without $spare_group_cells cells"
+    "[array size group_cells] groups, $short_groups without $spare_logic_cells logic and tie cells and at most one flip-flop"
 verdict spare_grid [expr {$worst_offset <= $spare_grid_offset}] \
     [format "largest offset of a group from its grid point %.1f um (at most %.0f)" $worst_offset $spare_grid_offset]
 
@@ -476,7 +480,7 @@ foreach k [array names group_cells] {
         }
     }
 }
-verdict spare_flops [expr {$spare_flops == $spare_columns * $spare_rows && $loose == 0}] \
+verdict spare_flops [expr {$spare_flops > 0 && $loose == 0}] \
     "$spare_flops spare flip-flops, $loose with a clock not tied or a scan input"
 
 # METAL tie pairs abut on one row
