@@ -4,7 +4,7 @@
 
 DESIGN        := txcal
 BUILD         := build/$(DESIGN)
-FINAL         := $(BUILD)/7_eco
+FINAL         := $(BUILD)/9_metal
 TAPS          ?= 9
 THREADS       ?= 4
 SYNTH_THREADS ?= 4
@@ -156,7 +156,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds ;
 # The base is rebuilt from its own commit in a folder of its own; the change
 # is mapped onto its spares and routed on the change's layers alone (the block
 # specification, section 8.5).
-BASE_COMMIT := 010dac8
+BASE_COMMIT := 44575e7
 BASE_SRC    := build/base/src
 BASE_BUILD  := $(BASE_SRC)/build/$(DESIGN)
 METAL_DIR   := $(BUILD)/metal
@@ -342,7 +342,8 @@ SIGNOFF_ARGS ?=
 signoff: finish
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); \
 	status=$$?; \
-	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(FINAL).odb CHECK_SPEF=$(FINAL).spef SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(FINAL).odb CHECK_SPEF=$(FINAL).spef SCAN_NETLIST=$(FINAL).v \
+	    UTIL_BUILD=$(BASE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

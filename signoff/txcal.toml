@@ -7,8 +7,19 @@ patience = 3
 
 [files]
 synth = "build/txcal/synth/txcal.v"
-def   = "build/txcal/7_eco.def"
-gds   = "build/txcal/7_eco.gds"
+def   = "build/txcal/9_metal.def"
+gds   = "build/txcal/9_metal.gds"
+
+# ----------------------------------------------------------------------------- metal-only change
+# Release 1.4 is the spare-cell base of commit 44575e7 with STATUS.CLIPPED and
+# METAL 1 added in metal alone (the block specification, section 8.5). make
+# signoff rebuilds that base from its own commit in build/base; files.synth is
+# the changed RTL's synthesis.
+[frozen]
+start  = "build/base/src/build/txcal/7_eco.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on the signed-off base: it joins spares and re-ties a METAL bit on Metal1 to Metal4 and their vias, and leaves the cells, the pins, the outline and the grid's and clock trunks' layers as they were"
 
 # ----------------------------------------------------------------------------- modes
 [[mode]]

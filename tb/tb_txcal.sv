@@ -15,7 +15,7 @@ module tb_txcal;
 
     // METAL field of REVISION in the RTL under test. CLIPPED and CLEAR_CLIP
     // are checked from METAL 1 on and must be absent below it.
-    localparam int EXPECT_METAL = 0;
+    localparam int EXPECT_METAL = 1;
 
     // local registers
     localparam int A_ID         = 'h000;
