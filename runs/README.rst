@@ -42,6 +42,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 21    N=9, 30.6k  7_eco       +0.772 wb  0.000     +0.100    0         0      n/a       gates near the root
 22    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
 23    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
+24    N=9, base   7_eco       +0.868 wb  0.000     +0.112    n/a       n/a    n/a       spare base layouts
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
