@@ -426,7 +426,7 @@ picture: $(FINAL).gds
 power-sources: $(FINAL).gds
 	python3 scripts/power_sources.py $(FINAL).def signoff/power_sources.toml
 
-.PHONY: pictures ir-sweep
+.PHONY: pictures spare-pictures ir-sweep
 
 # Placement by unit and the clock tree, drawn from the routed DEF (committed)
 PICTURE_DEF ?= $(FINAL).def
@@ -439,6 +439,19 @@ pictures:
 	    --placement doc/placement.png --clock doc/clock_tree.png > $(BUILD)/logs/pictures.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/pictures.log; exit 1; }
 	cat $(BUILD)/logs/pictures.log
+
+# Spare groups of the base and the wires of the metal-only change (committed)
+SPARE_BASE_DEF ?= build/base/src/build/txcal/7_eco.def
+SPARE_ECO_DEF  ?= $(FINAL).def
+
+spare-pictures:
+	@mkdir -p $(BUILD)/logs runs/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_pictures.py \
+	    --base $(SPARE_BASE_DEF) --map runs/pictures/spare_map.png \
+	    --eco $(SPARE_ECO_DEF) --nets $(BUILD)/reports/9_metal.nets.txt --patch $(BUILD)/metal/patch.json \
+	    --changes runs/pictures/eco_nets.png > $(BUILD)/logs/spare_pictures.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/spare_pictures.log; exit 1; }
+	cat $(BUILD)/logs/spare_pictures.log
 
 # Static drop at sparser chip grids. Each pitch gets its own feed points and a
 # copy of the sign-off configuration that includes them, so the committed
