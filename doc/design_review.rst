@@ -139,20 +139,22 @@ sections 2.7, 8.4 and 8.5). The findings below come from working cases through
 the specification changes, the RTL of the base and of the change, and the ECO
 stage's scripts as they stand in the working tree, before the base layout is
 accepted. The first layout of the base in the working build, stages 1 to 6
-with no run record yet, was read for the places of the units and spares, the
-tie nets and the clock latency after the tree step. Nothing was simulated for
-this review, and none of the checks named under "Covered by" has run on these
-changes. Numbers count within this section, so a citation names the release
-(the design review record, release 1.4, R1).
+with no run record at the time, was read for the places of the units and
+spares, the tie nets and the clock latency after the tree step. The table was
+written before the RTL and the layout of the release were complete. The
+outcome below it was added after runs 25 and 27, the sign-off runs of the base
+(commit 44575e7) and of release 1.4 (commit 187658c) from a clean clone.
+Numbers count within this section, so a citation names the release (the
+design review record, release 1.4, R1).
 
-The table gives each case, its severity, the proposed fix and the check that
-should cover it. Rows marked sound were worked through and need no change
-beyond the check named.
+The table gives each case, its severity, the proposed fix, the check that
+should cover it and the status after run 27. Rows marked sound were worked
+through and need no change beyond the check named.
 
 =====  ==========================================  ========  ==========================================  ==========================================  ======
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by                                  Status
 =====  ==========================================  ========  ==========================================  ==========================================  ======
-R1     The ECO RTL keeps the 28 groups as they     serious   Section 8.5 states that the ECO RTL names   Sign-off rtl, equiv and gatesim on the ECO  open
+R1     The ECO RTL keeps the 28 groups as they     serious   Section 8.5 states that the ECO RTL names   Sign-off rtl, equiv and gatesim on the ECO  closed
        are and adds env_clip_q and clipped as                the spares it takes. spare_group gets a     layout. The scan capture check on the ECO
        registers of their own, while the layout              parameter that hands its flip-flop to the   netlist, with patterns that load a clamped
        carries them on two spare flip-flops. The             logic through ports (D, reset, Q), and      Horner word and a pending CLEAR_CLIP.
@@ -165,7 +167,7 @@ R1     The ECO RTL keeps the 28 groups as they     serious   Section 8.5 states 
        takes its expected values from a
        synthesized netlist with the same
        mismatch.
-R2     After the stitch, the Q of every spare      serious   Section 8.5 states that a change rewires    The ECO stage's own checks. The scan shift  open
+R2     After the stitch, the Q of every spare      serious   Section 8.5 states that a change rewires    The ECO stage's own checks. The scan shift  closed
        flip-flop drives the scan input of the                only D and RESET_B of a spare flip-flop     check on the ECO netlist, with the chain
        next register in its chain, so it is                  and adds its new loads to the existing Q    lengths of the base. Sign-off routing and
        unread only in functional mode (block                 net. The stage fails when a base net loses  lvs.
@@ -175,7 +177,7 @@ R2     After the stitch, the Q of every spare      serious   Section 8.5 states 
        scan input without a driver. The stage
        checks only the taken spares' inputs and
        the new nets, so it does not see the cut.
-R3     RESET_B of a taken flip-flop must come      serious   The stage takes RESET_B from the            Sign-off rtl and equiv (resets) on the ECO  open
+R3     RESET_B of a taken flip-flop must come      serious   The stage takes RESET_B from the            Sign-off rtl and equiv (resets) on the ECO  closed
        from core_reset_n as its synchronizer                 core_reset_n net that the RTL names, and    layout. The scan shift check on the ECO
        gives it, released in scan mode, and not              simulates the signatures of reset and       netlist. The ECO stage's own report.
        from core_rst_n or from the bridge's core             clock pins with scan_mode free. Its report
@@ -187,7 +189,7 @@ R3     RESET_B of a taken flip-flop must come      serious   The stage takes RES
        core_reset_n carry the same values. A
        reset taken ahead of the scan release
        would reset the register during shift.
-R4     The patch cuts the new logic at base nets   serious   The base Farrow drives its clamp mux from   Dry run of the ECO stage's patch on the     open
+R4     The patch cuts the new logic at base nets   serious   The base Farrow drives its clamp mux from   Dry run of the ECO stage's patch on the     closed
        that already compute a node of it. The                named clamp nets (low and high), held       base layout, with its figures in a run
        clamp condition exists in the base only               through synthesis and dont_touch in the     record. The ECO stage's own checks.
        inside the output mux of env_out, and the             layout like the tie nets. Before the base
@@ -202,7 +204,7 @@ R4     The patch cuts the new logic at base nets   serious   The base Farrow dri
        um. req_new AND cmd_ok and the STATUS
        decode of the bridge may be missing as
        well.
-R5     The Farrow's output registers and the       serious   The reach applies to each pin: every pin    The ECO stage's own timing report.          open
+R5     The Farrow's output registers and the       serious   The reach applies to each pin: every pin    The ECO stage's own timing report.          partly
        bridge's core half lie about 900 um apart             of a spare lies within 400 um of the pin    Sign-off slack, electrical and routing on
        in the working base layout, and clip_set              that it connects. A spare buf_4 drives      the ECO layout.
        must span that on Metal2 to Metal4, which             every new net longer than 300 um. The
@@ -216,7 +218,7 @@ R5     The Farrow's output registers and the       serious   The reach applies t
        hold repair has only buf_4 and inverter
        pairs, while the tree step of the working
        base layout inserted 711 hold buffers.
-R6     The sign-off configuration has no frozen    serious   A frozen section with the base database as  Sign-off frozen on the ECO layout. The ECO  open
+R6     The sign-off configuration has no frozen    serious   A frozen section with the base database as  Sign-off frozen on the ECO layout. The ECO  closed
        section, so the frozen check has nothing              start, keeping base_layers, pins,           stage's own layer check. The base's run
        to judge, and a base rebuilt from the same            pin_order, outline and clock_tree, on the   record.
        sources need not equal the one that was               layers Metal1 to Metal4 and Via1 to Via3.
@@ -227,7 +229,7 @@ R6     The sign-off configuration has no frozen    serious   A frozen section wi
        Metal5 or TopMetal1 (the signal layers are
        Metal2 to TopMetal1) loses those segments,
        which section 8.5 freezes.
-R7     In the working base netlist each METAL bit  serious   The spare step legalizes the pairs and      Run revision on each tie-flipped copy,      open
+R7     In the working base netlist each METAL bit  serious   The spare step legalizes the pairs and      Run revision on each tie-flipped copy,      partly
        goes from its tielo into a read mux gate              then fixes their placement, and the flow's  expecting 0x00000100 with that bit set.
        as a plain net (bit 0 into an a221oi).                last stage checks that each pair is         The flow's pair check. The ECO stage's own
        Nothing holds it so. Synthesis or the                 adjacent and that each bit's net still      checks.
@@ -239,7 +241,7 @@ R7     In the working base netlist each METAL bit  serious   The spare step lega
        step put the two cells of pair 6 on
        different rows and left 2.4 um between
        those of pair 7.
-R8     The 28 spare flip-flops on the core clock   serious   Both are measured on the base layout        The project's clock script in every mode.   open
+R8     The 28 spare flip-flops on the core clock   serious   Both are measured on the base layout        The project's clock script in every mode.   closed
        lie all over the core, so the free tree,              before the change is built. If insertion    The idle and narrowband idle cases of the
        which served the always-running units,                passes 2.7 ns or the spares cost more than  power by use case on the base layout. A
        must now reach every corner. After the                0.2 mW in idle, the core spare flip-flops   run record.
@@ -252,7 +254,7 @@ R8     The 28 spare flip-flops on the core clock   serious   Both are measured o
        idle power, against release 1.3's 1.58 and
        1.22 mW and the target of 2.5 mW. Section
        8.4 leaves both figures open.
-R9     Section 2.7 names only the first words at   minor     Section 2.7 names both cases: for i < 0     Run clip at tau 2047 with a burst whose     open
+R9     Section 2.7 names only the first words at   minor     Section 2.7 names both cases: for i < 0     Run clip at tau 2047 with a burst whose     closed
        tau < 0 among clamped words with tx_valid             the first -i envelope words of a burst,     only clamp is its last word, and at tau
        = 0. From tau = 1024 on (i = 1) the phase             for i = 1 the last one.                     -2048 with one whose only clamps are its
        leads the envelope by one cycle, so the                                                           first two words.
@@ -260,7 +262,7 @@ R9     Section 2.7 names only the first words at   minor     Section 2.7 names b
        with tx_valid = 0, and its clamp, often
        the overshoot at the end of a burst, does
        not set CLIPPED. The RTL behaves so.
-R10    The interface specification lists a clamp   minor     The run moves one clamped word over -3 to   Run clip. The model's own checks.           open
+R10    The interface specification lists a clamp   minor     The run moves one clamped word over -3 to   Run clip. The model's own checks.           partly
        in the cycle of a clear, yet the clip run             +3 core cycles around the edge at which
        as drafted clears while every word clamps             the clear lands, read from the bridge in
        and notes that the cycle of the clear                 the RTL, and expects the flag clear for
@@ -269,12 +271,12 @@ R10    The interface specification lists a clamp   minor     The run moves one c
        CLEAR_CLIP with COMMIT during a run, which            run goes on) and with COMMIT during a run
        section 9 names.                                      (ERROR, the flag stays). The model's
                                                              checks take the same sweep.
-R11    The rule for firmware, that CLIPPED and     minor     The interface specification and the         Run revision (the value). The text.         open
+R11    The rule for firmware, that CLIPPED and     minor     The interface specification and the         Run revision (the value). The text.         closed
        CLEAR_CLIP exist from METAL = 1, ignores              integration notes state the rule as BASE >
        BASE. A later base with METAL = 0 that                1, or BASE = 1 and METAL >= 1, and section
        carries the flag would read as lacking it.            8.4 states that a new base carries the
                                                              changes of the metal revisions before it.
-R12    Several sentences are wrong or incomplete.  minor     The sentences and the comment are           The text.                                   open
+R12    Several sentences are wrong or incomplete.  minor     The sentences and the comment are           The text.                                   closed
        The integration notes say that CLEAR_CLIP             corrected.
        clears the flag with COMMIT also during a
        run, which is answered ERROR, and that
@@ -301,7 +303,7 @@ R13    clear_clip is formed from req_new, whose    minor     clear_clip also tak
        shadow load shares this pattern, and
        sign-off's crossing check does not judge
        reset domains.
-R14    Sign-off does not yet see the new runs and  minor     design.json lists both runs within the 40   Sign-off bench, gatesim, mutants, coverage  open
+R14    Sign-off does not yet see the new runs and  minor     design.json lists both runs within the 40   Sign-off bench, gatesim, mutants, coverage  closed
        cells. design.json lists neither revision             s of all runs. The expected METAL comes     and structure on the base and on the ECO
        nor clip among the bench's runs, so the               from a plusarg that design.json sets.       layout.
        bench and gatesim checks skip them. The               spare_group is kept out of mutants and
@@ -310,7 +312,7 @@ R14    Sign-off does not yet see the new runs and  minor     design.json lists b
        different bench files. Mutants drawn in               spares' constant outputs, if any, gets
        spare_group survive because no spare                  allow rows.
        output is read, and its nets never toggle.
-R15    Clear while the live clock is stopped, and  sound     None.                                       Run clip (a clear 40 edges after the last   open
+R15    Clear while the live clock is stopped, and  sound     None.                                       Run clip (a clear 40 edges after the last   closed
        a clamp and a clear in the same cycle.                                                            burst), with the same-cycle sweep of R10.
        clipped and env_clip_q run on the free
        core clock, and clear_clip needs no live
@@ -318,7 +320,7 @@ R15    Clear while the live clock is stopped, and  sound     None.              
        AND NOT clear_clip), so the clamp wins in
        the cycle of the clear, as section 2.7 and
        the interface specification state.
-R16    The free-clock argument for env_clip_q.     sound     None. The gating rule already implies it,   The gating-rule check at N = 5, 7 and 9,    open
+R16    The free-clock argument for env_clip_q.     sound     None. The gating rule already implies it,   The gating-rule check at N = 5, 7 and 9,    closed
        drain_left loads 17 on the edge after the             and the gating-rule check adds tx_valid =   with a fault that removes the drain term.
        last valid sample enters and counts to 0,             0 at every blocked edge as an item of its
        so the live gate passes edges 1 to 18. The            own.
@@ -330,7 +332,7 @@ R16    The free-clock argument for env_clip_q.     sound     None. The gating ru
        edge, and at every passed edge env_clip_q
        and env_out load from the same horner3, in
        step with env_valid.
-R17    CLEAR_CLIP with a CMD answered ERROR, with  sound     None.                                       Runs clip and revision, and the cases of    open
+R17    CLEAR_CLIP with a CMD answered ERROR, with  sound     None.                                       Runs clip and revision, and the cases of    closed
        COMMIT, and alone. clear_clip is req_new                                                          R10.
        AND cmd_ok AND bit 5, and ERROR is
        cmd_write AND NOT cmd_ok, so a refused CMD
@@ -338,33 +340,33 @@ R17    CLEAR_CLIP with a CMD answered ERROR, with  sound     None.              
        is outside cmd_search, so alone it raises
        no command, and on the base the bridge
        reads bits 0 to 4 only.
-R18    A rate change while the flag is set. The    sound     None.                                       Run clip (clamped words before a change,    open
+R18    A rate change while the flag is set. The    sound     None.                                       Run clip (clamped words before a change,    closed
        core clock stops during the hand-over and                                                         the flag across a change).
        clipped holds. The flush sets out_valid to
        0, so a clamped word cut by it has
        tx_valid = 0 in the cycle in which
        env_clip_q holds its clamp.
-R19    Resets. clipped is reset by core_reset_n    sound     None, apart from R13.                       Run clip (each reset), runs reset_core and  open
+R19    Resets. clipped is reset by core_reset_n    sound     None, apart from R13.                       Run clip (each reset), runs reset_core and  closed
        alone, so hresetn keeps it. ans_rdata,                                                            reset_host.
        reset by hresetn only, holds the last
        answer until the next read, which loads it
        from clipped anew. A core_rst_n that
        catches a STATUS read ends it with ERROR,
        as for core_ready and run_active.
-R20    Crossings. clipped stays in the core        sound     None.                                       Sign-off crossings on the ECO layout.       open
+R20    Crossings. clipped stays in the core        sound     None.                                       Sign-off crossings on the ECO layout.       closed
        domain and reaches hclk only in ans_rdata
        under the answer toggle, and send_wdata[5]
        reaches clipped only under req_new. The
        existing qualified entries for ans_rdata
        and send_wdata cover both.
-R21    The REVISION read path. The word is a       sound     None, apart from R7.                        Runs revision and ahb.                      open
+R21    The REVISION read path. The word is a       sound     None, apart from R7.                        Runs revision and ahb.                      closed
        constant on the hclk side with no reset,
        word 21 is added to the slave's local
        decode, a write is ignored and answered
        OKAY, and 0x58 and 0x5C still answer
        ERROR. As a local register it reads also
        while core_rst_n is held.
-R22    The clamp condition and both ends. horner3  sound     None.                                       Run clip (exact words, clamps at both ends  open
+R22    The clamp condition and both ends. horner3  sound     None.                                       Run clip (exact words, clamps at both ends  closed
        holds r3[16:1], and the cubic Lagrange                                                            at tau -2048 and 2047). The model's own
        gain of at most 1.25 on a 16-bit FIR word                                                         checks.
        keeps r3 within 40,960, so env_clamp, the
@@ -374,7 +376,7 @@ R22    The clamp condition and both ends. horner3  sound     None.              
        4095 do not set the flag. tau shifts only
        values and tx_valid, not the step between
        env_clip_q and env_valid.
-R23    The spares on the base. The four tielo of   sound     None.                                       The spare step's count in the layout log.   open
+R23    The spares on the base. The four tielo of   sound     None.                                       The spare step's count in the layout log.   closed
        a group take 8, 8, 8 and 6 loads (7 in the                                                        The scan shift and capture checks on the
        north row), the groups hold 567 cells, and                                                        base. The ECO stage's own checks, with
        the half diagonal of a grid cell is 212 um                                                        sign-off routing and lvs.
@@ -395,3 +397,95 @@ and idle power of the spares, with a gate for them if either is too high (R8).
 Before the ECO stage runs, the ECO RTL and section 8.5 change for R1 to R3, and
 the stage takes the reach and timing rules of R5. R9 to R14 change text, the
 testbench and the sign-off settings before sign-off.
+
+2.1 Outcome
+-----------
+
+R1 was fixed in another way than proposed. spare_group has a FLOP parameter,
+and the RTL of the change sets SPARE_FLOPS_TAKEN for groups 16 and 17, so
+those two flip-flops leave the spare groups of the changed RTL. The ECO stage
+renames the two taken spares to the names of the new registers
+(env_clip_q$_DFF_PP0_ and u_cdc_bridge.clipped$_DFF_PP0_), and the mapping
+stops when the changed RTL still holds a taken spare flip-flop. Sign-off equiv
+and rtl pass on release 1.4 (run 27). R1 is closed.
+
+R2 does not arise. The spare flip-flops have their clocks tied and are not
+scan registers, so no chain passes through them and the ECO stage never
+rewires a chain (block specification, section 8.4). The spare_flops target of
+the floorplan check holds this, and the floorplan check passes in runs 25 and
+27. The taken flip-flops stay outside the chains as well, which is listed as a
+limit of the scan test because its capture leaves them and ans_rdata[4] out.
+R2 is closed, with the limit listed.
+
+R3 was fixed. The mapping now simulates with every input free (scan_en and
+scan_mode included), so a net that differs from the reset in scan mode cannot
+stand in for it. Sign-off rtl and equiv, the checks that the table names for
+it, pass on release 1.4 (run 27). R3 is closed.
+
+R4 was handled in another way, because the base has no named clamp nets. The
+mapping cuts the clamp cone where base nets of the same signature exist. Its
+first version drew uniform random patterns and took a net that differs only at
+an all-ones corner, and sign-off's equiv then found the next state of
+env_clip_q different. The patterns are now drawn at eight densities of ones,
+and equiv passes (run 27). Dry runs on the base were made before the base
+was accepted. R4 is closed.
+
+R5 is partly closed. Each group gained an sg13g2_dlygate4sd3_1, so a hold
+repair can use spares. The reach of 400 um is still measured from the
+centroid of the pins that a gate joins, not per pin, and no buf_4 is forced
+onto long nets. The stage reports setup and hold slack through every changed
+net at the slow and fast corners but does not fail on it. Sign-off's slack and
+electrical checks do fail on it, and they pass in run 27. The ECO record (run
+26) gives the routed length of each changed net and the worst slack through
+them. R5 is closed for timing, through sign-off, and stays open for a reach
+rule per pin.
+
+R6 was fixed. The sign-off configuration has a frozen section. The base is
+rebuilt from its commit in build/base, its routed DEF is the start, and
+base_layers, pins, pin_order, outline, ports and the layers Via4 to TopMetal2
+are kept. The ECO stage routes the nets that it touches on Metal2 to Metal4
+within the design's layer range, and the mapping rewires no base net that
+reaches above Metal4. Frozen passes with no change to the kept items or to the
+six layers (run 27). R6 is closed.
+
+R7 was fixed for placement. Each METAL pair is placed side by side on a row
+and fixed (FIRM) before legalization. The metal_pairs target of the floorplan
+check, which runs in CI, checks that all eight pairs abut, and it was seen to
+fail on a DEF with one tiehi moved. The floorplan check passes in runs 25 and
+27. The proposed check that flips each tie in turn and runs the REVISION steps
+was not built. R7 is closed for placement and stays open for the flip check.
+
+R8 was fixed in another way. The clocks of the spare flip-flops are tied, so
+they load no tree. An earlier layout with them on the free clock read 0.700 ns
+of skew (run 24). On the base the spares draw 0.081 uW of leakage in
+sign-off's power (run 25). Clock insertion is 2.641 ns against the limit of
+2.7 ns. R8 is closed.
+
+R9 was fixed in the block specification, section 2.7. R9 is closed.
+
+R10 is partly closed. The clip run covers CLEAR_CLIP alone during a run and
+CLEAR_CLIP with COMMIT during a run, and it passes in run 27. A clamp in the
+very cycle of the clear cannot be observed at the ports and is not checked by
+the testbench (the testbench README, open points). R10 stays open for the
+case in the same cycle.
+
+R11 was fixed in the interface specification and the integration notes
+(BASE = 1 and METAL >= 1). R11 is closed.
+
+R12 was fixed in the documents. R12 is closed.
+
+R13 was not changed. clear_clip still takes req_new without the core half's
+reset, and the shadow load has had the same pattern since release 1.3. R13
+stays open and is listed.
+
+R14 landed in part as proposed. design.json lists the clip run, and the
+REVISION steps open the ahb run, because the sign-off command takes at most
+twelve runs. EXPECT_METAL stays a constant of the testbench (0 on the base, 1
+from release 1.4) rather than a plusarg. Sign-off's mutants and coverage pass
+with no exclusions for spare_group (runs 25 and 27), and structure passes with
+no allow rows for the spares. R14 is closed, with the constant noted.
+
+R15 to R23 were sound and needed no change. Sign-off's bench clip and ahb
+runs, gatesim, equiv, rtl, crossings and the floorplan check cover them, and
+these passed in runs 25 and 27. No result is recorded here for the other
+checks that the table names for these rows. R15 to R23 are closed.
