@@ -334,30 +334,38 @@ reference registers written out.
 ====================
 
 The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
-is listed below. Each figure is measured by ``make power-cases`` on the routed
-layout of release 1.3 (run 21, attempt L6; routed DEF SHA-256 b5955acdddc2,
-signed off in run 22), with its extracted parasitics, the mode's port drivers
-and loads, and the activity of a simulation of the routed netlist in that case.
-The run record "Power by use case" gives the method, and the power record of
-release 1.3 the figures of this layout. Release 1.1's figures (run 17) are
-given beside them.
+is listed below. Each total is measured by ``make power-cases`` on the routed
+layout of release 1.4 in run 27 (a clean clone of commit 187658c, routed DEF
+9_metal.def SHA-256 prefix 7d3390400073), with its extracted parasitics, the
+mode's port drivers and loads, and the activity of a simulation of the routed
+netlist in that case. The clock network and the leakage were read on the base
+in run 25 (commit 44575e7, routed DEF 7_eco.def prefix 2d0784a47ef3), whose
+clock tree cells the change keeps. The run record "Power by use case" gives the
+method. Release 1.3's figures (run 22) and release 1.1's (run 17) are given
+beside them, and the last column compares release 1.4 with release 1.1.
 
-===========  ==============================================  ==========  ===============  ============  ===========
-Case         Activity                                        Total (mW)  Clock network    Release 1.1   Change
-                                                                         (mW, share)      (mW)
-===========  ==============================================  ==========  ===============  ============  ===========
-calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.25       14.35 (34.8%)    40.88         +0.9%
+===========  ==============================================  ===========  ===============  ===========  ===========  =========
+Case         Activity                                        Total (mW)   Clock network,   Release 1.3  Release 1.1  Change
+                                                                          base (mW,        (mW)         (mW)         from 1.1
+                                                                          share)
+===========  ==============================================  ===========  ===============  ===========  ===========  =========
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.142       14.469 (35.2%)   41.25        40.88        +0.6%
              loopback feedback, random modem samples and
              AHB polling, wideband (the sign-off workload)
-live, wb     a random sample at every clk_wb edge, no        11.98       5.26 (43.9%)     13.60         -11.9%
+live, wb     a random sample at every clk_wb edge, no        11.800       5.242 (44.6%)    11.98        13.60        -13.2%
              calibration
-live, nb     a random sample at every clk_nb edge, no        8.58        3.67 (42.8%)     9.65          -11.2%
+live, nb     a random sample at every clk_nb edge, no        8.464        3.648 (43.3%)    8.58         9.65         -12.3%
              calibration
-idle, wb     all clocks running, wideband, no samples, no    1.58        1.57 (99.5%)     7.57          -79.1%
+idle, wb     all clocks running, wideband, no samples, no    1.548        1.530 (99.5%)    1.58         7.57         -79.6%
              calibration, no AHB transfer
-idle, nb     the same in narrowband                          1.22        1.21 (99.3%)     5.21          -76.6%
-leakage      static power in the idle state                  0.0085      none             0.0085
-===========  ==============================================  ==========  ===============  ============  ===========
+idle, nb     the same in narrowband                          1.189        1.174 (99.3%)    1.22         5.21         -77.2%
+leakage      static power in the idle state                  0.0086       none             0.0085       0.0085
+                                                             (base)
+===========  ==============================================  ===========  ===============  ===========  ===========  =========
+
+On the base the totals were 41.117, 11.757, 8.434, 1.538 and 1.182 mW in the
+same order (run 25), so the change adds at most 0.043 mW, in the live
+wideband case.
 
 Between bursts the live path stops 18 core edges after its last sample and
 the calibration units stop while none of them is enabled (block
@@ -378,9 +386,9 @@ scan_clk tree took 0.06 mW on release 1.0's layout. The SRAMs draw only leakage
 outside calibration, because their clocks sit behind the calibration units'
 clock gates.
 
-The calibration case equals the sign-off command's 41.257 mW on the same
-layout within 0.01%. Release 1.0 drew 51.98 mW in calibration, 18.75 and
-13.47 mW live and 12.62 mW idle (run 11).
+The calibration case equals the sign-off command's 41.145 mW on the same
+layout within 0.01% (run 27). Release 1.0 drew 51.98 mW in calibration, 18.75
+and 13.47 mW live and 12.62 mW idle (run 11).
 
 9. Firmware notes
 =================
@@ -424,20 +432,26 @@ The spares of the base, and those left after the metal-only change of release
 =====================  ==========  ====================
 Cell                   Base        Left after 1.4
 =====================  ==========  ====================
-sg13g2_nand2_1         56          TBD
-sg13g2_nor2_1          56          TBD
-sg13g2_inv_1           56          TBD
-sg13g2_nand3_1         28          TBD
-sg13g2_and2_1          28          TBD
-sg13g2_or2_1           28          TBD
-sg13g2_a21oi_1         28          TBD
-sg13g2_o21ai_1         28          TBD
-sg13g2_xor2_1          28          TBD
-sg13g2_mux2_1          28          TBD
-sg13g2_buf_4           28          TBD
-sg13g2_dlygate4sd3_1   28          TBD
-sg13g2_dfrbp_1         28          TBD
+sg13g2_nand2_1         56          54
+sg13g2_nor2_1          56          53
+sg13g2_inv_1           56          50
+sg13g2_nand3_1         28          28
+sg13g2_and2_1          28          25
+sg13g2_or2_1           28          27
+sg13g2_a21oi_1         28          26
+sg13g2_o21ai_1         28          27
+sg13g2_xor2_1          28          28
+sg13g2_mux2_1          28          28
+sg13g2_buf_4           28          28
+sg13g2_dlygate4sd3_1   28          28
+sg13g2_dfrbp_1         28          26
+total                  448         428
 =====================  ==========  ====================
+
+The change of release 1.4 takes 20 spares, listed in the block
+specification, section 8.5, so 428 of the 448 logic cells and flip-flops are
+left. The 140 tie cells of the groups (112 sg13g2_tielo and 28 sg13g2_tiehi)
+all still tie spare inputs.
 
 The METAL tie pairs are not used up, since every change re-ties the bits that
 its new count needs.

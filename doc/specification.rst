@@ -746,24 +746,26 @@ limit                                                    2.70
 The sizing and the register gating of release 1.1 and the root gates of
 release 1.3 changed the tree as below. Release 1.0 is run 11, release 1.1 run
 17 and release 1.3 run 21's attempt L6, signed off in run 22 (the power
-breakdowns of each release, the project's clock script in every mode). Clock
-network power is that of the tree's buffers and muxes, without the clock
-gates, on the workload at the typical corner.
+breakdowns of each release, the project's clock script in every mode). Release
+1.4 is the base of run 25, whose tree the metal-only change of run 27 keeps,
+and only the clock script's figures are recorded for it. Clock network power
+is that of the tree's buffers and muxes, without the clock gates, on the
+workload at the typical corner.
 
-==========================================  ===============  ===============  ===============
-Tree                                        Release 1.0      Release 1.1      Release 1.3
-==========================================  ===============  ===============  ===============
-sg13g2_buf_16                               299              48               35
-sg13g2_buf_8                                218              205              171
-sg13g2_buf_4                                233              191              488
-sg13g2_buf_2                                0                286              39
-clock gates (sg13g2_slgcp_1)                289              323              325
-clock network power                         9.67 mW          5.20 mW          5.41 mW
-clock gate power                            1.42 mW          1.00 mW          0.99 mW
-insertion, wideband / narrowband / shift    2.619 / 2.597    2.519 / 2.501    2.603 / 2.574
-                                            / 2.522 ns       / 2.437 ns       / 2.478 ns
-skew, each mode                             0.414 ns         0.481 ns         0.462 ns
-==========================================  ===============  ===============  ===============
+==========================================  ===============  ===============  ===============  ===============
+Tree                                        Release 1.0      Release 1.1      Release 1.3      Release 1.4
+==========================================  ===============  ===============  ===============  ===============
+sg13g2_buf_16                               299              48               35               \-
+sg13g2_buf_8                                218              205              171              \-
+sg13g2_buf_4                                233              191              488              \-
+sg13g2_buf_2                                0                286              39               \-
+clock gates (sg13g2_slgcp_1)                289              323              325              \-
+clock network power                         9.67 mW          5.20 mW          5.41 mW          \-
+clock gate power                            1.42 mW          1.00 mW          0.99 mW          \-
+insertion, wideband / narrowband / shift    2.619 / 2.597    2.519 / 2.501    2.603 / 2.574    2.641 / 2.626
+                                            / 2.522 ns       / 2.437 ns       / 2.478 ns       / 2.513 ns
+skew, each mode                             0.414 ns         0.481 ns         0.462 ns         0.512 ns
+==========================================  ===============  ===============  ===============  ===============
 
 In release 1.1 skew rose by 67 ps: the bridge's load gate and the hclk gates
 put a gated branch with a tree of its own where free branches were before, and
@@ -772,6 +774,12 @@ second gate level costs 84 ps of insertion against release 1.1 and leaves 97
 ps to the limit, while the single buffer behind each unit gate gives back 19
 ps of skew. The 313 sg13g2_buf_4 behind the unit gates are most of the new
 count of that cell, and the tree's power on the workload rises by 0.21 mW.
+
+Release 1.4 aimed at 2.55 ns of insertion and missed it. The clock script reads
+2.641 ns in wideband and 0.512 ns of skew on the base (run 25) and on the
+metal-only change (run 27) alike, within the limits. Run 24 gives the attempts
+and the cause: the calibration branch is the deepest in the tree, and the
+builder balances every other branch against it.
 
 A placed trunk was built twice, up the west channel (run 2) and with every tap
 three cells behind the mux (run 9). Both came later than the tree builder's
@@ -798,18 +806,21 @@ workload's power.
 
 The block's power on the sign-off workload at the typical corner is at most
 42.0 mW (a goal of the locked limits), release 1.1's 40.88 mW with 3% of room.
-Release 1.3 draws 41.26 mW there (run 22), 0.9% above release 1.1 (run 17) and
-against 51.98 mW at release 1.0, with a static drop of 0.120% on VDD and 0.112%
-on VSS. The clock tree is sized for its loads (section 8.1), the bridge,
-register bank and phase delay load their words behind clock gates, the
+Release 1.4 draws 41.145 mW there (run 27) and its base 41.121 mW (run 25),
+against 41.26 mW in release 1.3 (run 22), 40.88 mW in release 1.1 (run 17) and
+51.98 mW in release 1.0. The worst static drop of release 1.4 is 0.111% (run
+27), against 0.120% on VDD and 0.112% on VSS in release 1.3. The clock tree is
+sized for its loads (section 8.1), the bridge, register bank and phase delay
+load their words behind clock gates, the
 capture, accumulator and bin registers load only when their data is used, a
 twiddle read of the word the macro output holds is skipped (section 5), and
 the live path and the calibration units stop at the root between uses
-(section 8.3). With all clocks running and no samples, run or transfer, the
-block draws 1.58 mW in wideband and 1.22 mW in narrowband, against 7.57 and
-5.21 mW in release 1.1 and the target of 2.5 mW; live, it draws 11.98 and
-8.58 mW against 13.60 and 9.65 mW. The integration notes give the power of
-each use case.
+(section 8.3). With all clocks running and no samples, run or transfer,
+release 1.4 draws 1.548 mW in wideband and 1.189 mW in narrowband (run 27),
+against the target of 2.5 mW, 1.58 and 1.22 mW in release 1.3 and 7.57 and
+5.21 mW in release 1.1. Live, it draws 11.800 and 8.464 mW, against 11.98 and
+8.58 mW in release 1.3 and 13.60 and 9.65 mW in release 1.1. The integration
+notes give the power of each use case.
 
 8.3 Gates near the root
 -----------------------
@@ -1081,7 +1092,11 @@ other cell's output is unread. A metal-only change sets or clears a bit by
 moving its loads to the other cell of its pair. On the base every bit comes
 from its tielo.
 
-The spares draw leakage only. Their leakage on the base layout is TBD.
+The spares draw leakage only. On the base layout the 588 spare cells draw
+0.081 uW and the METAL pairs 0.001 uW, in sign-off's power at the typical
+corner (run 25). Idle in wideband, the base draws 1.538 mW (run 25) and
+release 1.4 1.548 mW (run 27). The base's clock insertion is 2.641 ns (section
+8.1).
 
 8.5 Metal-only change
 ---------------------
@@ -1093,14 +1108,43 @@ of its own on the routed base database, apart from the hold repair that ends
 every full layout.
 
 The stage compares the netlist that synthesis makes of the changed RTL with
-the base netlist. Registers that the base lacks, and registers whose next
-state differs, are the targets. The logic ahead of each target is traced back
-until it meets a net of the base that already computes the same function or
-its complement, and only the logic inside that cut is built from spares. Each
-of its gates takes the nearest free spare of its kind. Each new register takes
-a spare flip-flop, whose data and reset are joined to the new logic and whose
-clock pin joins a leaf as section 8.4 states. The stage then moves the loads
-of METAL[0] from the tielo to the tiehi of its pair.
+the base netlist. Both are simulated on the same random values of every
+register, macro output and input port, and a net's values over all patterns
+are its signature. The patterns are drawn at eight densities of ones, from
+1/64 to 63/64, so that words of many equal bits, such as the all-ones corner
+of a clamp, occur often. With uniform patterns alone the mapping took a base
+net that differs from the clamp condition only at that corner for an equal
+one, and sign-off's equivalence check then found the next state of env_clip_q
+different.
+
+Registers that the base lacks, and registers whose next state differs, are
+the targets. A register whose next state changes keeps its old input where
+the new one is that input combined with a small term: an OR with a net or
+with an AND of two or three nets, an AND with a net, or an XOR. Only the term
+is then built, and one gate joins it to the old input. In release 1.4
+u_cdc_bridge.ans_rdata[4] keeps its old input through one sg13g2_or2_1, with
+a term of one sg13g2_and2_1 and one sg13g2_inv_1. For such a term, and for
+every other target, the logic ahead is traced back until it meets a net of the
+base that already computes the same function or its complement, and only the
+logic inside that cut is built from spares. Each of its gates takes the nearest free spare of
+its kind. Each new register takes a spare flip-flop, whose data and reset are
+joined to the new logic and whose clock pin joins a leaf as section 8.4
+states. The stage then moves the loads of METAL[0] from the tielo to the
+tiehi of its pair.
+
+The changed RTL leaves out the spare flip-flops that the change takes. Each
+spare group has a parameter for its flip-flop, and SPARE_FLOPS_TAKEN in the
+top level marks the groups whose flip-flop a change has taken, groups 16 and
+17 in release 1.4. The synthesis of the changed RTL then matches the layout,
+in which the two flip-flops carry the new registers' names, and the mapping
+stops if the changed RTL still holds a spare flip-flop that it takes.
+
+The FIR is built alone in synthesis, as the units with clock gates are, so
+that the synthesis of the changed RTL keeps the FIR's multipliers as the base
+has them. The equivalence of the changed layout with the changed RTL depends
+on it. A flat build of the changed RTL rebuilt the multipliers (6,740 cells
+against 6,860 in the base), and sign-off's equivalence check then left 18 of
+the FIR's registers undecided (run 24).
 
 A spare further than 400 um from the centroid of the pins that it joins is
 never taken, and the stage fails when no free spare of a needed kind lies
@@ -1109,25 +1153,75 @@ because only register inputs are mapped, and so is a patch of more than 80
 gates. Timing can be repaired only with spares (buffers for setup, the delay
 cells for hold), because a new or resized cell would change the base layers.
 The stage reports the setup slack at the slow corner and the hold slack at the
-fast corner through every net that it touched. The spares that release 1.4
-takes, by kind and distance, and its slack after the change are TBD.
+fast corner through every net that it touched.
+
+Release 1.4 takes the 20 spares listed below, from groups 16 to 20, 24 and
+25. The distance is that from the spare to the centroid of the pins that it
+joins (run 26). The farthest is the flip-flop of group 16, which holds
+env_clip_q, at 297.1 um. The flip-flop of group 17 holds CLIPPED.
+
+=====================  ==========  ==================  ====================
+Cell                   Taken       Groups              Largest distance
+                                                       (um)
+=====================  ==========  ==================  ====================
+sg13g2_nand2_1         2           18                  93.2
+sg13g2_nor2_1          3           18, 20              116.2
+sg13g2_inv_1           6           17, 18, 20, 25      238.3
+sg13g2_and2_1          3           17, 18, 24          177.5
+sg13g2_or2_1           1           17                  47.8
+sg13g2_a21oi_1         2           17, 19              97.4
+sg13g2_o21ai_1         1           19                  158.0
+sg13g2_dfrbp_1         2           16, 17              297.1
+total                  20                              297.1
+=====================  ==========  ==================  ====================
+
+The change adds 20 nets and drives one register input anew, the D pin of
+ans_rdata[4]. Through the changed nets the worst setup slack at the slow
+corner is +1.791 ns (net _0859_) and the worst hold slack at the fast corner
++0.252 ns (u_cdc_bridge.send_wdata[5]). Of the changed nets, 37 are
+unconstrained: tie nets, clock leaves and the METAL tie. The flow's
+worst slack in each mode is that of the base (setup +0.868, +2.191 and +3.421
+ns in wideband, narrowband and shift, hold +0.142, +0.142 and +0.112 ns), and
+sign-off reads +0.802 ns of setup and +0.1259 ns of hold on release 1.4 (run
+27).
 
 The spare flip-flop taken for a new register is renamed in the layout to that
 register's name in the new netlist, so the equivalence checks pair the two by
-name. No cell's kind, place or orientation changes, and the stage fails if it
-finds one changed.
+name. In release 1.4 the flip-flops of groups 16 and 17 become
+env_clip_q$_DFF_PP0_ and u_cdc_bridge.clipped$_DFF_PP0_. No cell's kind,
+place or orientation changes, and the stage fails if it finds one changed.
 
 The change routes on Metal2 to Metal4 only. Metal5 and TopMetal1 carry the
 supply grid and the clock trunks (sections 8.1 and 8.2) and are frozen, and the
 Metal1 rails stay as they are. Every net that the change touches is routed
-again whole on Metal2 to Metal4, so a base net that the router had taken onto
-Metal5 or TopMetal1 cannot be joined without failing the comparison below. The
-routed length of each new net is TBD.
+again whole on Metal2 to Metal4, so base nets that reach above Metal4 are not
+rewired. The mapping cuts the logic at a base net on Metal1 to Metal4 where
+one has the signature that it needs, and it stops when a base net that would
+lose a pin reaches higher. In release 1.4 the stage rewires 54 base nets, none
+of which reaches above Metal4, and routes 74 nets again, those 54 and the 20
+new ones. Their routed length on each layer is listed below. Of these nets,
+24 are left without wire: the tielo net of METAL[0] and tie nets whose loads
+moved.
+
+==========  ===================
+Layer       Routed length (um)
+==========  ===================
+Metal1      0
+Metal2      804
+Metal3      6,553
+Metal4      2,161
+total       9,518
+==========  ===================
 
 Sign-off compares the changed layout with the base database. Every cell of the
 base, fill included, must stand in its place with its size, the pins and the
 outline must be unchanged, and wires and vias may differ on Metal1 to Metal4
-and their vias only. A layout that breaks any of these fails sign-off.
+and their vias only. A layout that breaks any of these fails sign-off. On
+release 1.4 the comparison finds no change to the base layers, the pins,
+their order, the outline, the ports or the layers from Via4 to TopMetal2, and
+counts the two renamed flip-flops as two cells added and two removed, with
+none resized or moved (run 27). Sign-off's equiv and rtl checks pass in the
+same run.
 
 9. Verification
 ===============

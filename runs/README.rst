@@ -43,6 +43,10 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 22    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
 23    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
 24    N=9, base   7_eco       +0.868 wb  0.000     +0.112    n/a       n/a    n/a       spare base layouts
+25    N=9, base   sign-off    +0.803 wb  0.000     +0.126    n/a       0      565,489   sign-off of the base
+26    N=9, 1.4    9_metal     +0.868 wb  0.000     +0.112    n/a       n/a    n/a       metal-only change
+27    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.4
+28    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   release 1.4
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
