@@ -26,11 +26,12 @@ if {[array size spare_cells] != $spare_columns * $spare_rows} {
     error "spares: [array size spare_cells] groups in the netlist, the grid has [expr {$spare_columns * $spare_rows}]"
 }
 
-# Twenty-one cells a group
+# Twenty-one cells a group, or twenty where the RTL of a metal-only change
+# has dropped the flip-flop that the change took (SPARE_FLOPS_TAKEN)
 foreach k [array names spare_cells] {
-    set expected 21
-    if {[llength $spare_cells($k)] != $expected} {
-        error "spares: group $k has [llength $spare_cells($k)] cells, not $expected"
+    set cells [llength $spare_cells($k)]
+    if {$cells < 20 || $cells > 21} {
+        error "spares: group $k has $cells cells, not 20 or 21"
     }
 }
 
