@@ -25,3 +25,15 @@ listed). The lock check passed (2 of 2 items), and the record check found all
 6 of 6 and rtl 7 of 7, and the figures equal run 27's: power 41.145 mW, setup
 +0.802 ns, hold +0.126 ns, 30,779 cells from synthesis. DRC took 720 s of the
 run.
+
+Continuous integration
+======================
+
+``.ci/run`` on a clean clone of commit afad6a1 with an empty HOME failed one
+step of seven: ``ci`` places release 1.4's RTL in full, and the spare
+placement step stopped at group 17, whose flip-flop the change's RTL drops
+(20 cells, where the step wanted 21). Commit fb5df0b lets the step take 20 or
+21 cells; the metal-only build starts from the base's own commit and gave the
+same DEFs after it (9_metal.def 7d3390400073, base 2d0784a47ef3). ``.ci/run``
+on a clean clone of fb5df0b with an empty HOME then passed 7 steps of 7 in
+8 min 42 s.
