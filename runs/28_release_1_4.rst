@@ -29,7 +29,7 @@ run.
 Continuous integration
 ======================
 
-``.ci/run`` on a clean clone of commit afad6a1 with an empty HOME failed one
+``.ci/run`` on a clean clone of commit 9c3e3fc with an empty HOME failed one
 step of seven: ``ci`` places release 1.4's RTL in full, and the spare
 placement step stopped at group 17, whose flip-flop the change's RTL drops
 (20 cells, where the step wanted 21). Commit fb5df0b lets the step take 20 or
