@@ -4,7 +4,9 @@
 
 DESIGN        := txcal
 BUILD         := build/$(DESIGN)
-FINAL         := $(BUILD)/9_metal
+BASE_FINAL    := $(BUILD)/7_eco
+METAL_FINAL   := $(BUILD)/9_metal
+FINAL         := $(BASE_FINAL)
 TAPS          ?= 9
 THREADS       ?= 4
 SYNTH_THREADS ?= 4
@@ -50,14 +52,13 @@ include tools/tools.mk
 include tools/checks.mk
 
 
-.PHONY: base metal metal-reach-fault
 .PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check \
         signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
         clean picture power-sources \
         path-excerpts power-breakdown FORCE
 
-all: finish
+all: finish metal
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -153,52 +154,73 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds ;
 # Metal-only change on the spare-cell base
 # -----------------------------------------------------------------------------
 
-# The base is rebuilt from its own commit in a folder of its own; the change
-# is mapped onto its spares and routed on the change's layers alone (the block
-# specification, section 8.5).
-BASE_COMMIT := 44575e7
-BASE_SRC    := build/base/src
-BASE_BUILD  := $(BASE_SRC)/build/$(DESIGN)
-METAL_DIR   := $(BUILD)/metal
-REACH_UM    := 400
+# The sources at the head build the base. The change's RTL, model and tests
+# are the patches in eco/, applied to a copy of the sources in build/metal/src.
+# The copy's synthesis is mapped onto the base's spares and routed on the
+# change's layers alone (the block specification, section 8.5).
+METAL_DIR    := $(BUILD)/metal
+ECO_DIR      := build/metal
+ECO_SRC      := $(ECO_DIR)/src
+ECO_NETLIST  := $(ECO_SRC)/$(NETLIST)
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+REACH_UM     := 400
 
-base: $(BASE_BUILD)/7_eco.odb
+# Every source file but the build, the records and the documents
+SOURCE_FILES = $(shell find . \( -path ./build -o -path ./.git -o -path ./runs -o -path ./doc -o -path ./views \
+                   -o -name __pycache__ \) -prune -o -type f -print | LC_ALL=C sort)
 
-build/base/commit.sum: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_DIR)/sources.sum: FORCE
+	$(call stamp,$(SOURCE_FILES) $(ECO_PATCHES),)
 
-$(BASE_BUILD)/7_eco.odb: build/base/commit.sum
-	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-	$(MAKE) -C $(BASE_SRC) finish THREADS=$(THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
-$(BASE_BUILD)/7_eco.def $(BASE_BUILD)/7_eco.v: $(BASE_BUILD)/7_eco.odb ;
+# The copy keeps its own build folder, whose stamps then decide what to redo
+$(ECO_SRC)/patched: $(ECO_DIR)/sources.sum
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	mkdir -p $(ECO_SRC)
+	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	tar -cf - $(SOURCE_FILES) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco: $$patch"; patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
 
-$(METAL_DIR)/patch.sum: $(BASE_BUILD)/7_eco.odb $(NETLIST) FORCE
-	$(call stamp,$(BASE_BUILD)/7_eco.def $(BASE_BUILD)/7_eco.v $(NETLIST) scripts/eco_patch.py,REACH_UM=$(REACH_UM))
+# The sign-off configuration of the change reads the copy's design description
+$(ECO_DESIGN): $(ECO_SRC)/patched scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
+
+.PHONY: eco-sources eco-synth base metal metal-reach-fault
+
+eco-sources: $(ECO_SRC)/patched $(ECO_DESIGN)
+
+eco-synth: eco-sources
+	$(MAKE) -C $(ECO_SRC) --no-print-directory synth THREADS=$(THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
+
+base: $(BASE_FINAL).gds
+
+$(METAL_DIR)/patch.sum: $(BASE_FINAL).odb eco-synth FORCE
+	$(call stamp,$(BASE_FINAL).def $(BASE_FINAL).v $(ECO_NETLIST) scripts/eco_patch.py,REACH_UM=$(REACH_UM))
 $(METAL_DIR)/patch.json $(METAL_DIR)/patch.tcl: $(METAL_DIR)/patch.sum
 	mkdir -p $(METAL_DIR)
-	python3 scripts/eco_patch.py --base-v $(BASE_BUILD)/7_eco.v --base-def $(BASE_BUILD)/7_eco.def \
-	    --new-v $(NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	python3 scripts/eco_patch.py --base-v $(BASE_FINAL).v --base-def $(BASE_FINAL).def \
+	    --new-v $(ECO_NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --reach-um $(REACH_UM) --out $@ > $(METAL_DIR)/patch.log 2>&1 \
 	    || { cat $(METAL_DIR)/patch.log; exit 1; }
 	cat $(METAL_DIR)/patch.log
 
 $(BUILD)/9_metal.sum: $(METAL_DIR)/patch.json FORCE
-	$(call stamp,$(BASE_BUILD)/7_eco.odb $(METAL_DIR)/patch.tcl flow/stages/9_metal.tcl flow/metal/metal_eco.tcl $(FLOW_SCRIPTS),)
+	$(call stamp,$(BASE_FINAL).odb $(METAL_DIR)/patch.tcl flow/stages/9_metal.tcl flow/metal/metal_eco.tcl $(FLOW_SCRIPTS),)
 $(BUILD)/9_metal.gds: $(BUILD)/9_metal.sum
-	BASE_ODB=$(BASE_BUILD)/7_eco.odb PATCH=$(METAL_DIR)/patch.tcl $(call run_stage,9_metal)
+	BASE_ODB=$(BASE_FINAL).odb PATCH=$(METAL_DIR)/patch.tcl $(call run_stage,9_metal)
 $(BUILD)/9_metal.odb $(BUILD)/9_metal.def $(BUILD)/9_metal.v: $(BUILD)/9_metal.gds ;
 
-metal: $(BUILD)/9_metal.gds
+metal: $(METAL_FINAL).gds $(ECO_DESIGN)
 
 # The stage must stop when no spare of a needed kind lies within reach: a
 # reach of 5 um leaves every gate of the patch without one.
-metal-reach-fault: $(BASE_BUILD)/7_eco.odb $(NETLIST)
+metal-reach-fault: $(BASE_FINAL).odb eco-synth
 	mkdir -p $(METAL_DIR)
-	! python3 scripts/eco_patch.py --base-v $(BASE_BUILD)/7_eco.v --base-def $(BASE_BUILD)/7_eco.def \
-	    --new-v $(NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	! python3 scripts/eco_patch.py --base-v $(BASE_FINAL).v --base-def $(BASE_FINAL).def \
+	    --new-v $(ECO_NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
 	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
 	cat $(METAL_DIR)/reach_fault.log
@@ -334,22 +356,47 @@ gating-rule-faults:
 	$(call simulate_taps,$(GATING_RULE_FAULTS),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
 	python3 scripts/gating_rule.py faults $(GATING_RULE_FAULTS)
 
-# The signed-off layout is the ECO round's. The hand-off views are built and
-# checked last. SIGNOFF_ARGS passes options to the sign-off command, such as
-# --record.
+# Both configurations are signed off, the base and then the metal-only change,
+# which is the released product. Each is followed by the project's own checks
+# on its layout; the change's read the patched copy's RTL, bench and
+# synthesis. The hand-off views are the change's. SIGNOFF_ARGS passes options
+# to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 
-signoff: finish
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); \
-	status=$$?; \
-	$(MAKE) -k --no-print-directory checks CHECK_DATABASE=$(FINAL).odb CHECK_SPEF=$(FINAL).spef SCAN_NETLIST=$(FINAL).v \
-	    UTIL_BUILD=$(BASE_BUILD) || status=1; \
+BASE_CHECKS  = CHECK_DATABASE=$(BASE_FINAL).odb CHECK_SPEF=$(BASE_FINAL).spef SCAN_NETLIST=$(BASE_FINAL).v
+METAL_CHECKS = FINAL=$(METAL_FINAL) CHECK_DATABASE=$(METAL_FINAL).odb CHECK_SPEF=$(METAL_FINAL).spef \
+               SCAN_NETLIST=$(METAL_FINAL).v UTIL_BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks_metal \
+               SDF_DIR=$(BUILD)/sdf_metal CAPTURE_SDF_DIR=$(BUILD)/sdf_metal TSIM_DIR=$(BUILD)/timing_sim_metal \
+               SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_metal/parasitics \
+               CAPTURE_REFERENCE=$(ECO_NETLIST) RESET_NETLIST=$(ECO_NETLIST) \
+               CHECK_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))" \
+               BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))"
+
+.PHONY: signoff-base signoff-metal
+
+signoff: finish metal
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	exit $$status
+
+signoff-base: finish
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k --no-print-directory checks $(BASE_CHECKS) || status=1; \
+	exit $$status
+
+signoff-metal: metal
+	status=0; \
+	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Worst setup path at the slow corner and worst hold path at the fast corner
 # of each mode, from the last whole sign-off run's reports
-SIGNOFF_TIMING := build/signoff/$(DESIGN)/timing
+SIGNOFF_NAME   ?= $(DESIGN)_metal
+SIGNOFF_TIMING := build/signoff/$(SIGNOFF_NAME)/timing
 path-excerpts:
 	@for mode in wideband narrowband shift; do \
 	    for check in "slow_1p08V_125C setup" "fast_1p32V_m40C hold"; do \
@@ -359,10 +406,10 @@ path-excerpts:
 	done
 
 # Power of the last sign-off run by class, unit and clock gate
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 power-breakdown:
 	python3 scripts/power_breakdown.py --power $(SIGNOFF_DIR)/power/instances.tsv \
-	    --def $(FINAL).def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	    --def $(if $(filter $(DESIGN),$(SIGNOFF_NAME)),$(BASE_FINAL),$(METAL_FINAL)).def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
 	    --label "$(or $(LABEL),the last sign-off run)"
 
 ci: synth place equiv early check-floorplan
@@ -396,16 +443,16 @@ check:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-views: $(FINAL).gds
+views: $(METAL_FINAL).gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints $(BUILD)/logs
-	cp $(FINAL).gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(FINAL).v   $(VIEWS_DIR)/$(DESIGN).v
+	cp $(METAL_FINAL).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(METAL_FINAL).v   $(VIEWS_DIR)/$(DESIGN).v
 	cp $(SDC_MODES) constraints/common.sdc $(VIEWS_DIR)/constraints/
-	DEF_IN=$(FINAL).def CSV_OUT=$(VIEWS_DIR)/pins.csv \
+	DEF_IN=$(METAL_FINAL).def CSV_OUT=$(VIEWS_DIR)/pins.csv \
 	    openroad -exit scripts/pin_order.tcl > $(BUILD)/logs/pin_order.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/pin_order.log; exit 1; }
-	FINAL_STAGE=$(notdir $(FINAL)) $(call run_stage,8_views)
+	FINAL_STAGE=$(notdir $(METAL_FINAL)) $(call run_stage,8_views)
 	grep -E '^(pass|FAIL) ' $(BUILD)/logs/8_views.log
 
 clean:
@@ -418,18 +465,18 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 # Small layout picture for the README (committed)
-picture: $(FINAL).gds
-	DEF_IN=$(FINAL).def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(METAL_FINAL).gds
+	DEF_IN=$(METAL_FINAL).def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # IR feed points at the chip strap crossings (committed)
-power-sources: $(FINAL).gds
-	python3 scripts/power_sources.py $(FINAL).def signoff/power_sources.toml
+power-sources: $(METAL_FINAL).gds
+	python3 scripts/power_sources.py $(METAL_FINAL).def signoff/power_sources.toml
 
 .PHONY: pictures spare-pictures ir-sweep
 
 # Placement by unit and the clock tree, drawn from the routed DEF (committed)
-PICTURE_DEF ?= $(FINAL).def
+PICTURE_DEF ?= $(METAL_FINAL).def
 PYTHON_EXE  ?= python3
 
 pictures:
@@ -441,8 +488,8 @@ pictures:
 	cat $(BUILD)/logs/pictures.log
 
 # Spare groups of the base and the wires of the metal-only change (committed)
-SPARE_BASE_DEF ?= build/base/src/build/txcal/7_eco.def
-SPARE_ECO_DEF  ?= $(FINAL).def
+SPARE_BASE_DEF ?= $(BASE_FINAL).def
+SPARE_ECO_DEF  ?= $(METAL_FINAL).def
 
 spare-pictures:
 	@mkdir -p $(BUILD)/logs runs/pictures
@@ -456,7 +503,7 @@ spare-pictures:
 # Static drop at sparser chip grids. Each pitch gets its own feed points and a
 # copy of the sign-off configuration that includes them, so the committed
 # 60 um points stay the sign-off ones. The IR runs go one at a time.
-IR_DEF     ?= $(FINAL).def
+IR_DEF     ?= $(METAL_FINAL).def
 IR_PITCHES ?= 60 120 240
 IR_DIR     := $(BUILD)/ir_sweep
 
@@ -470,13 +517,13 @@ ir-sweep:
 	    rm -rf $$run && mkdir -p $$run || exit 1; \
 	    python3 scripts/power_sources.py --pitch $$pitch $(IR_DEF) $$run/power_sources.toml || exit 1; \
 	    sed -e "s|signoff/power_sources.toml|$$run/power_sources.toml|" \
-	        -e "s|\"$(FINAL).def\"|\"$(abspath $(IR_DEF))\"|" \
+	        -e "s|\"$(METAL_FINAL).def\"|\"$(abspath $(IR_DEF))\"|" \
 	        -e "s|\"build/$(DESIGN)/|\"$(abspath $(BUILD))/|" \
-	        signoff/$(DESIGN).toml > $$run/$(DESIGN).toml; \
-	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN).toml \
+	        signoff/$(DESIGN)_metal.toml > $$run/$(DESIGN)_metal.toml; \
+	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN)_metal.toml \
 	        || { echo "ir-sweep: the configuration copy still names the committed feed points"; exit 1; }; \
 	    echo "ir-sweep: $$pitch um"; \
-	    signoff run $$run/$(DESIGN).toml --only ir -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1; \
+	    signoff run $$run/$(DESIGN)_metal.toml --only ir -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1; \
 	    grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$run/signoff.log || tail -5 $$run/signoff.log; \
 	done
 	python3 scripts/ir_sweep.py $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch)) | tee $(IR_DIR)/summary.txt; \
@@ -491,9 +538,9 @@ ir-sweep:
 # calibration case is the sign-off workload over its whole run at clk_wb's
 # period, as sign-off runs it, and the live and idle cases run the bench in
 # tests/power over a steady window.
-POWER_DEF     ?= $(FINAL).def
-POWER_NETLIST ?= $(FINAL).v
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_DEF     ?= $(METAL_FINAL).def
+POWER_NETLIST ?= $(METAL_FINAL).v
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)_metal
 POWER_FROM_NS ?= 10000
 POWER_TO_NS   ?= 210000
 POWER_DIR     := $(BUILD)/power

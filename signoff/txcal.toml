@@ -1,99 +1,14 @@
 # -----------------------------------------------------------------------------
-# txcal.toml : sign-off configuration of the txcal block
+# txcal.toml : sign-off configuration of the spare-cell base
 # -----------------------------------------------------------------------------
-include = ["signoff/txcal.limits.toml", "signoff/power_sources.toml"]
-design  = "design.json"
+include  = ["signoff/txcal.limits.toml", "signoff/power_sources.toml", "signoff/txcal_common.toml"]
+design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/txcal/synth/txcal.v"
-def   = "build/txcal/9_metal.def"
-gds   = "build/txcal/9_metal.gds"
-
-# ----------------------------------------------------------------------------- metal-only change
-# Release 1.4 is the spare-cell base of commit 44575e7 with STATUS.CLIPPED and
-# METAL 1 added in metal alone (the block specification, section 8.5). make
-# signoff rebuilds that base from its own commit in build/base; files.synth is
-# the changed RTL's synthesis.
-[frozen]
-start  = "build/base/src/build/txcal/7_eco.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on the signed-off base: it joins spares and re-ties a METAL bit on Metal1 to Metal4 and their vias, and leaves the cells, the pins, the outline and the grid's and clock trunks' layers as they were"
-
-# ----------------------------------------------------------------------------- modes
-[[mode]]
-name = "wideband"
-sdc  = ["constraints/wideband.sdc"]
-
-[[mode]]
-name = "narrowband"
-sdc  = ["constraints/narrowband.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------- memories
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the eight chains are stitched by location after global placement"
-
-# ----------------------------------------------------------------------------- ports
-# Clock pins are driven like the sample-clock dividers and the fabric clock
-# buffer, every other pin by a neighbour's buf_4 into 10 fF (the specification,
-# section 6.5, and the integration notes).
-[[timing.port]]
-name   = "clk_*"
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name   = "hclk"
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name   = "scan_clk"
-driver = "sg13g2_buf_8"
-
-# The chains carry nothing outside shift (the specification, section 6.5).
-[[timing.port]]
-name      = "scan_*"
-modes     = ["wideband", "narrowband"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-# The fabric releases hresetn synchronously to hclk, so it has the AHB input
-# budget (the specification, section 6.3).
-[[timing.port]]
-name      = "hresetn"
-modes     = ["wideband", "narrowband"]
-input_ns  = [0.0, 9.0]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name    = "*"
-driver  = "sg13g2_buf_4"
-load_ff = 10
+def   = "build/txcal/7_eco.def"
+gds   = "build/txcal/7_eco.gds"
 
 # ----------------------------------------------------------------------------- second bench
 # The runs of the root clock gates' bench count for coverage and mutants. An
@@ -104,50 +19,3 @@ files     = ["tb/tb_ahb_master.sv", "tests/gating/tb_gating.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=gate_idle", "+test=gate_commit", "+test=gate_rate", "+test=gate_chirp", "+test=gate_reset"]
 
-# ----------------------------------------------------------------------------- structure
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where chain 0 passes from the falling-edge rate-mux flops to the core registers"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "the slave takes each beat alone and ignores burst and protection, as the interface specification states; htrans[0] only tells SEQ from NONSEQ"
-
-# ----------------------------------------------------------------------------- crossings
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rate_nb"]
-reason = "asynchronous rate select, taken by two falling-edge flops on each side of the rate mux"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cdc_bridge.req_toggle", "u_cdc_bridge.ack_toggle", "u_cdc_bridge.ev_toggle", "u_clock_mux.wb_token", "u_clock_mux.nb_token"]
-reason = "toggle handshakes of the bridge and the rate mux's ownership token, each taken by two flops"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in every clock that it reaches"
-
-[[crossing]]
-scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_ahb_rst_core_sync.*"]
-reason = "released synchronously to hclk by the fabric and taken directly on the hclk side; the core takes it through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_bank.*", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata", "u_cdc_bridge.send_write"]
-reason = "configuration and request words held stable while the request toggle crosses; the core loads them on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cdc_bridge.ans_rdata", "u_cdc_bridge.ans_err"]
-reason = "answer words held stable while the answer toggle crosses; the slave loads them on the synchronized toggle"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_clock_mux.wb_enable", "u_clock_mux.wb_keep"]
-reason = "in narrowband the wideband side's enable and keep flags hold 0, and change only during a rate change while the core clock is stopped (in wideband the narrowband gate's case analysis already removes the other side)"
