@@ -117,9 +117,11 @@ define reset_run
 	    status=$$?; grep -E '^(FIGURE|reset|ERROR|FATAL)|passed' sim.log || tail -20 sim.log; exit $$status
 endef
 
-check-reset: $(BUILD)/synth/$(DESIGN).v
+RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+check-reset: $(RESET_NETLIST)
 	$(call reset_run,rtl,$(CHECK_RTL))
-	$(call reset_run,netlist,$(BUILD)/synth/$(DESIGN).v)
+	$(call reset_run,netlist,$(RESET_NETLIST))
 
 # -----------------------------------------------------------------------------
 # Scan capture
