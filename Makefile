@@ -50,7 +50,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 
-.PHONY: base metal metal-reach-fault
+.PHONY: base metal metal-reach-fault metal-pin-reach
 .PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check \
         signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
@@ -202,6 +202,16 @@ metal-reach-fault: $(BASE_BUILD)/7_eco.odb $(NETLIST)
 	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
 	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
 	cat $(METAL_DIR)/reach_fault.log
+
+# Every pin that the change joins must lie within the reach of each other pin
+# on its net, measured between pin shapes on the routed layout.
+metal-pin-reach:
+	@test -f $(FINAL).def && test -f $(METAL_DIR)/patch.tcl \
+	    || { echo "metal-pin-reach: FAIL, no layout $(FINAL).def with its patch"; exit 1; }
+	@DEF_IN=$(FINAL).def PATCH=$(METAL_DIR)/patch.tcl REACH_UM=$(REACH_UM) REPORT=$(METAL_DIR)/pin_reach.rpt \
+	    openroad -no_splash -exit scripts/pin_reach.tcl > $(METAL_DIR)/pin_reach.log 2>&1; \
+	    status=$$?; grep '^pin reach' $(METAL_DIR)/pin_reach.log || tail -20 $(METAL_DIR)/pin_reach.log; \
+	    [ $$status -eq 0 ] && grep -q '^pin reach: PASS' $(METAL_DIR)/pin_reach.log
 
 # The DEF of each stage is written beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb ;
