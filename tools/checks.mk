@@ -507,3 +507,37 @@ check-timing-sim:
 	done; \
 	echo "timing-sim: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# METAL tie flips
+# -----------------------------------------------------------------------------
+
+# Each METAL bit of the base moved to its tiehi in a copy of the base's
+# netlist must read back as the base word with that bit set, and the netlist
+# as it is as the base word. Every run goes before the result is taken.
+TIE_FLIP_NETLIST ?= $(BASE_BUILD)/7_eco.v
+TIE_FLIP_DIR     ?= $(CHECKS_DIR)/tie_flip
+TIE_FLIP_BITS    := 8
+TIE_FLIP_WORD    := 00000100
+
+.PHONY: tie-flip
+
+tie-flip:
+	@test -f $(TIE_FLIP_NETLIST) || { echo "tie-flip: FAIL, no netlist $(TIE_FLIP_NETLIST)"; exit 1; }
+	@rm -rf $(TIE_FLIP_DIR) && mkdir -p $(TIE_FLIP_DIR)
+	python3 tests/metal/tie_flip.py --netlist $(TIE_FLIP_NETLIST) --bits $(TIE_FLIP_BITS) \
+	    --base-word $(TIE_FLIP_WORD) --out $(TIE_FLIP_DIR)
+	@failed=""; runs=0; \
+	while read -r label netlist word; do \
+	    runs=$$((runs + 1)); run=$(TIE_FLIP_DIR)/$$label; mkdir -p $$run; \
+	    printf '%s\n' $(abspath $(CHECK_MODELS)) $$netlist $(abspath tb/tb_ahb_master.sv tests/metal/tb_revision.sv) \
+	        > $$run/files.f; \
+	    ( cd $$run && timeout 600 poppy sim -f files.f -nospecify --top tb_revision --seed $(SEED) \
+	        --threads $(CHECK_THREADS) +expected=$$word +label=$$label < /dev/null > sim.log 2>&1 ); \
+	    status=$$?; \
+	    grep -h -o 'tie flip: .*' $$run/sim.log || tail -5 $$run/sim.log; \
+	    { [ $$status -eq 0 ] && grep -q "^tie flip: $$label: PASS" $$run/sim.log; } || failed="$$failed $$label"; \
+	done < $(TIE_FLIP_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "tie-flip: FAIL in$$failed"; exit 1; fi; \
+	if [ $$runs -ne $$(( $(TIE_FLIP_BITS) + 1 )) ]; then echo "tie-flip: FAIL, $$runs runs"; exit 1; fi; \
+	echo "tie-flip: PASS, the base word and each of $(TIE_FLIP_BITS) bits flipped on its tiehi"
