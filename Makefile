@@ -188,7 +188,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sum
 $(ECO_DESIGN): $(ECO_SRC)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
 
-.PHONY: eco-sources eco-synth base metal metal-reach-fault
+.PHONY: eco-sources eco-synth base metal metal-reach-fault metal-pin-reach
 
 eco-sources: $(ECO_SRC)/patched $(ECO_DESIGN)
 
@@ -224,6 +224,16 @@ metal-reach-fault: $(BASE_FINAL).odb eco-synth
 	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
 	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
 	cat $(METAL_DIR)/reach_fault.log
+
+# Every pin that the change joins must lie within the reach of each other pin
+# on its net, measured between pin shapes on the routed layout.
+metal-pin-reach:
+	@test -f $(METAL_FINAL).def && test -f $(METAL_DIR)/patch.tcl \
+	    || { echo "metal-pin-reach: FAIL, no layout $(METAL_FINAL).def with its patch"; exit 1; }
+	@DEF_IN=$(METAL_FINAL).def PATCH=$(METAL_DIR)/patch.tcl REACH_UM=$(REACH_UM) REPORT=$(METAL_DIR)/pin_reach.rpt \
+	    openroad -no_splash -exit scripts/pin_reach.tcl > $(METAL_DIR)/pin_reach.log 2>&1; \
+	    status=$$?; grep '^pin reach' $(METAL_DIR)/pin_reach.log || tail -20 $(METAL_DIR)/pin_reach.log; \
+	    [ $$status -eq 0 ] && grep -q '^pin reach: PASS' $(METAL_DIR)/pin_reach.log
 
 # The DEF of each stage is written beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb ;
