@@ -517,7 +517,7 @@ check-timing-sim:
 # Each METAL bit of the base moved to its tiehi in a copy of the base's
 # netlist must read back as the base word with that bit set, and the netlist
 # as it is as the base word. Every run goes before the result is taken.
-TIE_FLIP_NETLIST ?= $(BASE_BUILD)/7_eco.v
+TIE_FLIP_NETLIST ?= $(BASE_FINAL).v
 TIE_FLIP_DIR     ?= $(CHECKS_DIR)/tie_flip
 TIE_FLIP_BITS    := 8
 TIE_FLIP_WORD    := 00000100
