@@ -23,7 +23,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks
 
 checks: check-util check-clock check-mux check-scan check-reset check-capture check-timing-sim check-sdf-extraction \
-        check-allowance
+        check-allowance tie-flip
 
 # -----------------------------------------------------------------------------
 # Layout checks in the router's timer
