@@ -400,6 +400,7 @@ signoff-metal: metal
 	status=0; \
 	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
