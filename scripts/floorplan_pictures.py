@@ -32,6 +32,7 @@ UNITS = [
     ("AHB slave",        "#bcbd22", ["u_ahb_slave", "u_reg_bank"]),
     ("Clocks, resets",   "#000000", ["u_clock_mux", "u_hclk_test_mux", "u_live_gate", "u_cal_gate",
                                     "u_*_rst_sync", "u_*_rst_*_sync"]),
+    ("Spare cells",      "#7f7f7f", ["g_spare*"]),
 ]
 OTHER_LABEL = "inserted buffers, top level"
 OTHER_COLOR = "#c8c8c8"
