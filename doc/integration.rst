@@ -419,6 +419,12 @@ and keeps the outline, the pins, the supply grid, the clock trunks and every
 cell in place, so the top level takes the new views of section 1 and its own
 floorplan stays as it is.
 
+A metal revision comes as the base's sources with the change as patches in
+eco/. make builds the base from the sources and make metal the change, which
+is the released product, and the views of section 1 are the change's. The
+change's sign-off compares its layout with the base's and holds it to no cell
+moved or resized, so the base's floorplan, pins and grid still hold for it.
+
 The 28 spare flip-flops are not in the scan chains, and a flip-flop that a
 change takes stays out of them too, so scan_chains.csv and the chain lengths
 stay those of the base. The scan test does not load or unload the registers

@@ -1107,6 +1107,19 @@ CMD.CLEAR_CLIP (section 2.7) and sets METAL to 1. The change runs as a stage
 of its own on the routed base database, apart from the hold repair that ends
 every full layout.
 
+The change is kept apart from the base's sources. The RTL, the model and the
+tests at the head of the repository are the base's, so that make builds the
+base database from them alone. The change is a series of patches in eco/,
+applied in order to a copy of the sources in build/metal/src. They carry the
+RTL of STATUS.CLIPPED, CMD.CLEAR_CLIP and METAL 1, the model's clip flag, and
+the testbench's clip run and REVISION value. make metal synthesizes the copy
+and runs the stage on the base's routed database. The base and the change
+each have a sign-off configuration with the same limits. The change's
+configuration reads the copy's RTL, testbench and synthesis, compares the
+layout with the base's, and adds targets of its own on that comparison: no
+cell moved or resized, at most two cells added and two removed (the renamed
+flip-flops below), and at most 58 nets rerouted.
+
 The stage compares the netlist that synthesis makes of the changed RTL with
 the base netlist. Both are simulated on the same random values of every
 register, macro output and input port, and a net's values over all patterns
