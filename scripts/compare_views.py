@@ -28,7 +28,7 @@ RELATIVE_TOLERANCE = 0.02
 # after those derates.
 INSERTION_DERATE = {"insertion_max": 1.05, "insertion_min": 0.95}
 
-MODES = ("wideband", "narrowband")
+MODES = ("wideband", "narrowband", "shift")
 CORNERS = ("slow", "fast")
 
 # AHB inputs that the slave ignores, by the interface specification
@@ -36,7 +36,10 @@ UNREAD_INPUTS = ("ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]")
 
 INPUT_GROUPS = (("mod_*", "mod_*"), ("fb_*", "fb_*"), ("ahb_*", "AHB inputs"))
 OUTPUT_GROUPS = (("tx_*", "tx_*"), ("ahb_*", "AHB outputs"))
-CLOCKS = ("clk_wb", "clk_nb", "hclk")
+# Clocks whose insertion each mode's model must give. In shift the test muxes
+# hand every tree to scan_clk.
+CLOCKS = {"wideband": ("clk_wb", "clk_nb", "hclk"), "narrowband": ("clk_wb", "clk_nb", "hclk"),
+          "shift": ("scan_clk",)}
 
 
 def stop(message):
@@ -157,7 +160,7 @@ def compare_constraints(args):
 # Timing models
 # -----------------------------------------------------------------------------
 
-def expected_keys(block, ports):
+def expected_keys(block, ports, clocks):
     """The figures that every model must carry, from the block's own timing"""
     missing = []
     for port, direction in sorted(ports.items()):
@@ -174,7 +177,7 @@ def expected_keys(block, ports):
                 missing.append("%s is listed as unread but has %s figures" % (port, name))
             if not unread and not found:
                 missing.append("the block has no %s figure at %s" % (name, port))
-    for clock in CLOCKS:
+    for clock in clocks:
         for name in INSERTION_DERATE:
             if not any(key[0] == name and key[1] == clock for key in block):
                 missing.append("the block has no %s of %s" % (name, clock))
@@ -209,7 +212,7 @@ def compare_models(args):
 
     for (mode, corner), ((block, ports), (model, _)) in figures.items():
         label = "%s_%s" % (mode, corner)
-        problems += ["%s: %s" % (label, problem) for problem in expected_keys(block, ports)]
+        problems += ["%s: %s" % (label, problem) for problem in expected_keys(block, ports, CLOCKS[mode])]
         compared = [key for key in block if group_of(key)]
         extra = [key for key in model if group_of(key) and key not in block]
         problems += ["%s: the model has %s, which the block does not time" % (label, " ".join(key))
@@ -271,7 +274,9 @@ def write_table(path, worst):
     labels = ["%s_%s" % (mode, corner) for mode in MODES for corner in CORNERS]
     groups = ["%s %s" % (name, label) for name in ("setup", "hold") for _, label in INPUT_GROUPS]
     groups += ["clock to output %s" % label for _, label in OUTPUT_GROUPS]
-    groups += ["insertion %s, %s sinks" % (clock, edge) for clock in CLOCKS for edge in ("rising", "falling")]
+    clocks = [clock for mode in MODES for clock in CLOCKS[mode]]
+    clocks = sorted(set(clocks), key=clocks.index)
+    groups += ["insertion %s, %s sinks" % (clock, edge) for clock in clocks for edge in ("rising", "falling")]
     groups = [group for group in groups if any(key[0] == group for key in worst)]
 
     def picoseconds(value):

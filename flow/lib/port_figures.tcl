@@ -16,7 +16,6 @@ set sram_macros {
     RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 set clock_ports {clk_wb clk_nb hclk scan_clk}
-set tree_clocks {clk_wb clk_nb hclk}
 
 array set cell_corner {
     slow  slow_1p08V_125C
@@ -410,6 +409,21 @@ if {$arcs} {
         foreach {- name - indices} [regexp -all -inline \
             {lu_table_template\((\w+)\)\s*\{\s*variable_1 : (\w+);\s*index_1\("([^"]*)"\);\s*\}} $text] {
             set template($name) [lmap index [split $indices ,] {string trim $index}]
+        }
+        # A clock that the mode stops has no tree tables: the sample clocks
+        # and hclk in shift, scan_clk in the functional modes.
+        set tree_clocks {}
+        foreach clock $clock_ports {
+            if {[catch {liberty_trees $text $clock} message]} {
+                if {![string match "port figures: no tree tables at *" $message]} {
+                    error $message
+                }
+                continue
+            }
+            lappend tree_clocks $clock
+        }
+        if {[llength $tree_clocks] == 0} {
+            error "port figures: no clock tree tables in the model"
         }
         foreach clock $tree_clocks {
             set pin [get_pins u_txcal/$clock]

@@ -39,7 +39,7 @@ if {[catch {source $flow_lib/scan_view.tcl} result]} {
 # its clocks afresh. The first session of each corner also writes its SPEF.
 # The model writer asks for more hold time than its own session's timer at
 # some inputs, so each model's hold tables are moved onto the timer's figures.
-set modes {wideband narrowband}
+set modes {wideband narrowband shift}
 set scripts [file dirname $flow]/scripts
 set ::env(VIEWS_DIR) $views
 foreach corner {slow fast} {
