@@ -418,6 +418,21 @@ VIEW_FILES := $(DESIGN).lef $(DESIGN).v scan_chains.csv $(DESIGN).gds.sha256 \
               $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
               $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib))
 
+# The models alone against the block figures of the last make views, for a
+# model that was changed after the stage
+.PHONY: views-models
+views-models:
+	for mode in $(VIEW_MODES); do \
+	    for corner in slow fast; do \
+	        figures=$(BUILD)/reports/8_views.$${mode}_$${corner}; \
+	        ROLE=model CORNER=$$corner ARCS=1 MODEL=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$${corner}.lib \
+	            NETLIST=$(VIEWS_DIR)/$(DESIGN).v WRAPPER=$$figures.wrapper.v FIGURES=$$figures.model.fig \
+	            sta -no_splash -exit flow/lib/port_figures.tcl > $$figures.model.log 2>&1 \
+	            || { tail -5 $$figures.model.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/compare_views.py models $(BUILD)/reports
+
 .PHONY: views-commit
 views-commit: views
 	rm -rf views
