@@ -19,8 +19,8 @@ View                         Content                                      Checke
 txcal.gds                    layout, with the kit's cells and SRAMs       none, a copy of the finished layout
                              merged
 txcal.lef                    abstract: outline, pins, obstructions        pins.csv, read by OpenROAD
-txcal_<mode>_<corner>.lib    timing model, wideband or narrowband, slow   pins.csv, read by OpenROAD, and the block's
-                             or fast corner                               own timing at the ports (section 5)
+txcal_<mode>_<corner>.lib    timing model, wideband, narrowband or        pins.csv, read by OpenROAD, and the block's
+                             shift mode, slow or fast corner              own timing at the ports (section 5)
 txcal.v                      routed netlist                               none, a copy of the routed netlist
 txcal_slow.spef              parasitics, slow-corner session              none, read by every timing check
 txcal_fast.spef              parasitics, fast-corner session              none, read by every timing check
@@ -31,6 +31,7 @@ txcal_<mode>.sdc             flat constraints of the wideband,            the bl
 pins.csv                     pin order: name, side, layer, offset         the routed DEF
                              along the side
 scan_chains.csv              scan chain definition (section 6)            traced from each scan_in to its scan_out
+txcal.gds.sha256             SHA-256 of txcal.gds                         none, taken from the copy
 ===========================  ===========================================  ============================================
 
 Each timing model is written in a session with one corner loaded, from
@@ -62,6 +63,41 @@ There the slacks may differ by the gap between the arrivals of the two sets of
 reference registers, which the check measures, and by nothing more. On the
 layout of run 17 (release 1.1) the gap was 1.0 ps (late) and 1.0 ps (early) in
 the functional modes and 1.5 and 1.3 ps in shift.
+
+1.1 Committed views
+-------------------
+
+The views of the released layout are also committed, in views/ at the root of
+the project. ``make views-commit`` runs ``make views`` and copies the files
+below into views/. Each file begins with comment lines that give its name and
+the script and make target that generated it, and holds no date and no path,
+so a rebuild from the same layout gives the same files. The GDS is not
+committed, and views/txcal.gds.sha256 holds its checksum. The entries of
+signoff/txcal.views.toml have the sign-off command compare every committed view
+with the one just built. The files and the commands that read them are listed
+below.
+
+=========================  ===========================  ====================  ======================================
+File                       Content                      Mode and corner       Read with
+=========================  ===========================  ====================  ======================================
+txcal.lef                  abstract: outline, pins,     every mode            read_lef, after the kit's technology
+                           obstructions                                       LEF
+txcal_<mode>_<corner>.lib  timing model, six files      wideband, narrowband  read_liberty, one corner in a session
+                                                        or shift; slow        (section 5)
+                                                        (1.08 V, 125 C) or
+                                                        fast (1.32 V, -40 C)
+txcal_<mode>.sdc           flat constraints, three      wideband, narrowband  read_sdc, after read_verilog and
+                           files                        or shift              link_design of txcal.v (section 1)
+txcal.v                    final routed netlist         every mode            read_verilog, then link_design txcal
+                                                                              with the kit's cells and SRAMs
+scan_chains.csv            scan chain definition        shift                 a CSV reader that skips the two
+                                                                              comment lines, columns as in section 6
+txcal.gds.sha256           SHA-256 of the final GDS     none                  sha256sum -c, beside txcal.gds
+=========================  ===========================  ====================  ======================================
+
+The flat constraints name leaf pins of txcal.v as reference pins, so they
+serve a top level that times the block flat with its parasitics. The SPEF
+files are built by ``make views`` and are not committed.
 
 2. Clocks and resets
 ====================
@@ -163,6 +199,19 @@ insertion                 clk_wb, clk_nb, hclk           latest and earliest arr
                                                          registers, lockup latches and SRAM clock    pin's slew, after the driver
                                                          pins, by the edge that reaches the sink
 ========================  =============================  ==========================================  ==============================
+
+Each model's hold tables are compared, before the check, with the timer's own
+hold figures in the session that wrote the model, at the zero port slews of
+the tables' first entries. Where the two differ by 1 ps or more the whole table
+is moved by that difference, because the model writer asks for more hold time
+there than the timer finds on the same paths. On the layout of release 1.4
+(routed DEF 9_metal.def, SHA-256 prefix 7d3390400073) ``make views`` moved the
+tables of ahb_hready, ahb_hsel and ahb_htrans[1] by 37.8 ps at the slow corner
+and 16.1 ps at the fast corner (data falling), those of ahb_hwrite by up to
+5.6 ps, and those of ahb_haddr[1:0] and ahb_hsize[2:0] by 3.6 ps at the slow
+corner. In the functional modes the three inputs were 47 ps (slow) and 23 ps
+(fast) above the block's figure before the move, and are 9 ps and 7 ps above it
+after. Setup tables are left as the writer gives them.
 
 A figure passes within the larger of 20 ps and 2% of the block's figure. A
 figure that the block has and the model lacks, or the reverse, and a figure or
