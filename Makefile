@@ -369,7 +369,8 @@ gating-rule-faults:
 # Both configurations are signed off, the base and then the metal-only change,
 # which is the released product. Each is followed by the project's own checks
 # on its layout; the change's read the patched copy's RTL, bench and
-# synthesis. The hand-off views are the change's. SIGNOFF_ARGS passes options
+# synthesis. The hand-off views are the change's, and are built before its
+# sign-off, which compares them with the committed ones. SIGNOFF_ARGS passes options
 # to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 
@@ -392,17 +393,25 @@ signoff: finish metal
 
 signoff-base: finish
 	status=0; \
+	$(MAKE) --no-print-directory base-feed-points || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks $(BASE_CHECKS) || status=1; \
 	exit $$status
 
 signoff-metal: metal
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# The committed feed points, written again from the base's routed DEF, for the
+# base's rebuilt check (the change keeps the grid, so they hold for both)
+.PHONY: base-feed-points
+base-feed-points: $(BASE_FINAL).gds
+	mkdir -p $(BUILD)/base_views
+	python3 scripts/power_sources.py $(BASE_FINAL).def $(BUILD)/base_views/power_sources.toml
 
 # Worst setup path at the slow corner and worst hold path at the fast corner
 # of each mode, from the last whole sign-off run's reports

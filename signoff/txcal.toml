@@ -10,6 +10,12 @@ synth = "build/txcal/synth/txcal.v"
 def   = "build/txcal/7_eco.def"
 gds   = "build/txcal/7_eco.gds"
 
+# ----------------------------------------------------------------------------- rebuilt
+# The committed feed points come from the routed grid, which the change keeps
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/txcal/base_views/power_sources.toml"
+
 # ----------------------------------------------------------------------------- second bench
 # The runs of the root clock gates' bench count for coverage and mutants. An
 # extra bench does not count at a release, where tb_txcal alone is judged.
