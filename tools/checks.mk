@@ -20,7 +20,8 @@ CHECK_MODELS := $(STDCELL_MODELS)/sg13g2_stdcell.v $(STDCELL_MODELS)/sg13g2_udp.
 
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks
+.PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks \
+        check-scan-netlist check-reset-rtl check-capture-netlist capture-swap-netlist
 
 checks: check-util check-clock check-mux check-scan check-reset check-capture check-timing-sim check-sdf-extraction \
         check-allowance
@@ -99,13 +100,22 @@ $(BUILD)/2_place.v: $(BUILD)/2_place.odb
 	STAGE=2_place BUILD=$(BUILD) OUT=$@ laypnr -exit tools/export_netlist.tcl \
 	    > $(CHECKS_DIR)/export_2_place.log 2>&1 || { tail -20 $(CHECKS_DIR)/export_2_place.log; exit 1; }
 
-check-scan: $(SCAN_NETLIST)
+define scan_shift
 	@mkdir -p $(CHECKS_DIR)/scan
 	tclsh tests/scan/chains.tcl $(SCAN_NETLIST) $(CHECKS_DIR)/scan/chains.hex
 	printf '%s\n' $(abspath $(CHECK_MODELS) $(SCAN_NETLIST) tests/scan/tb_scan.sv) > $(CHECKS_DIR)/scan/files.f
 	cd $(CHECKS_DIR)/scan && timeout 1800 poppy sim -f files.f -nospecify --top tb_scan --seed $(SEED) \
 	    --threads $(CHECK_THREADS) +chains=$(abspath $(CHECKS_DIR)/scan/chains.hex) > sim.log 2>&1; \
 	    status=$$?; grep -E '^(FIGURE|scan|ERROR|FATAL)|passed' sim.log || tail -20 sim.log; exit $$status
+endef
+
+check-scan: $(SCAN_NETLIST)
+	$(scan_shift)
+
+# A given netlist, with nothing built before it
+check-scan-netlist:
+	@test -f $(SCAN_NETLIST) || { echo "check-scan: no netlist $(SCAN_NETLIST)"; exit 1; }
+	$(scan_shift)
 
 # The netlist and the RTL both start from X.
 # $(call reset_run,NAME,SOURCES)
@@ -120,6 +130,10 @@ endef
 check-reset: $(BUILD)/synth/$(DESIGN).v
 	$(call reset_run,rtl,$(CHECK_RTL))
 	$(call reset_run,netlist,$(BUILD)/synth/$(DESIGN).v)
+
+# The RTL alone, with no synthesis before it
+check-reset-rtl:
+	$(call reset_run,rtl,$(CHECK_RTL))
 
 # -----------------------------------------------------------------------------
 # Scan capture
@@ -237,7 +251,7 @@ endef
 
 # Every corner runs before the result is taken. No fault coverage comes from
 # this check: the machine has no pattern generator or fault simulator.
-check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
+define capture_check
 	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF) $(CAPTURE_LIBERTY); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
 	done
@@ -246,6 +260,17 @@ check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-c
 	    ( $(call capture_simulate,$(CAPTURE_DIR),$$corner,$$corner,) ) || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-capture: failed in$$failed"; exit 1; fi
+endef
+
+check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
+	$(capture_check)
+
+# Given netlists and SDF, with nothing built before them
+check-capture-netlist:
+	@for file in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE); do \
+	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
+	done
+	$(capture_check)
 
 # The comparison must fail on a flipped expected bit, on expected values
 # taken with a root gate forced open in the directed patterns, on a netlist
@@ -256,6 +281,22 @@ check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-c
 CAPTURE_FAULTS     := $(CAPTURE_DIR)/faults
 CAPTURE_OPEN_FAULT ?= live
 CAPTURE_TIE_FAULTS := $(foreach gate,$(CAPTURE_GATES),capture-tie-$(firstword $(subst =, ,$(gate))))
+
+define capture_swap
+	mkdir -p $(CAPTURE_FAULTS)/swap
+	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(CAPTURE_FAULTS)/swap/view.csv timeout 600 \
+	    laypnr -exit tests/scan/chain_view.tcl > $(CAPTURE_FAULTS)/swap/view.log 2>&1 \
+	    || { tail -20 $(CAPTURE_FAULTS)/swap/view.log; exit 1; }
+	python3 tests/scan/swap_registers.py $(CAPTURE_NETLIST) $(CAPTURE_FAULTS)/swap/view.csv \
+	    $(CAPTURE_FAULTS)/swap/swapped.v
+endef
+
+# The swapped netlist in place of CAPTURE_NETLIST, for a planted fault. It is
+# moved over the old file, so that a linked copy of the build stays whole.
+capture-swap-netlist:
+	@test -f $(CAPTURE_DATABASE) || { echo "capture-swap-netlist: no $(CAPTURE_DATABASE)"; exit 1; }
+	$(capture_swap)
+	mv $(CAPTURE_FAULTS)/swap/swapped.v $(CAPTURE_NETLIST)
 
 capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
@@ -285,12 +326,7 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	else \
 	    echo "capture-faults: expected values with the $(CAPTURE_OPEN_FAULT) gate forced open not seen, $$all mismatches, $$directed in directed patterns"; exit 1; \
 	fi
-	mkdir -p $(CAPTURE_FAULTS)/swap
-	DATABASE=$(CAPTURE_DATABASE) VIEW_CSV=$(CAPTURE_FAULTS)/swap/view.csv timeout 600 \
-	    laypnr -exit tests/scan/chain_view.tcl > $(CAPTURE_FAULTS)/swap/view.log 2>&1 \
-	    || { tail -20 $(CAPTURE_FAULTS)/swap/view.log; exit 1; }
-	python3 tests/scan/swap_registers.py $(CAPTURE_NETLIST) $(CAPTURE_FAULTS)/swap/view.csv \
-	    $(CAPTURE_FAULTS)/swap/swapped.v
+	$(capture_swap)
 	$(call capture_prepare,$(CAPTURE_FAULTS)/swap,$(CAPTURE_FAULTS)/swap/swapped.v)
 	@( $(call capture_simulate,$(CAPTURE_FAULTS)/swap,none,none,) ); \
 	if [ $$? -ne 0 ] && grep -q '^capture: pattern .*captured' $(CAPTURE_FAULTS)/swap/none/sim.log; then \
