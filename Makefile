@@ -51,7 +51,7 @@ include tools/checks.mk
 
 
 .PHONY: base metal metal-reach-fault
-.PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check \
+.PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check-floorplan-def check \
         signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
         clean picture power-sources \
@@ -229,6 +229,12 @@ early: $(BUILD)/2_place.odb
 
 check-floorplan: $(BUILD)/2_place.odb
 	CHECK_DEF=$(BUILD)/2_place.def openroad -exit scripts/check_floorplan.tcl
+
+# A given DEF, with no layout stage run before it
+CHECK_DEF ?= $(BUILD)/2_place.def
+
+check-floorplan-def:
+	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl
 
 cases:
 	python3 model/gen_cases.py
