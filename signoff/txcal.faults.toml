@@ -1,0 +1,63 @@
+# -----------------------------------------------------------------------------
+# txcal.faults.toml : planted faults of the project's own checks
+# -----------------------------------------------------------------------------
+
+# The base's layout serves the floorplan, clock, allowance and scan shift
+# checks. The scan capture takes the metal-only change, whose netlist matches
+# the synthesis that its reference is read from.
+
+# ----------------------------------------------------------------------------- floorplan and scan
+[[fault]]
+name    = "metal_tie_moved"
+build   = "python3 tests/faults/move_metal_tie.py build/txcal/7_eco.def"
+command = "make check-floorplan-def CHECK_DEF=build/txcal/7_eco.def"
+says    = "8 METAL tie pairs, 1 not abutting"
+needs   = ["build/txcal/7_eco.def"]
+
+# ----------------------------------------------------------------------------- clock tree
+# The detour stands for a leaf branch routed 1 mm around a blockage, with the
+# flow's clock wire resistance and capacitance, so the limits stay as the
+# report sets them.
+[[fault]]
+name    = "clock_sink_detoured"
+build   = "python3 tests/faults/detour_clock_net.py build/txcal/7_eco.spef"
+command = "make check-clock CHECK_DATABASE=build/txcal/7_eco.odb CHECK_SPEF=build/txcal/7_eco.spef CHECK_THREADS=1"
+says    = "clock report: MISS clk_wb_core insertion"
+needs   = ["build/txcal/7_eco.odb", "build/txcal/7_eco.spef"]
+
+# ----------------------------------------------------------------------------- rate mux
+[[fault]]
+name    = "allowance_too_small"
+patch   = "tests/faults/low_allowance.patch"
+command = "make check-allowance SDF_DEF=build/txcal/7_eco.def SDF_THREADS=1 CHECK_THREADS=1"
+says    = "check-allowance: FAIL at slow, allowance 0.9 ns"
+needs   = ["build/txcal/7_eco.def", "build/txcal/sdf/slow.spef", "build/txcal/sdf/fast.spef"]
+
+# ----------------------------------------------------------------------------- root clock gates
+[[fault]]
+name    = "live_drain_short"
+patch   = "tests/faults/short_live_drain.patch"
+command = "make gating-rule THREADS=1"
+says    = "failed on: drain"
+
+# ----------------------------------------------------------------------------- scan
+[[fault]]
+name    = "scan_enable_cut"
+build   = "python3 tests/faults/cut_scan_enable.py build/txcal/7_eco.v"
+command = "make check-scan-netlist SCAN_NETLIST=build/txcal/7_eco.v CHECK_THREADS=1"
+says    = "scan: 1 chains failed"
+needs   = ["build/txcal/7_eco.v"]
+
+[[fault]]
+name    = "capture_registers_swapped"
+build   = "make capture-swap-netlist CAPTURE_NETLIST=build/txcal/9_metal.v CAPTURE_DATABASE=build/txcal/9_metal.odb"
+command = "make check-capture-netlist CAPTURE_NETLIST=build/txcal/9_metal.v CAPTURE_DATABASE=build/txcal/9_metal.odb CAPTURE_DEF=build/txcal/9_metal.def CAPTURE_CORNERS=none CAPTURE_THREADS=1"
+says    = "capture none: FAIL"
+needs   = ["build/txcal/9_metal.v", "build/txcal/9_metal.odb", "build/txcal/9_metal.def", "build/txcal/synth/txcal.v"]
+
+# ----------------------------------------------------------------------------- reset
+[[fault]]
+name    = "irq_without_reset"
+patch   = "tests/faults/irq_without_reset.patch"
+command = "make check-reset-rtl CHECK_THREADS=1"
+says    = "samples with a control output unknown"
