@@ -1,14 +1,14 @@
 # -----------------------------------------------------------------------------
 # txcal.toml : sign-off configuration of the txcal block
 # -----------------------------------------------------------------------------
-include = ["signoff/txcal.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/txcal.limits.toml", "signoff/power_sources.toml", "signoff/txcal.faults.toml"]
 design  = "design.json"
 patience = 3
 
 [files]
 synth = "build/txcal/synth/txcal.v"
-def   = "build/txcal/9_metal.def"
-gds   = "build/txcal/9_metal.gds"
+def   = "build/txcal/7_eco.def"
+gds   = "build/txcal/7_eco.gds"
 
 # ----------------------------------------------------------------------------- metal-only change
 # Release 1.4 is the spare-cell base of commit 44575e7 with STATUS.CLIPPED and
