@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # txcal.toml : sign-off configuration of the spare-cell base
 # -----------------------------------------------------------------------------
-include  = ["signoff/txcal.limits.toml", "signoff/power_sources.toml", "signoff/txcal_common.toml"]
+include  = ["signoff/txcal.limits.toml", "signoff/power_sources.toml", "signoff/txcal_common.toml",
+            "signoff/txcal.faults.toml"]
 design   = "design.json"
 patience = 3
 
