@@ -2,9 +2,8 @@
 # txcal.faults.toml : planted faults of the project's own checks
 # -----------------------------------------------------------------------------
 
-# The base's layout serves the floorplan, clock, allowance and scan shift
-# checks. The scan capture takes the metal-only change, whose netlist matches
-# the synthesis that its reference is read from.
+# Each check takes the base's layout, whose netlist matches the synthesis
+# that the scan capture's reference is read from.
 
 # ----------------------------------------------------------------------------- floorplan and scan
 [[fault]]
@@ -50,10 +49,10 @@ needs   = ["build/txcal/7_eco.v"]
 
 [[fault]]
 name    = "capture_registers_swapped"
-build   = "make capture-swap-netlist CAPTURE_NETLIST=build/txcal/9_metal.v CAPTURE_DATABASE=build/txcal/9_metal.odb"
-command = "make check-capture-netlist CAPTURE_NETLIST=build/txcal/9_metal.v CAPTURE_DATABASE=build/txcal/9_metal.odb CAPTURE_DEF=build/txcal/9_metal.def CAPTURE_CORNERS=none CAPTURE_THREADS=1"
+build   = "make capture-swap-netlist CAPTURE_NETLIST=build/txcal/7_eco.v CAPTURE_DATABASE=build/txcal/7_eco.odb"
+command = "make check-capture-netlist CAPTURE_NETLIST=build/txcal/7_eco.v CAPTURE_DATABASE=build/txcal/7_eco.odb CAPTURE_DEF=build/txcal/7_eco.def CAPTURE_CORNERS=none CAPTURE_THREADS=1"
 says    = "capture none: FAIL"
-needs   = ["build/txcal/9_metal.v", "build/txcal/9_metal.odb", "build/txcal/9_metal.def", "build/txcal/synth/txcal.v"]
+needs   = ["build/txcal/7_eco.v", "build/txcal/7_eco.odb", "build/txcal/7_eco.def", "build/txcal/synth/txcal.v"]
 
 # ----------------------------------------------------------------------------- reset
 [[fault]]
@@ -61,3 +60,13 @@ name    = "irq_without_reset"
 patch   = "tests/faults/irq_without_reset.patch"
 command = "make check-reset-rtl CHECK_THREADS=1"
 says    = "samples with a control output unknown"
+
+# ----------------------------------------------------------------------------- METAL ties
+# One METAL bit's read pin tied to a constant, which no flip of its pair
+# reaches
+[[fault]]
+name    = "tie_flip_constant_read"
+build   = "sh tests/faults/tie_flip_constant_read.sh"
+command = "make tie-flip CHECK_THREADS=1"
+says    = "tie-flip: FAIL in bit3"
+needs   = ["build/txcal/7_eco.v"]

@@ -3,7 +3,7 @@
 # low instead of to its tielo, so moving the bit to its tiehi cannot set it.
 set -e
 
-netlist=build/base/src/build/txcal/7_eco.v
+netlist=build/txcal/7_eco.v
 net=$(sed -n 's/.*sg13g2_tielo .*g_metal\[3\][.]u_metal[.]u_lo *( *[.]L_LO( *\([^ )]*\) *)).*/\1/p' $netlist)
 test -n "$net" || { echo "tie_flip_constant_read: no tielo of METAL bit 3 in $netlist"; exit 1; }
 
