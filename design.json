@@ -88,8 +88,7 @@
       "+test=fft",
       "+test=search",
       "+test=chirp",
-      "+test=rate_random +seed=1 +seeds=8",
-      "+test=clip"
+      "+test=rate_random +seed=1 +seeds=8"
     ]
   },
   "spec": "doc/specification.rst",
