@@ -1,0 +1,99 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : metal-only change of release 1.4 as patches
+.. ---------------------------------------------------------------------------
+
+==========================
+txcal metal-only change
+==========================
+
+1. Change
+=========
+
+Release 1.4 is the spare-cell base of commit 44575e7 with one metal-only
+change, commit 187658c (the block specification, section 8.5). The change adds
+STATUS.CLIPPED (STATUS bit 4), which a clamped valid word on tx_env sets, and
+CMD.CLEAR_CLIP (CMD bit 5), which clears it unless a clamp comes in the same
+core cycle (section 2.7). It also sets the METAL field of REVISION to 1, so
+REVISION reads 0x00000101. Its two registers take spare flip-flops of the
+base, and its gates are mapped onto spares of the base's routed database and
+routed on Metal2 to Metal4.
+
+The head holds the base's RTL, model and testbench, so that make rebuilds the
+base's database from the tree as it is. The change to the database is the
+metal-only stage, a script run on that database. Every change to the RTL, the
+model and the testbench stands here as a patch instead.
+
+2. Patches
+==========
+
+The patches are listed below in the order in which they are applied.
+
+==================  ==============================================================
+Patch               Change
+==================  ==============================================================
+01_rtl.patch        rtl/cdc_bridge.v, farrow.v, reg_bank.v and txcal.v as at commit
+                    187658c: the flag and its clear in the bridge, the clamp output
+                    of the Farrow stage and env_clip_q beside tx_env, METAL 1, and
+                    the two spare flip-flops taken
+02_model.patch      the clip flag of the reference model's live path, with the
+                    clear as an input, and its model check
+03_bench.patch      REVISION 0x00000101, the clip run and +test=clip in design.json,
+                    tests/clip/clip_rule.sv, which checks the same-cycle rule inside
+                    the bridge, and the testbench README
+==================  ==============================================================
+
+Each patch opens with a few lines of text, which patch skips. After all three
+the copy's rtl/ equals that of commit 187658c byte for byte. The model patch
+leaves tests/cases as they are, because no case uses the flag.
+
+3. Application
+==============
+
+make copies the committed tree without build/, .git, runs/ and doc/ into
+build/metal/src and applies every eco/*.patch there in name order with
+``patch -p1`` from the copy's root. The copy is then built and checked like
+the head. The same can be done by hand::
+
+    mkdir -p build/x
+    tar --exclude=./build --exclude=./.git --exclude=./runs --exclude=./doc -cf - . | tar -xf - -C build/x
+    for p in eco/*.patch; do patch -d build/x -p1 < $p; done
+    cd build/x && make model-test bench
+
+A patch that no longer applies stops patch with an error, and the copy must
+then be made again from a clean tree. A change to the base's RTL, model or
+testbench at the head can move the context of these patches, so they are
+applied once after every such change.
+
+4. Results
+==========
+
+The copy was made by hand as above from the tree of the commit that added
+these patches, with THREADS=2. The results are listed below.
+
+=====================================================  ===========================================
+Command, in the copy                                   Result
+=====================================================  ===========================================
+make model-test                                        13 of 13 checks pass, clip_flag among them
+make bench                                             12 of 12 runs pass in 20.0 s, clip 0.22 s
+make bench with tests/clip/clip_rule.sv added to       12 of 12 pass in 25.6 s; the clip run has
+BENCH_FILES                                            one edge with a clamp in the cycle of a
+                                                       clear, of 2,002 edges checked
+the same, with tests/faults/clear_wins.patch applied   11 pass, clip fails on "clamp in the cycle
+                                                       of CLEAR_CLIP" alone
+=====================================================  ===========================================
+
+The testbench README, as the bench patch makes it, gives the clip run and the
+checker in full (sections 2 and 5).
+
+5. Limits
+=========
+
+The points below bound what the patches give.
+
+- The copy holds no doc/, while design.json names doc/specification.rst as the
+  specification. The sign-off command's design check fails on that file in a
+  copy made as above.
+- The same-cycle rule is read inside the bridge, by names that only the RTL
+  has. The sign-off command fails a bench that reaches inside the design and
+  also runs the bench on the flattened netlist, so the checker is kept out of
+  design.json and runs only with the BENCH_FILES given above.
