@@ -19,7 +19,7 @@ index 23dc0dc..6dcbd70 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 682b14d..52e8e97 100644
+index 682b14d..8901727 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -23,12 +23,11 @@ miss is printed before that as a ``FAIL`` line with the run, the check, the
@@ -154,7 +154,7 @@ index 682b14d..52e8e97 100644
 +
 +    make bench BENCH_FILES="tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv"
 +
-+In the simulator, with THREADS=2, all 12 runs passed in 25.6 s. The clip run
++In the simulator, with THREADS=2, all 12 runs passed in 15.6 s. The clip run
 +checked 2,002 core edges, one of them with clip_set and clear_clip both 1, and
 +the other runs none. ``tests/faults/clear_wins.patch`` makes the clear win in
 +the bridge. With it, ``make bench`` still passed all 12 runs, and the run with

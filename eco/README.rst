@@ -61,25 +61,28 @@ the head. The same can be done by hand::
 
 A patch that no longer applies stops patch with an error, and the copy must
 then be made again from a clean tree. A change to the base's RTL, model or
-testbench at the head can move the context of these patches, so they are
-applied once after every such change.
+testbench at the head can move the context of these patches, so the copy is
+made and tested again after every such change.
 
 4. Results
 ==========
 
-The copy was made by hand as above from the tree of the commit that added
-these patches, with THREADS=2. The results are listed below.
+The copy was made by hand as above at commit a382eb2 and run with THREADS=2.
+The results are listed below.
 
 =====================================================  ===========================================
 Command, in the copy                                   Result
 =====================================================  ===========================================
 make model-test                                        13 of 13 checks pass, clip_flag among them
-make bench                                             12 of 12 runs pass in 20.0 s, clip 0.22 s
-make bench with tests/clip/clip_rule.sv added to       12 of 12 pass in 25.6 s; the clip run has
-BENCH_FILES                                            one edge with a clamp in the cycle of a
-                                                       clear, of 2,002 edges checked
-the same, with tests/faults/clear_wins.patch applied   11 pass, clip fails on "clamp in the cycle
-                                                       of CLEAR_CLIP" alone
+make cases                                             tests/cases as at the head
+make bench                                             12 of 12 runs pass in 16.4 s, clip 0.16 s
+make bench with tests/clip/clip_rule.sv added to       12 of 12 pass in 15.6 s, and the clip run
+BENCH_FILES                                            has one edge with a clamp in the cycle of
+                                                       a clear, of 2,002 edges checked
+make bench with tests/faults/clear_wins.patch          12 of 12 pass, since the ports cannot show
+applied                                                the fault
+the same with tests/clip/clip_rule.sv added to         11 pass, and clip fails on "clamp in the
+BENCH_FILES                                            cycle of CLEAR_CLIP" alone
 =====================================================  ===========================================
 
 The testbench README, as the bench patch makes it, gives the clip run and the
@@ -91,8 +94,9 @@ checker in full (sections 2 and 5).
 The points below bound what the patches give.
 
 - The copy holds no doc/, while design.json names doc/specification.rst as the
-  specification. The sign-off command's design check fails on that file in a
-  copy made as above.
+  specification. In a copy made as above, the sign-off command's design check
+  (``--only design,bench``) failed on that file alone, and its bench check
+  passed all 12 runs.
 - The same-cycle rule is read inside the bridge, by names that only the RTL
   has. The sign-off command fails a bench that reaches inside the design and
   also runs the bench on the flattened netlist, so the checker is kept out of
