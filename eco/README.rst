@@ -50,7 +50,7 @@ leaves tests/cases as they are, because no case uses the flag.
 ==============
 
 make copies the committed tree without build/, .git, runs/ and doc/ into
-build/metal/src and applies every eco/*.patch there in name order with
+build/metal/src and applies every ``eco/*.patch`` there in name order with
 ``patch -p1`` from the copy's root. The copy is then built and checked like
 the head. The same can be done by hand::
 
