@@ -1,5 +1,7 @@
-STATUS.CLIPPED and METAL 1: the RTL of the metal-only change of release 1.4
-(the block specification, sections 2.7 and 8.5).
+RTL of the metal-only change of release 1.4 (commit 187658c) on the base of
+commit 44575e7: STATUS.CLIPPED and CMD.CLEAR_CLIP in the bridge, the clamp
+output of the Farrow stage and its register beside tx_env, METAL 1 in
+REVISION, and the two spare flip-flops that the change takes.
 
 diff --git a/rtl/cdc_bridge.v b/rtl/cdc_bridge.v
 index 98bf5dd..d8b5351 100644
