@@ -188,7 +188,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sum
 $(ECO_DESIGN): $(ECO_SRC)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
 
-.PHONY: eco-sources eco-synth base metal metal-reach-fault metal-pin-reach
+.PHONY: eco-sources eco-synth base metal metal-reach-fault metal-pin-reach metal-map clip-rule
 
 eco-sources: $(ECO_SRC)/patched $(ECO_DESIGN)
 
@@ -224,6 +224,26 @@ metal-reach-fault: $(BASE_FINAL).odb eco-synth
 	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
 	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
 	cat $(METAL_DIR)/reach_fault.log
+
+# The mapping alone, on the built base and the copy's synthesis, with nothing
+# built first (for the reach fault of the change's sign-off)
+metal-map:
+	@test -f $(BASE_FINAL).v && test -f $(ECO_NETLIST) \
+	    || { echo "metal-map: FAIL, no base netlist $(BASE_FINAL).v or synthesis $(ECO_NETLIST)"; exit 1; }
+	@mkdir -p $(METAL_DIR)/map
+	python3 scripts/eco_patch.py --base-v $(BASE_FINAL).v --base-def $(BASE_FINAL).def \
+	    --new-v $(ECO_NETLIST) --liberty $(STDCELL_LIB_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --reach-um $(REACH_UM) --out $(METAL_DIR)/map/patch.json
+
+# The rule that a clamp in the cycle of CLEAR_CLIP wins (the block
+# specification, section 2.7), checked inside the bridge at every core edge
+# of the change's testbench runs. The checker reads inside the design, so it
+# is not part of the sign-off testbench.
+CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv
+
+clip-rule:
+	@test -f $(ECO_SRC)/patched || { echo "clip-rule: FAIL, no patched copy in $(ECO_SRC)"; exit 1; }
+	$(MAKE) -C $(ECO_SRC) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)"
 
 # Every pin that the change joins must lie within the reach of each other pin
 # on its net, measured between pin shapes on the routed layout.
@@ -409,6 +429,7 @@ signoff-metal: metal
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory clip-rule || status=1; \
 	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
 	exit $$status
 
