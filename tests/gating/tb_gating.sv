@@ -4,6 +4,89 @@
 
 `timescale 1ns/1ps
 
+// ===========================================================================
+// Probes in the live gate and the FFT banks
+// ===========================================================================
+
+// The probes are bound to the kit's cells by type and find their instance by
+// name. Hierarchical paths from the bench would not resolve in a flattened
+// netlist, where u_live_gate.u_icg is one escaped instance name.
+package gating_probes;
+
+    int live_gates     = 0;
+    int live_passed    = 0;
+    bit live_recording = 0;
+    bit live_history [$];
+
+    int bank_probes [2] = '{0, 0};
+    int bank_reads  [2] = '{0, 0};
+
+    function automatic bit has_part(string path, string part);
+        for (int i = 0; i + part.len() <= path.len(); i++)
+            if (path.substr(i, i + part.len() - 1) == part)
+                return 1;
+        return 0;
+    endfunction
+
+endpackage
+
+// one history entry a core edge, 1 where the gate passed it
+module live_gate_probe (
+    input wire clock,
+    input wire gated_clock
+);
+
+    bit live = 0;
+    int passed_before = 0;
+
+    initial begin
+        live = gating_probes::has_part($sformatf("%m"), "u_live_gate.");
+        if (live)
+            gating_probes::live_gates++;
+    end
+
+    always @(posedge gated_clock)
+        if (live)
+            gating_probes::live_passed++;
+
+    always @(negedge clock)
+        if (live) begin
+            if (gating_probes::live_recording)
+                gating_probes::live_history.push_back(gating_probes::live_passed != passed_before);
+            passed_before = gating_probes::live_passed;
+        end
+
+endmodule
+
+// reads on port A, counted at its clock
+module bank_probe (
+    input wire clock,
+    input wire enable,
+    input wire write,
+    input wire read
+);
+
+    int bank = -1;
+
+    initial begin
+        string path = $sformatf("%m");
+        if (gating_probes::has_part(path, "u_bank0."))
+            bank = 0;
+        else if (gating_probes::has_part(path, "u_bank1."))
+            bank = 1;
+        if (bank >= 0)
+            gating_probes::bank_probes[bank]++;
+    end
+
+    always @(posedge clock)
+        if (bank >= 0 && enable === 1'b1 && read === 1'b1 && write !== 1'b1)
+            gating_probes::bank_reads[bank]++;
+
+endmodule
+
+bind sg13g2_slgcp_1 live_gate_probe u_live_probe (.clock(CLK), .gated_clock(GCLK));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist bank_probe u_bank_probe (.clock(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN));
+
 module tb_gating;
 
     // =======================================================================
@@ -27,8 +110,10 @@ module tb_gating;
     localparam int A_CORR_NB   = 'h10C;
     localparam int A_RUN_COUNT = 'h120;
 
-    // memory window
+    // memory windows
     localparam int A_TWIDDLE = 'h400;
+    localparam int A_BANK0   = 'h2800;
+    localparam int A_BANK1   = 'h2C00;
 
     localparam int CMD_START_CAL     = 1;
     localparam int CMD_START_MEASURE = 2;
@@ -1197,6 +1282,83 @@ module tb_gating;
         end
     endtask
 
+    // Live gate across a core reset of the stopped path. The gate passes the
+    // two edges that release the core's synchronizer and the first edge
+    // after it, blocks the fourth, and passes one more edge, the one after
+    // the configuration resend. The reset falls and rises three quarters of
+    // a period after a clk_wb edge, clear of the core's rising edges and of
+    // the rate mux's falling-edge flops, so that the count also holds with
+    // the netlist's clock delays.
+    task automatic live_gate_reset();
+        bit history [$];
+        int first  = 0;
+        int resend = 0;
+
+        if (follow_nb) begin
+            fail("live gate", "the core reset check needs the wideband clock");
+            return;
+        end
+        wait_edges(40);
+        @(posedge clk_wb);
+        #(wb_period * 0.75);
+        core_rst_n = 1'b0;
+        repeat (12) @(posedge clk_wb);
+        #(wb_period * 0.75);
+        core_rst_n = 1'b1;
+        gating_probes::live_history.delete();
+        gating_probes::live_recording = 1;
+        stored_wb = 32'd0;
+        stored_nb = 32'd0;
+
+        wait_core_ready(5000);
+        wait_edges(40);
+        gating_probes::live_recording = 0;
+        history = gating_probes::live_history;
+
+        if (history.size() < 40) begin
+            fail("live gate", $sformatf("%0d core edges seen after the reset", history.size()));
+            return;
+        end
+        while (history[first])
+            first++;
+        for (int i = 0; i < 3; i++)
+            if (!history[i])
+                fail("live gate", $sformatf("edge %0d after the core reset blocked", i + 1));
+        if (history[3])
+            fail("live gate", "edge 4 after the core reset passed, no term asks for it");
+        for (int i = 4; i < history.size(); i++)
+            resend += history[i];
+        if (resend != 1)
+            fail("live gate", $sformatf("%0d later edges passed in %0d edges of the stopped path, 1 expected for the configuration resend",
+                 resend, history.size() - 4));
+        note($sformatf("live gate after the core reset: %0d edges passed in a row, then %0d of the next %0d",
+             first, resend, history.size() - 4));
+    endtask
+
+    // A bridge read of a bank word reads that bank alone.
+    task automatic bank_reads();
+        int          address [2] = '{A_BANK0 + 'h30, A_BANK1 + 'h30};
+        int          earlier [2];
+        int          reads;
+        logic [31:0] data;
+
+        reg_write(address[0], 32'h0F0F_3C3C);
+        reg_write(address[1], 32'hC3C3_F0F0);
+        for (int b = 0; b < 2; b++) begin
+            earlier = gating_probes::bank_reads;
+            reg_read(address[b], data);
+            if (data !== memory_words[address[b]])
+                fail("memory word", $sformatf("bank %0d word %h holds %h, expected %h", b, address[b], data,
+                     memory_words[address[b]]));
+            for (int k = 0; k < 2; k++) begin
+                reads = gating_probes::bank_reads[k] - earlier[k];
+                if (reads != int'(k == b))
+                    fail("bank reads", $sformatf("read of %h: %0d reads of bank %0d, expected %0d", address[b], reads, k,
+                         int'(k == b)));
+            end
+        end
+    endtask
+
     task automatic run_reset();
         int index;
         start_case("reset");
@@ -1210,6 +1372,8 @@ module tb_gating;
         check_memories("before the resets");
         for (int k = 0; k < 5; k++)
             first_access(1, access_t'(k), k % 4);
+        live_gate_reset();
+        bank_reads();
         reg_check(A_CFG_STATUS, 1, 1, "SYNCED after the core resets");
         check_stored_sets("after the core resets");
         release_hold(1);
@@ -1261,8 +1425,16 @@ module tb_gating;
             note({"fault ", fault_name, " planted"});
         end
 
+        // probes in the design
+        #1.0;
+        if (gating_probes::live_gates != 1)
+            fail("probes", $sformatf("%0d live gate probes, 1 expected", gating_probes::live_gates));
+        if (gating_probes::bank_probes[0] != 1 || gating_probes::bank_probes[1] != 1)
+            fail("probes", $sformatf("bank probes %0d and %0d, 1 each expected", gating_probes::bank_probes[0],
+                 gating_probes::bank_probes[1]));
+
         // power-up reset
-        #300.0;
+        #299.0;
         core_rst_n = 1'b1;
         #13.0;
         hresetn = 1'b1;
