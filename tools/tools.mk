@@ -127,11 +127,16 @@ endef
 # -----------------------------------------------------------------------------
 
 # The check refuses inputs behind a symbolic link or in its own folder, so it
-# runs in the real build folder with its inputs one level down.
-EQ_REAL := $(abspath $(shell readlink -f build))/txcal/eqcheck
+# runs in the real build folder with its inputs one level down. A target can
+# set EQ_RUN to keep its run in a folder of its own.
+EQ_REAL = $(abspath $(shell readlink -f build))/txcal/eqcheck$(if $(EQ_RUN),_$(EQ_RUN))
 
-# $(call equivalence,NETLIST,GATES): GATES, if given, are wired through in
-# both designs (scripts/bypass_root_gates.py says why)
+EQ_CLOCKS := clk_wb clk_nb hclk scan_clk
+
+# $(call equivalence,NETLIST,GATES,CUT,EXIT): GATES, if given, are wired
+# through in both designs (scripts/bypass_root_gates.py says why). CUT gates
+# are cut out of both (scripts/cut_root_gates.py), and each one's output
+# becomes a clock input. EXIT is the exit code that passes, 0 unless given.
 define equivalence
 	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
@@ -142,6 +147,8 @@ define equivalence
 	python3 tools/drop_ports.py scan_out < $(1) > $(EQ_REAL)/in/net.v
 	$(if $(2),python3 scripts/bypass_root_gates.py $(EQ_REAL)/in/ref.v $(EQ_REAL)/in/ref.v $(2) \
 	    && python3 scripts/bypass_root_gates.py $(EQ_REAL)/in/net.v $(EQ_REAL)/in/net.v $(2))
+	$(if $(3),python3 scripts/cut_root_gates.py $(EQ_REAL)/in/ref.v $(EQ_REAL)/in/ref.v $(3) \
+	    && python3 scripts/cut_root_gates.py $(EQ_REAL)/in/net.v $(EQ_REAL)/in/net.v $(3))
 	cp -r $(SYNTH_DIR)/hints $(EQ_REAL)/in/hints
 	for unit in $(GATED_UNITS); do cp -r $(SYNTH_DIR)/units/$$unit/hints $(EQ_REAL)/in/$$unit.hints; done
 	{ echo "input_paths:"; \
@@ -153,7 +160,7 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_wb', 'clk_nb', 'hclk', 'scan_clk']"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(EQ_CLOCKS) $(foreach gate,$(3),$(subst .,_,$(gate))_gclk),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "clock_gates: as_enables"; \
@@ -164,8 +171,8 @@ define equivalence
 	  echo "log_file: eqcheck.log"; \
 	} > $(EQ_REAL)/job.yaml
 	cd $(EQ_REAL) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    tail -15 run.log; \
-	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+	    echo $$status > status; tail -15 run.log; \
+	    if [ $$status -ne $(or $(4),0) ]; then echo "equivalence: exit $$status (only $(or $(4),0) passes)"; exit 1; fi
 endef
 
 comma := ,
