@@ -51,7 +51,7 @@ include tools/checks.mk
 
 
 .PHONY: base metal metal-reach-fault
-.PHONY: all synth floorplan place cts route finish eco equiv equiv-full early check-floorplan check \
+.PHONY: all synth floorplan place cts route finish eco equiv equiv-full equiv-parts equiv-parts-faults early check-floorplan check \
         signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
         clean picture power-sources \
@@ -223,6 +223,35 @@ equiv: $(BUILD)/2_place.odb
 equiv-full: $(BUILD)/2_place.odb
 	$(call export_netlist,2_place,$(BUILD)/2_place.v)
 	$(call equivalence,$(BUILD)/2_place.v)
+
+# equiv-parts cuts the root gates out of both designs instead. Each gate's
+# output becomes a clock input of its own, so the registers behind it sit
+# behind one gate at most and are proved for any pattern of edges, and the
+# nets on the gate's pins become outputs, so the enables are compared too.
+# The gate is the same cell in both designs, so with its pins proved equal
+# the result holds for the design with the gates in place.
+equiv-parts: EQ_RUN := parts
+equiv-parts: $(BUILD)/2_place.odb
+	$(call export_netlist,2_place,$(BUILD)/2_place.v)
+	$(call equivalence,$(BUILD)/2_place.v,,$(ROOT_GATES))
+
+# Each fault swaps the nets on one pin of two cells in a copy of the netlist,
+# and equiv-parts must find the difference (exit 1). The faults are the two
+# root gates' enables, two bits of the envelope behind the live gate, and two
+# bits of a phase ring entry, which sits behind a gate of phase_delay too.
+EQ_FAULTS      := enables envelope ring
+FAULT_enables  := GATE u_live_gate.u_icg u_cal_gate.u_icg
+FAULT_envelope := D u_farrow.env_out[0] u_farrow.env_out[1]
+FAULT_ring     := D u_phase_delay.ring[0] u_phase_delay.ring[1]
+
+equiv-parts-faults: $(addprefix equiv-parts-fault-,$(EQ_FAULTS))
+
+equiv-parts-fault-%: EQ_RUN = fault_$*
+equiv-parts-fault-%: $(BUILD)/2_place.odb
+	$(call export_netlist,2_place,$(BUILD)/2_place.v)
+	mkdir -p $(BUILD)/equiv_faults/$*
+	python3 scripts/swap_pins.py $(BUILD)/2_place.v $(BUILD)/equiv_faults/$*/2_place.v $(foreach word,$(FAULT_$*),'$(word)')
+	$(call equivalence,$(BUILD)/equiv_faults/$*/2_place.v,,$(ROOT_GATES),1)
 
 early: $(BUILD)/2_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
