@@ -224,6 +224,10 @@ equiv-full: $(BUILD)/2_place.odb
 	$(call export_netlist,2_place,$(BUILD)/2_place.v)
 	$(call equivalence,$(BUILD)/2_place.v)
 
+# Stage of the netlist that equiv-parts reads (9_metal for the routed
+# netlist of the metal-only change)
+EQ_STAGE ?= 2_place
+
 # equiv-parts cuts the root gates out of both designs instead. Each gate's
 # output becomes a clock input of its own, so the registers behind it sit
 # behind one gate at most and are proved for any pattern of edges, and the
@@ -231,9 +235,8 @@ equiv-full: $(BUILD)/2_place.odb
 # The gate is the same cell in both designs, so with its pins proved equal
 # the result holds for the design with the gates in place.
 equiv-parts: EQ_RUN := parts
-equiv-parts: $(BUILD)/2_place.odb
-	$(call export_netlist,2_place,$(BUILD)/2_place.v)
-	$(call equivalence,$(BUILD)/2_place.v,,$(ROOT_GATES))
+equiv-parts: $(BUILD)/$(EQ_STAGE).v
+	$(call equivalence,$<,,$(ROOT_GATES))
 
 # Each fault swaps the nets on one pin of two cells in a copy of the netlist,
 # and equiv-parts must find the difference (exit 1). The faults are the two
@@ -247,11 +250,10 @@ FAULT_ring     := D u_phase_delay.ring[0] u_phase_delay.ring[1]
 equiv-parts-faults: $(addprefix equiv-parts-fault-,$(EQ_FAULTS))
 
 equiv-parts-fault-%: EQ_RUN = fault_$*
-equiv-parts-fault-%: $(BUILD)/2_place.odb
-	$(call export_netlist,2_place,$(BUILD)/2_place.v)
+equiv-parts-fault-%: $(BUILD)/$(EQ_STAGE).v
 	mkdir -p $(BUILD)/equiv_faults/$*
-	python3 scripts/swap_pins.py $(BUILD)/2_place.v $(BUILD)/equiv_faults/$*/2_place.v $(foreach word,$(FAULT_$*),'$(word)')
-	$(call equivalence,$(BUILD)/equiv_faults/$*/2_place.v,,$(ROOT_GATES),1)
+	python3 scripts/swap_pins.py $< $(BUILD)/equiv_faults/$*/$(EQ_STAGE).v $(foreach word,$(FAULT_$*),'$(word)')
+	$(call equivalence,$(BUILD)/equiv_faults/$*/$(EQ_STAGE).v,,$(ROOT_GATES),1)
 
 early: $(BUILD)/2_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
