@@ -44,8 +44,8 @@ The table gives each run with the make command that made it. Proved points
 are the outputs, SRAM pins and register inputs that the checker compared and
 proved equal. A failed point is the first at which it found a difference, with
 the number of clock steps in its trace. Time is the checker's wall time, from
-its report. The make commands took 412, 182, 7, 6 and 126 s. Runs c to e are
-the faults of section 5.
+its report. The make commands took 412, 182, 7, 6 and 126 s. Runs c to e and
+i to k are the faults of section 5.
 
 ===  ==============  =======  ====================  ========  ======  =========  ==============  ====  ====
 Run  Netlist         RTL      Command               Gates     Proved  Undecided  Failed          Exit  Time
@@ -112,18 +112,21 @@ and ended with exit 0.
 Each fault target swaps the nets on one pin of two cells in a copy of the
 netlist with scripts/swap_pins.py, and passes only on exit 1 (a difference).
 The table lists the three faults, runs c to e of ``make equiv-parts-faults`` on
-the base (132 s of make time). Each was found, and the checker's wall time is
-given.
+the base (132 s of make time) and runs i to k of ``make equiv-parts-faults
+EQ_STAGE=9_metal`` on the change's routed netlist (159 s). Every fault was
+found, at the same point and step in both netlists, and the checker's wall
+time of each run is given.
 
-========  ==============================================  =========================  ========
-Fault     Pins swapped                                    Difference found           Time (s)
-========  ==============================================  =========================  ========
-enables   GATE of u_live_gate.u_icg and u_cal_gate.u_icg  u_cal_gate enable, step 1  4.1
-envelope  D of u_farrow.env_out[0] and [1], behind the    tx_env[0], step 35         57.7
+========  ==============================================  =========================  ========  =========
+Fault     Pins swapped                                    Difference found           Base (s)  9_metal
+                                                                                               (s)
+========  ==============================================  =========================  ========  =========
+enables   GATE of u_live_gate.u_icg and u_cal_gate.u_icg  u_cal_gate enable, step 1  4.1       3.7
+envelope  D of u_farrow.env_out[0] and [1], behind the    tx_env[0], step 35         57.7      84.1
           live gate
-ring      D of u_phase_delay.ring[0] and [1], behind a    tx_phase[0], step 54       63.7
+ring      D of u_phase_delay.ring[0] and [1], behind a    tx_phase[0], step 54       63.7      66.3
           unit gate behind the live gate
-========  ==============================================  =========================  ========
+========  ==============================================  =========================  ========  =========
 
 The envelope and ring faults can only show once the cut clock has ticked, so
 they show that the gated registers are compared on it rather than left at
@@ -147,7 +150,7 @@ the count of the fill cells in it, and let off one cell that only loads a net.
   ``make equiv-parts`` decides the same question only through the join of
   section 4, which the checker does not check.
 - ``make equiv-full`` was not run on 9_metal.v, since the target reads the
-  placed netlist alone. The faults ran on the base only.
+  placed netlist alone.
 - As in ``make equiv``, glitches and crossings are not checked, because the
   design has several clocks, and scan_en is held at 0.
 - ``make check`` still runs ``make equiv``. The README and the testbench README
