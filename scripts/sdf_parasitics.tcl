@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sdf_parasitics.tcl : routed block's parasitics for the slow and fast SDF
+# sdf_parasitics.tcl : routed block's parasitics for the SDF corners
 # -----------------------------------------------------------------------------
 
 set out_dir $::env(OUT_DIR)
@@ -43,8 +43,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # =============================================================================
 
 # The kit's rules are nominal only. As in sign-off, one extraction serves
-# every corner, and the slow and fast copies scale all capacitance by the
-# spread of the kit's other rule sets.
+# every corner: the typical copy is that extraction unchanged, and the slow
+# and fast copies scale all capacitance by the spread of the kit's other rule
+# sets.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
@@ -56,6 +57,9 @@ close $file
 if {[string first "*C_UNIT 1 PF\n" $text] < 0 || [string first "*D_NET" $text] < 0} {
     error "extraction wrote no nets or another capacitance unit"
 }
+
+file copy -force $out_dir/nominal.spef $out_dir/typ.spef
+puts "parasitics: typ.spef as extracted"
 
 foreach {corner scale} {slow 1.12 fast 0.88} {
     set file [open $out_dir/$corner.spef w]

@@ -22,8 +22,8 @@ set sram_macros {
 }
 
 # The SRAMs' fast views are characterized at -55 C
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $sram_macros {

@@ -66,7 +66,7 @@ def group_value(found, direction, stem, clock, side, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True)
-    parser.add_argument("--corner", choices=["slow", "fast"], required=True)
+    parser.add_argument("--corner", choices=["slow", "typ", "fast"], required=True)
     options = parser.parse_args()
     base = f"{options.dir}/{options.corner}"
 
@@ -79,27 +79,36 @@ def main():
     if abs(narrowband.get("hclk", -1.0) - latency["hclk"]) > 0.001:
         raise SystemExit("port_budgets: hclk arrives differently in the two modes")
 
-    # Inputs change at the slow corner's latest and the fast corner's earliest
-    # time; outputs are sampled at the latest time the budget allows.
-    input_side = "max" if options.corner == "slow" else "min"
-    plusargs = ["+port_timing"]
-    print(f"port budgets, {options.corner} corner (inputs at their {input_side} delay, outputs at their max)")
+    # By default inputs change at the latest time at the slow and typical
+    # corners and at the earliest at the fast one. Outputs are sampled at the
+    # latest time the budget allows. Each end also gets a file of its own,
+    # for runs that drive every input there at any corner.
+    default_side = "min" if options.corner == "fast" else "max"
+    plusargs = {"min": ["+port_timing"], "max": ["+port_timing"]}
+    print(f"port budgets, {options.corner} corner (inputs at their {default_side} delay unless a run "
+          f"asks for the other end, outputs at their max)")
     for mode, suffix in (("wideband", "_wb"), ("narrowband", "_nb")):
         path = f"{base}.{mode}.sdc"
         found = delays(path)
         for group, direction, stem, clocks, plusarg in GROUPS:
             if group == "ahb" and mode != "wideband":
                 continue
-            side = input_side if direction == "input" else "max"
-            value, count = group_value(found, direction, stem, clocks[mode], side, path)
             name = plusarg + (suffix if group != "ahb" else "")
-            plusargs.append(f"+{name}_ns={value:.4f}")
-            print(f"  {name:<12} {value:7.4f} ns  ({side} {direction} delay on {clocks[mode]}, {mode}, {count} ports)")
+            for input_side in ("min", "max"):
+                side = input_side if direction == "input" else "max"
+                value, count = group_value(found, direction, stem, clocks[mode], side, path)
+                plusargs[input_side].append(f"+{name}_ns={value:.4f}")
+                if direction == "input" or input_side == "max":
+                    print(f"  {name:<12} {value:7.4f} ns  ({side} {direction} delay on {clocks[mode]}, "
+                          f"{mode}, {count} ports)")
 
     with open(f"{base}.latency", "w") as handle:
         handle.write(" ".join(f"+{name}_latency_ns={value:.4f}" for name, value in latency.items()) + "\n")
     with open(f"{base}.ports", "w") as handle:
-        handle.write(" ".join(plusargs) + "\n")
+        handle.write(" ".join(plusargs[default_side]) + "\n")
+    for side, words in plusargs.items():
+        with open(f"{base}.{side}.ports", "w") as handle:
+            handle.write(" ".join(words) + "\n")
     for name, value in latency.items():
         print(f"  {name + '_latency':<12} {value:7.4f} ns  (mean clock arrival at the registers)")
 
