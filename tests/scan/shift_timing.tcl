@@ -7,10 +7,12 @@ set root   [file dirname [file dirname [file dirname [file normalize [info scrip
 
 array set cell_corner {
     slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
     fast  fast_1p32V_m40C
 }
 array set sram_corner {
     slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
     fast  fast_1p32V_m55C
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -51,24 +53,25 @@ set ::constraints $root/constraints
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
-# External delay that the timer applies to a port, from a path report
-proc external_delay {direction port} {
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    with_output_to_variable text [list report_checks $side [get_ports $port] -path_delay max -format full -digits 3]
+# External delay that the timer applies to a port, from a path report of
+# the max or min side
+proc external_delay {direction port side} {
+    set end [expr {$direction eq "input" ? "-from" : "-to"}]
+    with_output_to_variable text [list report_checks $end [get_ports $port] -path_delay $side -format full -digits 3]
     if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+\\S*\\s*$direction external delay" $text -> delay]} {
-        error "shift timing: no $direction external delay on $port"
+        error "shift timing: no $side $direction external delay on $port"
     }
     return [expr {abs($delay)}]
 }
 
 # One budget for each group of ports, so every port of a group must agree
-proc budget {direction ports} {
+proc budget {direction ports side} {
     set values {}
     foreach port $ports {
-        lappend values [external_delay $direction $port]
+        lappend values [external_delay $direction $port $side]
     }
     if {[llength [lsort -unique -real $values]] != 1} {
-        error "shift timing: $direction budgets of $ports differ: $values"
+        error "shift timing: $side $direction budgets of $ports differ: $values"
     }
     return [lindex $values 0]
 }
@@ -77,14 +80,31 @@ set arrival [mean_clock_arrival scan_clk]
 if {![string is double -strict $arrival] || $arrival <= 0.0} {
     error "shift timing: no mean arrival of scan_clk at $corner ($arrival)"
 }
-set scan_input       [budget input {scan_in[0] scan_in[7] scan_en}]
-set functional_input [budget input {mod_amp[0] mod_valid fb_i[0] fb_valid ahb_hsel ahb_hwdata[0] ahb_haddr[0]}]
-set scan_output      [budget output {scan_out[0] scan_out[7]}]
+set scan_ports       {scan_in[0] scan_in[7] scan_en}
+set functional_ports {mod_amp[0] mod_valid fb_i[0] fb_valid ahb_hsel ahb_hwdata[0] ahb_haddr[0]}
+set output_ports     {scan_out[0] scan_out[7]}
+set budgets [dict create]
+foreach side {max min} {
+    dict set budgets scan_input $side       [budget input $scan_ports $side]
+    dict set budgets functional_input $side [budget input $functional_ports $side]
+    dict set budgets scan_output $side      [budget output $output_ports $side]
+}
 
-set file [open $::env(OUT) w]
-puts $file [format "+latency_ns=%.3f +scan_input_ns=%.3f +input_ns=%.3f +output_ns=%.3f" \
-    $arrival $scan_input $functional_input $scan_output]
-close $file
+# Inputs at the late end of their budgets, and in the second file at the
+# early end. Both sample at the late end of the output budget, and give the
+# early end as the time up to which the old value must hold.
+foreach {variable side} {OUT max OUT_EARLY min} {
+    if {![info exists ::env($variable)]} {
+        continue
+    }
+    set file [open $::env($variable) w]
+    puts $file [format "+latency_ns=%.3f +scan_input_ns=%.3f +input_ns=%.3f +output_ns=%.3f +output_hold_ns=%.3f" \
+        $arrival [dict get $budgets scan_input $side] [dict get $budgets functional_input $side] \
+        [dict get $budgets scan_output max] [dict get $budgets scan_output min]]
+    close $file
+}
 puts [format "shift timing: %s, scan_clk at the registers %.3f ns after the port" $corner $arrival]
-puts [format "shift timing: inputs %.3f ns (scan) and %.3f ns (functional), outputs %.3f ns" \
-    $scan_input $functional_input $scan_output]
+puts [format "shift timing: inputs %.3f to %.3f ns (scan) and %.3f to %.3f ns (functional), outputs %.3f to %.3f ns" \
+    [dict get $budgets scan_input min] [dict get $budgets scan_input max] \
+    [dict get $budgets functional_input min] [dict get $budgets functional_input max] \
+    [dict get $budgets scan_output min] [dict get $budgets scan_output max]]
