@@ -23,7 +23,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: check-clock check-util check-mux check-scan check-reset check-capture capture-faults checks
 
 checks: check-util check-clock check-mux check-scan check-reset check-capture check-timing-sim check-sdf-extraction \
-        check-allowance
+        check-allowance check-scan-sdf
 
 # -----------------------------------------------------------------------------
 # Layout checks in the router's timer
@@ -126,6 +126,7 @@ check-reset: $(BUILD)/synth/$(DESIGN).v
 # -----------------------------------------------------------------------------
 
 CAPTURE_CORNERS  ?= none slow fast
+CAPTURE_RUNS     ?= $(CAPTURE_CORNERS) $(addsuffix _early,$(filter-out none,$(CAPTURE_CORNERS)))
 CAPTURE_PATTERNS ?= 64
 CAPTURE_SEED     ?= 1
 CAPTURE_THREADS  ?= 4
@@ -166,24 +167,28 @@ endef
 
 # One simulation of the capture bench. Zero delay runs without the cells'
 # specify blocks, at the bench's default 10 ns budgets. A corner takes its
-# SDF into the netlist under test (the slow corner's late figures, the fast
-# corner's early ones) and drives and samples the ports at the shift mode's
-# budgets after the mean scan_clk arrival. The SRAM models keep their own
+# SDF into the netlist under test (the slow and typical corners' late
+# figures, the fast corner's early ones) and drives and samples the ports at
+# the shift mode's budgets after the mean scan_clk arrival: the inputs at the
+# late end of their budgets, or at the early end for a corner named
+# CORNER_early, and the outputs at the late end. The SRAM models keep their own
 # 1.0 ns limits where the SDF's checks do not apply to them, and their state
 # is never compared, so violations at the SRAMs are counted and do not fail
 # the run. Any other violation in the netlist does.
 # $(call capture_simulate,DIR,RUN,CORNER,PLUSARGS)
 define capture_simulate
 	run=$(abspath $(1))/$(2); rm -rf $$run && mkdir -p $$run && cd $$run || exit 1; \
-	case $(3) in \
+	corner=$(3); corner=$${corner%_early}; \
+	case $$corner in \
 	    none) timing=""; options="-nospecify" ;; \
-	    slow|fast) \
-	        delays=$$( [ $(3) = slow ] && echo max || echo min ); \
-	        CORNER=$(3) DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SDF_DIR))/$(3).spef OUT=$$run/timing.args \
+	    slow|typ|fast) \
+	        delays=$$( [ $$corner = fast ] && echo min || echo max ); \
+	        CORNER=$$corner DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SDF_DIR))/$$corner.spef \
+	        OUT=$$run/timing.args OUT_EARLY=$$run/timing_early.args \
 	            timeout 900 openroad -exit -no_init $(abspath tests/scan/shift_timing.tcl) > timing.log 2>&1 \
-	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $(3)"; exit 1; }; \
-	        timing=$$(cat timing.args); \
-	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$(3).sdf -sdf_port_wires -neg_tchk -tchk_report tchk.tsv" ;; \
+	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $$corner"; exit 1; }; \
+	        timing=$$(cat $$( [ $$corner = $(3) ] && echo timing.args || echo timing_early.args )); \
+	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$$corner.sdf -sdf_port_wires -neg_tchk -tchk_report tchk.tsv" ;; \
 	    *) echo "capture $(2): FAIL, no corner $(3)"; exit 1 ;; \
 	esac; \
 	start=$$(date +%s); \
@@ -214,7 +219,7 @@ define capture_simulate
 	    gates="$$gates, $$gate closed in $$closed, $$held of $$((closed * behind)) held"; \
 	done; \
 	sram=0; other=0; \
-	if [ $(3) != none ]; then \
+	if [ $$corner != none ]; then \
 	    grep -q '^\[sdf\] .*(0 not found, .* parse errors 0;' sim.log \
 	        || problems="$$problems, SDF not annotated whole"; \
 	    if [ -f tchk.tsv ]; then \
@@ -235,14 +240,15 @@ define capture_simulate
 	[ -z "$$problems" ]
 endef
 
-# Every corner runs before the result is taken. No fault coverage comes from
-# this check: the machine has no pattern generator or fault simulator.
+# Every run, each corner with its inputs at both ends, runs before the result
+# is taken. No fault coverage comes from this check: the machine has no
+# pattern generator or fault simulator.
 check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
 	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF) $(CAPTURE_LIBERTY); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
 	done
 	$(call capture_prepare,$(CAPTURE_DIR),$(CAPTURE_NETLIST))
-	@failed=""; for corner in $(CAPTURE_CORNERS); do \
+	@failed=""; for corner in $(CAPTURE_RUNS); do \
 	    ( $(call capture_simulate,$(CAPTURE_DIR),$$corner,$$corner,) ) || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-capture: failed in$$failed"; exit 1; fi
@@ -325,6 +331,7 @@ capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 SDF_DIR     := $(BUILD)/sdf
 SDF_DEF     ?= $(FINAL).def
 SDF_THREADS ?= 4
+SDF_CORNERS := slow typ fast
 
 # Sign-off's last extraction, for check-sdf-extraction
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
@@ -346,7 +353,7 @@ sdf:
 	    openroad -no_splash -exit scripts/sdf_parasitics.tcl > $(SDF_DIR)/parasitics.log 2>&1 \
 	    || { tail -20 $(SDF_DIR)/parasitics.log; exit 1; }; \
 	grep -h '^parasitics:' $(SDF_DIR)/parasitics.log; \
-	for corner in slow fast; do \
+	for corner in $(SDF_CORNERS); do \
 	    for mode in wideband narrowband; do \
 	        CORNER=$$corner MODE=$$mode SDF=$$([ $$mode = wideband ] && echo 1 || echo 0) OUT_DIR=$(SDF_DIR) \
 	        DEF_IN=$(SDF_DEF) SPEF_IN=$(SDF_DIR)/$$corner.spef THREADS=$(SDF_THREADS) \
@@ -357,11 +364,11 @@ sdf:
 	    python3 tests/timing/port_budgets.py --dir $(SDF_DIR) --corner $$corner || exit 1; \
 	done; \
 	sha256sum $(SDF_DEF) > $(SDF_DIR)/source.txt; \
-	echo "sdf: $(SDF_DIR)/slow.sdf and fast.sdf in $$(( $$(date +%s) - start )) s"
+	echo "sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).sdf) in $$(( $$(date +%s) - start )) s"
 
 # The corner copies must be sign-off's own, byte for byte but for the date.
 check-sdf-extraction:
-	@for corner in slow fast; do \
+	@for corner in $(SDF_CORNERS); do \
 	    ours=$(SDF_DIR)/$$corner.spef; \
 	    theirs=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); \
 	    test -f $$ours || { echo "check-sdf-extraction: no $$ours, run make sdf"; exit 1; }; \
@@ -417,7 +424,7 @@ allowance-fault:
 
 TSIM_DIR       := $(BUILD)/timing_sim
 TSIM_NETLIST   ?= $(FINAL).v
-TSIM_CORNERS   ?= slow fast
+TSIM_CORNERS   ?= slow typ fast
 TSIM_RUNS      ?= tests/timing/runs.txt
 TSIM_JOBS      ?= $(THREADS)
 TSIM_TIMEOUT   ?= 1800
@@ -438,10 +445,25 @@ TSIM_FILES_tb_gating = $(GATING_FILES)
 tsim_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
             $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(size)_c2_bm_bist_$(2).lib)
 TSIM_LIBS_slow := $(call tsim_libs,slow_1p08V_125C,slow_1p08V_125C)
+TSIM_LIBS_typ  := $(call tsim_libs,typ_1p20V_25C,typ_1p20V_25C)
 TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-# Both fields of each SDF triplet hold the corner's delay; the slow corner
-# reads the maximum and the fast one the minimum. Notifiers do not toggle,
+# Field of the SDF triplets that each corner reads
+tsim_field = $(if $(filter fast,$(1)),min,max)
+
+# Inputs change at the corner's own end of their budgets (port_budgets.py),
+# or at the end that a run names with +port_inputs=min or max.
+# $(call tsim_ports,CORNER,PLUSARGS)
+tsim_ports = case " $(2) " in \
+	    *" +port_inputs=min "*) ports=$(abspath $(SDF_DIR))/$(1).min.ports ;; \
+	    *" +port_inputs=max "*) ports=$(abspath $(SDF_DIR))/$(1).max.ports ;; \
+	    *" +port_inputs="*) echo "timing-sim: +port_inputs takes min or max"; exit 1 ;; \
+	    *) ports=$(abspath $(SDF_DIR))/$(1).ports ;; \
+	esac
+
+# Both fields of each SDF triplet hold the corner's delay; the slow and
+# typical corners read the maximum and the fast one the minimum. The delays of
+# the typical SDF are the typical views' own. Notifiers do not toggle,
 # so a violation is reported and leaves the register's value as the model
 # takes it; verdict.py fails every line that explained.txt does not explain.
 # The bench's limits take the allowance that check-allowance judges. The
@@ -452,12 +474,13 @@ define timing_sim
 	@ln -s $(abspath tests) $(TSIM_DIR)/$(1)/$(2)/tests
 	@cd $(TSIM_DIR)/$(1)/$(2) && start=$$(date +%s); \
 	bench=$$(awk -v name=$(2) '$$1 == name { print $$2 }' $(abspath $(TSIM_RUNS))); \
+	plusargs=$$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = $$3 = ""; print }' $(abspath $(TSIM_RUNS))); \
+	$(call tsim_ports,$(1),$$plusargs); \
 	timeout $(TSIM_TIMEOUT) poppy sim -f ../../files_$$bench.f --top $$bench --top clock_monitor \
 	    +define+TSIM_BENCH=$$bench --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
-	    -sdf $(if $(filter fast,$(1)),min,max):$$bench.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
+	    -sdf $(call tsim_field,$(1)):$$bench.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
 	    -neg_tchk -tchk_report checks.tsv $(TSIM_EXTRA) +mux_allowance_ns=$(MUX_ALLOWANCE_NS) \
-	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $(abspath $(SDF_DIR))/$(1).ports ../monitor) \
-	    $$(awk -v name=$(2) '$$1 == name { $$1 = $$2 = $$3 = ""; print }' $(abspath $(TSIM_RUNS))) > sim.log 2>&1; \
+	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $$ports ../monitor) $$plusargs > sim.log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
@@ -506,4 +529,99 @@ check-timing-sim:
 	    fi; \
 	done; \
 	echo "timing-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Scan shift with SDF
+# -----------------------------------------------------------------------------
+
+SHIFT_CORNERS  ?= slow typ fast
+SHIFT_ENDS     ?= late early
+SHIFT_NETLIST  ?= $(FINAL).v
+SHIFT_DATABASE ?= $(FINAL).odb
+SHIFT_DIR      ?= $(CHECKS_DIR)/shift_sdf
+SHIFT_JOBS     ?= $(THREADS)
+SHIFT_TIMEOUT  ?= 1800
+SHIFT_EXTRA    ?=
+
+SHIFT_CASES := $(foreach corner,$(SHIFT_CORNERS),$(foreach end,$(SHIFT_ENDS),$(SHIFT_DIR)/$(corner)/$(end)/verdict.txt))
+
+.PHONY: check-scan-sdf
+
+# Every chain shifts at once, with scan_in and scan_en at one end of their
+# budgets and scan_out sampled at the late end of its own. The runs are judged
+# as the timing simulation's are, with its list of explained lines and its
+# monitor of the clock roots, which all carry scan_clk here. SHIFT_EXTRA goes
+# ahead of the budgets, so a plusarg there takes their place.
+# $(call shift_sim,CORNER,END)
+define shift_sim
+	@rm -rf $(SHIFT_DIR)/$(1)/$(2) && mkdir -p $(SHIFT_DIR)/$(1)/$(2)
+	@cd $(SHIFT_DIR)/$(1)/$(2) && start=$$(date +%s); \
+	timeout $(SHIFT_TIMEOUT) poppy sim -f ../../files.f --top tb_shift --top clock_monitor \
+	    +define+TSIM_BENCH=tb_shift --seed $(SEED) --threads 1 --build-threads 1 --timescale $(BENCH_SCALE) \
+	    -sdf $(call tsim_field,$(1)):tb_shift.dut=$(abspath $(SDF_DIR))/$(1).sdf -sdf_port_wires \
+	    -neg_tchk -tchk_report checks.tsv +chains=$(abspath $(SHIFT_DIR))/shift_chains.hex $(SHIFT_EXTRA) \
+	    $$(cat ../$(2).args ../monitor) > sim.log 2>&1; \
+	status=$$?; \
+	echo $$(( $$(date +%s) - start )) > seconds; \
+	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
+	python3 $(abspath tests/timing/verdict.py) --name "shift $(1) $(2)" --corner $(1) --log sim.log --status $$status \
+	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope tb_shift.dut \
+	    --monitor ../monitor --changes 0 > verdict.txt; \
+	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
+	grep -E '^(shift:|SHIFT CHAIN)' sim.log > chains.txt; \
+	head -1 verdict.txt
+endef
+
+$(SHIFT_DIR)/%/verdict.txt:
+	$(call shift_sim,$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)))
+
+# The chain lengths are the hand-off view's, read from the database, so a
+# netlist stitched otherwise fails. Each corner's clock arrival and budgets
+# come from the timer on the routed DEF, and every run goes before the result
+# is taken.
+check-scan-sdf:
+	@for file in $(SHIFT_NETLIST) $(SHIFT_DATABASE) $(SDF_DEF); do \
+	    test -f $$file || { echo "check-scan-sdf: no $$file"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory sdf-current
+	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
+	@DATABASE=$(SHIFT_DATABASE) VIEW_CSV=$(SHIFT_DIR)/scan_chains.csv timeout 600 \
+	    laypnr -exit tests/scan/chain_view.tcl > $(SHIFT_DIR)/view.log 2>&1 || { tail -20 $(SHIFT_DIR)/view.log; exit 1; }
+	@tclsh tests/scan/chains.tcl $(SHIFT_NETLIST) $(SHIFT_DIR)/chains.hex > $(SHIFT_DIR)/chains.log 2>&1 \
+	    || { cat $(SHIFT_DIR)/chains.log; exit 1; }
+	@python3 tests/scan/shift_chains.py --view $(SHIFT_DIR)/scan_chains.csv --chain-ends $(SHIFT_DIR)/chains.hex \
+	    --out $(SHIFT_DIR)/shift_chains.hex
+	@printf '%s\n' $(abspath $(CHECK_MODELS) $(SHIFT_NETLIST) tests/scan/tb_shift.sv tests/timing/clock_monitor.sv) \
+	    > $(SHIFT_DIR)/files.f
+	@$(foreach corner,$(SHIFT_CORNERS),mkdir -p $(SHIFT_DIR)/$(corner) && \
+	    python3 tests/timing/clock_limits.py --netlist $(SHIFT_NETLIST) $(addprefix --liberty ,$(TSIM_LIBS_$(corner))) \
+	        --figures $(SDF_DIR)/$(corner).wideband.figures --sdc $(SDF_DIR)/$(corner).wideband.sdc \
+	        --allowance-ns $(TSIM_ALLOWANCE) --plusargs $(SHIFT_DIR)/$(corner)/monitor \
+	        --facts $(SHIFT_DIR)/$(corner)/facts > $(SHIFT_DIR)/$(corner)/clock_limits.txt \
+	        || { cat $(SHIFT_DIR)/$(corner)/clock_limits.txt; exit 1; }; \
+	    python3 tests/timing/sdf_counts.py --sdf $(SDF_DIR)/$(corner).sdf \
+	        --precision $(lastword $(subst /, ,$(BENCH_SCALE))) >> $(SHIFT_DIR)/$(corner)/facts || exit 1; \
+	    CORNER=$(corner) DEF=$(abspath $(SDF_DEF)) SPEF=$(abspath $(SDF_DIR))/$(corner).spef \
+	    OUT=$(abspath $(SHIFT_DIR))/$(corner)/late.args OUT_EARLY=$(abspath $(SHIFT_DIR))/$(corner)/early.args \
+	        timeout 900 openroad -exit -no_init tests/scan/shift_timing.tcl > $(SHIFT_DIR)/$(corner)/timing.log 2>&1 \
+	        || { tail -5 $(SHIFT_DIR)/$(corner)/timing.log; exit 1; }; \
+	    grep '^shift timing:' $(SHIFT_DIR)/$(corner)/timing.log;)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SHIFT_JOBS) $(SHIFT_CASES); \
+	echo "check-scan-sdf: $$(( $$(date +%s) - start )) s for $(words $(SHIFT_CASES)) simulations"
+	@passed=0; failed=0; : > $(SHIFT_DIR)/summary.txt; \
+	for verdict in $(SHIFT_CASES); do \
+	    run=$$(dirname $$verdict); \
+	    if grep -q '^timing-sim .*: PASS' $$verdict 2>/dev/null; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        cat $$verdict 2>/dev/null || echo "timing-sim $$verdict: FAIL (no verdict)"; \
+	    fi; \
+	    grep -h '^SHIFT CHAIN' $$run/chains.txt 2>/dev/null \
+	        | sed "s|^SHIFT CHAIN|$$(basename $$(dirname $$run)) $$(basename $$run) chain|" >> $(SHIFT_DIR)/summary.txt; \
+	done; \
+	cat $(SHIFT_DIR)/summary.txt; \
+	echo "scan-sdf: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
