@@ -53,6 +53,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--first", default="2:100", help="CHAIN:POSITION of one register")
     parser.add_argument("--second", default="5:300", help="CHAIN:POSITION of the other")
+    parser.add_argument("--inputs-only", action="store_true",
+                        help="exchange the scan inputs alone, which crosses the two chains")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -66,6 +68,8 @@ def main():
     swaps = [(first, "SCD", second, "SCD"),
              (first_next["instance"], scan_input_pin(first_next),
               second_next["instance"], scan_input_pin(second_next))]
+    if args.inputs_only:
+        swaps = swaps[:1]
     for name_a, pin_a, name_b, pin_b in swaps:
         pattern_a = re.compile(r"\." + pin_a + r"\(([^()]*)\)")
         pattern_b = re.compile(r"\." + pin_b + r"\(([^()]*)\)")
@@ -83,7 +87,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"swap registers: {first} ({args.first}) and {second} ({args.second}) exchanged in {args.out}")
+    what = "scan inputs" if args.inputs_only else "places"
+    print(f"swap registers: {first} ({args.first}) and {second} ({args.second}) exchanged {what} in {args.out}")
 
 
 if __name__ == "__main__":
