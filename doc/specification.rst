@@ -1270,22 +1270,28 @@ the sign-off command's.
 ===========================  ==============================================  ======================
 Check                        What it covers                                  Corners
 ===========================  ==============================================  ======================
-timing simulation            the routed netlist with SDF of the sign-off     slow, fast
+timing simulation            the routed netlist with SDF of the sign-off     slow, typical, fast
                              extraction, the live run, 32 seeds of
                              rate_random and the second testbench's five
                              runs, inputs and outputs at the port budgets
-                             of section 6.5, every cell timing check, and
-                             the pulses at the rate mux output, at the
-                             outputs of u_live_gate and u_cal_gate and at
-                             each domain's clock root
-scan capture                 64 random patterns and 16 that close the root   zero delay, slow, fast
-                             gates of section 8.3, on the routed netlist:
-                             load of all eight chains, one capture edge
+                             of section 6.5, the live run and five seeds
+                             again with every input at each end of its
+                             budget, every cell timing check, and the
+                             pulses at the rate mux output, at the outputs
+                             of u_live_gate and u_cal_gate and at each
+                             domain's clock root
+scan capture                 64 random patterns and 16 that close the root   zero delay; slow and
+                             gates of section 8.3, on the routed netlist:    fast, inputs at each
+                             load of all eight chains, one capture edge      end of their budgets
                              with scan_en low, unload, each captured bit
                              compared with the synthesized netlist before
                              scan insertion, and no pulse at a closed
                              gate's output
 scan shift                   a flush of every chain on the routed netlist    zero delay
+scan shift with SDF          every chain at the shift mode's 40 ns, inputs   slow, typical, fast,
+                             at each end of their budgets and scan_out       inputs at each end
+                             sampled at the output budget, every register
+                             toggled both ways, every cell timing check
 rate-mux timing              clock-gating setup and hold on the mux's        slow, typical, fast
                              select paths and at u_live_gate and
                              u_cal_gate, pulse width at the mux output, at
