@@ -178,17 +178,17 @@ endef
 # $(call capture_simulate,DIR,RUN,CORNER,PLUSARGS)
 define capture_simulate
 	run=$(abspath $(1))/$(2); rm -rf $$run && mkdir -p $$run && cd $$run || exit 1; \
-	corner=$(3); corner=$${corner%_early}; \
-	case $$corner in \
+	run_corner=$(3); run_corner=$${run_corner%_early}; \
+	case $$run_corner in \
 	    none) timing=""; options="-nospecify" ;; \
 	    slow|typ|fast) \
-	        delays=$$( [ $$corner = fast ] && echo min || echo max ); \
-	        CORNER=$$corner DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SDF_DIR))/$$corner.spef \
+	        delays=$$( [ $$run_corner = fast ] && echo min || echo max ); \
+	        CORNER=$$run_corner DEF=$(abspath $(CAPTURE_DEF)) SPEF=$(abspath $(CAPTURE_SDF_DIR))/$$run_corner.spef \
 	        OUT=$$run/timing.args OUT_EARLY=$$run/timing_early.args \
 	            timeout 900 openroad -exit -no_init $(abspath tests/scan/shift_timing.tcl) > timing.log 2>&1 \
-	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $$corner"; exit 1; }; \
-	        timing=$$(cat $$( [ $$corner = $(3) ] && echo timing.args || echo timing_early.args )); \
-	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$$corner.sdf -sdf_port_wires -neg_tchk -tchk_report tchk.tsv" ;; \
+	            || { tail -5 timing.log; echo "capture $(2): FAIL, no shift timing at $$run_corner"; exit 1; }; \
+	        timing=$$(cat $$( [ $$run_corner = $(3) ] && echo timing.args || echo timing_early.args )); \
+	        options="-sdf $$delays:tb_capture.dut=$(abspath $(CAPTURE_SDF_DIR))/$$run_corner.sdf -sdf_port_wires -neg_tchk -tchk_report tchk.tsv" ;; \
 	    *) echo "capture $(2): FAIL, no corner $(3)"; exit 1 ;; \
 	esac; \
 	start=$$(date +%s); \
@@ -219,7 +219,7 @@ define capture_simulate
 	    gates="$$gates, $$gate closed in $$closed, $$held of $$((closed * behind)) held"; \
 	done; \
 	sram=0; other=0; \
-	if [ $$corner != none ]; then \
+	if [ $$run_corner != none ]; then \
 	    grep -q '^\[sdf\] .*(0 not found, .* parse errors 0;' sim.log \
 	        || problems="$$problems, SDF not annotated whole"; \
 	    if [ -f tchk.tsv ]; then \
