@@ -66,12 +66,13 @@ all: finish metal
 
 # A stage reruns when the content of its inputs or settings changes, not their
 # dates. Each stamp holds one sum over the inputs and is rewritten only when
-# that sum differs, so make sees it as new only then.
+# that sum differs, so make sees it as new only then. The sum is written to a
+# file of the shell's own, since two makes may check one stamp at once.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D) $(BUILD)/logs
-	@set -o pipefail; { echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; new=$@.$$$$.new; { echo "$(2)"; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # -----------------------------------------------------------------------------
@@ -440,14 +441,44 @@ METAL_CHECKS = FINAL=$(METAL_FINAL) CHECK_DATABASE=$(METAL_FINAL).odb CHECK_SPEF
                CHECK_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))" \
                BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))"
 
-.PHONY: signoff-base signoff-metal
+.PHONY: signoff-base signoff-metal signoff-base-run signoff-base-checks signoff-metal-run signoff-metal-checks
+
+# make signoff runs the two sign-off runs one after the other, and the own
+# checks of each beside the next step; each run leaves its exit code in
+# build/signoff-status, so that a failed run still lets the checks go on.
+SIGNOFF_STATUS := build/signoff-status
 
 signoff: finish metal
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-base-checks signoff-metal-checks || status=1; \
+	for name in base metal; do \
+	    grep -qx 0 $(SIGNOFF_STATUS)/$$name 2>/dev/null \
+	        || { echo "signoff: the $$name configuration's sign-off run failed or did not run"; status=1; }; \
+	done; \
 	exit $$status
 
+signoff-base-run: finish
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory base-feed-points
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/base
+
+signoff-base-checks: signoff-base-run
+	$(MAKE) -j 1 -k --no-print-directory checks $(BASE_CHECKS)
+
+signoff-metal-run: metal signoff-base-run
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory views
+	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/metal
+
+signoff-metal-checks: signoff-metal-run
+	status=0; \
+	$(MAKE) -j 1 -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory clip-rule || status=1; \
+	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
+	exit $$status
+
+# Each configuration alone, its checks after its run
 signoff-base: finish
 	status=0; \
 	$(MAKE) --no-print-directory base-feed-points || status=1; \
@@ -459,7 +490,7 @@ signoff-metal: metal
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) -j 1 -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory clip-rule || status=1; \
 	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
 	exit $$status
