@@ -1253,19 +1253,21 @@ A second testbench runs cases a to e of section 8.3 against gating cases from
 the model's generator, with the exact latency of every burst, and its runs are
 listed in the same README.
 
-The testbench covers the registers of release 1.4 in two places. The ahb run
-opens with steps that read REVISION, compare it with the value that the bench
-expects of the RTL under test (0x00000100 on the base, 0x00000101 from release
-1.4) and check that a write leaves it unchanged. Run clip sends words clamped
-low and high, words equal to 0 and 4095 without clamping and clamped words
-with tx_valid = 0, and checks STATUS.CLIPPED by the rules of section 2.7
-against CLEAR_CLIP alone, with COMMIT, during a run, in a CMD answered with
-ERROR, with the live clock stopped, and across a rate change and each reset.
-A clamp in the very cycle of a clear cannot be told apart at the ports from a
-clamp one cycle later, so that rule is not checked by the bench (the
-testbench README lists it as open). On the base it checks that STATUS[4] stays
-0 and that CMD[5] has no effect. The model's live path keeps the same flag,
-with the clear as an input, and its own checks cover the set and clear rules.
+The testbench at the head is the base's. Its ahb run opens with steps that
+read REVISION, compare it with 0x00000100 and check that a write leaves it
+unchanged, and its runs check that STATUS[4] reads 0 and that CMD[5] has no
+effect. The change's patches (section 8.5) set the expected REVISION to
+0x00000101 and add run clip. It sends words clamped low and high, words equal
+to 0 and 4095 without clamping and clamped words with tx_valid = 0, and checks
+STATUS.CLIPPED by the rules of section 2.7 against CLEAR_CLIP alone, with
+COMMIT, during a run, in a CMD answered with ERROR, with the live clock
+stopped, and across a rate change and each reset. A clamp in the very cycle of
+a clear cannot be told apart at the ports from a clamp one cycle later, so a
+checker bound into the bridge (make clip-rule) checks the flag's next state at
+every core edge of the change's runs, and fails the clip run if no edge brings
+a clamp and a clear together. The model's live path keeps the same flag in the
+change's model, with the clear as an input, and its own checks cover the set
+and clear rules.
 
 The rate change is also run from a seed (run rate_random). Each seed draws
 the phase of clk_nb against clk_wb over a whole clk_nb period, with half the
