@@ -24,6 +24,7 @@ module tb_capture;
     real    output_ns;
     integer flip_expected;
     reg     compare_all;
+    reg     stop_at_miss;
     string  open_label;
     reg [1023:0] map_file;
     reg [1023:0] chains_file;
@@ -258,6 +259,8 @@ module tb_capture;
     integer compared_registers = 0;
     integer patterns_failed = 0;
     integer directed_mismatches = 0;
+    integer unknown_observed = 0;
+    integer stopped_at = -1;
 
     reg [GATES-1:0] enables_at_capture;
     reg [GATES-1:0] forced_open;
@@ -293,6 +296,7 @@ module tb_capture;
                     end else if (observed[index] !== expected[index]) begin
                         mismatches = mismatches + 1;
                         if (pattern >= patterns) directed_mismatches = directed_mismatches + 1;
+                        if (observed[index] !== 1'b0 && observed[index] !== 1'b1) unknown_observed = unknown_observed + 1;
                         misses = misses + 1;
                         if (mismatches + unknown_expected <= REPORTED) begin
                             $display("capture: pattern %0d, %0s: captured %b, expected %b", pattern,
@@ -447,7 +451,10 @@ module tb_capture;
                         observed[slot] = scan_out[chain] ^ inverted[slot] ^ out_inverted[chain];
                     end
                 end
-                if (unload == LONGEST - 1) judge_pattern(this_pattern);
+                if (unload == LONGEST - 1) begin
+                    judge_pattern(this_pattern);
+                    if (stop_at_miss && stopped_at < 0 && mismatches > unknown_observed) stopped_at = this_pattern;
+                end
             end
         end
     endtask
@@ -480,6 +487,7 @@ module tb_capture;
         if (!$value$plusargs("results=%s", results_file))        results_file = "";
         if (!$value$plusargs("open_expected=%s", open_label))     open_label = "";
         compare_all = $test$plusargs("compare_all");
+        stop_at_miss = $test$plusargs("stop_at_miss");
         if (patterns < 1) $fatal(1, "capture: +patterns=%0d runs nothing", patterns);
         all_patterns = patterns + DIRECTED;
         forced_open = '0;
@@ -544,7 +552,9 @@ module tb_capture;
         scan_en = 1'b1;
         for (k = 0; k < CHAINS; k = k + 1) scan_in[k] = load_bit(k, 0);
 
-        for (edge_index = 0; edge_index < edges; edge_index = edge_index + 1) begin
+        // A fault simulation needs only the first pattern whose unload differs
+        // in a known value, so +stop_at_miss ends the run there.
+        for (edge_index = 0; edge_index < edges && stopped_at < 0; edge_index = edge_index + 1) begin
             @(posedge scan_clk);
             fork
                 drive_scan_inputs(edge_index + 1);
@@ -619,6 +629,8 @@ module tb_capture;
         $display("FIGURE capture_changed %0d", moved);
         $display("FIGURE capture_changed_percent %0.2f", 100.0 * moved / compared_registers);
         $display("FIGURE capture_directed_mismatches %0d", directed_mismatches);
+        $display("FIGURE capture_unknown_observed %0d", unknown_observed);
+        $display("FIGURE capture_stopped_at %0d", stopped_at);
         $display("FIGURE capture_gate_setup_errors %0d", setup_errors);
         for (k = 0; k < GATES; k = k + 1) begin
             $display("FIGURE capture_gate_%0s_registers %0d", gate_label[k], gate_registers[k]);
@@ -630,7 +642,7 @@ module tb_capture;
             $display("FIGURE capture_gate_%0s_pulse_errors %0d", gate_label[k], pulse_errors[k]);
         end
         $display("%0d passed, %0d failed", all_patterns - patterns_failed, patterns_failed);
-        if (compared_bits != all_patterns * compared_registers) begin
+        if (stopped_at < 0 && compared_bits != all_patterns * compared_registers) begin
             $fatal(1, "capture: %0d bits compared, %0d expected", compared_bits, all_patterns * compared_registers);
         end
         if (patterns_failed != 0) begin
