@@ -235,8 +235,8 @@ define capture_simulate
 	[ -z "$$problems" ]
 endef
 
-# Every corner runs before the result is taken. No fault coverage comes from
-# this check: the machine has no pattern generator or fault simulator.
+# Every corner runs before the result is taken. This check gives no fault
+# coverage, and fault-coverage below samples it on the same bench.
 check-capture: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(if $(CAPTURE_SDF),sdf-current)
 	@for file in $(CAPTURE_DATABASE) $(CAPTURE_DEF) $(CAPTURE_SDF) $(CAPTURE_LIBERTY); do \
 	    test -f $$file || { echo "check-capture: no $$file"; exit 1; }; \
@@ -317,6 +317,79 @@ capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	else \
 	    echo "capture-faults: $* gate's enable tied high not seen"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Sampled stuck-at coverage of the capture patterns
+# -----------------------------------------------------------------------------
+
+FAULT_DIR      ?= $(CHECKS_DIR)/fault_coverage
+FAULT_COUNT    ?= 1000
+FAULT_SEED     ?= 1
+FAULT_PATTERNS ?= 32
+FAULT_JOBS     ?= 3
+FAULT_TIMEOUT  ?= 600
+FAULT_WALL     ?= 10800
+FAULT_CHAIN    ?= 0 251
+FAULT_SPARE    ?= g_spare[0].u_group.u_xor2_0/B=0
+
+# The scan input of the register at this chain and position
+FAULT_CHAIN_PIN = $$(awk -F, '$$1 == $(word 1,$(FAULT_CHAIN)) && $$5 == $(word 2,$(FAULT_CHAIN)) { print $$6 }' \
+                  $(FAULT_DIR)/self_chain/scan_chains.csv)/SCD=0
+
+.PHONY: fault-coverage fault-self-chain fault-self-spare fault-self-tests
+
+# The set-up traces the chains in the netlist as released, so the copy with
+# the fault wires takes its place in the file list only afterwards. One
+# compile serves every row of the batch. Row 0 runs without a fault and must
+# match the reference, and each faulty row ends at its first pattern with a
+# known mismatch (+stop_at_miss).
+# $(call fault_run,DIR,DRAW_OPTIONS,REPORT_OPTIONS)
+define fault_run
+	@for file in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_DATABASE) $(CAPTURE_LIBERTY); do \
+	    test -f $$file || { echo "fault coverage: FAIL, no $$file"; exit 1; }; \
+	done
+	$(call capture_prepare,$(1),$(CAPTURE_NETLIST))
+	python3 tests/scan/fault_sample.py draw --netlist $(CAPTURE_NETLIST) --liberty $(CAPTURE_LIBERTY) \
+	    --out $(1)/faults $(2) | tee $(1)/draw.log; test $${PIPESTATUS[0]} -eq 0
+	sed 's|^$(abspath $(CAPTURE_NETLIST))$$|$(abspath $(1))/faults/faulty.v|' $(1)/files.f > $(1)/faults/files.f
+	echo $(abspath $(1))/faults/capture_faults.sv >> $(1)/faults/files.f
+	@grep -qx '$(abspath $(1))/faults/faulty.v' $(1)/faults/files.f \
+	    || { echo "fault coverage: FAIL, the netlist copy is not in the file list"; exit 1; }
+	@rm -rf $(1)/batch; start=$$(date +%s); \
+	timeout $(FAULT_WALL) poppy batch --plain -f $(1)/faults/files.f -nospecify --top tb_capture --top capture_faults \
+	    --seed $(CAPTURE_SEED) --threads 1 --build-threads $(FAULT_JOBS) \
+	    +map=$(abspath $(1))/gen/capture_map.hex +chains=$(abspath $(1))/gen/capture_chains.hex \
+	    +patterns=$(FAULT_PATTERNS) +seed=$(CAPTURE_SEED) +stop_at_miss \
+	    --lanes $(1)/faults/lanes.txt --out $(1)/batch -j $(FAULT_JOBS) --timeout $(FAULT_TIMEOUT) \
+	    > $(1)/batch.log 2>&1; \
+	status=$$?; \
+	echo "fault coverage: $$(grep -c . $(1)/faults/lanes.txt) rows, $(FAULT_PATTERNS) random patterns and the directed ones, $$(tail -1 $(1)/batch.log), simulator exit $$status, $$(( $$(date +%s) - start )) s" \
+	    | tee $(1)/seconds.txt
+	@rm -rf $(1)/logs && mkdir -p $(1)/logs; \
+	for row in $(1)/batch/rows/*; do cp $$row/stdout $(1)/logs/$${row##*/}.log; done; \
+	sed -E -e 's/^([0-9]+) V EXIT status=([0-9]+)$$/\1 exit \2/' -e 's/^([0-9]+) V NONE timeout$$/\1 timeout/' \
+	    $(1)/batch/records.txt > $(1)/status.txt
+	python3 tests/scan/fault_sample.py report --faults $(1)/faults/faults.csv --logs $(1)/logs \
+	    --status $(1)/status.txt --results $(1)/results.csv --out $(1)/report.txt $(3)
+endef
+
+# The netlist, reference and database are only tested for, so that no
+# layout stage is remade.
+fault-coverage:
+	$(call fault_run,$(FAULT_DIR)/sample,--count $(FAULT_COUNT) --seed $(FAULT_SEED),)
+
+# A stuck scan input in the middle of a chain must be detected, and a spare
+# cell's input stuck at the value its tie cell gives must not.
+fault-self-chain:
+	$(call fault_run,$(FAULT_DIR)/self_chain,--fault "$(FAULT_CHAIN_PIN)",--expect detected)
+
+fault-self-spare:
+	$(call fault_run,$(FAULT_DIR)/self_spare,--fault '$(FAULT_SPARE)',--expect undetected)
+
+fault-self-tests:
+	@status=0; for target in fault-self-chain fault-self-spare; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
 
 # -----------------------------------------------------------------------------
 # SDF and timing simulation of the routed netlist
