@@ -13,7 +13,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
-CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|[^(){}]*)\)")
 
 # Cells without a logic function: fill and decap cells have no signal pin, and
 # an antenna diode's pin is only another load on its net.
@@ -22,6 +22,12 @@ NO_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 FIELDS = ["fault", "instance", "cell", "pin", "direction", "value", "net", "unit", "wire"]
 RESULT_FIELDS = ["outcome", "stopped_at", "mismatches", "status"]
 OUTCOMES = ["detected", "unknown only", "undetected", "not run"]
+FLOP = re.compile(r"^sg13g2_s?df")
+SHIFT_PINS = {"SCD", "SCE", "CLK", "RESET_B"}
+
+# Furthest a fault can reach in one capture, best first
+REACH = ["scan or clock pin of a chain register", "data input of a compared register",
+         "data input of left-out registers only", "outputs or SRAMs only", "no load"]
 
 
 def fail(message):
@@ -215,6 +221,66 @@ endmodule
 # Report
 # -----------------------------------------------------------------------------
 
+def reach_of(args):
+    directions = read_directions(args.liberty)
+    text, population, drivers, left_out = read_netlist(args.netlist, directions)
+    with open(args.registers) as handle:
+        compared = {row["instance"]: row["compared"] == "1" for row in csv.DictReader(handle)}
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
+        if match.group(1):
+            high, low = int(match.group(1)), int(match.group(2))
+            outputs.update(f"{match.group(3)}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+        else:
+            outputs.add(match.group(3))
+
+    loads = collections.defaultdict(list)
+    driven = collections.defaultdict(list)
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), plain(match.group(2))
+        for connection in CONNECTION.finditer(match.group(3)):
+            pin = connection.group(1)
+            for net in connection.group(2).strip("{} \n").split(","):
+                if directions.get(cell, {}).get(pin) == "output":
+                    driven[name].append(plain(net))
+                else:
+                    loads[plain(net)].append((name, cell, pin))
+
+    # Chain registers stop the walk, every other cell passes it on, clock
+    # gates, lock-up latches and the registers outside the chains among them.
+    def walk(nets, start):
+        seen = set(nets)
+        queue = list(nets)
+        best = len(REACH) - 1
+        for name, cell, pin in start:
+            queue.extend(driven[name])
+        while queue:
+            net = queue.pop()
+            if net in outputs:
+                best = min(best, 3)
+            for name, cell, pin in loads[net]:
+                if cell.startswith("RM_IHPSG13_"):
+                    best = min(best, 3)
+                elif FLOP.match(cell) and name in compared:
+                    best = min(best, 0 if pin in SHIFT_PINS else 1 if compared[name] else 2)
+                else:
+                    for following in driven[name]:
+                        if following not in seen:
+                            seen.add(following)
+                            queue.append(following)
+        return REACH[best]
+
+    def reach(fault):
+        if fault["direction"] == "output":
+            return walk([fault["net"]], [])
+        name, cell, pin = fault["instance"], fault["cell"], fault["pin"]
+        if FLOP.match(cell) and name in compared:
+            return REACH[0 if pin in SHIFT_PINS else 1 if compared[name] else 2]
+        return walk([], [(name, cell, pin)])
+
+    return reach
+
+
 def figures(path):
     values = {}
     if not os.path.exists(path):
@@ -295,11 +361,6 @@ def report(args):
     if not_run:
         problems.append(f"{len(not_run)} faulty runs ended without figures")
 
-    with open(args.results, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS + RESULT_FIELDS)
-        writer.writeheader()
-        writer.writerows(faults)
-
     total = len(faults)
     detected = sum(fault["outcome"] == "detected" for fault in faults)
     low, high = wilson(detected, total)
@@ -328,20 +389,39 @@ def report(args):
     lines += ["", "Faults not detected by kind", ""]
     lines += table(["Cell", "Pin", "Value", "Outcome", "Faults"], rows) if rows else ["none"]
 
+    if args.netlist:
+        reach = reach_of(args)
+        for fault in faults:
+            fault["reach"] = reach(fault)
+        counts = collections.Counter((fault["reach"], fault["outcome"]) for fault in faults)
+        rows = [[name] + [counts[(name, outcome)] for outcome in OUTCOMES] for name in REACH]
+        lines += ["", "Faults by how far they reach in one capture", ""]
+        lines += table(["Reach"] + [outcome.capitalize() for outcome in OUTCOMES], rows)
+
     kinds = collections.Counter((fault["unit"], fault["value"]) for fault in missed)
     rows = [[unit, f"stuck-at-{value}", count] for (unit, value), count in sorted(kinds.items())]
     lines += ["", "Faults not detected by unit and value", ""]
     lines += table(["Unit", "Value", "Faults"], rows) if rows else ["none"]
 
     if args.expect:
-        wrong = [fault for fault in faults if (fault["outcome"] == "detected") != (args.expect == "detected")]
+        wrong = [fault for fault in faults if fault["outcome"] != args.expect]
         for fault in faults:
-            ended = "all patterns run" if fault["stopped_at"] == "-1" else f"stopped at pattern {fault['stopped_at']}"
+            if not fault["stopped_at"]:
+                ended = "no figures"
+            elif fault["stopped_at"] == "-1":
+                ended = "all patterns run"
+            else:
+                ended = f"stopped at pattern {fault['stopped_at']}"
             lines.append(f"fault self-test: {fault['instance']} {fault['pin']} stuck-at-{fault['value']}: "
                          f"{fault['outcome']} ({fault['status']}, {fault['mismatches'] or 'no'} mismatches, "
                          f"{ended}), {args.expect} expected")
         if wrong:
-            problems.append(f"{len(wrong)} faults not {args.expect}")
+            problems.append(f"{len(wrong)} of {len(faults)} faults not {args.expect}")
+
+    with open(args.results, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS + RESULT_FIELDS + (["reach"] if args.netlist else []))
+        writer.writeheader()
+        writer.writerows(faults)
 
     verdict = "PASS" if not problems else "FAIL, " + "; ".join(problems)
     lines.append("")
@@ -372,6 +452,9 @@ def main():
     command.add_argument("--results", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--expect", choices=["detected", "undetected"])
+    command.add_argument("--netlist", help="with --liberty and --registers: how far each fault reaches")
+    command.add_argument("--liberty")
+    command.add_argument("--registers", help="the capture set-up's registers.csv")
 
     args = parser.parse_args()
     if args.command == "draw":
