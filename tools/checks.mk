@@ -370,7 +370,8 @@ define fault_run
 	sed -E -e 's/^([0-9]+) V EXIT status=([0-9]+)$$/\1 exit \2/' -e 's/^([0-9]+) V NONE timeout$$/\1 timeout/' \
 	    $(1)/batch/records.txt > $(1)/status.txt
 	python3 tests/scan/fault_sample.py report --faults $(1)/faults/faults.csv --logs $(1)/logs \
-	    --status $(1)/status.txt --results $(1)/results.csv --out $(1)/report.txt $(3)
+	    --status $(1)/status.txt --results $(1)/results.csv --out $(1)/report.txt \
+	    --netlist $(CAPTURE_NETLIST) --liberty $(CAPTURE_LIBERTY) --registers $(1)/gen/registers.csv $(3)
 endef
 
 # The netlist, reference and database are only tested for, so that no
