@@ -88,3 +88,7 @@ signed it off whole with the project's own checks, and run 23 is its release
 run. The ECO stage's hold repair on the sign-off extraction, the rate mux's
 allowance with the derates, the power by use case, the idle breakdowns of
 releases 1.1 and 1.3, and the IR sweep have records of their own.
+
+Run 30 is no layout. It samples the stuck-at coverage of the scan capture
+patterns on release 1.4's released netlist (9_metal.v) by fault simulation,
+and its record gives the figure with its interval.
