@@ -489,3 +489,31 @@ R15 to R23 were sound and needed no change. Sign-off's bench clip and ahb
 runs, gatesim, equiv, rtl, crossings and the floorplan check cover them, and
 these passed in runs 25 and 27. No result is recorded here for the other
 checks that the table names for these rows. R15 to R23 are closed.
+
+Release 1.5 took up the rows left open in part. R5 was closed by a second
+metal-only change. The per-pin check (make metal-pin-reach) measures each
+input pin of a spare to the driver of its net and each output pin to every
+load it drives. It failed on release 1.4's change with six pairs beyond 400
+um, the worst 832.0 um between the flip-flop of group 16, which held
+env_clip_q, and its data gate and load in group 19, because the mapping had
+let a clock leaf near the FIR pull the flip-flop away from its logic. The
+mapping now applies the rule when it picks spares, and a new register joins
+the nearest leaf of its clock after its place is chosen. The change of release
+1.5 (METAL 2, run 32) passes with 286.4 um at worst, and the stage repairs
+hold through the changed registers with the groups' spare delay cells. R5 is
+closed.
+
+R7 was closed. make tie-flip moves the read pins of each METAL bit to its
+tiehi in a copy of the base's netlist and reads REVISION in a zero-delay
+simulation of each copy. The nine reads give 0x00000100 and 0x00000101 to
+0x00000180 as expected, and the planted fault tie_flip_constant_read (one
+read pin tied to a constant) is caught in every sign-off run of the base.
+
+R10 was closed. A checker bound into the bridge (tests/clip/clip_rule.sv,
+make clip-rule) checks the next state of CLIPPED at every core edge of the
+change's testbench runs, and fails the clip run if no edge brings a clamp and
+a clear together. The clip run holds one such edge among 2,002. The planted
+fault clear_wins, in which the clear wins, passes the testbench at the ports
+and is caught by the checker in every sign-off run of the change.
+
+R13 was not taken up and stays open.
