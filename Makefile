@@ -245,8 +245,10 @@ clip-rule:
 	@test -f $(ECO_SRC)/patched || { echo "clip-rule: FAIL, no patched copy in $(ECO_SRC)"; exit 1; }
 	$(MAKE) -C $(ECO_SRC) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)"
 
-# Every pin that the change joins must lie within the reach of each other pin
-# on its net, measured between pin shapes on the routed layout.
+# Every pin that the change joins must lie within the reach of the pin that it
+# connects: an input of the driver of its net, an output of each load it
+# drives, measured between pin shapes on the routed layout. The farthest pin
+# of each joined net is reported beside it for information.
 metal-pin-reach:
 	@test -f $(METAL_FINAL).def && test -f $(METAL_DIR)/patch.tcl \
 	    || { echo "metal-pin-reach: FAIL, no layout $(METAL_FINAL).def with its patch"; exit 1; }

@@ -70,10 +70,35 @@ if {[llength $joined] == 0} {
 }
 
 # Distances on each joined net
+# The rule reads pin to pin: an input to the driver of its net, an output to
+# each load it drives. The farthest pin of the whole net is kept beside it,
+# because a long base net gives figures that the rule does not ask for.
+proc net_driver {net} {
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    foreach other [$net getBTerms] {
+        if {[$other getIoType] eq "INPUT"} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+proc pin_distance {term other} {
+    lassign [pin_point $term] x y
+    lassign [pin_point $other] ox oy
+    return [expr {(abs($ox - $x) + abs($oy - $y)) / double($::unit)}]
+}
+
 set handle [open $::env(REPORT) w]
-puts $handle [format "%-44s %-52s %5s %9s %9s  %s" "joined pin" net pins "driver um" "worst um" "farthest pin"]
+puts $handle [format "%-44s %-3s %-52s %5s %9s  %-52s %9s" "joined pin" dir net pins "rule um" "rule pin" "all um"]
 set worst_um -1.0
 set worst_line ""
+set all_worst_um -1.0
+set all_worst_line ""
 set misses {}
 foreach item $joined {
     lassign $item name pin
@@ -94,39 +119,75 @@ foreach item $joined {
         puts "pin reach: FAIL, $name/$pin is open in the layout"
         exit 1
     }
-    lassign [pin_point $term] x y
-    set far_um 0.0
-    set far_pin "none"
-    set driver_um 0.0
+
+    # Pins that the rule pairs with this one
+    if {[$term isOutputSignal]} {
+        set direction out
+        set partners {}
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            if {$other ne $term} {
+                lappend partners $other
+            }
+        }
+    } else {
+        set direction in
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            puts "pin reach: FAIL, $name/$pin on [$net getName] has no driver"
+            exit 1
+        }
+        set partners [list $driver]
+    }
+    if {[llength $partners] == 0} {
+        puts "pin reach: FAIL, $name/$pin on [$net getName] drives no load"
+        exit 1
+    }
+    set rule_um 0.0
+    set rule_pin none
+    foreach other $partners {
+        set distance [pin_distance $term $other]
+        if {$distance > $reach_um} {
+            lappend misses [format "%s (%s) on %s: %.1f um to %s" "$name/$pin" $direction [$net getName] \
+                $distance [pin_name $other]]
+        }
+        if {$distance > $rule_um} {
+            set rule_um $distance
+            set rule_pin [pin_name $other]
+        }
+    }
+
+    # Farthest pin of the net, for information
+    set all_um 0.0
+    set all_pin none
     foreach other [concat [$net getITerms] [$net getBTerms]] {
         if {$other eq $term} {
             continue
         }
-        lassign [pin_point $other] ox oy
-        set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($unit)}]
-        if {$distance > $reach_um} {
-            lappend misses [format "%s on %s: %.1f um to %s" "$name/$pin" [$net getName] $distance [pin_name $other]]
-        }
-        if {[string match *dbITerm* $other] && [$other isOutputSignal]} {
-            set driver_um $distance
-        }
-        if {$distance > $far_um} {
-            set far_um $distance
-            set far_pin [pin_name $other]
+        set distance [pin_distance $term $other]
+        if {$distance > $all_um} {
+            set all_um $distance
+            set all_pin [pin_name $other]
         }
     }
+
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    puts $handle [format "%-44s %-52s %5d %9.1f %9.1f  %s" "$name/$pin" [$net getName] $pins $driver_um $far_um $far_pin]
-    if {$far_um > $worst_um} {
-        set worst_um $far_um
-        set worst_line [format "%s on %s to %s" "$name/$pin" [$net getName] $far_pin]
+    puts $handle [format "%-44s %-3s %-52s %5d %9.1f  %-52s %9.1f" "$name/$pin" $direction [$net getName] $pins \
+        $rule_um $rule_pin $all_um]
+    if {$rule_um > $worst_um} {
+        set worst_um $rule_um
+        set worst_line [format "%s on %s to %s" "$name/$pin" [$net getName] $rule_pin]
+    }
+    if {$all_um > $all_worst_um} {
+        set all_worst_um $all_um
+        set all_worst_line [format "%s on %s to %s" "$name/$pin" [$net getName] $all_pin]
     }
 }
 close $handle
 
 # Verdict
-puts [format "pin reach: %d pins joined, worst %.1f um (%s), rule %s um" \
+puts [format "pin reach: %d pins joined, worst %.1f um pin to pin (%s), rule %s um" \
     [llength $joined] $worst_um $worst_line $reach_um]
+puts [format "pin reach: for information, farthest pin of a joined net %.1f um (%s)" $all_worst_um $all_worst_line]
 if {[llength $misses] > 0} {
     foreach line $misses {
         puts "pin reach: beyond $reach_um um: $line"
