@@ -18,11 +18,14 @@ of the changed RTL, and writes the patch that the metal-only ECO stage applies
      it; what lies inside is the patch. A base net that the change rewires
      must lie on the change's layers (--layers).
   4. The patch's gates are rewritten in the spare kinds, and each gate and new
-     register takes the nearest free spare of its kind within the reach; a
-     gate with none in reach stops the script with an error. A spare
-     flip-flop goes where its clock pin has the shortest way to a leaf of its
-     clock with fewer than eight loads, joins that leaf, and takes the new
-     register's name.
+     register takes a free spare of its kind within the reach of every pin it
+     connects (design review R5): an input of the driver of its net, an
+     output of each load. The choice is annealed over the wiring, and a gate
+     with no spare in reach of its base pins stops the script with an error.
+     A spare buf_4 drives every new net longer than --buffer-um. A spare
+     flip-flop is chosen for its data and loads alone, then joins the nearest
+     leaf of its clock with fewer than eight loads whose driver is in reach,
+     and takes the new register's name.
 
 Writes PATCH.json and, beside it, the same as a Tcl dictionary (PATCH.tcl).
 
@@ -43,6 +46,7 @@ import numpy as np
 WORDS = 256          # 64 patterns a word
 SEED = 20261224
 MAX_PATCH = 80       # gates; a larger patch is no metal-only change
+REACH_MARGIN_UM = 25 # cell place to pin shape
 
 SPARE_RE = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(.+)$")
 METAL_RE = re.compile(r"^(u_reg_bank\.g_metal\[\d+\]\.u_metal)\.u_(hi|lo)$")
@@ -547,6 +551,8 @@ def main():
     ap.add_argument("--liberty", required=True, action="append")
     ap.add_argument("--out", required=True)
     ap.add_argument("--reach-um", type=float, default=400.0)
+    ap.add_argument("--buffer-um", type=float, default=300.0,
+                    help="a new net longer than this is driven by a spare sg13g2_buf_4")
     ap.add_argument("--layers", default="Metal1,Metal2,Metal3,Metal4",
                     help="the change's layers: a base net that it rewires must lie on these alone")
     ap.add_argument("--inserted-ports", default="scan_out*",
@@ -1019,53 +1025,240 @@ def main():
             fail(f"no leaf of the clock {it['clock']} has room for {it['inst']}")
         it["leaves"] = sorted(leaves)
 
-    def nearest_leaf(it, px, py):
+    # Per-pin reach (design review R5): an input lies within the reach of the
+    # driver of its net and an output within the reach of each load. Distances
+    # are Manhattan between cell places, with a margin for the pins' offsets
+    # inside the cells.
+    limit = args.reach_um - REACH_MARGIN_UM
+
+    def manhattan(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    base_out = {}
+    for inst, (cell, pins) in base.items():
+        info = lib.get(cell)
+        if info is None or inst not in places:
+            continue
+        for pin in info["outputs"]:
+            if pin in pins:
+                base_out[pins[pin]] = inst
+
+    def source_place(net):
+        inst = base_out.get(net)
+        return places[inst] if inst else driver_place(net)
+
+    def usable_nets(cands):
+        # A net on the change's layers first; one that reaches above them
+        # keeps its wiring and gains a branch
+        return [n for n in cands if on_change_layers(n) or n.startswith("1'")] or list(cands)
+
+    def leaf_source(leaf):
+        inst = base_out.get(leaf)
+        return places[inst] if inst else None
+
+    def nearest_leaf(it, place):
         best, best_d = None, None
         for leaf in it["leaves"]:
-            if leaf_loads[leaf] >= 8:
+            source = leaf_source(leaf)
+            if leaf_loads[leaf] >= 8 or source is None or manhattan(source, place) > limit:
                 continue
-            d = min(math.hypot(qx - px, qy - py) for qx, qy in leaf_pins[leaf])
+            d = min(manhattan(pin, place) for pin in leaf_pins[leaf])
             if best is None or d < best_d:
                 best, best_d = leaf, d
         return best, best_d
 
-    used = {}
-    order = sorted(items, key=lambda it: len(free.get(it["kind"], [])))
-    for it in order:
-        x, y = it["place"]
-        best, best_d, best_cost = None, None, None
+    # Fixed ends of each item: for every input joined to base nets the
+    # places of the candidate drivers, for every output the base loads
+    def fixed_ends(it):
+        ends = []
+        for net in it["pins"].values():
+            kind, what = resolve(net)
+            if kind == "base":
+                points = [source_place(n) for n in usable_nets(what) if not n.startswith("1'")]
+                points = [p for p in points if p]
+                if points:
+                    ends.append(points)
+        for out in (it.get("out"), it.get("q"), it.get("qn")):
+            for sink in sinks_of.get(out, []):
+                if sink in places:
+                    ends.append([places[sink]])
+        return ends
+
+    def neighbours(it):
+        found = []
+        outs = {o for o in (it.get("out"), it.get("q"), it.get("qn")) if o}
+        for net in it["pins"].values():
+            if isinstance(net, str) and net in by_out and by_out[net] is not it:
+                found.append(by_out[net])
+        for other in items:
+            if other is not it and any(isinstance(n, str) and n in outs for n in other["pins"].values()):
+                found.append(other)
+        return found
+
+    for it in items:
+        it["ends"] = fixed_ends(it)
+        it["near"] = neighbours(it)
+
+    def reach_ok(it, place, loose=False):
+        for points in it["ends"]:
+            if min(manhattan(p, place) for p in points) > limit:
+                return False
+        if not loose:
+            for other in it["near"]:
+                if "spare" in other and manhattan(places[other["spare"]], place) > limit:
+                    return False
+        if "leaves" in it and nearest_leaf(it, place)[0] is None:
+            return False
+        return True
+
+    def wire_cost(it, place):
+        cost = sum(min(manhattan(p, place) for p in points) for points in it["ends"])
+        for other in it["near"]:
+            cost += manhattan(places[other["spare"]] if "spare" in other else other["place"], place)
+        return cost
+
+    def pick(it, taken, loose=False):
+        best, best_cost = None, None
         for inst in free.get(it["kind"], []):
-            px, py = places[inst]
-            d = math.hypot(px - x, py - y)
-            cost = d
-            if "leaves" in it:
-                # A flip-flop goes where its clock branch is shortest, since
-                # the branch delays every register on that leaf
-                if d > args.reach_um:
-                    continue
-                leaf, leaf_d = nearest_leaf(it, px, py)
-                if leaf is None:
-                    continue
-                cost = leaf_d + 0.25 * d
+            if inst in taken or not reach_ok(it, places[inst], loose):
+                continue
+            cost = wire_cost(it, places[inst])
+            # A flip-flop that the changed RTL already gives up is taken
+            # first, so that the RTL changes only where the reach asks for it
+            if "leaves" in it and inst in new:
+                cost += 2 * args.reach_um
             if best is None or cost < best_cost:
-                best, best_d, best_cost = inst, d, cost
-        if best is None or best_d > args.reach_um:
-            fail(f"no spare {it['kind']} within {args.reach_um:.0f} um of ({x:.0f}, {y:.0f}) "
-                 f"for {it.get('from') or it.get('inst')}")
-        free[it["kind"]].remove(best)
+                best, best_cost = inst, cost
+        return best
+
+    # Items with the fewest spares that meet their fixed ends go first
+    for it in items:
+        it["choices"] = sum(1 for inst in free.get(it["kind"], []) if reach_ok(it, places[inst], loose=True))
+        if it["choices"] == 0:
+            x, y = it["place"]
+            fail(f"no spare {it['kind']} within {args.reach_um:.0f} um of every pin it joins, near "
+                 f"({x:.0f}, {y:.0f}), for {it.get('from') or it.get('inst')}")
+    used = {}
+    for it in sorted(items, key=lambda it: (it["choices"], -len(it["ends"]))):
+        best = pick(it, used) or pick(it, used, loose=True)
         it["spare"] = best
-        it["distance_um"] = round(best_d, 1)
         used[best] = it
+
+    # Chains that span more than the reach (the Farrow stage to the bridge)
+    # spread over the groups between. A greedy choice leaves them stuck, so
+    # the assignment is annealed: the distances beyond the reach weigh a
+    # thousand times the wiring.
+    def local_cost(it, inst):
+        place = places[inst]
+        total = 0.0
+        for points in it["ends"]:
+            d = min(manhattan(p, place) for p in points)
+            total += d + 1000 * max(0.0, d - limit)
+        for other in it["near"]:
+            d = manhattan(places[other["spare"]], place)
+            total += d + 1000 * max(0.0, d - limit)
+        if "leaves" in it:
+            if nearest_leaf(it, place)[0] is None:
+                total += 1000 * args.reach_um
+            if inst in new:
+                total += 2 * args.reach_um
+        return total
+
+    rng = np.random.default_rng(SEED)
+    pool = {it["kind"]: [inst for inst in free[it["kind"]]] for it in items}
+    temperature = 50000.0
+    for step in range(40000):
+        it = items[rng.integers(len(items))]
+        choices = pool[it["kind"]]
+        inst = choices[rng.integers(len(choices))]
+        if inst == it["spare"]:
+            continue
+        other = used.get(inst)
+        before = local_cost(it, it["spare"]) + (local_cost(other, inst) if other else 0.0)
+        old = it["spare"]
+        if other:
+            other["spare"] = old
+        it["spare"] = inst
+        after = local_cost(it, inst) + (local_cost(other, old) if other else 0.0)
+        delta = after - before
+        if delta <= 0 or rng.random() < math.exp(-delta / temperature):
+            used[inst] = it
+            if other:
+                used[old] = other
+            else:
+                del used[old]
+        else:
+            it["spare"] = old
+            if other:
+                other["spare"] = inst
+        temperature = max(1.0, temperature * 0.9994)
+
+    for it in items:
+        free[it["kind"]].remove(it["spare"])
+
+    # A spare buf_4 drives every new net longer than --buffer-um (R5). It is
+    # taken midway, within the reach of the driver and of every load; a net
+    # beyond the reach with no such buffer stops the script.
+    buffered = {}
+    for driver in list(items):
+        for out in (driver.get("out"), driver.get("q"), driver.get("qn")):
+            if not out:
+                continue
+            start = places[driver["spare"]]
+            loads = [other for other in items if other is not driver
+                     and any(isinstance(n, str) and n == out for n in other["pins"].values())]
+            ends = [places[other["spare"]] for other in loads]
+            ends += [places[sink] for sink in sinks_of.get(out, []) if sink in places]
+            if not ends:
+                continue
+            length = max(manhattan(start, end) for end in ends)
+            if length <= args.buffer_um:
+                continue
+            best, best_d = None, None
+            for inst in free.get("sg13g2_buf_4", []):
+                place = places[inst]
+                d = max([manhattan(start, place)] + [manhattan(end, place) for end in ends])
+                if d <= limit and (best is None or d < best_d):
+                    best, best_d = inst, d
+            if best is None:
+                if length > limit:
+                    fail(f"new net {out} spans {length:.0f} um and no spare sg13g2_buf_4 lies within "
+                         f"{args.reach_um:.0f} um of its driver and loads")
+                print(f"eco_patch: new net {out} spans {length:.0f} um, no spare sg13g2_buf_4 in reach of both ends")
+                continue
+            free["sg13g2_buf_4"].remove(best)
+            name = f"{out}_buf"
+            buffer = {"kind": "sg13g2_buf_4", "pins": {"A": out}, "out": name, "from": f"buffer of {out}",
+                      "spare": best, "place": places[best], "ends": [], "near": [driver]}
+            for other in loads:
+                for pin, net in other["pins"].items():
+                    if net == out:
+                        other["pins"][pin] = name
+            if out in sinks_of:
+                sinks_of[name] = sinks_of.pop(out)
+            buffered[out] = name
+            items.append(buffer)
+            by_out[name] = buffer
+            used[best] = buffer
+            print(f"eco_patch: new net {out} spans {length:.0f} um, {best} drives it from midway")
+
+    for it in items:
+        it["near"] = neighbours(it)
+    for it in items:
+        place = places[it["spare"]]
+        spans = [min(manhattan(p, place) for p in points) for points in it["ends"]]
+        spans += [manhattan(places[other["spare"]], place) for other in it["near"]]
+        it["distance_um"] = round(max(spans, default=0.0), 1)
+        if not reach_ok(it, place):
+            fail(f"{it['spare']} for {it.get('from') or it.get('inst')} lies beyond {args.reach_um:.0f} um "
+                 f"of a pin that it joins")
 
     # ------------------------------------------------------------------ output
     def base_choice(cands, near):
         best, best_d = None, None
-        # A net on the change's layers first; one that reaches above them
-        # keeps its wiring and gains a branch
-        usable = [n for n in cands if on_change_layers(n) or n.startswith("1'")] or list(cands)
-        for n in usable:
-            p = driver_place(n)
-            d = math.hypot(p[0] - near[0], p[1] - near[1]) if p else 1e9
+        for n in usable_nets(cands):
+            p = source_place(n)
+            d = manhattan(p, near) if p else 1e9
             if best is None or d < best_d:
                 best, best_d = n, d
         return best
@@ -1109,8 +1302,7 @@ def main():
     renames = []
     for it in regs:
         spare = it["spare"]
-        sx, sy = places[spare]
-        best, best_d = nearest_leaf(it, sx, sy)
+        best, best_d = nearest_leaf(it, places[spare])
         if best is None:
             fail(f"no leaf of the clock {it['clock']} has room for {it['inst']}")
         leaf_loads[best] += 1
@@ -1122,6 +1314,7 @@ def main():
     redrive = []
     for inst in changed:
         net = f"rect_{inst}" if inst in rect else new[inst][1]["D"]
+        net = buffered.get(net, net)
         kind, what = resolve(net)
         if kind == "base":
             fail(f"{inst} changes, yet its new input equals a base net; not handled")
@@ -1192,7 +1385,7 @@ def main():
         handle.write("# Generated by scripts/eco_patch.py from the base layout and the new netlist\n")
         handle.write("set patch " + tcl_value(patch) + "\n")
     print(f"eco_patch: {len(items)} spares used, {len(new_nets)} new nets, {len(redrive)} inputs driven anew, "
-          f"{len(retie)} METAL bits moved; largest distance "
+          f"{len(retie)} METAL bits moved; largest distance pin to pin between cell places "
           f"{max((it['distance_um'] for it in items), default=0):.1f} um")
 
 
