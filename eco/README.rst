@@ -14,7 +14,8 @@ change, commit 187658c (the block specification, section 8.5). The change adds
 STATUS.CLIPPED (STATUS bit 4), which a clamped valid word on tx_env sets, and
 CMD.CLEAR_CLIP (CMD bit 5), which clears it unless a clamp comes in the same
 core cycle (section 2.7). It also sets the METAL field of REVISION to 1, so
-REVISION reads 0x00000101. Its two registers take spare flip-flops of the
+REVISION reads 0x00000101, and the second change of 04_metal2.patch sets it
+to 2 (0x00000102). Its two registers take spare flip-flops of the
 base, and its gates are mapped onto spares of the base's routed database and
 routed on Metal2 to Metal4.
 
@@ -40,10 +41,15 @@ Patch               Change
 03_bench.patch      REVISION 0x00000101, the clip run and +test=clip in design.json,
                     tests/clip/clip_rule.sv, which checks the same-cycle rule inside
                     the bridge, and the testbench README
+04_metal2.patch     METAL 2, so REVISION reads 0x00000102, with the bench and its
+                    README, and the spare flip-flops of groups 19 and 20 taken in
+                    place of those of groups 16 and 17
 ==================  ==============================================================
 
-Each patch opens with a few lines of text, which patch skips. After all three
-the copy's rtl/ equals that of commit 187658c byte for byte. The model patch
+Each patch opens with a few lines of text, which patch skips. After the first
+three the copy's rtl/ equals that of commit 187658c byte for byte. The fourth
+makes the second metal-only change on the same base, whose registers take
+spares within the reach of every pin they connect (run 35). The model patch
 leaves tests/cases as they are, because no case uses the flag.
 
 3. Application
