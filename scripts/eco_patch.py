@@ -47,6 +47,7 @@ WORDS = 256          # 64 patterns a word
 SEED = 20261224
 MAX_PATCH = 80       # gates; a larger patch is no metal-only change
 REACH_MARGIN_UM = 25 # cell place to pin shape
+MAX_FANOUT = 8       # loads of a signal net, as sign-off limits them
 
 SPARE_RE = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(.+)$")
 METAL_RE = re.compile(r"^(u_reg_bank\.g_metal\[\d+\]\.u_metal)\.u_(hi|lo)$")
@@ -1047,10 +1048,18 @@ def main():
         inst = base_out.get(net)
         return places[inst] if inst else driver_place(net)
 
+    # A base net joined by the patch gains loads, so one at the fanout limit
+    # is passed over for another that carries the same value
+    joined_loads = defaultdict(int)
+
+    def has_room(net):
+        return net.startswith("1'") or len(base_loads.get(net, [])) + joined_loads[net] < MAX_FANOUT
+
     def usable_nets(cands):
         # A net on the change's layers first; one that reaches above them
         # keeps its wiring and gains a branch
-        return [n for n in cands if on_change_layers(n) or n.startswith("1'")] or list(cands)
+        nets = [n for n in cands if has_room(n)] or list(cands)
+        return [n for n in nets if on_change_layers(n) or n.startswith("1'")] or nets
 
     def leaf_source(leaf):
         inst = base_out.get(leaf)
@@ -1261,6 +1270,7 @@ def main():
             d = manhattan(p, near) if p else 1e9
             if best is None or d < best_d:
                 best, best_d = n, d
+        joined_loads[best] += 1
         return best
 
     connections = []
