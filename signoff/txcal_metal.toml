@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # txcal_metal.toml : sign-off configuration of the metal-only change
 # -----------------------------------------------------------------------------
-# STATUS.CLIPPED and METAL 1 added to the spare-cell base in metal alone (the
+# STATUS.CLIPPED and METAL 2 added to the spare-cell base in metal alone (the
 # block specification, section 8.5). make metal applies the patches in eco/ to
 # a copy of the sources in build/metal/src, synthesizes it, and maps it onto
 # the base's spares; the design description names the copy's RTL and bench.
@@ -26,7 +26,7 @@ reason = "a metal-only change on the signed-off base: it joins spares and re-tie
 # No cell moves or changes size. The two spare flip-flops that the change
 # takes are renamed after its registers, which the check counts as two cells
 # removed and two added. The change's nets and the base nets that it joins are
-# rerouted, 58 in the release 1.4 layout.
+# rerouted, 58 in the release 1.4 layout and 56 with METAL 2 (run 35).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -45,7 +45,7 @@ max    = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 58
+max    = 56
 
 # ----------------------------------------------------------------------------- second bench
 # The runs of the root clock gates' bench count for coverage and mutants. An
