@@ -1,0 +1,170 @@
+.. ---------------------------------------------------------------------------
+.. 35_metal_2.rst : second metal-only change, METAL 2, per-pin reach
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run 35: second metal-only change with per-pin reach
+=====================================================
+
+The second metal-only change sets METAL to 2, so REVISION reads 0x00000102,
+and maps the logic of release 1.4 onto the spares of the same base
+(7_eco.def, SHA-256 prefix 2d0784a47ef3) with every spare within 400 um of
+each pin that it connects, as the design review, finding R5, asks. The base
+build was copied from the main build and not laid out again. The change was
+built in the worktree with ``make metal THREADS=4`` and wrote 9_metal.def
+(83251d0a2bf3) and 9_metal.gds (785e1983b002).
+
+1. Cause
+========
+
+The per-pin check, ``make metal-pin-reach``, now measures an input pin to the
+driver of its net and an output pin to each load, between pin shapes, and
+keeps the farthest pin of each joined net as a line for information. Run on
+release 1.4's layout (9_metal.def, 7d3390400073) it failed on six pairs:
+
+.. code-block:: text
+
+   pin reach: 61 pins joined, worst 832.0 um pin to pin (g_spare[19].u_group.u_a21oi_0/A2 on eco_env_clip_q to env_clip_q$_DFF_PP0_/Q), rule 400 um
+   pin reach: beyond 400 um: g_spare[19].u_group.u_o21ai_0/A1 (in) on u_farrow._1925_: 550.5 um to u_farrow._6032_/Y
+   pin reach: beyond 400 um: g_spare[19].u_group.u_o21ai_0/B1 (in) on u_farrow._1931_: 513.7 um to u_farrow._6038_/Y
+   pin reach: beyond 400 um: g_spare[19].u_group.u_o21ai_0/Y (out) on eco__2305_: 829.7 um to env_clip_q$_DFF_PP0_/D
+   pin reach: beyond 400 um: g_spare[19].u_group.u_a21oi_0/A2 (in) on eco_env_clip_q: 832.0 um to env_clip_q$_DFF_PP0_/Q
+   pin reach: beyond 400 um: env_clip_q$_DFF_PP0_/D (in) on eco__2305_: 829.7 um to g_spare\[19\].u_group.u_o21ai_0/Y
+   pin reach: beyond 400 um: env_clip_q$_DFF_PP0_/Q (out) on eco_env_clip_q: 832.0 um to g_spare\[19\].u_group.u_a21oi_0/A2
+   pin reach: FAIL, 6 pin pairs beyond 400 um
+
+Four pairs join the spare flip-flop of group 16, which holds env_clip_q, to
+its data gate and its only load in group 19. The mapping had placed the
+flip-flop by the centroid of what it joins and then weighted the way to a
+clock leaf above the distance to its logic, so the leaf clknet_leaf_41__1062_
+near the FIR pulled it about 830 um from the Farrow stage. The other two pairs
+are inputs of the o21ai of group 19 that lie more than 500 um from their
+drivers in the Farrow stage, which the centroid also hid.
+
+2. Fix
+======
+
+The mapping now applies the same rule when it picks spares. Each gate and
+register must lie within the reach, less 25 um for the pins' offsets in the
+cells, of the driver of every net it reads and of every load it drives. The
+choice starts from the nearest spares and is annealed over the wiring, because
+a greedy choice left the chain from the Farrow stage to the bridge stuck with
+one gate just beyond the reach. A spare flip-flop is placed by its data and
+loads alone and then joins the nearest leaf of its clock whose driver lies in
+reach. A spare buf_4 drives every new net longer than 300 um. None was needed
+here, since every new net is at most 288 um of routed wire. A base net at the
+fanout limit of eight is passed over for another that carries the same value.
+The rest of the mapping and the stage are unchanged.
+
+The new registers take the flip-flops of groups 20 (env_clip_q) and 19
+(CLIPPED), so eco/04_metal2.patch sets SPARE_FLOPS_TAKEN to 28'h0180000
+beside METAL_REVISION 2 and the bench's REVISION 0x00000102. The mapping moved
+the load of METAL bit 1 to its tiehi and left bit 0 on its tielo, as the
+changed netlist asks:
+
+.. code-block:: text
+
+   eco_patch: u_reg_bank.g_metal[1].u_metal moves 1 loads from the tielo to the tiehi
+   eco_patch: patch of 10 gates from the new netlist, 16 cut nets
+   eco_patch: 55 base nets rewired; 0 reach above Metal1,Metal2,Metal3,Metal4 and keep their wiring with a branch added
+   eco_patch: 20 spares used, 20 new nets, 1 inputs driven anew, 1 METAL bits moved; largest distance pin to pin between cell places 285.9 um
+   metal eco: g_spare[20].u_group.g_ff.u_ff is now env_clip_q$_DFF_PP0_
+   metal eco: g_spare[19].u_group.g_ff.u_ff is now u_cdc_bridge.clipped$_DFF_PP0_
+   metal eco: 1 METAL bits moved, 20 spares joined, 75 nets routed again on Metal2-Metal4, 0 keep their wiring
+   pin reach: 61 pins joined, worst 286.4 um pin to pin (g_spare[20].u_group.u_inv_0/Y on eco_u_cdc_bridge__1360_ to u_cdc_bridge.clipped$_DFF_PP0_/D), rule 400 um
+   pin reach: for information, farthest pin of a joined net 291.0 um (g_spare[18].u_group.u_and2_0/A on u_cdc_bridge._0095_ to u_cdc_bridge._1539_/A1)
+   pin reach: PASS
+
+env_clip_q joins clknet_leaf_1__1062_ (64.5 um to its nearest register) and
+CLIPPED joins clknet_leaf_31_clknet_core_free7896 (24.8 um).
+
+3. Before and after
+===================
+
+The table compares release 1.4's layout in the main build with this run. The
+stage's figures come from each layout's reports, the sign-off figures from
+run 27 and from ``signoff run signoff/txcal_metal.toml --only
+design,bench,frozen,equiv,rtl,slack,electrical,routing,antenna,goals -j 4
+--out build/so_m2`` in this run.
+
+================================  ==============================  ==============================
+Figure                            Release 1.4 (METAL 1)           This run (METAL 2)
+================================  ==============================  ==============================
+sg13g2_inv_1                      6 (groups 17, 18, 20, 25)       7 (groups 17 to 20)
+sg13g2_and2_1                     3 (17, 18, 24)                  2 (17, 18)
+sg13g2_nor2_1                     3 (18, 20)                      1 (18)
+sg13g2_nand2_1                    2 (18)                          2 (18, 20)
+sg13g2_a21oi_1                    2 (17, 19)                      3 (17, 19, 20)
+sg13g2_o21ai_1                    1 (19)                          0
+sg13g2_nand3_1                    0                               1 (20)
+sg13g2_or2_1                      1 (17)                          2 (17, 18)
+sg13g2_dfrbp_1                    2 (16, 17)                      2 (19, 20)
+spares in all                     20                              20
+largest per-pin distance          832.0 um                        286.4 um
+longest new net, routed           872.8 um (eco__2305_)           288.0 um (eco_eco_n1_a)
+nets routed again (stage)         74, 24 without wire             75, 23 without wire
+nets rerouted (sign-off frozen)   58                              56
+Metal2 wire on those nets         804 um                          619 um
+Metal3                            6,553 um                        3,557 um
+Metal4                            2,161 um                        954 um
+total                             9,518 um                        5,131 um
+worst setup through changed nets  +1.791 ns (_0859_)              +1.797 ns (_0859_)
+worst hold through changed nets   +0.252 ns                       +0.076 ns (env_clip_q to
+                                                                  CLIPPED)
+sign-off setup, worst             +0.802 ns                       +0.802 ns
+sign-off hold, worst              +0.126 ns                       +0.0998 ns
+================================  ==============================  ==============================
+
+The wire lengths sum the routed segments of the nets in 9_metal.nets.txt, read
+from each DEF with the DEF reader of scripts/spare_pictures.py. Through the
+changed nets the setup slack is at the slow corner and the hold slack at the
+fast corner, as the stage's 9_metal.changed.rpt gives them.
+
+The path from env_clip_q to CLIPPED is now the worst hold path of the block in
+every mode at sign-off: +0.0998 ns at the fast corner, +0.1647 ns typical and
++0.2935 ns slow. It stays above the limit of 0, and no hold repair was made.
+The worst setup, +0.802 ns (fb_valid to u_capture.clockgate$_29/GATE), is the
+base's own, and narrowband and shift read +2.174 ns and +3.417 ns.
+
+4. Checks
+=========
+
+The results are listed below with the command that made each.
+
+==========================================================  ==========================================
+Command                                                     Result
+==========================================================  ==========================================
+make metal-pin-reach                                        PASS, worst 286.4 um
+the same check on release 1.4's layout                      FAIL, 6 pairs, worst 832.0 um
+make metal-reach-fault                                      the mapping stops at a reach of 5 um, as
+                                                            required
+make clip-rule THREADS=2                                    12 of 12 runs pass with the checker
+make -C build/metal/src bench THREADS=4                     12 of 12 runs pass, ahb reads REVISION
+                                                            00000102
+signoff ... --only design,bench,frozen,equiv,rtl,slack,     design 14/14, bench 18/18, frozen 11/11,
+electrical,routing,antenna,goals -j 4 --out build/so_m2     equiv 6/6, rtl 7/7, slack 60/60,
+                                                            electrical 28/28, routing 6/6, antenna 1/1
+==========================================================  ==========================================
+
+Frozen counted 2 cells added and 2 removed (the renamed flip-flops), none
+resized or moved, and 56 nets rerouted, so the goal for nets_rerouted is now
+56. Goals passed the eight figures that these checks measure and ended in
+error on macro_area_um2, die_area_um2 and power_mw, which only the placement
+and power checks measure. With the new maximum, ``signoff run
+signoff/txcal_metal.toml --only frozen,goals -j 4 --out build/so_m2_goals``
+passed frozen (11 of 11) and the five goals of the change, nets_rerouted at 56
+of at most 56, and ended in error on the six figures it did not measure. The rtl check notes that 332 of 13,585 compare
+points rest on 20,000 random cycles, as in run 27.
+
+The first layout of this run failed the electrical check, because the reset
+pin of CLIPPED had joined a reset buffer net that already had eight loads
+(fanout 9 at rebuffer4152/X in wideband and narrowband). The fanout rule in
+the mapping came from that failure, and the layout above is the second.
+
+5. Not run
+==========
+
+DRC, LVS, the whole sign-off, the views, the faults and the other checks of
+the change's sign-off were not run, nor the project's own checks on the
+changed layout (timing simulation, scan, power). The block specification,
+section 8.5, still describes release 1.4's mapping and figures.
