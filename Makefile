@@ -188,7 +188,7 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sum
 $(ECO_DESIGN): $(ECO_SRC)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
 
-.PHONY: eco-sources eco-synth base metal metal-reach-fault metal-pin-reach metal-map clip-rule
+.PHONY: eco-sources eco-synth base metal metal-reach-fault metal-hold-fault metal-pin-reach metal-map clip-rule
 
 eco-sources: $(ECO_SRC)/patched $(ECO_DESIGN)
 
@@ -207,11 +207,16 @@ $(METAL_DIR)/patch.json $(METAL_DIR)/patch.tcl: $(METAL_DIR)/patch.sum
 	    || { cat $(METAL_DIR)/patch.log; exit 1; }
 	cat $(METAL_DIR)/patch.log
 
+# Every register whose data pin is on a changed net must keep this hold
+# slack at the fast corner, above the base's own worst, or takes a spare
+# delay cell in its data net.
+METAL_HOLD_NS := 0.13
+
 $(BUILD)/9_metal.sum: $(METAL_DIR)/patch.json FORCE
-	$(call stamp,$(BASE_FINAL).odb $(METAL_DIR)/patch.tcl flow/stages/9_metal.tcl flow/metal/metal_eco.tcl $(FLOW_SCRIPTS),)
+	$(call stamp,$(BASE_FINAL).odb $(METAL_DIR)/patch.tcl flow/stages/9_metal.tcl $(wildcard flow/metal/*.tcl) $(FLOW_SCRIPTS),METAL_HOLD_NS=$(METAL_HOLD_NS))
 $(BUILD)/9_metal.gds: $(BUILD)/9_metal.sum
-	BASE_ODB=$(BASE_FINAL).odb PATCH=$(METAL_DIR)/patch.tcl $(call run_stage,9_metal)
-$(BUILD)/9_metal.odb $(BUILD)/9_metal.def $(BUILD)/9_metal.v: $(BUILD)/9_metal.gds ;
+	BASE_ODB=$(BASE_FINAL).odb PATCH=$(METAL_DIR)/patch.tcl HOLD_TARGET_NS=$(METAL_HOLD_NS) $(call run_stage,9_metal)
+$(BUILD)/9_metal.odb $(BUILD)/9_metal.def $(BUILD)/9_metal.v $(BUILD)/9_metal.patch.tcl: $(BUILD)/9_metal.gds ;
 
 metal: $(METAL_FINAL).gds $(ECO_DESIGN)
 
@@ -224,6 +229,18 @@ metal-reach-fault: $(BASE_FINAL).odb eco-synth
 	    --reach-um 5 --out $(METAL_DIR)/reach_fault.json 2> $(METAL_DIR)/reach_fault.log
 	grep -q "no spare .* within 5 um" $(METAL_DIR)/reach_fault.log
 	cat $(METAL_DIR)/reach_fault.log
+
+# The stage must stop when a changed endpoint stays below the hold target: a
+# target of 0.5 ns is more than one delay cell gives. The run writes to a
+# folder of its own and leaves the change's layout alone.
+metal-hold-fault: BUILD := $(BUILD)/hold_fault
+metal-hold-fault:
+	@test -f $(BASE_FINAL).odb && test -f $(METAL_DIR)/patch.tcl \
+	    || { echo "metal-hold-fault: FAIL, no base $(BASE_FINAL).odb or patch"; exit 1; }
+	mkdir -p $(BUILD)/logs
+	! BASE_ODB=$(BASE_FINAL).odb PATCH=$(METAL_DIR)/patch.tcl HOLD_TARGET_NS=0.5 $(call run_stage,9_metal)
+	grep "^metal hold" $(BUILD)/logs/9_metal.log
+	grep "metal hold: FAIL" $(BUILD)/logs/9_metal.log
 
 # The mapping alone, on the built base and the copy's synthesis, with nothing
 # built first (for the reach fault of the change's sign-off)
@@ -250,9 +267,9 @@ clip-rule:
 # drives, measured between pin shapes on the routed layout. The farthest pin
 # of each joined net is reported beside it for information.
 metal-pin-reach:
-	@test -f $(METAL_FINAL).def && test -f $(METAL_DIR)/patch.tcl \
+	@test -f $(METAL_FINAL).def && test -f $(METAL_FINAL).patch.tcl \
 	    || { echo "metal-pin-reach: FAIL, no layout $(METAL_FINAL).def with its patch"; exit 1; }
-	@DEF_IN=$(METAL_FINAL).def PATCH=$(METAL_DIR)/patch.tcl REACH_UM=$(REACH_UM) REPORT=$(METAL_DIR)/pin_reach.rpt \
+	@DEF_IN=$(METAL_FINAL).def PATCH=$(METAL_FINAL).patch.tcl REACH_UM=$(REACH_UM) REPORT=$(METAL_DIR)/pin_reach.rpt \
 	    openroad -no_splash -exit scripts/pin_reach.tcl > $(METAL_DIR)/pin_reach.log 2>&1; \
 	    status=$$?; grep '^pin reach' $(METAL_DIR)/pin_reach.log || tail -20 $(METAL_DIR)/pin_reach.log; \
 	    [ $$status -eq 0 ] && grep -q '^pin reach: PASS' $(METAL_DIR)/pin_reach.log
