@@ -26,7 +26,8 @@ reason = "a metal-only change on the signed-off base: it joins spares and re-tie
 # No cell moves or changes size. The two spare flip-flops that the change
 # takes are renamed after its registers, which the check counts as two cells
 # removed and two added. The change's nets and the base nets that it joins are
-# rerouted, 58 in the release 1.4 layout and 56 with METAL 2 (run 35).
+# rerouted, 58 in the release 1.4 layout and 57 with METAL 2 and its spare
+# delay cell for hold (run 35).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -45,7 +46,7 @@ max    = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 56
+max    = 57
 
 # ----------------------------------------------------------------------------- second bench
 # The runs of the root clock gates' bench count for coverage and mutants. An
