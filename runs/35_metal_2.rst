@@ -11,8 +11,10 @@ and maps the logic of release 1.4 onto the spares of the same base
 (7_eco.def, SHA-256 prefix 2d0784a47ef3) with every spare within 400 um of
 each pin that it connects, as the design review, finding R5, asks. The base
 build was copied from the main build and not laid out again. The change was
-built in the worktree with ``make metal THREADS=4`` and wrote 9_metal.def
-(83251d0a2bf3) and 9_metal.gds (785e1983b002).
+built in the worktree with ``make metal THREADS=4``. Its layout before the
+repair (9_metal.def, 83251d0a2bf3) gave away hold margin on a new path, so the
+stage now repairs hold with a spare delay cell (section 3). The layout with
+the repair is 9_metal.def, SHA-256 prefix c2c2b1d6e162.
 
 1. Cause
 ========
@@ -54,7 +56,8 @@ loads alone and then joins the nearest leaf of its clock whose driver lies in
 reach. A spare buf_4 drives every new net longer than 300 um. None was needed
 here, since every new net is at most 288 um of routed wire. A base net at the
 fanout limit of eight is passed over for another that carries the same value.
-The rest of the mapping and the stage are unchanged.
+The rest of the mapping is unchanged, and the stage gained the
+hold repair of section 3.
 
 The new registers take the flip-flops of groups 20 (env_clip_q) and 19
 (CLIPPED), so eco/04_metal2.patch sets SPARE_FLOPS_TAKEN to 28'h0180000
@@ -78,14 +81,70 @@ changed netlist asks:
 env_clip_q joins clknet_leaf_1__1062_ (64.5 um to its nearest register) and
 CLIPPED joins clknet_leaf_31_clknet_core_free7896 (24.8 um).
 
-3. Before and after
+3. Hold repair
+==============
+
+Before the repair the new path from env_clip_q to CLIPPED was the worst
+hold path of the block in every mode: +0.076 ns at the fast corner in the
+stage and +0.0998 ns at sign-off (``--out build/so_m2``), below the base's
+worst of +0.126 ns (run 27). The path starts at the flip-flop of group 20
+and ends at CLIPPED in group 19, whose data pin the inverter of group 20
+drove over 286.4 um.
+
+Every spare group contains one sg13g2_dlygate4sd3_1 for this repair (the
+block specification, section 8.4). After the change is routed and extracted,
+the stage takes every register whose data pin lies on a changed net and
+reads its hold slack at the fast corner. A register below 0.13 ns
+(METAL_HOLD_NS in the Makefile) gets a free delay cell in its data net. The
+cell must lie within the reach, less 25 um, of the net's driver and of the
+data pin, and the closest one is taken. The touched nets are then routed
+again on Metal2 to Metal4 and extracted anew. The stage stops if any changed
+endpoint stays below the target, in its own timing or in any of the three
+modes, each timed in a session of its own. It also writes 9_metal.patch.tcl,
+the patch as built with the delay cells, which ``make metal-pin-reach`` now
+reads. The stage's log of this run:
+
+.. code-block:: text
+
+   metal hold: u_cdc_bridge.clipped$_DFF_PP0_/D                   0.076 ns at fast before repair
+   metal hold: env_clip_q$_DFF_PP0_/D                             0.425 ns at fast before repair
+   metal hold: u_cdc_bridge.ans_rdata\[4\]$_DFFE_PP0P_/D          0.393 ns at fast before repair
+   metal hold: g_spare\[20\].u_group.u_dly_0 joins g_spare\[20\].u_group.u_inv_0/Y to u_cdc_bridge.clipped$_DFF_PP0_/D, 7.4 um from the driver and 279.0 um from the pin
+   metal hold: 3 changed register endpoints, 1 below 0.13 ns, 1 delay cells joined, 4 nets routed again
+   metal hold: shift      u_cdc_bridge.clipped$_DFF_PP0_/D                   0.318 ns at fast
+
+The table below compares the layout before the repair with the repaired one.
+The sign-off figures come from ``build/so_m2`` and ``build/so_m2b``
+(section 5).
+
+=========================================  ====================  ====================
+Figure                                     Before repair         After repair
+=========================================  ====================  ====================
+CLIPPED hold, fast, stage                  +0.076 ns             +0.318 ns
+CLIPPED hold, fast, sign-off               +0.0998 ns            +0.342 ns
+CLIPPED setup, slow, sign-off (wideband)   +4.208 ns             +3.598 ns
+stage hold, worst (wideband, narrowband)   +0.076 ns             +0.142 ns
+stage hold, worst (shift)                  +0.076 ns             +0.112 ns
+sign-off hold, wideband and narrowband     +0.0998 ns            +0.1442 ns
+sign-off hold, shift                       +0.0998 ns            +0.1263 ns
+sign-off setup, worst (wideband)           +0.802 ns             +0.802 ns
+nets routed again (stage)                  75                    77
+nets rerouted (sign-off frozen)            56                    57
+=========================================  ====================  ====================
+
+The stage's worst hold per mode now equals the base's own in 7_eco (+0.142,
++0.142 and +0.112 ns). At sign-off the worst hold, +0.1263 ns in shift
+(u_cdc_bridge.ans_rdata[5] to u_ahb_slave.rdata_q[5]), is a base path and
+is not below the base's worst of +0.126 ns. In wideband and
+narrowband the worst, +0.1442 ns, ends at u_phase_delay.ring[190]/SCD, also
+a base path.
+
+4. Before and after
 ===================
 
-The table compares release 1.4's layout in the main build with this run. The
-stage's figures come from each layout's reports, the sign-off figures from
-run 27 and from ``signoff run signoff/txcal_metal.toml --only
-design,bench,frozen,equiv,rtl,slack,electrical,routing,antenna,goals -j 4
---out build/so_m2`` in this run.
+The table compares release 1.4's layout in the main build with the repaired
+layout of this run. The stage's figures come from each layout's reports, the
+sign-off figures from run 27 and from ``build/so_m2b`` (section 5).
 
 ================================  ==============================  ==============================
 Figure                            Release 1.4 (METAL 1)           This run (METAL 2)
@@ -99,20 +158,21 @@ sg13g2_o21ai_1                    1 (19)                          0
 sg13g2_nand3_1                    0                               1 (20)
 sg13g2_or2_1                      1 (17)                          2 (17, 18)
 sg13g2_dfrbp_1                    2 (16, 17)                      2 (19, 20)
-spares in all                     20                              20
-largest per-pin distance          832.0 um                        286.4 um
+sg13g2_dlygate4sd3_1              0                               1 (20)
+spares in all                     20                              21
+largest per-pin distance          832.0 um                        278.3 um
 longest new net, routed           872.8 um (eco__2305_)           288.0 um (eco_eco_n1_a)
-nets routed again (stage)         74, 24 without wire             75, 23 without wire
-nets rerouted (sign-off frozen)   58                              56
-Metal2 wire on those nets         804 um                          619 um
-Metal3                            6,553 um                        3,557 um
+nets routed again (stage)         74, 24 without wire             77, 24 without wire
+nets rerouted (sign-off frozen)   58                              57
+Metal2 wire on those nets         804 um                          620 um
+Metal3                            6,553 um                        3,546 um
 Metal4                            2,161 um                        954 um
-total                             9,518 um                        5,131 um
+total                             9,518 um                        5,120 um
 worst setup through changed nets  +1.791 ns (_0859_)              +1.797 ns (_0859_)
-worst hold through changed nets   +0.252 ns                       +0.076 ns (env_clip_q to
-                                                                  CLIPPED)
+worst hold through changed nets   +0.252 ns                       +0.231 ns
+                                                                  (u_cdc_bridge.send_wdata[5])
 sign-off setup, worst             +0.802 ns                       +0.802 ns
-sign-off hold, worst              +0.126 ns                       +0.0998 ns
+sign-off hold, worst              +0.126 ns                       +0.1263 ns
 ================================  ==============================  ==============================
 
 The wire lengths sum the routed segments of the nets in 9_metal.nets.txt, read
@@ -120,13 +180,13 @@ from each DEF with the DEF reader of scripts/spare_pictures.py. Through the
 changed nets the setup slack is at the slow corner and the hold slack at the
 fast corner, as the stage's 9_metal.changed.rpt gives them.
 
-The path from env_clip_q to CLIPPED is now the worst hold path of the block in
-every mode at sign-off: +0.0998 ns at the fast corner, +0.1647 ns typical and
-+0.2935 ns slow. It stays above the limit of 0, and no hold repair was made.
-The worst setup, +0.802 ns (fb_valid to u_capture.clockgate$_29/GATE), is the
-base's own, and narrowband and shift read +2.174 ns and +3.417 ns.
+The worst hold at sign-off is the base's own in every mode, +0.1442 ns in
+wideband and narrowband and +0.1263 ns in shift at the fast corner, with
++0.2178 ns typical and +0.3389 ns slow. The worst setup, +0.802 ns (fb_valid
+to u_capture.clockgate$_29/GATE), is also the base's, and narrowband and
+shift read +2.174 ns and +3.417 ns.
 
-4. Checks
+5. Checks
 =========
 
 The results are listed below with the command that made each.
@@ -134,37 +194,46 @@ The results are listed below with the command that made each.
 ==========================================================  ==========================================
 Command                                                     Result
 ==========================================================  ==========================================
-make metal-pin-reach                                        PASS, worst 286.4 um
+make metal THREADS=4                                        the stage's hold check passes, 3
+                                                            endpoints at +0.318 ns or more in
+                                                            every mode
+make metal-pin-reach                                        PASS, 64 pins, worst 278.3 um
 the same check on release 1.4's layout                      FAIL, 6 pairs, worst 832.0 um
 make metal-reach-fault                                      the mapping stops at a reach of 5 um, as
                                                             required
+make metal-hold-fault THREADS=4                             the stage stops at a target of 0.5 ns,
+                                                            CLIPPED at +0.318 ns, as required
 make clip-rule THREADS=2                                    12 of 12 runs pass with the checker
 make -C build/metal/src bench THREADS=4                     12 of 12 runs pass, ahb reads REVISION
-                                                            00000102
+                                                            00000102 (run before the hold repair)
 signoff ... --only design,bench,frozen,equiv,rtl,slack,     design 14/14, bench 18/18, frozen 11/11,
-electrical,routing,antenna,goals -j 4 --out build/so_m2     equiv 6/6, rtl 7/7, slack 60/60,
+electrical,routing,antenna -j 4 --out build/so_m2b          equiv 6/6, rtl 7/7, slack 60/60,
                                                             electrical 28/28, routing 6/6, antenna 1/1
 ==========================================================  ==========================================
 
 Frozen counted 2 cells added and 2 removed (the renamed flip-flops), none
-resized or moved, and 56 nets rerouted, so the goal for nets_rerouted is now
-56. Goals passed the eight figures that these checks measure and ended in
-error on macro_area_um2, die_area_um2 and power_mw, which only the placement
-and power checks measure. With the new maximum, ``signoff run
-signoff/txcal_metal.toml --only frozen,goals -j 4 --out build/so_m2_goals``
-passed frozen (11 of 11) and the five goals of the change, nets_rerouted at 56
-of at most 56, and ended in error on the six figures it did not measure. The rtl check notes that 332 of 13,585 compare
-points rest on 20,000 random cycles, as in run 27.
+resized or moved, and 57 nets rerouted, one more than before the repair, so
+the goal for nets_rerouted is now 57. The delay cell is neither added nor
+moved, since it is a spare of the base. With the new maximum, ``signoff run
+signoff/txcal_metal.toml --only frozen,goals -j 4 --out build/so_m2b_goals``
+passed frozen (11 of 11) and the five goals of the change, nets_rerouted at
+57 of at most 57, and ended in error on the six figures it did not measure.
+The rtl check
+notes that 332 of 13,585 compare points rest on 20,000 random cycles, as in
+run 27.
 
 The first layout of this run failed the electrical check, because the reset
 pin of CLIPPED had joined a reset buffer net that already had eight loads
 (fanout 9 at rebuffer4152/X in wideband and narrowband). The fanout rule in
-the mapping came from that failure, and the layout above is the second.
+the mapping came from that failure. The layout before the hold repair was
+the second, and the repaired one is the third.
 
-5. Not run
+6. Not run
 ==========
 
 DRC, LVS, the whole sign-off, the views, the faults and the other checks of
 the change's sign-off were not run, nor the project's own checks on the
-changed layout (timing simulation, scan, power). The block specification,
-section 8.5, still describes release 1.4's mapping and figures.
+changed layout (timing simulation, scan, power). The change's bench was not
+run again after the hold repair, which leaves the RTL as it was. The block
+specification, section 8.5, still describes release 1.4's mapping and
+figures, and does not describe the hold repair.
