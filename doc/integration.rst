@@ -444,8 +444,8 @@ and 13.47 mW live and 12.62 mW idle (run 11).
 
 Firmware can tell the layout it runs on from REVISION (local offset 0x54).
 BASE in bits [15:8] counts the base layers with spare cells and METAL in bits
-[7:0] the metal-only changes on that base. The base reads 0x00000100 and
-release 1.4 reads 0x00000101.
+[7:0] the metal-only changes on that base. The base reads 0x00000100,
+release 1.4 reads 0x00000101 and release 1.5 reads 0x00000102.
 
 STATUS.CLIPPED (bit 4) is 1 once a valid word on tx_env has been clamped to 0
 or 4095, which means that the filtered envelope has left its 12-bit range.
@@ -478,35 +478,37 @@ The 28 spare flip-flops are not in the scan chains, and a flip-flop that a
 change takes stays out of them too, so scan_chains.csv and the chain lengths
 stay those of the base. The scan test does not load or unload the registers
 that a change adds, and observes them in capture only where scan registers
-capture their outputs. In release 1.4 these are CLIPPED and the register that
+capture their outputs. In release 1.5 these are CLIPPED and the register that
 holds the clamp condition of the word on tx_env.
 
 The spares of the base, and those left after the metal-only change of release
-1.4, are listed below by kind.
+1.5, are listed below by kind.
 
 =====================  ==========  ====================
-Cell                   Base        Left after 1.4
+Cell                   Base        Left after 1.5
 =====================  ==========  ====================
 sg13g2_nand2_1         56          54
-sg13g2_nor2_1          56          53
-sg13g2_inv_1           56          50
-sg13g2_nand3_1         28          28
-sg13g2_and2_1          28          25
-sg13g2_or2_1           28          27
-sg13g2_a21oi_1         28          26
-sg13g2_o21ai_1         28          27
+sg13g2_nor2_1          56          55
+sg13g2_inv_1           56          49
+sg13g2_nand3_1         28          27
+sg13g2_and2_1          28          26
+sg13g2_or2_1           28          26
+sg13g2_a21oi_1         28          25
+sg13g2_o21ai_1         28          28
 sg13g2_xor2_1          28          28
 sg13g2_mux2_1          28          28
 sg13g2_buf_4           28          28
-sg13g2_dlygate4sd3_1   28          28
+sg13g2_dlygate4sd3_1   28          27
 sg13g2_dfrbp_1         28          26
-total                  448         428
+total                  448         427
 =====================  ==========  ====================
 
-The change of release 1.4 takes 20 spares, listed in the block
-specification, section 8.5, so 428 of the 448 logic cells and flip-flops are
+The change of release 1.5 takes 21 spares, listed in the block
+specification, section 8.5, so 427 of the 448 logic cells and flip-flops are
 left. The 140 tie cells of the groups (112 sg13g2_tielo and 28 sg13g2_tiehi)
-all still tie spare inputs.
+all still tie spare inputs. Release 1.5 replaces release 1.4's change, which
+was made on the same base, so the spares that release 1.4 took are free in
+it.
 
 The METAL tie pairs are not used up, since every change re-ties the bits that
 its new count needs.

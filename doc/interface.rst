@@ -171,7 +171,8 @@ keeps it at 1 does not (the block specification, section 3).
 REVISION holds constants and has no reset of its own. BASE counts the base
 layers that carry spare cells and METAL the metal-only changes made on that
 base (the block specification, sections 8.4 and 8.5). The base reads
-0x00000100 and release 1.4 reads 0x00000101. STATUS.CLIPPED and CMD.CLEAR_CLIP
+0x00000100, release 1.4 reads 0x00000101 and release 1.5, which makes the same
+change again on the same base, reads 0x00000102. STATUS.CLIPPED and CMD.CLEAR_CLIP
 exist where BASE = 1 and METAL >= 1, and firmware must test both fields before
 it uses them, because METAL counts afresh on every base.
 

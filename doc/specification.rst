@@ -1102,16 +1102,18 @@ release 1.4 1.548 mW (run 27). The base's clock insertion is 2.641 ns (section
 ---------------------
 
 A change of the logic on fixed base layers is made on the spares (section
-8.4). Release 1.4 is the first such change. It adds STATUS.CLIPPED and
-CMD.CLEAR_CLIP (section 2.7) and sets METAL to 1. The change runs as a stage
-of its own on the routed base database, apart from the hold repair that ends
-every full layout.
+8.4). Release 1.4 was the first such change. It added STATUS.CLIPPED and
+CMD.CLEAR_CLIP (section 2.7) and set METAL to 1. Release 1.5 makes the same
+change again on the same base as METAL 2, mapped with the reach applied to
+every pin and with its hold repaired on spares (run 32). The change runs as a
+stage of its own on the routed base database, apart from the hold repair that
+ends every full layout.
 
 The change is kept apart from the base's sources. The RTL, the model and the
 tests at the head of the repository are the base's, so that make builds the
 base database from them alone. The change is a series of patches in eco/,
 applied in order to a copy of the sources in build/metal/src. They carry the
-RTL of STATUS.CLIPPED, CMD.CLEAR_CLIP and METAL 1, the model's clip flag, and
+RTL of STATUS.CLIPPED, CMD.CLEAR_CLIP and METAL 2, the model's clip flag, and
 the testbench's clip run and REVISION value. make metal synthesizes the copy
 and runs the stage on the base's routed database. The base and the change
 each have a sign-off configuration with the same limits. The change's
@@ -1142,13 +1144,14 @@ base that already computes the same function or its complement, and only the
 logic inside that cut is built from spares. Each of its gates takes the nearest free spare of
 its kind. Each new register takes a spare flip-flop, whose data and reset are
 joined to the new logic and whose clock pin joins a leaf as section 8.4
-states. The stage then moves the loads of METAL[0] from the tielo to the
-tiehi of its pair.
+states. The stage then moves the loads of each METAL bit that the new value
+sets from the tielo to the tiehi of its pair, bit 0 in release 1.4 and bit 1
+in release 1.5.
 
 The changed RTL leaves out the spare flip-flops that the change takes. Each
 spare group has a parameter for its flip-flop, and SPARE_FLOPS_TAKEN in the
-top level marks the groups whose flip-flop a change has taken, groups 16 and
-17 in release 1.4. The synthesis of the changed RTL then matches the layout,
+top level marks the groups whose flip-flop a change has taken, groups 19 and
+20 in release 1.5 (16 and 17 in release 1.4). The synthesis of the changed RTL then matches the layout,
 in which the two flip-flops carry the new registers' names, and the mapping
 stops if the changed RTL still holds a spare flip-flop that it takes.
 
@@ -1159,48 +1162,64 @@ on it. A flat build of the changed RTL rebuilt the multipliers (6,740 cells
 against 6,860 in the base), and sign-off's equivalence check then left 18 of
 the FIR's registers undecided (run 24).
 
-A spare further than 400 um from the centroid of the pins that it joins is
-never taken, and the stage fails when no free spare of a needed kind lies
-within that reach. A change that alters an output port directly is rejected,
+Every pin of a spare must lie within 400 um of the pin that it connects: an
+input pin of the driver of the net that it joins, and an output pin of every
+load that it drives. The mapping picks spares by this rule, less 25 um for
+the pins' offsets in the cells, and anneals the choice over the wiring from a
+fixed seed. A new register's spare is placed by its data and loads alone, and
+its clock pin then joins the nearest leaf of its clock whose driver lies in
+reach. A spare sg13g2_buf_4 drives every new net longer than 300 um, and a
+base net that already drives eight loads is passed over for another that
+carries the same value. The stage fails when no free spare of a needed kind
+lies within reach, and make metal-pin-reach checks the routed change pin by
+pin. Release 1.4 measured the reach from the centroid of the pins that a gate
+joins, which let a clock leaf near the FIR pull the flip-flop of env_clip_q
+830 um from its logic, and it fails the per-pin check on six pairs. A change that alters an output port directly is rejected,
 because only register inputs are mapped, and so is a patch of more than 80
 gates. Timing can be repaired only with spares (buffers for setup, the delay
 cells for hold), because a new or resized cell would change the base layers.
 The stage reports the setup slack at the slow corner and the hold slack at the
-fast corner through every net that it touched.
+fast corner through every net that it touched. A changed register whose hold
+at the fast corner is below 0.13 ns, in any mode, takes a free
+sg13g2_dlygate4sd3_1 within reach in its data net, and the stage stops if one
+stays below. In release 1.5 CLIPPED takes the delay cell of group 20 and
+rises from +0.076 to +0.318 ns.
 
-Release 1.4 takes the 20 spares listed below, from groups 16 to 20, 24 and
-25. The distance is that from the spare to the centroid of the pins that it
-joins (run 26). The farthest is the flip-flop of group 16, which holds
-env_clip_q, at 297.1 um. The flip-flop of group 17 holds CLIPPED.
+Release 1.5 takes the 21 spares listed below, from groups 17 to 20, against
+release 1.4's 20 from groups 16 to 20, 24 and 25. The largest distance from a
+spare's pin to the pin that it connects is 278.3 um, against 832.0 um in
+release 1.4 (run 32). The flip-flop of group 20 holds env_clip_q and that of
+group 19 CLIPPED.
 
-=====================  ==========  ==================  ====================
-Cell                   Taken       Groups              Largest distance
-                                                       (um)
-=====================  ==========  ==================  ====================
-sg13g2_nand2_1         2           18                  93.2
-sg13g2_nor2_1          3           18, 20              116.2
-sg13g2_inv_1           6           17, 18, 20, 25      238.3
-sg13g2_and2_1          3           17, 18, 24          177.5
-sg13g2_or2_1           1           17                  47.8
-sg13g2_a21oi_1         2           17, 19              97.4
-sg13g2_o21ai_1         1           19                  158.0
-sg13g2_dfrbp_1         2           16, 17              297.1
-total                  20                              297.1
-=====================  ==========  ==================  ====================
+=====================  ====================  ====================
+Cell                   Release 1.5           Release 1.4
+                       (groups)              (groups)
+=====================  ====================  ====================
+sg13g2_nand2_1         2 (18, 20)            2 (18)
+sg13g2_nand3_1         1 (20)                0
+sg13g2_nor2_1          1 (18)                3 (18, 20)
+sg13g2_inv_1           7 (17 to 20)          6 (17, 18, 20, 25)
+sg13g2_and2_1          2 (17, 18)            3 (17, 18, 24)
+sg13g2_or2_1           2 (17, 18)            1 (17)
+sg13g2_a21oi_1         3 (17, 19, 20)        2 (17, 19)
+sg13g2_o21ai_1         0                     1 (19)
+sg13g2_dfrbp_1         2 (19, 20)            2 (16, 17)
+sg13g2_dlygate4sd3_1   1 (20)                0
+total                  21                    20
+=====================  ====================  ====================
 
-The change adds 20 nets and drives one register input anew, the D pin of
-ans_rdata[4]. Through the changed nets the worst setup slack at the slow
-corner is +1.791 ns (net _0859_) and the worst hold slack at the fast corner
-+0.252 ns (u_cdc_bridge.send_wdata[5]). Of the changed nets, 37 are
-unconstrained: tie nets, clock leaves and the METAL tie. The flow's
-worst slack in each mode is that of the base (setup +0.868, +2.191 and +3.421
-ns in wideband, narrowband and shift, hold +0.142, +0.142 and +0.112 ns), and
-sign-off reads +0.802 ns of setup and +0.1259 ns of hold on release 1.4 (run
-27).
+The change drives one register input anew, the D pin of ans_rdata[4].
+Through the changed nets the worst setup slack at the slow corner is +1.797
+ns (net _0859_) and the worst hold slack at the fast corner +0.231 ns
+(u_cdc_bridge.send_wdata[5]), against +1.791 and +0.252 ns in release 1.4.
+The flow's worst slack in each mode is that of the base (setup +0.868, +2.191
+and +3.421 ns in wideband, narrowband and shift, hold +0.142, +0.142 and
++0.112 ns), and the longest new net is 288.0 um of routed wire, against 872.8
+um in release 1.4 (run 32).
 
 The spare flip-flop taken for a new register is renamed in the layout to that
 register's name in the new netlist, so the equivalence checks pair the two by
-name. In release 1.4 the flip-flops of groups 16 and 17 become
+name. In release 1.5 the flip-flops of groups 20 and 19 become
 env_clip_q$_DFF_PP0_ and u_cdc_bridge.clipped$_DFF_PP0_. No cell's kind,
 place or orientation changes, and the stage fails if it finds one changed.
 
@@ -1210,31 +1229,29 @@ Metal1 rails stay as they are. Every net that the change touches is routed
 again whole on Metal2 to Metal4, so base nets that reach above Metal4 are not
 rewired. The mapping cuts the logic at a base net on Metal1 to Metal4 where
 one has the signature that it needs, and it stops when a base net that would
-lose a pin reaches higher. In release 1.4 the stage rewires 54 base nets, none
-of which reaches above Metal4, and routes 74 nets again, those 54 and the 20
-new ones. Their routed length on each layer is listed below. Of these nets,
-24 are left without wire: the tielo net of METAL[0] and tie nets whose loads
-moved.
+lose a pin reaches higher. In release 1.5 the stage rewires 55 base nets, none
+of which reaches above Metal4, and routes 77 nets again, 24 of which are left
+without wire: the tielo net of the moved METAL bit and tie nets whose loads
+moved. Their routed length on each layer is listed below (run 32).
 
-==========  ===================
-Layer       Routed length (um)
-==========  ===================
-Metal1      0
-Metal2      804
-Metal3      6,553
-Metal4      2,161
-total       9,518
-==========  ===================
+==========  ====================  ====================
+Layer       Release 1.5 (um)      Release 1.4 (um)
+==========  ====================  ====================
+Metal1      0                     0
+Metal2      620                   804
+Metal3      3,546                 6,553
+Metal4      954                   2,161
+total       5,120                 9,518
+==========  ====================  ====================
 
 Sign-off compares the changed layout with the base database. Every cell of the
 base, fill included, must stand in its place with its size, the pins and the
 outline must be unchanged, and wires and vias may differ on Metal1 to Metal4
-and their vias only. A layout that breaks any of these fails sign-off. On
-release 1.4 the comparison finds no change to the base layers, the pins,
-their order, the outline, the ports or the layers from Via4 to TopMetal2, and
-counts the two renamed flip-flops as two cells added and two removed, with
-none resized or moved (run 27). Sign-off's equiv and rtl checks pass in the
-same run.
+and their vias only. A layout that breaks any of these fails sign-off. The
+comparison counts the two renamed flip-flops as two cells added and two
+removed, none resized or moved, and 57 nets rerouted in release 1.5 (58 in
+release 1.4), and the change's sign-off configuration holds it to these
+figures.
 
 9. Verification
 ===============
@@ -1257,7 +1274,7 @@ The testbench at the head is the base's. Its ahb run opens with steps that
 read REVISION, compare it with 0x00000100 and check that a write leaves it
 unchanged, and its runs check that STATUS[4] reads 0 and that CMD[5] has no
 effect. The change's patches (section 8.5) set the expected REVISION to
-0x00000101 and add run clip. It sends words clamped low and high, words equal
+0x00000102 and add run clip. It sends words clamped low and high, words equal
 to 0 and 4095 without clamping and clamped words with tx_valid = 0, and checks
 STATUS.CLIPPED by the rules of section 2.7 against CLEAR_CLIP alone, with
 COMMIT, during a run, in a CMD answered with ERROR, with the live clock

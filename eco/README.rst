@@ -49,7 +49,7 @@ Patch               Change
 Each patch opens with a few lines of text, which patch skips. After the first
 three the copy's rtl/ equals that of commit 187658c byte for byte. The fourth
 makes the second metal-only change on the same base, whose registers take
-spares within the reach of every pin they connect (run 35). The model patch
+spares within the reach of every pin they connect (run 32). The model patch
 leaves tests/cases as they are, because no case uses the flag.
 
 3. Application

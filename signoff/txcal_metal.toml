@@ -27,7 +27,7 @@ reason = "a metal-only change on the signed-off base: it joins spares and re-tie
 # takes are renamed after its registers, which the check counts as two cells
 # removed and two added. The change's nets and the base nets that it joins are
 # rerouted, 58 in the release 1.4 layout and 57 with METAL 2 and its spare
-# delay cell for hold (run 35).
+# delay cell for hold (run 32).
 [[goal]]
 figure = "cells_moved"
 max    = 0

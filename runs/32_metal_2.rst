@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 35_metal_2.rst : second metal-only change, METAL 2, per-pin reach
+.. 32_metal_2.rst : second metal-only change, METAL 2, per-pin reach
 .. ---------------------------------------------------------------------------
 
 =====================================================
-Run 35: second metal-only change with per-pin reach
+Run 32: second metal-only change with per-pin reach
 =====================================================
 
 The second metal-only change sets METAL to 2, so REVISION reads 0x00000102,
@@ -237,3 +237,13 @@ changed layout (timing simulation, scan, power). The change's bench was not
 run again after the hold repair, which leaves the RTL as it was. The block
 specification, section 8.5, still describes release 1.4's mapping and
 figures, and does not describe the hold repair.
+
+7. Pictures
+===========
+
+runs/pictures/eco_nets.png and spare_map.png, doc/layout.png, placement.png
+and clock_tree.png were drawn again from this layout (9_metal.def,
+c2c2b1d6e162) in the main working tree. The list of spares taken in
+eco_nets.png is read from the mapping's patch.json, which does not hold the
+delay cell that the stage's hold repair adds, so it names 20 spares; the
+delay cell of group 20 is the 21st.
