@@ -47,6 +47,10 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 26    N=9, 1.4    9_metal     +0.868 wb  0.000     +0.112    n/a       n/a    n/a       metal-only change
 27    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.4
 28    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   release 1.4
+29    N=9, 1.4    timing sim  n/a        n/a       n/a       n/a       n/a    n/a       shift and typical timing sim
+30    N=9, 1.4    fault sim   n/a        n/a       n/a       n/a       n/a    n/a       sampled fault coverage
+31    N=9, base   equivalence n/a        n/a       n/a       n/a       n/a    n/a       full equivalence
+32    N=9, 1.5    9_metal     +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -89,6 +93,14 @@ run. The ECO stage's hold repair on the sign-off extraction, the rate mux's
 allowance with the derates, the power by use case, the idle breakdowns of
 releases 1.1 and 1.3, and the IR sweep have records of their own.
 
-Run 30 is no layout. It samples the stuck-at coverage of the scan capture
-patterns on release 1.4's released netlist (9_metal.v) by fault simulation,
-and its record gives the figure with its interval.
+Release 1.5 keeps release 1.4's base and makes its change again as METAL 2.
+Runs 29 to 31 are no layouts. Run 29 simulates scan shift with SDF at three
+corners, the timing simulation runs at the typical corner and the inputs at
+both ends of their budgets, on release 1.4's layout. Run 30 samples the
+stuck-at coverage of the scan capture patterns by fault simulation, on release
+1.4's netlist and again on release 1.5's, and its record gives the figures
+with their intervals. Run 31 is the equivalence of the base's placed netlist
+with the root gates in place, and the proof with the gates cut out. Run 32 is
+the METAL 2 change, mapped with the reach applied to every pin and with its
+hold repaired on a spare delay cell; its slack and hold are sign-off's, run in
+parts.
