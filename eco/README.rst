@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. README.rst : metal-only change of release 1.4 as patches
+.. README.rst : metal-only change of release 1.5 as patches
 .. ---------------------------------------------------------------------------
 
 ==========================
@@ -9,8 +9,9 @@ txcal metal-only change
 1. Change
 =========
 
-Release 1.4 is the spare-cell base of commit 44575e7 with one metal-only
-change, commit 187658c (the block specification, section 8.5). The change adds
+Release 1.5 is the spare-cell base of commit 44575e7 with one metal-only
+change (the block specification, section 8.5), the change of release 1.4
+(commit 187658c) made again as METAL 2. The change adds
 STATUS.CLIPPED (STATUS bit 4), which a clamped valid word on tx_env sets, and
 CMD.CLEAR_CLIP (CMD bit 5), which clears it unless a clamp comes in the same
 core cycle (section 2.7). It also sets the METAL field of REVISION to 1, so
