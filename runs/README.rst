@@ -51,6 +51,8 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 30    N=9, 1.4    fault sim   n/a        n/a       n/a       n/a       n/a    n/a       sampled fault coverage
 31    N=9, base   equivalence n/a        n/a       n/a       n/a       n/a    n/a       full equivalence
 32    N=9, 1.5    9_metal     +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
+33    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
+34    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -104,3 +106,6 @@ with the root gates in place, and the proof with the gates cut out. Run 32 is
 the METAL 2 change, mapped with the reach applied to every pin and with its
 hold repaired on a spare delay cell; its slack and hold are sign-off's, run in
 parts.
+
+Runs 33 and 34 are release 1.5's sign-off of both configurations from a
+clean clone and its release runs; they share one record.
