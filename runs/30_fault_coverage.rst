@@ -285,3 +285,9 @@ output folders with ``stat``.
   are not observed, and reset is never asserted.
 - Only 32 of the check's 64 random patterns were used, with the bench's
   seed 1. A second draw of faults or of patterns was not run.
+
+The same draw was run again on release 1.5's netlist (9_metal.v of the METAL
+2 change, c2c2b1d6e162) with ``make fault-coverage
+FINAL=build/txcal/9_metal CAPTURE_REFERENCE=build/metal/src/build/txcal/synth/txcal.v``:
+707 of 1,000 faults detected, 70.7%, 95% Wilson interval 67.8% to 73.4%, 55
+unknown only, 238 undetected, 0 not run, with the same figures by unit.
