@@ -66,6 +66,6 @@ timing simulation. Its run gate_reset fails in both configurations:
 gate_reset gained a sixth core reset and bank reads in this release, and the
 violations fall in those steps. The run passes on the RTL, with BENCH PASS in
 the same simulation, and at the typical corner. The cause was not analysed,
-and the miss stands in signoff/pending. The change's clock skew is 49 ps
+and the miss stands in tb/pending. The change's clock skew is 49 ps
 above the base's, because its two registers join the nearest leaves of their
 clocks. The power by use case was not run on this layout.
