@@ -88,7 +88,8 @@
       "+test=fft",
       "+test=search",
       "+test=chirp",
-      "+test=rate_random +seed=1 +seeds=8"
+      "+test=rate_random +seed=1 +seeds=8",
+      "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",

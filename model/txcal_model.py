@@ -117,6 +117,10 @@ class LivePath:
         self.phase_out = 0
         self.phase_valid = 0
 
+        # clip status
+        self.env_clamp = 0
+        self.clipped = 0
+
     def configure(self, coef_a, coef_b, beta, tau):
         if len(coef_a) != self.centre + 1 or len(coef_b) != self.centre + 1:
             raise ValueError("need M + 1 coefficients")
@@ -137,15 +141,25 @@ class LivePath:
         valid, phase, env = self.outputs()
         return (valid << 28) | (phase << 12) | env
 
-    def step(self, amp, phase, valid, flush=0):
-        """One core edge. Returns (tx_valid, tx_phase, tx_env) after it."""
+    def step(self, amp, phase, valid, flush=0, clear_clip=0):
+        """One core edge. Returns (tx_valid, tx_phase, tx_env) after it.
+
+        clear_clip stands for a CMD with CLEAR_CLIP answered OKAY whose clear
+        reaches the core at this edge.
+        """
         integer, mu = split_tau(self.tau)
         delay = LIVE_LATENCY - integer
 
+        # clip status, from the word on tx_env before this edge
+        clip_set = self.env_clamp and self.env_valid and self.phase_valid
+        clipped = int(clip_set or (self.clipped and not clear_clip))
+
         # output registers
         r3 = self.horner3
+        rounded = (r3 + 2) >> 2
+        env_clamp = int(rounded < 0 or rounded > 4095)
         env_valid = self.valid_line[11] and not flush
-        env_out = max(0, min(4095, (r3 + 2) >> 2)) if env_valid else 0
+        env_out = max(0, min(4095, rounded)) if env_valid else 0
         phase_sample, phase_valid = self.phase_line[delay - 2]
         phase_valid = phase_valid and not flush
         phase_out = phase_sample if phase_valid else 0
@@ -196,6 +210,7 @@ class LivePath:
             phase_line = [(sample, 0) for sample, _ in phase_line]
 
         # commit
+        self.clipped, self.env_clamp = clipped, env_clamp
         self.env_out, self.env_valid = env_out, int(env_valid)
         self.phase_out, self.phase_valid = phase_out, int(phase_valid)
         self.horner3 = r3_next

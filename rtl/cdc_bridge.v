@@ -71,6 +71,7 @@ module cdc_bridge #(
     input  wire                     ev_done,
     input  wire                     ev_aborted,
     input  wire                     ev_rate_abort,
+    input  wire                     clip_set,
 
     output reg                      cmd_valid,
     output reg                      cmd_start_cal,
@@ -314,16 +315,18 @@ module cdc_bridge #(
     wire        commit      = cmd_ok & cmd_bits[3];
     wire        load_corr   = commit & cmd_bits[4];
     assign      shadow_load = req_new & commit;
+    wire        clear_clip  = req_new & cmd_ok & send_wdata[5];
     wire        cmd_search  = cmd_ok & (cmd_bits[0] | cmd_bits[1] | cmd_bits[2] | load_corr);
     wire        mem_held    = run_active & ~is_log;
     wire        mem_start   = is_mem & ~mem_held;
     wire        answer_err  = (cmd_write & ~cmd_ok) | (is_mem & mem_held) | ~(is_reg | is_mem);
 
+    reg        clipped;
     reg [31:0] reg_rdata;
 
     always @(*) begin
         case (send_addr[3:0])
-            4'd1:    reg_rdata = {28'd0, core_ready, latched_nb, sel_nb, run_active};
+            4'd1:    reg_rdata = {27'd0, clipped, core_ready, latched_nb, sel_nb, run_active};
             4'd2:    reg_rdata = {8'd0, corr_wb_beta, 4'd0, corr_wb_tau};
             4'd3:    reg_rdata = {8'd0, corr_nb_beta, 4'd0, corr_nb_tau};
             4'd4:    reg_rdata = res_inband;
@@ -433,6 +436,15 @@ module cdc_bridge #(
     // -----------------------------------------------------------------------
     // Core half: commands and events
     // -----------------------------------------------------------------------
+
+    // STATUS CLIPPED: set by a clamped output word, cleared by CLEAR_CLIP in
+    // a CMD that is answered OKAY; a clamp in the cycle of the clear wins.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clipped <= 1'b0;
+        else
+            clipped <= clip_set | (clipped & ~clear_clip);
+    end
 
     always @(posedge clk or negedge core_half_rst_n) begin
         if (!core_half_rst_n) begin

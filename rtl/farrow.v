@@ -10,7 +10,8 @@ module farrow (
     input  wire        valid_in,
     input  wire [9:0]  mu,
     output reg  [11:0] env_out,
-    output reg         env_valid
+    output reg         env_valid,
+    output wire        env_clamp
 );
 
     wire signed [10:0] mu_signed = {1'b0, mu};
@@ -136,6 +137,9 @@ module farrow (
     wire        [11:0] clamped   = rounded[16] ? 12'd0 :
                                    (rounded > 17'sd4095) ? 12'd4095 : rounded[11:0];
     wire               out_valid = valid_taps[5] & ~flush;
+
+    // The word that env_out loads on this edge is clamped
+    assign env_clamp = rounded[16] | (rounded > 17'sd4095);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -77,7 +77,7 @@ module reg_bank #(
     // metal-only changes on that base (the interface specification, local
     // registers). Each METAL bit comes from a pair of tie cells, so that a
     // metal-only change can set it.
-    localparam [7:0] BASE_REVISION  = 8'd1;
+    localparam [7:0] BASE_REVISION  = 8'd2;
     localparam [7:0] METAL_REVISION = 8'd0;
 
     wire [7:0] metal;

@@ -264,6 +264,7 @@ module txcal #(
     wire          ev_aborted;
     wire          ev_rate_abort;
     wire          cmd_valid;
+    wire          clip_set;
     wire          cmd_start_cal;
     wire          cmd_start_measure;
     wire          cmd_abort;
@@ -375,6 +376,7 @@ module txcal #(
         .ev_done             (ev_done),
         .ev_aborted          (ev_aborted),
         .ev_rate_abort       (ev_rate_abort),
+        .clip_set            (clip_set),
         .cmd_valid           (cmd_valid),
         .cmd_start_cal       (cmd_start_cal),
         .cmd_start_measure   (cmd_start_measure),
@@ -445,6 +447,7 @@ module txcal #(
     wire [15:0] fir_out;
     wire        fir_valid;
     wire        env_valid;
+    wire        env_clamp;
     wire        phase_valid;
 
     // The live path also stays flushed until the configuration has landed
@@ -530,7 +533,8 @@ module txcal #(
         .valid_in  (fir_valid),
         .mu        (live_tau[9:0]),
         .env_out   (tx_env),
-        .env_valid (env_valid)
+        .env_valid (env_valid),
+        .env_clamp (env_clamp)
     );
 
     phase_delay u_phase_delay (
@@ -545,6 +549,20 @@ module txcal #(
     );
 
     assign tx_valid = env_valid & phase_valid;
+
+    // STATUS CLIPPED (the block specification, section 2.7). env_clip_q loads
+    // beside env_out on the live clock, so it belongs to the word on tx_env;
+    // the flag itself is in the bridge, on the free core clock.
+    reg env_clip_q;
+
+    always @(posedge live_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            env_clip_q <= 1'b0;
+        else
+            env_clip_q <= env_clamp;
+    end
+
+    assign clip_set = env_clip_q & tx_valid;
 
     // -----------------------------------------------------------------------
     // Stimulus and capture

@@ -74,7 +74,7 @@ module tb_txcal;
     localparam int ST_CORE_READY = 8;
     localparam int ST_CLIPPED    = 16;
 
-    localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0200;
 
     // transfer results
     localparam int RESP_OKAY  = 0;
@@ -418,13 +418,18 @@ module tb_txcal;
     event edge_event;
 
     // modem stimulus
-    typedef enum int {MODEM_IDLE, MODEM_FILE, MODEM_TAG, MODEM_CONST, MODEM_RANDOM, MODEM_IMPULSE} modem_mode_t;
+    typedef enum int {MODEM_IDLE, MODEM_FILE, MODEM_TAG, MODEM_CONST, MODEM_RANDOM, MODEM_IMPULSE, MODEM_PATTERN} modem_mode_t;
     modem_mode_t modem_mode = MODEM_IDLE;
     int  file_position   = 0;
     int  tag             = 0;
     int  const_amp       = 2000;
     int  impulse_edge    = -1;
     int  impulse_amp     = 0;
+
+    // Amplitude pattern, repeated, or played once as a burst
+    int  pattern_amp [0:31];
+    int  pattern_length  = 1;
+    bit  pattern_once    = 0;
 
     // feedback stimulus
     typedef enum int {FB_IDLE, FB_LOOP, FB_FRAMES, FB_COUNT} fb_mode_t;
@@ -554,6 +559,14 @@ module tb_txcal;
                 valid = 1;
                 phase = tag & 'hFFFF;
                 amp   = (edge_count + 1 == impulse_edge) ? impulse_amp : 0;
+                tag++;
+            end
+            MODEM_PATTERN: begin
+                if (!pattern_once || tag < pattern_length) begin
+                    valid = 1;
+                    phase = tag & 'hFFFF;
+                    amp   = pattern_amp[tag % pattern_length];
+                end
                 tag++;
             end
             default: ;
@@ -730,8 +743,8 @@ module tb_txcal;
         return (value * 10923) >>> 16;
     endfunction
 
-    // Expected outputs after edge e.
-    task automatic model_output(int e, output bit valid, output int phase, output int env);
+    // Expected outputs after edge e, and the envelope word before its clamp.
+    task automatic model_output(int e, output bit valid, output int phase, output int env, output int rounded);
         int tau;
         int mu;
         int delay;
@@ -761,7 +774,8 @@ module tb_txcal;
 
         env_valid   = hist_valid[centre & 255];
         phase_valid = hist_valid[(e - delay + 1) & 255];
-        env   = env_valid ? saturate((r3 + 2) >>> 2, 0, 4095) : 0;
+        rounded     = (r3 + 2) >>> 2;
+        env   = env_valid ? saturate(rounded, 0, 4095) : 0;
         phase = phase_valid ? hist_phase[(e - delay + 1) & 255] : 0;
         valid = env_valid && phase_valid;
     endtask
@@ -769,6 +783,25 @@ module tb_txcal;
     // -----------------------------------------------------------------------
     // Per-edge step
     // -----------------------------------------------------------------------
+
+    // Words compared with the model, by their clamp
+    int clip_high   = 0;
+    int clip_low    = 0;
+    int clip_hidden = 0;
+    int clip_shown  = 0;
+    int clip_none   = 0;
+    int exact_high  = 0;
+    int exact_low   = 0;
+
+    task automatic clear_clip_counts();
+        clip_high   = 0;
+        clip_low    = 0;
+        clip_hidden = 0;
+        clip_shown  = 0;
+        clip_none   = 0;
+        exact_high  = 0;
+        exact_low   = 0;
+    endtask
 
     bit x_checks_on       = 0;
     bit core_was_released = 0;
@@ -780,6 +813,7 @@ module tb_txcal;
         bit valid;
         int phase;
         int env;
+        int rounded;
         logic [31:0] word;
         logic [31:0] got;
 
@@ -820,11 +854,31 @@ module tb_txcal;
             if (model_hold > 0) begin
                 model_hold--;
             end else begin
-                model_output(edge_count, valid, phase, env);
+                model_output(edge_count, valid, phase, env, rounded);
                 model_checked++;
                 if (got !== {3'd0, valid, phase[15:0], env[11:0]})
                     fail("live path model", $sformatf("edge %0d: expected valid %b phase %h env %h, got valid %b phase %h env %h",
                          edge_count, valid, phase[15:0], env[11:0], got[28], got[27:12], got[11:0]));
+
+                // A clamped word with tx_valid 0 shows on tx_env when only
+                // its phase is invalid.
+                if (rounded < 0 || rounded > 4095) begin
+                    if (!valid) begin
+                        clip_hidden++;
+                        if (env != 0)
+                            clip_shown++;
+                    end else if (rounded > 4095) begin
+                        clip_high++;
+                    end else begin
+                        clip_low++;
+                    end
+                end else if (valid) begin
+                    clip_none++;
+                    if (rounded == 4095)
+                        exact_high++;
+                    if (rounded == 0)
+                        exact_low++;
+                end
             end
         end
 
@@ -3452,6 +3506,238 @@ module tb_txcal;
     endtask
 
     // =======================================================================
+    // Run: clip
+    // =======================================================================
+
+    task automatic check_clipped(bit set, string step);
+        reg_check(A_STATUS, set ? ST_CLIPPED : 0, ST_CLIPPED, {"CLIPPED ", step});
+    endtask
+
+    task automatic clear_clipped(string step);
+        post(1, A_CMD, CMD_CLEAR_CLIP, 2, EXPECT_OKAY, 0, 0, {"CLEAR_CLIP ", step});
+    endtask
+
+    // Two levels, half words each, repeated. The restart waits for a step,
+    // so that the model puts the first sample on the edge that takes it.
+    task automatic play_levels(int first, int second, int half);
+        pattern_length = 2 * half;
+        pattern_once   = 0;
+        for (int i = 0; i < 2 * half; i++)
+            pattern_amp[i] = (i < half) ? first : second;
+        wait_edges(1);
+        modem_restart(MODEM_PATTERN, 0);
+    endtask
+
+    // A stream under the model, then a steady level (0 for idle) until its
+    // last words are out
+    task automatic play_counted(int first, int second, int half, int edges, int rest);
+        clear_clip_counts();
+        play_levels(first, second, half);
+        wait_edges(edges);
+        if (rest == 0) begin
+            wait_edges(1);
+            modem_restart(MODEM_IDLE, 0);
+        end else begin
+            play_levels(rest, rest, 1);
+        end
+        wait_edges(20);
+    endtask
+
+    task automatic expect_clamps(string step, bit high, bit low);
+        if ((clip_high > 0) != high || (clip_low > 0) != low)
+            fail("clamped words", $sformatf("%s: %0d valid words clamped to 4095 and %0d to 0, expected %s and %s",
+                 step, clip_high, clip_low, high ? "some" : "none", low ? "some" : "none"));
+        note($sformatf("%s: %0d valid words clamped to 4095, %0d to 0, %0d clamped words with tx_valid 0, %0d valid words not clamped",
+             step, clip_high, clip_low, clip_hidden, clip_none));
+    endtask
+
+    task automatic run_clip();
+        // Pre-emphasis of 2 at the centre and -0.5 at each neighbour, a DC
+        // gain of 1. A step of the amplitude overshoots by half its height
+        // on both sides, which drives the words past 4095 and below 0.
+        int sharp_a [0:M] = '{0, 0, 0, -512, 2047};
+        int unity_a [0:M] = '{0, 0, 0, 0, 1024};
+        int zero_b  [0:M] = '{0, 0, 0, 0, 0};
+        logic [31:0] status;
+
+        check_clipped(0, "at power-up");
+
+        // exact end values
+        write_coefficients(unity_a, zero_b);
+        reg_write(A_CORR_WB_SET, corr_word(-2048, 0));
+        reg_write(A_CORR_NB_SET, corr_word(-2048, 0));
+        commit(1);
+        model_on   = 1;
+        wait_edges(45);
+        play_counted(4095, 0, 4, 48, 0);
+        expect_clamps("exact 0 and 4095", 0, 0);
+        if (exact_high == 0 || exact_low == 0)
+            fail("exact words", $sformatf("%0d valid words exactly 4095 and %0d exactly 0 without a clamp, expected some of each",
+                 exact_high, exact_low));
+        check_clipped(0, "after words exactly 0 and 4095");
+
+        // At tau -2048 the phase takes 15 cycles and the envelope 13, so the
+        // first two words of a burst carry their envelope on tx_env beside an
+        // invalid phase, and tx_valid stays 0. The words either side of the
+        // burst have an invalid centre and the undershoot of its edges.
+        write_coefficients(sharp_a, zero_b);
+        commit(0);
+        wait_edges(45);
+        clear_clip_counts();
+        pattern_length = 32;
+        pattern_once   = 1;
+        foreach (pattern_amp[i])
+            pattern_amp[i] = (i < 2) ? 4095 : 2000;
+        modem_restart(MODEM_PATTERN, 0);
+        wait_edges(60);
+        expect_clamps("burst at tau -2048", 0, 0);
+        if (clip_shown < 2 || clip_hidden - clip_shown < 2)
+            fail("clamped words with tx_valid 0", $sformatf("%0d on tx_env with an invalid phase and %0d with an invalid centre, expected 2 of each",
+                 clip_shown, clip_hidden - clip_shown));
+        check_clipped(0, "after clamped words with tx_valid 0");
+
+        // both ends at tau -2048
+        play_counted(1500, 3500, 4, 48, 1500);
+        expect_clamps("high clamp at tau -2048", 1, 0);
+        check_clipped(1, "after clamps to 4095 at tau -2048");
+        clear_clipped("after clamps to 4095");
+        check_clipped(0, "after CLEAR_CLIP");
+        play_counted(200, 2000, 4, 48, 0);
+        expect_clamps("low clamp at tau -2048", 0, 1);
+        check_clipped(1, "after clamps to 0 at tau -2048");
+
+        // The live gate closes 18 edges after the last valid sample, and
+        // CLEAR_CLIP opens no gate.
+        wait_edges(40);
+        clear_clipped("with the live clock stopped");
+        check_clipped(0, "after CLEAR_CLIP with the live clock stopped");
+
+        // Both ends at tau 2047. Near mu = 1 a word takes the FIR output of
+        // the sample before its centre, so the first word of a burst shows
+        // the undershoot of the idle ahead of it. The clamp to 4095 is
+        // therefore played from a steady level.
+        reg_write(A_CORR_WB_SET, corr_word(2047, 0));
+        commit(1);
+        wait_edges(45);
+        play_counted(200, 2000, 4, 48, 1500);
+        expect_clamps("low clamp at tau 2047", 0, 1);
+        check_clipped(1, "after clamps to 0 at tau 2047");
+        clear_clipped("after clamps to 0 at tau 2047");
+        check_clipped(0, "after CLEAR_CLIP");
+        play_counted(1500, 3500, 4, 48, 1500);
+        expect_clamps("high clamp at tau 2047", 1, 0);
+        check_clipped(1, "after clamps to 4095 at tau 2047");
+
+        // A clear while every word clamps, so that a clamp falls in the cycle
+        // of the clear. The next word sets the flag again, so the ports cannot
+        // show whether the clear won for one cycle. tests/clip/clip_rule.sv
+        // checks that inside the bridge.
+        play_levels(4095, 0, 1);
+        wait_edges(16);
+        clear_clip_counts();
+        wait_edges(14);
+        clear_clipped("while every word clamps");
+        check_clipped(1, "after CLEAR_CLIP while every word clamps");
+        wait_edges(1);
+        modem_restart(MODEM_IDLE, 0);
+        wait_edges(20);
+        if (clip_none != 0 || clip_high == 0 || clip_low == 0)
+            fail("clamped words", $sformatf("clear while clamping: %0d valid words not clamped, %0d to 4095, %0d to 0",
+                 clip_none, clip_high, clip_low));
+
+        // commands answered ERROR and COMMIT
+        expect_error(1, A_CMD, CMD_START_CAL | CMD_START_MEASURE | CMD_CLEAR_CLIP, 2, "CLEAR_CLIP with two start bits");
+        check_clipped(1, "after CLEAR_CLIP in a CMD answered ERROR");
+        reg_check(A_STATUS, 0, ST_BUSY, "nothing started by a refused CMD");
+
+        // During a run the live path carries the chirp, here at amplitude 0
+        // after an idle modem, so no word of the run clamps. No feedback
+        // comes, and the run waits for its first frame until ABORT.
+        model_on = 0;
+        reg_write(A_CHIRP, 0);
+        commit(0);
+        check_clipped(1, "after a COMMIT without CLEAR_CLIP");
+        reg_write(A_CMD, CMD_START_MEASURE);
+        reg_check(A_STATUS, ST_BUSY, ST_BUSY, "measurement running");
+        expect_error(1, A_CMD, CMD_COMMIT | CMD_CLEAR_CLIP, 2, "CLEAR_CLIP with COMMIT during a run");
+        check_clipped(1, "after CLEAR_CLIP with COMMIT during a run");
+        clear_clipped("during a run");
+        check_clipped(0, "after CLEAR_CLIP during a run");
+        reg_check(A_STATUS, ST_BUSY, ST_BUSY, "run going on after CLEAR_CLIP");
+        reg_write(A_CMD, CMD_ABORT);
+        wait_irq(IRQ_ABORTED, 20000, status);
+        clear_irq();
+        model_on   = 1;
+        model_hold = 40;
+        play_counted(1500, 3500, 4, 48, 1500);
+        check_clipped(1, "set again after the run");
+
+        reg_write(A_CORR_WB_SET, corr_word(-2048, 0));
+        post(1, A_CMD, CMD_COMMIT | CMD_LOAD_CORR | CMD_CLEAR_CLIP, 2, EXPECT_OKAY, 0, 0, "CLEAR_CLIP with COMMIT");
+        check_clipped(0, "after CLEAR_CLIP with COMMIT");
+        reg_check(A_CORR_WB, corr_word(-2048, 0), 32'hFFFF_FFFF, "stored set after CLEAR_CLIP with COMMIT");
+        wait_edges(45);
+
+        // The four samples before the change clamp at both ends. Their words
+        // would reach tx_env 13 edges after they enter, and the flush comes
+        // at most 3.5 old periods after the change and clears their valid
+        // bits, so the new clock computes them with tx_valid 0.
+        clear_clip_counts();
+        play_levels(2000, 2000, 1);
+        wait_edges(60);
+        expect_clamps("steady stream before the rate change", 0, 0);
+        clear_clipped("before the rate change");
+        check_clipped(0, "before the rate change");
+        model_on = 0;
+        play_levels(4095, 0, 1);
+        wait_edges(4);
+        rate_nb   = 1'b1;
+        follow_nb = 1'b1;
+        pattern_amp[0] = 2000;
+        pattern_amp[1] = 2000;
+        modem_restart(MODEM_PATTERN, 0);
+        wait_edges(40);
+        clear_clip_counts();
+        model_on   = 1;
+        model_hold = 20;
+        wait_edges(60);
+        expect_clamps("after the rate change", 0, 0);
+        if (clip_none == 0)
+            fail("clamped words", "no valid word compared after the rate change");
+        check_clipped(0, "after a rate change that flushed clamped words");
+        reg_check(A_STATUS, ST_RATE_NB, ST_RATE_NB, "rate in force");
+
+        // kept over a rate change
+        play_counted(1500, 3500, 4, 48, 2000);
+        expect_clamps("high clamp at narrowband", 1, 0);
+        check_clipped(1, "after clamps to 4095 at narrowband");
+        model_on  = 0;
+        rate_nb   = 1'b0;
+        follow_nb = 1'b0;
+        wait_edges(60);
+        check_clipped(1, "after a rate change");
+        reg_check(A_STATUS, 0, ST_RATE_NB, "rate in force");
+
+        // resets
+        modem_restart(MODEM_IDLE, 0);
+        bus.align();
+        host_reset_pulse();
+        bank_defaults();
+        check_clipped(1, "after hresetn alone");
+        wait_edges(20);
+        core_rst_n = 1'b0;
+        #100.0;
+        core_rst_n = 1'b1;
+        wait_core_ready(5000);
+        check_clipped(0, "after core_rst_n");
+        model_defaults();
+        set_wb_tau  = 0;
+        set_wb_beta = 0;
+        set_nb_tau  = 0;
+        set_nb_beta = 0;
+    endtask
+
+    // =======================================================================
     // Main
     // =======================================================================
 
@@ -3471,6 +3757,7 @@ module tb_txcal;
     initial begin wait (run_id == 9);  run_search();     run_finished = 1; end
     initial begin wait (run_id == 10); run_chirp();      run_finished = 1; end
     initial begin wait (run_id == 11); run_rate_random(); run_finished = 1; end
+    initial begin wait (run_id == 13); run_clip();       run_finished = 1; end
 
     initial begin
         #0.5;
@@ -3523,6 +3810,7 @@ module tb_txcal;
             "search":     run_id = 9;
             "chirp":      run_id = 10;
             "rate_random": run_id = 11;
+            "clip":       run_id = 13;
             default:      fail("plusargs", {"unknown run '", test_name, "'"});
         endcase
         if (run_id != 0)
