@@ -653,7 +653,7 @@ check-timing-sim:
 TIE_FLIP_NETLIST ?= $(BASE_FINAL).v
 TIE_FLIP_DIR     ?= $(CHECKS_DIR)/tie_flip
 TIE_FLIP_BITS    := 8
-TIE_FLIP_WORD    := 00000100
+TIE_FLIP_WORD    := 00000200
 
 .PHONY: tie-flip
 
