@@ -53,12 +53,12 @@ include tools/checks.mk
 
 
 .PHONY: all synth floorplan place cts route finish eco equiv equiv-full equiv-parts equiv-parts-faults early check-floorplan check-floorplan-def check \
-        signoff-function signoff-function-metal cases-check \
+        signoff-function cases-check \
         cases model-test bench rate-seeds gating-bench gating-faults gating-rule gating-rule-faults signoff views ci \
         clean picture power-sources \
         path-excerpts power-breakdown FORCE
 
-all: finish metal
+all: finish
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -255,13 +255,12 @@ metal-map:
 
 # The rule that a clamp in the cycle of CLEAR_CLIP wins (the block
 # specification, section 2.7), checked inside the bridge at every core edge
-# of the change's testbench runs. The checker reads inside the design, so it
-# is not part of the sign-off testbench.
+# of the testbench's runs. The checker reads inside the design, so it is not
+# part of the sign-off testbench.
 CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv
 
 clip-rule:
-	@test -f $(ECO_SRC)/patched || { echo "clip-rule: FAIL, no patched copy in $(ECO_SRC)"; exit 1; }
-	$(MAKE) -C $(ECO_SRC) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)"
+	$(MAKE) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)" BENCH_DIR=$(BUILD)/clip_rule
 
 # Every pin that the change joins must lie within the reach of the pin that it
 # connects: an input of the driver of its net, an output of each load it
@@ -443,79 +442,24 @@ gating-rule-faults:
 	$(call simulate_taps,$(GATING_RULE_FAULTS),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
 	python3 scripts/gating_rule.py faults $(GATING_RULE_FAULTS)
 
-# Both configurations are signed off, the base and then the metal-only change,
-# which is the released product. Each is followed by the project's own checks
-# on its layout; the change's read the patched copy's RTL, bench and
-# synthesis. The hand-off views are the change's, and are built before its
-# sign-off, which compares them with the committed ones. SIGNOFF_ARGS passes options
-# to the sign-off command, such as --record.
+# The sign-off run is followed by the project's own checks on the same layout.
+# The hand-off views are built first, since the run compares them with the
+# committed ones. SIGNOFF_ARGS passes options to the sign-off command, such as
+# --record. The run's exit code is kept, so that a failed run still lets the
+# checks go on.
 SIGNOFF_ARGS ?=
 
 BASE_CHECKS  = CHECK_DATABASE=$(BASE_FINAL).odb CHECK_SPEF=$(BASE_FINAL).spef SCAN_NETLIST=$(BASE_FINAL).v
-METAL_CHECKS = FINAL=$(METAL_FINAL) CHECK_DATABASE=$(METAL_FINAL).odb CHECK_SPEF=$(METAL_FINAL).spef \
-               SCAN_NETLIST=$(METAL_FINAL).v UTIL_BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks_metal \
-               SDF_DIR=$(BUILD)/sdf_metal CAPTURE_SDF_DIR=$(BUILD)/sdf_metal TSIM_DIR=$(BUILD)/timing_sim_metal \
-               SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_metal/parasitics \
-               CAPTURE_REFERENCE=$(ECO_NETLIST) RESET_NETLIST=$(ECO_NETLIST) \
-               CHECK_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))" \
-               BENCH_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))"
 
-.PHONY: signoff-base signoff-metal signoff-base-run signoff-base-checks signoff-metal-run signoff-metal-checks
-
-# make signoff runs the two sign-off runs one after the other, and the own
-# checks of each beside the next step; each run leaves its exit code in
-# build/signoff-status, so that a failed run still lets the checks go on.
-SIGNOFF_STATUS := build/signoff-status
-
-signoff: finish metal
-	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-base-checks signoff-metal-checks || status=1; \
-	for name in base metal; do \
-	    grep -qx 0 $(SIGNOFF_STATUS)/$$name 2>/dev/null \
-	        || { echo "signoff: the $$name configuration's sign-off run failed or did not run"; status=1; }; \
-	done; \
-	exit $$status
-
-signoff-base-run: finish
-	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory base-feed-points
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/base
-
-signoff-base-checks: signoff-base-run
-	$(MAKE) -j 1 -k --no-print-directory checks $(BASE_CHECKS)
-
-signoff-metal-run: metal signoff-base-run
-	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory views
-	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/metal
-
-signoff-metal-checks: signoff-metal-run
-	status=0; \
-	$(MAKE) -j 1 -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory clip-rule || status=1; \
-	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
-	exit $$status
-
-# Each configuration alone, its checks after its run
-signoff-base: finish
-	status=0; \
-	$(MAKE) --no-print-directory base-feed-points || status=1; \
+	$(MAKE) --no-print-directory base-feed-points views || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k --no-print-directory checks $(BASE_CHECKS) || status=1; \
+	$(MAKE) -j 1 -k --no-print-directory checks $(BASE_CHECKS) || status=1; \
 	exit $$status
 
-signoff-metal: metal
-	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -j 1 -k --no-print-directory checks $(METAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory clip-rule || status=1; \
-	$(MAKE) --no-print-directory metal-pin-reach || status=1; \
-	exit $$status
-
-# The committed feed points, written again from the base's routed DEF, for the
-# base's rebuilt check (the change keeps the grid, so they hold for both)
+# The committed feed points, written again from the routed DEF, for the
+# rebuilt check
 .PHONY: base-feed-points
 base-feed-points: $(BASE_FINAL).gds
 	mkdir -p $(BUILD)/base_views
@@ -523,7 +467,7 @@ base-feed-points: $(BASE_FINAL).gds
 
 # Worst setup path at the slow corner and worst hold path at the fast corner
 # of each mode, from the last whole sign-off run's reports
-SIGNOFF_NAME   ?= $(DESIGN)_metal
+SIGNOFF_NAME   ?= $(DESIGN)
 SIGNOFF_TIMING := build/signoff/$(SIGNOFF_NAME)/timing
 path-excerpts:
 	@for mode in wideband narrowband shift; do \
@@ -537,7 +481,7 @@ path-excerpts:
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 power-breakdown:
 	python3 scripts/power_breakdown.py --power $(SIGNOFF_DIR)/power/instances.tsv \
-	    --def $(if $(filter $(DESIGN),$(SIGNOFF_NAME)),$(BASE_FINAL),$(METAL_FINAL)).def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	    --def $(FINAL).def --activity $(SIGNOFF_DIR)/activity/activity.tcl \
 	    --label "$(or $(LABEL),the last sign-off run)"
 
 ci: synth place equiv early check-floorplan
@@ -546,18 +490,13 @@ ci: synth place equiv early check-floorplan
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
-# The change's design and testbench on the patched copy; its mutants and
-# coverage are left to sign-off
-signoff-function-metal: eco-sources
-	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench --out $(BUILD)/signoff-function-metal
-
 # The committed cases must be what the model writes today
 cases-check: cases
 	git diff --exit-code --stat -- tests/cases
 
 # The continuous-integration test. Every step runs, and the last line counts
 # the steps that passed and failed.
-CHECK_STEPS := signoff-function signoff-function-metal clip-rule model-test cases-check rate-seeds gating-bench gating-rule ci
+CHECK_STEPS := signoff-function clip-rule model-test cases-check rate-seeds gating-bench gating-rule ci
 
 check:
 	@passed=0; failed=0; \
@@ -630,18 +569,18 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 # Small layout picture for the README (committed)
-picture: $(METAL_FINAL).gds
-	DEF_IN=$(METAL_FINAL).def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL).gds
+	DEF_IN=$(FINAL).def PNG_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # IR feed points at the chip strap crossings (committed)
-power-sources: $(METAL_FINAL).gds
-	python3 scripts/power_sources.py $(METAL_FINAL).def signoff/power_sources.toml
+power-sources: $(FINAL).gds
+	python3 scripts/power_sources.py $(FINAL).def signoff/power_sources.toml
 
 .PHONY: pictures spare-pictures ir-sweep
 
 # Placement by unit and the clock tree, drawn from the routed DEF (committed)
-PICTURE_DEF ?= $(METAL_FINAL).def
+PICTURE_DEF ?= $(FINAL).def
 PYTHON_EXE  ?= python3
 
 pictures:
@@ -668,7 +607,7 @@ spare-pictures:
 # Static drop at sparser chip grids. Each pitch gets its own feed points and a
 # copy of the sign-off configuration that includes them, so the committed
 # 60 um points stay the sign-off ones. The IR runs go one at a time.
-IR_DEF     ?= $(METAL_FINAL).def
+IR_DEF     ?= $(FINAL).def
 IR_PITCHES ?= 60 120 240
 IR_DIR     := $(BUILD)/ir_sweep
 
@@ -682,13 +621,13 @@ ir-sweep:
 	    rm -rf $$run && mkdir -p $$run || exit 1; \
 	    python3 scripts/power_sources.py --pitch $$pitch $(IR_DEF) $$run/power_sources.toml || exit 1; \
 	    sed -e "s|signoff/power_sources.toml|$$run/power_sources.toml|" \
-	        -e "s|\"$(METAL_FINAL).def\"|\"$(abspath $(IR_DEF))\"|" \
+	        -e "s|\"$(FINAL).def\"|\"$(abspath $(IR_DEF))\"|" \
 	        -e "s|\"build/$(DESIGN)/|\"$(abspath $(BUILD))/|" \
-	        signoff/$(DESIGN)_metal.toml > $$run/$(DESIGN)_metal.toml; \
-	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN)_metal.toml \
+	        signoff/$(DESIGN).toml > $$run/$(DESIGN).toml; \
+	    grep -q "$$run/power_sources.toml" $$run/$(DESIGN).toml \
 	        || { echo "ir-sweep: the configuration copy still names the committed feed points"; exit 1; }; \
 	    echo "ir-sweep: $$pitch um"; \
-	    signoff run $$run/$(DESIGN)_metal.toml --only ir -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1; \
+	    signoff run $$run/$(DESIGN).toml --only ir -j $(THREADS) --out $$run/signoff > $$run/signoff.log 2>&1; \
 	    grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$run/signoff.log || tail -5 $$run/signoff.log; \
 	done
 	python3 scripts/ir_sweep.py $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/pitch_$(pitch)) | tee $(IR_DIR)/summary.txt; \
@@ -703,9 +642,9 @@ ir-sweep:
 # calibration case is the sign-off workload over its whole run at clk_wb's
 # period, as sign-off runs it, and the live and idle cases run the bench in
 # tests/power over a steady window.
-POWER_DEF     ?= $(METAL_FINAL).def
-POWER_NETLIST ?= $(METAL_FINAL).v
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)_metal
+POWER_DEF     ?= $(FINAL).def
+POWER_NETLIST ?= $(FINAL).v
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 POWER_FROM_NS ?= 10000
 POWER_TO_NS   ?= 210000
 POWER_DIR     := $(BUILD)/power

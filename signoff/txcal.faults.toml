@@ -70,3 +70,11 @@ build   = "sh tests/faults/tie_flip_constant_read.sh"
 command = "make tie-flip CHECK_THREADS=1"
 says    = "tie-flip: FAIL in bit3"
 needs   = ["build/txcal/7_eco.v"]
+
+# ----------------------------------------------------------------------------- clip status
+# CLEAR_CLIP winning over a clamp in its own cycle, which the ports cannot show
+[[fault]]
+name    = "clear_wins"
+patch   = "tests/faults/clear_wins.patch"
+command = "make clip-rule THREADS=1"
+says    = "missed: clamp in the cycle of CLEAR_CLIP"
