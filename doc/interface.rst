@@ -156,7 +156,7 @@ Offset   Name           Type   Fields                                       Rese
 0x38     CFG_STATUS     RO     [0] SYNCED                                   0
 0x3C     TAPS           RO     [3:0] N                                      9
 0x40+4k  COEF_A[k]      RW     [11:0] a_k, k = 0 to M                       a_M = 1024
-0x54     REVISION       RO     [15:8] BASE, [7:0] METAL                     0x00000100
+0x54     REVISION       RO     [15:8] BASE, [7:0] METAL                     0x00000200
 0x60+4k  COEF_B[k]      RW     [11:0] b_k, k = 0 to M                       0
 =======  =============  =====  ===========================================  ===========
 
@@ -170,11 +170,12 @@ keeps it at 1 does not (the block specification, section 3).
 
 REVISION holds constants and has no reset of its own. BASE counts the base
 layers that carry spare cells and METAL the metal-only changes made on that
-base (the block specification, sections 8.4 and 8.5). The base reads
+base (the block specification, sections 8.4 and 8.5). The first base reads
 0x00000100, release 1.4 reads 0x00000101 and release 1.5, which makes the same
-change again on the same base, reads 0x00000102. STATUS.CLIPPED and CMD.CLEAR_CLIP
-exist where BASE = 1 and METAL >= 1, and firmware must test both fields before
-it uses them, because METAL counts afresh on every base.
+change again on the same base, reads 0x00000102. Release 1.6, the second base,
+reads 0x00000200. STATUS.CLIPPED and CMD.CLEAR_CLIP exist where BASE >= 2, or
+where BASE = 1 and METAL >= 1. Firmware must test both fields before it uses
+them, because METAL counts afresh on every base.
 
 6. Core registers
 =================
@@ -205,8 +206,8 @@ CLEAR_CLIP clears it (the block specification, section 2.7). CLEAR_CLIP may be
 written alone, also during a run, and is then answered OKAY. With COMMIT both
 act. In a CMD that is answered ERROR it does nothing, so CLEAR_CLIP with COMMIT
 during a run leaves CLIPPED set. Both bits exist from release 1.4, under the
-REVISION rule of section 5. On the base, STATUS[4] reads 0 and CMD[5] is
-ignored like any unused CMD bit.
+REVISION rule of section 5. On the first base (0x00000100), STATUS[4] reads 0
+and CMD[5] is ignored like any unused CMD bit.
 
 The words 0x124 to 0x1FC name no register. After core_rst_n, CORR_WB, CORR_NB,
 RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN, RUN_COUNT and STATUS.CLIPPED read

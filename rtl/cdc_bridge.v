@@ -179,26 +179,22 @@ module cdc_bridge #(
         end
     end
 
-    // Words that load only when a request is sent. Like every gate here it
-    // also opens in the reset of its words, which a simulator applies only on
-    // an event.
+    // Words that load only when a request is sent
     wire send_clk;
 
     clock_gate u_send_gate (
         .clk         (hclk),
-        .enable      (send | ~hclk_core_rst_n),
+        .enable      (send),
         .test_enable (test_en),
         .gated_clk   (send_clk)
     );
 
-    // The request words are reset only by core_rst_n, so hresetn alone
-    // never changes them under a core half that may be reading them.
-    always @(posedge send_clk or negedge hclk_core_rst_n) begin
-        if (!hclk_core_rst_n) begin
-            send_addr  <= 12'd0;
-            send_write <= 1'b0;
-            send_wdata <= 32'd0;
-        end else if (send) begin
+    // The request words have no reset. A reset that cleared them would
+    // change them under a core half that can still be taking them, since
+    // each half sees the reset through its own tree. They change only when
+    // a request is sent, and the core half reads them only under req_new.
+    always @(posedge send_clk) begin
+        if (send) begin
             send_addr  <= auto_pending ? CMD_WORD : req_addr;
             send_write <= auto_pending | req_write;
             send_wdata <= auto_pending ? COMMIT_WORD : req_wdata;
@@ -280,7 +276,9 @@ module cdc_bridge #(
     );
 
     wire mem_busy = cap_access | fft_access | acc_access | log_access;
-    wire req_new  = (req_sync ^ req_seen) & ~mem_busy;
+    // The half's reset closes the strobe itself, so that req_sync and
+    // req_seen clearing at different times cannot open it
+    wire req_new  = (req_sync ^ req_seen) & ~mem_busy & core_half_rst_n;
 
     // Windows by word address bits [11:8]
     wire [3:0] window     = send_addr[11:8];
