@@ -165,10 +165,11 @@ generator restarts at START_BIN with theta = 0.
 ---------------
 
 STATUS.CLIPPED tells firmware that the live path has sent a clamped envelope
-word since the flag was last cleared. It exists from release 1.4, where
-REVISION reads BASE = 1 and METAL >= 1 (the interface specification, local
-registers), and is absent on the base, where STATUS[4] reads 0 and CMD[5] is
-ignored.
+word since the flag was last cleared. Releases 1.4 and 1.5 added it to the
+first base as metal-only changes (section 8.5), and from release 1.6, the
+second base, it is part of the RTL. It exists where REVISION reads BASE >= 2,
+or BASE = 1 and METAL >= 1 (the interface specification, local registers). On
+the first base alone STATUS[4] reads 0 and CMD[5] is ignored.
 
 A word is clamped when its rounded value (r3 + 2) >>> 2 lies below 0 or above
 4095 and the output register takes 0 or 4095 instead (section 2.1). CLIPPED is
@@ -192,7 +193,7 @@ in the bridge's core half on the free core clock, so a clear lands while the
 live clock is stopped. The live gate closes only after the drain of 18 edges
 has cleared every valid bit (section 8.3), so tx_valid is 0 at every core edge
 that the gate blocks, and a clamp bit held while the live clock is stopped sets
-nothing.
+nothing. Both registers are ordinary scan registers in the chains.
 
 3. Chirp generator
 ==================
@@ -576,7 +577,13 @@ hresetn alone leaves it.
 
 Each half of the bridge is reset by its own reset or by the other side's,
 through a synchronizer, so no half-finished handshake survives either reset
-alone. While core_rst_n is asserted or being released into hclk, every AHB
+alone. The two halves see a reset through their own trees, and their flops
+clear some hundred picoseconds apart. The request words that the hclk half
+sends (address, write bit and data) therefore have no reset, and change only
+when a request is sent, so that no reset changes them while the core half
+may be taking them. The core half takes them only on its request strobe, and
+its own reset is an input of that strobe, so a reset closes the strobe before
+its two toggle flops can open it by clearing at different times. While core_rst_n is asserted or being released into hclk, every AHB
 access to a core register or memory ends with an ERROR response. hresetn holds
 the slave itself in reset, and a core access made just after it waits until the
 core's half of the bridge leaves reset, two core edges after the pin rises.
