@@ -119,7 +119,9 @@ wait_sessions 0
 # =============================================================================
 
 # Every view that is committed names its maker in place of the tool's own
-# first line, and holds no date or path, so that a rebuild is identical.
+# first line, and holds no date or path, so that a rebuild is identical. The
+# netlist is left as the router wrote it, since only its checksum is
+# committed.
 proc stamp_view {path open close description {makers flow/stages/8_views.tcl}} {
     set handle [open $path]
     set text [read $handle]
@@ -133,7 +135,6 @@ proc stamp_view {path open close description {makers flow/stages/8_views.tcl}} {
 }
 
 stamp_view $views/txcal.lef # "" "abstract of the routed block"
-stamp_view $views/txcal.v // "" "final routed netlist"
 stamp_view $views/scan_chains.csv # "" "scan chain definition"
 foreach mode $all_modes {
     stamp_view $views/txcal_$mode.sdc # "" "flat constraints, $mode mode"
