@@ -443,12 +443,12 @@ gating-rule-faults:
 	$(call simulate_taps,$(GATING_RULE_FAULTS),$(GATING_RULE_TOP),+period_ns=$(WB_PERIOD))
 	python3 scripts/gating_rule.py faults $(GATING_RULE_FAULTS)
 
-# Both configurations are signed off, the base and then the metal-only change,
-# which is the released product. Each is followed by the project's own checks
-# on its layout; the change's read the patched copy's RTL, bench and
-# synthesis. The hand-off views are the change's, and are built before its
-# sign-off, which compares them with the committed ones. SIGNOFF_ARGS passes options
-# to the sign-off command, such as --record.
+# Both configurations are signed off, the base and then the metal-only change.
+# Each is followed by the project's own checks on its layout; the change's
+# read the patched copy's RTL, bench and synthesis. The hand-off views are
+# the base's, and are built before its sign-off, which compares them with the
+# committed ones. SIGNOFF_ARGS passes options to the sign-off command, such as
+# --record.
 SIGNOFF_ARGS ?=
 
 BASE_CHECKS  = CHECK_DATABASE=$(BASE_FINAL).odb CHECK_SPEF=$(BASE_FINAL).spef SCAN_NETLIST=$(BASE_FINAL).v
@@ -480,6 +480,7 @@ signoff: finish metal
 signoff-base-run: finish
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory base-feed-points
+	$(MAKE) --no-print-directory views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/base
 
 signoff-base-checks: signoff-base-run
@@ -487,7 +488,6 @@ signoff-base-checks: signoff-base-run
 
 signoff-metal-run: metal signoff-base-run
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory views
 	signoff run signoff/$(DESIGN)_metal.toml $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/metal
 
 signoff-metal-checks: signoff-metal-run
@@ -501,6 +501,7 @@ signoff-metal-checks: signoff-metal-run
 signoff-base: finish
 	status=0; \
 	$(MAKE) --no-print-directory base-feed-points || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks $(BASE_CHECKS) || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 # txcal.toml : sign-off configuration of the spare-cell base
 # -----------------------------------------------------------------------------
 include  = ["signoff/txcal.limits.toml", "signoff/power_sources.toml", "signoff/txcal_common.toml",
-            "signoff/txcal.faults.toml"]
+            "signoff/txcal.views.toml", "signoff/txcal.faults.toml"]
 design   = "design.json"
 patience = 3
 

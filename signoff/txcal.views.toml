@@ -18,11 +18,6 @@ built     = "build/txcal/views/*.lib"
 committed = "views/*.sdc"
 built     = "build/txcal/views/*.sdc"
 
-# final netlist
-[[rebuilt]]
-committed = "views/*.v"
-built     = "build/txcal/views/*.v"
-
 # scan chain definition
 [[rebuilt]]
 committed = "views/scan_chains.csv"
@@ -30,5 +25,10 @@ built     = "build/txcal/views/scan_chains.csv"
 
 # checksum of the layout, which is not committed
 [[rebuilt]]
-committed = "views/*.sha256"
-built     = "build/txcal/views/*.sha256"
+committed = "views/txcal.gds.sha256"
+built     = "build/txcal/views/txcal.gds.sha256"
+
+# checksum of the final netlist, which is not committed
+[[rebuilt]]
+committed = "views/txcal.v.sha256"
+built     = "build/txcal/views/txcal.v.sha256"

@@ -6,7 +6,7 @@
 # a copy of the sources in build/metal/src, synthesizes it, and maps it onto
 # the base's spares; the design description names the copy's RTL and bench.
 include  = ["signoff/txcal_metal.limits.toml", "signoff/power_sources.toml", "signoff/txcal_common.toml",
-            "signoff/txcal.views.toml", "signoff/txcal_metal.faults.toml"]
+            "signoff/txcal_metal.faults.toml"]
 design   = "build/metal/design.json"
 patience = 3
 
