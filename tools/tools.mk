@@ -54,6 +54,9 @@ define run_stage
 	    || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# The views stage sources this in every session that writes a timing model
+MODEL_HOOK := tools/model_session.tcl
+
 # $(call export_netlist,2_place,FILE)
 define export_netlist
 	STAGE=$(1) BUILD=$(BUILD) OUT=$(2) laypnr -exit tools/export_netlist.tcl \
