@@ -592,7 +592,7 @@ views: $(FINAL).gds
 	DEF_IN=$(FINAL).def CSV_OUT=$(VIEWS_DIR)/pins.csv \
 	    openroad -exit scripts/pin_order.tcl > $(BUILD)/logs/pin_order.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/pin_order.log; exit 1; }
-	FINAL_STAGE=$(notdir $(FINAL)) $(call run_stage,8_views)
+	FINAL_STAGE=$(notdir $(FINAL)) MODEL_HOOK=$(MODEL_HOOK) $(call run_stage,8_views)
 	grep -E '^(pass|FAIL) ' $(BUILD)/logs/8_views.log
 
 # Committed hand-off views of the released layout. The GDS and the netlist

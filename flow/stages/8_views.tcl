@@ -37,10 +37,7 @@ if {[catch {source $flow_lib/scan_view.tcl} result]} {
 
 # Each mode and corner gets a session of its own, since a mode file creates
 # its clocks afresh. The first session of each corner also writes its SPEF.
-# The model writer asks for more hold time than its own session's timer at
-# some inputs, so each model's hold tables are moved onto the timer's figures.
 set modes {wideband narrowband shift}
-set scripts [file dirname $flow]/scripts
 set ::env(VIEWS_DIR) $views
 foreach corner {slow fast} {
     foreach mode $modes {
@@ -55,14 +52,7 @@ foreach corner {slow fast} {
         if {[catch {exec [info nameofexecutable] -exit $flow_lib/write_view.tcl > $log 2>@1}]} {
             error "views: no model of $mode at the $corner corner, see $log"
         }
-        set model $views/txcal_${mode}_$corner.lib
-        set checks $reports/8_views.${mode}_$corner.checks
-        set correction $reports/8_views.${mode}_$corner.correction
-        if {[catch {exec python3 $scripts/model_correction.py $model $checks > $correction 2>@1}]} {
-            error "views: [exec tail -1 $correction]"
-        }
-        puts [exec tail -1 $correction]
-        puts "wrote $model"
+        puts "wrote $views/txcal_${mode}_$corner.lib"
     }
 }
 
@@ -141,8 +131,7 @@ foreach mode $all_modes {
 }
 foreach corner {slow fast} {
     foreach mode $modes {
-        stamp_view $views/txcal_${mode}_$corner.lib /* " */" "timing model, $mode mode, $corner corner" \
-            {flow/stages/8_views.tcl scripts/model_correction.py}
+        stamp_view $views/txcal_${mode}_$corner.lib /* " */" "timing model, $mode mode, $corner corner"
     }
 }
 
