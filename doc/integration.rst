@@ -22,6 +22,7 @@ txcal.lef                    abstract: outline, pins, obstructions        pins.c
 txcal_<mode>_<corner>.lib    timing model, wideband, narrowband or        pins.csv, read by OpenROAD, and the block's
                              shift mode, slow or fast corner              own timing at the ports (section 5)
 txcal.v                      routed netlist                               none, a copy of the routed netlist
+txcal.v.sha256               SHA-256 of txcal.v                           none, taken from the copy
 txcal_slow.spef              parasitics, slow-corner session              none, read by every timing check
 txcal_fast.spef              parasitics, fast-corner session              none, read by every timing check
 constraints/                 the block's own constraints, one file per    reference for the flat constraints
@@ -36,8 +37,9 @@ txcal.gds.sha256             SHA-256 of txcal.gds                         none, 
 
 Each timing model is written in a session with one corner loaded, from
 constraints without the port driving cells, so that the model does not count the
-block's own view of its drivers twice. The model leaves out exceptions with
--through or -to, so it can be tighter than the block's own timing. The kit's
+block's own view of its drivers twice. The session times the inputs of a gate
+one at a time, as OpenSTA does (section 5). The model leaves out exceptions
+with -through or -to, so it can be tighter than the block's own timing. The kit's
 extraction rules hold one nominal model, so the two SPEF files carry the same
 extraction. The block's sign-off scales its capacitance by 1.12 for maximum and
 0.88 for minimum RC, and the top level should do the same.
@@ -71,11 +73,11 @@ The views of the released layout are also committed, in views/ at the root of
 the project. ``make views-commit`` runs ``make views`` and copies the files
 below into views/. Each file begins with comment lines that give its name and
 the script and make target that generated it, and holds no date and no path,
-so a rebuild from the same layout gives the same files. The GDS is not
-committed, and views/txcal.gds.sha256 holds its checksum. The entries of
-signoff/txcal.views.toml have the sign-off command compare every committed view
-with the one just built. The files and the commands that read them are listed
-below.
+so a rebuild from the same layout gives the same files. The GDS and the
+netlist are not committed, and views/txcal.gds.sha256 and views/txcal.v.sha256
+hold their checksums. The entries of signoff/txcal.views.toml have the sign-off
+command compare every committed view with the one just built, the netlist by
+its checksum. The files and the commands that read them are listed below.
 
 =========================  ===========================  ====================  ======================================
 File                       Content                      Mode and corner       Read with
@@ -88,16 +90,19 @@ txcal_<mode>_<corner>.lib  timing model, six files      wideband, narrowband  re
                                                         fast (1.32 V, -40 C)
 txcal_<mode>.sdc           flat constraints, three      wideband, narrowband  read_sdc, after read_verilog and
                            files                        or shift              link_design of txcal.v (section 1)
-txcal.v                    final routed netlist         every mode            read_verilog, then link_design txcal
-                                                                              with the kit's cells and SRAMs
 scan_chains.csv            scan chain definition        shift                 a CSV reader that skips the two
                                                                               comment lines, columns as in section 6
-txcal.gds.sha256           SHA-256 of the final GDS     none                  sha256sum -c, beside txcal.gds
+txcal.gds.sha256           SHA-256 of the final GDS,    none                  scripts/gds_digest.py on txcal.gds
+                           dates cleared
+txcal.v.sha256             SHA-256 of the final         none                  sha256sum -c, beside txcal.v of
+                           netlist                                            make views
 =========================  ===========================  ====================  ======================================
 
 The flat constraints name leaf pins of txcal.v as reference pins, so they
-serve a top level that times the block flat with its parasitics. The SPEF
-files are built by ``make views`` and are not committed.
+serve a top level that times the block flat with its parasitics. The netlist
+and the SPEF files are built by ``make views`` and are not committed. The
+netlist is the router's own write of the final layout, without a header, so
+the same layout gives the same file.
 
 2. Clocks and resets
 ====================
@@ -200,18 +205,17 @@ insertion                 clk_wb, clk_nb, hclk           latest and earliest arr
                                                          pins, by the edge that reaches the sink
 ========================  =============================  ==========================================  ==============================
 
-Each model's hold tables are compared, before the check, with the timer's own
-hold figures in the session that wrote the model, at the zero port slews of
-the tables' first entries. Where the two differ by 1 ps or more the whole table
-is moved by that difference, because the model writer asks for more hold time
-there than the timer finds on the same paths. On the layout of release 1.4
-(routed DEF 9_metal.def, SHA-256 prefix 7d3390400073) ``make views`` moved the
-tables of ahb_hready, ahb_hsel and ahb_htrans[1] by 37.8 ps at the slow corner
-and 16.1 ps at the fast corner (data falling), those of ahb_hwrite by up to
-5.6 ps, and those of ahb_haddr[1:0] and ahb_hsize[2:0] by 3.6 ps at the slow
-corner. In the functional modes the three inputs were 47 ps (slow) and 23 ps
-(fast) above the block's figure before the move, and are 9 ps and 7 ps above it
-after. Setup tables are left as the writer gives them.
+The models are written with the inputs of a gate timed one at a time. Timed as
+switching together, the router's default, the hold arcs of ahb_hready, ahb_hsel
+and ahb_htrans[1], which meet at one gate of the AHB slave, came out 31.8 to
+37.8 ps above the timer of the writing session at the slow corner and 14.0 to
+16.1 ps at the fast corner, and 47 ps and 23 ps above the block's figure in
+the functional modes. With the inputs one at a time the writer equals that
+timer there, and ``make views`` at commit 92e0a70 gives the three inputs 9 ps
+(slow) and 7 ps (fast) above the block's figure in the functional modes. These
+figures are from the base's layout of release 1.5 (routed DEF 7_eco.def,
+SHA-256 prefix 2d0784a47ef3). Release 1.5's committed models carried the same
+figures through a shift of their hold tables, which is no longer made.
 
 A figure passes within the larger of 20 ps and 2% of the block's figure. A
 figure that the block has and the model lacks, or the reverse, and a figure or
@@ -469,8 +473,8 @@ cell in place, so the top level takes the new views of section 1 and its own
 floorplan stays as it is.
 
 A metal revision comes as the base's sources with the change as patches in
-eco/. make builds the base from the sources and make metal the change, which
-is the released product, and the views of section 1 are the change's. The
+eco/. make builds the base from the sources and make metal the change. The
+views of section 1 are built from the base's final layout (7_eco). The
 change's sign-off compares its layout with the base's and holds it to no cell
 moved or resized, so the base's floorplan, pins and grid still hold for it.
 
