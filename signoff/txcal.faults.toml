@@ -78,3 +78,12 @@ name    = "clear_wins"
 patch   = "tests/faults/clear_wins.patch"
 command = "make clip-rule THREADS=1"
 says    = "missed: clamp in the cycle of CLEAR_CLIP"
+
+# ----------------------------------------------------------------------------- timing models
+# One hold arc of the built wideband fast model raised by half
+[[fault]]
+name    = "raised_hold_arc"
+build   = "python3 tests/faults/raised_hold_arc.py"
+command = "make views-models"
+says    = "FAIL models: wideband_fast: hold ahb_hready hclk rise"
+needs   = ["build/txcal/views/txcal.v"]

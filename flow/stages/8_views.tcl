@@ -37,10 +37,7 @@ if {[catch {source $flow_lib/scan_view.tcl} result]} {
 
 # Each mode and corner gets a session of its own, since a mode file creates
 # its clocks afresh. The first session of each corner also writes its SPEF.
-# The model writer asks for more hold time than its own session's timer at
-# some inputs, so each model's hold tables are moved onto the timer's figures.
 set modes {wideband narrowband shift}
-set scripts [file dirname $flow]/scripts
 set ::env(VIEWS_DIR) $views
 foreach corner {slow fast} {
     foreach mode $modes {
@@ -55,14 +52,7 @@ foreach corner {slow fast} {
         if {[catch {exec [info nameofexecutable] -exit $flow_lib/write_view.tcl > $log 2>@1}]} {
             error "views: no model of $mode at the $corner corner, see $log"
         }
-        set model $views/txcal_${mode}_$corner.lib
-        set checks $reports/8_views.${mode}_$corner.checks
-        set correction $reports/8_views.${mode}_$corner.correction
-        if {[catch {exec python3 $scripts/model_correction.py $model $checks > $correction 2>@1}]} {
-            error "views: [exec tail -1 $correction]"
-        }
-        puts [exec tail -1 $correction]
-        puts "wrote $model"
+        puts "wrote $views/txcal_${mode}_$corner.lib"
     }
 }
 
@@ -119,7 +109,9 @@ wait_sessions 0
 # =============================================================================
 
 # Every view that is committed names its maker in place of the tool's own
-# first line, and holds no date or path, so that a rebuild is identical.
+# first line, and holds no date or path, so that a rebuild is identical. The
+# netlist is left as the router wrote it, since only its checksum is
+# committed.
 proc stamp_view {path open close description {makers flow/stages/8_views.tcl}} {
     set handle [open $path]
     set text [read $handle]
@@ -133,15 +125,13 @@ proc stamp_view {path open close description {makers flow/stages/8_views.tcl}} {
 }
 
 stamp_view $views/txcal.lef # "" "abstract of the routed block"
-stamp_view $views/txcal.v // "" "final routed netlist"
 stamp_view $views/scan_chains.csv # "" "scan chain definition"
 foreach mode $all_modes {
     stamp_view $views/txcal_$mode.sdc # "" "flat constraints, $mode mode"
 }
 foreach corner {slow fast} {
     foreach mode $modes {
-        stamp_view $views/txcal_${mode}_$corner.lib /* " */" "timing model, $mode mode, $corner corner" \
-            {flow/stages/8_views.tcl scripts/model_correction.py}
+        stamp_view $views/txcal_${mode}_$corner.lib /* " */" "timing model, $mode mode, $corner corner"
     }
 }
 
