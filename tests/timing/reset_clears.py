@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# reset_clears.py : registers that each reset port clears in a netlist
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+from clock_limits import parse_liberty
+
+
+def fail(message):
+    print(f"reset_clears: FAIL, {message}")
+    sys.exit(1)
+
+
+# =============================================================================
+# Liberty functions in three values: 0, 1 and None for unknown
+# =============================================================================
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()])")
+
+
+def tokenize(text):
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"cannot read '{text}'")
+        tokens.append(match.group(1))
+        position = match.end()
+    return tokens
+
+
+def parse_function(text):
+    """Expression tree of a Liberty function: ('pin', name), ('const', v),
+    ('not', e), ('and', a, b), ('or', a, b) or ('xor', a, b)."""
+    tokens = tokenize(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        node = both()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, both())
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")", "^", "'")):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def exclusive():
+        node = unary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, unary())
+        return node
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        word = take()
+        if word == "(":
+            node = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced '{text}'")
+        elif word in ("0", "1"):
+            node = ("const", int(word))
+        elif word is not None and re.match(r"[A-Za-z_]", word):
+            node = ("pin", word)
+        else:
+            raise ValueError(f"cannot read '{text}'")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = either()
+    if position != len(tokens):
+        raise ValueError(f"cannot read '{text}'")
+    return tree
+
+
+def evaluate(tree, value_of):
+    kind = tree[0]
+    if kind == "const":
+        return tree[1]
+    if kind == "pin":
+        return value_of(tree[1])
+    if kind == "not":
+        inner = evaluate(tree[1], value_of)
+        return None if inner is None else 1 - inner
+    left = evaluate(tree[1], value_of)
+    right = evaluate(tree[2], value_of)
+    if kind == "and":
+        if left == 0 or right == 0:
+            return 0
+        return 1 if left == 1 and right == 1 else None
+    if kind == "or":
+        if left == 1 or right == 1:
+            return 1
+        return 0 if left == 0 and right == 0 else None
+    return None if left is None or right is None else left ^ right
+
+
+def pins_of(tree):
+    if tree[0] == "pin":
+        return {tree[1]}
+    if tree[0] == "const":
+        return set()
+    return set().union(*(pins_of(branch) for branch in tree[1:]))
+
+
+class Cell:
+    def __init__(self, group):
+        self.name = group.args[0]
+        self.outputs = {}
+        self.inputs = set()
+        self.clear = None
+        self.preset = None
+        self.state = None
+        for pin in group.all("pin"):
+            direction = pin.attrs.get("direction")
+            if direction == "output":
+                self.outputs[pin.args[0]] = parse_function(pin.attrs["function"]) if "function" in pin.attrs else None
+            elif direction == "input":
+                self.inputs.add(pin.args[0])
+        storage = group.all("ff") + group.all("latch")
+        if storage:
+            self.state = storage[0].args
+            if "clear" in storage[0].attrs:
+                self.clear = parse_function(storage[0].attrs["clear"])
+            if "preset" in storage[0].attrs:
+                self.preset = parse_function(storage[0].attrs["preset"])
+
+
+def read_cells(paths):
+    cells = {}
+    for path in paths:
+        for library in parse_liberty(path).all("library"):
+            for group in library.all("cell"):
+                try:
+                    cells[group.args[0]] = Cell(group)
+                except ValueError as error:
+                    fail(f"{path}: cell {group.args[0]}: {error}")
+    return cells
+
+
+# =============================================================================
+# Netlist
+# =============================================================================
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},]*?)\s*\)")
+PORT = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_netlist(path, cells):
+    with open(path) as handle:
+        text = handle.read()
+    modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    if len(modules) != 1:
+        fail(f"{path}: {len(modules)} modules, a flat netlist of one expected")
+
+    inputs = set()
+    for high, low, name in PORT.findall(text):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                inputs.add(f"{name}[{bit}]")
+        else:
+            inputs.add(name)
+
+    instances = {}
+    drivers = {}
+    for cell_name, instance, body in INSTANCE.findall(text):
+        if cell_name in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: net_name(net) for pin, net in CONNECTION.findall(body) if net.strip()}
+        name = net_name(instance)
+        instances[name] = (cell_name, pins)
+        cell = cells.get(cell_name)
+        outputs = cell.outputs if cell else {}
+        for pin, net in pins.items():
+            if pin in outputs:
+                drivers[net] = (name, pin)
+        if cell is None:
+            # Macros drive nets that no reset may depend on
+            for net in re.findall(r"\\\S+\s|\w+\[?\d*\]?", body):
+                drivers.setdefault(net_name(net), (name, None))
+    return inputs, instances, drivers
+
+
+# =============================================================================
+# Trace
+# =============================================================================
+
+class Trace:
+    def __init__(self, cells, inputs, instances, drivers, held):
+        self.cells = cells
+        self.inputs = inputs
+        self.instances = instances
+        self.drivers = drivers
+        self.held = held
+        self.registers = [name for name, (cell, pins) in instances.items()
+                          if cell in cells and cells[cell].state and (cells[cell].clear or cells[cell].preset)]
+
+    def net_value(self, net, ports, states, memo, path):
+        if net in memo:
+            return memo[net]
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        if net in ports:
+            return ports[net]
+        if net in self.inputs:
+            return None
+        if net not in self.drivers:
+            fail(f"net {net} has no driver (reached from {path[0]})")
+        if net in path:
+            fail(f"loop through {net} in the reset logic of {path[0]}")
+        instance, pin = self.drivers[net]
+        cell_name, pins = self.instances[instance]
+        cell = self.cells.get(cell_name)
+        if cell is None or pin is None:
+            fail(f"net {net} is driven by {instance} ({cell_name}), which has no function (reached from {path[0]})")
+        function = cell.outputs[pin]
+        if function is None:
+            fail(f"output {pin} of {cell_name} has no function (reached from {path[0]})")
+        if cell.state:
+            clear_value = states.get(instance)
+            local = {cell.state[0]: clear_value,
+                     cell.state[1]: None if clear_value is None else 1 - clear_value}
+            value = evaluate(function, lambda name: local.get(name))
+        else:
+            def pin_value(name):
+                if name not in pins:
+                    fail(f"input {name} of {instance} ({cell_name}) is not connected (reached from {path[0]})")
+                return self.net_value(pins[name], ports, states, memo, path + [net])
+            value = evaluate(function, pin_value)
+        memo[net] = value
+        return value
+
+    def cleared_by(self, reset):
+        """Registers whose clear or preset is certain with reset at 0, the
+        held ports at their values, the registers already found at their reset
+        value and every other port and register unknown."""
+        ports = dict(self.held)
+        ports[reset] = 0
+        states = {}
+        while True:
+            memo = {}
+            found = {}
+            for register in self.registers:
+                cell_name, pins = self.instances[register]
+                cell = self.cells[cell_name]
+
+                def pin_value(name):
+                    if name not in pins:
+                        fail(f"reset pin {name} of {register} ({cell_name}) is not connected")
+                    return self.net_value(pins[name], ports, states, memo, [register])
+
+                clear = evaluate(cell.clear, pin_value) if cell.clear else 0
+                preset = evaluate(cell.preset, pin_value) if cell.preset else 0
+                if clear == 1 and preset == 0:
+                    found[register] = 0
+                elif preset == 1 and clear == 0:
+                    found[register] = 1
+            if found == states:
+                return states
+            states = found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the registers that each reset port clears or presets")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--reset", action="append", required=True, help="reset port, active low")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in function, such as scan_mode=0")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    cells = read_cells(options.liberty)
+    inputs, instances, drivers = read_netlist(options.netlist, cells)
+    held = {}
+    for item in options.hold:
+        port, _, value = item.partition("=")
+        if port not in inputs or value not in ("0", "1"):
+            fail(f"--hold {item}: no input port {port} at 0 or 1")
+        held[port] = int(value)
+    trace = Trace(cells, inputs, instances, drivers, held)
+    if not trace.registers:
+        fail(f"no register with a clear or preset in {options.netlist}")
+
+    lines = []
+    for reset in options.reset:
+        if reset not in inputs:
+            fail(f"no input port {reset} in {options.netlist}")
+        states = trace.cleared_by(reset)
+        if not states:
+            fail(f"{reset} clears no register")
+        lines += [f"{reset} {register} {instances[register][0]}" for register in sorted(states)]
+        print(f"reset_clears: {reset} clears {len(states)} of {len(trace.registers)} registers with a reset")
+
+    with open(options.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
