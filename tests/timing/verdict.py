@@ -31,25 +31,52 @@ def bursts(requests):
     return runs
 
 
+# Windows that open at an event of the log rather than at a time
+EVENTS = {"request": "TSIM REQUEST ", "reset": "TSIM RESET ", "host_reset": "TSIM HOST RESET "}
+
+
+def read_clears(path):
+    """Registers that each reset port clears, as reset_clears.py traced them."""
+    clears = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3:
+                raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
+            clears.setdefault(words[0], set()).add(words[1])
+    return clears
+
+
 class Explanations:
-    def __init__(self, path, corner):
+    def __init__(self, path, corner, clears):
         self.violations = []
         self.counts = {}
+        label = ""
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
-                if not words or words[0].startswith("#"):
+                if not words:
+                    continue
+                if words[0].startswith("#"):
+                    label = line.strip("#").strip()
                     continue
                 if words[0] == "violation" and len(words) >= 7:
-                    after_request = words[4] == "request"
+                    event = words[4] if words[4] in EVENTS else None
                     in_burst = words[4] == "burst"
-                    after_reset = words[4] == "reset"
-                    from_ns = 0.0 if after_request or in_burst or after_reset else float(words[4])
+                    from_ns = 0.0 if event or in_burst else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
+                    # @PORT stands for the registers that the reset port PORT clears
+                    registers = None
+                    if words[2].startswith("@"):
+                        if clears is None or words[2][1:] not in clears:
+                            raise SystemExit(f"verdict: {path}:{number}: no list of the registers that "
+                                             f"{words[2][1:]} clears")
+                        registers = clears[words[2][1:]]
                     self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
-                                            "request": after_request, "burst": in_burst, "reset": after_reset,
-                                            "from": from_ns, "to": to_ns,
-                                            "reason": " ".join(words[6:]), "line": number, "seen": 0})
+                                            "registers": registers, "event": event, "burst": in_burst,
+                                            "from": from_ns, "to": to_ns, "window": f"{words[4]} {words[5]}",
+                                            "label": label, "reason": " ".join(words[6:]), "line": number,
+                                            "seen": 0})
                 elif words[0] == "annotation" and len(words) >= 4:
                     by_corner = "=" in words[2] and not words[2].startswith("<=")
                     counts = dict(item.split("=") for item in words[2].split(",")) if by_corner else None
@@ -74,18 +101,19 @@ class Explanations:
             raise SystemExit(f"verdict: {where}: no count {count} of the SDF")
         return facts[count], bound
 
-    def explain(self, check, instance, cell, time_ns, requests, resets):
+    def explain(self, check, instance, cell, time_ns, events):
         for entry in self.violations:
-            if entry["request"]:
-                inside = any(0.0 <= time_ns - request <= entry["to"] for request in requests)
-            elif entry["reset"]:
-                inside = any(0.0 <= time_ns - reset <= entry["to"] for reset in resets)
+            if entry["event"]:
+                inside = any(0.0 <= time_ns - event <= entry["to"] for event in events[entry["event"]])
             elif entry["burst"]:
-                inside = any(first <= time_ns <= last + entry["to"] for first, last in bursts(requests))
+                inside = any(first <= time_ns <= last + entry["to"] for first, last in bursts(events["request"]))
             else:
                 inside = entry["from"] <= time_ns < entry["to"]
-            if (inside and check in entry["checks"] and matches(instance, entry["instance"])
-                    and matches(cell, entry["cell"])):
+            if entry["registers"] is not None:
+                named = instance in entry["registers"]
+            else:
+                named = matches(instance, entry["instance"])
+            if inside and check in entry["checks"] and named and matches(cell, entry["cell"]):
                 entry["seen"] += 1
                 return entry
         return None
@@ -103,10 +131,12 @@ def main():
     parser.add_argument("--monitor", required=True, help="the monitor's plusargs")
     parser.add_argument("--scope", default="tb_txcal.dut")
     parser.add_argument("--changes", type=int, default=0, help="fewest selection changes of the rate mux")
+    parser.add_argument("--clears", help="registers that each reset port clears, from reset_clears.py")
     options = parser.parse_args()
 
     misses = []
-    explanations = Explanations(options.explained, options.corner)
+    clears = read_clears(options.clears) if options.clears else None
+    explanations = Explanations(options.explained, options.corner, clears)
 
     with open(options.log, errors="replace") as handle:
         log = handle.read().splitlines()
@@ -174,15 +204,15 @@ def main():
     # -------------------------------------------------------------------------
     # Timing checks
     # -------------------------------------------------------------------------
-    requests = [float(line.split()[2]) for line in log if line.startswith("TSIM REQUEST ")]
-    resets = [float(line.split()[2]) for line in log if line.startswith("TSIM RESET ")]
+    events = {name: [float(line[len(prefix):].split()[0]) for line in log if line.startswith(prefix)]
+              for name, prefix in EVENTS.items()}
     reported = report["check_count"]
     rows = len(report["violations"])
     unexplained = []
     prefix = options.scope + "."
     for row in report["violations"]:
         instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
-        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], requests, resets) is None:
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], events) is None:
             unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
                                f"short by {row['short_by_ps']} ps")
     if reported is not None and reported != rows:
@@ -215,7 +245,6 @@ def main():
     # -------------------------------------------------------------------------
     # Verdict
     # -------------------------------------------------------------------------
-    explained = [entry for entry in explanations.violations if entry["seen"]]
     shortest = ", ".join(f"{root} {root_lines[root][0].group(3)}/{root_lines[root][0].group(4)}"
                          for root in roots if len(root_lines.get(root, [])) == 1)
     facts_line = (f"{rows} timing-check lines, {rows - len(unexplained)} explained; "
@@ -223,9 +252,9 @@ def main():
                   f"rate mux changes {changes[0] if len(changes) == 1 else '?'}; "
                   f"shortest high/low ns {shortest}")
     print(f"timing-sim {options.name}: {'FAIL' if misses else 'PASS'} ({facts_line})")
-    for entry in explained:
-        print(f"  explained {entry['seen']:>5} x line {entry['line']}: {' '.join(entry['checks'])} "
-              f"{entry['instance']}")
+    for entry in explanations.violations:
+        print(f"  explained {entry['seen']:>5} x line {entry['line']:>2} ({entry['label']}): "
+              f"{','.join(entry['checks'])} {entry['instance']} {entry['cell']} {entry['window']}")
     for line in unexplained[:20]:
         print(f"  unexplained {line}")
     if len(unexplained) > 20:
