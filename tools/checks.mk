@@ -563,6 +563,12 @@ TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # Field of the SDF triplets that each corner reads
 tsim_field = $(if $(filter fast,$(1)),min,max)
 
+# Registers that each reset port clears in the simulated netlist, for the
+# @PORT entries of the explained lines, with scan_mode as the bench holds it
+# $(call reset_clears,NETLIST,SCAN_MODE,OUT)
+reset_clears = python3 tests/timing/reset_clears.py --netlist $(1) --liberty $(firstword $(TSIM_LIBS_typ)) \
+	--reset core_rst_n --reset hresetn --hold scan_mode=$(2) --out $(3)
+
 # Inputs change at the corner's own end of their budgets (port_budgets.py),
 # or at the end that a run names with +port_inputs=min or max.
 # $(call tsim_ports,CORNER,PLUSARGS)
@@ -599,7 +605,7 @@ define timing_sim
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope $$bench.dut \
 	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$3 }' $(abspath $(TSIM_RUNS))) \
-	    > verdict.txt; \
+	    --clears ../../clears.txt > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	head -1 verdict.txt
 endef
@@ -616,6 +622,7 @@ check-timing-sim:
 	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
+	@$(call reset_clears,$(TSIM_NETLIST),0,$(TSIM_DIR)/clears.txt)
 	@$(foreach bench,$(TSIM_BENCHES), \
 	    test -n "$(TSIM_FILES_$(bench))" || { echo "check-timing-sim: no sources for the bench $(bench)"; exit 1; }; \
 	    printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(TSIM_FILES_$(bench)) tests/timing/clock_monitor.sv) \
@@ -713,7 +720,7 @@ define shift_sim
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "shift $(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope tb_shift.dut \
-	    --monitor ../monitor --changes 0 > verdict.txt; \
+	    --monitor ../monitor --changes 0 --clears ../../clears.txt > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	grep -E '^(shift:|SHIFT CHAIN)' sim.log > chains.txt; \
 	head -1 verdict.txt
@@ -732,6 +739,7 @@ check-scan-sdf:
 	done
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
+	@$(call reset_clears,$(SHIFT_NETLIST),1,$(SHIFT_DIR)/clears.txt)
 	@DATABASE=$(SHIFT_DATABASE) VIEW_CSV=$(SHIFT_DIR)/scan_chains.csv timeout 600 \
 	    laypnr -exit tests/scan/chain_view.tcl > $(SHIFT_DIR)/view.log 2>&1 || { tail -20 $(SHIFT_DIR)/view.log; exit 1; }
 	@tclsh tests/scan/chains.tcl $(SHIFT_NETLIST) $(SHIFT_DIR)/chains.hex > $(SHIFT_DIR)/chains.log 2>&1 \
