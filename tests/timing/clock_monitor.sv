@@ -133,13 +133,17 @@ endmodule
 
 module clock_monitor;
 
-    // rate requests and core reset assertions at the ports, for the windows
-    // of explained.txt
+    // rate requests and reset assertions at the ports, for the windows of
+    // explained.txt
     always @(`TSIM_BENCH.rate_nb)
         $display("TSIM REQUEST %0.3f", $realtime);
 
     always @(negedge `TSIM_BENCH.core_rst_n)
         $display("TSIM RESET %0.3f", $realtime);
+
+    // The scan-shift bench ties hresetn at the block's port.
+    always @(negedge `TSIM_BENCH.dut.hresetn)
+        $display("TSIM HOST RESET %0.3f", $realtime);
 
     // sample clock of the core, behind the rate mux
     pulse_watch #(.NAME("rate_mux"), .SELECTS(1)) rate_mux (
