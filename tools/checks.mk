@@ -601,6 +601,7 @@ define timing_sim
 	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $$ports ../monitor) $$plusargs > sim.log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
+	echo $$status > status; \
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope $$bench.dut \
@@ -648,6 +649,46 @@ check-timing-sim:
 	    fi; \
 	done; \
 	echo "timing-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Recorded runs judged again with the current explained lines, without
+# simulating: every run folder under TSIM_RECORD that holds a sim.log, with its
+# report.json and status, and facts and monitor in its corner's folder. The
+# netlist must be the one that the runs simulated.
+TSIM_RECORD   ?= $(TSIM_DIR)
+TSIM_REJUDGED ?= $(CHECKS_DIR)/timing_rejudged
+
+.PHONY: timing-sim-rejudge
+
+timing-sim-rejudge:
+	@test -f $(TSIM_NETLIST) || { echo "timing-sim-rejudge: no netlist $(TSIM_NETLIST)"; exit 1; }
+	@rm -rf $(TSIM_REJUDGED) && mkdir -p $(TSIM_REJUDGED)
+	@$(call reset_clears,$(TSIM_NETLIST),0,$(TSIM_REJUDGED)/clears.txt)
+	@passed=0; failed=0; \
+	for log in $(TSIM_RECORD)/*/*/sim.log; do \
+	    test -f $$log || { echo "timing-sim-rejudge: no recorded run in $(TSIM_RECORD)"; exit 1; }; \
+	    run=$$(dirname $$log); name=$$(basename $$run); corner=$$(basename $$(dirname $$run)); \
+	    out=$(TSIM_REJUDGED)/$$corner/$$name; mkdir -p $$out; \
+	    bench=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(TSIM_RUNS)); \
+	    changes=$$(awk -v name=$$name '$$1 == name { print $$3 }' $(TSIM_RUNS)); \
+	    if [ -z "$$bench" ] || [ ! -f $$run/status ]; then \
+	        echo "timing-sim $$corner $$name: FAIL (no entry in $(TSIM_RUNS) or no recorded status)" > $$out/verdict.txt; \
+	    else \
+	        python3 tests/timing/verdict.py --name "$$corner $$name" --corner $$corner --log $$log \
+	            --status $$(cat $$run/status) --report $$run/report.json --explained $(TSIM_EXPLAINED) \
+	            --facts $$run/../facts --monitor $$run/../monitor --scope $$bench.dut --changes $$changes \
+	            --clears $(TSIM_REJUDGED)/clears.txt > $$out/verdict.txt 2>&1; \
+	    fi; \
+	    if grep -q '^timing-sim .*: PASS' $$out/verdict.txt; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); grep -v ' explained ' $$out/verdict.txt; \
+	    fi; \
+	done; \
+	cat $(TSIM_REJUDGED)/*/*/verdict.txt | awk '$$1 == "explained" && $$4 == "line" { \
+	    key = $$5; count[key] += $$2; text[key] = substr($$0, index($$0, "(")) } \
+	    END { for (key in count) printf "  line %3d %7d x %s\n", key, count[key], text[key] }' | sort -n -k2; \
+	echo "timing-sim-rejudge: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
