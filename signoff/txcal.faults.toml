@@ -70,3 +70,14 @@ build   = "sh tests/faults/tie_flip_constant_read.sh"
 command = "make tie-flip CHECK_THREADS=1"
 says    = "tie-flip: FAIL in bit3"
 needs   = ["build/txcal/7_eco.v"]
+
+# ----------------------------------------------------------------------------- timing simulation
+# One setup line added to a recorded run, at an answer word of the bridge 3 ns
+# after a core reset. hresetn alone resets that word, so the core reset's entry
+# must leave the line unexplained.
+[[fault]]
+name    = "timing_line_unexplained"
+build   = "python3 tests/faults/unexplained_timing_line.py tests/timing/recorded/typ/gate_reset"
+command = "make timing-sim-rejudge TSIM_RECORD=tests/timing/recorded TSIM_NETLIST=build/txcal/7_eco.v"
+says    = "1 unexplained timing-check lines"
+needs   = ["build/txcal/7_eco.v"]
