@@ -53,6 +53,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 32    N=9, 1.5    9_metal     +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
 33    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 34    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
+35    N=9, 1.5    timing sim  n/a        n/a       n/a       n/a       n/a    n/a       causes of the gate_reset lines
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
