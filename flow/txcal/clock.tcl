@@ -316,12 +316,13 @@ puts "clock: $over tree buffers over the slew target"
 
 # Nets of the tree that drive only other tree buffers are the long ones, many
 # of them across the SRAMs, which block Metal1 to Metal4. They get twice the
-# width and spacing and the two layers above the macros.
+# width and spacing and the two layers above the macros, and so does the free
+# tree's root net, which runs about 1 mm from the mux.
 create_ndr -name clock_upper -width $clock_upper_width -spacing $clock_upper_spacing
 set block [ord::get_db_block]
 set upper_nets {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkroot_* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
