@@ -104,12 +104,16 @@ set_dont_touch [get_nets [$mux_out getName]]
 set_dont_touch [get_cells [$free_buffer getName]]
 puts "clock: [llength $free_loads] loads of the mux output behind clkroot_core_free, [llength $root_gates] root gates on it"
 
+# The builder times its wires with the routed clock nets' figures, and the
+# sizing and repair below go back to the platform's, as the other stages use.
+set_wire_rc -clock -resistance $cts_wire_resistance -capacitance $cts_wire_capacitance
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -max_skew [expr {2.0 * $cts_max_skew / 3}] \
     -apply_ndr none
+source $platform/setRC.tcl
 
 set_propagated_clock [all_clocks]
 

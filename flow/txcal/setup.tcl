@@ -127,6 +127,13 @@ set leaf_gate_buffer sg13g2_buf_4
 set root_mux         u_clock_mux.u_core_test_mux.u_mux
 set root_gates       {u_live_gate.u_icg u_cal_gate.u_icg}
 
+# Clock wire resistance (kohm/um) and capacitance (pF/um) for the builder, the
+# mean over the routed clock nets of release 1.5's base. With the platform's
+# 2.49 ohm/um it repeated its trunks every 400 to 500 um, where the nets above
+# the leaves measure 0.25 ohm/um on Metal5 and TopMetal1.
+set cts_wire_resistance  5.05e-4
+set cts_wire_capacitance 1.40e-4
+
 # Tree buffers are sized for their loads. A slew of 0.15 ns at the slow
 # corner is about 0.10 ns at the typical one, against the clock-pin limit of
 # 0.15 ns there.
