@@ -6,8 +6,6 @@
 # Trees
 # =============================================================================
 
-# The tree builder spends skew on timing unless it is bounded, so it aims at
-# two thirds of the 0.6 ns limit and keeps the rest for routing.
 # A unit clock gate from synthesis drives eight registers at most, and the tree
 # builder would root each such net on a buffer of its own and then drive its
 # registers through leaf buffers: two levels where one serves. Each gets one
@@ -111,7 +109,7 @@ clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
-    -max_skew [expr {2.0 * $cts_max_skew / 3}] \
+    -max_skew $cts_skew_aim \
     -apply_ndr none
 source $platform/setRC.tcl
 

@@ -120,7 +120,12 @@ array set scan_twin {
 
 # The kit's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
-set cts_max_skew     0.6
+
+# The builder spends all the skew it is allowed. At 0.4 ns it left the
+# calibration tree's unit gates 0.25 ns apart and the SRAM gates two levels
+# above them.
+set cts_skew_aim     0.25
+
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set leaf_gate_buffer sg13g2_buf_4
