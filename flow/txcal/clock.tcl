@@ -15,55 +15,88 @@
 set block [ord::get_db_block]
 set leaf_nets {}
 set leaf_count 0
+set split_gates 0
 foreach inst [$block getInsts] {
     if {![string match *.clockgate* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    set sinks [llength [$net getITerms]]
-    if {$sinks - 1 > $cts_cluster_size} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0 || [llength $loads] > 2 * $cts_cluster_size} {
         continue
     }
+
     # The gate and its buffer sit among the registers: the placer pulls a
     # gate towards the logic of its enable, which left some of them hundreds
     # of microns from their registers and the slew there over the limit.
     set xs 0
     set ys 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+    set x_values {}
+    set y_values {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+        lappend x_values $x
+        lappend y_values $y
+    }
+    $inst setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+
+    # A gate with more registers than a leaf takes one buffer for each
+    # share of them, cut along the wider side of their box, so that a
+    # register added later beside a full gate keeps one buffer level.
+    set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set axis [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]
+        >= [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $loads {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    if {$groups > 1} {
+        incr split_gates
+    }
+    set timer_pins [dict create]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        dict set timer_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lmap entry [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+        set pins [lmap iterm $group {dict get $timer_pins $iterm}]
+        insert_buffer -load_pins $pins -buffer_cell $leaf_gate_buffer \
+            -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
+
+        # insert_buffer appends a number to the names given
+        set leaf_net [[lindex $group 0] getNet]
+        set buffer NULL
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL" || ![string match clkleaf_* [$buffer getName]]} {
+            error "clock: no buffer behind [$inst getName]"
+        }
+        set xs 0
+        set ys 0
+        foreach iterm $group {
             lassign [[$iterm getInst] getLocation] x y
             incr xs $x
             incr ys $y
-            incr loads
         }
+        $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend leaf_nets [$leaf_net getName]
+        incr leaf_count
     }
-    if {$loads > 0} {
-        $inst setLocation [expr {$xs / $loads}] [expr {$ys / $loads}]
-        $inst setPlacementStatus PLACED
-    }
-    set name [$net getName]
-    insert_buffer -net $name -buffer_cell $leaf_gate_buffer \
-        -buffer_name clkleaf_$leaf_count -net_name clkleaf_net_$leaf_count
-    # The registers stay on the old net behind the new buffer, and the gate
-    # drives a new net; insert_buffer appends a number to the names given.
-    set leaf_net [$block findNet $name]
-    set buffer NULL
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    set gate_net [[$inst findITerm GCLK] getNet]
-    if {$buffer eq "NULL" || ![string match clkleaf_* [$buffer getName]] || $gate_net eq "NULL"} {
-        error "clock: no buffer behind [$inst getName]"
-    }
-    lappend leaf_nets [$gate_net getName] $name
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    incr leaf_count
+    lappend leaf_nets [$net getName]
 }
-puts "clock: $leaf_count unit clock gates drive their registers through one buffer"
+puts "clock: $leaf_count buffers behind the unit clock gates, $split_gates gates with more than one"
 set_cts_config -skip_nets $leaf_nets
 
 detailed_placement
