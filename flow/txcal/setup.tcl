@@ -132,10 +132,10 @@ set leaf_gate_buffer sg13g2_buf_4
 set root_mux         u_clock_mux.u_core_test_mux.u_mux
 set root_gates       {u_live_gate.u_icg u_cal_gate.u_icg}
 
-# Clock wire resistance (kohm/um) and capacitance (pF/um) for the builder, the
-# mean over the routed clock nets of release 1.5's base. With the platform's
-# 2.49 ohm/um it repeated its trunks every 400 to 500 um, where the nets above
-# the leaves measure 0.25 ohm/um on Metal5 and TopMetal1.
+# Clock wire resistance (kohm/um) and capacitance (pF/um) for the builder,
+# within 2% of the mean over its routed nets in release 1.5's base. With the
+# platform's 2.49 ohm/um it repeated its trunks every 400 to 500 um, where the
+# nets above the leaves measure 0.27 ohm/um on Metal5 and TopMetal1.
 set cts_wire_resistance  5.05e-4
 set cts_wire_capacitance 1.40e-4
 
