@@ -53,6 +53,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 32    N=9, 1.5    9_metal     +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
 33    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 34    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
+36    N=9, base   7_eco       +0.977 wb  0.000     +0.138    1         0      562,682   clock tree of release 1.6
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -109,3 +110,8 @@ parts.
 
 Runs 33 and 34 are release 1.5's sign-off of both configurations from a
 clean clone and its release runs; they share one record.
+
+Run 36 is release 1.6's clock tree plan on release 1.5's base netlist and
+placement, built from the tree step. Its row is the flow's own figures after
+the ECO stage, and its record gives the attempts and a run of the sign-off
+command in parts.
