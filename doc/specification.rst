@@ -692,12 +692,15 @@ The insertion delay is at most 2.7 ns from clk_wb or clk_nb to any core register
 or SRAM clock pin at the slow corner, and the skew at most 0.6 ns per domain.
 
 The core tree is built by the tree builder with at most 8 sinks a buffer (the
-kit's fanout limit), aims at a skew of 0.4 ns and keeps the rest of the 0.6 ns
-for routing. The builder places sg13g2_buf_16 almost everywhere; the flow's
-clock script then sizes each tree buffer for its load, leaves first, to the
-smallest of sg13g2_buf_2, _4, _8 and _16 whose output slew at the slow corner
-stays within 0.15 ns (the clock-pin limit is 0.15 ns at the typical corner) and
-whose sinks are reached no later than before.
+kit's fanout limit) and a bound of 0.25 ns on its skew, which it otherwise
+spends. It times its wires with 0.505 ohm and 0.140 fF per um, near the mean
+of its routed nets. With the platform's clock figure of 2.49 ohm per um it
+repeated its trunks every 400 to 500 um (run 36). The builder places
+sg13g2_buf_16 almost everywhere; the flow's clock script then sizes each tree
+buffer for its load, leaves first, to the smallest of sg13g2_buf_2, _4, _8 and
+_16 whose output slew at the slow corner stays within 0.15 ns (the clock-pin
+limit is 0.15 ns at the typical corner) and whose sinks are reached no later
+than before.
 
 Since release 1.3 the rate mux output drives the two root gates of section 8.3
 directly, both placed beside it in the southwest corner, and one buffer beside
@@ -706,7 +709,9 @@ each of the three. A unit gate from synthesis drives at most eight registers.
 Before the tree is built, each such gate and one sg13g2_buf_4 behind it are
 placed at the centre of its registers, and the builder balances the gate with
 the time behind it rather than rooting its net on two more levels of buffers.
-That buffer is kept out of the down-sizing above and takes the next larger
+A gate that drives nine to sixteen registers, as one can once a spare
+flip-flop joins it, takes one such buffer for each share of eight. These
+buffers are kept out of the down-sizing above, and each takes the next larger
 cell where the slew at one of its registers is over the target. A register of
 the calibration units therefore has two gates between the mux and its clock
 pin (the calibration gate and its unit gate), a register of the live path one
@@ -719,10 +724,10 @@ clk_nb are clocked from their port's root buffer (about 0.6 ns) and are not
 balanced with the core, so the enables that they launch on the falling edge
 reach the core early. Run 21's record gives the trial trees that led here.
 
-The nets above the leaves, which drive only tree buffers, are routed on Metal5
-and TopMetal1, the layers that cross the SRAMs, with twice the width and
-spacing there. The drops to the buffer pins and the leaf nets take the default
-rule.
+The nets above the leaves, which drive only tree buffers, and the root net of
+the always-running tree are routed on Metal5 and TopMetal1, the layers that
+cross the SRAMs, with twice the width and spacing there. The drops to the
+buffer pins and the leaf nets take the default rule.
 
 The budget by stage is listed below for release 1.3, measured on the routed
 layout of run 21 (attempt L6) at the slow corner, with the late derate, along
