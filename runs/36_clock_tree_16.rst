@@ -136,7 +136,7 @@ register of the base now reads:
 
 The flow at commit e851113 built the layout from the tree step on the base's
 placement (routed DEF 7_eco.def, SHA-256 prefix 3ba7e09e9cba). ``make eco`` at
-the commit that states the wire figures' origin then ran every stage again from
+commit caad70d, which changes only a comment, then ran every stage again from
 the floorplan on the base's netlist, and gave the same floorplan, placement and
 routed DEF. The builder's own routed nets in this layout measure 0.506 ohm and
 0.141 fF per um.
