@@ -120,12 +120,24 @@ array set scan_twin {
 
 # The kit's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
-set cts_max_skew     0.6
+
+# The builder spends all the skew it is allowed. At 0.4 ns it left the
+# calibration tree's unit gates 0.25 ns apart and the SRAM gates two levels
+# above them.
+set cts_skew_aim     0.25
+
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set leaf_gate_buffer sg13g2_buf_4
 set root_mux         u_clock_mux.u_core_test_mux.u_mux
 set root_gates       {u_live_gate.u_icg u_cal_gate.u_icg}
+
+# Clock wire resistance (kohm/um) and capacitance (pF/um) for the builder,
+# within 2% of the mean over its routed nets in release 1.5's base. With the
+# platform's 2.49 ohm/um it repeated its trunks every 400 to 500 um, where the
+# nets above the leaves measure 0.27 ohm/um on Metal5 and TopMetal1.
+set cts_wire_resistance  5.05e-4
+set cts_wire_capacitance 1.40e-4
 
 # Tree buffers are sized for their loads. A slew of 0.15 ns at the slow
 # corner is about 0.10 ns at the typical one, against the clock-pin limit of
