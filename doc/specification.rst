@@ -1114,7 +1114,10 @@ release 1.4 1.548 mW (run 27). The base's clock insertion is 2.641 ns (section
 ---------------------
 
 A change of the logic on fixed base layers is made on the spares (section
-8.4). Release 1.4 was the first such change. It added STATUS.CLIPPED and
+8.4). The second base (release 1.6, REVISION 0x00000200) carries no such change
+yet. The method below is that of the two changes made on the first base, and
+the mapping, the reach check and the stage stay ready for a change on the
+second. Release 1.4 was the first such change. It added STATUS.CLIPPED and
 CMD.CLEAR_CLIP (section 2.7) and set METAL to 1. Release 1.5 makes the same
 change again on the same base as METAL 2, mapped with the reach applied to
 every pin and with its hold repaired on spares (run 32). The change runs as a
@@ -1282,21 +1285,23 @@ A second testbench runs cases a to e of section 8.3 against gating cases from
 the model's generator, with the exact latency of every burst, and its runs are
 listed in the same README.
 
-The testbench at the head is the base's. Its ahb run opens with steps that
-read REVISION, compare it with 0x00000100 and check that a write leaves it
-unchanged, and its runs check that STATUS[4] reads 0 and that CMD[5] has no
-effect. The change's patches (section 8.5) set the expected REVISION to
-0x00000102 and add run clip. It sends words clamped low and high, words equal
-to 0 and 4095 without clamping and clamped words with tx_valid = 0, and checks
-STATUS.CLIPPED by the rules of section 2.7 against CLEAR_CLIP alone, with
-COMMIT, during a run, in a CMD answered with ERROR, with the live clock
-stopped, and across a rate change and each reset. A clamp in the very cycle of
-a clear cannot be told apart at the ports from a clamp one cycle later, so a
-checker bound into the bridge (make clip-rule) checks the flag's next state at
-every core edge of the change's runs, and fails the clip run if no edge brings
-a clamp and a clear together. The model's live path keeps the same flag in the
-change's model, with the clear as an input, and its own checks cover the set
-and clear rules.
+The ahb run opens with steps that read REVISION, compare it with 0x00000200
+and check that a write leaves it unchanged. Run clip sends words clamped low
+and high, words equal to 0 and 4095 without clamping and clamped words with
+tx_valid = 0, and checks STATUS.CLIPPED by the rules of section 2.7 against
+CLEAR_CLIP alone, with COMMIT, during a run, in a CMD answered with ERROR,
+with the live clock stopped, and across a rate change and each reset. A clamp
+in the very cycle of a clear cannot be told apart at the ports from a clamp
+one cycle later, so a checker bound into the bridge (make clip-rule) checks
+the flag's next state at every core edge of the runs, and fails the clip run
+if no edge brings a clamp and a clear together. A second checker bound in
+with it fails when the request words of the bridge change other than at an
+hclk edge that sends a request, or while the core half's strobe is open. Run
+reset_core asserts core_rst_n at every quarter core period over a register
+read, a memory write and a COMMIT, and run reset_host asserts hresetn alone
+with CLEAR_CLIP held in the request words and CLIPPED set (section 6.3). The
+model's live path keeps the flag, with the clear as an input, and its own
+checks cover the set and clear rules.
 
 The rate change is also run from a seed (run rate_random). Each seed draws
 the phase of clk_nb against clk_wb over a whole clk_nb period, with half the
