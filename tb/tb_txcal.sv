@@ -2395,6 +2395,147 @@ module tb_txcal;
     endtask
 
     // =======================================================================
+    // Core reset sweep
+    // =======================================================================
+
+    localparam int SWEEP_READ   = 0;
+    localparam int SWEEP_MEMORY = 1;
+    localparam int SWEEP_CMD    = 2;
+    localparam int SWEEP_WORD   = A_BANK0 + 4 * 45;
+
+    localparam logic [31:0] SWEEP_STATUS_MASK = ST_BUSY | ST_RATE_NB | ST_LATCHED_NB | ST_CORE_READY | ST_CLIPPED;
+
+    task automatic sweep_transfer(int kind, logic [31:0] value, output int resp, output logic [31:0] rdata);
+        case (kind)
+            SWEEP_READ:   ahb_transfer(0, A_STATUS, 32'd0, 2, rdata, resp);
+            SWEEP_MEMORY: ahb_transfer(1, SWEEP_WORD, value, 2, rdata, resp);
+            default:      ahb_transfer(1, A_CMD, CMD_COMMIT | CMD_LOAD_CORR, 2, rdata, resp);
+        endcase
+    endtask
+
+    // Reads a register after the resend and fails on a response other than
+    // OKAY or a value other than the one expected under mask.
+    task automatic sweep_check(int address, logic [31:0] expected, logic [31:0] mask, string check, string where);
+        logic [31:0] data;
+        int resp;
+        ahb_transfer(0, address, 32'd0, 2, data, resp);
+        if (resp != RESP_OKAY || (data & mask) !== (expected & mask))
+            fail(check, $sformatf("%s: read %h gave %h with response %0d, expected %h under mask %h",
+                 where, address, data, resp, expected & mask, mask));
+    endtask
+
+    // core_rst_n falls at every quarter of a core period from the drive
+    // point of one transfer into the core until a cycle after its answer, is
+    // held for the specified 100 ns and released. The answer's edge follows
+    // from the wait states, since the address phase has none.
+    task automatic core_reset_sweep(int kind, string name);
+        logic [31:0] rdata;
+        logic [31:0] data;
+        logic [31:0] previous;
+        logic [31:0] value;
+        int  answer;
+        int  resp;
+        int  length;
+        int  points   = 0;
+        int  errors   = 0;
+        int  landed   = 0;
+        int  quarter;
+        int  quarters [4] = '{0, 0, 0, 0};
+        real step     = wb_period / 4.0;
+        real start;
+        real asserted;
+        real answer_edge;
+        real usual_edge;
+        real okay_margin;
+        string where;
+
+        // The reset reaches the slave through the synchronizer's clear, so
+        // on the netlist an answer at an edge just after the pin still ends
+        // OKAY.
+        okay_margin = port_timing ? 5.0 : 0.0;
+
+        value = 32'h0F0F_F0F0;
+        sweep_transfer(kind, value, answer, rdata);
+        length = bus.last_waits + 2;
+        previous = value;
+
+        for (int j = 0; j * step <= (length + 1) * 20.0; j++) begin
+            value = {4'h6, 12'(j), 4'h9, 12'(~j)};
+            where = $sformatf("%s, core_rst_n %0.2f ns after the drive point", name, j * step);
+            bus.align();
+            start = $realtime;
+            fork
+                sweep_transfer(kind, value, answer, rdata);
+                begin
+                    #(j * step);
+                    core_rst_n = 1'b0;
+                    asserted   = $realtime;
+                    quarter    = int'($floor((asserted - wb_last_rise) / wb_period * 4.0));
+                    #100.0;
+                    core_rst_n = 1'b1;
+                end
+            join
+            points++;
+            quarters[quarter < 0 ? 0 : quarter > 3 ? 3 : quarter]++;
+
+            // response and its edge
+            answer_edge = start - bus.drive_offset + 20.0 * (1 + bus.last_waits);
+            usual_edge  = start - bus.drive_offset + 20.0 * (length - 1);
+            if (answer != RESP_OKAY && answer != RESP_ERROR)
+                fail("transfer under core reset", $sformatf("%s: response %0d", where, answer));
+            if (bus.address_waits != 0)
+                fail("transfer under core reset", $sformatf("%s: %0d address wait states", where, bus.address_waits));
+            if (answer == RESP_OKAY && answer_edge > asserted + okay_margin)
+                fail("transfer under core reset", $sformatf("%s: OKAY at the hclk edge %0.2f ns after core_rst_n fell",
+                     where, answer_edge - asserted));
+            if (answer == RESP_ERROR && (answer_edge < asserted || answer_edge > asserted + 60.0))
+                fail("transfer under core reset", $sformatf("%s: ERROR at the hclk edge %0.2f ns after core_rst_n fell, expected 0 to 60 ns",
+                     where, answer_edge - asserted));
+            if (asserted < usual_edge - 20.0 && answer != RESP_ERROR)
+                fail("transfer under core reset", $sformatf("%s: response %0d to a reset a cycle before the usual answer, expected ERROR",
+                     where, answer));
+            if (asserted > usual_edge + 20.0 && answer != RESP_OKAY)
+                fail("transfer under core reset", $sformatf("%s: response %0d to a reset a cycle after the usual answer, expected OKAY",
+                     where, answer));
+            if (kind == SWEEP_READ && answer == RESP_OKAY && (rdata & SWEEP_STATUS_MASK) !== ST_CORE_READY)
+                fail("transfer under core reset", $sformatf("%s: STATUS read OKAY with %h", where, rdata));
+            if (answer == RESP_ERROR)
+                errors++;
+
+            // the resend, then the state that it leaves
+            wait_core_ready(5000);
+            sweep_check(A_STATUS, ST_CORE_READY, SWEEP_STATUS_MASK, "status after the resend", where);
+            sweep_check(A_CFG_STATUS, 1, 1, "SYNCED after the resend", where);
+            sweep_check(A_IRQ_STATUS, 0, 32'h7, "no event after core reset", where);
+            if (kind == SWEEP_CMD) begin
+                sweep_check(A_CORR_WB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
+                sweep_check(A_CORR_NB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
+            end
+            if (kind == SWEEP_MEMORY) begin
+                ahb_transfer(0, SWEEP_WORD, 32'd0, 2, data, resp);
+                if (resp != RESP_OKAY)
+                    fail("write under core reset", $sformatf("%s: read back: response %0d", where, resp));
+                else if (answer == RESP_OKAY && data !== value)
+                    fail("write under core reset", $sformatf("%s: OKAY but the word holds %h, expected %h", where, data, value));
+                else if (data !== value && data !== previous)
+                    fail("write under core reset", $sformatf("%s: the word holds %h, neither the old %h nor the new %h",
+                         where, data, previous, value));
+                if (resp == RESP_OKAY && answer == RESP_ERROR && data === value)
+                    landed++;
+                if (resp == RESP_OKAY)
+                    previous = data;
+            end
+        end
+
+        if (quarters[0] == 0 || quarters[1] == 0 || quarters[2] == 0 || quarters[3] == 0)
+            fail("core reset sweep", $sformatf("%s: assertions by quarter of the core period %0d %0d %0d %0d, expected some in each",
+                 name, quarters[0], quarters[1], quarters[2], quarters[3]));
+        note($sformatf("core reset sweep, %s: %0d hclk cycles undisturbed, %0d points, %0d ERROR, %0d OKAY, by quarter of the core period %0d %0d %0d %0d%s",
+             name, length, points, errors, points - errors, quarters[0], quarters[1], quarters[2], quarters[3],
+             kind == SWEEP_MEMORY ? $sformatf(", %0d writes answered ERROR that landed whole", landed) : ""));
+    endtask
+
+    // =======================================================================
     // Run: reset_core
     // =======================================================================
 
@@ -2485,6 +2626,27 @@ module tb_txcal;
             reg_write(A_CMD, CMD_ABORT);
             clear_irq();
         end
+
+        // reset swept in quarter core periods over a core register read, a
+        // memory write and COMMIT with LOAD_CORR, whose staged sets must not
+        // survive the reset
+        modem_restart(MODEM_CONST, 'h2000);
+        const_amp = 2000;
+        bound_env = 1001;
+        wait_edges(40);
+        bound_on = 1;
+        core_reset_sweep(SWEEP_READ, "STATUS read");
+        core_reset_sweep(SWEEP_MEMORY, "u_bank0 write");
+        reg_write(A_CORR_WB_SET, corr_word(321, 17));
+        reg_write(A_CORR_NB_SET, corr_word(-123, 45));
+        core_reset_sweep(SWEEP_CMD, "COMMIT with LOAD_CORR");
+        reg_write(A_CORR_WB_SET, 0);
+        reg_write(A_CORR_NB_SET, 0);
+        set_wb_tau  = 0;
+        set_wb_beta = 0;
+        set_nb_tau  = 0;
+        set_nb_beta = 0;
+        bound_on = 0;
 
         // configuration in force at the end
         modem_restart(MODEM_RANDOM, 'h1000);
@@ -2641,6 +2803,7 @@ module tb_txcal;
         wait_edges(300);
         reg_check(A_CORR_WB, 0, 32'hFFFF_FFFF, "stored set after LOAD_CORR");
         reg_check(A_CORR_NB, 0, 32'hFFFF_FFFF, "stored set after LOAD_CORR");
+
         model_on = 0;
     endtask
 
