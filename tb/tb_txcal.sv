@@ -2804,7 +2804,77 @@ module tb_txcal;
         reg_check(A_CORR_WB, 0, 32'hFFFF_FFFF, "stored set after LOAD_CORR");
         reg_check(A_CORR_NB, 0, 32'hFFFF_FFFF, "stored set after LOAD_CORR");
 
+        clear_held_resets();
         model_on = 0;
+    endtask
+
+    // hresetn alone while CLEAR_CLIP stays in the bridge's request words and
+    // both request toggles are 1 (the design review record, release 1.4,
+    // R13). Each pass starts from hresetn, so the toggles start at 0, makes
+    // three bridge requests with CMD last, and lets clamped words set CLIPPED
+    // with no request after it. hresetn then falls alone, an eighth of a core
+    // period later in each pass. Odd passes add COMMIT to CMD, so a strobe
+    // opened by the reset would also reload the shadows from the bank, which
+    // hresetn has just put back to its reset values.
+    task automatic clear_held_resets();
+        int sharp_a [0:M] = '{0, 0, 0, -512, 2047};
+        int zero_b  [0:M] = '{0, 0, 0, 0, 0};
+        logic [31:0] command;
+        logic [31:0] count;
+        int requests;
+        string step;
+
+        write_coefficients(sharp_a, zero_b);
+        reg_write(A_CORR_WB_SET, corr_word(-2048, 0));
+        commit(1);
+        model_on   = 1;
+        model_hold = 40;
+        play_levels(1500, 1500, 1);
+        wait_edges(45);
+
+        for (int pass = 0; pass < 8; pass++) begin
+            command = (pass % 2 == 0) ? CMD_CLEAR_CLIP : (CMD_COMMIT | CMD_CLEAR_CLIP);
+            step    = $sformatf("hresetn with CMD %h held, %0d/8 core period after an edge", command, pass);
+
+            bus.align();
+            host_reset_pulse();
+            bank_defaults();
+            if (command[3])
+                write_coefficients(sharp_a, zero_b);
+            requests = 0;
+            reg_read(A_RUN_COUNT, count);
+            requests++;
+            reg_check(A_STATUS, ST_CORE_READY, ST_BUSY | ST_CORE_READY, {"status before ", step});
+            requests++;
+            post(1, A_CMD, command, 2, EXPECT_OKAY, 0, 0, {"CMD before ", step});
+            requests++;
+            if (requests % 2 == 0)
+                fail("bridge requests before hresetn", $sformatf("%s: %0d requests, the toggles would be 0", step, requests));
+
+            play_counted(1500, 3500, 4, 48, 1500);
+            expect_clamps(step, 1, 0);
+
+            @(posedge clk_wb);
+            #(pass * wb_period / 8.0);
+            hresetn = 1'b0;
+            #100.0;
+            bus.align();
+            hresetn = 1'b1;
+            bank_defaults();
+
+            reg_check(A_STATUS, ST_CORE_READY | ST_CLIPPED, SWEEP_STATUS_MASK, {"CLIPPED kept over ", step});
+            reg_check(A_RUN_COUNT, count, 32'hFFFF_FFFF, {"no run after ", step});
+            reg_check(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, {"no event after ", step});
+            reg_check(A_CFG_STATUS, 0, 1, {"SYNCED after ", step});
+            if (ahb_irq !== 1'b0)
+                fail("ahb_irq after host reset", $sformatf("%s: ahb_irq %b", step, ahb_irq));
+            note($sformatf("%s: %0d bridge requests since the previous hresetn", step, requests));
+        end
+
+        // The shadows still hold the pre-emphasis, which the reset bank's
+        // unit filter would not clamp with.
+        play_counted(1500, 3500, 4, 48, 1500);
+        expect_clamps("shadows kept over hresetn with CMD held", 1, 0);
     endtask
 
     // =======================================================================
