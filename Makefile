@@ -255,9 +255,11 @@ metal-map:
 
 # The rule that a clamp in the cycle of CLEAR_CLIP wins (the block
 # specification, section 2.7), checked inside the bridge at every core edge
-# of the testbench's runs. The checker reads inside the design, so it is not
-# part of the sign-off testbench.
-CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv
+# of the testbench's runs, and the rule that the bridge's request words change
+# only at an hclk edge that sends a request and never under req_new. The
+# checkers read inside the design, so they are not part of the sign-off
+# testbench.
+CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv tests/bridge/request_rule.sv
 
 clip-rule:
 	$(MAKE) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)" BENCH_DIR=$(BUILD)/clip_rule
