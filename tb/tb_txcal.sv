@@ -2413,9 +2413,9 @@ module tb_txcal;
         endcase
     endtask
 
-    // Reads a register after the resend and fails on a response other than
-    // OKAY or a value other than the one expected under mask.
-    task automatic sweep_check(int address, logic [31:0] expected, logic [31:0] mask, string check, string where);
+    // Fails on a response other than OKAY or a value other than the one
+    // expected under mask, naming the step in the detail.
+    task automatic read_expect(int address, logic [31:0] expected, logic [31:0] mask, string check, string where);
         logic [31:0] data;
         int resp;
         ahb_transfer(0, address, 32'd0, 2, data, resp);
@@ -2504,12 +2504,12 @@ module tb_txcal;
 
             // the resend, then the state that it leaves
             wait_core_ready(5000);
-            sweep_check(A_STATUS, ST_CORE_READY, SWEEP_STATUS_MASK, "status after the resend", where);
-            sweep_check(A_CFG_STATUS, 1, 1, "SYNCED after the resend", where);
-            sweep_check(A_IRQ_STATUS, 0, 32'h7, "no event after core reset", where);
+            read_expect(A_STATUS, ST_CORE_READY, SWEEP_STATUS_MASK, "status after the resend", where);
+            read_expect(A_CFG_STATUS, 1, 1, "SYNCED after the resend", where);
+            read_expect(A_IRQ_STATUS, 0, 32'h7, "no event after core reset", where);
             if (kind == SWEEP_CMD) begin
-                sweep_check(A_CORR_WB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
-                sweep_check(A_CORR_NB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
+                read_expect(A_CORR_WB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
+                read_expect(A_CORR_NB, 0, 32'hFFFF_FFFF, "stored sets after core reset", where);
             end
             if (kind == SWEEP_MEMORY) begin
                 ahb_transfer(0, SWEEP_WORD, 32'd0, 2, data, resp);
@@ -2844,9 +2844,9 @@ module tb_txcal;
             requests = 0;
             reg_read(A_RUN_COUNT, count);
             requests++;
-            reg_check(A_STATUS, ST_CORE_READY, ST_BUSY | ST_CORE_READY, {"status before ", step});
+            read_expect(A_STATUS, ST_CORE_READY, ST_BUSY | ST_CORE_READY, "status before hresetn with CMD held", step);
             requests++;
-            post(1, A_CMD, command, 2, EXPECT_OKAY, 0, 0, {"CMD before ", step});
+            post(1, A_CMD, command, 2, EXPECT_OKAY, 0, 0, "CMD before hresetn with CMD held");
             requests++;
             if (requests % 2 == 0)
                 fail("bridge requests before hresetn", $sformatf("%s: %0d requests, the toggles would be 0", step, requests));
@@ -2862,10 +2862,10 @@ module tb_txcal;
             hresetn = 1'b1;
             bank_defaults();
 
-            reg_check(A_STATUS, ST_CORE_READY | ST_CLIPPED, SWEEP_STATUS_MASK, {"CLIPPED kept over ", step});
-            reg_check(A_RUN_COUNT, count, 32'hFFFF_FFFF, {"no run after ", step});
-            reg_check(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, {"no event after ", step});
-            reg_check(A_CFG_STATUS, 0, 1, {"SYNCED after ", step});
+            read_expect(A_STATUS, ST_CORE_READY | ST_CLIPPED, SWEEP_STATUS_MASK, "CLIPPED kept over hresetn with CMD held", step);
+            read_expect(A_RUN_COUNT, count, 32'hFFFF_FFFF, "no run after hresetn with CMD held", step);
+            read_expect(A_IRQ_STATUS, 0, 32'hFFFF_FFFF, "no event after hresetn with CMD held", step);
+            read_expect(A_CFG_STATUS, 0, 1, "SYNCED after hresetn with CMD held", step);
             if (ahb_irq !== 1'b0)
                 fail("ahb_irq after host reset", $sformatf("%s: ahb_irq %b", step, ahb_irq));
             note($sformatf("%s: %0d bridge requests since the previous hresetn", step, requests));
