@@ -808,6 +808,15 @@ module tb_txcal;
     int release_edge      = 0;
     bit debug_on    = 0;
 
+    // On the netlist tx_valid clears through the core's reset synchronizer
+    // and the reset tree, which the constraints allow 8.680 ns and one
+    // wideband period more, so with +port_timing a sample within two
+    // wideband periods of the pin's fall is not held to 0.
+    real core_reset_fell = -1.0e9;
+
+    always @(negedge core_rst_n)
+        core_reset_fell = $realtime;
+
     task automatic check_outputs();
         int index = edge_count & 255;
         bit valid;
@@ -820,8 +829,10 @@ module tb_txcal;
         if (x_checks_on && ($isunknown(tx_valid) || $isunknown(tx_env) || $isunknown(tx_phase)))
             fail("tx outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h", tx_valid, tx_phase, tx_env));
 
-        if (core_rst_n === 1'b0 && tx_valid !== 1'b0)
-            fail("tx_valid 0 in core reset", $sformatf("tx_valid %b", tx_valid));
+        if (core_rst_n === 1'b0 && tx_valid !== 1'b0
+                && (!port_timing || $realtime - core_reset_fell >= 2.0 * wb_period))
+            fail("tx_valid 0 in core reset", $sformatf("tx_valid %b, %0.3f ns after core_rst_n fell",
+                 tx_valid, $realtime - core_reset_fell));
 
         if (debug_on && bound_on)
             note($sformatf("edge %0d core_rst_n %b tx_valid %b env %0d phase %h", edge_count, core_rst_n, tx_valid, tx_env, tx_phase));
@@ -2450,8 +2461,8 @@ module tb_txcal;
         string where;
 
         // The reset reaches the slave through the synchronizer's clear, so
-        // on the netlist an answer at an edge just after the pin still ends
-        // OKAY.
+        // on the netlist an edge up to 5 ns after the pin can still take the
+        // answer OKAY. Both checks of an OKAY allow that much.
         okay_margin = port_timing ? 5.0 : 0.0;
 
         value = 32'h0F0F_F0F0;
@@ -2491,7 +2502,7 @@ module tb_txcal;
             if (answer == RESP_ERROR && (answer_edge < asserted || answer_edge > asserted + 60.0))
                 fail("transfer under core reset", $sformatf("%s: ERROR at the hclk edge %0.2f ns after core_rst_n fell, expected 0 to 60 ns",
                      where, answer_edge - asserted));
-            if (asserted < usual_edge - 20.0 && answer != RESP_ERROR)
+            if (asserted + okay_margin < usual_edge - 20.0 && answer != RESP_ERROR)
                 fail("transfer under core reset", $sformatf("%s: response %0d to a reset a cycle before the usual answer, expected ERROR",
                      where, answer));
             if (asserted > usual_edge + 20.0 && answer != RESP_OKAY)
