@@ -814,9 +814,6 @@ module tb_txcal;
     // wideband periods of the pin's fall is not held to 0.
     real core_reset_fell = -1.0e9;
 
-    always @(negedge core_rst_n)
-        core_reset_fell = $realtime;
-
     task automatic check_outputs();
         int index = edge_count & 255;
         bit valid;
@@ -4091,5 +4088,10 @@ module tb_txcal;
             log_change_outputs(1);
         end
     end
+
+    // Fall of core_rst_n for the check of tx_valid in reset. It stands last
+    // for the same reason as the log above.
+    always @(negedge core_rst_n)
+        core_reset_fell = $realtime;
 
 endmodule
