@@ -160,7 +160,9 @@ module cdc_bridge #(
     );
 
     wire ack_new = ack_sync ^ ack_seen;
-    wire send    = ~in_flight & (auto_pending | req);
+    // No request is sent while either reset holds the half, since in_flight
+    // clears then while the core half may still be taking the last one
+    wire send    = ~in_flight & (auto_pending | req) & hclk_half_rst_n;
 
     always @(posedge hclk or negedge hclk_half_rst_n) begin
         if (!hclk_half_rst_n) begin

@@ -98,3 +98,12 @@ build   = "python3 tests/faults/unexplained_timing_line.py tests/timing/recorded
 command = "make timing-sim-rejudge TSIM_RECORD=tests/timing/recorded TSIM_NETLIST=build/txcal/7_eco.v"
 says    = "1 unexplained timing-check lines"
 needs   = ["build/txcal/7_eco.v"]
+
+# ----------------------------------------------------------------------------- bridge request words
+# The request words' clear by core_rst_n restored, which changes them outside
+# an hclk edge that sends a request
+[[fault]]
+name    = "request_words_reset"
+patch   = "tests/faults/request_words_reset.patch"
+command = "make clip-rule THREADS=1"
+says    = "missed: request word change outside a send"
