@@ -9,11 +9,13 @@
 // high. A metal-only change takes a spare by cutting its inputs from the
 // tie net and joining them, and its output, to the logic.
 //
-// The flip-flop's clock pin is tied as well: it loads no clock tree and
-// draws no clock power until a metal change joins it to a leaf of the clock
-// that its new register needs. It stays out of the scan chains. Once a
-// change has taken it, the RTL of that change drops it here (FLOP = 0), since
-// the register it became stands in that change's own RTL.
+// The flip-flop's clock pin is tied here only as a place holder. The layout
+// swaps the flip-flop for its scan twin like every register, moves its clock
+// pin to the clock net of the nearest register before the clock tree is
+// built and stitches it into the chain of that clock, so its data pin alone
+// stays on the tie net. Once a change has taken it, the RTL of that change
+// drops it here (FLOP = 0), since the register it became stands in that
+// change's own RTL.
 
 module spare_group #(
     parameter FLOP = 1
