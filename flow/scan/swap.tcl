@@ -17,10 +17,6 @@ foreach inst [$block getInsts] {
     if {![info exists scan_twin($name)]} {
         continue
     }
-    # Spare flip-flops have their clock tied and stay out of the chains
-    if {[regexp {^g_spare\\?\[} [$inst getName]]} {
-        continue
-    }
     set twin [$db findMaster $scan_twin($name)]
 
     # The twin has two more pins, so the register is rebuilt under its name
@@ -76,14 +72,13 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $gates clock gates take scan_en"
 
-# Registers left without a twin would break a chain; the spares are none
+# Registers left without a twin would break a chain
 set left 0
 set spares 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {^g_spare\\?\[} [$inst getName]]} {
+    if {[regexp {^g_spare\\?\[} [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
         incr spares
-        continue
     }
     if {[string match sg13g2_df* $name]} {
         puts "scan swap: no twin for [$inst getName] ($name)"
@@ -93,4 +88,4 @@ foreach inst [$block getInsts] {
 if {$left > 0} {
     error "scan swap: $left registers have no scan twin"
 }
-puts "scan swap: $swapped registers, $spares spare flip-flops left out"
+puts "scan swap: $swapped registers, $spares of them spare flip-flops"
