@@ -51,17 +51,7 @@ foreach line [split $setup_messages \n] {
         set section other
         lappend problems $line
     } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)} $line -> clock_pin]} {
-        # Only a spare flip-flop's clock pin, which a tie cell holds until a
-        # metal change joins it to a tree (the block specification, 8.4)
-        set tied 0
-        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $clock_pin]]] -filter "direction == output"] {
-            if {[string match sg13g2_tie* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} {
-                set tied 1
-            }
-        }
-        if {!$tied} {
-            lappend problems "unclocked register pin $clock_pin"
-        }
+        lappend problems "unclocked register pin $clock_pin"
     } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)} $line -> endpoint]} {
         set unread 0
         foreach pattern $unread_inputs {
