@@ -183,36 +183,104 @@ dict for {domain cells} $registers {
     puts "scan stitch: domain $domain, [llength $cells] registers"
 }
 
-# Chains go to domains by size; domains too small for a chain of their own
-# go at the front of chain 0, behind lockup latches, since they sit at the
-# clock corner.
-set chains {}
+# Every chain holds the same number of registers, give or take one. Domains
+# too small for a chain of their own go at the front of the westmost chain
+# of the largest domain, behind lockup latches, since they sit at the clock
+# corner. Each other domain takes as many chains as it fills, and its last
+# chain is made up with the largest domain's registers nearest to it, ahead
+# of one lockup latch. The largest domain fills the rest in strips by x.
+set base  [expr {$total / $scan_chains}]
+set extra [expr {$total % $scan_chains}]
+set sizes {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    lappend sizes [expr {$base + ($k < $extra)}]
+}
+proc take_size {} {
+    set size [lindex $::sizes 0]
+    set ::sizes [lrange $::sizes 1 end]
+    return $size
+}
+
+proc by_x {cells} {
+    return [lmap item [lsort -integer -index 0 [lmap inst $cells {list [lindex [centre $inst] 0] $inst}]] {lindex $item 1}]
+}
+
+proc nearest {cells count x y} {
+    set keyed [lmap inst $cells {
+        lassign [centre $inst] cx cy
+        list [expr {hypot($cx - $x, $cy - $y)}] $inst
+    }]
+    return [lmap item [lrange [lsort -real -index 0 $keyed] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+
 set front {}
-set large [dict create]
+set biggest ""
 dict for {domain cells} $registers {
-    set share [expr {round(double([llength $cells]) * $scan_chains / $total)}]
-    if {$share == 0} {
-        set front [concat $front [serpentine $cells 1]]
-    } else {
-        dict set large $domain $share
+    if {$biggest eq "" || [llength $cells] > [llength [dict get $registers $biggest]]} {
+        set biggest $domain
     }
 }
-set assigned [tcl::mathop::+ {*}[dict values $large]]
-set biggest [lindex [lsort -integer -stride 2 -index 1 -decreasing $large] 0]
-dict incr large $biggest [expr {$scan_chains - $assigned}]
-
-dict for {domain count} $large {
-    set by_x [lsort -integer -index 0 [lmap inst [dict get $registers $domain] {list [lindex [centre $inst] 0] $inst}]]
-    set size [llength $by_x]
-    for {set k 0} {$k < $count} {incr k} {
-        set first [expr {$k * $size / $count}]
-        set last  [expr {($k + 1) * $size / $count - 1}]
-        lappend chains [list [lindex [centre [lindex $by_x $first 1]] 0] \
-            [order_strip [lmap item [lrange $by_x $first $last] {lindex $item 1}]]]
+set pool [dict get $registers $biggest]
+set chains {}
+dict for {domain cells} $registers {
+    if {$domain eq $biggest} {
+        continue
     }
+    if {2 * [llength $cells] * $scan_chains < $total} {
+        set front [concat $front [serpentine $cells 1]]
+        continue
+    }
+    set strip_cells [by_x $cells]
+    while {[llength $strip_cells] > 0} {
+        set size [take_size]
+        if {$size eq ""} {
+            error "scan stitch: more chains needed than $scan_chains"
+        }
+        set own [lrange $strip_cells 0 [expr {$size - 1}]]
+        set strip_cells [lrange $strip_cells $size end]
+        set guests {}
+        if {[llength $own] < $size} {
+            set sx 0.0
+            set sy 0.0
+            foreach inst $own {
+                lassign [centre $inst] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set guests [nearest $pool [expr {$size - [llength $own]}] \
+                [expr {$sx / [llength $own]}] [expr {$sy / [llength $own]}]]
+            set pool [lmap inst $pool {expr {$inst in $guests ? [continue] : $inst}}]
+            puts "scan stitch: domain $domain makes up its chain with [llength $guests] registers of $biggest"
+        }
+        lappend chains [list [lindex [centre [lindex $own 0]] 0] [concat [order_strip $guests] [order_strip $own]]]
+    }
+}
+
+set strip_cells [by_x $pool]
+set first_strip 1
+while {[llength $sizes] > 0} {
+    set size [take_size]
+    if {$first_strip} {
+        set size [expr {$size - [llength $front]}]
+    }
+    set strip [lrange $strip_cells 0 [expr {$size - 1}]]
+    set strip_cells [lrange $strip_cells $size end]
+    set key [lindex [centre [lindex $strip 0]] 0]
+    if {$first_strip} {
+        lappend chains [list $key [concat $front [order_strip $strip]]]
+        set first_strip 0
+    } else {
+        lappend chains [list $key [order_strip $strip]]
+    }
+}
+if {[llength $strip_cells] > 0} {
+    error "scan stitch: [llength $strip_cells] registers of $biggest left over"
 }
 set chains [lmap chain [lsort -integer -index 0 $chains] {lindex $chain 1}]
-lset chains 0 [concat $front [lindex $chains 0]]
+set lengths [lmap chain $chains {llength $chain}]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "scan stitch: chain lengths $lengths differ by more than one"
+}
 
 # Move the nearest register that is no first stage to the end of each chain
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -329,6 +397,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     $gate setPlacementStatus PLACED
     $port connect $gated
     drop_tie_off $old
-    puts "scan stitch: chain $k, [llength $chain] registers, ends on [[lindex $chain end] getName]"
+    set spares [llength [lsearch -all -regexp [lmap inst $chain {$inst getName}] {^g_spare}]]
+    puts "scan stitch: chain $k, [llength $chain] registers ($spares spare), ends on [[lindex $chain end] getName]"
 }
 puts "scan stitch: $scan_chains chains, $lockups lockup latches"
