@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+check_spare_flops
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/2_place.$net.grid.rpt
 }

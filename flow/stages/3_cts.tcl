@@ -9,6 +9,8 @@ read_stage 2_place
 load_constraints
 
 source $flow/txcal/clock.tcl
+source $flow/txcal/spare_hold.tcl
+check_spare_flops
 
 write_stage 3_cts
 report_stage 3_cts

@@ -4,8 +4,7 @@
 
 # Repairs leave the spares and the tie pairs alone: no buffer on a tie net,
 # no resize or removal. Placement's own repairs remove unread buffers and
-# inverters, so this runs before global placement. The spare flip-flops need
-# no hold: no repair removes a register, and their clocks are tied.
+# inverters, so this runs before global placement.
 proc hold_spares {} {
     set block [ord::get_db_block]
     set held_cells {}
@@ -37,4 +36,41 @@ proc hold_spares {} {
     puts "spares: [llength $held_cells] cells and [llength $held_nets] tie nets held from repair"
 }
 
-hold_spares
+# The spare flip-flops are left free: the database refuses any new
+# connection on a held cell, which would stop the tree builder at their
+# clock pins and keep buffers off their chain links (the input buffer of a
+# chain that starts on a spare was refused so). Their data and reset pins
+# sit on held tie nets, and no repair removes a register, so each stage
+# stops if one has been resized or cut from its ties.
+proc check_spare_flops {} {
+    set flops 0
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^g_spare\\?\[\d+\\?\]\.u_group\.} [$inst getName]]
+            || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr flops
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+            lappend faults "[$inst getName] is [[$inst getMaster] getName]"
+        }
+        foreach {pin tie} {D sg13g2_tielo RESET_B sg13g2_tiehi} {
+            set net [[$inst findITerm $pin] getNet]
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [[[$iterm getInst] getMaster] getName]
+                    }
+                }
+            }
+            if {$driver ne $tie} {
+                lappend faults "[$inst getName]/$pin is not on its $tie"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "spares: [join $faults {; }]"
+    }
+    puts "spares: $flops spare flip-flops are sg13g2_sdfrbp_1 on their tie cells"
+}
