@@ -126,6 +126,7 @@ if {[llength $scan_ins] == 0} {
 set rows {}
 set scan_failures {}
 set scan_total 0
+set scan_spares 0
 foreach k $scan_ins {
     set scan_in  "scan_in\[$k\]"
     set scan_out "scan_out\[$k\]"
@@ -163,6 +164,7 @@ foreach k $scan_ins {
     }
     set length [llength [lsearch -all -index 0 $elements register]]
     set lockups [llength [lsearch -all -index 0 $elements lockup]]
+    set spares [llength [lsearch -all -regexp [lmap element $elements {lindex $element 1}] {^g_spare\[}]]
     if {$end ne $scan_out || $length == 0} {
         lappend scan_failures "chain $k from $scan_in reaches $end, not $scan_out"
         continue
@@ -173,7 +175,8 @@ foreach k $scan_ins {
         lappend rows [list $k $scan_in $scan_out $length [incr position] $name $cell $kind $polarity]
     }
     incr scan_total $length
-    puts "scan view: chain $k, $scan_in to $scan_out, $length registers, $lockups lockup latches"
+    incr scan_spares $spares
+    puts "scan view: chain $k, $scan_in to $scan_out, $length registers ($spares spare flip-flops), $lockups lockup latches"
 }
 
 # =============================================================================
@@ -223,4 +226,4 @@ if {[llength $scan_failures]} {
     }
     error "scan view: faults found: [llength $scan_failures]"
 }
-set scan_summary "[llength $scan_ins] chains, $scan_total registers, $gates clock gates on scan_en"
+set scan_summary "[llength $scan_ins] chains, $scan_total registers ($scan_spares spare flip-flops), $gates clock gates on scan_en"
