@@ -334,6 +334,8 @@ foreach inst [$block getInsts] {
 }
 
 set chained 0
+set chained_spares 0
+set lengths {}
 for {set k 0} {$k < $scan_chains} {incr k} {
     set port [$block findBTerm "scan_in\[$k\]"]
     if {$port eq "NULL"} {
@@ -355,6 +357,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         }
         if {$kind eq "register"} {
             incr length
+            if {[regexp {^g_spare\\?\[} [$item getName]]} {
+                incr chained_spares
+            }
         }
         if {$length > $scan_registers} {
             set ending "a loop"
@@ -364,11 +369,14 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set links [next_links [$output getNet]]
     }
     incr chained $length
+    lappend lengths $length
     verdict chain_$k [expr {$ending eq "scan_out\[$k\]" && $length > 0}] \
         "scan_in\[$k\] to $ending through $length registers"
 }
 verdict chain_cover [expr {$chained == $scan_registers}] \
     "$chained of $scan_registers scan registers on the chains"
+verdict chain_balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers (at most one apart)"
 
 # =============================================================================
 # Routing layers
@@ -457,7 +465,24 @@ foreach row [$block getRows] {
 verdict spare_reach [expr {$farthest <= $spare_reach}] \
     [format "farthest row point %.1f um from a group (at most %.0f)" $farthest $spare_reach]
 
-# Spare flip-flops: clock tied, out of the chains
+# Spare flip-flops: scan flops on a chain, each clocked from a net that
+# other sinks share, with the data pin on a tielo and the reset on a tiehi
+proc driver_cell {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    foreach bterm [$net getBTerms] {
+        return port
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[[$other getInst] getMaster] getName]
+        }
+    }
+    return none
+}
+
 set loose 0
 set spare_flops 0
 foreach k [array names group_cells] {
@@ -466,22 +491,34 @@ foreach k [array names group_cells] {
             continue
         }
         incr spare_flops
-        set clock [[$inst findITerm CLK] getNet]
-        set tied 0
-        if {$clock ne "NULL"} {
-            foreach iterm [$clock getITerms] {
-                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                    set tied 1
-                }
-            }
+        set clock [$inst findITerm CLK]
+        set problems {}
+        if {[$inst findITerm SCE] eq "NULL"} {
+            lappend problems "no scan input"
         }
-        if {!$tied || [$inst findITerm SCE] ne "NULL"} {
+        set clock_driver [driver_cell $clock]
+        if {$clock_driver eq "none" || [string match sg13g2_tie* $clock_driver]} {
+            lappend problems "clock from $clock_driver"
+        } elseif {[llength [lsearch -all -not -exact [lmap iterm [[$clock getNet] getITerms] {
+                      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] $inst]] == 0} {
+            lappend problems "no other sink on its clock"
+        }
+        if {[driver_cell [$inst findITerm D]] ne "sg13g2_tielo"} {
+            lappend problems "data not on a tielo"
+        }
+        if {[driver_cell [$inst findITerm RESET_B]] ne "sg13g2_tiehi"} {
+            lappend problems "reset not on a tiehi"
+        }
+        if {[llength $problems]} {
+            if {$loose < 5} {
+                puts "       [$inst getName]: [join $problems {, }]"
+            }
             incr loose
         }
     }
 }
-verdict spare_flops [expr {$spare_flops > 0 && $loose == 0}] \
-    "$spare_flops spare flip-flops, $loose with a clock not tied or a scan input"
+verdict spare_flops [expr {$spare_flops > 0 && $loose == 0 && $chained_spares == $spare_flops}] \
+    "$spare_flops spare flip-flops, $chained_spares on the chains, $loose with a tied or lone clock, no scan input or loose ties"
 
 # METAL tie pairs abut on one row
 set pairs 0
