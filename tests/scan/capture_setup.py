@@ -19,6 +19,7 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 PASS_ON = re.compile(r"^sg13g2_(buf_|dlygate)")
+SPARE_FLOP = re.compile(r"^g_spare\[\d+\]\.u_group\.")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 ASYNCHRONOUS_PORTS = {"rate_nb", "core_rst_n", "hresetn"}
 
@@ -97,15 +98,95 @@ class Netlist:
                 name = plain_name(name)
                 for bit in bits:
                     self.ports[name if bit is None else f"{name}[{bit}]"] = kind
-        for cell, name, body in re.findall(
+        self.bodies = {}
+        for match in re.finditer(
                 r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", self.text, re.M | re.S):
+            cell, name, body = match.groups()
             if cell in KEYWORDS:
                 continue
             pins = {pin: net_words(expression)
                     for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
             self.instances.append((cell, plain_name(name), pins))
+            self.bodies[plain_name(name)] = match.span(3)
         if not self.instances:
             fail(f"no cells in {self.path}")
+
+
+# =============================================================================
+# Spare flip-flop clocks
+# =============================================================================
+
+def spare_clock_sources(netlist, directions):
+    """Clock source of each spare flip-flop of the netlist under test: the
+    first cell behind its clock pin that is no buffer, with its pin, or a
+    port. The layout joins each spare to the clock of a register near it, so
+    the netlist before scan insertion holds it with a tied clock."""
+    driver = {}
+    for index, (cell, _, pins) in enumerate(netlist.instances):
+        for pin, nets in pins.items():
+            if directions.get(cell, {}).get(pin) == "output":
+                for net in nets:
+                    driver[net] = (index, pin)
+    sources = {}
+    for cell, name, pins in netlist.instances:
+        if not (SPARE_FLOP.match(name) and FLOP.match(cell)):
+            continue
+        net = pins["CLK"][0]
+        inverted = False
+        for _ in range(64):
+            if net in netlist.ports:
+                sources[name] = (None, net)
+                break
+            if net not in driver:
+                fail(f"the clock of spare flip-flop {name} is undriven")
+            index, pin = driver[net]
+            source_cell, source_name, source_pins = netlist.instances[index]
+            if TIE.match(source_cell):
+                fail(f"spare flip-flop {name} has a tied clock")
+            if CLOCK_PASS.match(source_cell):
+                inverted ^= source_cell.startswith("sg13g2_inv")
+                net = source_pins["A"][0]
+                continue
+            sources[name] = (source_name, pin)
+            break
+        if inverted or name not in sources:
+            fail(f"no clock source without inversion behind spare flip-flop {name}")
+    return sources
+
+
+def join_spare_clocks(reference, sources):
+    """The reference's spare flip-flops on the nets that the sources drive
+    there, in its text and its instances"""
+    index_of = {name: index for index, (_, name, _) in enumerate(reference.instances)}
+    edits = []
+    for spare, (source, pin) in sorted(sources.items()):
+        if spare not in index_of:
+            fail(f"no spare flip-flop {spare} in the reference")
+        if source is None:
+            expression = pin
+        else:
+            if source not in reference.bodies:
+                fail(f"no clock source {source} of {spare} in the reference")
+            start, end = reference.bodies[source]
+            found = re.search(rf"\.{pin}\s*\(([^()]*)\)", reference.text[start:end])
+            if not found:
+                fail(f"{source} has no pin {pin} in the reference")
+            expression = found.group(1).strip()
+            if expression.startswith("\\"):
+                expression += " "
+        start, end = reference.bodies[spare]
+        found = re.search(r"\.CLK\s*\(([^()]*)\)", reference.text[start:end])
+        if not found:
+            fail(f"spare flip-flop {spare} has no clock pin in the reference")
+        edits.append((start + found.start(1), start + found.end(1), expression))
+        cell, name, pins = reference.instances[index_of[spare]]
+        pins["CLK"] = net_words(expression)
+    text = reference.text
+    for start, end, expression in sorted(edits, reverse=True):
+        text = text[:start] + expression + text[end:]
+    reference.text = text
+    reference.bodies = None
+    return len(edits)
 
 
 # =============================================================================
@@ -384,7 +465,8 @@ def write_reference(reference, source_path, out_path, directions, widths):
     with open(out_path, "w") as handle:
         handle.write(f"// Written by tests/scan/capture_setup.py from {source_path}.\n")
         handle.write("// Module renamed, flops replaced by plain models whose state can be set,\n")
-        handle.write("// SRAMs by models whose outputs are unknown.\n\n")
+        handle.write("// SRAMs by models whose outputs are unknown, spare flip-flops clocked\n")
+        handle.write("// as in the netlist under test.\n\n")
         handle.write("`timescale 1ns/1ps\n\n")
         for cell in sorted(used & set(PLAIN_FLOPS)):
             handle.write(plain_flop_model(cell, PLAIN_FLOPS[cell]))
@@ -466,16 +548,9 @@ def main():
 
     cones = Cones(netlist, directions)
     registers = classify(netlist, cones)
-    # A flop whose clock pin a tie cell drives is a spare that no metal change
-    # has taken yet (the block specification, section 8.4); it captures
-    # nothing and is on no chain
-    tie_nets = {words[0] for cell, _, pins in reference.instances if cell.startswith("sg13g2_tie")
-                for words in pins.values() if words}
-    tied_flops = {name for cell, name, pins in reference.instances
-                  if FLOP.match(cell) and pins.get("CLK") and pins["CLK"][0] in tie_nets}
-    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)} - tied_flops
-    if tied_flops:
-        print(f"capture setup: {len(tied_flops)} reference flops with a tied clock left out")
+    joined = join_spare_clocks(reference, spare_clock_sources(netlist, directions))
+    print(f"capture setup: {joined} spare flip-flops of the reference on their clocks in the netlist")
+    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)}
 
     ordered = [(chain, position + 1, name, inverted)
                for chain, chain_registers in view.items()

@@ -14,7 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from capture_setup import (CLOCK_GATE, CLOCK_PASS, FLOP, LATCH, SRAM, TIE, Netlist, escaped,  # noqa: E402
-                           read_pin_directions)
+                           join_spare_clocks, read_pin_directions, spare_clock_sources)
 
 # Ports as the capture bench holds them in the capture cycle
 HELD_PORTS = {"scan_mode": 1, "scan_en": 0, "clk_wb": 0, "clk_nb": 0, "hclk": 0,
@@ -402,14 +402,16 @@ def main():
     with open(args.registers) as handle:
         index_of = {row["instance"]: int(row["index"]) for row in csv.DictReader(handle)}
     netlist = Netlist(args.reference)
-    cone = Cone(netlist, read_functions(args.liberty), read_pin_directions(args.models)[0])
+    tested = Netlist(args.netlist)
+    directions = read_pin_directions(args.models)[0]
+    join_spare_clocks(netlist, spare_clock_sources(tested, directions))
+    cone = Cone(netlist, read_functions(args.liberty), directions)
     enables = {label: cone.variable(cone.enable_net(instance)) for label, instance in gates.items()}
     for label, instance in gates.items():
         cone.add(cone.enable_net(instance))
     # Plain registers of the netlist under test are spare flip-flops that a
     # metal-only change took (the block specification, 8.4): no chain loads
     # them, so the bench leaves them out of the held bits
-    tested = Netlist(args.netlist)
     plain = {name for cell, name, _ in tested.instances if re.match(r"^sg13g2_df", cell)}
     behind = behind_gates(netlist, gates)
     for label, names in behind.items():
