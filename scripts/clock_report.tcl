@@ -96,25 +96,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Sinks
 # =============================================================================
 
-# Every register clock pin, lockup latches included, and the clock pin of
-# every port of every SRAM. The BIST clock pins are tied off and are no sinks,
-# and so are the spare flip-flops' clock pins, which a tie cell holds until a
-# metal change joins them to a tree (the block specification, section 8.4).
-set sinks {}
-set tied_clocks 0
-foreach pin [all_registers -clock_pins] {
-    set tied 0
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-        if {[string match sg13g2_tie* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} {
-            set tied 1
-        }
-    }
-    if {$tied} {
-        incr tied_clocks
-    } else {
-        lappend sinks $pin
-    }
-}
+# Every register clock pin, lockup latches and spare flip-flops included,
+# and the clock pin of every port of every SRAM. The BIST clock pins are
+# tied off and are no sinks. A register clock pin that no clock reaches,
+# such as a tied one, counts below as a sink without a measured clock.
+set sinks [all_registers -clock_pins]
 set register_pins [llength $sinks]
 foreach inst [get_cells *] {
     if {![get_property $inst is_memory]} continue
@@ -253,7 +239,7 @@ set failures {}
 set worst_insertion 0.0
 set worst_skew 0.0
 puts ""
-puts "clock report: mode $mode, [llength $sinks] sinks ($memory_pins SRAM clock pins), $unclocked without a measured clock, $tied_clocks clock pins tied"
+puts "clock report: mode $mode, [llength $sinks] sinks ($memory_pins SRAM clock pins), $unclocked without a measured clock"
 puts [format "%-14s %-36s %6s %8s %8s %8s  %s" clock root sinks min_ns max_ns skew_ns latest]
 foreach domain [lsort [array names count]] {
     lassign $domain clock root
