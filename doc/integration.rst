@@ -313,7 +313,7 @@ held low the rate mux's own gates (sg13g2_lgcp_1, which have no test enable) pas
 nothing.
 
 A load or unload takes as many scan_clk cycles as the longest chain has
-registers. The shift mode's constraints count from the mean arrival of scan_clk
+registers. The chains hold the same number of registers, give or take one. The shift mode's constraints count from the mean arrival of scan_clk
 at the registers. Every input, scan_in and scan_en included, may change from a
 rising edge until 10 ns after it, and every output, scan_out included, is valid
 from 10 ns before the next rising edge until that edge. scan_en is timed on
@@ -323,12 +323,13 @@ applies new bits after each falling edge and reads scan_out before the next
 one, which checks the order but not this timing.
 
 Chain 0 begins with the rate-mux flops of clk_nb and then those of clk_wb, each
-group on a clock tree of its own behind its test mux. A lockup latch
-(sg13g2_dllrq_1, RESET_B tied high) follows each group. It is transparent while
-the clock of the register in front of it is low, so its output changes half a
-cycle after that register's edge and the next tree takes the bit whatever the
-skew between the trees. The latches add no shift cycle and appear in the view
-with kind lockup.
+group on a clock tree of its own behind its test mux. The hclk registers fill
+one chain, which starts with the core registers nearest to them. A lockup latch
+(sg13g2_dllrq_1, RESET_B tied high) follows each group that another clock tree
+takes over from. It is transparent while the clock of the register in front of
+it is low, so its output changes half a cycle after that register's edge and the
+next tree takes the bit whatever the skew between the trees. The latches add no
+shift cycle and appear in the view with kind lockup.
 
 Every sg13g2_slgcp_1 clock gate takes its test enable (SCE) from scan_en through
 the buffers and inverter pairs of scan_en's tree, so every gated clock runs
@@ -474,12 +475,13 @@ is the released product, and the views of section 1 are the change's. The
 change's sign-off compares its layout with the base's and holds it to no cell
 moved or resized, so the base's floorplan, pins and grid still hold for it.
 
-The 28 spare flip-flops are not in the scan chains, and a flip-flop that a
-change takes stays out of them too, so scan_chains.csv and the chain lengths
-stay those of the base. The scan test does not load or unload the registers
-that a change adds, and observes them in capture only where scan registers
-capture their outputs. In release 1.5 these are CLIPPED and the register that
-holds the clamp condition of the word on tx_env.
+From REVISION.BASE = 2 on, the 28 spare flip-flops are scan registers in the
+chains, clocked like the registers near them. A change that takes one keeps
+it on its chain, so scan_chains.csv keeps the base's lengths, and shift loads
+and unloads the register that the change adds. On the base of release 1.5
+the spare flip-flops had tied clocks and stayed out of the chains, and the
+scan test did not load or unload CLIPPED or the register that holds the clamp
+condition of the word on tx_env.
 
 The spares of the base, and those left after the metal-only change of release
 1.5, are listed below by kind.

@@ -1035,8 +1035,8 @@ sg13g2_xor2_1          1           28          inputs tied low, output unread
 sg13g2_mux2_1          1           28          inputs tied low, output unread
 sg13g2_buf_4           1           28          input tied low, output unread
 sg13g2_dlygate4sd3_1   1           28          input tied low, output unread
-sg13g2_dfrbp_1         1           28          clock and data tied low, reset tied high,
-                                               outputs unread
+sg13g2_dfrbp_1         1           28          data tied low, reset tied high, clock and
+                                               scan pins joined by the layout (below)
 sg13g2_tielo           4           112         at most 8 loads each
 sg13g2_tiehi           1           28          the flip-flop's reset
 total                  21          588
@@ -1061,27 +1061,43 @@ eight loads (the kit's fanout limit), and one sg13g2_tiehi holds the
 flip-flop's reset high. The spares are kept through synthesis. Before global
 placement the layout sets every spare except the flip-flop, the cells of the
 METAL pairs and every tie net dont_touch, so that no repair buffers a tie net
-or resizes or removes a spare. The flip-flop is left free, with all of its
-inputs on held tie nets.
+or resizes or removes a spare. The flip-flop is left free, because the
+database takes no new connection on a held cell, and the tree builder and the
+repairs must join its clock and scan pins. Its data and reset stay on held tie
+nets, and the placement and tree stages stop if a spare flip-flop is no longer
+an sg13g2_sdfrbp_1 on its tie cells.
 
-The spare flip-flop's clock pin is tied low like its data. It loads no clock
-tree, draws no clock power and adds nothing to insertion or skew. The
-project's clock script counts no register clock pin that a tie cell drives as
-a sink, and reports how many it left out. A metal-only change that adds a
-register joins the clock pin of the spare flip-flop that it takes to the leaf
-net of the nearest register that the new netlist clocks from the same clock,
-where that leaf has fewer than eight loads. In release 1.4 the register of
-CLIPPED thus joins a leaf of the free core clock, so it is clocked when
-CLEAR_CLIP arrives, and env_clip_q joins a leaf of the live clock (section
-2.7).
+From REVISION.BASE = 2 on, each spare flip-flop is a scan register. The
+layout swaps it for sg13g2_sdfrbp_1 like every other register. Once the groups
+stand on their grid, and before the clock tree is built, its clock pin leaves
+the tie net and joins the clock net of the nearest register, so the tree
+builder takes it as one more sink among that register's. Registers of the rate
+mux and registers on an inverted clock are passed over. Where the nearest
+register sits behind a unit clock gate that already drives eight registers,
+the spare joins the clock of that gate, which the flow places among its
+registers. The stitch then takes each spare into a chain of its clock, like
+any register (the integration notes, section 6), and its output drives the
+next scan input. The chains stay whole whatever a metal-only change later
+does with a spare.
 
-The spare flip-flops are not scan registers and stay out of the eight chains,
-because a tied clock would stop a chain's shift. A flip-flop that a change
-takes stays out of the chains too, so shift and the chains' lengths are those
-of the base. This is a limit of the scan test. Such a register is never loaded
-or unloaded by shift, and its logic is observed in capture only where other
-registers capture its output. In release 1.4 this applies to env_clip_q and
-CLIPPED.
+A spare flip-flop is never reset, so its output is unknown from power-up
+until its first clock edge and 0 after it. It reaches only the next register's
+scan input, which scan_en holds unselected outside shift, so no output of the
+block depends on it.
+
+A metal-only change that takes a spare flip-flop cuts its data pin from the
+tie net and joins it to the new logic, and joins its reset to the new
+register's reset where that has one. Its clock pin stays on its leaf where the
+new register's clock is the one the spare already has, and otherwise moves to
+the leaf net of the nearest register of the needed clock, where that leaf has
+fewer than eight loads. Its scan input, scan enable and output stay on the
+chain, so the chain keeps its registers and its length, and the new register
+is loaded and unloaded by shift. A moved clock pin can change the hold of the
+chain's next link, so the change's shift is simulated again with its own
+timing. In release 1.4 the register of CLIPPED joined a leaf of the free core
+clock and env_clip_q a leaf of the live clock (section 2.7), both on the base
+of REVISION.BASE = 1, whose spare flip-flops had tied clocks and stayed out of
+the chains.
 
 Each of the eight METAL bits of REVISION (the interface specification, local
 registers) comes from a pair of tie cells, one sg13g2_tiehi and one
