@@ -129,9 +129,12 @@ endef
 
 RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
-check-reset: $(RESET_NETLIST)
+# The stitched netlist has the spare flip-flops on their clocks and chains,
+# with outputs unknown until their first edge, where synthesis ties them.
+check-reset: $(RESET_NETLIST) $(SCAN_NETLIST)
 	$(call reset_run,rtl,$(CHECK_RTL))
 	$(call reset_run,netlist,$(RESET_NETLIST))
+	$(call reset_run,stitched,$(SCAN_NETLIST))
 
 # The RTL alone, with no synthesis before it
 check-reset-rtl:
