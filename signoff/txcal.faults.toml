@@ -13,6 +13,13 @@ command = "make check-floorplan-def CHECK_DEF=build/txcal/7_eco.def"
 says    = "8 METAL tie pairs, 1 not abutting"
 needs   = ["build/txcal/7_eco.def"]
 
+[[fault]]
+name    = "spare_clock_tied"
+build   = "python3 tests/faults/tie_spare_clock.py build/txcal/7_eco.def"
+command = "make check-floorplan-def CHECK_DEF=build/txcal/7_eco.def"
+says    = "1 with a tied or lone clock"
+needs   = ["build/txcal/7_eco.def"]
+
 # ----------------------------------------------------------------------------- clock tree
 # The detour stands for a leaf branch routed 1 mm around a blockage, with the
 # flow's clock wire resistance and capacitance, so the limits stay as the
