@@ -1108,11 +1108,18 @@ other cell's output is unread. A metal-only change sets or clears a bit by
 moving its loads to the other cell of its pair. On the base every bit comes
 from its tielo.
 
-The spares draw leakage only. On the base layout the 588 spare cells draw
-0.081 uW and the METAL pairs 0.001 uW, in sign-off's power at the typical
-corner (run 25). Idle in wideband, the base draws 1.538 mW (run 25) and
-release 1.4 1.548 mW (run 27). The base's clock insertion is 2.641 ns (section
-8.1).
+On the base of REVISION.BASE = 1 the spares drew leakage only, 0.081 uW for
+the 588 spare cells and 0.001 uW for the METAL pairs in sign-off's power at
+the typical corner (run 25). Idle in wideband, that base drew 1.538 mW (run
+25) and release 1.4 1.548 mW (run 27), and its clock insertion was 2.641 ns
+(section 8.1).
+
+A chained spare flip-flop also draws clock power while its clock runs. By the
+kit's typical Liberty it takes 21 fJ of internal energy a cycle and loads its
+leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
+and buffer, and 81 uW for all 28. In the placement of run 38, 20 of them sit
+behind the calibration gate, 6 behind the live gate and 2 on the free core
+clock, so about 6 uW of it runs in idle. No power run has measured it yet.
 
 8.5 Metal-only change
 ---------------------
