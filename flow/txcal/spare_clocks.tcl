@@ -114,8 +114,13 @@ proc clock_to_join {net} {
 # Joins
 # =============================================================================
 
-# The tie net stays held from repair; its hold is lifted for the one
-# disconnection, which the database refuses on a held net.
+# A spare takes the nearest register whose clock has room, among those up to
+# this much farther than the nearest of all, because ahead of a full unit
+# gate it shares a leaf with no register and often takes a tree buffer of
+# its own. The tie net stays held from repair; its hold is lifted for the
+# one disconnection, which the database refuses on a held net.
+set room_search_um 50.0
+
 set joined 0
 set farthest 0.0
 array unset per_root
@@ -124,14 +129,21 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [centre_of $inst] x y
-    set best NULL
-    set best_distance 0.0
-    foreach candidate $candidates {
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
         lassign $candidate register rx ry
-        set distance [expr {hypot($rx - $x, $ry - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
+        list [expr {hypot($rx - $x, $ry - $y)}] $register
+    }]]
+    lassign [lindex $ranked 0] best_distance best
+    foreach item $ranked {
+        lassign $item distance register
+        if {$distance > $best_distance + $room_search_um * $dbu} {
+            break
+        }
+        set register_net [[$register findITerm CLK] getNet]
+        if {[clock_to_join $register_net] eq $register_net} {
             set best $register
             set best_distance $distance
+            break
         }
     }
     set clock [$inst findITerm CLK]
