@@ -1072,10 +1072,10 @@ layout swaps it for sg13g2_sdfrbp_1 like every other register. Once the groups
 stand on their grid, and before the clock tree is built, its clock pin leaves
 the tie net and joins the clock net of the nearest register, so the tree
 builder takes it as one more sink among that register's. Registers of the rate
-mux and registers on an inverted clock are passed over. Where the nearest
-register sits behind a unit clock gate that already drives eight registers,
-the spare joins the clock of that gate, which the flow places among its
-registers. The stitch then takes each spare into a chain of its clock, like
+mux and registers on an inverted clock are passed over, and so is a unit clock
+gate that already drives eight registers, while another register within 50 um
+of the nearest has room. Where none has, the spare joins the clock of that
+gate, which the flow places among its registers. The stitch then takes each spare into a chain of its clock, like
 any register (the integration notes, section 6), and its output drives the
 next scan input. The chains stay whole whatever a metal-only change later
 does with a spare.
