@@ -1117,9 +1117,10 @@ the typical corner (run 25). Idle in wideband, that base drew 1.538 mW (run
 A chained spare flip-flop also draws clock power while its clock runs. By the
 kit's typical Liberty it takes 21 fJ of internal energy a cycle and loads its
 leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
-and buffer, and 81 uW for all 28. In the placement of run 38, 20 of them sit
-behind the calibration gate, 6 behind the live gate and 2 on the free core
-clock, so about 6 uW of it runs in idle. No power run has measured it yet.
+and buffer, and 81 uW for all 28. In the placement of run 38, 18 of them sit
+behind the calibration gate, 7 behind the live gate and 3 on the
+always-running part of the core tree, only one of these with no gate of its
+own, so about 3 uW of it runs in idle. No power run has measured it yet.
 
 8.5 Metal-only change
 ---------------------
