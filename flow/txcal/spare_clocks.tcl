@@ -5,9 +5,9 @@
 # Runs once the groups stand on their grid and before the stitch, which puts
 # each spare into the chain of the clock that it joins here. The clock nets
 # are still those of the netlist, so the tree builder later takes a spare as
-# one more sink among the registers around it, and no branch runs out to it
-# alone (a layout with every spare on the free core clock read 0.700 ns of
-# skew, run 24).
+# one more sink near the registers around it, where a spare on the free core
+# clock would need a branch of its own across the core (a layout with every
+# spare so read 0.700 ns of skew, run 24).
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
