@@ -6,13 +6,14 @@
 Run 38: spare flip-flops in the scan chains
 ===============================================
 
-Release 1.6 makes each of the 28 spare flip-flops a scan register on a
-chain, so that a metal-only change that takes one keeps its chain whole (the
-block specification, section 8.4). The run built the base of REVISION.BASE 2
-from synthesis to the clock tree with 4 threads, at commit be4d6bb of branch
-h16-spares (later commits change documents only). It was not routed, so every
-timing and clock figure below is the flow's or the clock script's on
-placement estimates at the slow corner, and none is a sign-off figure.
+Release 1.6 makes each of the 28 spare flip-flops a scan register on a chain,
+so that a metal-only change that takes one keeps its chain whole (the block
+specification, section 8.4). The run built the base of REVISION.BASE 2 from
+synthesis to the clock tree with 4 threads, at commit be4d6bb of branch
+h16-spares (later commits change documents and comments only). It was not
+routed, so every timing and clock figure below is the flow's or the clock
+script's on placement estimates at the slow corner, and none is a sign-off
+figure.
 
 1. Change
 =========
