@@ -85,3 +85,23 @@ name    = "clear_wins"
 patch   = "tests/faults/clear_wins.patch"
 command = "make clip-rule THREADS=1"
 says    = "missed: clamp in the cycle of CLEAR_CLIP"
+
+# ----------------------------------------------------------------------------- timing models
+# One hold arc of the built wideband fast model raised by half
+[[fault]]
+name    = "raised_hold_arc"
+build   = "python3 tests/faults/raised_hold_arc.py"
+command = "make views-models"
+says    = "FAIL models: wideband_fast: hold ahb_hready hclk rise"
+needs   = ["build/txcal/views/txcal.v"]
+
+# ----------------------------------------------------------------------------- timing simulation
+# One setup line added to a recorded run, at an answer word of the bridge 3 ns
+# after a core reset. hresetn alone resets that word, so the core reset's entry
+# must leave the line unexplained.
+[[fault]]
+name    = "timing_line_unexplained"
+build   = "python3 tests/faults/unexplained_timing_line.py tests/timing/recorded/typ/gate_reset"
+command = "make timing-sim-rejudge TSIM_RECORD=tests/timing/recorded TSIM_NETLIST=build/txcal/7_eco.v"
+says    = "1 unexplained timing-check lines"
+needs   = ["build/txcal/7_eco.v"]

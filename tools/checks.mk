@@ -566,6 +566,12 @@ TSIM_LIBS_fast := $(call tsim_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # Field of the SDF triplets that each corner reads
 tsim_field = $(if $(filter fast,$(1)),min,max)
 
+# Registers that each reset port clears in the simulated netlist, for the
+# @PORT entries of the explained lines, with scan_mode as the bench holds it
+# $(call reset_clears,NETLIST,SCAN_MODE,OUT)
+reset_clears = python3 tests/timing/reset_clears.py --netlist $(1) --liberty $(firstword $(TSIM_LIBS_typ)) \
+	--reset core_rst_n --reset hresetn --hold scan_mode=$(2) --out $(3)
+
 # Inputs change at the corner's own end of their budgets (port_budgets.py),
 # or at the end that a run names with +port_inputs=min or max.
 # $(call tsim_ports,CORNER,PLUSARGS)
@@ -598,11 +604,12 @@ define timing_sim
 	    $$(cat $(abspath $(SDF_DIR))/$(1).latency $$ports ../monitor) $$plusargs > sim.log 2>&1; \
 	status=$$?; \
 	echo $$(( $$(date +%s) - start )) > seconds; \
+	echo $$status > status; \
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope $$bench.dut \
 	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$3 }' $(abspath $(TSIM_RUNS))) \
-	    > verdict.txt; \
+	    --clears ../../clears.txt > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	head -1 verdict.txt
 endef
@@ -619,6 +626,7 @@ check-timing-sim:
 	@test -n "$(TSIM_NAMES)" || { echo "check-timing-sim: no run in $(TSIM_RUNS)"; exit 1; }
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(TSIM_DIR) && mkdir -p $(TSIM_DIR)
+	@$(call reset_clears,$(TSIM_NETLIST),0,$(TSIM_DIR)/clears.txt)
 	@$(foreach bench,$(TSIM_BENCHES), \
 	    test -n "$(TSIM_FILES_$(bench))" || { echo "check-timing-sim: no sources for the bench $(bench)"; exit 1; }; \
 	    printf '%s\n' $(abspath $(CHECK_MODELS) $(TSIM_NETLIST) $(TSIM_FILES_$(bench)) tests/timing/clock_monitor.sv) \
@@ -644,6 +652,46 @@ check-timing-sim:
 	    fi; \
 	done; \
 	echo "timing-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Recorded runs judged again with the current explained lines, without
+# simulating: every run folder under TSIM_RECORD that holds a sim.log, with its
+# report.json and status, and facts and monitor in its corner's folder. The
+# netlist must be the one that the runs simulated.
+TSIM_RECORD   ?= $(TSIM_DIR)
+TSIM_REJUDGED ?= $(CHECKS_DIR)/timing_rejudged
+
+.PHONY: timing-sim-rejudge
+
+timing-sim-rejudge:
+	@test -f $(TSIM_NETLIST) || { echo "timing-sim-rejudge: no netlist $(TSIM_NETLIST)"; exit 1; }
+	@rm -rf $(TSIM_REJUDGED) && mkdir -p $(TSIM_REJUDGED)
+	@$(call reset_clears,$(TSIM_NETLIST),0,$(TSIM_REJUDGED)/clears.txt)
+	@passed=0; failed=0; \
+	for log in $(TSIM_RECORD)/*/*/sim.log; do \
+	    test -f $$log || { echo "timing-sim-rejudge: no recorded run in $(TSIM_RECORD)"; exit 1; }; \
+	    run=$$(dirname $$log); name=$$(basename $$run); corner=$$(basename $$(dirname $$run)); \
+	    out=$(TSIM_REJUDGED)/$$corner/$$name; mkdir -p $$out; \
+	    bench=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(TSIM_RUNS)); \
+	    changes=$$(awk -v name=$$name '$$1 == name { print $$3 }' $(TSIM_RUNS)); \
+	    if [ -z "$$bench" ] || [ ! -f $$run/status ]; then \
+	        echo "timing-sim $$corner $$name: FAIL (no entry in $(TSIM_RUNS) or no recorded status)" > $$out/verdict.txt; \
+	    else \
+	        python3 tests/timing/verdict.py --name "$$corner $$name" --corner $$corner --log $$log \
+	            --status $$(cat $$run/status) --report $$run/report.json --explained $(TSIM_EXPLAINED) \
+	            --facts $$run/../facts --monitor $$run/../monitor --scope $$bench.dut --changes $$changes \
+	            --clears $(TSIM_REJUDGED)/clears.txt > $$out/verdict.txt 2>&1; \
+	    fi; \
+	    if grep -q '^timing-sim .*: PASS' $$out/verdict.txt; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); grep -v ' explained ' $$out/verdict.txt; \
+	    fi; \
+	done; \
+	cat $(TSIM_REJUDGED)/*/*/verdict.txt | awk '$$1 == "explained" && $$4 == "line" { \
+	    key = $$5; count[key] += $$2; text[key] = substr($$0, index($$0, "(")) } \
+	    END { for (key in count) printf "  line %3d %7d x %s\n", key, count[key], text[key] }' | sort -n -k2; \
+	echo "timing-sim-rejudge: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
@@ -716,7 +764,7 @@ define shift_sim
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "shift $(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope tb_shift.dut \
-	    --monitor ../monitor --changes 0 > verdict.txt; \
+	    --monitor ../monitor --changes 0 --clears ../../clears.txt > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	grep -E '^(shift:|SHIFT CHAIN)' sim.log > chains.txt; \
 	head -1 verdict.txt
@@ -735,6 +783,7 @@ check-scan-sdf:
 	done
 	@$(MAKE) --no-print-directory sdf-current
 	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
+	@$(call reset_clears,$(SHIFT_NETLIST),1,$(SHIFT_DIR)/clears.txt)
 	@DATABASE=$(SHIFT_DATABASE) VIEW_CSV=$(SHIFT_DIR)/scan_chains.csv timeout 600 \
 	    laypnr -exit tests/scan/chain_view.tcl > $(SHIFT_DIR)/view.log 2>&1 || { tail -20 $(SHIFT_DIR)/view.log; exit 1; }
 	@tclsh tests/scan/chains.tcl $(SHIFT_NETLIST) $(SHIFT_DIR)/chains.hex > $(SHIFT_DIR)/chains.log 2>&1 \
