@@ -4,21 +4,22 @@
 //
 // The block specification, section 8.4, gives the plan: the kinds and counts,
 // the pitch at which the layout places the groups, their reach and their
-// cost. Every input is tied low through tie cells of at most eight loads
-// each, and every output is left unread; the flip-flop's reset is tied
-// high. A metal-only change takes a spare by cutting its inputs from the
+// cost. Every input but the flip-flop's clock is tied low through tie cells
+// of at most eight loads each, and every output is left unread; the
+// flip-flop's reset is tied high. A metal-only change takes a spare by cutting its inputs from the
 // tie net and joining them, and its output, to the logic.
 //
-// The flip-flop's clock pin is tied here only as a place holder. The layout
-// swaps the flip-flop for its scan twin like every register, moves its clock
-// pin to the clock net of the nearest register before the clock tree is
-// built and stitches it into the chain of that clock, so its data pin alone
-// stays on the tie net. Once a change has taken it, the RTL of that change
-// drops it here (FLOP = 0), since the register it became stands in that
-// change's own RTL.
+// The flip-flop runs on clk, which the top level gives from the free core
+// clock, so the tree reaches it from the synthesized netlist on. The layout
+// swaps it for its scan twin like every register and stitches it into a
+// chain of that clock, and only its data pin stays on the tie net. Once a
+// change has taken it, the RTL of that change drops it here (FLOP = 0), since
+// the register it became stands in that change's own RTL.
 
 module spare_group #(
     parameter FLOP = 1
+) (
+    input wire clk
 );
 
     wire [3:0] low;
@@ -53,8 +54,8 @@ module spare_group #(
     (* keep *) sg13g2_a21oi_1 u_a21oi_0 (.A1(low[2]), .A2(low[2]), .B1(low[2]), .Y(open_out[10]));
     (* keep *) sg13g2_o21ai_1 u_o21ai_0 (.A1(low[2]), .A2(low[2]), .B1(low[2]), .Y(open_out[11]));
 
-    // low[3]: six inputs and the flip-flop's clock and data; the delay cell
-    // is the one that hold repair uses
+    // low[3]: six inputs and the flip-flop's data; the delay cell is the one
+    // that hold repair uses
     (* keep *) sg13g2_xor2_1       u_xor2_0 (.A(low[3]), .B(low[3]), .X(open_out[12]));
     (* keep *) sg13g2_mux2_1       u_mux2_0 (.A0(low[3]), .A1(low[3]), .S(low[3]), .X(open_out[13]));
     (* keep *) sg13g2_dlygate4sd3_1 u_dly_0 (.A(low[3]), .X(open_out[14]));
@@ -62,7 +63,7 @@ module spare_group #(
     generate
         if (FLOP) begin : g_ff
             (* keep *) sg13g2_dfrbp_1 u_ff (
-                .CLK     (low[3]),
+                .CLK     (clk),
                 .D       (low[3]),
                 .RESET_B (high),
                 .Q       (open_q),

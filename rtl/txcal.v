@@ -801,8 +801,11 @@ module txcal #(
 
     // Groups of spare cells for metal-only changes (the block specification,
     // section 8.4). The layout places group k in column k % 7 and row k / 7
-    // of a grid over the core. A bit of SPARE_FLOPS_TAKEN marks a group whose
-    // flip-flop a metal-only change has made into a register of its own.
+    // of a grid over the core. Every spare flip-flop runs on the free core
+    // clock, the clock of CLIPPED, and a change that needs another clock for
+    // one moves its clock pin in metal. A bit of SPARE_FLOPS_TAKEN marks a
+    // group whose flip-flop a metal-only change has made into a register of
+    // its own.
     localparam SPARE_GROUPS = 28;
     localparam [SPARE_GROUPS-1:0] SPARE_FLOPS_TAKEN = 28'd0;
 
@@ -811,7 +814,9 @@ module txcal #(
         for (s = 0; s < SPARE_GROUPS; s = s + 1) begin : g_spare
             spare_group #(
                 .FLOP (!SPARE_FLOPS_TAKEN[s])
-            ) u_group ();
+            ) u_group (
+                .clk (core_clk)
+            );
         end
     endgenerate
 
