@@ -12,10 +12,8 @@ source $flow/txcal/spare_hold.tcl
 hold_spares
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Spare groups onto their grid, and each spare flip-flop onto the clock of
-# the nearest register, before the chains are stitched by location
+# Spare groups onto their grid before the chains are stitched by location
 source $flow/txcal/spares.tcl
-source $flow/txcal/spare_clocks.tcl
 
 # Chains by location, once every register has its place
 source $flow/scan/stitch.tcl

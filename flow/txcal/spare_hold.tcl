@@ -36,12 +36,37 @@ proc hold_spares {} {
     puts "spares: [llength $held_cells] cells and [llength $held_nets] tie nets held from repair"
 }
 
+# First cell behind a clock pin that is no buffer, or the port
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return undriven
+}
+
 # The spare flip-flops are left free: the database refuses any new
 # connection on a held cell, which would stop the tree builder at their
 # clock pins and keep buffers off their chain links (the input buffer of a
 # chain that starts on a spare was refused so). Their data and reset pins
 # sit on held tie nets, and no repair removes a register, so each stage
-# stops if one has been resized or cut from its ties.
+# stops if one has been resized, cut from its ties or moved off the core
+# clock that synthesis gave it, which reaches it through buffers alone.
 proc check_spare_flops {} {
     set flops 0
     set faults {}
@@ -68,9 +93,13 @@ proc check_spare_flops {} {
                 lappend faults "[$inst getName]/$pin is not on its $tie"
             }
         }
+        set source [clock_source [$inst findITerm CLK]]
+        if {$source ne $::root_mux} {
+            lappend faults "[$inst getName]/CLK comes from $source, not $::root_mux"
+        }
     }
     if {[llength $faults]} {
         error "spares: [join $faults {; }]"
     }
-    puts "spares: $flops spare flip-flops are sg13g2_sdfrbp_1 on their tie cells"
+    puts "spares: $flops spare flip-flops are sg13g2_sdfrbp_1 on their tie cells and the core clock"
 }
