@@ -465,8 +465,9 @@ foreach row [$block getRows] {
 verdict spare_reach [expr {$farthest <= $spare_reach}] \
     [format "farthest row point %.1f um from a group (at most %.0f)" $farthest $spare_reach]
 
-# Spare flip-flops: scan flops on a chain, each clocked from a net that
-# other sinks share, with the data pin on a tielo and the reset on a tiehi
+# Spare flip-flops: scan flops on a chain, on the core clock that synthesis
+# gives them (through buffers alone from the core test mux), with the data
+# pin on a tielo and the reset on a tiehi
 proc driver_cell {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -483,6 +484,31 @@ proc driver_cell {iterm} {
     return none
 }
 
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return undriven
+}
+
+set core_clock_root [setting root_mux]
+
 set loose 0
 set spare_flops 0
 foreach k [array names group_cells] {
@@ -496,12 +522,9 @@ foreach k [array names group_cells] {
         if {[$inst findITerm SCE] eq "NULL"} {
             lappend problems "no scan input"
         }
-        set clock_driver [driver_cell $clock]
-        if {$clock_driver eq "none" || [string match sg13g2_tie* $clock_driver]} {
-            lappend problems "clock from $clock_driver"
-        } elseif {[llength [lsearch -all -not -exact [lmap iterm [[$clock getNet] getITerms] {
-                      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] $inst]] == 0} {
-            lappend problems "no other sink on its clock"
+        set source [clock_source $clock]
+        if {$source ne $core_clock_root} {
+            lappend problems "clock from $source"
         }
         if {[driver_cell [$inst findITerm D]] ne "sg13g2_tielo"} {
             lappend problems "data not on a tielo"
@@ -518,7 +541,7 @@ foreach k [array names group_cells] {
     }
 }
 verdict spare_flops [expr {$spare_flops > 0 && $loose == 0 && $chained_spares == $spare_flops}] \
-    "$spare_flops spare flip-flops, $chained_spares on the chains, $loose with a tied or lone clock, no scan input or loose ties"
+    "$spare_flops spare flip-flops, $chained_spares on the chains, $loose off the core clock, their scan input or their ties"
 
 # METAL tie pairs abut on one row
 set pairs 0

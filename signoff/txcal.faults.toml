@@ -17,7 +17,7 @@ needs   = ["build/txcal/7_eco.def"]
 name    = "spare_clock_tied"
 build   = "python3 tests/faults/tie_spare_clock.py build/txcal/7_eco.def"
 command = "make check-floorplan-def CHECK_DEF=build/txcal/7_eco.def"
-says    = "1 with a tied or lone clock"
+says    = "1 off the core clock"
 needs   = ["build/txcal/7_eco.def"]
 
 # ----------------------------------------------------------------------------- clock tree
