@@ -98,16 +98,13 @@ class Netlist:
                 name = plain_name(name)
                 for bit in bits:
                     self.ports[name if bit is None else f"{name}[{bit}]"] = kind
-        self.bodies = {}
-        for match in re.finditer(
+        for cell, name, body in re.findall(
                 r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", self.text, re.M | re.S):
-            cell, name, body = match.groups()
             if cell in KEYWORDS:
                 continue
             pins = {pin: net_words(expression)
                     for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
             self.instances.append((cell, plain_name(name), pins))
-            self.bodies[plain_name(name)] = match.span(3)
         if not self.instances:
             fail(f"no cells in {self.path}")
 
@@ -117,10 +114,8 @@ class Netlist:
 # =============================================================================
 
 def spare_clock_sources(netlist, directions):
-    """Clock source of each spare flip-flop of the netlist under test: the
-    first cell behind its clock pin that is no buffer, with its pin, or a
-    port. The layout joins each spare to the clock of a register near it, so
-    the netlist before scan insertion holds it with a tied clock."""
+    """Clock source of each spare flip-flop: the first cell behind its clock
+    pin that is no buffer, with its pin, or a port"""
     driver = {}
     for index, (cell, _, pins) in enumerate(netlist.instances):
         for pin, nets in pins.items():
@@ -138,11 +133,11 @@ def spare_clock_sources(netlist, directions):
                 sources[name] = (None, net)
                 break
             if net not in driver:
-                fail(f"the clock of spare flip-flop {name} is undriven")
+                fail(f"the clock of spare flip-flop {name} is undriven in {netlist.path}")
             index, pin = driver[net]
             source_cell, source_name, source_pins = netlist.instances[index]
             if TIE.match(source_cell):
-                fail(f"spare flip-flop {name} has a tied clock")
+                fail(f"spare flip-flop {name} has a tied clock in {netlist.path}")
             if CLOCK_PASS.match(source_cell):
                 inverted ^= source_cell.startswith("sg13g2_inv")
                 net = source_pins["A"][0]
@@ -150,43 +145,21 @@ def spare_clock_sources(netlist, directions):
             sources[name] = (source_name, pin)
             break
         if inverted or name not in sources:
-            fail(f"no clock source without inversion behind spare flip-flop {name}")
+            fail(f"no clock source without inversion behind spare flip-flop {name} in {netlist.path}")
     return sources
 
 
-def join_spare_clocks(reference, sources):
-    """The reference's spare flip-flops on the nets that the sources drive
-    there, in its text and its instances"""
-    index_of = {name: index for index, (_, name, _) in enumerate(reference.instances)}
-    edits = []
-    for spare, (source, pin) in sorted(sources.items()):
-        if spare not in index_of:
+def check_spare_clocks(netlist, reference, directions):
+    """Each spare flip-flop under test keeps the clock that synthesis gave it"""
+    tested = spare_clock_sources(netlist, directions)
+    synthesized = spare_clock_sources(reference, directions)
+    for spare, source in sorted(tested.items()):
+        if spare not in synthesized:
             fail(f"no spare flip-flop {spare} in the reference")
-        if source is None:
-            expression = pin
-        else:
-            if source not in reference.bodies:
-                fail(f"no clock source {source} of {spare} in the reference")
-            start, end = reference.bodies[source]
-            found = re.search(rf"\.{pin}\s*\(([^()]*)\)", reference.text[start:end])
-            if not found:
-                fail(f"{source} has no pin {pin} in the reference")
-            expression = found.group(1).strip()
-            if expression.startswith("\\"):
-                expression += " "
-        start, end = reference.bodies[spare]
-        found = re.search(r"\.CLK\s*\(([^()]*)\)", reference.text[start:end])
-        if not found:
-            fail(f"spare flip-flop {spare} has no clock pin in the reference")
-        edits.append((start + found.start(1), start + found.end(1), expression))
-        cell, name, pins = reference.instances[index_of[spare]]
-        pins["CLK"] = net_words(expression)
-    text = reference.text
-    for start, end, expression in sorted(edits, reverse=True):
-        text = text[:start] + expression + text[end:]
-    reference.text = text
-    reference.bodies = None
-    return len(edits)
+        if source != synthesized[spare]:
+            fail(f"spare flip-flop {spare} is clocked from {'/'.join(filter(None, source))}, "
+                 f"in the reference from {'/'.join(filter(None, synthesized[spare]))}")
+    return len(tested)
 
 
 # =============================================================================
@@ -465,8 +438,7 @@ def write_reference(reference, source_path, out_path, directions, widths):
     with open(out_path, "w") as handle:
         handle.write(f"// Written by tests/scan/capture_setup.py from {source_path}.\n")
         handle.write("// Module renamed, flops replaced by plain models whose state can be set,\n")
-        handle.write("// SRAMs by models whose outputs are unknown, spare flip-flops clocked\n")
-        handle.write("// as in the netlist under test.\n\n")
+        handle.write("// SRAMs by models whose outputs are unknown.\n\n")
         handle.write("`timescale 1ns/1ps\n\n")
         for cell in sorted(used & set(PLAIN_FLOPS)):
             handle.write(plain_flop_model(cell, PLAIN_FLOPS[cell]))
@@ -548,8 +520,8 @@ def main():
 
     cones = Cones(netlist, directions)
     registers = classify(netlist, cones)
-    joined = join_spare_clocks(reference, spare_clock_sources(netlist, directions))
-    print(f"capture setup: {joined} spare flip-flops of the reference on their clocks in the netlist")
+    spares = check_spare_clocks(netlist, reference, directions)
+    print(f"capture setup: {spares} spare flip-flops on the clocks that synthesis gave them")
     reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)}
 
     ordered = [(chain, position + 1, name, inverted)

@@ -14,7 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from capture_setup import (CLOCK_GATE, CLOCK_PASS, FLOP, LATCH, SRAM, TIE, Netlist, escaped,  # noqa: E402
-                           join_spare_clocks, read_pin_directions, spare_clock_sources)
+                           read_pin_directions)
 
 # Ports as the capture bench holds them in the capture cycle
 HELD_PORTS = {"scan_mode": 1, "scan_en": 0, "clk_wb": 0, "clk_nb": 0, "hclk": 0,
@@ -404,7 +404,6 @@ def main():
     netlist = Netlist(args.reference)
     tested = Netlist(args.netlist)
     directions = read_pin_directions(args.models)[0]
-    join_spare_clocks(netlist, spare_clock_sources(tested, directions))
     cone = Cone(netlist, read_functions(args.liberty), directions)
     enables = {label: cone.variable(cone.enable_net(instance)) for label, instance in gates.items()}
     for label, instance in gates.items():
