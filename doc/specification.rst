@@ -1042,8 +1042,8 @@ sg13g2_xor2_1          1           28          inputs tied low, output unread
 sg13g2_mux2_1          1           28          inputs tied low, output unread
 sg13g2_buf_4           1           28          input tied low, output unread
 sg13g2_dlygate4sd3_1   1           28          input tied low, output unread
-sg13g2_dfrbp_1         1           28          data tied low, reset tied high, clock and
-                                               scan pins joined by the layout (below)
+sg13g2_dfrbp_1         1           28          data tied low, reset tied high, clock on
+                                               core_clk, scan pins joined by the layout
 sg13g2_tielo           4           112         at most 8 loads each
 sg13g2_tiehi           1           28          the flip-flop's reset
 total                  21          588
@@ -1072,20 +1072,18 @@ or resizes or removes a spare. The flip-flop is left free, because the
 database takes no new connection on a held cell, and the tree builder and the
 repairs must join its clock and scan pins. Its data and reset stay on held tie
 nets, and the placement and tree stages stop if a spare flip-flop is no longer
-an sg13g2_sdfrbp_1 on its tie cells.
+an sg13g2_sdfrbp_1 on its tie cells, or if its clock reaches it from anything
+but the core test mux through buffers.
 
-From REVISION.BASE = 2 on, each spare flip-flop is a scan register. The
-layout swaps it for sg13g2_sdfrbp_1 like every other register. Once the groups
-stand on their grid, and before the clock tree is built, its clock pin leaves
-the tie net and joins the clock net of the nearest register, so the tree
-builder takes it as one more sink among that register's. Registers of the rate
-mux and registers on an inverted clock are passed over, and so is a unit clock
-gate that already drives eight registers, while another register within 50 um
-of the nearest has room. Where none has, the spare joins the clock of that
-gate, which the flow places among its registers. The stitch then takes each spare into a chain of its clock, like
-any register (the integration notes, section 6), and its output drives the
-next scan input. The chains stay whole whatever a metal-only change later
-does with a spare.
+From REVISION.BASE = 2 on, each spare flip-flop is a scan register on the
+free core clock, core_clk, which also clocks CLIPPED. The RTL gives it that
+clock, so the RTL, the synthesized netlist and the layout hold the same clock
+for it. The layout swaps it for sg13g2_sdfrbp_1 like every other register, and
+the tree builder takes it as a sink of the always-running part of the core
+tree. The stitch then takes each spare into a core chain, like any register
+(the integration notes, section 6), and its output drives the next scan
+input. The chains stay whole whatever a metal-only change later does with a
+spare.
 
 A spare flip-flop is never reset, so its output is unknown from power-up
 until its first clock edge and 0 after it. It reaches only the next register's
@@ -1095,9 +1093,9 @@ block depends on it.
 A metal-only change that takes a spare flip-flop cuts its data pin from the
 tie net and joins it to the new logic, and joins its reset to the new
 register's reset where that has one. Its clock pin stays on its leaf where the
-new register's clock is the one the spare already has, and otherwise moves to
-the leaf net of the nearest register of the needed clock, where that leaf has
-fewer than eight loads. Its scan input, scan enable and output stay on the
+new register runs on the free core clock, and otherwise moves to the leaf net
+of the nearest register of the needed clock, where that leaf has fewer than
+eight loads. Its scan input, scan enable and output stay on the
 chain, so the chain keeps its registers and its length, and the new register
 is loaded and unloaded by shift. A moved clock pin can change the hold of the
 chain's next link, so the change's shift is simulated again with its own
@@ -1124,10 +1122,10 @@ the typical corner (run 25). Idle in wideband, that base drew 1.538 mW (run
 A chained spare flip-flop also draws clock power while its clock runs. By the
 kit's typical Liberty it takes 21 fJ of internal energy a cycle and loads its
 leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
-and buffer, and 81 uW for all 28. In the placement of run 38, 18 of them sit
-behind the calibration gate, 7 behind the live gate and 3 on the
-always-running part of the core tree, only one of these with no gate of its
-own, so about 3 uW of it runs in idle. No power run has measured it yet.
+and buffer, and 81 uW for all 28. No gate stands in front of any of them, so
+all of it runs in idle as well. At the tree stage of run 38 (build B), 15 of
+the 28 have a leaf buffer of their own, whose power adds to this. No power run
+has measured it yet.
 
 8.5 Metal-only change
 ---------------------
