@@ -480,12 +480,12 @@ change's sign-off compares its layout with the base's and holds it to no cell
 moved or resized, so the base's floorplan, pins and grid still hold for it.
 
 From REVISION.BASE = 2 on, the 28 spare flip-flops are scan registers in the
-chains, clocked like the registers near them. A change that takes one keeps
-it on its chain, so scan_chains.csv keeps the base's lengths, and shift loads
-and unloads the register that the change adds. On the base of release 1.5
-the spare flip-flops had tied clocks and stayed out of the chains, and the
-scan test did not load or unload CLIPPED or the register that holds the clamp
-condition of the word on tx_env.
+chains, clocked from the free core clock, which the RTL gives them. A change
+that takes one keeps it on its chain, so scan_chains.csv keeps the base's
+lengths, and shift loads and unloads the register that the change adds. On the
+base of release 1.5 the spare flip-flops had tied clocks and stayed out of the
+chains, and the scan test did not load or unload CLIPPED or the register that
+holds the clamp condition of the word on tx_env.
 
 The spares of the base, and those left after the metal-only change of release
 1.5, are listed below by kind.

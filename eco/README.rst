@@ -56,8 +56,8 @@ such change.
 3. Spare flip-flops
 ===================
 
-From release 1.6 each spare flip-flop is a scan flip-flop in a chain, clocked
-like the registers near it. A change that takes one cuts its data pin from
+From release 1.6 each spare flip-flop is a scan flip-flop in a chain, on the
+free core clock (core_clk). A change that takes one cuts its data pin from
 the tie net and joins it to the new logic, and moves its clock pin to a leaf
 of the clock that the new register needs where that differs. Its scan input,
 scan enable and output stay on the chain, so the chain stays whole. Scan
