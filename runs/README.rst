@@ -54,7 +54,7 @@ Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Ar
 33    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 34    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 35    N=9, 1.5    timing sim  n/a        n/a       n/a       n/a       n/a    n/a       causes of the gate_reset lines
-38    N=9, base   3_cts       +0.292 wb  0.000     +0.038    n/a       n/a    560,891   spares in the scan chains
+38    N=9, base   3_cts       +0.834 wb  0.000     +0.049    n/a       n/a    560,824   spares in the scan chains
 ====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -112,6 +112,8 @@ parts.
 Runs 33 and 34 are release 1.5's sign-off of both configurations from a
 clean clone and its release runs; they share one record.
 
-Run 38 takes the base of REVISION.BASE 2, with the spare flip-flops on the
-clocks of their nearest registers and in balanced chains, to the tree stage
-only. Its figures are the flow's on placement estimates.
+Run 38 takes the base of REVISION.BASE 2, with the spare flip-flops in
+balanced chains, to the tree stage only. Its first build joined the spares to
+their nearest registers' clocks in the layout. The second gives them core_clk
+in the RTL, so that the RTL, the synthesized netlist and the layout hold the
+same clock, and the row gives its figures, the flow's on placement estimates.
