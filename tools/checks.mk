@@ -129,8 +129,8 @@ endef
 
 RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
-# The stitched netlist has the spare flip-flops on their clocks and chains,
-# with outputs unknown until their first edge, where synthesis ties them.
+# The stitched netlist as well, where the spare flip-flops, unknown until
+# their first edge, drive the next register's scan input.
 check-reset: $(RESET_NETLIST) $(SCAN_NETLIST)
 	$(call reset_run,rtl,$(CHECK_RTL))
 	$(call reset_run,netlist,$(RESET_NETLIST))
