@@ -200,6 +200,7 @@ make ci (synth place equiv early            equivalent, SIGNOFF PARTIAL with sdc
 check-floorplan)                            constrained and exceptions passed, all rules
                                             pass
 sign-off, --only design                     14 of 14 items passed
+make bench, RTL                             12 runs pass
 stage guard, build B's 2_place and 3_cts    passes
 stage guard, build A's 2_place              stops, spares behind u_cal_gate.u_icg and
                                             unit gates
@@ -232,8 +233,8 @@ netlist and were not run, so it is still open whether they pass, though the
 spares now have the same clock in the RTL, the synthesized netlist and the
 layout. The scan shift with SDF, the capture at the slow and fast corners,
 the timing simulation, the clock script on the routed layout, power and the
-sign-off run all wait for the integrator's layout. The RTL bench and the
-gate-level simulation were not run after the change of spare_group.
+sign-off run all wait for the integrator's layout. The gate-level simulation
+was not run after the change of spare_group.
 
 Insertion at the tree stage is 0.10 ns over the limit in wideband, as in
 build A, and must be judged on the routed layout. The spares' clock power,
