@@ -1047,8 +1047,8 @@ sg13g2_xor2_1          1           28          inputs tied low, output unread
 sg13g2_mux2_1          1           28          inputs tied low, output unread
 sg13g2_buf_4           1           28          input tied low, output unread
 sg13g2_dlygate4sd3_1   1           28          input tied low, output unread
-sg13g2_dfrbp_1         1           28          clock and data tied low, reset tied high,
-                                               outputs unread
+sg13g2_dfrbp_1         1           28          data tied low, reset tied high, clock on
+                                               core_clk, scan pins joined by the layout
 sg13g2_tielo           4           112         at most 8 loads each
 sg13g2_tiehi           1           28          the flip-flop's reset
 total                  21          588
@@ -1073,27 +1073,41 @@ eight loads (the kit's fanout limit), and one sg13g2_tiehi holds the
 flip-flop's reset high. The spares are kept through synthesis. Before global
 placement the layout sets every spare except the flip-flop, the cells of the
 METAL pairs and every tie net dont_touch, so that no repair buffers a tie net
-or resizes or removes a spare. The flip-flop is left free, with all of its
-inputs on held tie nets.
+or resizes or removes a spare. The flip-flop is left free, because the
+database takes no new connection on a held cell, and the tree builder and the
+repairs must join its clock and scan pins. Its data and reset stay on held tie
+nets, and the placement and tree stages stop if a spare flip-flop is no longer
+an sg13g2_sdfrbp_1 on its tie cells, or if its clock reaches it from anything
+but the core test mux through buffers.
 
-The spare flip-flop's clock pin is tied low like its data. It loads no clock
-tree, draws no clock power and adds nothing to insertion or skew. The
-project's clock script counts no register clock pin that a tie cell drives as
-a sink, and reports how many it left out. A metal-only change that adds a
-register joins the clock pin of the spare flip-flop that it takes to the leaf
-net of the nearest register that the new netlist clocks from the same clock,
-where that leaf has fewer than eight loads. In release 1.4 the register of
-CLIPPED thus joins a leaf of the free core clock, so it is clocked when
-CLEAR_CLIP arrives, and env_clip_q joins a leaf of the live clock (section
-2.7).
+From REVISION.BASE = 2 on, each spare flip-flop is a scan register on the
+free core clock, core_clk, which also clocks CLIPPED. The RTL gives it that
+clock, so the RTL, the synthesized netlist and the layout hold the same clock
+for it. The layout swaps it for sg13g2_sdfrbp_1 like every other register, and
+the tree builder takes it as a sink of the always-running part of the core
+tree. The stitch then takes each spare into a core chain, like any register
+(the integration notes, section 6), and its output drives the next scan
+input. The chains stay whole whatever a metal-only change later does with a
+spare.
 
-The spare flip-flops are not scan registers and stay out of the eight chains,
-because a tied clock would stop a chain's shift. A flip-flop that a change
-takes stays out of the chains too, so shift and the chains' lengths are those
-of the base. This is a limit of the scan test. Such a register is never loaded
-or unloaded by shift, and its logic is observed in capture only where other
-registers capture its output. In release 1.4 this applies to env_clip_q and
-CLIPPED.
+A spare flip-flop is never reset, so its output is unknown from power-up
+until its first clock edge and 0 after it. It reaches only the next register's
+scan input, which scan_en holds unselected outside shift, so no output of the
+block depends on it.
+
+A metal-only change that takes a spare flip-flop cuts its data pin from the
+tie net and joins it to the new logic, and joins its reset to the new
+register's reset where that has one. Its clock pin stays on its leaf where the
+new register runs on the free core clock, and otherwise moves to the leaf net
+of the nearest register of the needed clock, where that leaf has fewer than
+eight loads. Its scan input, scan enable and output stay on the
+chain, so the chain keeps its registers and its length, and the new register
+is loaded and unloaded by shift. A moved clock pin can change the hold of the
+chain's next link, so the change's shift is simulated again with its own
+timing. In release 1.4 the register of CLIPPED joined a leaf of the free core
+clock and env_clip_q a leaf of the live clock (section 2.7), both on the base
+of REVISION.BASE = 1, whose spare flip-flops had tied clocks and stayed out of
+the chains.
 
 Each of the eight METAL bits of REVISION (the interface specification, local
 registers) comes from a pair of tie cells, one sg13g2_tiehi and one
@@ -1104,11 +1118,19 @@ other cell's output is unread. A metal-only change sets or clears a bit by
 moving its loads to the other cell of its pair. On the base every bit comes
 from its tielo.
 
-The spares draw leakage only. On the base layout the 588 spare cells draw
-0.081 uW and the METAL pairs 0.001 uW, in sign-off's power at the typical
-corner (run 25). Idle in wideband, the base draws 1.538 mW (run 25) and
-release 1.4 1.548 mW (run 27). The base's clock insertion is 2.641 ns (section
-8.1).
+On the base of REVISION.BASE = 1 the spares drew leakage only, 0.081 uW for
+the 588 spare cells and 0.001 uW for the METAL pairs in sign-off's power at
+the typical corner (run 25). Idle in wideband, that base drew 1.538 mW (run
+25) and release 1.4 1.548 mW (run 27), and its clock insertion was 2.641 ns
+(section 8.1).
+
+A chained spare flip-flop also draws clock power while its clock runs. By the
+kit's typical Liberty it takes 21 fJ of internal energy a cycle and loads its
+leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
+and buffer, and 81 uW for all 28. No gate stands in front of any of them, so
+all of it runs in idle as well. At the tree stage of run 38 (build B), 15 of
+the 28 have a leaf buffer of their own, whose power adds to this. No power run
+has measured it yet.
 
 8.5 Metal-only change
 ---------------------

@@ -15,47 +15,48 @@ router's final figure in tracks. DRC is the router's count after detailed
 routing. Area is the standard-cell area without fill. Each run that decided
 something has its own record, whose title the last column gives.
 
-====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
-Run   Netlist     Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area      Record
-                                                   (ns)                         (um2)
-====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
-1     N=7, 32.3k  6_finish    -1.593 nb  -1.593    +0.061    111       0      ~537,000  first full layout  
-2     run 1       4_groute    -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       placed clock trunk
-3     N=7, 28.7k  6_finish    -1.854 nb  -1.854    +0.058    n/a       0      537,316   clock-gated netlist 
-4     N=9, 30.4k  6_finish    +0.665 wb  0.000     +0.004    116       0      558,313   nine taps, all modes
-5     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    n/a       0      561,455   first whole sign-off
-6     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   sign-off passes    
-7     N=9, 30.4k  sign-off    +0.752 wb  0.000     +0.057    138       0      561,455   release run        
-8     N=9, 30.4k  4_groute    +0.377 wb  0.000     +0.106    0         n/a    n/a       die 1.5:1, no overflow
-9     run 8       4_groute    +0.337 wb  0.000     +0.107    0         n/a    n/a       clock rule, placed trunk
-10    N=9, 30.3k  sign-off    +0.690 wb  0.000     +0.012    0         0      n/a       new outline (missed)
-11    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   sign-off on the new die
-12    N=9, 30.3k  sign-off    +1.104 wb  0.000     +0.026    0         0      560,563   release 1.0
-13    N=9, 30.3k  7_eco       +1.196 wb  0.000     +0.054    0         0      n/a       power 1: clock sizes
-14    N=9, 30.5k  7_eco       +1.234 wb  0.000     +0.079    0         0      n/a       power 2: register gating
-15    N=9, 30.5k  sign-off    +0.860 wb  0.000     +0.031    0         0      n/a       power 3: twiddle reads
-16    run 15      sign-off    +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of attempt 3
-17    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.1
-18    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
-19    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.2
-20    N=9, 30.6k  sign-off    +0.712 wb  0.000     +0.065    0         0      557,520   release 1.2
-21    N=9, 30.6k  7_eco       +0.772 wb  0.000     +0.100    0         0      n/a       gates near the root
-22    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
-23    N=9, 30.6k  sign-off    +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
-24    N=9, base   7_eco       +0.868 wb  0.000     +0.112    n/a       n/a    n/a       spare base layouts
-25    N=9, base   sign-off    +0.803 wb  0.000     +0.126    n/a       0      565,489   sign-off of the base
-26    N=9, 1.4    9_metal     +0.868 wb  0.000     +0.112    n/a       n/a    n/a       metal-only change
-27    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.4
-28    N=9, 1.4    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   release 1.4
-29    N=9, 1.4    timing sim  n/a        n/a       n/a       n/a       n/a    n/a       shift and typical timing sim
-30    N=9, 1.4    fault sim   n/a        n/a       n/a       n/a       n/a    n/a       sampled fault coverage
-31    N=9, base   equivalence n/a        n/a       n/a       n/a       n/a    n/a       full equivalence
-32    N=9, 1.5    9_metal     +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
-33    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
-34    N=9, 1.5    sign-off    +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
-35    N=9, 1.5    timing sim  n/a        n/a       n/a       n/a       n/a    n/a       causes of the gate_reset lines
-36    N=9, base   7_eco       +0.977 wb  0.000     +0.138    1         0      562,682   clock tree of release 1.6
-====  ==========  ==========  =========  ========  ========  ========  =====  ========  ==========================
+====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
+Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area      Record
+                                                    (ns)                         (um2)
+====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
+1     N=7, 32.3k  6_finish     -1.593 nb  -1.593    +0.061    111       0      ~537,000  first full layout  
+2     run 1       4_groute     -1.536 nb  -18.03    +0.089    n/a       n/a    n/a       placed clock trunk
+3     N=7, 28.7k  6_finish     -1.854 nb  -1.854    +0.058    n/a       0      537,316   clock-gated netlist 
+4     N=9, 30.4k  6_finish     +0.665 wb  0.000     +0.004    116       0      558,313   nine taps, all modes
+5     N=9, 30.4k  sign-off     +0.752 wb  0.000     +0.057    n/a       0      561,455   first whole sign-off
+6     N=9, 30.4k  sign-off     +0.752 wb  0.000     +0.057    138       0      561,455   sign-off passes    
+7     N=9, 30.4k  sign-off     +0.752 wb  0.000     +0.057    138       0      561,455   release run        
+8     N=9, 30.4k  4_groute     +0.377 wb  0.000     +0.106    0         n/a    n/a       die 1.5:1, no overflow
+9     run 8       4_groute     +0.337 wb  0.000     +0.107    0         n/a    n/a       clock rule, placed trunk
+10    N=9, 30.3k  sign-off     +0.690 wb  0.000     +0.012    0         0      n/a       new outline (missed)
+11    N=9, 30.3k  sign-off     +1.104 wb  0.000     +0.026    0         0      560,563   sign-off on the new die
+12    N=9, 30.3k  sign-off     +1.104 wb  0.000     +0.026    0         0      560,563   release 1.0
+13    N=9, 30.3k  7_eco        +1.196 wb  0.000     +0.054    0         0      n/a       power 1: clock sizes
+14    N=9, 30.5k  7_eco        +1.234 wb  0.000     +0.079    0         0      n/a       power 2: register gating
+15    N=9, 30.5k  sign-off     +0.860 wb  0.000     +0.031    0         0      n/a       power 3: twiddle reads
+16    run 15      sign-off     +0.860 wb  0.000     +0.031    0         0      561,098   sign-off of attempt 3
+17    N=9, 30.6k  sign-off     +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.1
+18    N=9, 30.6k  sign-off     +0.712 wb  0.000     +0.065    0         0      557,520   release 1.1
+19    N=9, 30.6k  sign-off     +0.712 wb  0.000     +0.065    0         0      557,520   sign-off of release 1.2
+20    N=9, 30.6k  sign-off     +0.712 wb  0.000     +0.065    0         0      557,520   release 1.2
+21    N=9, 30.6k  7_eco        +0.772 wb  0.000     +0.100    0         0      n/a       gates near the root
+22    N=9, 30.6k  sign-off     +0.782 wb  0.000     +0.115    0         0      562,088   sign-off of release 1.3
+23    N=9, 30.6k  sign-off     +0.782 wb  0.000     +0.115    0         0      562,088   release 1.3
+24    N=9, base   7_eco        +0.868 wb  0.000     +0.112    n/a       n/a    n/a       spare base layouts
+25    N=9, base   sign-off     +0.803 wb  0.000     +0.126    n/a       0      565,489   sign-off of the base
+26    N=9, 1.4    9_metal      +0.868 wb  0.000     +0.112    n/a       n/a    n/a       metal-only change
+27    N=9, 1.4    sign-off     +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.4
+28    N=9, 1.4    sign-off     +0.802 wb  0.000     +0.126    n/a       0      565,489   release 1.4
+29    N=9, 1.4    timing sim   n/a        n/a       n/a       n/a       n/a    n/a       shift and typical timing sim
+30    N=9, 1.4    fault sim    n/a        n/a       n/a       n/a       n/a    n/a       sampled fault coverage
+31    N=9, base   equivalence  n/a        n/a       n/a       n/a       n/a    n/a       full equivalence
+32    N=9, 1.5    9_metal      +0.802 wb  0.000     +0.126    n/a       n/a    n/a       second metal-only change
+33    N=9, 1.5    sign-off     +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
+34    N=9, 1.5    sign-off     +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
+35    N=9, 1.5    timing sim   n/a        n/a       n/a       n/a       n/a    n/a       causes of the gate_reset lines
+36    N=9, base   7_eco        +0.977 wb  0.000     +0.138    1         0      562,682   clock tree of release 1.6
+38    N=9, base   3_cts        +0.834 wb  0.000     +0.049    n/a       n/a    560,824   spares in the scan chains
+====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
 frozen netlist of commit 980c148. Run 9's row is the tree builder with the
@@ -116,3 +117,8 @@ Run 36 is release 1.6's clock tree plan on release 1.5's base netlist and
 placement, built from the tree step. Its row is the flow's own figures after
 the ECO stage, and its record gives the attempts and a run of the sign-off
 command in parts.
+Run 38 takes the base of REVISION.BASE 2, with the spare flip-flops in
+balanced chains, to the tree stage only. Its first build joined the spares to
+their nearest registers' clocks in the layout. The second gives them core_clk
+in the RTL, so that the RTL, the synthesized netlist and the layout hold the
+same clock, and the row gives its figures, the flow's on placement estimates.

@@ -9,6 +9,7 @@ read_stage 1_floorplan
 load_constraints
 
 source $flow/txcal/spare_hold.tcl
+hold_spares
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Spare groups onto their grid before the chains are stitched by location
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+check_spare_flops
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/2_place.$net.grid.rpt
 }

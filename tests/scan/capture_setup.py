@@ -19,6 +19,7 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 PASS_ON = re.compile(r"^sg13g2_(buf_|dlygate)")
+SPARE_FLOP = re.compile(r"^g_spare\[\d+\]\.u_group\.")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 ASYNCHRONOUS_PORTS = {"rate_nb", "core_rst_n", "hresetn"}
 
@@ -106,6 +107,59 @@ class Netlist:
             self.instances.append((cell, plain_name(name), pins))
         if not self.instances:
             fail(f"no cells in {self.path}")
+
+
+# =============================================================================
+# Spare flip-flop clocks
+# =============================================================================
+
+def spare_clock_sources(netlist, directions):
+    """Clock source of each spare flip-flop: the first cell behind its clock
+    pin that is no buffer, with its pin, or a port"""
+    driver = {}
+    for index, (cell, _, pins) in enumerate(netlist.instances):
+        for pin, nets in pins.items():
+            if directions.get(cell, {}).get(pin) == "output":
+                for net in nets:
+                    driver[net] = (index, pin)
+    sources = {}
+    for cell, name, pins in netlist.instances:
+        if not (SPARE_FLOP.match(name) and FLOP.match(cell)):
+            continue
+        net = pins["CLK"][0]
+        inverted = False
+        for _ in range(64):
+            if net in netlist.ports:
+                sources[name] = (None, net)
+                break
+            if net not in driver:
+                fail(f"the clock of spare flip-flop {name} is undriven in {netlist.path}")
+            index, pin = driver[net]
+            source_cell, source_name, source_pins = netlist.instances[index]
+            if TIE.match(source_cell):
+                fail(f"spare flip-flop {name} has a tied clock in {netlist.path}")
+            if CLOCK_PASS.match(source_cell):
+                inverted ^= source_cell.startswith("sg13g2_inv")
+                net = source_pins["A"][0]
+                continue
+            sources[name] = (source_name, pin)
+            break
+        if inverted or name not in sources:
+            fail(f"no clock source without inversion behind spare flip-flop {name} in {netlist.path}")
+    return sources
+
+
+def check_spare_clocks(netlist, reference, directions):
+    """Each spare flip-flop under test keeps the clock that synthesis gave it"""
+    tested = spare_clock_sources(netlist, directions)
+    synthesized = spare_clock_sources(reference, directions)
+    for spare, source in sorted(tested.items()):
+        if spare not in synthesized:
+            fail(f"no spare flip-flop {spare} in the reference")
+        if source != synthesized[spare]:
+            fail(f"spare flip-flop {spare} is clocked from {'/'.join(filter(None, source))}, "
+                 f"in the reference from {'/'.join(filter(None, synthesized[spare]))}")
+    return len(tested)
 
 
 # =============================================================================
@@ -466,16 +520,9 @@ def main():
 
     cones = Cones(netlist, directions)
     registers = classify(netlist, cones)
-    # A flop whose clock pin a tie cell drives is a spare that no metal change
-    # has taken yet (the block specification, section 8.4); it captures
-    # nothing and is on no chain
-    tie_nets = {words[0] for cell, _, pins in reference.instances if cell.startswith("sg13g2_tie")
-                for words in pins.values() if words}
-    tied_flops = {name for cell, name, pins in reference.instances
-                  if FLOP.match(cell) and pins.get("CLK") and pins["CLK"][0] in tie_nets}
-    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)} - tied_flops
-    if tied_flops:
-        print(f"capture setup: {len(tied_flops)} reference flops with a tied clock left out")
+    spares = check_spare_clocks(netlist, reference, directions)
+    print(f"capture setup: {spares} spare flip-flops on the clocks that synthesis gave them")
+    reference_flops = {name for cell, name, _ in reference.instances if FLOP.match(cell)}
 
     ordered = [(chain, position + 1, name, inverted)
                for chain, chain_registers in view.items()
