@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# gate_patterns.py : directed capture states that close the root clock gates
+# gate_patterns.py : directed capture states for the watched clock gates
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -128,8 +128,10 @@ class Cone:
             fail(f"{gate} is a {cell}, no clock gate")
         return pins["GATE"][0]
 
-    def add(self, start):
-        """Clauses for every cell between the net and its registers"""
+    def add(self, start, free_ports=False):
+        """Clauses for every cell between the net and its registers. With
+        free_ports, a functional input is a free variable instead of an
+        error."""
         pending = [start]
         while pending:
             net = pending.pop()
@@ -142,9 +144,10 @@ class Cone:
                 self.clauses.append([value if constant.group(1) == "1" else -value])
                 continue
             if net in self.netlist.ports:
-                if net not in HELD_PORTS:
+                if net in HELD_PORTS:
+                    self.clauses.append([value if HELD_PORTS[net] else -value])
+                elif not free_ports:
                     fail(f"the enable cone reaches the port {net}, which the chains do not set")
-                self.clauses.append([value if HELD_PORTS[net] else -value])
                 continue
             if net not in self.driver:
                 fail(f"the enable cone reaches the undriven net {net}")
@@ -175,8 +178,49 @@ class Cone:
                 self.clauses.append(clause)
             pending.extend(nets)
 
-    def evaluate(self, assignment, net):
+    def support(self, start):
+        """Registers and free ports that reach a net, or None where the cone
+        meets a source that no clause can model"""
+        registers = set()
+        ports = set()
+        seen = set()
+        pending = [start]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.match(r"^\d+'[bB][01]$", net):
+                continue
+            if net in self.netlist.ports:
+                if net not in HELD_PORTS:
+                    ports.add(net)
+                continue
+            if net not in self.driver:
+                return None
+            index, pin = self.driver[net]
+            cell, name, pins = self.netlist.instances[index]
+            if FLOP.match(cell):
+                registers.add(name)
+                continue
+            if TIE.match(cell):
+                continue
+            if SRAM.match(cell) or LATCH.match(cell) or CLOCK_GATE.match(cell):
+                return None
+            inputs, outputs = self.functions.get(cell, ([], {}))
+            if pin not in outputs:
+                return None
+            pending.extend(pins[item][0] for item in inputs if re.search(rf"\b{item}\b", outputs[pin]))
+        return registers, ports
+
+    def state(self, name):
+        if name not in self.registers:
+            self.registers[name] = self.variable(f"register {name}")
+        return self.registers[name]
+
+    def evaluate(self, assignment, net, ports=None):
         """Value of a net for register values by name, by forward simulation"""
+        ports = ports or {}
         memo = {}
 
         def value_of(item):
@@ -186,7 +230,7 @@ class Cone:
             if constant:
                 return int(constant.group(1))
             if item in self.netlist.ports:
-                return HELD_PORTS[item]
+                return HELD_PORTS[item] if item in HELD_PORTS else ports[item]
             index, pin = self.driver[item]
             cell, name, pins = self.netlist.instances[index]
             if FLOP.match(cell):
@@ -367,19 +411,55 @@ def behind_gates(netlist, gates):
 
 
 # =============================================================================
+# Registers that load
+# =============================================================================
+
+def load_search(cone, wanted, names, candidates, chained, number, count, generator):
+    """A state with every gate open in which the data input of one register
+    behind a gate can differ from its loaded value. The targets are spread
+    over the registers behind the gate by name, so that successive patterns
+    select different words. A register whose data cone meets a source that
+    the chains do not set is passed over for the next one."""
+    first = (number * len(candidates)) // count
+    for offset in range(len(candidates)):
+        target = candidates[(first + offset) % len(candidates)]
+        data = cone.netlist.instances[cone.by_name[target]][2].get("D", [None])[0]
+        support = cone.support(data) if data else None
+        if support is None or not support[0] <= chained:
+            continue
+        registers, ports = support
+        cone.add(data, free_ports=True)
+        state = cone.state(target)
+        loads = [[cone.variable(data), state], [-cone.variable(data), -state]]
+        chosen = sorted(set(names) | registers | {target})
+        decisions = [cone.registers[name] for name in chosen] + [cone.variable(port) for port in sorted(ports)]
+        preferred = {variable: 0 if number == 0 else generator.randint(0, 1) for variable in decisions}
+        found = solve(cone.clauses + wanted + loads, decisions, preferred)
+        if found is None:
+            continue
+        values = {name: found[cone.registers[name]] for name in chosen}
+        port_values = {port: found[cone.variable(port)] for port in ports}
+        if cone.evaluate(values, data, port_values) == values[target]:
+            fail(f"the state found does not let {target} load")
+        return target, values
+    return None, None
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Directed capture states that close the root clock gates")
+    parser = argparse.ArgumentParser(description="Directed capture states for the watched clock gates")
     parser.add_argument("--netlist", required=True, help="routed netlist under test")
     parser.add_argument("--reference", required=True, help="synthesized netlist before scan insertion")
     parser.add_argument("--liberty", required=True, help="cell library with the cells' functions")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--registers", required=True, help="registers.csv of capture_setup.py")
-    parser.add_argument("--gate", action="append", default=[], help="LABEL=INSTANCE of a root clock gate")
+    parser.add_argument("--gate", action="append", default=[], help="LABEL=INSTANCE of a clock gate to watch")
     parser.add_argument("--directed", nargs="*", default=[],
-                        help="KIND:COUNT, KIND being 'all' or the label of the one gate to close")
+                        help="KIND:COUNT, KIND being 'all', the label of the one gate to close, or load-LABEL, "
+                             "every gate open and one register behind that gate able to load")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="folder of the generated bench files")
     args = parser.parse_args()
@@ -393,8 +473,9 @@ def main():
     kinds = []
     for item in args.directed:
         kind, _, count = item.partition(":")
-        if kind != "all" and kind not in gates or not count.isdigit():
-            fail(f"--directed {item}: give all:N or LABEL:N for a gate of --gate")
+        known = kind == "all" or kind in gates or kind.startswith("load-") and kind[len("load-"):] in gates
+        if not known or not count.isdigit():
+            fail(f"--directed {item}: give all:N, LABEL:N or load-LABEL:N for a gate of --gate")
         kinds += [kind] * int(count)
     if not gates:
         fail("give at least one --gate")
@@ -443,19 +524,27 @@ def main():
     # reset state (every register 0), the others from a random one.
     generator = random.Random(args.seed)
     names = sorted(cone.registers)
-    decisions = [cone.registers[name] for name in names]
     settings = []
-    first_of_kind = set()
+    targets = []
     for kind in kinds:
-        closed = set(gates) if kind == "all" else {kind}
+        closed = set(gates) if kind == "all" else {kind} & set(gates)
         wanted = [[-enables[label]] if label in closed else [enables[label]] for label in gates]
-        preferred = {variable: 0 if kind not in first_of_kind else generator.randint(0, 1)
-                     for variable in decisions}
-        first_of_kind.add(kind)
-        found = solve(cone.clauses + wanted, decisions, preferred)
-        if found is None:
-            fail(f"no register state closes exactly {', '.join(sorted(closed))}")
-        values = {name: found[cone.registers[name]] for name in names}
+        number = sum(1 for item, _, _ in settings if item == kind)
+        if kind.startswith("load-"):
+            label = kind[len("load-"):]
+            candidates = sorted(name for name in behind[label] if name in index_of)
+            target, values = load_search(cone, wanted, names, candidates, set(index_of), number,
+                                         kinds.count(kind), generator)
+            if target is None:
+                fail(f"no register behind {gates[label]} can load with every gate open")
+            targets.append((len(settings), target))
+        else:
+            decisions = [cone.registers[name] for name in names]
+            preferred = {variable: 0 if number == 0 else generator.randint(0, 1) for variable in decisions}
+            found = solve(cone.clauses + wanted, decisions, preferred)
+            if found is None:
+                fail(f"no register state closes exactly {', '.join(sorted(closed))}")
+            values = {name: found[cone.registers[name]] for name in names}
         for label, instance in gates.items():
             if cone.evaluate(values, cone.enable_net(instance)) != (0 if label in closed else 1):
                 fail(f"the state found for {kind} does not give {instance} its enable")
@@ -484,7 +573,7 @@ def main():
         handle.write("    case (directed)\n")
         for number, (_, _, values) in enumerate(settings):
             handle.write(f"        {number}: begin\n")
-            for name in names:
+            for name in sorted(values):
                 handle.write(f"            loaded[{index_of[name]}] = 1'b{values[name]};\n")
             handle.write("        end\n")
         handle.write("        default: ;\n    endcase\nendtask\n\n")
@@ -515,7 +604,14 @@ def main():
         print(f"gate patterns: {sum(name in index_of for name in behind[label])} registers behind "
               f"{gates[label]} ({label}) on the chains")
     for kind in dict.fromkeys(kinds):
-        print(f"gate patterns: {kinds.count(kind)} directed patterns close {'every gate' if kind == 'all' else kind}")
+        if kind.startswith("load-"):
+            print(f"gate patterns: {kinds.count(kind)} directed patterns open every gate, each with one register "
+                  f"behind {kind[len('load-'):]} able to load")
+        else:
+            print(f"gate patterns: {kinds.count(kind)} directed patterns close "
+                  f"{'every gate' if kind == 'all' else kind}")
+    for number, target in targets:
+        print(f"gate patterns: directed pattern {number} lets {target} load")
 
 
 if __name__ == "__main__":

@@ -220,8 +220,10 @@ module tb_capture;
     endtask
 
     // Directed patterns follow the random ones. Each loads a random state,
-    // then sets the registers that feed the root gates' enables so that the
-    // gates of its kind close and the others open.
+    // then sets the registers that feed the watched gates' enables so that
+    // the gates of its kind close and the others open. A load pattern also
+    // sets the data cone of one register behind an open gate so that it can
+    // take new data.
     function automatic reg [GATES-1:0] closed_in(input integer pattern);
         closed_in = pattern >= patterns && pattern < all_patterns ? directed_closed[pattern - patterns] : '0;
     endfunction
