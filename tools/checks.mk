@@ -157,14 +157,17 @@ CAPTURE_MODEL_FILES := $(STDCELL_MODELS)/sg13g2_stdcell.v \
                        $(foreach size,2P_512x32 2P_256x32 1P_256x32 1P_256x64,$(SRAM_MODELS)/RM_IHPSG13_$(size)_c2_bm_bist.v)
 CAPTURE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Root clock gates as LABEL=INSTANCE, and the directed patterns after the
-# random ones as KIND:COUNT, where KIND is all or the one gate to close
-CAPTURE_GATES    ?= live=u_live_gate.u_icg cal=u_cal_gate.u_icg
-CAPTURE_DIRECTED ?= all:8 live:4 cal:4
+# Watched clock gates as LABEL=INSTANCE, and the directed patterns after the
+# random ones as KIND:COUNT. KIND is all or the one gate to close, or
+# load-LABEL for every gate open with one register behind that gate able to
+# load. The bank's write gate opens only on a local write, which a random
+# load almost never sets up, so without load-bank its registers never capture.
+CAPTURE_GATES    ?= live=u_live_gate.u_icg cal=u_cal_gate.u_icg bank=u_reg_bank.u_write_gate.u_icg
+CAPTURE_DIRECTED ?= all:8 live:4 cal:4 load-bank:16
 
 # Chain definition from the database, chain ends traced in the netlist, then
 # the register map, the reference copy, the register lists and the directed
-# states of the root gates.
+# states of the watched gates.
 # $(call capture_prepare,DIR,NETLIST)
 define capture_prepare
 	@mkdir -p $(1)
@@ -283,7 +286,7 @@ check-capture-netlist:
 # The comparison must fail on a flipped expected bit, on expected values
 # taken with a root gate forced open in the directed patterns, on a netlist
 # whose chains hold two registers in each other's place and on netlists with
-# a root gate's enable tied high, and the reference must leave exactly the
+# a watched gate's enable tied high, and the reference must leave exactly the
 # left-out registers unknown when they are compared too. All run at zero
 # delay, and this target passes only when each run fails so.
 CAPTURE_FAULTS     := $(CAPTURE_DIR)/faults
@@ -344,9 +347,9 @@ capture-faults: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	fi
 	@$(MAKE) --no-print-directory $(CAPTURE_TIE_FAULTS)
 
-# The calibration gate's tie is seen only by the pulses at the gate's
-# output, because every register behind it also loads under its unit's own
-# enable and holds anyway.
+# The ties of the calibration and bank gates are seen only by the pulses at
+# the gate's output, because every register behind them also loads under an
+# enable of its own and holds anyway.
 capture-tie-%: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE)
 	@test -f $(CAPTURE_DATABASE) || { echo "capture-faults: no $(CAPTURE_DATABASE)"; exit 1; }
 	@mkdir -p $(CAPTURE_FAULTS)/tie_$*
