@@ -1312,13 +1312,15 @@ timing simulation            the routed netlist with SDF of the sign-off     slo
                              pulses at the rate mux output, at the outputs
                              of u_live_gate and u_cal_gate and at each
                              domain's clock root
-scan capture                 64 random patterns and 16 that close the root   zero delay; slow and
-                             gates of section 8.3, on the routed netlist:    fast, inputs at each
-                             load of all eight chains, one capture edge      end of their budgets
-                             with scan_en low, unload, each captured bit
-                             compared with the synthesized netlist before
-                             scan insertion, and no pulse at a closed
-                             gate's output
+scan capture                 64 random patterns, 16 that close the root      zero delay; slow and
+                             gates of section 8.3 and 16 that open the       fast, inputs at each
+                             register bank's write gate with one word able   end of their budgets
+                             to load, on the routed netlist: load of all
+                             eight chains, one capture edge with scan_en
+                             low, unload, each captured bit compared with
+                             the synthesized netlist before scan
+                             insertion, and no pulse at a closed gate's
+                             output
 scan shift                   a flush of every chain on the routed netlist    zero delay
 scan shift with SDF          every chain at the shift mode's 40 ns, inputs   slow, typical, fast,
                              at each end of their budgets and scan_out       inputs at each end
