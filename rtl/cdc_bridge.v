@@ -135,9 +135,24 @@ module cdc_bridge #(
     // hclk half: request channel
     // -----------------------------------------------------------------------
 
-    // Reset by hresetn or by core_rst_n, so no handshake half survives
-    // either reset.
-    wire hclk_half_rst_n = hclk_rst_n & hclk_core_rst_n;
+    // Either reset clears the half's handshake at an hclk edge, through
+    // host_down or core_down, so the slave, which core_rst_n does not reset,
+    // sees every handshake bit change on an edge, and no request is sent
+    // while the half is held.
+    reg host_down;
+    reg core_down;
+
+    always @(posedge hclk or negedge hclk_rst_n) begin
+        if (!hclk_rst_n)
+            host_down <= 1'b1;
+        else
+            host_down <= 1'b0;
+    end
+
+    always @(posedge hclk)
+        core_down <= ~hclk_core_rst_n;
+
+    wire half_down = host_down | core_down;
 
     reg         req_toggle;
     reg         ack_seen;
@@ -154,20 +169,18 @@ module cdc_bridge #(
 
     sync_2ff u_ack_sync (
         .clk   (hclk),
-        .rst_n (hclk_half_rst_n),
+        .rst_n (hclk_rst_n),
         .d     (ack_toggle),
         .q     (ack_sync)
     );
 
     wire ack_new = ack_sync ^ ack_seen;
-    // No request is sent while either reset holds the half, since in_flight
-    // clears then while the core half may still be taking the last one
-    wire send    = ~in_flight & (auto_pending | req) & hclk_half_rst_n;
+    wire send    = ~in_flight & (auto_pending | req) & ~half_down;
 
-    always @(posedge hclk or negedge hclk_half_rst_n) begin
-        if (!hclk_half_rst_n) begin
+    always @(posedge hclk) begin
+        if (half_down) begin
             req_toggle  <= 1'b0;
-            ack_seen    <= 1'b0;
+            ack_seen    <= ack_sync;
             in_flight   <= 1'b0;
             auto_flight <= 1'b0;
         end else if (ack_new) begin
@@ -204,10 +217,10 @@ module cdc_bridge #(
     end
 
     // Configuration resend after a core reset
-    always @(posedge hclk or negedge hclk_core_rst_n) begin
-        if (!hclk_core_rst_n)
+    always @(posedge hclk) begin
+        if (core_down)
             auto_pending <= 1'b1;
-        else if (ack_new && auto_flight)
+        else if (ack_new && auto_flight && !host_down)
             auto_pending <= 1'b0;
     end
 
@@ -216,7 +229,7 @@ module cdc_bridge #(
     assign resp_valid = ack_new & in_flight & ~auto_flight;
     assign resp_err   = ans_err;
     assign resp_rdata = ans_rdata;
-    assign link_down  = ~hclk_core_rst_n;
+    assign link_down  = core_down;
     assign cfg_hold   = auto_flight;
     assign synced_set = ack_new & in_flight & ~ans_err & commit_sent;
 
@@ -230,35 +243,36 @@ module cdc_bridge #(
 
     sync_2ff u_done_sync (
         .clk   (hclk),
-        .rst_n (hclk_half_rst_n),
+        .rst_n (hclk_rst_n),
         .d     (ev_toggle[0]),
         .q     (ev_sync[0])
     );
 
     sync_2ff u_aborted_sync (
         .clk   (hclk),
-        .rst_n (hclk_half_rst_n),
+        .rst_n (hclk_rst_n),
         .d     (ev_toggle[1]),
         .q     (ev_sync[1])
     );
 
     sync_2ff u_rate_abort_sync (
         .clk   (hclk),
-        .rst_n (hclk_half_rst_n),
+        .rst_n (hclk_rst_n),
         .d     (ev_toggle[2]),
         .q     (ev_sync[2])
     );
 
-    always @(posedge hclk or negedge hclk_half_rst_n) begin
-        if (!hclk_half_rst_n)
+    always @(posedge hclk or negedge hclk_rst_n) begin
+        if (!hclk_rst_n)
             ev_seen <= 3'd0;
         else
             ev_seen <= ev_sync;
     end
 
-    assign irq_done       = ev_sync[0] ^ ev_seen[0];
-    assign irq_aborted    = ev_sync[1] ^ ev_seen[1];
-    assign irq_rate_abort = ev_sync[2] ^ ev_seen[2];
+    // The core's toggles return to 0 in its reset, which is no event
+    assign irq_done       = (ev_sync[0] ^ ev_seen[0]) & ~core_down;
+    assign irq_aborted    = (ev_sync[1] ^ ev_seen[1]) & ~core_down;
+    assign irq_rate_abort = (ev_sync[2] ^ ev_seen[2]) & ~core_down;
 
     // -----------------------------------------------------------------------
     // Core half: request decode
