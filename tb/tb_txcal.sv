@@ -814,6 +814,10 @@ module tb_txcal;
     // wideband periods of the pin's fall is not held to 0.
     real core_reset_fell = -1.0e9;
 
+    // A reset that falls in the very step of a sample has not cleared the
+    // registers in that sample, so the check starts at the next one
+    bit core_low_before = 0;
+
     task automatic check_outputs();
         int index = edge_count & 255;
         bit valid;
@@ -826,10 +830,11 @@ module tb_txcal;
         if (x_checks_on && ($isunknown(tx_valid) || $isunknown(tx_env) || $isunknown(tx_phase)))
             fail("tx outputs known", $sformatf("tx_valid %b tx_phase %h tx_env %h", tx_valid, tx_phase, tx_env));
 
-        if (core_rst_n === 1'b0 && tx_valid !== 1'b0
+        if (core_rst_n === 1'b0 && core_low_before && tx_valid !== 1'b0
                 && (!port_timing || $realtime - core_reset_fell >= 2.0 * wb_period))
             fail("tx_valid 0 in core reset", $sformatf("tx_valid %b, %0.3f ns after core_rst_n fell",
                  tx_valid, $realtime - core_reset_fell));
+        core_low_before = (core_rst_n === 1'b0);
 
         if (debug_on && bound_on)
             note($sformatf("edge %0d core_rst_n %b tx_valid %b env %0d phase %h", edge_count, core_rst_n, tx_valid, tx_env, tx_phase));
@@ -2457,10 +2462,11 @@ module tb_txcal;
         real okay_margin;
         string where;
 
-        // The reset reaches the slave through the synchronizer's clear, so
-        // on the netlist an edge up to 5 ns after the pin can still take the
-        // answer OKAY. Both checks of an OKAY allow that much.
-        okay_margin = port_timing ? 5.0 : 0.0;
+        // The hclk half takes core_rst_n at the first hclk edge after its
+        // synchronizer clears, so an answer that is already in that half
+        // completes OKAY up to one hclk period after the pin. On the netlist
+        // the clear takes up to 5 ns more. Both checks of an OKAY allow that.
+        okay_margin = 20.0 + (port_timing ? 5.0 : 0.0);
 
         value = 32'h0F0F_F0F0;
         sweep_transfer(kind, value, answer, rdata);
