@@ -123,8 +123,10 @@ set cts_cluster_size 8
 
 # The builder spends all the skew it is allowed. At 0.4 ns it left the
 # calibration tree's unit gates 0.25 ns apart and the SRAM gates two levels
-# above them.
-set cts_skew_aim     0.25
+# above them. At 0.25 ns, with the spares on the free tree, it left the
+# capture unit's gates earliest, and the input budget from fb_valid into
+# their enables fell to +0.614 ns at sign-off.
+set cts_skew_aim     0.15
 
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
