@@ -222,3 +222,71 @@ unit gates in this trial.
   own joining and placement may differ.
 - g_spare[0] lies nearest a flip-flop of the rate mux, so the rule of the next
   revision joins it to clk_wb's own flops rather than to the core clock.
+
+7. Release 1.6's netlist
+========================
+
+The plan of section 4 was read again on the layout of commit 0081877 (CLIPPED
+folded in, the bridge changes, the spares scan flip-flops on core_clk), DEF
+SHA-256 prefix 4d85c7afc83b. The clock script on 7_eco with the router's
+extraction reads 2.360 ns of insertion from clk_wb (2.334 ns from clk_nb) and
+0.384 ns of skew, so both limits and the aim hold. Wideband setup does not.
+The flow reads +0.545 ns and a sign-off run with ``--only slack,clocks``
++0.614 ns, against release 1.5's +0.802 ns. The worst path in both is fb_valid
+into the enable of u_capture.clockgate$_28.
+
+The port budget counts from the register nearest the mean clock arrival. The
+calibration tree routed 0.06 ns earlier than the builder's estimate and the
+free tree 0.10 ns later, because the free tree now reaches the 28 spares over
+the whole core and its nets above the leaves route 1.38 times their HPWL
+(1.16 on the calibration tree). The capturing gate sits on the calibration
+tree among its earliest unit gates (1.773 ns late), and u_capture's registers
+are the earliest sinks (1.976 ns). The spares are at neither end. The flow's
+stage reports also read the constraints before any parasitics, so their
+reference register is picked on wireless latencies. In this layout it fell on
+the free tree at 2.326 ns routed, 0.17 ns above the register mean, which
+makes the flow's figure 70 ps worse than sign-off's.
+
+The attempt ran the flow from the tree step to the ECO stage on the commit's
+placement with 4 threads (make ``-o`` on 1_floorplan.odb and 2_place.odb). It
+was read by ``make check-clock`` on 7_eco and by the flow's stage reports, and
+the sign-off slack item was run on it. The table below lists both layouts.
+
+==============================  ====================  ====================
+Figure                          0081877               A10, bound 0.15 ns
+==============================  ====================  ====================
+builder's skew, tree step       216.5 ps              112.3 ps
+insertion wb / nb, routed       2.360 / 2.334 ns      2.353 / 2.344 ns
+skew, routed                    0.384 ns              0.392 ns
+setup wb / nb / shift, flow     +0.545 / +2.358 /     +0.810 / +2.733 /
+                                +3.522 ns             +3.392 ns
+hold, flow                      +0.103 ns             +0.102 ns
+setup wb / nb / shift,          +0.614 / +2.424 /     +0.755 / +2.565 /
+sign-off                        +3.518 ns             +3.386 ns
+hold, sign-off                  +0.133 ns             +0.129 ns
+tree cells (builder's)          391                   420
+hold buffers, final netlist     1158                  1321
+routed DEF, SHA-256 prefix      4d85c7afc83b          d5ccda8c7734
+==============================  ====================  ====================
+
+With the tighter bound the builder pulled the calibration tree's early gates
+in. At sign-off the capturing gate's clock came 37 ps later and the reference
+register 107 ps earlier, and the path gained 0.141 ns. The flow's worst
+wideband path moved to u_spectrum_acc (square_re[0] to scaled[26], +0.810
+ns). The routed skew did not fall, since the free tree's detour is still
+there (its latest sinks are again u_cdc_bridge's shadow registers).
+
+The bound of 0.15 ns is taken (commit b5b253e). Sign-off's wideband setup
+holds the bound of +0.752 ns by 3 ps only, and the hold repair added 163
+buffers.
+
+Open and unchecked:
+
+- The free tree's detour above the leaves was not treated. Fewer detours
+  there would lower the skew and give the setup margin that this bound gives
+  only just.
+- Only one attempt ran. The brief's starting figures (2.671 ns, 0.314 ns)
+  were not reproduced from this build.
+- Sign-off was run with ``--only slack,clocks`` on 0081877 and ``--only slack``
+  on A10. Power, the scan and timing simulations and the other checks were
+  not run on A10.
