@@ -109,14 +109,6 @@ to     = ["u_ahb_rst_core_sync.*"]
 reason = "released synchronously to hclk by the fabric and taken directly on the hclk side; the core takes it through its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-to     = ["u_cdc_bridge.auto_flight", "u_cdc_bridge.in_flight", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata",
-          "u_cdc_bridge.send_write", "u_cdc_bridge.u_send_gate.u_icg.GATE"]
-modes  = ["shift"]
-reason = "the bridge's send term takes the hclk half's reset, so that no request is sent in reset; scan_mode holds that reset released in shift (hresetn OR scan_mode), and in the functional modes hresetn is the fabric's release, timed on hclk"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bank.*", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata", "u_cdc_bridge.send_write"]
 reason = "configuration and request words held stable while the request toggle crosses; the core loads them on the synchronized toggle"
