@@ -135,12 +135,24 @@ class Cell:
         self.clear = None
         self.preset = None
         self.state = None
+        self.clock = set()
+        self.data = set()
+        self.scan_in = None
+        self.gate = None
+        gate_pins = {}
         for pin in group.all("pin"):
             direction = pin.attrs.get("direction")
             if direction == "output":
                 self.outputs[pin.args[0]] = parse_function(pin.attrs["function"]) if "function" in pin.attrs else None
             elif direction == "input":
                 self.inputs.add(pin.args[0])
+            for role in ("clock", "enable", "out"):
+                if pin.attrs.get(f"clock_gate_{role}_pin") == "true":
+                    gate_pins[role] = pin.args[0]
+        if "clock_gating_integrated_cell" in group.attrs:
+            if set(gate_pins) != {"clock", "enable", "out"}:
+                raise ValueError("clock gate without its clock, enable and output pins")
+            self.gate = gate_pins
         storage = group.all("ff") + group.all("latch")
         if storage:
             self.state = storage[0].args
@@ -148,6 +160,20 @@ class Cell:
                 self.clear = parse_function(storage[0].attrs["clear"])
             if "preset" in storage[0].attrs:
                 self.preset = parse_function(storage[0].attrs["preset"])
+            for key in ("clocked_on", "enable"):
+                if key in storage[0].attrs:
+                    self.clock |= pins_of(parse_function(storage[0].attrs[key]))
+            for key in ("next_state", "data_in"):
+                if key in storage[0].attrs:
+                    self.data |= pins_of(parse_function(storage[0].attrs[key]))
+        # Scan pins as the test view names them
+        for test in group.all("test_cell"):
+            for pin in test.all("pin"):
+                kind = pin.attrs.get("signal_type")
+                if kind == "test_scan_in":
+                    self.scan_in = pin.args[0]
+                if kind in ("test_scan_in", "test_scan_enable", "test_scan_enable_inverted"):
+                    self.data.discard(pin.args[0])
 
 
 def read_cells(paths):
@@ -215,6 +241,10 @@ def read_netlist(path, cells):
 # Trace
 # =============================================================================
 
+class Unknown(Exception):
+    pass
+
+
 class Trace:
     def __init__(self, cells, inputs, instances, drivers, held):
         self.cells = cells
@@ -222,8 +252,14 @@ class Trace:
         self.instances = instances
         self.drivers = drivers
         self.held = held
+        self.tolerant = False
         self.registers = [name for name, (cell, pins) in instances.items()
                           if cell in cells and cells[cell].state and (cells[cell].clear or cells[cell].preset)]
+
+    def stop(self, message):
+        if self.tolerant:
+            raise Unknown(message)
+        fail(message)
 
     def net_value(self, net, ports, states, memo, path):
         if net in memo:
@@ -235,17 +271,17 @@ class Trace:
         if net in self.inputs:
             return None
         if net not in self.drivers:
-            fail(f"net {net} has no driver (reached from {path[0]})")
+            self.stop(f"net {net} has no driver (reached from {path[0]})")
         if net in path:
-            fail(f"loop through {net} in the reset logic of {path[0]}")
+            self.stop(f"loop through {net} in the reset logic of {path[0]}")
         instance, pin = self.drivers[net]
         cell_name, pins = self.instances[instance]
         cell = self.cells.get(cell_name)
         if cell is None or pin is None:
-            fail(f"net {net} is driven by {instance} ({cell_name}), which has no function (reached from {path[0]})")
+            self.stop(f"net {net} is driven by {instance} ({cell_name}), which has no function (reached from {path[0]})")
         function = cell.outputs[pin]
         if function is None:
-            fail(f"output {pin} of {cell_name} has no function (reached from {path[0]})")
+            self.stop(f"output {pin} of {cell_name} has no function (reached from {path[0]})")
         if cell.state:
             clear_value = states.get(instance)
             local = {cell.state[0]: clear_value,
@@ -254,7 +290,7 @@ class Trace:
         else:
             def pin_value(name):
                 if name not in pins:
-                    fail(f"input {name} of {instance} ({cell_name}) is not connected (reached from {path[0]})")
+                    self.stop(f"input {name} of {instance} ({cell_name}) is not connected (reached from {path[0]})")
                 return self.net_value(pins[name], ports, states, memo, path + [net])
             value = evaluate(function, pin_value)
         memo[net] = value
@@ -290,8 +326,166 @@ class Trace:
             states = found
 
 
+# =============================================================================
+# Clock gates and scan inputs
+# =============================================================================
+
+class Gating:
+    def __init__(self, trace):
+        self.trace = trace
+        self.cells = trace.cells
+        self.instances = trace.instances
+        self.drivers = trace.drivers
+        self.loads = {}
+        for name, (cell_name, pins) in self.instances.items():
+            cell = self.cells.get(cell_name)
+            for pin, net in pins.items():
+                if cell is None or pin not in cell.outputs:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.gates = sorted(name for name, (cell, pins) in self.instances.items()
+                            if cell in self.cells and self.cells[cell].gate)
+        self.sinks = {gate: self.behind(gate) for gate in self.gates}
+
+    def cell(self, instance):
+        return self.cells.get(self.instances[instance][0])
+
+    def passes(self, cell):
+        """A buffer, inverter or delay cell, which a clock or a data bit
+        crosses unchanged but for its polarity."""
+        return cell is not None and not cell.state and not cell.gate and len(cell.inputs) == 1 \
+            and len(cell.outputs) == 1
+
+    def behind(self, gate):
+        """(kind, instance, innermost gate) of every load of the gate's clock
+        through buffers and further gates: register, macro or other."""
+        found = []
+        pins = self.instances[gate][1]
+        stack = [(pins[self.cell(gate).gate["out"]], gate)]
+        seen = set()
+        while stack:
+            net, via = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                cell = self.cell(instance)
+                if cell is None:
+                    found.append(("macro", instance, via))
+                elif cell.gate and pin == cell.gate["clock"]:
+                    stack.append((self.instances[instance][1][cell.gate["out"]], instance))
+                elif cell.state and pin in cell.clock:
+                    found.append(("register", instance, via))
+                elif self.passes(cell):
+                    stack.append((self.instances[instance][1][next(iter(cell.outputs))], via))
+                else:
+                    found.append(("other", instance, via))
+        return found
+
+    def source(self, net):
+        """The instance that drives a net through buffers and inverters, as
+        (register, macro, port or logic, name)."""
+        for _ in range(64):
+            if net not in self.drivers:
+                return "port", net
+            instance, pin = self.drivers[net]
+            cell = self.cell(instance)
+            if cell is None or pin is None:
+                return "macro", instance
+            if cell.state:
+                return "register", instance
+            if not self.passes(cell):
+                return "logic", instance
+            net = self.instances[instance][1][next(iter(cell.inputs))]
+        return "logic", net
+
+    def reaches(self, gate, reset, cleared):
+        """Whether the gate's enable depends on the reset port or on a
+        register that it clears."""
+        pins = self.instances[gate][1]
+        stack = [pins[self.cell(gate).gate["enable"]]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net == reset:
+                return True
+            if net not in self.drivers:
+                continue
+            instance, pin = self.drivers[net]
+            cell = self.cell(instance)
+            if cell is None or pin is None:
+                continue
+            if cell.state or cell.gate:
+                if instance in cleared:
+                    return True
+                continue
+            stack += [self.instances[instance][1][name] for name in cell.inputs
+                      if name in self.instances[instance][1]]
+        return False
+
+    def closed(self, gate, reset, cleared):
+        """Whether the reset holds the gate's enable at 0."""
+        ports = dict(self.trace.held)
+        ports[reset] = 0
+        pins = self.instances[gate][1]
+        self.trace.tolerant = True
+        try:
+            value = self.trace.net_value(pins[self.cell(gate).gate["enable"]], ports, cleared, {}, [gate])
+        except Unknown:
+            value = None
+        finally:
+            self.trace.tolerant = False
+        return value == 0
+
+    def cleared_gates(self, reset, cleared):
+        """Gates that the reset reaches and behind which every register is
+        one that it clears and every macro sits behind a further gate that it
+        closes."""
+        found = []
+        for gate in self.gates:
+            sinks = self.sinks[gate]
+            if not sinks or not self.reaches(gate, reset, cleared):
+                continue
+            if all((kind == "register" and instance in cleared)
+                   or (kind == "macro" and via != gate and self.closed(via, reset, cleared))
+                   for kind, instance, via in sinks):
+                found.append(gate)
+        return found
+
+    def read_gates(self, reset, cleared):
+        """Gates that the reset reaches and behind which every register takes
+        its data straight from a macro's output."""
+        found = []
+        for gate in self.gates:
+            sinks = self.sinks[gate]
+            if not sinks or not self.reaches(gate, reset, cleared):
+                continue
+            if all(kind == "register" and self.cell(instance).data
+                   and all(self.source(self.instances[instance][1].get(pin, ""))[0] == "macro"
+                           for pin in self.cell(instance).data)
+                   for kind, instance, via in sinks):
+                found.append(gate)
+        return found
+
+    def scan_fed(self, cleared):
+        """Registers outside the reset whose scan input comes straight from a
+        register that it clears."""
+        found = []
+        for register, (cell_name, pins) in self.instances.items():
+            cell = self.cells.get(cell_name)
+            if cell is None or not cell.scan_in or cell.scan_in not in pins:
+                continue
+            kind, name = self.source(pins[cell.scan_in])
+            if kind == "register" and name in cleared and register not in cleared:
+                found.append(register)
+        return sorted(found)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="List the registers that each reset port clears or presets")
+    parser = argparse.ArgumentParser(description="List the registers that each reset port clears or presets, "
+                                                 "and the clock gates and scan inputs that it reaches")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--reset", action="append", required=True, help="reset port, active low")
@@ -311,6 +505,7 @@ def main():
     if not trace.registers:
         fail(f"no register with a clear or preset in {options.netlist}")
 
+    gating = Gating(trace)
     lines = []
     for reset in options.reset:
         if reset not in inputs:
@@ -320,6 +515,15 @@ def main():
             fail(f"{reset} clears no register")
         lines += [f"{reset} {register} {instances[register][0]}" for register in sorted(states)]
         print(f"reset_clears: {reset} clears {len(states)} of {len(trace.registers)} registers with a reset")
+
+        # Sets named PORT:KIND for the explained lines
+        sets = {"gates": gating.cleared_gates(reset, states), "read": gating.read_gates(reset, states),
+                "scan": gating.scan_fed(states)}
+        for kind, members in sets.items():
+            lines += [f"{reset}:{kind} {name} {instances[name][0]}" for name in members]
+        print(f"reset_clears: {reset} reaches {len(sets['gates'])} of {len(gating.gates)} clock gates with every "
+              f"register behind them cleared, {len(sets['read'])} with only read registers of macros behind them, "
+              f"and feeds {len(sets['scan'])} scan inputs from cleared registers")
 
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
