@@ -47,10 +47,36 @@ def read_clears(path):
     return clears
 
 
+def read_pins(path):
+    """Setup and hold limits in ps of each data pin of the registers that
+    pin_limits.py named: {instance: {check: [(pin, limit)]}}."""
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 4:
+                raise SystemExit(f"verdict: {path}:{number}: cannot read this line")
+            pins.setdefault(words[0], {}).setdefault(words[1], []).append((words[2], float(words[3])))
+    return pins
+
+
+# The simulator reports a limit in whole picoseconds
+LIMIT_TOLERANCE_PS = 0.55
+
+
+def on_pin(pins, instance, check, pin, limit_ps):
+    """Whether a line's limit is that of the pin at the instance and of no
+    other data pin of the same check."""
+    limits = pins.get(instance, {}).get(check, [])
+    near = {name for name, limit in limits if abs(limit - limit_ps) <= LIMIT_TOLERANCE_PS}
+    return near == {pin}
+
+
 class Explanations:
-    def __init__(self, path, corner, clears):
+    def __init__(self, path, corner, clears, pins=None):
         self.violations = []
         self.counts = {}
+        self.pins = pins
         label = ""
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
@@ -72,7 +98,10 @@ class Explanations:
                             raise SystemExit(f"verdict: {path}:{number}: no list of the registers that "
                                              f"{words[2][1:]} clears")
                         registers = clears[words[2][1:]]
-                    self.violations.append({"checks": words[1].split(","), "instance": words[2], "cell": words[3],
+                    # A check may name its data pin, as $setup:SCD
+                    checks = [tuple(item.split(":", 1)) if ":" in item else (item, None)
+                              for item in words[1].split(",")]
+                    self.violations.append({"checks": checks, "instance": words[2], "cell": words[3],
                                             "registers": registers, "event": event, "burst": in_burst,
                                             "from": from_ns, "to": to_ns, "window": f"{words[4]} {words[5]}",
                                             "label": label, "reason": " ".join(words[6:]), "line": number,
@@ -101,7 +130,17 @@ class Explanations:
             raise SystemExit(f"verdict: {where}: no count {count} of the SDF")
         return facts[count], bound
 
-    def explain(self, check, instance, cell, time_ns, events):
+    def checked(self, entry, check, instance, limit_ps):
+        for name, pin in entry["checks"]:
+            if name != check:
+                continue
+            if pin is None:
+                return True
+            if self.pins is not None and limit_ps is not None and on_pin(self.pins, instance, check, pin, limit_ps):
+                return True
+        return False
+
+    def explain(self, check, instance, cell, time_ns, events, limit_ps=None):
         for entry in self.violations:
             if entry["event"]:
                 inside = any(0.0 <= time_ns - event <= entry["to"] for event in events[entry["event"]])
@@ -113,7 +152,7 @@ class Explanations:
                 named = instance in entry["registers"]
             else:
                 named = matches(instance, entry["instance"])
-            if inside and check in entry["checks"] and named and matches(cell, entry["cell"]):
+            if inside and named and matches(cell, entry["cell"]) and self.checked(entry, check, instance, limit_ps):
                 entry["seen"] += 1
                 return entry
         return None
@@ -132,11 +171,13 @@ def main():
     parser.add_argument("--scope", default="tb_txcal.dut")
     parser.add_argument("--changes", type=int, default=0, help="fewest selection changes of the rate mux")
     parser.add_argument("--clears", help="registers that each reset port clears, from reset_clears.py")
+    parser.add_argument("--pins", help="limits of the data pins of named registers, from pin_limits.py")
     options = parser.parse_args()
 
     misses = []
     clears = read_clears(options.clears) if options.clears else None
-    explanations = Explanations(options.explained, options.corner, clears)
+    pins = read_pins(options.pins) if options.pins else None
+    explanations = Explanations(options.explained, options.corner, clears, pins)
 
     with open(options.log, errors="replace") as handle:
         log = handle.read().splitlines()
@@ -212,7 +253,8 @@ def main():
     prefix = options.scope + "."
     for row in report["violations"]:
         instance = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
-        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], events) is None:
+        if explanations.explain(row["check"], instance, row["cell"], row["time_ns"], events,
+                                row.get("limit_ps")) is None:
             unexplained.append(f"{row['check']} {instance} ({row['cell']}) at {row['time_ns']:.3f} ns, "
                                f"short by {row['short_by_ps']} ps")
     if reported is not None and reported != rows:
@@ -253,8 +295,9 @@ def main():
                   f"shortest high/low ns {shortest}")
     print(f"timing-sim {options.name}: {'FAIL' if misses else 'PASS'} ({facts_line})")
     for entry in explanations.violations:
+        checks = ",".join(name if pin is None else f"{name}:{pin}" for name, pin in entry["checks"])
         print(f"  explained {entry['seen']:>5} x line {entry['line']:>2} ({entry['label']}): "
-              f"{','.join(entry['checks'])} {entry['instance']} {entry['cell']} {entry['window']}")
+              f"{checks} {entry['instance']} {entry['cell']} {entry['window']}")
     for line in unexplained[:20]:
         print(f"  unexplained {line}")
     if len(unexplained) > 20:
