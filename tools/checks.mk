@@ -606,7 +606,7 @@ define timing_sim
 	python3 $(abspath tests/timing/verdict.py) --name "$(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope $$bench.dut \
 	    --monitor ../monitor --changes $$(awk -v name=$(2) '$$1 == name { print $$3 }' $(abspath $(TSIM_RUNS))) \
-	    --clears ../../clears.txt > verdict.txt; \
+	    --clears ../../clears.txt --pins ../pins > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	head -1 verdict.txt
 endef
@@ -635,7 +635,9 @@ check-timing-sim:
 	        --facts $(TSIM_DIR)/$(corner)/facts > $(TSIM_DIR)/$(corner)/clock_limits.txt \
 	        || { cat $(TSIM_DIR)/$(corner)/clock_limits.txt; exit 1; }; \
 	    python3 tests/timing/sdf_counts.py --sdf $(SDF_DIR)/$(corner).sdf \
-	        --precision $(lastword $(subst /, ,$(BENCH_SCALE))) >> $(TSIM_DIR)/$(corner)/facts || exit 1;)
+	        --precision $(lastword $(subst /, ,$(BENCH_SCALE))) >> $(TSIM_DIR)/$(corner)/facts || exit 1; \
+	    python3 tests/timing/pin_limits.py --sdf $(SDF_DIR)/$(corner).sdf --field $(call tsim_field,$(corner)) \
+	        --clears $(TSIM_DIR)/clears.txt --out $(TSIM_DIR)/$(corner)/pins || exit 1;)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(TSIM_JOBS) $(TSIM_CASES); \
 	echo "check-timing-sim: $$(( $$(date +%s) - start )) s for $(words $(TSIM_CASES)) simulations"
@@ -654,7 +656,8 @@ check-timing-sim:
 # Recorded runs judged again with the current explained lines, without
 # simulating: every run folder under TSIM_RECORD that holds a sim.log, with its
 # report.json and status, and facts and monitor in its corner's folder. The
-# netlist must be the one that the runs simulated.
+# netlist must be the one that the runs simulated. A corner's folder without
+# the pin limits (pins) leaves every entry that names a data pin unused.
 TSIM_RECORD   ?= $(TSIM_DIR)
 TSIM_REJUDGED ?= $(CHECKS_DIR)/timing_rejudged
 
@@ -677,7 +680,8 @@ timing-sim-rejudge:
 	        python3 tests/timing/verdict.py --name "$$corner $$name" --corner $$corner --log $$log \
 	            --status $$(cat $$run/status) --report $$run/report.json --explained $(TSIM_EXPLAINED) \
 	            --facts $$run/../facts --monitor $$run/../monitor --scope $$bench.dut --changes $$changes \
-	            --clears $(TSIM_REJUDGED)/clears.txt > $$out/verdict.txt 2>&1; \
+	            --clears $(TSIM_REJUDGED)/clears.txt $$( [ -f $$run/../pins ] && echo --pins $$run/../pins ) \
+	            > $$out/verdict.txt 2>&1; \
 	    fi; \
 	    if grep -q '^timing-sim .*: PASS' $$out/verdict.txt; then \
 	        passed=$$((passed + 1)); \
@@ -761,7 +765,7 @@ define shift_sim
 	python3 $(abspath tools/timing_report.py) --log sim.log --checks checks.tsv --out report.json; \
 	python3 $(abspath tests/timing/verdict.py) --name "shift $(1) $(2)" --corner $(1) --log sim.log --status $$status \
 	    --report report.json --explained $(abspath $(TSIM_EXPLAINED)) --facts ../facts --scope tb_shift.dut \
-	    --monitor ../monitor --changes 0 --clears ../../clears.txt > verdict.txt; \
+	    --monitor ../monitor --changes 0 --clears ../../clears.txt --pins ../pins > verdict.txt; \
 	sed -i "1s/)\$$/; $$(cat seconds) s)/" verdict.txt; \
 	grep -E '^(shift:|SHIFT CHAIN)' sim.log > chains.txt; \
 	head -1 verdict.txt
@@ -797,6 +801,8 @@ check-scan-sdf:
 	        || { cat $(SHIFT_DIR)/$(corner)/clock_limits.txt; exit 1; }; \
 	    python3 tests/timing/sdf_counts.py --sdf $(SDF_DIR)/$(corner).sdf \
 	        --precision $(lastword $(subst /, ,$(BENCH_SCALE))) >> $(SHIFT_DIR)/$(corner)/facts || exit 1; \
+	    python3 tests/timing/pin_limits.py --sdf $(SDF_DIR)/$(corner).sdf --field $(call tsim_field,$(corner)) \
+	        --clears $(SHIFT_DIR)/clears.txt --out $(SHIFT_DIR)/$(corner)/pins || exit 1; \
 	    CORNER=$(corner) DEF=$(abspath $(SDF_DEF)) SPEF=$(abspath $(SDF_DIR))/$(corner).spef \
 	    OUT=$(abspath $(SHIFT_DIR))/$(corner)/late.args OUT_EARLY=$(abspath $(SHIFT_DIR))/$(corner)/early.args \
 	        timeout 900 openroad -exit -no_init tests/scan/shift_timing.tcl > $(SHIFT_DIR)/$(corner)/timing.log 2>&1 \
