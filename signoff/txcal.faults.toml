@@ -89,9 +89,9 @@ says    = "FAIL models: wideband_fast: hold ahb_hready hclk rise"
 needs   = ["build/txcal/views/txcal.v"]
 
 # ----------------------------------------------------------------------------- timing simulation
-# One setup line added to a recorded run, at an answer word of the bridge 3 ns
-# after a core reset. hresetn alone resets that word, so the core reset's entry
-# must leave the line unexplained.
+# One setup line added to a recorded run, at the AHB slave's phase register 3 ns
+# after a core reset. hresetn alone resets it, and a line there is the slave
+# taking the core reset as data, so no entry may explain it.
 [[fault]]
 name    = "timing_line_unexplained"
 build   = "python3 tests/faults/unexplained_timing_line.py tests/timing/recorded/typ/gate_reset"

@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 
@@ -19,13 +20,14 @@ def main():
                                                  "3 ns after the first fall of core_rst_n, to a recorded run")
     parser.add_argument("run", help="folder of the recorded run, with sim.log and report.json")
     parser.add_argument("--netlist", default="build/txcal/7_eco.v")
-    parser.add_argument("--register", default="u_cdc_bridge.ans_rdata[0]$_DFFE_PP0P_")
+    parser.add_argument("--register", default="u_ahb_slave.phase[1]$_DFFE_PP0P_")
     args = parser.parse_args()
 
-    # The answer words are reset by hresetn alone
+    # The slave's state is reset by hresetn alone
     with open(args.netlist) as handle:
-        if f"\\{args.register} " not in handle.read():
-            fail(f"no register {args.register} in {args.netlist}")
+        found = re.search(r"^\s*(\w+)\s+" + re.escape(f"\\{args.register} "), handle.read(), re.M)
+    if not found:
+        fail(f"no register {args.register} in {args.netlist}")
 
     with open(os.path.join(args.run, "sim.log")) as handle:
         resets = [float(line.split()[2]) for line in handle if line.startswith("TSIM RESET ")]
@@ -37,7 +39,7 @@ def main():
         report = json.load(handle)
     scope = report["annotation"]["scope"]
     report["violations"].append({"time_ns": round(resets[0] + 3.0, 3), "instance": f"{scope}.{args.register}",
-                                 "cell": "sg13g2_sdfrbpq_1", "check": "$setup", "limit_ps": 330, "short_by_ps": 40})
+                                 "cell": found.group(1), "check": "$setup", "limit_ps": 330, "short_by_ps": 40})
     report["check_count"] += 1
 
     # A new file takes the old one's name, so that a linked copy stays whole
