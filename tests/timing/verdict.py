@@ -35,6 +35,10 @@ def bursts(requests):
 EVENTS = {"request": "TSIM REQUEST ", "reset": "TSIM RESET ", "host_reset": "TSIM HOST RESET "}
 
 
+# Sets that reset_clears.py traces for each port beside its registers
+SET_KINDS = ("gates", "read", "scan")
+
+
 def read_clears(path):
     """Registers that each reset port clears, as reset_clears.py traced them."""
     clears = {}
@@ -91,13 +95,16 @@ class Explanations:
                     in_burst = words[4] == "burst"
                     from_ns = 0.0 if event or in_burst else float(words[4])
                     to_ns = float("inf") if words[5] == "end" else float(words[5])
-                    # @PORT stands for the registers that the reset port PORT clears
+                    # @PORT stands for the registers that the reset port PORT clears,
+                    # @PORT:KIND for a set of gates or registers that it reaches
                     registers = None
                     if words[2].startswith("@"):
-                        if clears is None or words[2][1:] not in clears:
+                        port, _, kind = words[2][1:].partition(":")
+                        if clears is None or port not in clears or (kind and kind not in SET_KINDS):
                             raise SystemExit(f"verdict: {path}:{number}: no list of the registers that "
                                              f"{words[2][1:]} clears")
-                        registers = clears[words[2][1:]]
+                        # A set that the netlist leaves empty has no lines in the list
+                        registers = clears.get(words[2][1:], set())
                     # A check may name its data pin, as $setup:SCD
                     checks = [tuple(item.split(":", 1)) if ":" in item else (item, None)
                               for item in words[1].split(",")]
