@@ -398,19 +398,17 @@ class Gating:
             net = self.instances[instance][1][next(iter(cell.inputs))]
         return "logic", net
 
-    def reaches(self, gate, reset, cleared):
-        """Whether the gate's enable depends on the reset port or on a
-        register that it clears."""
+    def enable_cone(self, gate):
+        """Nets of the gate's enable logic and the registers at its inputs."""
         pins = self.instances[gate][1]
         stack = [pins[self.cell(gate).gate["enable"]]]
-        seen = set()
+        nets = set()
+        registers = set()
         while stack:
             net = stack.pop()
-            if net in seen:
+            if net in nets:
                 continue
-            seen.add(net)
-            if net == reset:
-                return True
+            nets.add(net)
             if net not in self.drivers:
                 continue
             instance, pin = self.drivers[net]
@@ -418,11 +416,33 @@ class Gating:
             if cell is None or pin is None:
                 continue
             if cell.state or cell.gate:
-                if instance in cleared:
-                    return True
+                registers.add(instance)
                 continue
             stack += [self.instances[instance][1][name] for name in cell.inputs
                       if name in self.instances[instance][1]]
+        return nets, registers
+
+    def reaches(self, gate, reset, cleared):
+        """Whether the gate's enable depends on the reset port or on a
+        register that it clears."""
+        nets, registers = self.enable_cone(gate)
+        return reset in nets or any(register in cleared for register in registers)
+
+    def joined(self, inner, outer):
+        """Whether the inner gate's enable, through buffers and inverters, is
+        a net of the outer gate's enable logic."""
+        net = self.instances[inner][1][self.cell(inner).gate["enable"]]
+        nets, _ = self.enable_cone(outer)
+        for _ in range(64):
+            if net in nets:
+                return True
+            if net not in self.drivers:
+                return False
+            instance, pin = self.drivers[net]
+            cell = self.cell(instance)
+            if not self.passes(cell) or pin is None:
+                return False
+            net = self.instances[instance][1][next(iter(cell.inputs))]
         return False
 
     def closed(self, gate, reset, cleared):
@@ -442,14 +462,15 @@ class Gating:
     def cleared_gates(self, reset, cleared):
         """Gates that the reset reaches and behind which every register is
         one that it clears and every macro sits behind a further gate that it
-        closes."""
+        closes, whose enable is a term of this gate's own."""
         found = []
         for gate in self.gates:
             sinks = self.sinks[gate]
             if not sinks or not self.reaches(gate, reset, cleared):
                 continue
             if all((kind == "register" and instance in cleared)
-                   or (kind == "macro" and via != gate and self.closed(via, reset, cleared))
+                   or (kind == "macro" and via != gate and self.closed(via, reset, cleared)
+                       and self.joined(via, gate))
                    for kind, instance, via in sinks):
                 found.append(gate)
         return found
