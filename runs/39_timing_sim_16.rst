@@ -77,8 +77,10 @@ reset sets it. At the typical corner (core_rst_n at 61165.362 ns)::
    61168.120  u_send_gate GATE falls
    61168.124  edge at the words, send_wdata[29] setup short by 3 ps
 
-The core half reads the words only under req_new, and the resend reloads them
-at the edge that toggles req_toggle, which the reset clears.
+The send term that d01bad1 closes with the half's reset reached the gate
+1.008 ns after the synchronizer cleared, after that edge. The core half reads
+the words only under req_new, and the resend reloads them at the edge that
+toggles req_toggle, which the reset clears.
 
 G4 is the load gate, whose enable takes the core half's reset. Its 405
 registers are all cleared by core_rst_n except the 33 answer words, whose
