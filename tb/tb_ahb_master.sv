@@ -52,11 +52,11 @@ module tb_ahb_master (
     real drive_offset  = 1.0;
     real sample_offset = 10.0;
     real last_rise     = 0.0;
+    real output_delay  = 10.0;
 
     initial begin
         real latency;
         real input_delay;
-        real output_delay;
         port_timing = $test$plusargs("port_timing");
         if (port_timing) begin
             if (!$value$plusargs("hclk_latency_ns=%f", latency)
@@ -82,11 +82,13 @@ module tb_ahb_master (
     always @(posedge hclk)
         last_rise = $realtime;
 
-    // Waits for the next point at which the master reads a response.
+    // Waits for the next point at which the master reads a response. The
+    // margin is above the 1 ps precision, since a point that the precision
+    // rounds down would otherwise be taken twice.
     task automatic sample_wait();
         if (!port_timing) begin
             @(negedge hclk);
-        end else if ($realtime < last_rise + sample_offset - 0.0005) begin
+        end else if ($realtime < last_rise + sample_offset - 0.0015) begin
             #(last_rise + sample_offset - $realtime);
         end else begin
             @(posedge hclk);
@@ -128,8 +130,16 @@ module tb_ahb_master (
         end
     end
 
+    // hresetn asserts asynchronously, and on the netlist hreadyout rises
+    // through the reset tree, which the output budget covers
+    real hresetn_fell = -1.0e9;
+
+    always @(negedge hresetn)
+        hresetn_fell = $realtime;
+
     function automatic void check_response_signals();
-        if (hresetn === 1'b0 && hreadyout !== 1'b1) begin
+        if (hresetn === 1'b0 && hreadyout !== 1'b1
+                && (!port_timing || $realtime - hresetn_fell >= output_delay)) begin
             protocol_errors++;
             $display("FAIL ahb protocol: hreadyout %b during reset (at %0.3f ns)", hreadyout, $realtime);
         end

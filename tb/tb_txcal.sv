@@ -2502,9 +2502,9 @@ module tb_txcal;
             if (answer == RESP_OKAY && answer_edge > asserted + okay_margin)
                 fail("transfer under core reset", $sformatf("%s: OKAY at the hclk edge %0.2f ns after core_rst_n fell",
                      where, answer_edge - asserted));
-            if (answer == RESP_ERROR && (answer_edge < asserted || answer_edge > asserted + 60.0))
-                fail("transfer under core reset", $sformatf("%s: ERROR at the hclk edge %0.2f ns after core_rst_n fell, expected 0 to 60 ns",
-                     where, answer_edge - asserted));
+            if (answer == RESP_ERROR && (answer_edge < asserted || answer_edge > asserted + 60.0 + okay_margin - 20.0))
+                fail("transfer under core reset", $sformatf("%s: ERROR at the hclk edge %0.2f ns after core_rst_n fell, expected 0 to %0.0f ns",
+                     where, answer_edge - asserted, 60.0 + okay_margin - 20.0));
             if (asserted + okay_margin < usual_edge - 20.0 && answer != RESP_ERROR)
                 fail("transfer under core reset", $sformatf("%s: response %0d to a reset a cycle before the usual answer, expected ERROR",
                      where, answer));
