@@ -18,7 +18,8 @@ release 1.1 before they landed. G1 to G7 come from the review of the gates near
 the root of release 1.3 (block specification, section 8.3), made on the
 specification before the RTL was written, with a comparison of the live units
 with and without a model of the gate over random bursts, changes and resets at
-N = 5, 7 and 9, and a trial synthesis of the first enable.
+N = 5, 7 and 9, and a trial synthesis of the first enable. V1 to V12 come from
+the review of the plan of release 1.6, the second base (section 3).
 
 =====  ==========================================  ========  ==========================================  ==========================================
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by
@@ -517,3 +518,77 @@ fault clear_wins, in which the clear wins, passes the testbench at the ports
 and is caught by the checker in every sign-off run of the change.
 
 R13 was not taken up and stays open.
+
+3. Release 1.6
+==============
+
+The plan of the second base (REVISION 0x00000200) was reviewed on the block
+and interface specifications alone, before its RTL, by working concrete cases
+through it. The findings are listed below with the fix and the test or run
+that covers each.
+
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+No.    Failing case                                Severity  Fix, or reason for none                     Covered by                                  Status
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+V1     The plan gated only clear_clip and the      serious   core_half_rst_n is an input of req_new      Run reset_host (eight passes with           closed
+       shadow load. A pulse on req_new at a                  itself, so every consumer closes with the   CLEAR_CLIP held and the toggles at 1),
+       reset, with both toggles at 1, reaches                reset.                                      at RTL and in the timing simulation.
+       every consumer: a memory write, a
+       repeated START_CAL or ABORT.
+V2     The AND of V1 is a race between the reset   serious   None in the RTL beyond V1. The reset net    The timing simulation of reset_host at      open
+       net's arrival at the gate and the two                 reaches the gate and both flops from one    three corners. No static check of the
+       flops' reset-to-output delays, which no               buffer tree.                                race was written.
+       static check judges.
+V3     A COMMIT met by hresetn can leave the       minor     Firmware writes COMMIT after hresetn,       The text.                                   closed
+       shadows mixed if the load gate's enable               because SYNCED falls with it; the
+       falls near an edge.                                   interface specification says so.
+V4     "Answered ERROR or not at all" would hang   serious   A transfer into the core ends with ERROR    Run reset_core: core_rst_n at every         closed
+       the bus, and "the write does not land"                within three hclk edges of core_rst_n, or   quarter core period over a STATUS read, a
+       cannot hold once the word is written.                 OKAY where its answer had reached the hclk  u_bank0 write and a COMMIT, 231 points;
+                                                             half. A memory word reads old or new,       words read back old or new.
+                                                             never torn.
+V5     hresetn alone still cleared the request     serious   The request words have no reset and change  make clip-rule: the request-word checker    closed
+       words under a core half that might take               only when a request is sent; no request is  in every run, with the planted fault
+       them.                                                 sent while either reset holds the hclk      request_words_reset.
+                                                             half.
+V6     "D equals Q at release" does not fit a      serious   The lines follow hresetn's assertion, not   Run 35 (the causes), the timing             closed
+       first stage, and the plan did not say why             a release. Two are scan data setups that    simulation's entries for the registers
+       the hresetn synchronizer is hit.                      scan_en leaves unselected, one a            that each reset clears.
+                                                             register's own clear at its D.
+V7     A spare on the nearest register's clock     serious   The spares take the free core clock in the  The floorplan and scan check, shift with    closed
+       can join a chain across clock trees                   RTL and join the core chains, with lockup   SDF at three corners.
+       without a lockup latch.                               latches where a chain crosses trees.
+V8     Clocked spares add sinks, power and an      minor     They are sinks before the tree is built;    The clock report, the reset check on the    closed
+       output unknown until their first edge.                their output reaches only the next scan     stitched netlist, the power run.
+                                                             input.
+V9     An hclk pulse in capture reaches nothing,   serious   Confirmed: scan_clk already clocks the      The capture with 16 load-bank patterns      closed
+       or glitches the test mux.                             bank; its write gate was closed. Directed   (run 37) and the sampled coverage.
+                                                             patterns open it.
+V10    Firmware that follows BASE = 1 and METAL    serious   The rule reads BASE >= 2, or BASE = 1 and   Run ahb (REVISION 0x00000200), run clip.    closed
+       >= 1 ignores CLIPPED on 0x00000200.                   METAL >= 1.
+V11    Without a committed netlist a later         minor     None. make rebuilds the base's database     The record of the release run.              closed
+       metal-only change lacks its base.                     from its commit, as for release 1.5.
+V12    The logic of CLIPPED (set, clear,           sound     None.                                       make clip-rule, run clip.                   closed
+       priority, resets, clocks).
+=====  ==========================================  ========  ==========================================  ==========================================  ======
+
+R13 was closed as its row proposed, and further. The core half's reset is an
+input of req_new itself, so clear_clip, the shadow load and every other
+consumer close with it (V1). Run reset_host asserts hresetn alone eight times
+with CLEAR_CLIP held in the request words, both toggles at 1 and CLIPPED set,
+each time an eighth of a core period later, and CLIPPED must still read 1
+after it. The run passes at RTL and in the timing simulation of the routed
+netlist at three corners. At RTL the two flops clear in one step, so the run
+cannot fail there on the old design, and the timing simulation of release
+1.5's routed netlist showed no pulse either (run 35). The fix rests on the
+reasoning above, and V2 stays open for a static check of the race.
+
+The timing simulation of the first layout of this revision found a fault that
+the review had not named. The AHB slave, which core_rst_n does not reset,
+took the hclk synchronizer's asynchronous clear as data, through link_down,
+in_flight and the acknowledge flops, and a STATUS read under a core reset
+ended OKAY with no data at the slow corner (run 39). Both resets now act on
+the bridge's hclk half at an hclk edge, through core_down and host_down, so
+the slave sees every handshake bit change on an edge. The reset sweep of run
+reset_core, which failed on that netlist, passes on the layout of this
+release at three corners.

@@ -263,12 +263,12 @@ W1C write and a new event on one IRQ bit       the bit stays set
 CLEAR_CLIP and a clamped valid word that       CLIPPED stays set
 sets CLIPPED in the same core cycle
 CLEAR_CLIP during a run                        OKAY; CLIPPED is cleared and the run goes on
-core_rst_n during a bridge transfer            the transfer ends with ERROR within three hclk cycles
-                                               of the reset, or with OKAY if the core's answer reached
-                                               the slave first; a write answered ERROR may have landed,
-                                               whole and never in part; the request is not taken again,
-                                               and the next transfer after the resend completes
-                                               normally
+core_rst_n during a bridge transfer            the transfer ends with ERROR within three hclk edges
+                                               of the reset, or with OKAY at the next edge if the core's
+                                               answer had reached the hclk half; a write answered ERROR
+                                               may have landed, whole and never in part; the request is
+                                               not taken again, and the next transfer after the resend
+                                               completes normally
 hresetn during a bridge transfer               the AHB side restarts; the core half drops the request
                                                and sends no answer; the last command is not taken
                                                again, so CLIPPED and the shadows keep their values

@@ -583,7 +583,18 @@ sends (address, write bit and data) therefore have no reset, and change only
 when a request is sent, so that no reset changes them while the core half
 may be taking them. The core half takes them only on its request strobe, and
 its own reset is an input of that strobe, so a reset closes the strobe before
-its two toggle flops can open it by clearing at different times. While core_rst_n is asserted or being released into hclk, every AHB
+its two toggle flops can open it by clearing at different times.
+
+The AHB slave is reset by hresetn alone and reads the hclk half's handshake
+(link_down, the answer strobe and the resend flag) as data, so the hclk half
+takes both resets at an hclk edge. core_down registers the output of the
+core reset's hclk synchronizer, and host_down is set by hresetn and cleared
+at the first edge after its release. While either is set the half clears its
+handshake at every edge and sends no request, and link_down is core_down.
+A transfer into the core therefore ends with ERROR at most three hclk edges
+after core_rst_n falls, unless its answer had already reached the hclk half,
+in which case it completes OKAY at the next edge. A memory write that was
+answered ERROR may have landed, whole. While core_rst_n is asserted or being released into hclk, every AHB
 access to a core register or memory ends with an ERROR response. hresetn holds
 the slave itself in reset, and a core access made just after it waits until the
 core's half of the bridge leaves reset, two core edges after the pin rises.
@@ -602,8 +613,8 @@ gate closes by the end of the current clk_nb high phase (6.5 ns) and one clk_wb
 period (8.7 ns) then gives clean edges, 15.2 ns in all. hresetn clears the
 slave, the register bank and both bridge halves asynchronously and needs no
 clock. The 100 ns floor covers both with margin, and is 7.7 clk_nb periods and 5
-hclk periods. The slowest release is that of core_rst_n into hclk, two hclk
-edges or 40 ns after the pin rises.
+hclk periods. The slowest release is that of core_rst_n into hclk, three hclk
+edges or 60 ns after the pin rises, the third being core_down's.
 
 hresetn must rise at most 9.0 ns after a rising hclk edge, the input budget of
 the other AHB ports, and its recovery and removal at the hclk registers are
