@@ -226,3 +226,37 @@ passes at all three corners on this base. The sign-off command was not run,
 and its faults group, which runs timing_line_unexplained, only by hand. The
 base will be rebuilt with the spare flip-flops in the chains, which changes the
 scan sets, and the entries trace them again at check time.
+
+6. The fix and the release layout
+=================================
+
+Both resets now act on the bridge's hclk half at an hclk edge (block
+specification, section 6.3). core_down registers the core reset's hclk
+synchronizer, host_down is set by hresetn, and the half clears its handshake
+at each edge while either is set, so the slave no longer sees link_down,
+in_flight or the acknowledge flops change between edges. The layout of
+commit 5200a6b (7_eco.def 22b57462e2e7, with the spare flip-flops in the
+chains) was then simulated whole::
+
+   make check-timing-sim THREADS=8 TSIM_JOBS=8 SDF_THREADS=8 CHECK_THREADS=1
+
+It gave 147 of 153 passes. The slave's fault was gone, and the six failures
+had three causes, none in the design:
+
+- The AHB monitor took a sample point twice where the 1 ps precision rounded
+  it down, and then missed the first cycle of a correct ERROR response (slow
+  reset_core and gate_reset). Its margin is now above the precision.
+- hreadyout rises through the reset tree 3.2 ns after hresetn falls at the
+  slow corner, and a sample point fell inside that time. The monitor allows the
+  output budget after the fall.
+- The sweep's bound of 60 ns for ERROR does not allow the extra edge that
+  core_down takes; ERROR came 60.76 ns after the pin at the slow corner.
+
+After those bench changes 8 lines stayed unexplained, all setups: scan data
+inputs of spare flip-flops, whose scan data comes from the chain's previous
+register on another branch while scan_en is 0, one at a lockup latch, and one
+at u_cdc_bridge.ack_seen as host_down moved its data input during hresetn.
+Entries for these were added, and the entries for the request words and for
+two scan inputs of release 1.5's chain order, which explained no line, were
+removed. Judged again (make timing-sim-rejudge) all 153 runs passed; the
+counts of each entry are those of the sign-off run (run 40).

@@ -55,7 +55,9 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 34    N=9, 1.5    sign-off     +0.802 wb  0.000     +0.126    n/a       0      565,489   sign-off of release 1.5
 35    N=9, 1.5    timing sim   n/a        n/a       n/a       n/a       n/a    n/a       causes of the gate_reset lines
 36    N=9, base   7_eco        +0.977 wb  0.000     +0.138    1         0      562,682   clock tree of release 1.6
+37    N=9, 1.5    fault sim    n/a        n/a       n/a       n/a       n/a    n/a       coverage of the capture
 38    N=9, base   3_cts        +0.834 wb  0.000     +0.049    n/a       n/a    560,824   spares in the scan chains
+39    N=9, base   timing sim   n/a        n/a       n/a       n/a       n/a    n/a       timing sim of release 1.6
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the

@@ -21,12 +21,13 @@ says    = "1 off the core clock"
 needs   = ["build/txcal/7_eco.def"]
 
 # ----------------------------------------------------------------------------- clock tree
-# The detour stands for a leaf branch routed 1 mm around a blockage, with the
+# The detour stands for a leaf branch routed 2 mm around a blockage, with the
 # flow's clock wire resistance and capacitance, so the limits stay as the
-# report sets them.
+# report sets them. 1 mm no longer reached the insertion limit once the tree
+# of release 1.6 left 0.46 ns of margin below it.
 [[fault]]
 name    = "clock_sink_detoured"
-build   = "python3 tests/faults/detour_clock_net.py build/txcal/7_eco.spef"
+build   = "python3 tests/faults/detour_clock_net.py build/txcal/7_eco.spef --length-um 2000"
 command = "make check-clock CHECK_DATABASE=build/txcal/7_eco.odb CHECK_SPEF=build/txcal/7_eco.spef CHECK_THREADS=1"
 says    = "clock report: MISS clk_wb_core insertion"
 needs   = ["build/txcal/7_eco.odb", "build/txcal/7_eco.spef"]
