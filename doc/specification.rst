@@ -804,6 +804,18 @@ metal-only change (run 27) alike, within the limits. Run 24 gives the attempts
 and the cause: the calibration branch is the deepest in the tree, and the
 builder balances every other branch against it.
 
+Release 1.6 meets the aim. The cause was in the builder's inputs: it spaced
+the calibration branch's trunk buffers on the platform's clock wire figure,
+about five times the resistance that its own routed clock nets measure, and it
+was allowed 0.4 ns of skew, which it spent. The builder now takes the routed
+clock nets' wire figures and a skew bound of 0.15 ns, and a unit gate with
+more than eight registers gets one buffer for each eight (run 36). On release
+1.6's layout, with the 28 spare flip-flops as sinks of the free core clock,
+the clock script reads 2.239, 2.228 and 2.230 ns of insertion in wideband,
+narrowband and shift and 0.238 ns of skew in each mode (7_eco.def
+22b57462e2e7). The spares stretch the free tree over the whole core, which
+costs idle power (section 8.2).
+
 A placed trunk was built twice, up the west channel (run 2) and with every tap
 three cells behind the mux (run 9). Both came later than the tree builder's
 own tree and missed the limit, so the trunk is not used. The project's clock
@@ -844,6 +856,15 @@ against the target of 2.5 mW, 1.58 and 1.22 mW in release 1.3 and 7.57 and
 5.21 mW in release 1.1. Live, it draws 11.800 and 8.464 mW, against 11.98 and
 8.58 mW in release 1.3 and 13.60 and 9.65 mW in release 1.1. The integration
 notes give the power of each use case.
+
+Release 1.6 draws 41.562 mW on the workload (run 40). Idle, it draws 2.307
+mW in wideband and 1.699 mW in narrowband, and live 12.394 and 8.858 mW (make
+power-cases on 7_eco.def 22b57462e2e7). Idle power rises by 0.76 and 0.51 mW
+against release 1.4, because the 28 spare flip-flops hang on the free core
+clock all over the core: the free tree above the gates draws 1.27 mW when
+idle and the spares themselves 0.23 mW. A later base can put each spare on
+the clock of the registers around it, behind their gate, if idle power needs
+the margin back.
 
 8.3 Gates near the root
 -----------------------
@@ -1140,8 +1161,10 @@ kit's typical Liberty it takes 21 fJ of internal energy a cycle and loads its
 leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
 and buffer, and 81 uW for all 28. No gate stands in front of any of them, so
 all of it runs in idle as well. At the tree stage of run 38 (build B), 15 of
-the 28 have a leaf buffer of their own, whose power adds to this. No power run
-has measured it yet.
+the 28 have a leaf buffer of their own, whose power adds to this. Measured on
+release 1.6's layout in the idle case, the spares draw 0.23 mW and the free
+tree above the gates, which now reaches them all over the core, 1.27 mW
+(section 8.2).
 
 8.5 Metal-only change
 ---------------------
