@@ -389,37 +389,35 @@ reference registers written out.
 
 The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
 is listed below. Each total is measured by ``make power-cases`` on the routed
-layout of release 1.4 in run 27 (a clean clone of commit 187658c, routed DEF
-9_metal.def SHA-256 prefix 7d3390400073), with its extracted parasitics, the
-mode's port drivers and loads, and the activity of a simulation of the routed
-netlist in that case. The clock network and the leakage were read on the base
-in run 25 (commit 44575e7, routed DEF 7_eco.def prefix 2d0784a47ef3), whose
-clock tree cells the change keeps. The run record "Power by use case" gives the
-method. Release 1.3's figures (run 22) and release 1.1's (run 17) are given
-beside them, and the last column compares release 1.4 with release 1.1.
+layout of release 1.6 (routed DEF 7_eco.def, SHA-256 prefix 22b57462e2e7, the
+layout of run 40), with its extracted parasitics, the mode's port drivers and
+loads, and the activity of a simulation of the routed netlist in that case.
+The run record "Power by use case" gives the method. Release 1.4's figures
+(run 27) and release 1.1's (run 17) are given beside them, and the last column
+compares release 1.6 with release 1.1.
 
 ===========  ==============================================  ===========  ===============  ===========  ===========  =========
-Case         Activity                                        Total (mW)   Clock network,   Release 1.3  Release 1.1  Change
-                                                                          base (mW,        (mW)         (mW)         from 1.1
-                                                                          share)
+Case         Activity                                        Total (mW)   Clock network    Release 1.4  Release 1.1  Change
+                                                                          (mW, share)      (mW)         (mW)         from 1.1
 ===========  ==============================================  ===========  ===============  ===========  ===========  =========
-calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.142       14.469 (35.2%)   41.25        40.88        +0.6%
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.558       14.886 (35.8%)   41.142       40.88        +1.7%
              loopback feedback, random modem samples and
              AHB polling, wideband (the sign-off workload)
-live, wb     a random sample at every clk_wb edge, no        11.800       5.242 (44.6%)    11.98        13.60        -13.2%
+live, wb     a random sample at every clk_wb edge, no        12.394       5.929 (47.8%)    11.800       13.60        -8.9%
              calibration
-live, nb     a random sample at every clk_nb edge, no        8.464        3.648 (43.3%)    8.58         9.65         -12.3%
+live, nb     a random sample at every clk_nb edge, no        8.858        4.110 (46.4%)    8.464        9.65         -8.2%
              calibration
-idle, wb     all clocks running, wideband, no samples, no    1.548        1.530 (99.5%)    1.58         7.57         -79.6%
+idle, wb     all clocks running, wideband, no samples, no    2.307        2.299 (99.6%)    1.548        7.57         -69.5%
              calibration, no AHB transfer
-idle, nb     the same in narrowband                          1.189        1.174 (99.3%)    1.22         5.21         -77.2%
-leakage      static power in the idle state                  0.0086       none             0.0085       0.0085
-                                                             (base)
+idle, nb     the same in narrowband                          1.699        1.691 (99.5%)    1.189        5.21         -67.4%
+leakage      static power in the idle state                  0.0086       none             0.0086       0.0085
 ===========  ==============================================  ===========  ===============  ===========  ===========  =========
 
-On the base the totals were 41.117, 11.757, 8.434, 1.538 and 1.182 mW in the
-same order (run 25), so the change adds at most 0.043 mW, in the live
-wideband case.
+Release 1.6 draws 0.76 and 0.51 mW more than release 1.4 when idle, and about
+0.4 to 0.6 mW more in the other cases, because the 28 spare flip-flops are
+scan registers on the free core clock all over the core. When idle, the free
+tree above the gates draws 1.27 mW and the spares 0.23 mW (``make
+idle-breakdown``). Both idle figures stay below the 2.5 mW target.
 
 Between bursts the live path stops 18 core edges after its last sample and
 the calibration units stop while none of them is enabled (block
@@ -440,8 +438,8 @@ scan_clk tree took 0.06 mW on release 1.0's layout. The SRAMs draw only leakage
 outside calibration, because their clocks sit behind the calibration units'
 clock gates.
 
-The calibration case equals the sign-off command's 41.145 mW on the same
-layout within 0.01% (run 27). Release 1.0 drew 51.98 mW in calibration, 18.75
+The calibration case equals the sign-off command's 41.562 mW on the same
+layout within 0.01% (run 40). Release 1.0 drew 51.98 mW in calibration, 18.75
 and 13.47 mW live and 12.62 mW idle (run 11).
 
 9. Firmware notes
@@ -449,15 +447,17 @@ and 13.47 mW live and 12.62 mW idle (run 11).
 
 Firmware can tell the layout it runs on from REVISION (local offset 0x54).
 BASE in bits [15:8] counts the base layers with spare cells and METAL in bits
-[7:0] the metal-only changes on that base. The base reads 0x00000100,
-release 1.4 reads 0x00000101 and release 1.5 reads 0x00000102.
+[7:0] the metal-only changes on that base. The first base reads 0x00000100,
+release 1.4 reads 0x00000101, release 1.5 reads 0x00000102 and release 1.6,
+the second base, reads 0x00000200.
 
 STATUS.CLIPPED (bit 4) is 1 once a valid word on tx_env has been clamped to 0
 or 4095, which means that the filtered envelope has left its 12-bit range.
 CMD.CLEAR_CLIP (bit 5) clears it, alone or with COMMIT. Alone it is also
 accepted during a run, while with COMMIT during a run the CMD is answered
-ERROR and CLIPPED stays set. Both bits exist only where REVISION reads BASE = 1
-and METAL >= 1, so firmware must test both fields before it relies on them. On
+ERROR and CLIPPED stays set. Both bits exist where REVISION reads BASE >= 2,
+or BASE = 1 and METAL >= 1, so firmware must test both fields before it relies
+on them. On
 the base STATUS[4] reads 0 and CMD[5] is ignored. CLIPPED survives rate
 changes and hresetn. Apart from CLEAR_CLIP only core_rst_n clears it (the
 interface specification, core registers, and the block specification, section
