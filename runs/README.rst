@@ -59,6 +59,7 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 38    N=9, base   3_cts        +0.834 wb  0.000     +0.049    n/a       n/a    560,824   spares in the scan chains
 39    N=9, base   timing sim   n/a        n/a       n/a       n/a       n/a    n/a       timing sim of release 1.6
 40    N=9, 1.6    sign-off     +0.829 wb  0.000     +0.108    n/a       0      565,870   sign-off of release 1.6
+41    N=9, 1.6    sign-off     +0.829 wb  0.000     +0.108    n/a       0      565,870   release of release 1.6
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
