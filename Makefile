@@ -34,8 +34,10 @@ MACROS      := $(call design_field,["macros"])
 # Units built alone before the top: those whose clock enables become clock
 # gates in synthesis, and the FIR, so that a metal-only change finds its
 # multipliers as the base has them (a flat build of the changed RTL rebuilt
-# them, and the equivalence check could not decide 18 of its products)
-GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search phase_delay bw_fir
+# them, and the equivalence check could not decide 18 of its products). The
+# Farrow stage joins them for its constant products: built flat with release
+# 1.6's RTL, the check left 18 to 83 of its points undecided after 1800 s.
+GATED_UNITS := capture fft_ctrl spectrum_acc chirp_gen gss_search phase_delay bw_fir farrow
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
