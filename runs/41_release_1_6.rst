@@ -26,3 +26,16 @@ one row, mutant 6, which no check of the run reads as open.
 
 The project's own checks were not run again for this run. They ran in run 40
 on the same layout and all passed.
+
+Superseded
+==========
+
+After this run, the continuous-integration test of a clean clone of commit
+3b1cd71 failed on make equiv: the equivalence check of the placed netlist
+against the RTL ended undecided after its 1800 s, on 83 points of
+u_farrow.coef1, and on 18 points of u_farrow.coef3 when run again on an idle
+machine. A run with 8 threads was stopped after 2,040 s, still undecided. The
+Farrow stage is now built alone in synthesis, like the FIR, and the check then
+proved the placed netlist in about two minutes. That changes the netlist and
+the layout, so the release was signed off again in run 42, and runs 40 and 41
+no longer stand for the head.
