@@ -259,4 +259,4 @@ at u_cdc_bridge.ack_seen as host_down moved its data input during hresetn.
 Entries for these were added, and the entries for the request words and for
 two scan inputs of release 1.5's chain order, which explained no line, were
 removed. Judged again (make timing-sim-rejudge) all 153 runs passed; the
-counts of each entry are those of the sign-off run (run 40).
+counts of each entry on the layout that was signed off are in run 42's record.

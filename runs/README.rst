@@ -60,6 +60,8 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 39    N=9, base   timing sim   n/a        n/a       n/a       n/a       n/a    n/a       timing sim of release 1.6
 40    N=9, 1.6    sign-off     +0.829 wb  0.000     +0.108    n/a       0      565,870   sign-off of release 1.6
 41    N=9, 1.6    sign-off     +0.829 wb  0.000     +0.108    n/a       0      565,870   release of release 1.6
+42    N=9, 1.6    sign-off     +0.615 wb  0.000     +0.101    n/a       0      565,115   sign-off, Farrow alone
+43    N=9, 1.6    sign-off     +0.615 wb  0.000     +0.101    n/a       0      565,115   release of release 1.6
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
