@@ -577,8 +577,10 @@ input of req_new itself, so clear_clip, the shadow load and every other
 consumer close with it (V1). Run reset_host asserts hresetn alone eight times
 with CLEAR_CLIP held in the request words, both toggles at 1 and CLIPPED set,
 each time an eighth of a core period later, and CLIPPED must still read 1
-after it. The run passes at RTL and in the timing simulation of the routed
-netlist at three corners. At RTL the two flops clear in one step, so the run
+after it. The run passes at RTL and, on run 40's layout, in the timing
+simulation at three corners. On the final layout its bench passes at every
+corner, but the slow corner shows four setups at u_fft_ctrl after hresetn
+that no entry explains (tb/pending). At RTL the two flops clear in one step, so the run
 cannot fail there on the old design, and the timing simulation of release
 1.5's routed netlist showed no pulse either (run 35). The fix rests on the
 reasoning above, and V2 stays open for a static check of the race.
@@ -590,5 +592,6 @@ in_flight and the acknowledge flops, and a STATUS read under a core reset
 ended OKAY with no data at the slow corner (run 39). Both resets now act on
 the bridge's hclk half at an hclk edge, through core_down and host_down, so
 the slave sees every handshake bit change on an edge. The reset sweep of run
-reset_core, which failed on that netlist, passes on the layout of this
-release at three corners.
+reset_core, which failed on that netlist, ends BENCH PASS on the layouts of
+runs 40 and 42 at three corners; on run 42's layout the timing simulation
+still lists setups at core_down and a clock gate that no entry explains.

@@ -31,8 +31,27 @@ In the clone, utilization and die ratio (met at every stage), clock insertion
 and skew (2.345 and 0.370 ns), the rate mux checks (clean in 3 modes at 3
 corners), scan shift at zero delay (8 of 8 chains), the four-state reset check
 (RTL, synthesis and stitched netlist) and the scan capture at zero delay,
-slow and fast (0 mismatches, 3,551 registers compared) passed. The rest of
-the own checks were still running when this record was written.
+slow and fast (0 mismatches, 3,551 registers compared) passed, and so did
+the capture with early inputs at the slow corner. The rest were still running
+in the clone when this record was written.
+
+The timing simulation was run on the working build of the same layout
+(``make check-timing-sim THREADS=10 TSIM_JOBS=10``) and gave 146 of 153. The
+seven failures are setups that no entry explains::
+
+   slow seed_03, early_03, late_03   u_clock_mux.u_wb_rst_sync.rst_sync_q2, short by 6 ps
+   fast seed_13                      u_clock_mux.u_wb_rst_sync.rst_sync_q2, short by 22 ps
+   slow reset_core                   u_gss_search.u_log.u_cg.u_icg, 60 ps; u_cdc_bridge.core_down, 26 ps
+   typ reset_core                    u_cdc_bridge.core_down, 3 ps (three lines)
+   slow reset_host                   u_fft_ctrl.bridge_wait[0], wr_data0[21], tw_addr[2], tw_wen, 53 to 104 ps
+
+The first is the line that release 1.5's list explained by the scan data of
+that flop, an entry that was dropped when run 40's layout explained nothing
+with it. core_down samples the core reset's hclk synchronizer, whose output
+asserts asynchronously. The FFT unit's lines come 1 ns after hresetn falls at
+registers that hresetn does not clear, and may be the kind of fault that run
+39 found in the slave. None of them was analysed, and the check stands failed
+in tb/pending.
 
 2. Figures against release 1.5
 ==============================
