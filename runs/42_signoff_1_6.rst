@@ -32,8 +32,11 @@ and skew (2.345 and 0.370 ns), the rate mux checks (clean in 3 modes at 3
 corners), scan shift at zero delay (8 of 8 chains), the four-state reset check
 (RTL, synthesis and stitched netlist) and the scan capture at zero delay,
 slow and fast (0 mismatches, 3,551 registers compared) passed, and so did
-the capture with early inputs at the slow corner. The rest were still running
-in the clone when this record was written.
+the capture with early inputs at the slow corner. The capture with early
+inputs at the fast corner, the SDF comparison, the timing simulation, scan
+shift with SDF, the rate mux allowance and the METAL tie flips had not finished
+in the clone when the release landed, nor scan shift with SDF, the allowance
+and the tie flips in the working build; they count as failing.
 
 The timing simulation was run on the working build of the same layout
 (``make check-timing-sim THREADS=10 TSIM_JOBS=10``) and gave 146 of 153. The
