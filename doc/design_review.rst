@@ -530,15 +530,16 @@ that covers each.
 =====  ==========================================  ========  ==========================================  ==========================================  ======
 No.    Failing case                                Severity  Fix, or reason for none                     Covered by                                  Status
 =====  ==========================================  ========  ==========================================  ==========================================  ======
-V1     The plan gated only clear_clip and the      serious   core_half_rst_n is an input of req_new      Run reset_host (eight passes with           closed
-       shadow load. A pulse on req_new at a                  itself, so every consumer closes with the   CLEAR_CLIP held and the toggles at 1),
-       reset, with both toggles at 1, reaches                reset.                                      at RTL and in the timing simulation.
-       every consumer: a memory write, a
-       repeated START_CAL or ABORT.
-V2     The AND of V1 is a race between the reset   serious   None in the RTL beyond V1. The reset net    The timing simulation of reset_host at      open
-       net's arrival at the gate and the two                 reaches the gate and both flops from one    three corners. No static check of the
-       flops' reset-to-output delays, which no               buffer tree.                                race was written.
-       static check judges.
+V1     The plan gated only clear_clip and the      serious   The reset is an input of req_new itself,    Run reset_host (eight passes with           closed
+       shadow load. A pulse on req_new at a                  so every consumer closes with it: core      CLEAR_CLIP held and the toggles at 1),
+       reset, with both toggles at 1, reaches                reset directly, and hresetn through         at RTL and in the timing simulation.
+       every consumer: a memory write, a                     host_down_core at a core edge (section
+       repeated START_CAL or ABORT.                          3.1).
+V2     The AND of V1 is a race between the reset   serious   hresetn now reaches req_new only through    The timing simulation of reset_host and     closed
+       net's arrival at the gate and the two                 a register on the core clock, so no race    reset_core at three corners. No static
+       flops' reset-to-output delays, which no               remains for it. core_rst_n clears every     check of the race was written; the
+       static check judges.                                  consumer of req_new but the answer words,   closure rests on the structure.
+                                                             whose lines have their own entry.
 V3     A COMMIT met by hresetn can leave the       minor     Firmware writes COMMIT after hresetn,       The text.                                   closed
        shadows mixed if the load gate's enable               because SYNCED falls with it; the
        falls near an edge.                                   interface specification says so.
@@ -595,3 +596,60 @@ the slave sees every handshake bit change on an edge. The reset sweep of run
 reset_core, which failed on that netlist, ends BENCH PASS on the layouts of
 runs 40 and 42 at three corners; on run 42's layout the timing simulation
 still lists setups at core_down and a clock gate that no entry explains.
+
+3.1 Timing simulation of the final layout
+-----------------------------------------
+
+The first sign-off layout of this revision (run 42, 7_eco.def 0f7067d8bddd)
+failed 7 of the timing simulation's 153 runs. Each line was traced to its
+pins and drivers in the routed netlist and the SDF.
+
+- u_fft_ctrl.bridge_wait[0], wr_data0[21], tw_addr[2] and tw_wen, 1 ns after
+  hresetn fell (slow reset_host, 53 to 104 ps): a fault. The core half of the
+  bridge was cleared asynchronously by hresetn's core synchronizer, and its
+  access outputs (fft_mem_req, mem_addr, mem_write, mem_wdata) feed registers
+  of the FFT unit that hresetn does not reset. A twiddle write met by hresetn
+  could be taken with a mixed address and data. The same held for the
+  commands, the shadow load and the CLIPPED clear. The core half now takes
+  hresetn at a core edge, through host_down_core, two flops behind the
+  synchronizer, and its request toggle takes three flops, so that a toggle
+  change that hresetn causes reaches the strobe no earlier than
+  host_down_core (the block specification, section 6.3). Only the answer
+  words and event toggles, which the hclk half alone reads, keep the
+  asynchronous clear. The run that failed passes on the new layout at three
+  corners.
+- u_cdc_bridge.core_down at core resets (slow 26 ps, typical 3 ps): the
+  designed sampling of the core reset's hclk synchronizer, which asserts
+  asynchronously, by one flop. Either value at that edge is legal, and the
+  next edge takes 1. A second flop was not added, because an event toggle
+  cleared by the same reset crosses in two flops and core_down must mask the
+  interrupt outputs first. The bound on the ERROR answer is now three hclk
+  edges, or four when the reset meets core_down's setup. The entry gives the
+  reason. On the new layout the longest path from core_down leaves 13.74 ns of
+  slack at the slow corner, against 18.70 ns for a synchronizer's second
+  stage (wideband constraints, the router's parasitics).
+- u_gss_search.u_log.u_cg.u_icg at a core reset (slow 60 ps): the log's own
+  gate, whose enable is the search unit's enable. core_rst_n clears that
+  enable between edges, so the gate may pass a short pulse to the macro. By
+  reasoning, the other SRAMs' own gates are exposed in the same way, behind
+  the unit gates, though no run has shown a line at them. The specification
+  (section 6.3) and the interface specification (section 6) now leave a
+  unit's memory contents undefined after a core reset that falls while the
+  unit's clock enable is set, and firmware writes the twiddles again after
+  one. The entry @core_rst_n:macro covers the gates that clock macros alone.
+  This is a weakness of the design, listed in tb/pending. A reset that
+  reaches the SRAM gates at an edge would remove it.
+- u_clock_mux.u_wb_rst_sync.rst_sync_q2 (slow 6 ps, fast 22 ps, in rate
+  changes): the scan data input. It came straight from lockup latch
+  scan_lockup_q_0_0 behind the falling-edge rate-mux flops, so it changes in
+  the functional modes while scan_en leaves it unselected. At the slow corner
+  the line's limit is the scan data input's alone (332.2 ps, against 330.4 ps
+  for D). At the fast corner the D and scan data limits agree to within a
+  picosecond, so the verdict's pin rule cannot tell them apart, and the entry
+  @latch:scan leaves those two lines unexplained. On the new layout no
+  register after a lockup latch shows a line.
+
+The new layout (7_eco.def of the working build of the commit that carries
+these changes) passes 153 of 153 runs. The counts of each entry are in the
+run record.
+

@@ -213,6 +213,13 @@ The words 0x124 to 0x1FC name no register. After core_rst_n, CORR_WB, CORR_NB,
 RES_INBAND, RES_ADJ, RES_SPUR, RES_SPUR_BIN, RUN_COUNT and STATUS.CLIPPED read
 0. hresetn alone leaves every core register as it is.
 
+A core_rst_n that falls during a calibration run, a bridge access to a core
+memory, or while the unit that holds the memory is still draining after
+either, may leave that unit's memories (u_twiddle, u_bank0/1, u_log, u_acc,
+u_cap0/1) with any content (the block specification, section 6.3). Firmware
+writes the twiddles again after such a reset. A core_rst_n while the block is
+idle leaves the memories as they are.
+
 7. Trial log entry
 ==================
 
@@ -264,12 +271,15 @@ CLEAR_CLIP and a clamped valid word that       CLIPPED stays set
 sets CLIPPED in the same core cycle
 CLEAR_CLIP during a run                        OKAY; CLIPPED is cleared and the run goes on
 core_rst_n during a bridge transfer            the transfer ends with ERROR within three hclk edges
-                                               of the reset, or with OKAY at the next edge if the core's
-                                               answer had reached the hclk half; a write answered ERROR
-                                               may have landed, whole and never in part; the request is
-                                               not taken again, and the next transfer after the resend
-                                               completes normally
-hresetn during a bridge transfer               the AHB side restarts; the core half drops the request
-                                               and sends no answer; the last command is not taken
-                                               again, so CLIPPED and the shadows keep their values
+                                               of the reset (four if the reset falls within a flop's
+                                               setup time of an edge), or with OKAY at the next edge
+                                               if the core's answer had reached the hclk half; a write
+                                               answered ERROR may have landed, whole and never in part;
+                                               the request is not taken again, and the next transfer
+                                               after the resend completes normally
+hresetn during a bridge transfer               the AHB side restarts; a request that the core half
+                                               takes in the two core cycles after the reset falls is
+                                               carried out whole and its answer dropped, and any later
+                                               one is dropped with no answer; the last command is not
+                                               taken again, so CLIPPED and the shadows keep their values
 =============================================  ==========================================================

@@ -585,6 +585,20 @@ may be taking them. The core half takes them only on its request strobe, and
 its own reset is an input of that strobe, so a reset closes the strobe before
 its two toggle flops can open it by clearing at different times.
 
+The units that read the core half's outputs (memory accesses, commands, the
+shadow load and the CLIPPED clear) are not reset by hresetn, so the core half
+takes hresetn at a core edge too. The output of hresetn's core synchronizer
+passes two more flops to host_down_core, which clears the half's handshake,
+accesses and commands at each core edge while it is set and closes the
+request strobe. The request toggle takes three flops against its two: any
+change of the toggle that hresetn causes (its clear, or a send that meets the
+reset) comes at an hclk edge after hresetn falls, and the synchronizer's
+output falls a small part of a core period after the pin, so host_down_core is
+set by the edge at which the strobe could first see the change. Only the
+answer words and the event toggles, which the hclk half alone reads, keep
+hresetn's asynchronous clear. The core clock runs through hresetn, since the
+live path runs on.
+
 The AHB slave is reset by hresetn alone and reads the hclk half's handshake
 (link_down, the answer strobe and the resend flag) as data, so the hclk half
 takes both resets at an hclk edge. core_down registers the output of the
@@ -592,12 +606,19 @@ core reset's hclk synchronizer, and host_down is set by hresetn and cleared
 at the first edge after its release. While either is set the half clears its
 handshake at every edge and sends no request, and link_down is core_down.
 A transfer into the core therefore ends with ERROR at most three hclk edges
-after core_rst_n falls, unless its answer had already reached the hclk half,
-in which case it completes OKAY at the next edge. A memory write that was
+after core_rst_n falls, or four when the synchronizer's output falls within
+core_down's setup time before an edge and core_down takes it at the next,
+unless its answer had already reached the hclk half, in which case it
+completes OKAY at the next edge. core_down stays a single flop: an event toggle
+that the same reset clears crosses in two flops, and core_down must mask the
+interrupt outputs before that clear reaches them. A memory write that was
 answered ERROR may have landed, whole. While core_rst_n is asserted or being released into hclk, every AHB
 access to a core register or memory ends with an ERROR response. hresetn holds
 the slave itself in reset, and a core access made just after it waits until the
-core's half of the bridge leaves reset, two core edges after the pin rises.
+core's half of the bridge leaves reset, four core edges after the pin rises (two
+in the synchronizer and two to host_down_core). A request that the core half
+takes in the two core cycles after hresetn falls is still carried out, and its
+answer is dropped.
 
 After core_rst_n alone, the bridge resends the register bank's configuration
 (without the correction sets) as soon as the core is out of reset, and tx_valid
@@ -605,14 +626,24 @@ stays 0 until it has landed. After hresetn alone, the core keeps its shadow
 registers and no snapshot is sent until firmware writes CMD.COMMIT. CFG_STATUS
 shows whether the bank has been sent since hresetn.
 
+A core reset that falls while a unit's clock enable is set (a calibration run,
+a bridge access to one of its memories, or the unit still draining, section 5)
+may leave the contents of that unit's SRAMs undefined. The enable then falls
+between edges, and the SRAM's clock gate may pass a short pulse while the
+macro's strobes clear with the same reset. Firmware writes the twiddles again
+after such a reset, and reads the log, the spectrum and the captures only
+after a completed run. A core reset while every enable is 0 leaves the
+contents as they are.
+
 Every reset synchronizer asserts asynchronously, so assertion clears each flop
 and each handshake at once, and release takes two edges of its clock. The
 minimum length of each reset is 100 ns. For core_rst_n the longest need is the
 mux settling onto clk_wb before the core synchronizer releases: the narrowband
 gate closes by the end of the current clk_nb high phase (6.5 ns) and one clk_wb
 period (8.7 ns) then gives clean edges, 15.2 ns in all. hresetn clears the
-slave, the register bank and both bridge halves asynchronously and needs no
-clock. The 100 ns floor covers both with margin, and is 7.7 clk_nb periods and 5
+slave, the register bank, the bridge's hclk half and the core half's answer
+words and event toggles asynchronously, and the rest of the core half at the
+second core edge after its synchronizer's output falls. The 100 ns floor covers both with margin, and is 7.7 clk_nb periods and 5
 hclk periods. The slowest release is that of core_rst_n into hclk, three hclk
 edges or 60 ns after the pin rises, the third being core_down's.
 

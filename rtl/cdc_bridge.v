@@ -278,23 +278,52 @@ module cdc_bridge #(
     // Core half: request decode
     // -----------------------------------------------------------------------
 
+    // hresetn reaches the core half at a core edge. The units that read the
+    // half's outputs (accesses, commands, shadow and clip strobes) are not
+    // reset by hresetn, so an asynchronous clear there would change their
+    // data between edges. ahb_rst_n asserts asynchronously, so it passes two
+    // more flops, and host_down_core changes only at an edge. Only the answer
+    // words and the event toggles, which the hclk half alone reads, keep the
+    // asynchronous clear.
     wire core_half_rst_n = rst_n & ahb_rst_n;
+    wire host_down_core;
+
+    sync_2ff u_host_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (~ahb_rst_n),
+        .q     (host_down_core)
+    );
 
     reg  req_seen;
     reg  req_pulse;
-    wire req_sync;
+    wire req_sync_q2;
+    reg  req_sync;
 
+    // The request toggle takes three flops against host_down_core's two. A
+    // change of req_toggle that hresetn causes (its clear, or a send that
+    // meets the reset and may have loaded part of the words) comes at an
+    // hclk edge after hresetn falls, and ahb_rst_n falls a small part of a
+    // core period after hresetn, so host_down_core is set by the edge at
+    // which req_sync can first show the change, and the strobe stays closed.
     sync_2ff u_req_sync (
         .clk   (clk),
-        .rst_n (core_half_rst_n),
+        .rst_n (rst_n),
         .d     (req_toggle),
-        .q     (req_sync)
+        .q     (req_sync_q2)
     );
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            req_sync <= 1'b0;
+        else
+            req_sync <= req_sync_q2;
+    end
+
     wire mem_busy = cap_access | fft_access | acc_access | log_access;
-    // The half's reset closes the strobe itself, so that req_sync and
-    // req_seen clearing at different times cannot open it
-    wire req_new  = (req_sync ^ req_seen) & ~mem_busy & core_half_rst_n;
+    // The core reset closes the strobe itself, so that req_sync and req_seen
+    // clearing at different times cannot open it
+    wire req_new  = (req_sync ^ req_seen) & ~mem_busy & ~host_down_core & rst_n;
 
     // Windows by word address bits [11:8]
     wire [3:0] window     = send_addr[11:8];
@@ -376,13 +405,17 @@ module cdc_bridge #(
 
     clock_gate u_load_gate (
         .clk         (clk),
-        .enable      (req_new | mem_done | ~core_half_rst_n),
+        .enable      (req_new | mem_done | host_down_core | ~rst_n),
         .test_enable (test_en),
         .gated_clk   (load_clk)
     );
 
-    always @(posedge clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_seen   <= 1'b0;
+            ack_toggle <= 1'b0;
+            req_pulse  <= 1'b0;
+        end else if (host_down_core) begin
             req_seen   <= 1'b0;
             ack_toggle <= 1'b0;
             req_pulse  <= 1'b0;
@@ -400,8 +433,16 @@ module cdc_bridge #(
         end
     end
 
-    always @(posedge load_clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    always @(posedge load_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_access <= 1'b0;
+            fft_access <= 1'b0;
+            acc_access <= 1'b0;
+            log_access <= 1'b0;
+            mem_write  <= 1'b0;
+            mem_addr   <= 10'd0;
+            mem_wdata  <= 32'd0;
+        end else if (host_down_core) begin
             cap_access <= 1'b0;
             fft_access <= 1'b0;
             acc_access <= 1'b0;
@@ -460,18 +501,29 @@ module cdc_bridge #(
             clipped <= clip_set | (clipped & ~clear_clip);
     end
 
-    always @(posedge clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             cmd_valid <= 1'b0;
-            ev_toggle <= 3'd0;
-        end else begin
+        else
             cmd_valid <= req_new & cmd_search;
-            ev_toggle <= ev_toggle ^ {ev_rate_abort, ev_aborted, ev_done};
-        end
     end
 
-    always @(posedge load_clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    // The event toggles are read only by the hclk half, which hresetn holds
+    // in reset, so they keep the asynchronous clear of both resets.
+    always @(posedge clk or negedge core_half_rst_n) begin
+        if (!core_half_rst_n)
+            ev_toggle <= 3'd0;
+        else
+            ev_toggle <= ev_toggle ^ {ev_rate_abort, ev_aborted, ev_done};
+    end
+
+    always @(posedge load_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_start_cal     <= 1'b0;
+            cmd_start_measure <= 1'b0;
+            cmd_abort         <= 1'b0;
+            cmd_load_corr     <= 1'b0;
+        end else if (host_down_core) begin
             cmd_start_cal     <= 1'b0;
             cmd_start_measure <= 1'b0;
             cmd_abort         <= 1'b0;

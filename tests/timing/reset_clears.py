@@ -139,6 +139,7 @@ class Cell:
         self.data = set()
         self.scan_in = None
         self.gate = None
+        self.latch = False
         gate_pins = {}
         for pin in group.all("pin"):
             direction = pin.attrs.get("direction")
@@ -154,6 +155,7 @@ class Cell:
                 raise ValueError("clock gate without its clock, enable and output pins")
             self.gate = gate_pins
         storage = group.all("ff") + group.all("latch")
+        self.latch = not group.all("ff") and bool(group.all("latch"))
         if storage:
             self.state = storage[0].args
             if "clear" in storage[0].attrs:
@@ -490,6 +492,18 @@ class Gating:
                 found.append(gate)
         return found
 
+    def macro_gates(self, reset, cleared):
+        """Gates that the reset reaches and whose clock reaches macros alone,
+        with no further gate between."""
+        found = []
+        for gate in self.gates:
+            sinks = self.sinks[gate]
+            if not sinks or not self.reaches(gate, reset, cleared):
+                continue
+            if all(kind == "macro" and via == gate for kind, instance, via in sinks):
+                found.append(gate)
+        return found
+
     def scan_fed(self, cleared):
         """Registers outside the reset whose scan input comes straight from a
         register that it clears."""
@@ -500,6 +514,20 @@ class Gating:
                 continue
             kind, name = self.source(pins[cell.scan_in])
             if kind == "register" and name in cleared and register not in cleared:
+                found.append(register)
+        return sorted(found)
+
+
+    def latch_fed(self):
+        """Registers whose scan input comes straight from a latch, the
+        lockup latches between two clocks' stretches of a chain."""
+        found = []
+        for register, (cell_name, pins) in self.instances.items():
+            cell = self.cells.get(cell_name)
+            if cell is None or not cell.scan_in or cell.scan_in not in pins:
+                continue
+            kind, name = self.source(pins[cell.scan_in])
+            if kind == "register" and self.cell(name).latch:
                 found.append(register)
         return sorted(found)
 
@@ -539,12 +567,18 @@ def main():
 
         # Sets named PORT:KIND for the explained lines
         sets = {"gates": gating.cleared_gates(reset, states), "read": gating.read_gates(reset, states),
-                "scan": gating.scan_fed(states)}
+                "macro": gating.macro_gates(reset, states), "scan": gating.scan_fed(states)}
         for kind, members in sets.items():
             lines += [f"{reset}:{kind} {name} {instances[name][0]}" for name in members]
         print(f"reset_clears: {reset} reaches {len(sets['gates'])} of {len(gating.gates)} clock gates with every "
               f"register behind them cleared, {len(sets['read'])} with only read registers of macros behind them, "
+              f"{len(sets['macro'])} with only macros behind them, "
               f"and feeds {len(sets['scan'])} scan inputs from cleared registers")
+
+    # A set that no reset port names: the scan inputs that lockup latches feed
+    fed = gating.latch_fed()
+    lines += [f"latch:scan {name} {instances[name][0]}" for name in fed]
+    print(f"reset_clears: lockup latches feed {len(fed)} scan inputs")
 
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

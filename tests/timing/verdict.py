@@ -36,7 +36,9 @@ EVENTS = {"request": "TSIM REQUEST ", "reset": "TSIM RESET ", "host_reset": "TSI
 
 
 # Sets that reset_clears.py traces for each port beside its registers
-SET_KINDS = ("gates", "read", "scan")
+SET_KINDS = ("gates", "read", "macro", "scan")
+# Sets that it traces once, for no reset port
+SETS_ALONE = ("latch:scan",)
 
 
 def read_clears(path):
@@ -100,7 +102,8 @@ class Explanations:
                     registers = None
                     if words[2].startswith("@"):
                         port, _, kind = words[2][1:].partition(":")
-                        if clears is None or port not in clears or (kind and kind not in SET_KINDS):
+                        alone = words[2][1:] in SETS_ALONE
+                        if clears is None or (not alone and (port not in clears or (kind and kind not in SET_KINDS))):
                             raise SystemExit(f"verdict: {path}:{number}: no list of the registers that "
                                              f"{words[2][1:]} clears")
                         # A set that the netlist leaves empty has no lines in the list
