@@ -261,7 +261,8 @@ metal-map:
 # only at an hclk edge that sends a request and never under req_new. The
 # checkers read inside the design, so they are not part of the sign-off
 # testbench.
-CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv tests/bridge/request_rule.sv
+CLIP_RULE_FILES := tb/tb_ahb_master.sv tb/tb_txcal.sv tests/clip/clip_rule.sv tests/bridge/request_rule.sv \
+                   tests/bridge/core_edge_rule.sv
 
 clip-rule:
 	$(MAKE) --no-print-directory bench BENCH_FILES="$(CLIP_RULE_FILES)" BENCH_DIR=$(BUILD)/clip_rule
