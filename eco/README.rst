@@ -63,3 +63,11 @@ of the clock that the new register needs where that differs. Its scan input,
 scan enable and output stay on the chain, so the chain stays whole. Scan
 shift with the timing of the change's layout must then be run again, since a
 moved clock pin can change the hold of the chain's next link.
+
+scripts/eco_patch.py takes the base's own spare flip-flop kind. A taken spare
+keeps the output net that its chain already joins, and the new loads join it.
+A spare that already sits on a leaf of the new register's clock keeps that
+clock pin. Run 46 mapped and routed a trial change on release 1.6's base in
+a scratch copy. The change was one register on a scan spare and an OR2 and
+AND2 of two groups. The metal stage routed it with no DRC violation, and scan
+shift passed all eight chains of the changed netlist.

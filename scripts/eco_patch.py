@@ -882,7 +882,13 @@ def main():
         m = SPARE_RE.match(inst)
         if m and inst in places:
             free[cell].append(inst)
-    spare_flop = "sg13g2_dfrbp_1"
+    # The spare flip-flops' kind is the base's own: a scan flip-flop in a
+    # chain from release 1.6, a plain one on the first base
+    flop_kinds = {base[inst][0] for kind in free for inst in free[kind]
+                  if lib.get(base[inst][0], {}).get("seq")}
+    if len(flop_kinds) != 1:
+        fail(f"the base's spare flip-flops are of {len(flop_kinds)} kinds ({', '.join(sorted(flop_kinds))}), expected one")
+    spare_flop = flop_kinds.pop()
 
     # Gates of the spare kinds
     gates = []       # dicts: kind, pins {pin: new-net or local}, out
@@ -1017,14 +1023,18 @@ def main():
                 leaf_pins[net].append(places[inst])
     for it in regs:
         leaves = set()
+        own_leaves = set()
         for inst, (cell, pins) in new.items():
             if pins.get("CLK") == it["clock"] and inst != it["inst"] and inst in base and not is_spare(inst):
                 leaf = base[inst][1].get("CLK")
+                if leaf:
+                    own_leaves.add(leaf)
                 if leaf and leaf_loads[leaf] < 8 and on_change_layers(leaf):
                     leaves.add(leaf)
-        if not leaves:
-            fail(f"no leaf of the clock {it['clock']} has room for {it['inst']}")
+        if not own_leaves:
+            fail(f"no leaf of the clock {it['clock']} in the base for {it['inst']}")
         it["leaves"] = sorted(leaves)
+        it["own_leaves"] = own_leaves
 
     # Per-pin reach (design review R5): an input lies within the reach of the
     # driver of its net and an output within the reach of each load. Distances
@@ -1108,7 +1118,14 @@ def main():
         it["ends"] = fixed_ends(it)
         it["near"] = neighbours(it)
 
-    def reach_ok(it, place, loose=False):
+    # A spare flip-flop meets its clock when it already sits on a leaf of
+    # the new register's clock, or a leaf with room lies within reach
+    def clock_ok(it, inst, place):
+        if inst is not None and base[inst][1].get("CLK") in it["own_leaves"]:
+            return True
+        return nearest_leaf(it, place)[0] is not None
+
+    def reach_ok(it, place, loose=False, inst=None):
         for points in it["ends"]:
             if min(manhattan(p, place) for p in points) > limit:
                 return False
@@ -1116,7 +1133,7 @@ def main():
             for other in it["near"]:
                 if "spare" in other and manhattan(places[other["spare"]], place) > limit:
                     return False
-        if "leaves" in it and nearest_leaf(it, place)[0] is None:
+        if "leaves" in it and not clock_ok(it, inst, place):
             return False
         return True
 
@@ -1129,7 +1146,7 @@ def main():
     def pick(it, taken, loose=False):
         best, best_cost = None, None
         for inst in free.get(it["kind"], []):
-            if inst in taken or not reach_ok(it, places[inst], loose):
+            if inst in taken or not reach_ok(it, places[inst], loose, inst):
                 continue
             cost = wire_cost(it, places[inst])
             # A flip-flop that the changed RTL already gives up is taken
@@ -1142,7 +1159,7 @@ def main():
 
     # Items with the fewest spares that meet their fixed ends go first
     for it in items:
-        it["choices"] = sum(1 for inst in free.get(it["kind"], []) if reach_ok(it, places[inst], loose=True))
+        it["choices"] = sum(1 for inst in free.get(it["kind"], []) if reach_ok(it, places[inst], loose=True, inst=inst))
         if it["choices"] == 0:
             x, y = it["place"]
             fail(f"no spare {it['kind']} within {args.reach_um:.0f} um of every pin it joins, near "
@@ -1167,7 +1184,7 @@ def main():
             d = manhattan(places[other["spare"]], place)
             total += d + 1000 * max(0.0, d - limit)
         if "leaves" in it:
-            if nearest_leaf(it, place)[0] is None:
+            if not clock_ok(it, inst, place):
                 total += 1000 * args.reach_um
             if inst in new:
                 total += 2 * args.reach_um
@@ -1258,7 +1275,7 @@ def main():
         spans = [min(manhattan(p, place) for p in points) for points in it["ends"]]
         spans += [manhattan(places[other["spare"]], place) for other in it["near"]]
         it["distance_um"] = round(max(spans, default=0.0), 1)
-        if not reach_ok(it, place):
+        if not reach_ok(it, place, inst=it["spare"]):
             fail(f"{it['spare']} for {it.get('from') or it.get('inst')} lies beyond {args.reach_um:.0f} um "
                  f"of a pin that it joins")
 
@@ -1275,6 +1292,7 @@ def main():
 
     connections = []
     new_nets = set()
+    kept_outputs = {}
     for it in items:
         spare = it["spare"]
         loc = places[spare]
@@ -1296,6 +1314,14 @@ def main():
                 outs.append(("Q_N", it["qn"]))
         for pin, net in outs:
             target = "eco_" + re.sub(r"[^\w]", "_", net)
+            # A spare flip-flop whose output the base already joins (to the
+            # next scan input of its chain) keeps that net, and the new loads
+            # join it, so that the chain stays whole
+            kept = base[spare][1].get(pin) if "out" not in it else None
+            if kept and any(kept in other_pins.values() for other, (other_cell, other_pins) in base.items()
+                            if other != spare):
+                kept_outputs[target] = kept
+                continue
             new_nets.add(target)
             connections.append({"inst": spare, "pin": pin, "net": target, "drives": True})
     # A spare flip-flop's clock pin joins the leaf net of the nearest register
@@ -1309,9 +1335,22 @@ def main():
         fail(f"the changed RTL still holds the spare flip-flops {', '.join(left_in_rtl)} that the patch takes; "
              f"set bits {groups} of SPARE_FLOPS_TAKEN")
 
+    # The new loads of a kept output join the base net in place of a new one
+    for c in connections:
+        c["net"] = kept_outputs.get(c["net"], c["net"])
+    new_nets -= set(kept_outputs)
+
     renames = []
     for it in regs:
         spare = it["spare"]
+        # A spare that already sits on a leaf of the clock that the new
+        # register needs keeps it
+        own = base[spare][1].get("CLK")
+        if own in it["own_leaves"]:
+            it["clock_leaf"] = own
+            it["clock_leaf_um"] = 0.0
+            renames.append({"inst": spare, "name": it["inst"]})
+            continue
         best, best_d = nearest_leaf(it, places[spare])
         if best is None:
             fail(f"no leaf of the clock {it['clock']} has room for {it['inst']}")
