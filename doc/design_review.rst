@@ -649,7 +649,9 @@ pins and drivers in the routed netlist and the SDF.
   @latch:scan leaves those two lines unexplained. On the new layout no
   register after a lockup latch shows a line.
 
-The new layout (7_eco.def of the working build of the commit that carries
-these changes) passes 153 of 153 runs. The counts of each entry are in the
-run record.
+The new layout (7_eco.def 5f2d06582786, commit 247a20f and the release
+clone of run 45) passes 153 of 153 runs, and so does the check in run 45. The
+counts of each entry are in run 44's record. make clip-rule's core edge rule,
+added with the fix, fails reset_host, reset_both and clip on the RTL before it
+and passes on the RTL after it.
 

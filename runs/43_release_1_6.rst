@@ -22,3 +22,13 @@ It ended::
 Its figures equal run 42's: setup +0.615 ns (wideband, slow), hold +0.101 ns,
 power 41.424 mW, 30,264 synthesized cells. The lock, rebuilt (14 views) and
 faults (13 entries) checks passed, and tb/pending holds one row, mutant 6.
+
+Superseded
+==========
+
+The timing simulation of run 42's layout failed 7 of 153 runs. Run 44 traced
+them, and one group was a fault: the bridge's core half took hresetn's
+asynchronous clear into the FFT unit. The RTL now takes hresetn at a core
+edge there, which changes the netlist and the layout. The release was
+therefore signed off again in run 45, and runs 42 and 43 no longer stand for
+the head.

@@ -62,6 +62,10 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 41    N=9, 1.6    sign-off     +0.829 wb  0.000     +0.108    n/a       0      565,870   release of release 1.6
 42    N=9, 1.6    sign-off     +0.615 wb  0.000     +0.101    n/a       0      565,115   sign-off, Farrow alone
 43    N=9, 1.6    sign-off     +0.615 wb  0.000     +0.101    n/a       0      565,115   release of release 1.6
+44    N=9, 1.6    timing sim   n/a        n/a       n/a       n/a       n/a    n/a       timing sim causes, bridge
+45    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   sign-off of release 1.6
+46    N=9, 1.6    9_metal      +0.876 wb  0.000     +0.142    n/a       0      n/a       metal trial on scan spares
+47    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   release of release 1.6
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
