@@ -33,7 +33,9 @@ The commands were::
     make eco-synth THREADS=4 SYNTH_THREADS=4
     make metal THREADS=4 SYNTH_THREADS=4
     make check-scan-netlist SCAN_NETLIST=build/txcal/9_metal.v CHECK_THREADS=2
-    DATABASE=build/txcal/9_metal.odb VIEW_CSV=... laypnr -exit tests/scan/chain_view.tcl
+
+and tests/scan/chain_view.tcl, run in the router on build/txcal/9_metal.odb,
+wrote the chain view of the changed database.
 
 Results:
 
