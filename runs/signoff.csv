@@ -15,19 +15,3 @@ txcal,setup_slack_ns,0.864424
 txcal,synth_cells,30510
 txcal,timed_endpoints,37223
 txcal,wire_length_um,1.96765e+06
-txcal_metal,bench_latency_cycles,13
-txcal_metal,bench_resume_cycles,15
-txcal_metal,bench_spectrum_cycles,2358
-txcal_metal,cell_area_um2,565489
-txcal_metal,core_area_um2,2.47745e+06
-txcal_metal,die_area_um2,2.56637e+06
-txcal_metal,excepted_endpoints,2326
-txcal_metal,exceptions,26
-txcal_metal,hold_slack_ns,0.126276
-txcal_metal,max_delays_ns,43.38
-txcal_metal,period_ns,8.68
-txcal_metal,power_mw,41.1363
-txcal_metal,setup_slack_ns,0.802203
-txcal_metal,synth_cells,30612
-txcal_metal,timed_endpoints,37167
-txcal_metal,wire_length_um,1.9578e+06
