@@ -67,6 +67,7 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 46    N=9, 1.6    9_metal      +0.876 wb  0.000     +0.142    n/a       0      n/a       metal trial on scan spares
 47    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   release of release 1.6
 48    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   sign-off record of 1.6
+49    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   release on the record
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -138,4 +139,5 @@ Runs 45 and 47 are release 1.6's sign-off and release run with hresetn taken at
 a core edge. Run 48 is one make signoff of the same layout from a clean clone
 that ran through without a restart, with the power by use case and the sampled
 coverage in the same build. It is release 1.6's sign-off record, and its record
-compares it with run 45 line by line.
+compares it with run 45 line by line. Run 49 is the release run on run 48's
+build.
