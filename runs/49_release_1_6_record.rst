@@ -26,5 +26,9 @@ Its figures equal run 48's: setup +0.864 ns (wideband, slow), +2.936 ns
 items) passed. tb/pending holds two rows that no check of the run reads:
 mutant 6 and the SRAM contents at a core reset.
 
+Disk use, sampled with df every 20 s as in run 48, peaked during this run at
+20.5 GB above run 48's start, against 11.4 GB in run 48 itself, and at least
+107 GB stayed free. The cause was not traced.
+
 The project's own checks were not run again for this run. They ran in run 48's
 make signoff on the same build and all passed.
