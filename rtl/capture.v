@@ -8,6 +8,7 @@ module capture (
     input  wire        enable,
     input  wire        test_en,
     input  wire        clear,
+    input  wire        abort,
     input  wire        trial_start,
     input  wire [2:0]  avg_log2,
     input  wire [15:0] settle,
@@ -75,8 +76,11 @@ module capture (
             chirp_restart <= 1'b0;
             chirp_step    <= 1'b0;
         end else if (enable) begin
-            chirp_restart <= trial_start && !clear;
-            chirp_step    <= frame_end && !clear && !trial_start;
+            // The clear comes one edge after an abort, and the generator
+            // keeps running when SRC_CHIRP is set, so a restart or step
+            // registered on the abort's edge is dropped here.
+            chirp_restart <= trial_start && !clear && !abort;
+            chirp_step    <= frame_end && !clear && !abort && !trial_start;
 
             if (clear) begin
                 state    <= IDLE;

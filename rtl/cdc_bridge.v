@@ -216,10 +216,79 @@ module cdc_bridge #(
         end
     end
 
-    // Configuration resend after a core reset
+    // Configuration snapshot. It loads with the request words and has no
+    // reset for the same reason, so hresetn, which clears the register bank
+    // at once, cannot change it while the core half can still take a COMMIT.
+    reg                snap_src_chirp;
+    reg [2:0]          snap_avg_log2;
+    reg [15:0]         snap_settle;
+    reg [8:0]          snap_start_bin;
+    reg [8:0]          snap_step_bin;
+    reg [11:0]         snap_amp;
+    reg [15:0]         snap_centre_phase;
+    reg [8:0]          snap_inb_lo;
+    reg [8:0]          snap_inb_hi;
+    reg [8:0]          snap_adjl_lo;
+    reg [8:0]          snap_adjl_hi;
+    reg [8:0]          snap_adju_lo;
+    reg [8:0]          snap_adju_hi;
+    reg [11:0]         snap_tau_lo;
+    reg [11:0]         snap_tau_hi;
+    reg [7:0]          snap_beta_lo;
+    reg [7:0]          snap_beta_hi;
+    reg [11:0]         snap_corr_wb_tau;
+    reg [7:0]          snap_corr_wb_beta;
+    reg [11:0]         snap_corr_nb_tau;
+    reg [7:0]          snap_corr_nb_beta;
+    reg [12*(M+1)-1:0] snap_coef_a;
+    reg [12*(M+1)-1:0] snap_coef_b;
+
+    always @(posedge send_clk) begin
+        if (send) begin
+            snap_src_chirp    <= cfg_src_chirp;
+            snap_avg_log2     <= cfg_avg_log2;
+            snap_settle       <= cfg_settle;
+            snap_start_bin    <= cfg_start_bin;
+            snap_step_bin     <= cfg_step_bin;
+            snap_amp          <= cfg_amp;
+            snap_centre_phase <= cfg_centre_phase;
+            snap_inb_lo       <= cfg_inb_lo;
+            snap_inb_hi       <= cfg_inb_hi;
+            snap_adjl_lo      <= cfg_adjl_lo;
+            snap_adjl_hi      <= cfg_adjl_hi;
+            snap_adju_lo      <= cfg_adju_lo;
+            snap_adju_hi      <= cfg_adju_hi;
+            snap_tau_lo       <= cfg_tau_lo;
+            snap_tau_hi       <= cfg_tau_hi;
+            snap_beta_lo      <= cfg_beta_lo;
+            snap_beta_hi      <= cfg_beta_hi;
+            snap_corr_wb_tau  <= cfg_corr_wb_tau;
+            snap_corr_wb_beta <= cfg_corr_wb_beta;
+            snap_corr_nb_tau  <= cfg_corr_nb_tau;
+            snap_corr_nb_beta <= cfg_corr_nb_beta;
+            snap_coef_a       <= cfg_coef_a;
+            snap_coef_b       <= cfg_coef_b;
+        end
+    end
+
+    // Configuration resend after a core reset. hresetn drops the resend's
+    // answer, so the resend also ends when the core reports that a snapshot
+    // has landed. The flag's synchronizer is reset by the core reset alone,
+    // so it still shows a resend that landed while hresetn was asserted.
+    wire core_ready_sync;
+
+    sync_2ff u_ready_sync (
+        .clk   (hclk),
+        .rst_n (hclk_core_rst_n),
+        .d     (core_ready),
+        .q     (core_ready_sync)
+    );
+
     always @(posedge hclk) begin
         if (core_down)
             auto_pending <= 1'b1;
+        else if (core_ready_sync)
+            auto_pending <= 1'b0;
         else if (ack_new && auto_flight && !host_down)
             auto_pending <= 1'b0;
     end
@@ -566,25 +635,25 @@ module cdc_bridge #(
             shadow_coef_b       <= {(12*(M+1)){1'b0}};
         end else if (req_new && commit) begin
             core_ready          <= 1'b1;
-            shadow_src_chirp    <= cfg_src_chirp;
-            shadow_avg_log2     <= cfg_avg_log2;
-            shadow_settle       <= cfg_settle;
-            shadow_start_bin    <= cfg_start_bin;
-            shadow_step_bin     <= cfg_step_bin;
-            shadow_amp          <= cfg_amp;
-            shadow_centre_phase <= cfg_centre_phase;
-            shadow_inb_lo       <= cfg_inb_lo;
-            shadow_inb_hi       <= cfg_inb_hi;
-            shadow_adjl_lo      <= cfg_adjl_lo;
-            shadow_adjl_hi      <= cfg_adjl_hi;
-            shadow_adju_lo      <= cfg_adju_lo;
-            shadow_adju_hi      <= cfg_adju_hi;
-            shadow_tau_lo       <= cfg_tau_lo;
-            shadow_tau_hi       <= cfg_tau_hi;
-            shadow_beta_lo      <= cfg_beta_lo;
-            shadow_beta_hi      <= cfg_beta_hi;
-            shadow_coef_a       <= cfg_coef_a;
-            shadow_coef_b       <= cfg_coef_b;
+            shadow_src_chirp    <= snap_src_chirp;
+            shadow_avg_log2     <= snap_avg_log2;
+            shadow_settle       <= snap_settle;
+            shadow_start_bin    <= snap_start_bin;
+            shadow_step_bin     <= snap_step_bin;
+            shadow_amp          <= snap_amp;
+            shadow_centre_phase <= snap_centre_phase;
+            shadow_inb_lo       <= snap_inb_lo;
+            shadow_inb_hi       <= snap_inb_hi;
+            shadow_adjl_lo      <= snap_adjl_lo;
+            shadow_adjl_hi      <= snap_adjl_hi;
+            shadow_adju_lo      <= snap_adju_lo;
+            shadow_adju_hi      <= snap_adju_hi;
+            shadow_tau_lo       <= snap_tau_lo;
+            shadow_tau_hi       <= snap_tau_hi;
+            shadow_beta_lo      <= snap_beta_lo;
+            shadow_beta_hi      <= snap_beta_hi;
+            shadow_coef_a       <= snap_coef_a;
+            shadow_coef_b       <= snap_coef_b;
         end
     end
 
@@ -595,10 +664,10 @@ module cdc_bridge #(
             stage_nb_tau  <= 12'd0;
             stage_nb_beta <= 8'd0;
         end else if (req_new && load_corr) begin
-            stage_wb_tau  <= cfg_corr_wb_tau;
-            stage_wb_beta <= cfg_corr_wb_beta;
-            stage_nb_tau  <= cfg_corr_nb_tau;
-            stage_nb_beta <= cfg_corr_nb_beta;
+            stage_wb_tau  <= snap_corr_wb_tau;
+            stage_wb_beta <= snap_corr_wb_beta;
+            stage_nb_tau  <= snap_corr_nb_tau;
+            stage_nb_beta <= snap_corr_nb_beta;
         end
     end
 

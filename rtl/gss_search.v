@@ -9,6 +9,7 @@ module gss_search (
     input  wire        test_en,
     input  wire        flush,
     input  wire        sel_nb,
+    input  wire        mux_nb,
 
     input  wire        cmd_valid,
     input  wire        cmd_start_cal,
@@ -35,6 +36,7 @@ module gss_search (
     output wire        run_active,
     output reg         latched_nb,
     output wire        trial_start,
+    output wire        abort,
     output wire        unit_clear,
     output wire [11:0] live_tau,
     output wire [7:0]  live_beta,
@@ -113,7 +115,7 @@ module gss_search (
 
     // A start that lands on the flush cycle is refused at once, because the
     // rate it would latch is already being replaced.
-    wire abort = flush & (run_active | start) | cmd_valid & cmd_abort & run_active;
+    assign abort = flush & (run_active | start) | cmd_valid & cmd_abort & run_active;
 
     // -----------------------------------------------------------------------
     // Interval arithmetic
@@ -163,7 +165,7 @@ module gss_search (
                         if (start) begin
                             state      <= SETUP;
                             mode_cal   <= cmd_start_cal;
-                            latched_nb <= sel_nb;
+                            latched_nb <= mux_nb;
                         end
                     end
                     SETUP:  state <= mode_cal ? SPAN : TRIAL;
@@ -318,7 +320,9 @@ module gss_search (
             spectra_count <= 16'd0;
             trial_count   <= 16'd0;
         end else if (enable) begin
-            if ((state == WAIT) & metrics_valid) begin
+            // An abort skips LOG, where the trial is counted and logged, so
+            // it also keeps the results of the trial before.
+            if ((state == WAIT) & metrics_valid & ~abort) begin
                 res_inband   <= inband[40:9];
                 res_adj      <= adj[40:9];
                 res_spur     <= spur_pwr;

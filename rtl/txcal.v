@@ -120,7 +120,8 @@ module txcal #(
     // The mux's select flops run on the falling edge of their clock, so the
     // select is retimed into the core before it steers the correction set.
     // It only changes while the core clock is stopped, so the one-edge lag
-    // falls on flushed samples.
+    // falls on flushed samples. A start can be taken on the first edge of
+    // the new clock, so the search latches the select itself.
     reg rate_nb_core;
 
     always @(posedge core_clk or negedge core_reset_n) begin
@@ -569,6 +570,7 @@ module txcal #(
     // -----------------------------------------------------------------------
 
     wire        trial_start;
+    wire        run_abort;
     wire        unit_clear;
     wire        cap_busy;
     wire        fft_busy;
@@ -637,6 +639,7 @@ module txcal #(
         .enable        (cap_en),
         .test_en       (scan_en),
         .clear         (unit_clear),
+        .abort         (run_abort),
         .trial_start   (trial_start),
         .avg_log2      (avg_log2),
         .settle        (settle),
@@ -748,6 +751,7 @@ module txcal #(
         .test_en           (scan_en),
         .flush             (flush),
         .sel_nb            (rate_nb_core),
+        .mux_nb            (sel_nb),
         .cmd_valid         (cmd_valid),
         .cmd_start_cal     (cmd_start_cal),
         .cmd_start_measure (cmd_start_measure),
@@ -770,6 +774,7 @@ module txcal #(
         .run_active        (run_active),
         .latched_nb        (latched_nb),
         .trial_start       (trial_start),
+        .abort             (run_abort),
         .unit_clear        (unit_clear),
         .live_tau          (live_tau),
         .live_beta         (live_beta),

@@ -110,8 +110,8 @@ reason = "released synchronously to hclk by the fabric and taken directly on the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_bank.*", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata", "u_cdc_bridge.send_write"]
-reason = "configuration and request words held stable while the request toggle crosses; the core loads them on the synchronized toggle"
+from   = ["u_cdc_bridge.snap_*", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata", "u_cdc_bridge.send_write"]
+reason = "configuration snapshot and request words load only when a request is sent and have no reset, so they hold still while the request toggle crosses, under hresetn too; the core loads them on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
