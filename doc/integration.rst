@@ -108,8 +108,9 @@ the same layout gives the same file.
 ====================
 
 clk_wb and clk_nb must come from the synthesizer dividers at the southwest
-corner and must both run whenever rate_nb changes. Their edges need no fixed
-relation. hclk is asynchronous to both. rate_nb and core_rst_n are asynchronous
+corner and must both run whenever rate_nb changes. clk_wb must also run through
+a core reset, and both clocks until the mux has settled after it (the block
+specification, section 6.3). Their edges need no fixed relation. hclk is asynchronous to both. rate_nb and core_rst_n are asynchronous
 inputs, each synchronized inside the block. hresetn must be released
 synchronously to hclk, at most 9.0 ns after a rising edge (the budget of the
 other AHB inputs), because the slave and the register bank take it without a
@@ -119,9 +120,9 @@ at least 100 ns.
 Changes of rate_nb must be at least 70 ns apart. Closer changes are safe, and
 the mux ends on the rate that rate_nb selects, but no input timing is given
 while they last. After a change the block still takes the modem's samples on
-the old clock up to its flush edge, at most 3.5 old periods and 1.0 ns after
-the change at the pin, so the modem must keep the old clock's schedule and
-budget until then (the specification, section 6.2). The routed netlist was
+the old clock up to its flush edge, so the modem must keep the old clock's
+schedule and budget up to the latest flush edge that the block specification,
+section 6.2, allows. The routed netlist was
 simulated so, with SDF at the slow and fast corners, over 32 seeds that draw
 the clocks' phase, among them edges within 50 ps of each other (run record
 "Timing simulation of the routed block").

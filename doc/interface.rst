@@ -113,7 +113,8 @@ write to u_log, also during a run                    OKAY, the addressed word of
 4. Address map
 ==============
 
-The map below uses byte addresses.
+The map below uses byte addresses. Outside a run every memory can be read and
+written.
 
 =================  ======================================================  ======
 Range              Content                                                 Side
@@ -161,7 +162,9 @@ Offset   Name           Type   Fields                                       Rese
 =======  =============  =====  ===========================================  ===========
 
 ahb_irq is the registered OR of IRQ_STATUS AND IRQ_ENABLE. An event that arrives
-in the same cycle as a W1C write of its bit sets the bit. SYNCED falls with
+in the same cycle as a W1C write of its bit sets the bit. An event that occurs
+while hresetn is asserted, or in the two core cycles after it rises, sets no
+IRQ_STATUS bit. SYNCED falls with
 hresetn and rises when a COMMIT or the automatic resend after core_rst_n has
 landed. At a smaller N, the COEF_A and COEF_B words above k = M read 0 and
 ignore writes. The words 0x58, 0x5C and 0x74 to 0xFC name no register at any
@@ -199,7 +202,9 @@ Offset   Name           Type   Fields
 =======  =============  =====  ==============================================================
 
 COMMIT copies the local configuration registers into the core's shadows. With
-LOAD_CORR it also copies CORR_WB_SET and CORR_NB_SET into the stored sets.
+LOAD_CORR it also copies CORR_WB_SET and CORR_NB_SET into the stored sets. A
+CMD with COMMIT and START_CAL or START_MEASURE loads the shadows, and with
+LOAD_CORR the stored sets, before the run starts, and the run uses them.
 
 CLIPPED is 1 once a valid word on tx_env has been clamped to 0 or 4095, and
 CLEAR_CLIP clears it (the block specification, section 2.7). CLEAR_CLIP may be
@@ -225,7 +230,7 @@ idle leaves the memories as they are.
 
 Each search trial writes one 64-bit entry at its trial number, which counts from
 0 at each START_CAL. The span of each search falls to at most 0.618 of itself at
-every trial, so a run at the widest ranges takes at most 16 delay trials and 11
+every trial, so a run at the widest ranges takes at most 18 delay trials and 12
 bandwidth trials and the log never wraps. The entry's fields are listed below.
 
 ========  ==================================================
@@ -258,7 +263,9 @@ ABORT with no run                              OKAY; nothing happens
 rate change during a run (START_CAL or          the run aborts; IRQ_STATUS ABORTED and RATE_ABORT; both
 START_MEASURE)                                 stored sets keep their values; the RES registers keep
                                                the last completed trial and RUN_COUNT the spectra and
-                                               trials completed before the abort
+                                               trials completed before the abort; a START that
+                                               meets the flush is taken as the block specification,
+                                               section 4.4, gives
 rate change outside a run                      the live path is flushed; the stored sets are unchanged;
                                                the new rate's set takes effect; no IRQ_STATUS bit is set;
                                                live inputs are taken on the old clock up to the flush
@@ -273,7 +280,9 @@ CLEAR_CLIP during a run                        OKAY; CLIPPED is cleared and the 
 core_rst_n during a bridge transfer            the transfer ends with ERROR within three hclk edges
                                                of the reset (four if the reset falls within a flop's
                                                setup time of an edge), or with OKAY at the next edge
-                                               if the core's answer had reached the hclk half; a write
+                                               if the core's answer had reached the hclk half, both
+                                               counted as the block specification, section 6.3,
+                                               gives; a write
                                                answered ERROR may have landed, whole and never in part;
                                                the request is not taken again, and the next transfer
                                                after the resend completes normally

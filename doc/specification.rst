@@ -153,6 +153,12 @@ set of the rate in force. During a run it uses the search's working set, and the
 stored sets change only when a calibration completes or firmware loads them
 (section 4.3).
 
+A new set acts on the live path from the second core edge after it is loaded
+or selected: after COMMIT with LOAD_CORR, from the second edge after the
+shadows load, and after a rate change, from the second edge of the new clock.
+Between trials, and for a few edges after a run ends or aborts, the live path
+may use the search's intermediate tau and beta. No frame is captured then.
+
 2.6 Source select
 -----------------
 
@@ -209,7 +215,8 @@ The sweep frequency is a whole FFT bin. Every enabled cycle
 
 so the tone completes a whole number of cycles in 512 samples and falls exactly
 on a bin (section 9, case S4). A restart sets theta to 0 and bin to START_BIN. A
-step adds STEP_BIN to bin (modulo 512).
+step adds STEP_BIN to bin (modulo 512). On the edge of a step, theta still adds
+the old bin.
 
 The CORDIC rotates (A, 0) by theta in 16 pipelined stages:
 
@@ -230,7 +237,9 @@ registers, and otherwise holds its state. It restarts at every trial start
 (section 4.1) and, outside a run, on the edge after a snapshot raises SRC_CHIRP.
 Nothing else restarts it. A snapshot that keeps SRC_CHIRP at 1, the end or abort
 of a run, a rate change and hresetn leave it where it is, and core_rst_n clears
-it to bin 0 and theta 0. The live input register takes no valid chirp sample on
+it to bin 0 and theta 0. Where an abort falls on the edge at which a frame's
+step or a trial's restart (edge R) is due, the step or restart may act or not.
+After that edge the generator stays where it is. The live input register takes no valid chirp sample on
 the edge of a restart, so the first valid sample after a restart is the one for
 theta = 0.
 
@@ -336,13 +345,20 @@ range ends and g(x) = (x * 633) >> 10:
    d = a + g(b - a) and evaluate d.
 3. The result is c if f(c) <= f(d), else d.
 
-Each evaluation is one trial and one log entry. At the default ranges the delay
-search takes about 17 trials and the bandwidth search about 11. When both have
-finished, the results are written to the latched rate's stored set, BUSY falls
-and IRQ_STATUS.DONE is set.
+Each evaluation is one trial and one log entry, and the interface
+specification (section 7) bounds their number. A range with LO above HI is
+searched with a span of 0: HI and then LO are tried, and the better is kept.
+When both searches have finished, the results are written to the latched
+rate's stored set, BUSY falls and IRQ_STATUS.DONE is set.
 
 START_MEASURE runs one trial with the live set of the rate in force, writes no
-log entry and leaves the result in the RES registers.
+log entry and leaves the result in the RES registers. It latches the rate in
+force (STATUS.LATCHED_NB), as START_CAL does, and sets IRQ_STATUS.DONE at its
+end.
+
+A START that the flush aborts on the edge where it is taken leaves
+STATUS.LATCHED_NB as it was. One that the core takes on the first edge of the
+new clock latches the new rate and runs at it.
 
 4.5 Abort
 ---------
@@ -609,7 +625,9 @@ A transfer into the core therefore ends with ERROR at most three hclk edges
 after core_rst_n falls, or four when the synchronizer's output falls within
 core_down's setup time before an edge and core_down takes it at the next,
 unless its answer had already reached the hclk half, in which case it
-completes OKAY at the next edge. core_down stays a single flop: an event toggle
+completes OKAY at the next edge. Both bounds are counted to the hclk edge from
+which the slave drives the response's last cycle, and the master samples it
+at the following edge. core_down stays a single flop: an event toggle
 that the same reset clears crosses in two flops, and core_down must mask the
 interrupt outputs before that clear reaches them. A memory write that was
 answered ERROR may have landed, whole. While core_rst_n is asserted or being released into hclk, every AHB
@@ -622,9 +640,19 @@ answer is dropped.
 
 After core_rst_n alone, the bridge resends the register bank's configuration
 (without the correction sets) as soon as the core is out of reset, and tx_valid
-stays 0 until it has landed. After hresetn alone, the core keeps its shadow
-registers and no snapshot is sent until firmware writes CMD.COMMIT. CFG_STATUS
-shows whether the bank has been sent since hresetn.
+stays 0 until it has landed. After both resets the bank is resent as after
+core_rst_n alone. A resend that hresetn cuts before it has landed is sent once
+hresetn has risen, with the bank's reset values, and one that has landed is not
+sent again. The hclk half tells the two apart by core_ready, which it takes
+through a synchronizer that only the core reset clears. After hresetn alone,
+the core keeps its shadow registers and no snapshot is sent until firmware
+writes CMD.COMMIT. CFG_STATUS shows whether the bank has been sent since
+hresetn.
+
+clk_wb must run from the fall of core_rst_n until the core has left reset, and
+both clocks must run until the mux has then settled on the side that rate_nb
+selects. A core reset hands the core to clk_wb whatever rate_nb is, and without
+clk_wb the core never leaves reset and every core access waits.
 
 A core reset that falls while a unit's clock enable is set (a calibration run,
 a bridge access to one of its memories, or the unit still draining, section 5)
@@ -658,9 +686,11 @@ starts in the first cycle after hresetn rises is therefore served.
 
 The register bank lives on hclk. The core uses shadow copies, which change only
 by a snapshot: a COMMIT command, or the automatic resend after core_rst_n. The
-snapshot's data is held stable while its toggle crosses, and the core takes it
-in one cycle. core_ready rises when the first snapshot after a core reset has
-landed.
+bridge's hclk half copies the bank into its snapshot register whenever it sends
+a request, and the copy has no reset, like the request words. The snapshot's
+data is therefore held stable while its toggle crosses, also when hresetn
+clears the bank, and the core takes it in one cycle. core_ready rises when the
+first snapshot after a core reset has landed.
 
 6.5 Modes
 ---------
