@@ -89,9 +89,11 @@ set track_pitch_y    0.42
 # banks to the street-to-band traffic and blocked the gcells at the SRAM pins.
 set macro_extension  0
 
-# Crowding Metal2 slows detailed routing most
+# Crowding Metal2 slows detailed routing most. At 0.65 the bank channel's
+# mouth at the northwest corner of u_bank1 was left one Metal2 track over the
+# adjusted capacity, with free tracks under it.
 array set route_adjustment {
-    Metal2     0.65
+    Metal2     0.60
     Metal3     0.50
     Metal4     0.15
     Metal5     0.15
