@@ -79,6 +79,7 @@ module tb_txcal;
     // transfer results
     localparam int RESP_OKAY  = 0;
     localparam int RESP_ERROR = 1;
+    localparam int RESP_RESET = 2;
     localparam int RESP_HANG  = 3;
 
     localparam real PI = 3.141592653589793;
@@ -2332,6 +2333,36 @@ module tb_txcal;
         write_coefficients(a, b);
     endtask
 
+    // Compares the outputs logged after edge e with the bench model under
+    // taps a, every b_k 0 and the wideband set tau, beta. The model's own
+    // configuration is put back afterwards.
+    task automatic output_matches(int e, int a [0:M], int tau, int beta, output bit same);
+        int saved_a [0:M];
+        int saved_b [0:M];
+        int saved_tau;
+        int saved_beta;
+        bit valid;
+        int phase;
+        int env;
+        int rounded;
+
+        saved_a    = model_a;
+        saved_b    = model_b;
+        saved_tau  = set_wb_tau;
+        saved_beta = set_wb_beta;
+        model_a = a;
+        foreach (model_b[k])
+            model_b[k] = 0;
+        set_wb_tau  = tau;
+        set_wb_beta = beta;
+        model_output(e, valid, phase, env, rounded);
+        same = out_valid[e & 255] == valid && out_phase[e & 255] == (phase & 'hFFFF) && out_env[e & 255] == (env & 'hFFF);
+        model_a     = saved_a;
+        model_b     = saved_b;
+        set_wb_tau  = saved_tau;
+        set_wb_beta = saved_beta;
+    endtask
+
     // Waits for tx_valid after a core reset, then returns to the exact model.
     task automatic core_recovery(string where);
         int waited = 0;
@@ -2820,6 +2851,8 @@ module tb_txcal;
 
         clear_held_resets();
         model_on = 0;
+
+        commit_cut_sweep();
     endtask
 
     // hresetn alone while CLEAR_CLIP stays in the bridge's request words and
@@ -2891,9 +2924,294 @@ module tb_txcal;
         expect_clamps("shadows kept over hresetn with CMD held", 1, 0);
     endtask
 
+    localparam real COMMIT_CUT_FIRST_NS = 21.5;
+    localparam int  COMMIT_CUT_POINTS   = 31;
+
+    // COMMIT with LOAD_CORR, and hresetn swept over it from its address phase
+    // in 3 ns steps. Each round writes the one of the two configurations
+    // below that the core does not hold, so the stored sets and the live path
+    // show whether the COMMIT was taken. The taps below M - 1 and every b_k
+    // keep their reset value of 0.
+    task automatic commit_cut_sweep();
+        int top     [2] = '{840, 700};
+        int next    [2] = '{120, 200};
+        int wb_tau  [2] = '{300, -500};
+        int wb_beta [2] = '{20, 40};
+        int nb_tau  [2] = '{-700, 900};
+        int nb_beta [2] = '{60, 10};
+        int taps    [0:1][0:M];
+        int unit    [0:M];
+        int held = 1;
+        int offered;
+        int resp;
+        int fall_edge;
+        int misses;
+        int answered = 0;
+        int cut_taken = 0;
+        int cut_kept = 0;
+        int missed = 0;
+        bit same;
+        bit stored_new;
+        bit stored_old;
+        bit live_new;
+        bit live_old;
+        bit live_unit;
+        logic [31:0] rdata;
+        logic [31:0] wb;
+        logic [31:0] nb;
+        real offset;
+        string where;
+
+        foreach (taps[w, k])
+            taps[w][k] = (k == M) ? top[w] : (k == M - 1) ? next[w] : 0;
+        foreach (unit[k])
+            unit[k] = (k == M) ? 1024 : 0;
+
+        modem_restart(MODEM_TAG, 'h3000);
+        model_on = 0;
+        bus.align();
+        host_reset_pulse();
+        bank_defaults();
+        write_cut_config(top[held], next[held], corr_word(wb_tau[held], wb_beta[held]), corr_word(nb_tau[held], nb_beta[held]));
+        commit(1);
+
+        for (int j = 0; j < COMMIT_CUT_POINTS; j++) begin
+            offset  = COMMIT_CUT_FIRST_NS + 3.0 * j;
+            offered = 1 - held;
+            where   = $sformatf("hresetn %0.1f ns after the address phase of COMMIT with LOAD_CORR", offset);
+            misses  = fail_count;
+
+            write_cut_config(top[offered], next[offered], corr_word(wb_tau[offered], wb_beta[offered]),
+                             corr_word(nb_tau[offered], nb_beta[offered]));
+            bus.align();
+            fork
+                ahb_transfer(1, A_CMD, CMD_COMMIT | CMD_LOAD_CORR, 2, rdata, resp);
+                begin
+                    #(offset);
+                    hresetn   = 1'b0;
+                    fall_edge = edge_count;
+                    #100.0;
+                    bus.align();
+                    hresetn = 1'b1;
+                end
+            join
+            bank_defaults();
+            if (resp != RESP_OKAY && resp != RESP_RESET)
+                fail("COMMIT cut by hresetn", $sformatf("%s: response %0d", where, resp));
+
+            // stored sets, then SYNCED
+            reg_read(A_CORR_WB, wb);
+            reg_read(A_CORR_NB, nb);
+            stored_new = wb === corr_word(wb_tau[offered], wb_beta[offered]) && nb === corr_word(nb_tau[offered], nb_beta[offered]);
+            stored_old = wb === corr_word(wb_tau[held], wb_beta[held]) && nb === corr_word(nb_tau[held], nb_beta[held]);
+            if (!stored_new && !stored_old)
+                fail("stored sets after COMMIT cut by hresetn", $sformatf("%s: CORR_WB %h, CORR_NB %h, expected %h, %h (taken) or %h, %h (not taken)",
+                     where, wb, nb, corr_word(wb_tau[offered], wb_beta[offered]), corr_word(nb_tau[offered], nb_beta[offered]),
+                     corr_word(wb_tau[held], wb_beta[held]), corr_word(nb_tau[held], nb_beta[held])));
+            read_expect(A_CFG_STATUS, 0, 1, "SYNCED after COMMIT cut by hresetn", where);
+
+            // live path, from 40 edges after the fall, up to the last edge
+            // whose outputs have been logged
+            wait_edges(edge_count < fall_edge + 56 ? fall_edge + 56 - edge_count : 1);
+            live_new  = 1;
+            live_old  = 1;
+            live_unit = 1;
+            for (int e = fall_edge + 40; e <= edge_count; e++) begin
+                output_matches(e, taps[offered], wb_tau[offered], wb_beta[offered], same);
+                live_new &= same;
+                output_matches(e, taps[held], wb_tau[held], wb_beta[held], same);
+                live_old &= same;
+                output_matches(e, unit, 0, 0, same);
+                live_unit &= same;
+            end
+            if (!live_new && !live_old)
+                fail("live path after COMMIT cut by hresetn", $sformatf("%s: edges %0d to %0d follow neither the filter and set of the COMMIT (a_M %0d, tau %0d) nor those before it (a_M %0d, tau %0d)%s",
+                     where, fall_edge + 40, edge_count, top[offered], wb_tau[offered], top[held], wb_tau[held],
+                     live_unit ? ", but the reset bank's unit filter at tau 0" : ""));
+            else if ((stored_new || stored_old) && live_new != stored_new)
+                fail("COMMIT cut by hresetn taken whole", $sformatf("%s: the stored sets show the COMMIT %s, the live path %s",
+                     where, stored_new ? "taken" : "not taken", live_new ? "taken" : "not taken"));
+            if (resp == RESP_OKAY && !(stored_new && live_new))
+                fail("COMMIT cut by hresetn", $sformatf("%s: answered OKAY but not taken", where));
+
+            if (debug_on)
+                note($sformatf("%s: response %0d, stored new %b old %b, live new %b old %b unit %b", where, resp, stored_new, stored_old, live_new, live_old, live_unit));
+
+            // a missed round is followed by a COMMIT that is answered, so the
+            // next round starts from a known configuration
+            if (fail_count != misses) begin
+                missed++;
+                write_cut_config(top[offered], next[offered], corr_word(wb_tau[offered], wb_beta[offered]),
+                                 corr_word(nb_tau[offered], nb_beta[offered]));
+                commit(1);
+                held = offered;
+            end else if (stored_new) begin
+                held = offered;
+                if (resp == RESP_OKAY)
+                    answered++;
+                else
+                    cut_taken++;
+            end else begin
+                cut_kept++;
+            end
+        end
+
+        if (cut_taken == 0 || cut_kept == 0)
+            fail("COMMIT cut by hresetn coverage", $sformatf("%0d rounds cut and taken, %0d cut and not taken, expected some of each",
+                 cut_taken, cut_kept));
+        note($sformatf("COMMIT cut by hresetn: %0d rounds, %0d answered OKAY, %0d cut and taken, %0d cut and not taken, %0d with misses",
+             COMMIT_CUT_POINTS, answered, cut_taken, cut_kept, missed));
+    endtask
+
+    task automatic write_cut_config(int top, int next, logic [31:0] wb, logic [31:0] nb);
+        reg_write(A_COEF_A + 4 * M, top);
+        reg_write(A_COEF_A + 4 * (M - 1), next);
+        reg_write(A_CORR_WB_SET, wb);
+        reg_write(A_CORR_NB_SET, nb);
+    endtask
+
     // =======================================================================
     // Run: reset_both
     // =======================================================================
+
+    localparam real RESEND_CUT_FIRST_NS = 50.0;
+    localparam int  RESEND_CUT_POINTS   = 31;
+
+    // core_rst_n for 100 ns, then hresetn swept across the resend of the
+    // committed filter that follows, in 5 ns steps from the release. A resend
+    // that lands keeps that filter with SYNCED 0. One that hresetn cuts is
+    // sent again after it with the reset bank, and SYNCED reads 1.
+    task automatic resend_cut_sweep();
+        int committed [0:M];
+        int unit      [0:M];
+        int start_edge;
+        int first_valid;
+        int lead;
+        int tail;
+        int misses;
+        int kept = 0;
+        int met = 0;
+        int resent = 0;
+        int missed = 0;
+        bit as_committed;
+        bit as_unit;
+        bit same;
+        real delay;
+        real fell;
+        real rose;
+        real landed;
+        logic [31:0] data;
+        string where;
+
+        foreach (committed[k]) begin
+            committed[k] = (k == M) ? 700 : (k == M - 1) ? 200 : 0;
+            unit[k]      = (k == M) ? 1024 : 0;
+        end
+
+        // the core reset before left both stored sets at 0
+        modem_restart(MODEM_TAG, 'h5000);
+        model_on    = 0;
+        set_wb_tau  = 0;
+        set_wb_beta = 0;
+
+        for (int j = 0; j < RESEND_CUT_POINTS; j++) begin
+            delay  = RESEND_CUT_FIRST_NS + 5.0 * j;
+            where  = $sformatf("hresetn %0.0f ns after core_rst_n rose", delay);
+            misses = fail_count;
+
+            reg_write(A_COEF_A + 4 * M, committed[M]);
+            reg_write(A_COEF_A + 4 * (M - 1), committed[M - 1]);
+            commit(0);
+
+            bus.align();
+            core_rst_n = 1'b0;
+            #100.0;
+            core_rst_n = 1'b1;
+            start_edge = edge_count;
+            #(delay);
+            hresetn = 1'b0;
+            fell    = $realtime;
+            #100.0;
+            bus.align();
+            hresetn = 1'b1;
+            rose    = $realtime;
+            bank_defaults();
+
+            // a second snapshot would land within about 150 ns
+            #300.0;
+            read_expect(A_STATUS, ST_CORE_READY, ST_BUSY | ST_CORE_READY, "status after hresetn across the resend", where);
+            reg_read(A_CFG_STATUS, data);
+            wait_edges(1);
+
+            first_valid = -1;
+            for (int e = start_edge + 1; e <= edge_count && first_valid < 0; e++)
+                if (out_valid[e & 255])
+                    first_valid = e;
+
+            if (first_valid < 0) begin
+                fail("tx_valid after hresetn across the resend", $sformatf("%s: tx_valid still 0 %0.0f ns after hresetn rose",
+                     where, $realtime - rose));
+            end else begin
+                // Samples before the first snapshot landed entered the filter
+                // as zero, so the model is given zeros ahead of the first valid one.
+                for (int q = 1; q <= 8; q++) begin
+                    hist_amp[(first_valid - 12 - q) & 255]   = 0;
+                    hist_phase[(first_valid - 12 - q) & 255] = 0;
+                    hist_valid[(first_valid - 12 - q) & 255] = 0;
+                end
+
+                // the whole stream after the reset follows one filter
+                as_committed = 1;
+                as_unit      = 1;
+                lead         = 0;
+                tail         = 0;
+                for (int e = first_valid; e <= edge_count; e++) begin
+                    output_matches(e, committed, 0, 0, same);
+                    as_committed &= same;
+                    if (as_committed)
+                        lead++;
+                    output_matches(e, unit, 0, 0, same);
+                    as_unit &= same;
+                    tail = same ? tail + 1 : 0;
+                end
+
+                // The snapshot that opened the live path loaded core_ready at
+                // the edge 13 before the first valid sample. Its answer needs
+                // two hclk periods at least to reach the hclk half.
+                landed = edge_time[(first_valid - 13) & 4095];
+                if (landed < rose && fell < landed + 40.0)
+                    met++;
+                if (as_committed) begin
+                    if (data[0] !== 1'b0)
+                        fail("SYNCED after hresetn across the resend", $sformatf("%s: the committed filter stayed, SYNCED %b, expected 0",
+                             where, data[0]));
+                    kept++;
+                end else if (as_unit) begin
+                    if (data[0] !== 1'b1)
+                        fail("SYNCED after hresetn across the resend", $sformatf("%s: the reset filter from the first valid sample, SYNCED %b, expected 1",
+                             where, data[0]));
+                    if (landed < rose)
+                        fail("reset filter only from a snapshot after hresetn", $sformatf("%s: the reset filter came from a snapshot that landed %0.1f ns before hresetn rose",
+                             where, rose - landed));
+                    resent++;
+                end else begin
+                    fail("live path after hresetn across the resend", $sformatf("%s: of the %0d samples from edge %0d, the first %0d follow the committed filter and the last %0d the reset filter, expected one filter throughout (SYNCED %b)",
+                         where, edge_count - first_valid + 1, first_valid, lead, tail, data[0]));
+                end
+                if (debug_on)
+                    note($sformatf("%s: snapshot landed %0.1f ns after hresetn fell, committed %b unit %b SYNCED %b",
+                         where, landed - fell, as_committed, as_unit, data[0]));
+            end
+            if (fail_count != misses)
+                missed++;
+        end
+
+        if (met == 0 || kept == 0 || resent == 0)
+            fail("hresetn across the resend coverage", $sformatf("%0d rounds with hresetn before the answer of a landed snapshot, %0d kept the resent filter, %0d sent the reset bank, expected some of each",
+                 met, kept, resent));
+        note($sformatf("hresetn across the resend: %0d rounds, %0d with hresetn before the answer of a landed snapshot, %0d kept the resent filter, %0d sent the reset bank, %0d with misses",
+             RESEND_CUT_POINTS, met, kept, resent, missed));
+    endtask
 
     task automatic run_reset_both();
         int a [0:M];
@@ -3000,6 +3318,8 @@ module tb_txcal;
         core_rst_n = 1'b1;
         wait_core_ready(5000);
         check_results_zero("after core reset");
+
+        resend_cut_sweep();
     endtask
 
     // =======================================================================
