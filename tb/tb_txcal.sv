@@ -1629,6 +1629,442 @@ module tb_txcal;
         reg_read(A_IRQ_STATUS, status);
         if (status[2:0] != 0)
             fail("irq clear", $sformatf("IRQ_STATUS %h after clearing", status));
+
+        run_start_sweep();
+        run_metrics_sweep();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Helpers of the abort sweeps
+    // -----------------------------------------------------------------------
+
+    // The bridge sends a write's request at the hclk edge after the one that
+    // takes its address. Where that edge lies midway between two core edges,
+    // within 0.75 ns, the request reaches the core at the same core edges
+    // every time, well clear of the synchronizer's sampling edges. The task
+    // returns at the master's drive point before the taking edge, with the
+    // first core edge after that edge.
+    task automatic align_to_core(output real taken_at, output real core_at);
+        real period = period_of(follow_nb);
+        real next_core;
+        real ahead;
+        forever begin
+            @(posedge hclk);
+            taken_at  = $realtime + 20.0;
+            next_core = follow_nb ? nb_next_rise : wb_next_rise;
+            ahead     = next_core - taken_at - 20.0;
+            ahead     = ahead - period * $floor(ahead / period);
+            if (ahead > 0.5 * period - 0.75 && ahead < 0.5 * period + 0.75)
+                break;
+        end
+        core_at = next_core + period * $ceil((taken_at - next_core) / period);
+        #(bus.drive_offset);
+    endtask
+
+    // Number that the bench gives an edge of the clock that it followed up
+    // to edge reference
+    function automatic int edge_number(real at, int reference, bit nb_clock);
+        return reference + int'($floor((at - edge_time[reference & 4095]) / period_of(nb_clock) + 0.5));
+    endfunction
+
+    // Polls IRQ_STATUS every 100 ns until a bit of mask is set.
+    task automatic poll_irq(int mask, int limit_ns, output logic [31:0] status);
+        realtime start = $realtime;
+        forever begin
+            reg_read(A_IRQ_STATUS, status);
+            if ((status & mask) != 0 || $realtime - start > limit_ns)
+                break;
+            #100;
+        end
+    endtask
+
+    // Lowest and highest tag seen on tx_phase
+    bit tag_watch_on = 0;
+    int tag_low      = -1;
+    int tag_high     = -1;
+
+    task automatic watch_tags(int base, int span);
+        tag_low      = -1;
+        tag_high     = -1;
+        tag_watch_on = 1;
+        fork
+            while (tag_watch_on) begin
+                int value;
+                @(edge_event);
+                value = int'(tx_phase);
+                if (tag_watch_on && value > base && value <= base + span) begin
+                    if (tag_low < 0 || value < tag_low)
+                        tag_low = value;
+                    if (value > tag_high)
+                        tag_high = value;
+                end
+            end
+        join_none
+    endtask
+
+    // Transmit outputs after every rising edge of either clock
+    bit          edge_log_on    = 0;
+    int          edge_log_count = 0;
+    real         edge_log_time  [0:2047];
+    bit          edge_log_nb    [0:2047];
+    logic [28:0] edge_log_word  [0:2047];
+
+    task automatic log_edge(bit nb_clock);
+        real edge_at = $realtime;
+        logic [31:0] word;
+        #(port_timing ? out_offset[nb_clock] : 1.0);
+        word = {3'd0, tx_valid === 1'b1, tx_phase, tx_env};
+        if (edge_log_on && edge_log_count < 2048) begin
+            edge_log_time[edge_log_count] = edge_at;
+            edge_log_nb[edge_log_count]   = nb_clock;
+            edge_log_word[edge_log_count] = word[28:0];
+            edge_log_count++;
+        end
+    endtask
+
+    task automatic start_edge_log();
+        edge_log_count = 0;
+        edge_log_on    = 1;
+    endtask
+
+    // The flush edge is the first edge of the old clock after the change
+    // whose output has tx_valid 0 after one with tx_valid 1.
+    function automatic int flush_entry(real changed_at, bit old_nb);
+        bit valid_seen = 0;
+        for (int i = 0; i < edge_log_count; i++) begin
+            if (edge_log_nb[i] != old_nb)
+                continue;
+            if (edge_log_time[i] > changed_at && valid_seen && !edge_log_word[i][28])
+                return i;
+            valid_seen = edge_log_word[i][28];
+        end
+        return -1;
+    endfunction
+
+    // Stored sets as the sweeps leave them. A miss is reported once, and
+    // the sets read become the expected ones.
+    logic [31:0] expect_wb_set;
+    logic [31:0] expect_nb_set;
+
+    task automatic check_stored_sets(string where);
+        logic [31:0] wb_set;
+        logic [31:0] nb_set;
+        reg_read(A_CORR_WB, wb_set);
+        reg_read(A_CORR_NB, nb_set);
+        if (wb_set !== expect_wb_set || nb_set !== expect_nb_set)
+            fail("stored sets", $sformatf("%s: CORR_WB %h CORR_NB %h, expected %h and %h", where, wb_set, nb_set,
+                 expect_wb_set, expect_nb_set));
+        expect_wb_set = wb_set;
+        expect_nb_set = nb_set;
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Starts that meet a rate change
+    // -----------------------------------------------------------------------
+
+    bit latched_before;
+
+    // Outcomes
+    localparam int START_ABORTED    = 0;
+    localparam int START_FIRST_EDGE = 1;
+    localparam int START_LATER      = 2;
+    localparam int START_UNSEEN     = 3;
+
+    // One START taken at a fixed phase of the old clock, with rate_nb
+    // toggled delay ns after the first core edge after the address. A tagged
+    // stream on the new clock counts the new edges that took a modem sample
+    // before the run took the live input, so exactly one shows a start taken
+    // on the first new edge. A run is ended with ABORT once STATUS is read,
+    // or runs to DONE where complete is set and it started on that edge.
+    task automatic start_at_change(int command, bit to_nb, int delay, int base, bit complete, output int outcome);
+        logic [31:0] status;
+        logic [31:0] irq;
+        logic [31:0] count;
+        real taken_at;
+        real core_at;
+        int  samples;
+        string name = $sformatf("%s %s, toggle %0d ns after the first core edge", command == CMD_START_CAL ? "START_CAL" : "START_MEASURE",
+                                to_nb ? "wb->nb" : "nb->wb", delay);
+
+        align_to_core(taken_at, core_at);
+        fork
+            reg_write(A_CMD, command);
+            begin
+                #(core_at + delay - $realtime);
+                if (near_rise($realtime))
+                    #0.005;
+                rate_nb   = to_nb;
+                follow_nb = to_nb;
+                modem_restart(MODEM_TAG, base + 1);
+                watch_tags(base, 'h400);
+            end
+        join
+        wait_edges(20);
+        reg_read(A_IRQ_STATUS, irq);
+        reg_read(A_STATUS, status);
+        tag_watch_on = 0;
+        modem_restart(MODEM_IDLE, 0);
+        samples = (tag_low < 0) ? 0 : tag_high - tag_low + 1;
+        if (debug_on)
+            note($sformatf("%s: IRQ_STATUS %h STATUS %h, %0d new samples", name, irq, status, samples));
+
+        if (irq[2:0] == (IRQ_ABORTED | IRQ_RATE_ABORT)) begin
+            // latched on the old clock, or not at all
+            outcome = START_ABORTED;
+            if ((status & (ST_BUSY | ST_RATE_NB)) != (to_nb ? ST_RATE_NB : 0)
+                    || (status[2] != !to_nb && status[2] != latched_before))
+                fail("start at a rate change", $sformatf("%s: aborted, STATUS %h, LATCHED_NB %0d before", name, status, latched_before));
+        end else if (irq[2:0] == 0) begin
+            outcome = (samples == 1) ? START_FIRST_EDGE : (samples == 0) ? START_UNSEEN : START_LATER;
+            if ((status & (ST_BUSY | ST_RATE_NB | ST_LATCHED_NB)) != (ST_BUSY | (to_nb ? ST_RATE_NB | ST_LATCHED_NB : 0)))
+                fail("rate latched by a start", $sformatf("%s: running, %0d new-clock samples before it, STATUS %h, expected BUSY, RATE_NB and LATCHED_NB %0d",
+                     name, samples, status, to_nb));
+            if (complete && outcome == START_FIRST_EDGE) begin
+                poll_irq(IRQ_DONE | IRQ_ABORTED, 400000, irq);
+                reg_read(A_RUN_COUNT, count);
+                note($sformatf("%s: started on the first new edge, ran to IRQ_STATUS %h with RUN_COUNT %h", name, irq, count));
+                if (irq[2:0] != IRQ_DONE)
+                    fail("start at a rate change", $sformatf("%s: IRQ_STATUS %h at the end, expected DONE", name, irq));
+                if (command == CMD_START_CAL && to_nb)
+                    expect_nb_set = corr_word(sext12(bank_tau_range[11:0]), bank_beta_range[7:0]);
+                else if (command == CMD_START_CAL)
+                    expect_wb_set = corr_word(sext12(bank_tau_range[11:0]), bank_beta_range[7:0]);
+            end else begin
+                reg_write(A_CMD, CMD_ABORT);
+                poll_irq(IRQ_ABORTED, 20000, irq);
+                if (irq[2:0] != IRQ_ABORTED)
+                    fail("start at a rate change", $sformatf("%s: IRQ_STATUS %h after ABORT, expected ABORTED", name, irq));
+            end
+        end else begin
+            outcome = START_ABORTED;
+            fail("start at a rate change", $sformatf("%s: IRQ_STATUS %h, expected 0 or ABORTED and RATE_ABORT", name, irq));
+        end
+        latched_before = status[2];
+        check_stored_sets(name);
+        clear_irq();
+    endtask
+
+    // START_MEASURE on wb->nb and START_CAL on nb->wb, each over toggles 0 to
+    // 48 ns after the first core edge after the address. The first
+    // calibration that starts on the first new edge runs to its end, four
+    // trials with equal range ends.
+    task automatic run_start_sweep();
+        logic [31:0] status;
+        int outcome;
+        int measure_count [0:3] = '{0, 0, 0, 0};
+        int cal_count [0:3]     = '{0, 0, 0, 0};
+
+        expect_wb_set = corr_word(300, 77);
+        expect_nb_set = corr_word(700, 201);
+        reg_write(A_CORR_WB_SET, expect_wb_set);
+        reg_write(A_CORR_NB_SET, expect_nb_set);
+        reg_write(A_SETTLE, 0);
+        reg_write(A_TAU_RANGE, 32'h0040_0040);
+        reg_write(A_BETA_RANGE, 32'h0064_0064);
+        reg_write(A_CTRL, 0);
+        commit(1);
+        fb_mode = FB_LOOP;
+        reg_read(A_STATUS, status);
+        latched_before = status[2];
+        if (status[1] !== 1'b0)
+            fail("start at a rate change", $sformatf("STATUS %h before the sweep, expected wideband", status));
+
+        for (int delay = 0; delay <= 48; delay++) begin
+            start_at_change(CMD_START_MEASURE, 1, delay, 'h3000, 0, outcome);
+            measure_count[outcome]++;
+            start_at_change(CMD_START_CAL, 0, delay, 'h5000, cal_count[START_FIRST_EDGE] == 0, outcome);
+            cal_count[outcome]++;
+        end
+        note($sformatf("START_MEASURE wb->nb: %0d aborted, %0d started on the first new edge, %0d later, %0d with no new sample seen",
+             measure_count[0], measure_count[1], measure_count[2], measure_count[3]));
+        note($sformatf("START_CAL nb->wb: %0d aborted, %0d started on the first new edge, %0d later, %0d with no new sample seen",
+             cal_count[0], cal_count[1], cal_count[2], cal_count[3]));
+        if (measure_count[START_FIRST_EDGE] == 0 || cal_count[START_FIRST_EDGE] == 0)
+            fail("start at a rate change", "a sweep without a START taken on the first new edge");
+        fb_mode = FB_IDLE;
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Aborts on the metrics edge
+    // -----------------------------------------------------------------------
+
+    // First valid output that opens 20 valid outputs in a row
+    task automatic wait_steady_valid(int limit, output int first);
+        int run = 0;
+        first = -1;
+        for (int i = 0; i < limit && run < 20; i++) begin
+            wait_edges(1);
+            if (tx_valid === 1'b1) begin
+                if (run == 0)
+                    first = edge_count;
+                run++;
+            end else begin
+                run = 0;
+            end
+        end
+        if (run < 20)
+            first = -1;
+    endtask
+
+    task automatic read_results(output logic [31:0] results [0:3]);
+        reg_read(A_RES_INBAND, results[0]);
+        reg_read(A_RES_ADJ, results[1]);
+        reg_read(A_RES_SPUR, results[2]);
+        reg_read(A_RES_SPUR_BIN, results[3]);
+    endtask
+
+    // Outcomes by the flush edge against the metrics edge
+    localparam int METRICS_BEFORE = 0;
+    localparam int METRICS_ON     = 1;
+    localparam int METRICS_AFTER  = 2;
+    localparam int METRICS_ENDED  = 3;
+
+    // One trial in wideband with rate_nb toggled so that the flush edge lies
+    // near the metrics edge, offset edges after the first output of the
+    // restarted chirp. The phase is counted from the falling edge 3.5 periods
+    // before the metrics edge, so 0 to one period puts the flush on it.
+    task automatic abort_at_metrics(int command, real phase, int offset, output int outcome);
+        logic [31:0] previous [0:3];
+        logic [31:0] results [0:3];
+        logic [31:0] irq;
+        logic [31:0] count;
+        logic [31:0] entry;
+        int  first;
+        int  flush_index;
+        int  flush_edge;
+        int  metrics_edge;
+        int  reference;
+        real metrics_at;
+        real changed_at;
+        string name = $sformatf("%s, toggle at phase %0.2f ns", command == CMD_START_CAL ? "START_CAL" : "START_MEASURE", phase);
+
+        outcome = -1;
+        read_results(previous);
+        clear_irq();
+        reg_write(A_CMD, command);
+        wait_steady_valid(400, first);
+        if (first < 0) begin
+            fail("abort on the metrics edge", {name, ": no restarted chirp on tx"});
+            reg_write(A_CMD, CMD_ABORT);
+            return;
+        end
+        metrics_edge = first + offset;
+        metrics_at   = edge_time[first & 4095] + offset * wb_period;
+
+        // toggle, with the outputs logged from 60 edges before
+        wait_edges(offset - 60);
+        start_edge_log();
+        #(metrics_at - 3.5 * wb_period + phase - $realtime);
+        if (near_rise($realtime))
+            #0.005;
+        changed_at = $realtime;
+        reference  = edge_count;
+        rate_nb    = 1'b1;
+        follow_nb  = 1'b1;
+        wait_edges(40);
+        edge_log_on = 0;
+        poll_irq(IRQ_DONE | IRQ_ABORTED, 20000, irq);
+        reg_read(A_RUN_COUNT, count);
+        read_results(results);
+
+        flush_index = flush_entry(changed_at, 0);
+        if (flush_index < 0) begin
+            fail("abort on the metrics edge", {name, ": no flush edge seen"});
+        end else begin
+            flush_edge = edge_number(edge_log_time[flush_index], reference, 0);
+            outcome = (flush_edge < metrics_edge) ? METRICS_BEFORE : (flush_edge == metrics_edge) ? METRICS_ON
+                    : (flush_edge == metrics_edge + 1) ? METRICS_AFTER : METRICS_ENDED;
+            if (debug_on)
+                note($sformatf("%s: flush %0d edges after the metrics edge, IRQ_STATUS %h, RUN_COUNT %h, RES %h %h %h %h, before %h %h %h %h",
+                     name, flush_edge - metrics_edge, irq, count, results[0], results[1], results[2], results[3],
+                     previous[0], previous[1], previous[2], previous[3]));
+            if (irq[2:0] != ((outcome == METRICS_ENDED) ? IRQ_DONE : IRQ_ABORTED | IRQ_RATE_ABORT)
+                    || (count[31:16] != 0) != (outcome >= METRICS_AFTER))
+                fail("abort on the metrics edge", $sformatf("%s: flush %0d edges after the metrics edge, IRQ_STATUS %h, RUN_COUNT %h",
+                     name, flush_edge - metrics_edge, irq, count));
+        end
+
+        // RES names the last trial counted
+        if (count[31:16] == 0) begin
+            if (results != previous)
+                fail("RES after an abort", $sformatf("%s: RUN_COUNT %h, RES_INBAND %h RES_ADJ %h RES_SPUR %h RES_SPUR_BIN %h, before the start %h %h %h %h",
+                     name, count, results[0], results[1], results[2], results[3], previous[0], previous[1], previous[2], previous[3]));
+        end else if (command == CMD_START_CAL) begin
+            reg_read(A_LOG + 8 * (count[31:16] - 1) + 4, entry);
+            if (results[1] !== entry)
+                fail("RES after an abort", $sformatf("%s: RUN_COUNT %h, RES_ADJ %h, log entry %0d holds %h",
+                     name, count, results[1], count[31:16] - 1, entry));
+        end else if (results == previous) begin
+            fail("RES after an abort", $sformatf("%s: RUN_COUNT %h with RES unchanged by the trial", name, count));
+        end
+
+        rate_nb   = 1'b0;
+        follow_nb = 1'b0;
+        wait_edges(40);
+        clear_irq();
+    endtask
+
+    // A reference measurement gives the metrics edge: the run ends on the
+    // edge after it, and the modem stream is taken again from the next one.
+    // The counting feedback gives every trial results of its own.
+    task automatic run_metrics_sweep();
+        logic [31:0] irq;
+        int  first;
+        int  offset;
+        int  tag_edge;
+        int  outcome;
+        int  counts [0:1][0:3] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+        real phases [0:3]      = '{0.5 * wb_period - 1.0, 0.5 * wb_period, 0.5 * wb_period + 1.0, 1.5 * wb_period};
+
+        // the working set of START_CAL equals the stored wideband set
+        expect_wb_set = corr_word(64, 100);
+        reg_write(A_CORR_WB_SET, expect_wb_set);
+        reg_write(A_CORR_NB_SET, expect_nb_set);
+        reg_write(A_TAU_RANGE, 32'h0040_0040);
+        reg_write(A_BETA_RANGE, 32'h0064_0064);
+        commit(1);
+        fb_mode = FB_COUNT;
+
+        // reference
+        clear_irq();
+        modem_restart(MODEM_IDLE, 0);
+        reg_write(A_CMD, CMD_START_MEASURE);
+        wait_steady_valid(400, first);
+        modem_restart(MODEM_TAG, 'h6001);
+        watch_tags('h6000, 'h4000);
+        wait_edges(2);
+        tag_edge = restart_edge;
+        poll_irq(IRQ_DONE | IRQ_ABORTED, 200000, irq);
+        wait_edges(30);
+        tag_watch_on = 0;
+        modem_restart(MODEM_IDLE, 0);
+        clear_irq();
+        if (irq[2:0] != IRQ_DONE || first < 0 || tag_low < 0) begin
+            fail("abort on the metrics edge", $sformatf("reference measurement: IRQ_STATUS %h, first chirp output %0d, first modem tag %h after it",
+                 irq, first, tag_low));
+            return;
+        end
+        offset = tag_edge + (tag_low - 'h6001) - 2 - first;
+        note($sformatf("reference measurement: metrics edge %0d edges after the first restarted output", offset));
+
+        for (int p = 0; p < 4; p++) begin
+            abort_at_metrics(CMD_START_MEASURE, phases[p], offset, outcome);
+            if (outcome >= 0)
+                counts[0][outcome]++;
+            if (p == 1 || p == 3) begin
+                abort_at_metrics(CMD_START_CAL, phases[p], offset, outcome);
+                if (outcome >= 0)
+                    counts[1][outcome]++;
+            end
+        end
+        for (int c = 0; c < 2; c++) begin
+            note($sformatf("%s: flush before the metrics edge %0d, on it %0d, one edge after it %0d, after the run %0d",
+                 c == 0 ? "START_MEASURE" : "START_CAL", counts[c][0], counts[c][1], counts[c][2], counts[c][3]));
+            if (counts[c][METRICS_ON] == 0)
+                fail("abort on the metrics edge", $sformatf("%s: no flush on the metrics edge", c == 0 ? "START_MEASURE" : "START_CAL"));
+        end
+        check_stored_sets("after the aborts on the metrics edge");
+        fb_mode = FB_IDLE;
     endtask
 
     // =======================================================================
@@ -4030,6 +4466,383 @@ module tb_txcal;
         // settle count of a measurement
         settle_trial(0);
         settle_trial(23);
+
+        run_chirp_aborts();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Chirp across an abort
+    // -----------------------------------------------------------------------
+
+    // After k edges at START_BIN from theta 0 the generator holds turn
+    // k * START_BIN (modulo 512), and the case holds its output as word k.
+    // With START_BIN odd every turn is a word of the case, so the sweep is
+    // followed as an index into the case, which a bin advances by
+    // bin / START_BIN (modulo 512) each edge.
+    localparam int CHIRP_START_BIN = 37;
+    localparam int CHIRP_STEP_BIN  = 201;
+
+    function automatic int index_step(int bin);
+        int inverse = 0;
+        for (int x = 1; x < 512; x += 2)
+            if (((x * CHIRP_START_BIN) & 511) == 1)
+                inverse = x;
+        return (bin * inverse) & 511;
+    endfunction
+
+    // Generator timeline by core edge from an anchor edge of known index and
+    // bin: the index after each edge, and whether the input register takes a
+    // valid chirp sample at it (not at a restart nor in the 18 edges after).
+    int chirp_anchor = 0;
+    int chirp_index [0:1023];
+    bit chirp_taken [0:1023];
+
+    task automatic chirp_timeline(int anchor, int index, int bin, int restart_at, int step_at, int last);
+        chirp_anchor = anchor;
+        for (int k = anchor; k <= last && k - anchor < 1024; k++) begin
+            if (k > anchor) begin
+                if (k == restart_at) begin
+                    index = 0;
+                    bin   = CHIRP_START_BIN;
+                end else begin
+                    index = (index + index_step(bin)) & 511;
+                    if (k == step_at)
+                        bin = (bin + CHIRP_STEP_BIN) & 511;
+                end
+            end
+            chirp_index[k - anchor] = index;
+            chirp_taken[k - anchor] = !(restart_at >= 0 && k >= restart_at && k <= restart_at + 18);
+        end
+    endtask
+
+    // Output after core edge n, from the theta of edge n - 31 and the sample
+    // taken at edge n - 12. The flush clears every sample taken up to it.
+    function automatic logic [28:0] chirp_expected(int n, int flush_edge);
+        if (n - 31 < chirp_anchor || n - chirp_anchor >= 1024)
+            return 29'h1FFF_FFFF;
+        if (n >= flush_edge && n - 12 <= flush_edge)
+            return 29'd0;
+        if (!chirp_taken[n - 12 - chirp_anchor])
+            return 29'd0;
+        return {1'b1, exp_words[chirp_index[n - 31 - chirp_anchor]][27:0]};
+    endfunction
+
+    // The first new edge lies 0.5 old and 2.5 to 3.5 new periods after the
+    // flush edge (block specification, section 6.2).
+    function automatic int first_new_entry(int flush_index, bit new_nb);
+        real low   = edge_log_time[flush_index] + 0.5 * period_of(!new_nb) + 2.5 * period_of(new_nb);
+        real high  = low + period_of(new_nb) + allowance(1);
+        int  found = -1;
+        for (int i = flush_index; i < edge_log_count; i++)
+            if (edge_log_nb[i] == new_nb && edge_log_time[i] > low - 0.0005 && edge_log_time[i] < high + 0.0005) begin
+                if (found >= 0)
+                    return -1;
+                found = i;
+            end
+        return found;
+    endfunction
+
+    // Compares the outputs logged on the old clock from edge first_old
+    // through the flush edge, and on new_count new edges from the first one,
+    // with the timeline. The new edges are numbered on from the flush edge.
+    // Returns the words that differ, and reports the first.
+    task automatic compare_chirp(string check, string name, int flush_index, int first_index, int reference,
+                                 int first_old, int new_count, output int misses);
+        int flush_edge = edge_number(edge_log_time[flush_index], reference, 0);
+        int new_seen   = 0;
+        int compared   = 0;
+        int n;
+        string first_miss;
+        logic [28:0] expected;
+
+        misses = 0;
+        for (int i = 0; i < edge_log_count; i++) begin
+            if (!edge_log_nb[i] && i <= flush_index) begin
+                n = edge_number(edge_log_time[i], reference, 0);
+                if (n < first_old)
+                    continue;
+            end else if (edge_log_nb[i] && i >= first_index && new_seen < new_count) begin
+                n = flush_edge + 1 + new_seen;
+                new_seen++;
+            end else begin
+                continue;
+            end
+            compared++;
+            expected = chirp_expected(n, flush_edge);
+            if (edge_log_word[i] !== expected) begin
+                if (misses == 0)
+                    first_miss = $sformatf("first at core edge %0d, %0d after the flush edge: expected %h, got %h", n, n - flush_edge,
+                                           expected, edge_log_word[i]);
+                misses++;
+            end
+        end
+        if (misses != 0)
+            fail(check, $sformatf("%s: %0d of %0d words differ, %s (valid, phase, env in [28], [27:12], [11:0])",
+                 name, misses, compared, first_miss));
+    endtask
+
+    // A change with the bench on the old clock's schedule up to the latest
+    // flush edge allowed, as in rate_random, so that the feedback count
+    // stays the number of the core edge up to the flush.
+    task automatic change_rate(bit to_nb);
+        if (near_rise($realtime))
+            #0.005;
+        rate_nb           = to_nb;
+        handover_to_nb    = to_nb;
+        handover_index    = 0;
+        handover_deadline = $realtime + latest_flush(!to_nb);
+        handover_pending  = 1;
+    endtask
+
+    task automatic back_to_wideband();
+        wait (!handover_pending);
+        wait_edges(20);
+        change_rate(0);
+        wait (!handover_pending);
+        wait_edges(40);
+        clear_irq();
+    endtask
+
+    // First output of a restarted sweep: word 0 of the case after an
+    // invalid word
+    task automatic wait_restarted(int limit, output int first);
+        bit was_valid = 1;
+        first = -1;
+        for (int i = 0; i < limit && first < 0; i++) begin
+            wait_edges(1);
+            if (!was_valid && tx_valid === 1'b1 && {tx_phase, tx_env} === exp_words[0][27:0])
+                first = edge_count;
+            was_valid = (tx_valid === 1'b1);
+        end
+    endtask
+
+    // Outcomes by the flush edge against the edge of interest
+    localparam int FLUSH_BEFORE = 0;
+    localparam int FLUSH_ON     = 1;
+    localparam int FLUSH_AFTER  = 2;
+
+    // START_MEASURE with rate_nb toggled so that the flush edge lies near
+    // the edge that takes the frame's last sample. That edge comes exactly
+    // 520 edges after the first restarted output (edge R + 40 + 511, where
+    // theta 0 of R leaves after R + 31), and the sample that it takes
+    // carries its number into word 511 of u_cap0. A step that capture
+    // registers on the flush edge must be dropped. The phase is counted
+    // from the falling edge 3.5 periods before the last sample's edge.
+    task automatic step_at_flush(real phase, output int outcome);
+        logic [31:0] irq;
+        logic [31:0] word;
+        int  first;
+        int  last_edge;
+        int  flush_index;
+        int  first_index;
+        int  flush_edge;
+        int  reference;
+        int  misses;
+        real last_at;
+        real changed_at;
+        string name = $sformatf("step case, toggle at phase %0.2f ns", phase);
+
+        outcome = -1;
+        clear_irq();
+        fb_mode = FB_COUNT;
+        reg_write(A_CMD, CMD_START_MEASURE);
+        wait_restarted(200, first);
+        if (first < 0) begin
+            fail("chirp step at an abort", {name, ": no restarted sweep on tx"});
+            reg_write(A_CMD, CMD_ABORT);
+            return;
+        end
+        last_edge = first + 520;
+        last_at   = edge_time[first & 4095] + 520 * wb_period;
+
+        wait_edges(520 - 40);
+        start_edge_log();
+        #(last_at - 3.5 * wb_period + phase - $realtime);
+        changed_at = $realtime;
+        reference  = edge_count;
+        change_rate(1);
+        wait (!handover_pending);
+        wait_edges(75);
+        edge_log_on = 0;
+        fb_mode     = FB_IDLE;
+        reg_read(A_IRQ_STATUS, irq);
+        if (irq[2:0] != (IRQ_ABORTED | IRQ_RATE_ABORT))
+            fail("chirp step at an abort", $sformatf("%s: IRQ_STATUS %h, expected ABORTED and RATE_ABORT", name, irq));
+
+        flush_index = flush_entry(changed_at, 0);
+        first_index = (flush_index < 0) ? -1 : first_new_entry(flush_index, 1);
+        if (flush_index < 0 || first_index < 0) begin
+            fail("chirp step at an abort", $sformatf("%s: flush entry %0d, first new edge entry %0d", name, flush_index, first_index));
+        end else begin
+            flush_edge = edge_number(edge_log_time[flush_index], reference, 0);
+            outcome = (flush_edge < last_edge) ? FLUSH_BEFORE : (flush_edge == last_edge) ? FLUSH_ON : FLUSH_AFTER;
+            chirp_timeline(first - 31, 0, CHIRP_START_BIN, -1, (flush_edge > last_edge) ? last_edge + 1 : -1, flush_edge + 80);
+            compare_chirp("chirp step at an abort", name, flush_index, first_index, reference, first, 12 + 48, misses);
+
+            // the frame up to the flush
+            reg_read(A_CAP0, word);
+            if (word !== count_word(first + 9))
+                fail("chirp step at an abort", $sformatf("%s: u_cap0 word 0 %h, expected %h", name, word, count_word(first + 9)));
+            reg_read(A_CAP0 + 4 * 511, word);
+            if ((word === count_word(last_edge)) != (outcome != FLUSH_BEFORE))
+                fail("chirp step at an abort", $sformatf("%s: flush %0d edges after the last sample's edge, u_cap0 word 511 %h",
+                     name, flush_edge - last_edge, word));
+            if (debug_on)
+                note($sformatf("%s: flush %0d edges after the last sample's edge, %0d words differ", name, flush_edge - last_edge, misses));
+        end
+        back_to_wideband();
+    endtask
+
+    // Index of the case word that six outputs in a row follow, or -1
+    function automatic int case_index(logic [28:0] words [0:5]);
+        int found = -1;
+        for (int j = 0; j < 512; j++) begin
+            bit match = 1;
+            for (int k = 0; k < 6; k++)
+                if (words[k] !== {1'b1, exp_words[(j + k) & 511][27:0]})
+                    match = 0;
+            if (match) begin
+                if (found >= 0)
+                    return -1;
+                found = j;
+            end
+        end
+        return found;
+    endfunction
+
+    // START_MEASURE taken at a fixed phase of the core clock, with rate_nb
+    // toggled so that the flush edge lies near edge T, at which capture
+    // takes trial_start. T lies trial_offset edges after the first core edge
+    // after the address, as a reference start at the same phase showed. The
+    // generator's theta before the flush comes from the last six outputs on
+    // the old clock. A restart that capture registers on the flush edge must
+    // be dropped.
+    task automatic restart_at_flush(real phase, int trial_offset, output int outcome);
+        logic [31:0] irq;
+        logic [28:0] words [0:5];
+        int  reference;
+        int  trial_edge;
+        int  flush_index;
+        int  first_index;
+        int  flush_edge;
+        int  last_old;
+        int  index;
+        int  misses;
+        int  found;
+        real taken_at;
+        real core_at;
+        real changed_at;
+        string name = $sformatf("restart case, toggle at phase %0.2f ns", phase);
+
+        outcome = -1;
+        clear_irq();
+        align_to_core(taken_at, core_at);
+        reference  = edge_count;
+        trial_edge = edge_number(core_at, reference, 0) + trial_offset;
+        start_edge_log();
+        fork
+            reg_write(A_CMD, CMD_START_MEASURE);
+            begin
+                #(core_at + (trial_offset - 3.5) * wb_period + phase - $realtime);
+                changed_at = $realtime;
+                change_rate(1);
+            end
+        join
+        wait (!handover_pending);
+        wait_edges(75);
+        edge_log_on = 0;
+        reg_read(A_IRQ_STATUS, irq);
+        if (irq[2:0] != (IRQ_ABORTED | IRQ_RATE_ABORT))
+            fail("chirp restart at an abort", $sformatf("%s: IRQ_STATUS %h, expected ABORTED and RATE_ABORT", name, irq));
+
+        flush_index = flush_entry(changed_at, 0);
+        first_index = (flush_index < 0) ? -1 : first_new_entry(flush_index, 1);
+        found = 0;
+        for (int i = flush_index - 1; i >= 0 && found < 6; i--)
+            if (!edge_log_nb[i]) begin
+                words[5 - found] = edge_log_word[i];
+                if (found == 0)
+                    last_old = edge_number(edge_log_time[i], reference, 0);
+                found++;
+            end
+        index = (found == 6) ? case_index(words) : -1;
+        if (flush_index < 0 || first_index < 0 || index < 0) begin
+            fail("chirp restart at an abort", $sformatf("%s: flush entry %0d, first new edge entry %0d, sweep index before the flush %0d",
+                 name, flush_index, first_index, index));
+        end else begin
+            flush_edge = edge_number(edge_log_time[flush_index], reference, 0);
+            outcome = (flush_edge < trial_edge) ? FLUSH_BEFORE : (flush_edge == trial_edge) ? FLUSH_ON : FLUSH_AFTER;
+            chirp_timeline(last_old - 5 - 31, index, CHIRP_START_BIN, (flush_edge > trial_edge) ? trial_edge + 1 : -1, -1,
+                           flush_edge + 80);
+            compare_chirp("chirp restart at an abort", name, flush_index, first_index, reference, last_old - 5, 12 + 48, misses);
+            if (debug_on)
+                note($sformatf("%s: flush %0d edges after the trial_start edge, %0d words differ", name, flush_edge - trial_edge, misses));
+        end
+        back_to_wideband();
+    endtask
+
+    // Steps and restarts that meet the flush of a rate change, each over
+    // twelve toggles 1 ns apart around the edge
+    task automatic run_chirp_aborts();
+        logic [31:0] irq;
+        real taken_at;
+        real core_at;
+        int  reference;
+        int  first;
+        int  trial_offset;
+        int  outcome;
+        int  step_count [0:2]    = '{0, 0, 0};
+        int  restart_count [0:2] = '{0, 0, 0};
+
+        reg_write(A_SETTLE, 0);
+        reg_write(A_SWEEP, (CHIRP_STEP_BIN << 16) | CHIRP_START_BIN);
+        reg_write(A_CTRL, 1);
+        commit(0);
+        wait_edges(60);
+        for (int p = 0; p < 12; p++) begin
+            step_at_flush(p - 1.5, outcome);
+            if (outcome >= 0)
+                step_count[outcome]++;
+        end
+        note($sformatf("step case: flush before the last sample's edge %0d, on it %0d, after it %0d",
+             step_count[0], step_count[1], step_count[2]));
+        if (step_count[FLUSH_ON] == 0)
+            fail("chirp step at an abort", "no flush on the edge of the last sample");
+
+        // SRC_CHIRP raised again, so the generator runs at START_BIN
+        reg_write(A_CTRL, 0);
+        commit(0);
+        reg_write(A_CTRL, 1);
+        commit(0);
+        wait_edges(60);
+
+        // reference start, ended by ABORT before its frame
+        clear_irq();
+        align_to_core(taken_at, core_at);
+        reference = edge_count;
+        reg_write(A_CMD, CMD_START_MEASURE);
+        wait_restarted(200, first);
+        reg_write(A_CMD, CMD_ABORT);
+        wait_irq(IRQ_ABORTED, 20000, irq);
+        clear_irq();
+        if (first < 0) begin
+            fail("chirp restart at an abort", "no restarted sweep after the reference start");
+            return;
+        end
+        trial_offset = first - 32 - edge_number(core_at, reference, 0);
+        note($sformatf("restart case: trial_start taken %0d core edges after the first core edge after the address", trial_offset));
+
+        for (int p = 0; p < 12; p++) begin
+            restart_at_flush(p - 1.5, trial_offset, outcome);
+            if (outcome >= 0)
+                restart_count[outcome]++;
+        end
+        note($sformatf("restart case: flush before the trial_start edge %0d, on it %0d, after it %0d",
+             restart_count[0], restart_count[1], restart_count[2]));
+        if (restart_count[FLUSH_ON] == 0)
+            fail("chirp restart at an abort", "no flush on the trial_start edge");
+        reg_write(A_CTRL, 0);
+        commit(0);
     endtask
 
     // =======================================================================
@@ -4419,5 +5232,16 @@ module tb_txcal;
     // for the same reason as the log above.
     always @(negedge core_rst_n)
         core_reset_fell = $realtime;
+
+    // Output log of the abort sweeps
+    initial forever begin
+        @(posedge clk_wb);
+        log_edge(0);
+    end
+
+    initial forever begin
+        @(posedge clk_nb);
+        log_edge(1);
+    end
 
 endmodule
