@@ -24,6 +24,42 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# repair_design can replace a port's buffer by one beside far loads, which
+# leaves the pin driving the long wire and the timing models off the block's
+# figures, and later repairs can remove a port's buffer as an ordinary one.
+# Each port buffer therefore goes back beside its pin, and the short net from
+# the pin is fixed. The buffer can still be sized.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set port_nets 0
+set buffers_moved 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} {
+        continue
+    }
+    set buffer [[lindex $pins 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set pin_box [$term getBBox]
+    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) > 50 * $dbu} {
+        $buffer setLocation $pin_x $pin_y
+        incr buffers_moved
+    }
+    set_dont_touch [get_nets [$net getName]]
+    incr port_nets
+}
+puts "place: $port_nets port nets fixed between pin and buffer, $buffers_moved buffers moved back beside their pins"
+
 # The scan enable reaches every register, so it must leave here as a tree
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$scan_enable_loads > 8} {

@@ -89,11 +89,13 @@ set track_pitch_y    0.42
 # banks to the street-to-band traffic and blocked the gcells at the SRAM pins.
 set macro_extension  0
 
-# Crowding Metal2 slows detailed routing most. At 0.65 the bank channel's
-# mouth at the northwest corner of u_bank1 was left one Metal2 track over the
-# adjusted capacity, with free tracks under it.
+# Crowding Metal2 slows detailed routing most. The mouth of the channel
+# between the FFT banks, on the row of gcells at the banks' north edge, is
+# where the global route leaves an edge one track over the adjusted capacity,
+# with free tracks under it. At 0.65 and 0.60 it did so on the netlist with
+# the bridge's snapshot, at 0.55 it does not.
 array set route_adjustment {
-    Metal2     0.60
+    Metal2     0.55
     Metal3     0.50
     Metal4     0.15
     Metal5     0.15
