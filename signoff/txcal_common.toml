@@ -98,6 +98,18 @@ from   = ["u_cdc_bridge.req_toggle", "u_cdc_bridge.ack_toggle", "u_cdc_bridge.ev
 reason = "toggle handshakes of the bridge and the rate mux's ownership token, each taken by two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_bridge.core_ready"]
+reason = "level that rises when the first snapshot after a core reset lands and falls only with that reset; the hclk half takes it by two flops to end the resend"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_reg_bank.u_write_gate.u_icg.GATE"]
+modes  = ["shift"]
+reason = "scan_mode holds the register bank's reset released in shift mode; the router's rebuilt enable logic takes hresetn and scan_mode on two branches that meet again at the gate, so case analysis does not cut the path, but with scan_mode at 1 hresetn cannot change the enable"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asserted asynchronously and released through a two-flop synchronizer in every clock that it reaches"
