@@ -209,11 +209,9 @@ module cdc_bridge #(
     // each half sees the reset through its own tree. They change only when
     // a request is sent, and the core half reads them only under req_new.
     always @(posedge send_clk) begin
-        if (send) begin
-            send_addr  <= auto_pending ? CMD_WORD : req_addr;
-            send_write <= auto_pending | req_write;
-            send_wdata <= auto_pending ? COMMIT_WORD : req_wdata;
-        end
+        send_addr  <= auto_pending ? CMD_WORD : req_addr;
+        send_write <= auto_pending | req_write;
+        send_wdata <= auto_pending ? COMMIT_WORD : req_wdata;
     end
 
     // Configuration snapshot. It loads with the request words and has no
@@ -244,31 +242,29 @@ module cdc_bridge #(
     reg [12*(M+1)-1:0] snap_coef_b;
 
     always @(posedge send_clk) begin
-        if (send) begin
-            snap_src_chirp    <= cfg_src_chirp;
-            snap_avg_log2     <= cfg_avg_log2;
-            snap_settle       <= cfg_settle;
-            snap_start_bin    <= cfg_start_bin;
-            snap_step_bin     <= cfg_step_bin;
-            snap_amp          <= cfg_amp;
-            snap_centre_phase <= cfg_centre_phase;
-            snap_inb_lo       <= cfg_inb_lo;
-            snap_inb_hi       <= cfg_inb_hi;
-            snap_adjl_lo      <= cfg_adjl_lo;
-            snap_adjl_hi      <= cfg_adjl_hi;
-            snap_adju_lo      <= cfg_adju_lo;
-            snap_adju_hi      <= cfg_adju_hi;
-            snap_tau_lo       <= cfg_tau_lo;
-            snap_tau_hi       <= cfg_tau_hi;
-            snap_beta_lo      <= cfg_beta_lo;
-            snap_beta_hi      <= cfg_beta_hi;
-            snap_corr_wb_tau  <= cfg_corr_wb_tau;
-            snap_corr_wb_beta <= cfg_corr_wb_beta;
-            snap_corr_nb_tau  <= cfg_corr_nb_tau;
-            snap_corr_nb_beta <= cfg_corr_nb_beta;
-            snap_coef_a       <= cfg_coef_a;
-            snap_coef_b       <= cfg_coef_b;
-        end
+        snap_src_chirp    <= cfg_src_chirp;
+        snap_avg_log2     <= cfg_avg_log2;
+        snap_settle       <= cfg_settle;
+        snap_start_bin    <= cfg_start_bin;
+        snap_step_bin     <= cfg_step_bin;
+        snap_amp          <= cfg_amp;
+        snap_centre_phase <= cfg_centre_phase;
+        snap_inb_lo       <= cfg_inb_lo;
+        snap_inb_hi       <= cfg_inb_hi;
+        snap_adjl_lo      <= cfg_adjl_lo;
+        snap_adjl_hi      <= cfg_adjl_hi;
+        snap_adju_lo      <= cfg_adju_lo;
+        snap_adju_hi      <= cfg_adju_hi;
+        snap_tau_lo       <= cfg_tau_lo;
+        snap_tau_hi       <= cfg_tau_hi;
+        snap_beta_lo      <= cfg_beta_lo;
+        snap_beta_hi      <= cfg_beta_hi;
+        snap_corr_wb_tau  <= cfg_corr_wb_tau;
+        snap_corr_wb_beta <= cfg_corr_wb_beta;
+        snap_corr_nb_tau  <= cfg_corr_nb_tau;
+        snap_corr_nb_beta <= cfg_corr_nb_beta;
+        snap_coef_a       <= cfg_coef_a;
+        snap_coef_b       <= cfg_coef_b;
     end
 
     // Configuration resend after a core reset. hresetn drops the resend's
