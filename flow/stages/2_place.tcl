@@ -22,7 +22,7 @@ source $flow/scan/stitch.tcl
 buffer_ports
 
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 
 # repair_design can replace a port's buffer by one beside far loads, which
 # leaves the pin driving the long wire and the timing models off the block's

@@ -24,7 +24,7 @@ file delete {*}$congestion_reports
 global_route -congestion_iterations 50 -congestion_report_file [lindex $congestion_reports 0] -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

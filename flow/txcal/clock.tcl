@@ -411,7 +411,7 @@ read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -168,6 +168,11 @@ set clock_upper_spacing {Metal5:TopMetal1 *2}
 set hold_margin      0.15
 set setup_margin     0.05
 
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner, which
+# put a modem input buffer driving a 1.2 mm wire 3% over its 300 fF limit
+# with no repair before it. The repairs keep that share of each limit in hand.
+set cap_margin       12
+
 # The ECO round repairs hold again on sign-off's own extraction, so its margin
 # holds no allowance for another extractor and is the aim at the SRAM write
 # data. At 0.10 ns sign-off read +0.127 ns, 10 ps above the repair's own figure
