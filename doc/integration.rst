@@ -390,8 +390,8 @@ reference registers written out.
 
 The block's power at the typical corner (typ_1p20V_25C, 1.2 V) in each use case
 is listed below. Each total is measured by ``make power-cases`` on the routed
-layout of release 1.6 (routed DEF 7_eco.def, SHA-256 prefix 5f2d06582786, the
-layout of run 45), with its extracted parasitics, the mode's port drivers and
+layout of release 1.6 (routed DEF 7_eco.def, SHA-256 prefix 3bda59dedd00, the
+layout of run 50), with its extracted parasitics, the mode's port drivers and
 loads, and the activity of a simulation of the routed netlist in that case.
 The run record "Power by use case" gives the method. Release 1.4's figures
 (run 27) and release 1.1's (run 17) are given beside them, and the last column
@@ -401,24 +401,24 @@ compares release 1.6 with release 1.1.
 Case         Activity                                        Total (mW)   Clock network    Release 1.4  Release 1.1  Change
                                                                           (mW, share)      (mW)         (mW)         from 1.1
 ===========  ==============================================  ===========  ===============  ===========  ===========  =========
-calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.061       14.660 (35.7%)   41.142       40.88        +0.4%
+calibration  START_MEASURE at AVG_LOG2 = 6 with the          41.314       14.887 (36.0%)   41.142       40.88        +1.1%
              loopback feedback, random modem samples and
              AHB polling, wideband (the sign-off workload)
-live, wb     a random sample at every clk_wb edge, no        12.053       5.754 (47.7%)    11.800       13.60        -11.4%
+live, wb     a random sample at every clk_wb edge, no        12.068       5.711 (47.3%)    11.800       13.60        -11.3%
              calibration
-live, nb     a random sample at every clk_nb edge, no        8.639        3.992 (46.2%)    8.464        9.65         -10.5%
+live, nb     a random sample at every clk_nb edge, no        8.668        3.975 (45.9%)    8.464        9.65         -10.2%
              calibration
-idle, wb     all clocks running, wideband, no samples, no    2.133        2.125 (99.6%)    1.548        7.57         -71.8%
+idle, wb     all clocks running, wideband, no samples, no    2.179        2.171 (99.6%)    1.548        7.57         -71.2%
              calibration, no AHB transfer
-idle, nb     the same in narrowband                          1.582        1.574 (99.5%)    1.189        5.21         -69.6%
-leakage      static power in the idle state                  0.0086       none             0.0086       0.0085
+idle, nb     the same in narrowband                          1.625        1.616 (99.5%)    1.189        5.21         -68.8%
+leakage      static power in the idle state                  0.0090       none             0.0086       0.0085
 ===========  ==============================================  ===========  ===============  ===========  ===========  =========
 
-Release 1.6 draws 0.59 and 0.39 mW more than release 1.4 when idle, and about
+Release 1.6 draws 0.63 and 0.44 mW more than release 1.4 when idle, and about
 0.2 mW more live, because the 28 spare flip-flops are
 scan registers on the free core clock all over the core. When idle, the free
-tree above the gates draws 1.12 mW and the top level's registers, the spares
-among them, 0.23 mW (``make idle-breakdown``). Both idle figures stay below the 2.5 mW target.
+tree above the gates draws 1.11 mW and the top level's registers, the spares
+among them, 0.24 mW (``make idle-breakdown``). Both idle figures stay below the 2.5 mW target.
 
 Between bursts the live path stops 18 core edges after its last sample and
 the calibration units stop while none of them is enabled (block
@@ -439,8 +439,8 @@ scan_clk tree took 0.06 mW on release 1.0's layout. The SRAMs draw only leakage
 outside calibration, because their clocks sit behind the calibration units'
 clock gates.
 
-The calibration case equals the sign-off command's 41.064 mW on the same
-layout within 0.01% (run 45). Release 1.0 drew 51.98 mW in calibration, 18.75
+The calibration case equals the sign-off command's 41.318 mW on the same
+layout within 0.01% (run 50). Release 1.0 drew 51.98 mW in calibration, 18.75
 and 13.47 mW live and 12.62 mW idle (run 11).
 
 9. Firmware notes

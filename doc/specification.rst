@@ -872,9 +872,9 @@ was allowed 0.4 ns of skew, which it spent. The builder now takes the routed
 clock nets' wire figures and a skew bound of 0.15 ns, and a unit gate with
 more than eight registers gets one buffer for each eight (run 36). On release
 1.6's layout, with the 28 spare flip-flops as sinks of the free core clock,
-the clock script reads 2.222, 2.187 and 2.088 ns of insertion in wideband,
-narrowband and shift and 0.273 ns of skew in each mode (7_eco.def
-5f2d06582786, run 45). The spares stretch the free tree over the whole core, which
+the clock script reads 2.308, 2.267 and 2.149 ns of insertion in wideband,
+narrowband and shift and 0.264 to 0.265 ns of skew (7_eco.def 3bda59dedd00,
+run 50). The spares stretch the free tree over the whole core, which
 costs idle power (section 8.2).
 
 A placed trunk was built twice, up the west channel (run 2) and with every tap
@@ -918,12 +918,12 @@ against the target of 2.5 mW, 1.58 and 1.22 mW in release 1.3 and 7.57 and
 8.58 mW in release 1.3 and 13.60 and 9.65 mW in release 1.1. The integration
 notes give the power of each use case.
 
-Release 1.6 draws 41.064 mW on the workload (run 45). Idle, it draws 2.133
-mW in wideband and 1.582 mW in narrowband, and live 12.053 and 8.639 mW (make
-power-cases on 7_eco.def 5f2d06582786). Idle power rises by 0.59 and 0.39 mW
+Release 1.6 draws 41.318 mW on the workload (run 50). Idle, it draws 2.179
+mW in wideband and 1.625 mW in narrowband, and live 12.068 and 8.668 mW (make
+power-cases on 7_eco.def 3bda59dedd00). Idle power rises by 0.63 and 0.44 mW
 against release 1.4, because the 28 spare flip-flops hang on the free core
-clock all over the core: the free tree above the gates draws 1.12 mW when
-idle and the spares themselves 0.23 mW. A later base can put each spare on
+clock all over the core: the free tree above the gates draws 1.11 mW when
+idle and the registers at the top level, the spares among them, 0.24 mW. A later base can put each spare on
 the clock of the registers around it, behind their gate, if idle power needs
 the margin back.
 
@@ -1223,9 +1223,9 @@ leaf with 2.9 fF, about 2.9 uW at 115.2 MHz before its share of the leaf wire
 and buffer, and 81 uW for all 28. No gate stands in front of any of them, so
 all of it runs in idle as well. At the tree stage of run 38 (build B), 15 of
 the 28 have a leaf buffer of their own, whose power adds to this. Measured on
-release 1.6's layout in the idle case (7_eco.def 5f2d06582786), the registers
-at the top level, the 28 spares among them, draw 0.23 mW and the free tree
-above the gates, which now reaches them all over the core, 1.12 mW (section
+release 1.6's layout in the idle case (7_eco.def 3bda59dedd00), the registers
+at the top level, the 28 spares among them, draw 0.24 mW and the free tree
+above the gates, which now reaches them all over the core, 1.11 mW (section
 8.2).
 
 8.5 Metal-only change
