@@ -10,8 +10,8 @@ Run 45 signed off release 1.6's layout, but its make signoff failed the faults
 group on a full disk, and only the sign-off command was run again afterwards.
 This run is one make signoff that ran through without a restart, with the
 power by use case and the sampled fault coverage run afterwards in the same
-build. It changes no RTL, constraint, flow, test or limit. **This run is release
-1.6's sign-off record.**
+build. It changes no RTL, constraint, flow, test or limit. It was release 1.6's
+sign-off record until run 50 signed off the layout with the mends of the RTL.
 
 1. Setting
 ==========

@@ -68,6 +68,8 @@ Run   Netlist     Stage        WNS (ns)   TNS (ns)  Hold      Overflow  DRC    A
 47    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   release of release 1.6
 48    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   sign-off record of 1.6
 49    N=9, 1.6    sign-off     +0.864 wb  0.000     +0.136    n/a       0      567,292   release on the record
+50    N=9, 1.6    sign-off     +0.960 wb  0.000     +0.121    0         0      589,328   sign-off record, mends
+51    N=9, 1.6    sign-off     +0.960 wb  0.000     +0.121    0         0      589,328   release on run 50
 ====  ==========  ===========  =========  ========  ========  ========  =====  ========  ==========================
 
 Runs 8 and 9 went from the floorplan to global routing only, with the
@@ -138,6 +140,11 @@ same clock, and the row gives its figures, the flow's on placement estimates.
 Runs 45 and 47 are release 1.6's sign-off and release run with hresetn taken at
 a core edge. Run 48 is one make signoff of the same layout from a clean clone
 that ran through without a restart, with the power by use case and the sampled
-coverage in the same build. It is release 1.6's sign-off record, and its record
-compares it with run 45 line by line. Run 49 is the release run on run 48's
+coverage in the same build. It was release 1.6's sign-off record before the
+mends of run 50, and its record compares it with run 45 line by line. Run 49 is the release run on run 48's
 build.
+
+Run 50 is release 1.6's sign-off record with the five mends of the RTL at
+resets, rate changes and aborts, laid out anew from synthesis, and run 51 the
+release run on its build. They replace runs 48 and 49, whose layout no longer
+stands for the head.
