@@ -85,7 +85,8 @@ ahb_hready follows ahb_hreadyout or a shared bus holds it high, and it is served
 like any later transfer.
 
 Local registers answer with no wait state, except that a write waits while the
-configuration is being resent after core_rst_n and then lands. Core registers
+configuration is being resent after core_rst_n and then lands. A write that
+lands on the edge at which the resend is sent is not in it. Core registers
 and memories answer through the bridge, with wait states until the core has
 answered (typically 8 to 12 hclk cycles). After hresetn alone, a core access in
 the first cycle also waits for the core's half of the bridge to leave reset, and
@@ -291,4 +292,6 @@ hresetn during a bridge transfer               the AHB side restarts; a request 
                                                carried out whole and its answer dropped, and any later
                                                one is dropped with no answer; the last command is not
                                                taken again, so CLIPPED and the shadows keep their values
+local register write and the resend after      as section 3 gives
+core_rst_n
 =============================================  ==========================================================
